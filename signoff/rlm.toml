@@ -1,0 +1,44 @@
+include = "signoff/rlm.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/rlm/synth/rlm.v"
+def = "build/rlm/place/rlm_placed.def"
+gds = "build/rlm/final/rlm.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/rlm_func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/rlm_bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rlm_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/rlm_capture.sdc"]
+
+# macros with the bench's own models
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement, so scan_out is tied low and scan_in is unread in the RTL"
