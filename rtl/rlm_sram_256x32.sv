@@ -1,0 +1,49 @@
+// 256x32 macro with its BIST collar
+
+module rlm_sram_256x32 (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [31:0] wdata,
+  output logic [31:0] rdata,
+  input  logic        bist_active,
+  input  logic        bist_start,
+  output logic        bist_done,
+  output logic        bist_fail
+);
+
+  logic        bist_ce;
+  logic        bist_we;
+  logic [7:0]  bist_addr;
+  logic [31:0] bist_wdata;
+
+  rlm_mbist_collar #(
+    .WIDTH(32)
+  ) u_collar (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .bist_active(bist_active),
+    .bist_start (bist_start),
+    .mem_ce     (bist_ce),
+    .mem_we     (bist_we),
+    .mem_addr   (bist_addr),
+    .mem_wdata  (bist_wdata),
+    .mem_rdata  (rdata),
+    .done       (bist_done),
+    .fail       (bist_fail)
+  );
+
+  fakeram7_256x32 u_ram (
+    .clk    (clk),
+    .ce_in  (bist_active ? bist_ce : ce),
+    .we_in  (bist_active ? bist_we : we),
+    .addr_in(bist_active ? bist_addr : addr),
+    .wd_in  (bist_active ? bist_wdata : wdata),
+    .rd_out (rdata)
+  );
+
+endmodule
