@@ -102,15 +102,23 @@ module rlm_tap (
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ir_shift <= IR_IDCODE;
+    end else if (state == CAPTURE_IR) begin
+      ir_shift <= 4'b0001;
+    end else if (state == SHIFT_IR) begin
+      ir_shift <= {tdi, ir_shift[3:1]};
+    end
+  end
+
+  // Update registers take their value on the falling edge in the Update
+  // states, as IEEE 1149.1 requires, so a start is not held back while tck
+  // stops in Update-DR.
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
       ir <= IR_IDCODE;
-    end else begin
-      case (state)
-        TEST_LOGIC_RESET: ir <= IR_IDCODE;
-        CAPTURE_IR:       ir_shift <= 4'b0001;
-        SHIFT_IR:         ir_shift <= {tdi, ir_shift[3:1]};
-        UPDATE_IR:        ir <= ir_shift;
-        default:          ;
-      endcase
+    end else if (state == TEST_LOGIC_RESET) begin
+      ir <= IR_IDCODE;
+    end else if (state == UPDATE_IR) begin
+      ir <= ir_shift;
     end
   end
 
@@ -142,7 +150,7 @@ module rlm_tap (
 
   // BIST start request
   // An Update-DR with 1 while a request or a run is in progress is ignored.
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       bist_req <= 1'b0;
     end else if (bist_req) begin
@@ -153,7 +161,7 @@ module rlm_tap (
   end
 
   // Scan configuration
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       scan_mode_q <= 1'b0;
     end else if (state == TEST_LOGIC_RESET) begin
