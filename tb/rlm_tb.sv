@@ -1,0 +1,968 @@
+`timescale 1ns/1ps
+
+// Top-level testbench of the radio link monitor. A run executes one program
+// from tests/cases/ (written by model/gen_vectors.py), which drives the
+// streams, the ring and the TAP and holds the indications the model expects.
+// Monitors check the reset, handshake, ring and TAP rules all the time.
+
+module rlm_tb;
+
+  // Program operations
+  localparam logic [7:0] OP_END         = 8'h00;
+  localparam logic [7:0] OP_EST         = 8'h01;
+  localparam logic [7:0] OP_COV         = 8'h02;
+  localparam logic [7:0] OP_RING_WRITE  = 8'h03;
+  localparam logic [7:0] OP_RING_READ   = 8'h04;
+  localparam logic [7:0] OP_RING_EITHER = 8'h05;
+  localparam logic [7:0] OP_RING_POLL   = 8'h06;
+  localparam logic [7:0] OP_RING_RAW    = 8'h07;
+  localparam logic [7:0] OP_RING_DRAIN  = 8'h08;
+  localparam logic [7:0] OP_EXPECT      = 8'h09;
+  localparam logic [7:0] OP_WAIT_IND    = 8'h0A;
+  localparam logic [7:0] OP_WAIT_STREAM = 8'h0B;
+  localparam logic [7:0] OP_WAIT_CLK    = 8'h0C;
+  localparam logic [7:0] OP_WAIT_BEATS  = 8'h0D;
+  localparam logic [7:0] OP_LIMIT       = 8'h0E;
+  localparam logic [7:0] OP_RESET       = 8'h0F;
+  localparam logic [7:0] OP_MODE        = 8'h10;
+  localparam logic [7:0] OP_IND_HOLD    = 8'h11;
+  localparam logic [7:0] OP_TAP_RESET   = 8'h12;
+  localparam logic [7:0] OP_TAP_IR      = 8'h13;
+  localparam logic [7:0] OP_TAP_DR      = 8'h14;
+  localparam logic [7:0] OP_TAP_POLL    = 8'h15;
+  localparam logic [7:0] OP_TCK         = 8'h16;
+  localparam logic [7:0] OP_CLOSED      = 8'h17;
+  localparam logic [7:0] OP_OPEN        = 8'h18;
+  localparam logic [7:0] OP_FIGURE      = 8'h19;
+  localparam logic [7:0] OP_MARK        = 8'h1A;
+  localparam logic [7:0] OP_CLEAR       = 8'h1B;
+  localparam logic [7:0] OP_WAIT_RING   = 8'h1C;
+  localparam logic [7:0] OP_WAIT_TCK    = 8'h1D;
+  localparam logic [7:0] OP_SOFTEN      = 8'h1E;
+  localparam logic [7:0] OP_BEGIN       = 8'h20;
+
+  localparam logic [55:0] PROGRAM_MAGIC = 56'h524C4D_0001_0000;
+
+  localparam int PROGRAM_WORDS = 1 << 18;
+  localparam int CHANNEL_WORDS = 4096;
+  localparam int NOISE_WORDS = 2048;
+  localparam int ERROR_LIMIT = 50;
+
+  // Ring node answers after two ring_clk cycles, and the loop back to the
+  // master adds three more.
+  localparam int RING_DELAY = 2;
+  localparam int RING_LOOP = 3;
+  localparam logic [7:0] NODE_ID = 8'h10;
+  localparam logic [15:0] READ_FILL = 16'h5A3C;
+
+  // TAP controller states
+  typedef enum logic [3:0] {
+    TLR, RTI, SELECT_DR, CAPTURE_DR, SHIFT_DR, EXIT1_DR, PAUSE_DR, EXIT2_DR, UPDATE_DR,
+    SELECT_IR, CAPTURE_IR, SHIFT_IR, EXIT1_IR, PAUSE_IR, EXIT2_IR, UPDATE_IR
+  } tap_state_t;
+
+  // Clocks and resets
+  real period_ns = 0.678;
+  real clk_half_ns = 0.339;
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic tck = 1'b0;
+  logic tck_running = 1'b0;
+  // The first program step asserts the resets, so that trst_n has a falling edge even with tck stopped
+  logic rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
+  logic trst_n = 1'b1;
+
+  // Ports
+  logic [191:0] est_tdata = '0;
+  logic         est_tvalid = 1'b0;
+  logic         est_tlast = 1'b0;
+  logic [6:0]   est_tuser = '0;
+  logic         est_tready;
+  logic [63:0]  cov_tdata = '0;
+  logic         cov_tvalid = 1'b0;
+  logic         cov_tlast = 1'b0;
+  logic [6:0]   cov_tuser = '0;
+  logic         cov_tready;
+  logic [31:0]  ind_data;
+  logic         ind_valid;
+  logic         ind_ready = 1'b0;
+  logic [15:0]  ring_in_data = '0;
+  logic         ring_in_valid = 1'b0;
+  logic         ring_in_sof = 1'b0;
+  logic [15:0]  ring_out_data;
+  logic         ring_out_valid;
+  logic         ring_out_sof;
+  logic         tap_tms = 1'b1;
+  logic         tap_tdi = 1'b0;
+  logic         tap_tdo;
+  logic         tap_tdo_en;
+  logic [15:0]  scan_in = '0;
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_out;
+
+  rlm dut (
+    .clk           (clk),
+    .ring_clk      (ring_clk),
+    .tck           (tck),
+    .rst_n         (rst_n),
+    .ring_rst_n    (ring_rst_n),
+    .trst_n        (trst_n),
+    .est_tdata     (est_tdata),
+    .est_tvalid    (est_tvalid),
+    .est_tlast     (est_tlast),
+    .est_tuser     (est_tuser),
+    .est_tready    (est_tready),
+    .cov_tdata     (cov_tdata),
+    .cov_tvalid    (cov_tvalid),
+    .cov_tlast     (cov_tlast),
+    .cov_tuser     (cov_tuser),
+    .cov_tready    (cov_tready),
+    .ind_data      (ind_data),
+    .ind_valid     (ind_valid),
+    .ind_ready     (ind_ready),
+    .ring_in_data  (ring_in_data),
+    .ring_in_valid (ring_in_valid),
+    .ring_in_sof   (ring_in_sof),
+    .ring_out_data (ring_out_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_sof  (ring_out_sof),
+    .tap_tms       (tap_tms),
+    .tap_tdi       (tap_tdi),
+    .tap_tdo       (tap_tdo),
+    .tap_tdo_en    (tap_tdo_en),
+    .scan_in       (scan_in),
+    .scan_en       (scan_en),
+    .scan_out      (scan_out)
+  );
+
+  // Clock generation
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns))
+      $display("clk period %0.3f ns", period_ns);
+    clk_half_ns = period_ns / 2.0;
+    forever #(clk_half_ns) clk = ~clk;
+  end
+
+  initial begin
+    #2.7;
+    forever #5.0 ring_clk = ~ring_clk;
+  end
+
+  // tck stops low when tck_running falls
+  initial begin
+    #7.3;
+    forever begin
+      #20.0;
+      if (tck_running || tck)
+        tck = ~tck;
+    end
+  end
+
+  // Test data
+  string test_name = "workload";
+  int seed = 1;
+  logic trace = 1'b0;
+  logic [63:0]  program_words [0:PROGRAM_WORDS-1];
+  logic [191:0] channel [0:CHANNEL_WORDS-1];
+  logic [255:0] noise [0:NOISE_WORDS-1];
+
+  // Bookkeeping
+  longint cycle = 0;
+  int errors = 0;
+  int indications_seen = 0;
+  logic [32:0] expected [$];
+  int mandatory_pending = 0;
+  logic [3:0] rst_history = 4'b1111;
+
+  // Stream driver state
+  logic [63:0] est_queue [$];
+  logic [63:0] est_symbol = '0;
+  logic est_open = 1'b0;
+  logic est_gap = 1'b0;
+  int est_beat = 0;
+  longint est_count = 0;
+  longint est_limit = 0;
+  logic [63:0] cov_queue [$];
+  logic [63:0] cov_symbol = '0;
+  logic cov_open = 1'b0;
+  logic cov_gap = 1'b0;
+  int cov_beat = 0;
+  longint cov_count = 0;
+  longint cov_limit = 0;
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  task automatic finish_run();
+    if (errors == 0 && mandatory_pending == 0) begin
+      $display("indications %0d, estimate beats %0d, covariance beats %0d", indications_seen, est_count, cov_count);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors, %0d expected indications missing", errors, mandatory_pending);
+    end
+    $finish;
+  endtask
+
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR clk cycle %0d, %0.3f ns: %s", cycle, $realtime, message);
+    if (errors >= ERROR_LIMIT)
+      finish_run();
+  endtask
+
+  function automatic logic stalled(input int percent);
+    return percent > 0 && ($urandom % 100) < percent;
+  endfunction
+
+  // Stream settings
+  int est_stall = 0;
+  int cov_stall = 0;
+  int ind_stall = 0;
+  logic est_half = 1'b0;
+  logic cov_half = 1'b0;
+  logic ind_hold = 1'b0;
+  logic stability_off = 1'b0;
+  int ring_gap = 0;
+
+  // Throughput measurement, per figure slot
+  longint first_beat_cycle [1:3];
+  longint slot_max [1:3];
+  int slot_count [1:3];
+
+  task automatic note_first_beat(input logic [63:0] symbol);
+    int slot;
+    longint interval;
+    slot = int'(symbol[9:8]);
+    if (slot == 0)
+      return;
+    if (first_beat_cycle[slot] >= 0) begin
+      interval = cycle - first_beat_cycle[slot];
+      $display("symbol interval, slot %0d: %0d cycles", slot, interval);
+      if (interval > slot_max[slot])
+        slot_max[slot] = interval;
+      slot_count[slot]++;
+    end
+    first_beat_cycle[slot] = cycle;
+  endtask
+
+  // Estimate driver
+  always @(posedge clk) begin
+    if (est_tvalid && est_tready) begin
+      if (est_beat == 0)
+        note_first_beat(est_symbol);
+      est_count++;
+      est_beat++;
+      if (est_beat == int'(est_symbol[23:12]))
+        est_open = 1'b0;
+      est_gap = est_half;
+    end
+
+    if (!est_tvalid || est_tready) begin
+      if (!est_open && est_queue.size() > 0) begin
+        est_symbol = est_queue.pop_front();
+        est_open = 1'b1;
+        est_beat = 0;
+      end
+      if (est_open && !est_gap && (est_limit == 0 || est_count < est_limit) && !stalled(est_stall)) begin
+        est_tvalid <= 1'b1;
+        est_tdata <= channel[(int'(est_symbol[35:24]) + est_beat) % CHANNEL_WORDS];
+        est_tlast <= est_symbol[7] && est_beat == int'(est_symbol[23:12]) - 1;
+        est_tuser <= est_symbol[6:0];
+      end else begin
+        est_tvalid <= 1'b0;
+        est_tlast <= 1'b0;
+      end
+      est_gap = 1'b0;
+    end
+  end
+
+  // Covariance driver; entry j of a symbol is noise word base + j mod 64
+
+  function automatic logic [63:0] cov_word(input logic [63:0] symbol, input int beat);
+    logic [255:0] entry;
+    entry = noise[(int'(symbol[35:24]) + (beat / 4) % 64) % NOISE_WORDS];
+    return entry[64 * (beat % 4) +: 64];
+  endfunction
+
+  always @(posedge clk) begin
+    if (cov_tvalid && cov_tready) begin
+      cov_count++;
+      cov_beat++;
+      if (cov_beat == 4 * int'(cov_symbol[20:12]))
+        cov_open = 1'b0;
+      cov_gap = cov_half;
+    end
+
+    if (!cov_tvalid || cov_tready) begin
+      if (!cov_open && cov_queue.size() > 0) begin
+        cov_symbol = cov_queue.pop_front();
+        cov_open = 1'b1;
+        cov_beat = 0;
+      end
+      if (cov_open && !cov_gap && (cov_limit == 0 || cov_count < cov_limit) && !stalled(cov_stall)) begin
+        cov_tvalid <= 1'b1;
+        cov_tdata <= cov_word(cov_symbol, cov_beat);
+        cov_tlast <= cov_symbol[7] && cov_beat == 4 * int'(cov_symbol[20:12]) - 1;
+        cov_tuser <= cov_symbol[6:0];
+      end else begin
+        cov_tvalid <= 1'b0;
+        cov_tlast <= 1'b0;
+      end
+      cov_gap = 1'b0;
+    end
+  end
+
+  // Indication scoreboard; an optional entry may be lost to a reset
+  task automatic check_indication(input logic [31:0] word);
+    logic [32:0] head;
+    indications_seen++;
+    forever begin
+      if (expected.size() == 0) begin
+        fail($sformatf("unexpected indication %08h", word));
+        return;
+      end
+      head = expected.pop_front();
+      if (!head[32])
+        mandatory_pending--;
+      if (head[31:0] == word)
+        return;
+      if (!head[32]) begin
+        fail($sformatf("indication %08h, expected %08h", word, head[31:0]));
+        return;
+      end
+    end
+  endtask
+
+  // Indication sink with backpressure and AXI hold rules
+  logic held_valid = 1'b0;
+  logic [31:0] held_data = '0;
+
+  always @(posedge clk) begin
+    if (held_valid && !stability_off && rst_history == 4'b1111) begin
+      if (!ind_valid)
+        fail("ind_valid fell before the indication was taken");
+      else if (ind_data != held_data)
+        fail($sformatf("ind_data changed from %08h to %08h while waiting for ind_ready", held_data, ind_data));
+    end
+    held_valid <= ind_valid === 1'b1 && !ind_ready;
+    held_data <= ind_data;
+
+    if (ind_valid === 1'b1 && ind_ready)
+      check_indication(ind_data);
+    ind_ready <= !ind_hold && !stalled(ind_stall);
+  end
+
+  // No port completes a transfer once rst_n has been sampled low three edges ago
+  always @(posedge clk) begin
+    if (!rst_history[2]) begin
+      if (est_tvalid && est_tready === 1'b1)
+        fail("estimate beat taken while rst_n is asserted");
+      if (cov_tvalid && cov_tready === 1'b1)
+        fail("covariance beat taken while rst_n is asserted");
+      if (ind_valid !== 1'b0)
+        fail("ind_valid high while rst_n is asserted");
+    end
+    rst_history <= {rst_history[2:0], rst_n};
+  end
+
+  // Ports closed while BIST holds the functional logic
+  logic ports_closed = 1'b0;
+
+  always @(posedge clk) begin
+    if (ports_closed) begin
+      if (est_tvalid && est_tready)
+        fail("estimate beat taken during BIST");
+      if (cov_tvalid && cov_tready)
+        fail("covariance beat taken during BIST");
+      if (ind_valid)
+        fail("ind_valid high during BIST");
+    end
+  end
+
+  // Ring master: transmit queue of {sof, valid, data}
+  logic [17:0] ring_tx [$];
+  longint ring_tx_sent = 0;
+  longint ring_cycle = 0;
+
+  always @(posedge ring_clk) begin
+    logic [17:0] word;
+    ring_cycle++;
+    if (ring_tx.size() > 0) begin
+      word = ring_tx.pop_front();
+      ring_in_sof <= word[17];
+      ring_in_valid <= word[16];
+      ring_in_data <= word[15:0];
+      ring_tx_sent++;
+    end else begin
+      ring_in_sof <= 1'b0;
+      ring_in_valid <= 1'b0;
+      ring_in_data <= '0;
+    end
+  end
+
+  // Ring master: words come back through the loop and are framed again
+  logic [17:0] ring_loop [0:RING_LOOP-1];
+  logic [15:0] rx_frame [0:2];
+  int rx_words = 0;
+  logic [47:0] ring_answers [$];
+
+  initial
+    for (int i = 0; i < RING_LOOP; i++)
+      ring_loop[i] = '0;
+
+  always @(posedge ring_clk) begin
+    logic [17:0] word;
+    word = ring_loop[RING_LOOP-1];
+    for (int i = RING_LOOP - 1; i > 0; i--)
+      ring_loop[i] = ring_loop[i-1];
+    ring_loop[0] = {ring_out_sof === 1'b1, ring_out_valid === 1'b1, ring_out_data};
+
+    if (word[16]) begin
+      if (word[17]) begin
+        rx_frame[0] = word[15:0];
+        rx_words = 1;
+      end else if (rx_words > 0 && rx_words < 3) begin
+        rx_frame[rx_words] = word[15:0];
+        rx_words++;
+        if (rx_words == 3 && rx_frame[0][15:12] == 4'h2)
+          ring_answers.push_back({rx_frame[0], rx_frame[1], rx_frame[2]});
+      end
+    end
+  end
+
+  // Ring pass-through monitor: every word leaves RING_DELAY cycles after it came in
+  logic [18:0] in_history [0:RING_DELAY-1];
+  int in_position = 3;
+  logic in_read_here = 1'b0;
+  logic ring_armed = 1'b0;
+  int ring_quiet = 0;
+  logic [3:0] ring_rst_history = 4'b1111;
+
+  logic in_replaced [0:RING_DELAY-1];
+
+  initial
+    for (int i = 0; i < RING_DELAY; i++) begin
+      in_history[i] = '0;
+      in_replaced[i] = 1'b0;
+    end
+
+  always @(posedge ring_clk) begin
+    logic [18:0] oldest;
+    logic replaced;
+    logic check;
+
+    oldest = in_history[RING_DELAY-1];
+    check = oldest[18];
+    if (check && ring_rst_n) begin
+      if (ring_out_valid !== oldest[16] || ring_out_sof !== oldest[17])
+        fail($sformatf("ring_out valid/sof %b%b, %0d cycles after %b%b came in",
+                       ring_out_valid, ring_out_sof, RING_DELAY, oldest[16], oldest[17]));
+      else if (ring_out_data !== oldest[15:0] && !(oldest[16] && in_replaced[RING_DELAY-1]))
+        fail($sformatf("ring_out_data %04h, expected %04h to pass through", ring_out_data, oldest[15:0]));
+    end
+    if (ring_rst_history == 4'b0000 && (ring_out_valid !== 1'b0 || ring_out_sof !== 1'b0))
+      fail("ring_out_valid or ring_out_sof high while ring_rst_n is asserted");
+    ring_rst_history <= {ring_rst_history[2:0], ring_rst_n};
+
+    // Frame position of the word now at ring_in
+    replaced = 1'b0;
+    if (ring_in_valid) begin
+      if (ring_in_sof) begin
+        in_position = 0;
+        in_read_here = ring_in_data[15:12] == 4'h2 && ring_in_data[11:0] == {4'h0, NODE_ID};
+      end else if (in_position < 3) begin
+        in_position++;
+      end
+      replaced = in_position == 2 && in_read_here;
+    end
+
+    // Checking stops at ring_rst_n and restarts at a sof well after it ends
+    if (!ring_rst_n) begin
+      ring_armed = 1'b0;
+      ring_quiet = 0;
+    end else begin
+      if (ring_quiet < 1000)
+        ring_quiet++;
+      if (!ring_armed && ring_in_valid && ring_in_sof && ring_quiet > 4)
+        ring_armed = 1'b1;
+    end
+
+    for (int i = RING_DELAY - 1; i > 0; i--) begin
+      in_history[i] = in_history[i-1];
+      in_replaced[i] = in_replaced[i-1];
+    end
+    in_history[0] = {ring_armed && ring_rst_n, ring_in_sof, ring_in_valid, ring_in_data};
+    in_replaced[0] = replaced;
+  end
+
+  task automatic ring_push_word(input logic sof, input logic [15:0] data);
+    if (ring_gap > 0)
+      while (($urandom % 100) < ring_gap)
+        ring_tx.push_back(18'h0);
+    ring_tx.push_back({sof, 1'b1, data});
+  endtask
+
+  task automatic ring_wait_sent();
+    longint target;
+    target = ring_tx_sent + ring_tx.size();
+    while (ring_tx_sent < target)
+      @(posedge ring_clk);
+    @(posedge ring_clk);
+  endtask
+
+  task automatic ring_frame(input logic [3:0] operation, input logic [7:0] node, input logic [15:0] address,
+                            input logic [15:0] data);
+    ring_push_word(1'b1, {operation, 4'h0, node});
+    ring_push_word(1'b0, address);
+    ring_push_word(1'b0, data);
+    ring_wait_sent();
+  endtask
+
+  task automatic ring_read(input logic [7:0] node, input logic [15:0] address, output logic [15:0] data,
+                           output logic answered);
+    logic [47:0] answer;
+    int waited;
+    ring_answers.delete();
+    ring_frame(4'h2, node, address, READ_FILL);
+    answered = 1'b0;
+    waited = 0;
+    while (!answered && waited < 40) begin
+      while (ring_answers.size() > 0 && !answered) begin
+        answer = ring_answers.pop_front();
+        if (answer[47:32] == {4'h2, 4'h0, node} && answer[31:16] == address) begin
+          data = answer[15:0];
+          answered = 1'b1;
+        end
+      end
+      if (!answered) begin
+        @(posedge ring_clk);
+        waited++;
+      end
+    end
+    if (!answered)
+      fail($sformatf("ring read of node %02h address %04h never came back", node, address));
+  endtask
+
+  // TAP: state tracker and tdo_en rule
+  tap_state_t tap_state = TLR;
+
+  function automatic tap_state_t tap_next(input tap_state_t state, input logic tms);
+    case (state)
+      TLR:        return tms ? TLR : RTI;
+      RTI:        return tms ? SELECT_DR : RTI;
+      SELECT_DR:  return tms ? SELECT_IR : CAPTURE_DR;
+      CAPTURE_DR: return tms ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR:   return tms ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR:   return tms ? UPDATE_DR : PAUSE_DR;
+      PAUSE_DR:   return tms ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR:   return tms ? UPDATE_DR : SHIFT_DR;
+      UPDATE_DR:  return tms ? SELECT_DR : RTI;
+      SELECT_IR:  return tms ? TLR : CAPTURE_IR;
+      CAPTURE_IR: return tms ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR:   return tms ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR:   return tms ? UPDATE_IR : PAUSE_IR;
+      PAUSE_IR:   return tms ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR:   return tms ? UPDATE_IR : SHIFT_IR;
+      default:    return tms ? SELECT_DR : RTI;
+    endcase
+  endfunction
+
+  always @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      tap_state <= TLR;
+    end else begin
+      if (tap_tdo_en !== (tap_state == SHIFT_DR || tap_state == SHIFT_IR))
+        fail($sformatf("tap_tdo_en is %b in TAP state %s", tap_tdo_en, tap_state.name()));
+      tap_state <= tap_next(tap_state, tap_tms);
+    end
+  end
+
+  // TAP: tdo may change only while tck is low
+  always @(tap_tdo or tap_tdo_en)
+    if (tck === 1'b1 && trst_n === 1'b1 && tck_running)
+      fail("tap_tdo or tap_tdo_en changed while tck is high");
+
+  task automatic tap_step(input logic tms, input logic tdi, output logic tdo);
+    @(negedge tck);
+    tap_tms <= tms;
+    tap_tdi <= tdi;
+    @(posedge tck);
+    tdo = tap_tdo;
+  endtask
+
+  task automatic tap_idle();
+    logic unused;
+    @(negedge tck);
+    case (tap_state)
+      RTI: ;
+      TLR, UPDATE_DR, UPDATE_IR: tap_step(1'b0, 1'b0, unused);
+      default: begin
+        repeat (5)
+          tap_step(1'b1, 1'b0, unused);
+        tap_step(1'b0, 1'b0, unused);
+      end
+    endcase
+  endtask
+
+  task automatic tap_reset();
+    logic unused;
+    repeat (5)
+      tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_ir(input logic [3:0] code, output logic [3:0] captured);
+    logic unused;
+    tap_idle();
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = 0; i < 4; i++)
+      tap_step(i == 3, code[i], captured[i]);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_dr(input int length, input logic [63:0] data_in, input logic stay_in_update,
+                        output logic [63:0] data_out);
+    logic unused;
+    tap_idle();
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    data_out = '0;
+    for (int i = 0; i < length; i++)
+      tap_step(i == length - 1, data_in[i], data_out[i]);
+    tap_step(1'b1, 1'b0, unused);
+    if (!stay_in_update)
+      tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  // Resets, each released after its length in its own clock
+  task automatic apply_resets(input logic [2:0] which, input int clk_cycles, input int ring_cycles,
+                              input int tck_cycles);
+    #0.05;
+    if (which[0])
+      rst_n = 1'b0;
+    if (which[1])
+      ring_rst_n = 1'b0;
+    if (which[2])
+      trst_n = 1'b0;
+    fork
+      if (which[0]) begin
+        repeat (clk_cycles)
+          @(posedge clk);
+        #(clk_half_ns / 2.0);
+        rst_n = 1'b1;
+      end
+      if (which[1]) begin
+        repeat (ring_cycles)
+          @(posedge ring_clk);
+        #1.3;
+        ring_rst_n = 1'b1;
+      end
+      if (which[2]) begin
+        if (tck_running) begin
+          repeat (tck_cycles)
+            @(posedge tck);
+          #3.1;
+        end else begin
+          #(40.0 * tck_cycles);
+        end
+        trst_n = 1'b1;
+      end
+    join
+  endtask
+
+  // Program execution
+  int pc = 0;
+
+  function automatic logic [63:0] next_word();
+    logic [63:0] word;
+    word = program_words[pc];
+    pc++;
+    return word;
+  endfunction
+
+  task automatic run_program();
+    logic [63:0] word;
+    logic [63:0] tdi_word;
+    logic [63:0] expect_word;
+    logic [63:0] mask_word;
+    logic [63:0] captured;
+    logic [15:0] data;
+    logic [15:0] second;
+    logic [3:0] ir_captured;
+    logic answered;
+    longint waited;
+    longint limit;
+    int tries;
+
+    word = next_word();
+    if (word[63:56] != OP_BEGIN || word[55:0] != PROGRAM_MAGIC) begin
+      fail($sformatf("tests/cases/%s.hex is not a program of this testbench", test_name));
+      finish_run();
+    end
+
+    forever begin
+      word = next_word();
+      if (trace)
+        $display("step %0d: %016h at clk cycle %0d, %0.1f ns", pc - 1, word, cycle, $realtime);
+      case (word[63:56])
+        OP_END:
+          return;
+
+        OP_EST:
+          est_queue.push_back(word);
+
+        OP_COV:
+          cov_queue.push_back(word);
+
+        OP_RING_WRITE:
+          ring_frame(word[43:40] == 4'h0 ? 4'h1 : word[43:40], word[7:0], word[23:8], word[39:24]);
+
+        OP_RING_READ, OP_RING_EITHER: begin
+          second = word[63:56] == OP_RING_EITHER ? next_word() : '0;
+          ring_read(word[7:0], word[23:8], data, answered);
+          if (answered && (data & word[55:40]) != (word[39:24] & word[55:40])
+              && !(word[63:56] == OP_RING_EITHER && (data & word[55:40]) == (second & word[55:40])))
+            fail($sformatf("ring read of %04h gave %04h, expected %04h (mask %04h)", word[23:8], data,
+                           word[39:24], word[55:40]));
+        end
+
+        OP_RING_POLL: begin
+          tries = 0;
+          do begin
+            ring_read(word[7:0], word[23:8], data, answered);
+            tries++;
+          end while (answered && (data & word[55:40]) != word[39:24] && tries < 200);
+          if (answered && (data & word[55:40]) != word[39:24]) begin
+            fail($sformatf("register %04h still reads %04h after %0d polls", word[23:8], data, tries));
+            finish_run();
+          end
+        end
+
+        OP_RING_RAW:
+          ring_tx.push_back(word[17:0]);
+
+        OP_RING_DRAIN:
+          ring_wait_sent();
+
+        OP_WAIT_RING: begin
+          repeat (int'(word[31:0]))
+            @(posedge ring_clk);
+          #0.1;
+        end
+
+        OP_WAIT_TCK:
+          repeat (int'(word[31:0]))
+            @(posedge tck);
+
+        OP_EXPECT: begin
+          expected.push_back(word[32:0]);
+          if (!word[32])
+            mandatory_pending++;
+        end
+
+        OP_SOFTEN: begin
+          foreach (expected[i])
+            expected[i][32] = 1'b1;
+          mandatory_pending = 0;
+        end
+
+        OP_CLEAR: begin
+          logic [32:0] kept [$];
+          foreach (expected[i])
+            if (!expected[i][32])
+              kept.push_back(expected[i]);
+          expected = kept;
+        end
+
+        OP_WAIT_IND: begin
+          waited = 0;
+          limit = longint'(word[31:0]);
+          while (mandatory_pending > 0 && waited < limit) begin
+            @(posedge clk);
+            waited++;
+          end
+          if (mandatory_pending > 0) begin
+            fail($sformatf("%0d expected indications did not come within %0d cycles, next %08h",
+                           mandatory_pending, limit, first_mandatory()));
+            finish_run();
+          end
+        end
+
+        OP_WAIT_STREAM: begin
+          waited = 0;
+          limit = longint'(word[39:8]);
+          while (waited < limit && ((word[0] && (est_open || est_queue.size() > 0 || est_tvalid))
+                                    || (word[1] && (cov_open || cov_queue.size() > 0 || cov_tvalid)))) begin
+            @(posedge clk);
+            waited++;
+          end
+          if (waited >= limit) begin
+            fail($sformatf("streams stalled: estimate beat %0d (tready %b), covariance beat %0d (tready %b)",
+                           est_count, est_tready, cov_count, cov_tready));
+            finish_run();
+          end
+        end
+
+        OP_WAIT_CLK:
+          repeat (int'(word[31:0]))
+            @(posedge clk);
+
+        OP_WAIT_BEATS: begin
+          waited = 0;
+          while ((word[0] ? cov_count : est_count) < longint'(word[39:8]) && waited < 2000000) begin
+            @(posedge clk);
+            waited++;
+          end
+          if (waited >= 2000000) begin
+            fail($sformatf("%s stream never reached beat %0d", word[0] ? "covariance" : "estimate", word[39:8]));
+            finish_run();
+          end
+        end
+
+        OP_LIMIT:
+          if (word[0])
+            cov_limit = longint'(word[39:8]);
+          else
+            est_limit = longint'(word[39:8]);
+
+        OP_RESET:
+          apply_resets(word[2:0], int'(word[15:8]), int'(word[23:16]), int'(word[31:24]));
+
+        OP_MODE: begin
+          est_stall = int'(word[7:0]);
+          cov_stall = int'(word[15:8]);
+          ind_stall = int'(word[23:16]);
+          est_half = word[24];
+          cov_half = word[25];
+          ring_gap = int'(word[39:32]);
+          stability_off = word[40];
+        end
+
+        OP_IND_HOLD:
+          ind_hold = word[0];
+
+        OP_TAP_RESET:
+          tap_reset();
+
+        OP_TAP_IR: begin
+          tap_ir(word[3:0], ir_captured);
+          if ((ir_captured & word[11:8]) != (word[7:4] & word[11:8]))
+            fail($sformatf("IR captured %b, expected %b", ir_captured, word[7:4]));
+        end
+
+        OP_TAP_DR: begin
+          tdi_word = next_word();
+          expect_word = next_word();
+          mask_word = next_word();
+          tap_dr(int'(word[7:0]), tdi_word, word[8], captured);
+          if ((captured & mask_word) != (expect_word & mask_word))
+            fail($sformatf("TAP data register gave %0h, expected %0h (mask %0h)", captured, expect_word, mask_word));
+        end
+
+        OP_TAP_POLL: begin
+          tdi_word = next_word();
+          expect_word = next_word();
+          mask_word = next_word();
+          tries = 0;
+          do begin
+            tap_dr(int'(word[7:0]), tdi_word, 1'b0, captured);
+            tries++;
+          end while ((captured & mask_word) != (expect_word & mask_word) && tries < 200);
+          if ((captured & mask_word) != (expect_word & mask_word)) begin
+            fail($sformatf("TAP status %0h after %0d reads, expected %0h (mask %0h)", captured, tries,
+                           expect_word, mask_word));
+            finish_run();
+          end
+        end
+
+        OP_TCK:
+          tck_running = word[0];
+
+        OP_CLOSED:
+          ports_closed = word[0];
+
+        OP_OPEN: begin
+          repeat (int'(word[31:0])) begin
+            @(posedge clk);
+            if (est_tready !== 1'b1 || cov_tready !== 1'b1) begin
+              fail($sformatf("ports closed without a reset (est_tready %b, cov_tready %b)", est_tready, cov_tready));
+              break;
+            end
+          end
+        end
+
+        OP_FIGURE: begin
+          int slot;
+          string name;
+          slot = int'(word[1:0]);
+          name = slot == 1 ? "symbol_cycles" : slot == 2 ? "symbol_cycles_217" : "symbol_cycles_133";
+          if (slot_count[slot] == 0) begin
+            fail($sformatf("no symbol interval measured for %s", name));
+          end else begin
+            $display("FIGURE %s %0d", name, slot_max[slot]);
+            if (slot_max[slot] > longint'(word[31:8]))
+              fail($sformatf("%s is %0d, above the %0d cycles of lane time", name, slot_max[slot], word[31:8]));
+          end
+        end
+
+        OP_MARK: begin
+          case (word[39:32])
+            8'd1: $display("FIGURE steady_start_ns %0.1f", $realtime);
+            8'd2: $display("FIGURE steady_end_ns %0.1f", $realtime);
+            default: $display("phase %0d at clk cycle %0d, %0.1f ns", word[31:0], cycle, $realtime);
+          endcase
+        end
+
+        default: begin
+          fail($sformatf("unknown program word %016h at %0d", word, pc - 1));
+          finish_run();
+        end
+      endcase
+    end
+  endtask
+
+  function automatic logic [31:0] first_mandatory();
+    foreach (expected[i])
+      if (!expected[i][32])
+        return expected[i][31:0];
+    return '0;
+  endfunction
+
+  // Watchdog
+  initial begin
+    real limit_ms;
+    limit_ms = 20.0;
+    void'($value$plusargs("watchdog_ms=%f", limit_ms));
+    #(limit_ms * 1.0e6);
+    fail("watchdog: the run did not finish in time");
+    finish_run();
+  end
+
+  // Main sequence
+  initial begin
+    for (int slot = 1; slot <= 3; slot++) begin
+      first_beat_cycle[slot] = -1;
+      slot_max[slot] = 0;
+      slot_count[slot] = 0;
+    end
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    void'($urandom(seed));
+    $display("test %s, seed %0d", test_name, seed);
+
+    $readmemh("tests/cases/channel.hex", channel);
+    $readmemh("tests/cases/noise.hex", noise);
+    $readmemh({"tests/cases/", test_name, ".hex"}, program_words);
+
+    run_program();
+    finish_run();
+  end
+
+endmodule
