@@ -580,7 +580,7 @@ module rlm_cov_unit (
   logic [2:0] pair_s3;
   logic [1:0] col_s3;
 
-  c_half_apart: assert property (@(posedge gated_clk) first_s2 |-> (((40'(c_re_s2) <<< 14) & 40'(half_s2)) == 40'd0)
+  c_half_apart: assert property (@(posedge gated_clk) disable iff (!rst_n) first_s2 |-> (((40'(c_re_s2) <<< 14) & 40'(half_s2)) == 40'd0)
                                                           && (((40'(c_im_s2) <<< 14) & 40'(half_s2)) == 40'd0));
 
   assign base_re = first_s2 ? ((40'(c_re_s2) <<< 14) | 40'(half_s2)) : acc_re_q;

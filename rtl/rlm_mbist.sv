@@ -11,6 +11,7 @@ module rlm_mbist (
   input  logic        start_req,
   output logic        start_ack,
   output logic        bist_active,
+  output logic        bist_starting,
   output logic        bist_start,
   input  logic [17:0] collar_done,
   input  logic [17:0] collar_fail,
@@ -46,6 +47,11 @@ module rlm_mbist (
     end
   end
 
+  // A start is taken at the next edge. The port flops see this a cycle ahead,
+  // so no stream beat is accepted at the edge where the functional logic
+  // enters reset.
+  assign bist_starting = start_req_sync && !start_ack && !active;
+
   // Run control
   // Collar done flags still hold the previous result in the cycle of the start
   // pulse, so they are not looked at until the pulse has passed.
@@ -56,7 +62,7 @@ module rlm_mbist (
       active <= 1'b0;
       bist_start <= 1'b0;
       status_done <= 1'b0;
-    end else if (start_req_sync && !start_ack && !active) begin
+    end else if (bist_starting) begin
       active <= 1'b1;
       bist_start <= 1'b1;
       status_done <= 1'b0;
