@@ -1,0 +1,352 @@
+============================
+Cervia-RLM interface
+============================
+
+The block talks to four neighbours. The channel estimator sends estimates and
+covariance on two AXI4-Stream ports, the L1 controller takes indications on a
+valid/ready port, software reaches the registers over the modem's register
+ring, and the tester uses the TAP and the scan ports. This document gives
+everything seen at the ports and registers. The Cervia-RLM specification
+explains what happens inside.
+
+Ports
+=====
+
+Every output comes from a flop, and every input is registered at its pin
+except ``ind_ready``, which decides at the same edge whether the head
+indication leaves. ``tap_tdo`` and ``tap_tdo_en`` come from flops on the
+falling edge of ``tck``. A budget is the external delay at the pin, counted
+from the mean clock arrival at the block's registers. Port drivers are taken
+as BUFx2_ASAP7_75t_L and loads as 5 fF.
+
+===================  ===  =====  ========  =================  ==================================
+Port                 Dir  Width  Clock     Budget             Meaning
+===================  ===  =====  ========  =================  ==================================
+clk                  in   1                                   main clock, 1.47456 GHz
+ring_clk             in   1                                   ring clock, 100 MHz
+tck                  in   1                                   test clock, 25 MHz
+rst_n                in   1      clk       synchronized       clk domain reset, active low
+ring_rst_n           in   1      ring_clk  synchronized       ring domain reset, active low
+trst_n               in   1      tck       asynchronous       TAP reset, active low
+est_tdata            in   192    clk       270 ps, func bist  one RE
+est_tvalid           in   1      clk       270 ps, func bist  beat valid
+est_tlast            in   1      clk       270 ps, func bist  last RE of a symbol
+est_tuser            in   7      clk       270 ps, func bist  carrier and symbol number
+est_tready           out  1      clk       270 ps, func bist  beat accepted
+cov_tdata            in   64     clk       270 ps, func bist  one quarter of an entry
+cov_tvalid           in   1      clk       270 ps, func bist  beat valid
+cov_tlast            in   1      clk       270 ps, func bist  beat 3 of a symbol's last entry
+cov_tuser            in   7      clk       270 ps, func bist  carrier and symbol number
+cov_tready           out  1      clk       270 ps, func bist  beat accepted
+ind_data             out  32     clk       340 ps, func bist  indication word
+ind_valid            out  1      clk       340 ps, func bist  indication valid
+ind_ready            in   1      clk       340 ps, func bist  indication taken
+ring_in_data         in   16     ring_clk  4.5 ns, all modes  ring word from upstream
+ring_in_valid        in   1      ring_clk  4.5 ns, all modes  word valid
+ring_in_sof          in   1      ring_clk  4.5 ns, all modes  word is a frame header
+ring_out_data        out  16     ring_clk  4.5 ns, all modes  ring word to downstream
+ring_out_valid       out  1      ring_clk  4.5 ns, all modes  word valid
+ring_out_sof         out  1      ring_clk  4.5 ns, all modes  word is a frame header
+tap_tms              in   1      tck       20 ns, all modes   test mode select
+tap_tdi              in   1      tck       20 ns, all modes   test data in
+tap_tdo              out  1      tck       20 ns, all modes   test data out, from the falling edge
+tap_tdo_en           out  1      tck       20 ns, all modes   tdo driven (Shift-IR, Shift-DR)
+scan_in              in   16     clk       4.5 ns, shift and  chain inputs
+                                           capture
+scan_en              in   1      clk       4.5 ns, shift and  scan shift enable
+                                           capture
+scan_out             out  16     clk       4.5 ns, shift and  chain outputs
+                                           capture
+===================  ===  =====  ========  =================  ==================================
+
+The output budgets of ``tap_tdo`` and ``tap_tdo_en`` count from the falling
+edge of ``tck`` that launches them, and the tester strobes them at the next
+rising edge. The scan ports are tied off in the RTL and connected when the
+chains are stitched.
+
+Estimate stream
+===============
+
+Each beat is one RE. The estimate h[p][r] of port p (0, 1) and receive
+antenna r (0 to 3) has index i = 4p + r, with I at bits [24i+11:24i] and Q
+at bits [24i+23:24i+12], both 12-bit two's complement.
+
+=============  ===========================================================
+tuser bits     Meaning
+=============  ===========================================================
+[1:0]          carrier, 0 to 2 (3 is consumed and dropped)
+[6:2]          symbol number, counted over every symbol of every carrier
+               modulo 32
+=============  ===========================================================
+
+tuser is taken at the first beat of a symbol and must be equal on all its
+beats. tlast marks the last RE of a symbol. A symbol has 12 x N_PRB REs, at
+most 3,276 (273 PRB). A symbol still open after 3,276 REs is closed there,
+and its further beats up to tlast are accepted and discarded.
+
+``est_tready`` is low while all 1,024 REs or all 8 symbol descriptors of the
+buffer are taken, counting the beats that are still on their way to it, and
+for a cycle after a beat had to wait behind a bank read.
+
+Covariance stream
+=================
+
+Each entry is the 4x4 Hermitian noise covariance R of one pair of PRBs in
+four beats, in the integer units of h squared. A symbol has ceil(N_PRB/2)
+entries, at most 137, and tlast marks beat 3 of its last entry. tuser has
+the layout of the estimate stream, is taken at the first beat of a symbol
+and must be equal on all its beats.
+
+======  ===========  ===========  ===========  ===========
+Beat    [63:48]      [47:32]      [31:16]      [15:0]
+======  ===========  ===========  ===========  ===========
+0       R33          R22          R11          R00
+1       R20.Q        R20.I        R10.Q        R10.I
+2       R30.Q        R30.I        R21.Q        R21.I
+3       R32.Q        R32.I        R31.Q        R31.I
+======  ===========  ===========  ===========  ===========
+
+The diagonal terms are unsigned and the lower terms signed, 16 bits each. A
+diagonal term below 16 is raised to 16. A symbol still open after 137
+entries is closed there, and its further beats up to tlast are accepted and
+discarded. A tlast on beat 0, 1 or 2 ends the entry and the symbol, which
+is then a length fault.
+
+``cov_tready`` is low while the buffer holds more than 252 of its 256
+entries, or while all 8 symbol descriptors are taken, counting a symbol that
+is starting.
+
+Symbol delimiting
+=================
+
+tlast, or the 273-PRB limit, ends a symbol on each stream. After ``rst_n``
+ends, and after BIST, each stream is accepted and discarded up to and
+including its first tlast. Symbols pair by equal symbol number, and the
+older of two unequal heads is dropped. A pair or a symbol that is dropped is
+still consumed, as the specification lists under drops and framing errors,
+so it never stalls a stream. Every dropped pair except one of carrier 3 or a
+disabled carrier sets the framing status.
+
+Indications
+===========
+
+An indication is one 32-bit word on ``ind_data`` with ``ind_valid``, taken
+at a clk edge where ``ind_ready`` is also high. The evaluation filter holds
+up to 8 indications, the one on the port included. An indication generated
+while 8 are held is dropped, even if one leaves at the same edge, and the
+overflow status is set.
+
+==========  ============================================================
+Bits        Meaning
+==========  ============================================================
+[1:0]       carrier
+[3:2]       kind: 01 in-sync, 10 out-of-sync
+[7:4]       zero
+[15:8]      indications generated for the carrier, dropped ones included,
+            modulo 256
+[31:16]     the average that decided, U0.16 (slow for out-of-sync, fast
+            for in-sync)
+==========  ============================================================
+
+A gap in the count of one carrier shows how many indications were lost. The
+counts start from zero after ``rst_n`` and after BIST.
+
+Register ring
+=============
+
+The ring carries 16-bit words with a valid flag and a start-of-frame flag.
+A frame is exactly three words: a header with ``sof`` set, an address and a
+data word. Gaps (words without valid) may fall anywhere in or between
+frames.
+
+==========  ============================================================
+Header      Meaning
+==========  ============================================================
+[15:12]     operation: 1 write, 2 read, any other is forwarded only
+[11:8]      zero
+[7:0]       node address, 8'h10 for this block (parameter ``NODE_ID``)
+==========  ============================================================
+
+Every valid word leaves on ``ring_out_*`` two ring_clk cycles after it
+arrived on ``ring_in_*``, and ``ring_out_sof`` follows ``ring_in_sof``. A
+write to this node takes effect as its data word is forwarded, so a frame
+that follows it reads the new value. A read of this node is answered in the
+pass-through: its data word leaves with the register value in place of the
+word that came in. Frames for other nodes, and unknown operations, pass
+unchanged and have no effect.
+
+A ``sof`` always starts a new frame, and a frame cut short by a ``sof`` is
+forwarded but not acted on. Words after the third and before the next
+``sof`` are forwarded and not decoded. While ``ring_rst_n`` is asserted,
+``ring_out_valid`` and ``ring_out_sof`` are low and incoming words are
+dropped. After it ends, the node neither decodes nor forwards anything until
+the next ``sof``.
+
+Registers
+=========
+
+Addresses and registers are 16-bit. Unused bits read zero, and unlisted
+addresses read zero and ignore writes, as do writes to read-only registers.
+
+=========  =============  ====  ======  ==============================================
+Address    Name           Type  Reset   Meaning
+=========  =============  ====  ======  ==============================================
+0x0000     ID             R     0x524C  block identifier
+0x0001     APPLY          RW    0       write with bit 0 set to apply the carrier
+                                        registers, reads 1 while an apply is in flight
+                                        or waiting
+0x0002     STATUS         R     0       [0] framing, [1] overflow, [2] tables
+                                        blocked, [3] apply busy, [4] table busy
+0x0003     TBL_ADDR       RW    0       [8] table (0 beta, 1 curve), [7:0] word
+0x0004     TBL_WDATA_LO   RW    0       write data [15:0]
+0x0005     TBL_WDATA_HI   RW    0       write data [31:16]
+0x0006     TBL_CMD        RW    0       write 1 to read or 2 to write (other values
+                                        are ignored), reads 1 while the access is in
+                                        flight
+0x0007     TBL_RDATA_LO   R     0       data of the last completed read, [15:0]
+0x0008     TBL_RDATA_HI   R     0       data of the last completed read, [31:16]
+=========  =============  ====  ======  ==============================================
+
+Carrier c (0 to 2) has its registers at 0x0100 + 0x0010 x c. Their reset
+values give a 10 ms indication period at 30 kHz with Qout at 10% and Qin at
+2% BLER.
+
+=======  ============  ======  ==================================================
+Offset   Name          Reset   Meaning
+=======  ============  ======  ==================================================
+0x0      ENABLE        0       [0] carrier enabled
+0x1      NPRB          273     [8:0] expected PRBs, 1 to 273
+0x2      BETA_INDEX    0       [7:0] word of the beta table
+0x3      CURVE         0       [1:0] BLER curve
+0x4      SHIFTS        0x36    [3:0] slow shift, [7:4] fast shift
+0x5      Q_OUT         0x1999  out-of-sync threshold, U0.16
+0x6      Q_IN          0x051F  in-sync threshold, U0.16
+0x7      PERIOD        280     BLERs of the carrier per indication period (0
+                               acts as 1)
+=======  ============  ======  ==================================================
+
+The carrier registers act on the clk side only after an apply. An apply
+copies all three carriers into a snapshot when its request is sent, and the
+clk side loads the snapshot into its shadow configuration at once. The
+framing and overflow bits are sticky in clk and are cleared by an apply,
+unless a new event falls in the same cycle. Tables blocked is set by
+``rst_n`` and when BIST ends, and cleared by an apply. The three STATUS bits
+from clk reach the register through a two-flop synchronizer, so they lag by
+up to three ring_clk cycles.
+
+Table access
+============
+
+The beta and curve tables are reached indirectly. To write a word, software
+writes TBL_ADDR, TBL_WDATA_LO and TBL_WDATA_HI, then 2 to TBL_CMD, and
+polls TBL_CMD until it reads 0. To read, it writes TBL_ADDR, then 1 to
+TBL_CMD, polls TBL_CMD until it reads 0, and reads TBL_RDATA_LO and
+TBL_RDATA_HI. Address, data and command are copied when the command is
+taken, so TBL_ADDR and the data registers may be written again at once.
+
+After reset or BIST, software writes every beta and curve word that its
+carriers use, then writes APPLY.
+
+TAP
+===
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which
+captures 0001. The block has no pads, so it has no boundary register, and
+every unused code selects BYPASS. After ``trst_n``, or in Test-Logic-Reset,
+the instruction is IDCODE and scan mode is off. Data registers shift least
+significant bit first.
+
+===========  ======  ========  ===============================================
+Instruction  Code    DR bits   Data register
+===========  ======  ========  ===============================================
+IDCODE       0001    32        32'h0C5A1001
+BIST_START   0100    1         captures busy, and Update-DR with 1 starts
+                               BIST unless busy
+BIST_STATUS  0101    26        status of the last BIST run, below
+SCAN_CONFIG  0110    1         scan mode, captures its present value
+BYPASS       1111    1         bypass, also every unused code
+===========  ======  ========  ===============================================
+
+================  ===================================================
+BIST_STATUS bits  Meaning
+================  ===================================================
+[0]               busy: a start is pending or BIST is running
+[1]               done
+[2]               pass, no macro failed
+[20:3]            fail map, bit 3 + k for BIST index k
+[25:21]           lowest failing BIST index, 31 when none failed
+================  ===================================================
+
+Bits [25:1] read zero until a run is done. ``rst_n`` clears done.
+
+Concurrent requests
+===================
+
+Where two requests meet on one address or resource, the outcome is as
+follows.
+
+=============================================  ===================================================
+Case                                           Outcome
+=============================================  ===================================================
+table access against a mapping read of the     The mapping read wins and the access takes the
+same table                                     next free cycle of that table. It completes
+                                               within 64 clk cycles of reaching the clk side.
+estimate write against a read of the same      The read wins and the beat waits one cycle.
+bank
+factor write against a factor read             The read wins and the write waits one cycle.
+indication while 8 are held                    The new indication is dropped, its count still
+                                               advances, and overflow is set.
+BIST started during traffic                    The clk functional logic is held in reset with
+                                               its ports closed until BIST ends. Indications
+                                               then stay blocked until an apply, which software
+                                               sends after rewriting the tables.
+BIST start while BIST is busy                  Ignored.
+carrier register written while an apply is in  The apply carries the snapshot taken when it was
+flight                                         sent. The new value goes with the next apply.
+APPLY written while an apply is in flight      Remembered and sent, with a new snapshot, when
+                                               the first completes. Several such writes make
+                                               one apply.
+TBL_CMD written while an access is in flight   Ignored.
+framing or overflow event in the cycle of an   The event wins and the bit stays set.
+apply
+table access or apply during BIST              The handshake completes without effect, and a
+                                               read leaves TBL_RDATA as it was. Software waits
+                                               for BIST to finish first.
+=============================================  ===================================================
+
+Resets
+======
+
+Each reset can be asserted alone at any time, and the clock of its domain
+must run while it is asserted. A clk edge that samples ``rst_n`` low is
+counted as the first below. In scan mode the reset synchronizers are
+bypassed, and the ports close and open at the first edge instead of the
+third.
+
+============  ===================  ==================================================
+Reset         Minimum length       Effect seen at the ports
+============  ===================  ==================================================
+rst_n         8 clk cycles         A handshake can still complete at the first three
+                                   edges. ``est_tready``, ``cov_tready`` and
+                                   ``ind_valid`` are low after the third. The two
+                                   treadys rise again after the third edge that
+                                   samples ``rst_n`` high, so the first beat can be
+                                   taken at the fourth. The indication FIFO,
+                                   averages, counts and sticky status clear, the
+                                   tables are blocked and every carrier is disabled
+                                   until an apply. Each stream is discarded through
+                                   its first tlast. The ring registers and the
+                                   tables keep their contents.
+ring_rst_n    8 ring_clk cycles    Ring words are dropped and the registers return
+                                   to their reset values. The clk side goes on with
+                                   the last applied configuration. Nothing is
+                                   decoded or forwarded until the next ``sof``.
+trst_n        one tck period       The TAP goes to Test-Logic-Reset with IDCODE
+                                   selected and scan mode off, also with ``tck``
+                                   stopped. A BIST run in progress completes.
+============  ===================  ==================================================
+
+A reset on one side of an apply, a table access or a BIST start never
+repeats it or starts one of its own. One that falls in the middle may leave
+it done or not done. A table read cut by ``rst_n`` may leave TBL_RDATA as it
+was.

@@ -1,0 +1,599 @@
+==========================
+Cervia-RLM specification
+==========================
+
+Cervia-RLM is the radio link monitor of our 5G handset modem. The channel
+estimator next to it sends a channel estimate for every resource element (RE)
+and a noise covariance for every pair of PRBs. From these we compute the
+post-MMSE SINR of both ports on every RE, fold the SINRs of a symbol into one
+effective SINR, read a hypothetical PDCCH BLER from a calibrated curve, and
+filter that BLER into in-sync and out-of-sync indications for the L1
+controller. One monitor serves up to three carriers.
+
+The block is flat ASAP7 at 1.47456 GHz (48 times the 30.72 MHz sample rate),
+about 80,000 cells with 18 SRAM macros, full scan, memory BIST and an IEEE
+1149.1 TAP. Software configures it over the modem's 16-bit register ring.
+Everything seen at the ports and registers is specified in the Cervia-RLM
+interface document, and the review findings that shaped the design are kept
+in the Cervia-RLM design review.
+
+Units
+=====
+
+Every unit is one hand-written SystemVerilog module. The number of SINR lanes
+is the top-level parameter ``LANES`` (3 planned, 1 to 4 accepted).
+
+==================  ==============  ==============================================  ============
+Module              Clock           Function                                        Cells (est.)
+==================  ==============  ==============================================  ============
+rlm                 all             top, wiring only
+rlm_est_buffer      clk             estimate pins, writer, 4 banks, descriptors     6,000
+rlm_cov_buffer      clk             covariance pins, raw and factored buffers       2,000
+rlm_cov_unit        clk             inverse Cholesky factor of one entry            10,000
+rlm_dispatch        clk             pairing, tags, read slots, result merge         2,000
+rlm_sinr_lane       clk             whitening, Gram terms, SINR of both ports       17,000 each
+rlm_mapping         clk             exp, accumulator, log, dB, curve lookup         5,000
+rlm_eval_filter     clk             per-carrier filters, thresholds, FIFO           2,500
+rlm_ring_node       ring_clk        ring protocol and pass-through                  800
+rlm_regfile         ring_clk, clk   registers, shadow configuration, table access   2,500
+rlm_tap             tck             IEEE 1149.1 controller and data registers       500
+rlm_mbist           clk             March C- controller and status, with the        8,000
+                                    18 collars
+==================  ==============  ==============================================  ============
+
+The wrappers are ``rlm_sram_256x64``, ``rlm_sram_256x128`` and
+``rlm_sram_256x32`` (macro and BIST collar ``rlm_mbist_collar``),
+``rlm_clock_gate``, ``rlm_sync`` and ``rlm_reset_sync``. The total is about
+89,000 cells at ``LANES`` = 3 and 107,000 at 4, with some 1,500 hold buffers
+on macro inputs still to come. The first synthesis replaces these figures,
+and ``LANES`` is then set to 3 or 4, whichever gives the count nearer 80,000.
+
+Data flow
+=========
+
+Symbols and streams
+-------------------
+
+A symbol of one carrier arrives as 12 x N_PRB REs on the estimate stream
+and ceil(N_PRB/2) covariance entries on the covariance stream, one entry for
+each pair of PRBs. An RE is one 192-bit beat holding the eight complex
+estimates h[p][r] (port p = 0, 1, receive antenna r = 0 to 3). An entry is
+the 4x4 Hermitian noise covariance R of its PRB pair in four 64-bit beats.
+Both streams end a symbol with tlast and carry in tuser the carrier (0 to 2,
+or 3 for none) and a 5-bit symbol number that the estimator counts over
+every symbol of every carrier. A symbol also ends at the 273-PRB limit of
+3,276 REs or 137 entries, and the rest of it up to its tlast is discarded.
+A covariance tlast on beat 0, 1 or 2 ends the entry and the symbol there.
+
+After ``rst_n`` ends, and after BIST, each stream is discarded up to and
+including its first tlast, because the reset may have ended in the middle of
+a symbol.
+
+Both writers store every symbol whatever its carrier, and the covariance unit
+factors every entry. Each writer keeps a queue of 8 symbol descriptors
+(symbol number, carrier, start, length, overlong). A descriptor is freed when
+the dispatcher has finished with its symbol. The tready pin flops fall early
+enough to leave room for the beats already on their way, which the interface
+document gives as limits.
+
+Pairing by symbol number
+------------------------
+
+The dispatcher compares the oldest unpaired symbol of each stream as soon as
+both have begun. Equal symbol numbers pair. Otherwise the older of the two
+is consumed and dropped with a framing error, and the newer one is compared
+again with the next symbol of the other stream. Age comes from the 5-bit
+difference d = (estimate number - covariance number) mod 32 read as a signed
+number, so a negative d (16 to 31 unsigned) means the estimate symbol is
+older.
+
+For example, if the estimator loses covariance symbol 7 of a run, estimate
+symbol 7 meets covariance symbol 8 (d = -1). Estimate symbol 7 is dropped
+with a framing error, and symbol 8 pairs normally on both streams.
+
+Behind the pair in progress the dispatcher holds at most one more pair or
+drop, so it compares the next heads only when that place is free.
+
+Tags
+----
+
+When it pairs two symbols, the dispatcher reads the clk-side shadow
+configuration of their carrier once and forms the pair's tag
+(``re_tag_t``: carrier, beta index, curve, last, drop) and its expected
+length of 12 x N_PRB REs. The tag travels with every RE of the pair through
+a lane to the mapping unit. An apply therefore takes effect from a pair
+boundary on every unit at once, however far the covariance stream runs ahead.
+An apply that reaches the clk side before the first beat of the later of the
+two symbols always reaches the pair. One that arrives after that may or may
+not, depending on whether the pair has been formed yet.
+
+Drops and framing errors
+------------------------
+
+Every symbol is consumed, so a bad stream can neither stall the block nor
+shift later symbols. A pair whose carrier is enabled and whose numbers and
+carriers match goes through the lanes before its lengths are known. If it
+then shows a length fault, the mapping unit discards its result and the
+framing error is raised as its last RE leaves the dispatcher. The length
+faults are:
+
+* either stream reached the 273-PRB limit before its tlast,
+* the covariance tlast came on beat 0, 1 or 2 of an entry,
+* the number of entries differs from ceil(REs/24),
+* the number of REs differs from 12 x N_PRB of the carrier.
+
+=========================================================  ============  =========  =============
+Case                                                       Lane work     BLER       Framing error
+=========================================================  ============  =========  =============
+numbers and carriers equal, enabled, no length fault        yes           yes        no
+the same with a length fault                               yes           no         yes
+numbers equal, carrier 3 or a disabled carrier             no            no         no
+numbers equal, carriers differ                             no            no         yes
+numbers differ (the older symbol alone is dropped)         no            no         yes
+=========================================================  ============  =========  =============
+
+A disabled carrier or carrier 3 is not checked for length.
+
+Processing
+----------
+
+1. The estimate writer stores each RE in a circular buffer of 1,024 REs in
+   four banks. The lanes read a symbol RE by RE behind the writer, so a
+   short tail costs no cycles.
+2. The covariance writer stores raw entries in a circular buffer of 256
+   entries. The covariance unit turns each entry into W = L^-1, the inverse
+   of its lower Cholesky factor (R = L L^H), and writes it to the factored
+   buffer at the same index. A raw entry is freed only after the lanes have
+   taken the factor of the following PRB pair, so the covariance stream can
+   run about 252 entries (1.8 symbols of 273 PRB) ahead of the lanes.
+3. The dispatcher gives RE k of a pair to lane k mod ``LANES`` in that lane's
+   read slot, with the factor of PRB pair floor(k/24).
+4. Each lane whitens both port vectors (y_p = W h_p) and returns, for both
+   ports, SINR_p = \|y_p\|^2 - \|y_p^H y_q\|^2 / (1 + \|y_q\|^2), where q is
+   the other port. This equals det(G)/G_qq - 1 for G = I + Y^H Y.
+5. The mapping unit sums exp(-SINR/beta) over every RE and both ports of the
+   pair, forms SINR_eff = -beta ln(sum/count), converts it to dB and reads the
+   BLER from the carrier's curve.
+6. The evaluation filter keeps a slow and a fast average of the BLER for each
+   carrier. Every indication period it sends out-of-sync when the slow average
+   is above Qout, or else in-sync when the fast average is below Qin. When
+   both are due, out-of-sync alone is sent.
+
+Number formats
+==============
+
+The bit positions of the stream beats, registers and indication word are
+given in the interface document. Values are scaled as below. The exact
+rounding of every step is that of the bit-exact reference model, which the
+RTL must match bit for bit.
+
+===============  =========================  ===================================================
+Quantity         Format                     Notes
+===============  =========================  ===================================================
+h                12-bit signed integer      the unit of every other quantity
+R                integer, (h LSB)^2         diagonal unsigned 16 bits (raised to 16 when
+                                            lower), lower terms signed 16-bit I and Q
+W = L^-1         signed 16 bits, W x 2^16   range -0.5 to 0.49998, saturating, with a
+                                            real diagonal
+SINR             unsigned U10.10            value = integer / 1024, saturating at 2^20 - 1,
+                                            a negative result reads 0
+beta             unsigned U8.8              beta table word bits [15:0]
+1/beta           unsigned U2.14             beta table word bits [31:16]
+exp term         Q1.11                      1.0 = 2,048
+term sum         24 bits                    split into two 12-bit halves
+BLER             unsigned U0.16             curve points and results
+averages         U0.16 with 12 guard bits   the decision uses the top 16 bits
+Qout, Qin        unsigned U0.16
+===============  =========================  ===================================================
+
+Because R is given in the integer units of h, the whitened vectors y_p have
+unit noise power, and W is the factor of R itself. The factored entry holds
+16 values, value k at bits [16k+15:16k]: k = 0 to 3 are W00, W11, W22 and
+W33, and k = 4 to 15 are the real and imaginary parts of W10, W20, W21,
+W30, W31 and W32 in that order, real part first.
+
+The covariance unit raises every Cholesky pivot to at least the larger of 4
+and R_jj/256 of its own column, so a singular or indefinite R, which a bad
+stream can send, still gives a bounded W. For ordinary noise covariances the
+floor is rarely active (see the fixed-point error below).
+
+The terms are Q1.11 because the 24-bit sum must hold 2 x 3,276 = 6,552 terms
+of 1.0 (13,418,496 against 16,777,216). The price is that every SINR above
+8.3 beta gives a term that rounds to zero. The curve for curve index c has
+its point n (0 to 63) at address 64c + n for SINR_eff = -20 dB + 0.5 dB x
+n, and the BLER between two points is interpolated linearly. The end points
+stand in where the position is undefined:
+
+* a zero sum reads point 63,
+* a beta of zero, or a mean term of 1.0 (SINR_eff of zero), reads point 0,
+* an SINR_eff below -20 dB reads point 0 and one at or above 11.5 dB
+  reads point 63.
+
+Each BLER of an enabled carrier updates its averages:
+slow = slow + ((bler - slow) >>> slow_shift), rounded, and likewise fast
+with fast_shift. The first BLER after a reset, or after the carrier is
+enabled, loads both averages directly, as does a shift of zero. While the
+tables are blocked, BLERs are ignored and the averages and counts stand
+still.
+
+Pipeline and lane schedule
+==========================
+
+The dispatcher runs a frame of 12 clk cycles. Each lane takes one RE per
+frame, lane j in the cycle j x 12 / ``LANES`` of the frame, so the read
+slots are spread evenly.
+
+======  ===================  ====================
+LANES   Read slots (cycle)   REs per frame
+======  ===================  ====================
+1       0                    1
+2       0, 6                 2
+3       0, 4, 8              3
+4       0, 3, 6, 9           4
+======  ===================  ====================
+
+RE address a of the estimate buffer lies in bank {a[9], a[0]} at word
+a[8:1], so consecutive REs alternate between two banks. In its slot the
+dispatcher reads the RE's bank. The macro output is registered next to the
+bank, and in the following cycle it passes the four-way bank multiplexer into
+the operand register, so no cycle holds both the 218 ps macro access and the
+multiplexer. The RE and its factor reach the lane a fixed number of cycles
+after the slot. If the writer
+wants the bank that a read is using, the read wins and the beat waits one
+cycle in a skid register. Reads come at least three cycles apart, so the
+skid always drains in the next cycle.
+
+RE k of a pair is issued only when RE k + 1 has been written or the symbol is
+closed, so the last RE is known to be last when it leaves. The last RE also
+waits for the covariance symbol to close. The factor of each PRB pair is read
+from the factored buffer once and held for its 24 REs.
+
+A lane walks a fixed 29-cycle schedule for each RE, with every resource busy
+for at most 12 of those cycles, so REs follow each other every 12 cycles
+without stalls. Multipliers are two-stage, and each reciprocal is a table plus
+one Newton step over several stages. Lanes have equal latency and are issued
+in distinct cycles, so their results are merged in RE order into one stream
+for the mapping unit without arbitration.
+
+The mapping accumulator is split into two 12-bit halves with a registered
+carry between them, resolved when the pair closes, so its loop is a 12-bit
+add. The logarithms, the dB conversion and the curve lookup of one pair run
+while the next pair is summed.
+
+Throughput
+==========
+
+With ``LANES`` lanes each taking one RE every 12 cycles, a symbol of N_PRB
+PRBs takes 12 x 12 x N_PRB / ``LANES`` cycles. At ``LANES`` = 3, a 273-PRB
+symbol of 3,276 REs takes 3,276 x 12 / 3 = 13,104 cycles (8.89 us). Three
+carriers take 39,312 cycles. A 30 kHz symbol lasts 1,096 samples at 30.72
+MHz, which is 52,608 clk cycles, so three lanes leave 13,296 cycles (25%)
+to spare.
+
+======  ==========================  ====================  ===========
+LANES   Cycles, one 273-PRB symbol  Three carriers        Fits 52,608
+======  ==========================  ====================  ===========
+1       39,312                      117,936               no
+2       19,656                      58,968                no
+3       13,104                      39,312                yes
+4       9,828                       29,484                yes
+======  ==========================  ====================  ===========
+
+In practice ``LANES`` is therefore 3 or 4. The covariance unit must keep up
+with the lanes. A 273-PRB symbol has 137 entries in 13,104 cycles, one entry
+every 95 cycles at ``LANES`` = 3 and one every 71 at ``LANES`` = 4. The unit
+was specified for one entry every 64 cycles and takes 55.
+
+The dispatcher moves from one pair to the next without draining the lanes, so
+the steady state is exactly 13,104 cycles per 273-PRB symbol at ``LANES`` =
+3, as long as the estimator keeps at least one RE ahead of the lanes and the
+covariance stream keeps one entry ahead.
+
+The testbench reports this as the figure ``symbol_cycles``: the largest
+number of clk cycles between the first accepted estimate beats of two
+consecutive 273-PRB symbols in steady state. The limit is 13,104 at
+``LANES`` = 3. The same measure on 217-PRB and 133-PRB symbols from a
+half-rate source must stay within their lane times of 10,416 and 6,384
+cycles.
+
+Memories
+========
+
+Every macro sits in a wrapper with its BIST collar, which takes the macro's
+inputs while BIST is active. The macro views are typical-only, so every
+figure resting on them is an estimate, and sign-off derates them by 10%.
+
+=====  ====================  ===============  =====  ================================================
+Index  Use                   Macro            Count  Organisation and addressing
+=====  ====================  ===============  =====  ================================================
+0-11   estimate banks        fakeram_256x64   12     4 banks of 3 macros side by side (192 bits).
+                             16.72 x 42 um           Macro index = 3 x bank + column, and column c
+                                                     holds bits [64c+63:64c]. RE address a is in
+                                                     bank {a[9], a[0]} at word a[8:1].
+12-13  covariance, raw       fakeram_256x128  2      entry i at word i, macro 12 holds bits
+                             16.72 x 84 um           [127:0] (beats 0 and 1)
+14-15  covariance, factored  fakeram_256x128  2      W of raw entry i at word i, macro 14 holds
+                                                     bits [127:0]
+16     beta table            fakeram7_256x32  1      word b holds beta and 1/beta of beta index b
+                             8.36 x 42 um
+17     BLER curves           fakeram7_256x32  1      curve c, point n at word 64c + n
+=====  ====================  ===============  =====  ================================================
+
+The index is the BIST index. It orders the fail map and names the first
+failing macro in the BIST status. The macros cover 14,747 um2.
+
+Each bank is shared by one writer and the dispatcher's reads, the factored
+buffer by the covariance unit's writes and the dispatcher's reads (the read
+wins and the write waits in its register), and the two tables by the mapping
+unit and the ring's table access (the mapping reads win).
+
+Clocking
+========
+
+=========  =====================================  ==========================================
+Clock      Period                                 Domain
+=========  =====================================  ==========================================
+clk        678 ps in func and bist, 10 ns in      datapath, memories, BIST, clk side of the
+           shift and capture                      register file
+ring_clk   10 ns in every mode                    ring node, register file
+tck        40 ns in every mode                    TAP
+=========  =====================================  ==========================================
+
+The three clocks are asynchronous to each other. Setup uncertainty is 20 ps
+and hold uncertainty 8 ps on every clock, with 5% OCV. Setup and hold are
+checked at SS (0.63 V, 100 C), and hold also at FF (0.77 V, 0 C).
+
+Clock gates (``rlm_clock_gate``) sit on each lane, the covariance unit, the
+mapping unit and every BIST collar. Each gate is also enabled while its
+domain is in reset, so that the synchronous clear reaches the flops behind
+it, and it is open while ``scan_en`` is high. The SRAM clock pins hang on the
+register tree. The clock enters on the south edge at the middle of the band
+that holds the lanes.
+
+Signals cross between the domains in the places listed below. The handshakes
+are four-phase level requests and acknowledges with held data. The sender
+raises its request only while the synchronized acknowledge is low and holds
+the data until the acknowledge falls again. The receiver acts once when it
+sees the synchronized request high with its acknowledge low, raises the
+acknowledge, and drops it when the request falls. The synchronizers
+(``rlm_sync``) are two flops without reset. The paths from held data to the
+receiver are bounded to one clk period.
+
+==========  ===================================  ==========================================
+From, to    What                                 How
+==========  ===================================  ==========================================
+ring, clk   configuration apply                  four-phase, held snapshot of the carrier
+                                                 registers
+ring, clk   table access                         four-phase, held address, data and command.
+                                                 clk holds the acknowledge until the access
+                                                 is done, and holds the read data.
+tck, clk    BIST start                           four-phase
+clk, tck    BIST status                          held data, read only while the synchronized
+                                                 done is high
+clk, tck    BIST acknowledge and active          levels through ``rlm_sync``
+clk, ring   framing, overflow, tables blocked    levels through ``rlm_sync``
+tck, clk    scan mode                            static in every mode
+==========  ===================================  ==========================================
+
+Resets
+======
+
+Each domain has its own reset. ``rst_n`` and ``ring_rst_n`` are sampled by
+``rlm_reset_sync`` in their own clock, so both assertion and release are
+synchronous. The synchronizer has two flops and a third that delays the
+domain reset by one more cycle. Its early output, after the second flop,
+clears the pin flops of ``est_tready``, ``cov_tready`` and ``ind_valid`` one
+cycle before the rest of the domain sees the reset. No port therefore
+completes a handshake at a clk edge at which the logic behind it samples its
+reset asserted. In scan mode the synchronizer is bypassed. ``trst_n`` clears
+the TAP flops asynchronously and works with ``tck`` stopped.
+
+Every flop has a synchronous reset or none, except the TAP flops, because
+ASAP7 has no scan flop with an asynchronous reset. Flops without reset hold
+data that a cleared valid bit or state qualifies, and the held data of the
+crossings stays out of the sender's reset.
+
+While a receiver is in reset its acknowledge follows the synchronized
+request, so a request that is still high when the reset ends counts as
+served. A reset on either side of a crossing therefore never creates or
+repeats an action, and no reset needs another domain's clock to run. A reset
+on the receiving side in the middle of an action may leave that action done
+or not done (a table write, for example), but never half done.
+
+========================  ==================================  ===============================
+Reset asserted alone      Clears                              Survives
+========================  ==================================  ===============================
+``rst_n``                 every clk flop: buffers and         ring registers, TAP, macro
+                          descriptors, dispatcher, lanes,     contents (tables included)
+                          mapping, filters, indication
+                          counts and FIFO, sticky status,
+                          shadow configuration (carriers
+                          disabled), BIST controller and
+                          status. It sets tables blocked.
+``ring_rst_n``            ring node, ring registers, ring     clk shadow configuration and
+                          side of both crossings              traffic, TAP
+``trst_n``                TAP state, IR (IDCODE), scan mode,  a BIST run in progress and its
+                          BIST request                        status in clk
+a BIST run                what ``rst_n`` clears, except the   ring registers, TAP, BIST
+                          BIST controller, its status and     controller and status
+                          the collars. The macros are
+                          overwritten.
+========================  ==================================  ===============================
+
+Because ``rst_n`` and BIST disable every carrier and block the tables, no
+indication is sent after them until software applies a configuration. The
+clk side of the register file is held with the rest of the functional logic,
+so an apply or a table access that reaches clk during BIST completes its
+handshake without effect.
+
+==============  ==================  ================================================
+Reset           Minimum length      Reason
+==============  ==================  ================================================
+``rst_n``       8 clk cycles        three synchronizer flops and the clearing edge,
+                                    then the receivers' acknowledges following their
+                                    synchronized requests, with margin
+``ring_rst_n``  8 ring_clk cycles   the same scheme in ring_clk
+``trst_n``      one tck period      asynchronous clear, also with tck stopped
+==============  ==================  ================================================
+
+The clock of a domain must run during its synchronous reset.
+
+Modes
+=====
+
+=========  =========  =========  ===========  ==========  ============================
+Mode       clk        scan_en    scan mode    BIST        What is timed
+=========  =========  =========  ===========  ==========  ============================
+func       678 ps     0          0            off         functional paths
+bist       678 ps     0          0            on          collars and macros at speed
+shift      10 ns      1          1            off         chains and lockup latches
+capture    10 ns      0          1            off         stuck-at capture
+=========  =========  =========  ===========  ==========  ============================
+
+Scan mode comes from the TAP's SCAN_CONFIG register and drives the buffer
+``u_scan_mode_buf`` in ``rlm_tap``. BIST active comes from the BIST
+controller and drives ``u_bist_active_buf`` in ``rlm_mbist``. The
+constraints set case analysis on the output pins of these two buffers and on
+``scan_en``.
+
+In shift, clk and ring_clk come from the tester in phase at 10 ns and are
+timed together, and lockup latches carry the chains across the two domains.
+In capture only one of clk and ring_clk is pulsed in each capture cycle, and
+the constraints treat them as asynchronous, because the two clocks enter on
+separate pins and trees whose skew the block cannot hold.
+
+BIST is started through the TAP. While it runs, the clk functional logic is
+held in reset with its ports closed (``est_tready``, ``cov_tready`` and
+``ind_valid`` low), so a BIST started during traffic loses the symbols in
+flight but never mixes March patterns into results. March C- leaves every
+macro cleared, so when BIST ends the tables are marked blocked. While they
+are blocked no indication is sent, and the next apply unblocks them. Software
+must therefore rewrite the beta and curve tables before that apply.
+
+Floorplan and power grid
+========================
+
+The outline is an L: a 6:5 rectangle W x H with its north-east corner, 0.35
+W by 0.4 H, notched for the channel estimator. The estimate stream enters on
+the notch's west inner edge and the covariance stream on its south inner
+edge. Indications, the ring, clk, ring_clk and the clk-domain resets use the
+south edge, and the TAP, scan ports, tck and ``trst_n`` the west edge.
+
+The size follows from the starting utilization of 63%. With about 12,000 um2
+of standard cells and 14,747 um2 of macros, the core needs 26,750 / 0.63 =
+42,500 um2. The L covers 1 - 0.35 x 0.4 = 0.86 of its rectangle, so W x 5W/6
+x 0.86 = 42,500 gives W = 243 um and H = 203 um, with a notch of 85 x 81 um.
+These figures are estimates until the first synthesis gives the cell area,
+and the flow's run record gives the outline that was built.
+
+================================  ==========================================================
+Region                            Holds
+================================  ==========================================================
+north-west arm, against the       the 12 estimate macros in 6 columns by 2 rows, estimate
+north edge and the notch          pins on the notch's west edge, input and write registers
+                                  and bank output registers in the pin channels
+south-east, under the notch       raw covariance pair against the east edge, the covariance
+                                  unit, factored pair at or just west of the inner corner,
+                                  covariance pins on the notch's south edge
+centre band, below the banks      the lanes side by side, the dispatcher on their north side
+south-west, on the south edge     mapping, evaluation filter and FIFO, ring node, register
+                                  file, beta and curve macros
+west edge                         TAP, BIST controller, scan ports
+================================  ==========================================================
+
+The kit macros have every pin on one edge (M4, 0.288 um pitch), so macros
+are placed R0 or MY only and are fixed before placement, with a 2 um halo. Two macros face each other across a shared pin
+channel of at least 10 um, with their pinless sides against the core edge or
+the next pair, and a macro that meets the core edge is flush with it. A pair
+is then 2 x 16.72 + 10 = 43.4 um wide. The two covariance pairs take 86.9
+um against a notch 85.2 um wide, so the factored pair reaches about 2 um west
+of the inner corner. Back to back against the east edge, the same pairs would
+put 267 pins against the core boundary and need 96.9 um. The estimate array
+is three pairs wide (130 um of the arm's 158 um) and 84 um tall, and since
+0.4 H is 81.2 um its lower row reaches about 3 um into the band below the
+arm, which is open core. Each pair of columns holds one 64-bit slice of all
+four banks, banks 0 and 1 in the top row, so the slice's write register and
+bank output registers sit in its channel. A strip along the notch's west
+edge is kept for the input register at the estimate pins. The beta and curve
+macros face each other across one channel in the south-west corner. The pin
+channels are held to half density, so that global routing does not overflow
+at their mouths.
+
+Signals route on M1 to M7. The grid uses rails on M1 and M2 along the rows,
+M5 and M6 straps over logic and macros (picking up the macro supply pins on
+M4), and M8 and M9 straps fed by bumps on a 50 um pitch over
+the whole L, VDD and VSS in a checkerboard. Bumps of one rail are then 70 um
+apart on the diagonal.
+
+IR budget
+=========
+
+Static IR drop must stay within 3% per rail at 1.25 times peak power. Drop
+scales with current, so the limit is 2.4% per rail at peak. The block is one
+level and takes the whole budget.
+
+Peak power is the higher of two cases: three lanes streaming, and BIST on
+all 18 macros at once. For the macros we count 2.0, 3.5 and 1.2 mW per
+256x64, 256x128 and 256x32 macro, so BIST on all of them draws 12 x 2.0 + 4
+x 3.5 + 2 x 1.2 = 40.4 mW in the macros, plus the collars and controller.
+
+The kit's SRAM Liberty already gives about 4.1 mW for a macro clocked every
+cycle (1.345 pJ an edge and 129 uW leakage), so sign-off's power from the
+streaming workload normally exceeds the peak above. Macro power is therefore
+not added on top. A project script compares sign-off's workload power with
+the peak worked out from these macro figures, and the sign-off configuration
+adds macro power only where the workload falls short.
+
+Test
+====
+
+Every flop of clk and ring_clk is scanned, in 16 chains whose lengths differ
+by one flop at most. The chains are stitched in placement order along a path
+through the L, so that no chain crosses the inner corner twice, and the
+project's chain check lists every hop longer than 30 um. A lockup latch
+(DLLx1) sits wherever a chain passes from one clock to the other, and no
+chain ends on a synchronizer's first stage. The TAP flops are not scanned,
+because they hold the scan configuration during shift and capture.
+``scan_en`` has its own buffer tree, every clock gate takes ``scan_en`` on
+its test input, and the reset synchronizers are bypassed in scan mode.
+
+BIST runs March C- on all 18 macros in parallel at full clock, one operation
+a cycle, with solid backgrounds:
+up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0).
+That is 10 x 256 = 2,560 operations. Each collar generates its own addresses
+and data, registers the read data before comparing it, and keeps a sticky
+fail flag until the next start. The status gives done, pass, an 18-bit fail
+map in BIST index order and the lowest failing index (31 when none failed).
+A start request while BIST runs is ignored, and ``rst_n`` ends a run
+without a result.
+
+The TAP starts BIST, reads its status and sets scan mode. Its instructions
+and data registers are given in the interface document.
+
+Fixed-point error
+=================
+
+The bit-exact model of each unit was run against a double-precision
+reference on random cases. SINR results are compared where the reference lies
+between -10 and 30 dB, below the U10.10 ceiling.
+
+=====================  ==========================================  ==========================
+Unit                   Cases                                       Error against double
+=====================  ==========================================  ==========================
+covariance unit        5,000 entries, noise 16 to 60,000 LSB^2,    W: 12.2 LSB of 2^-16 at
+                       diagonal spread 3 dB, correlation up to     most, 0.60 rms. SINR from
+                       0.9, half of them sample covariances        that W: 0.119 dB at most,
+                                                                   0.0026 dB rms
+lane                   20,000 REs, SINR -10 to 30 dB, Rayleigh     0.039 dB at most,
+                       channel, noise 64 to 1,600 LSB^2            0.0039 dB rms
+mapping                2,000 symbols of 1 to 273 PRB, beta 1 to    SINR_eff: 0.084 dB at most,
+                       8, four curves, mean SINR -15 to 15 dB      0.016 dB at the 99th
+                                                                   percentile. BLER: 111 LSB
+                                                                   of U0.16 (0.17%) at most,
+                                                                   4.3 LSB mean
+=====================  ==========================================  ==========================
+
+The covariance unit's error is that of rounding W to its format. The pivot
+floor was active in 21 of the 5,000 entries, where it moved the SINR by up
+to 1.9 dB (0.05 dB rms over all entries). The figures come from seed 1 of
+each model's own error run.
