@@ -78,7 +78,8 @@
       "+test=review",
       "+test=rate",
       "+test=bist",
-      "+test=stuck +stuck=u_raw_high:77"
+      "+test=stuck +stuck=u_raw_high:77",
+      "+test=extremes"
     ]
   },
   "spec": "doc/spec.rst",

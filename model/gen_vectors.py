@@ -54,12 +54,22 @@ OP_CLEAR = 0x1B
 OP_WAIT_RING = 0x1C
 OP_WAIT_TCK = 0x1D
 OP_SOFTEN = 0x1E
+OP_TAP_SEQUENCE = 0x1F
 OP_BEGIN = 0x20
 PROGRAM_MAGIC = 0x524C4D_0001_0000
 
 CHANNEL_WORDS = 4096
 NOISE_LEVELS = 32
 NOISE_PER_LEVEL = 64
+
+# A deep fade in the channel table, outside the words of the R2 symbols: twelve REs without signal, then 24
+# about 40 dB down
+FADE_START = 3300
+FADE_ZERO = 12
+FADE_LOW = 24
+
+# Noise level 1 holds the covariance unit's edge entries instead
+EDGE_LEVEL = 1
 
 # Registers
 NODE = 0x10
@@ -107,6 +117,14 @@ RST_CYCLES = 8
 RING_RST_CYCLES = 8
 TRST_CYCLES = 1
 
+# The ramp curve of the extremes run
+RAMP_TOP = 0xF000
+RAMP_STEP = 0x3C0
+
+# Curve position at which log2(SINR_eff) saturates
+Z_SATURATED = ((mapping.POSITION_OFFSET << mapping.POSITION_FRACTION)
+               + ((mapping.Z_MAX * mapping.GAIN_Q + (1 << 11)) >> 12))
+
 # Lane time of one RE at three lanes, the planned minimum
 CYCLES_PER_RE = 4
 MARCH_CYCLES = 2560
@@ -115,12 +133,16 @@ MARCH_CYCLES = 2560
 # Test data
 
 def make_channel(rng):
-    """Estimates with a Rayleigh spread per RE and a slow fade of +-6 dB along the table."""
+    """Estimates with a Rayleigh spread per RE and a slow fade of +-6 dB along the table, and one deep fade."""
     fade = np.cumsum(rng.normal(0.0, 0.4, CHANNEL_WORDS))
     fade = 6.0 * fade / np.max(np.abs(fade))
     words = []
     for index in range(CHANNEL_WORDS):
         scale = 40.0 * 10.0 ** (fade[index] / 20.0)
+        if FADE_START <= index < FADE_START + FADE_ZERO:
+            scale = 0.0
+        elif FADE_START + FADE_ZERO <= index < FADE_START + FADE_ZERO + FADE_LOW:
+            scale *= 0.01
         h = [[None] * 4 for _ in range(2)]
         for port in range(2):
             for rx in range(4):
@@ -145,6 +167,12 @@ def make_noise(rng):
             entries.append(cov_unit.quantize_matrix(scale[:, None] * c * scale[None, :]))
     # The first entry of the lowest level has diagonal terms below the clamp
     entries[0] = cov_unit.pack_entry([3, 9, 15, 0], [(1, -1), (0, 2), (-1, 0), (0, 0), (1, 1), (0, -1)])
+    # Most of one level holds entries at the limits of the format: clamped, saturated, singular and strongly
+    # correlated R, both negative ones, and every fourth bin of the reciprocal square root table
+    edges = cov_unit.edge_entries()
+    special = edges[:29] + edges[-2:] + edges[29:-2][::4]
+    base = EDGE_LEVEL * NOISE_PER_LEVEL
+    entries[base:base + len(special)] = special
     return entries
 
 
@@ -507,12 +535,17 @@ class Program:
         self.pending_res = 0
         self.pending_entries = 0
 
-    def reset(self, clk=False, ring=False, tap=False):
-        """Assert resets together, each at its minimum length."""
+    def reset(self, clk=False, ring=False, tap=False, check_ports=True, scan=False):
+        """Assert resets together, each at its minimum length.
+
+        With check_ports the bench holds est_tready and cov_tready to the edges at which rst_n closes and
+        opens them (one edge in scan mode, where the synchronizer is bypassed). Leave it off where BIST may
+        start as the reset ends.
+        """
         self.blocking()
         if clk:
             self.cut_streams()
-        which = int(clk) | (int(ring) << 1) | (int(tap) << 2)
+        which = int(clk) | (int(ring) << 1) | (int(tap) << 2) | (int(clk and check_ports) << 3) | (int(scan) << 4)
         self.emit(OP_RESET, which | (RST_CYCLES << 8) | (RING_RST_CYCLES << 16) | (TRST_CYCLES << 24))
         if clk:
             self.emit(OP_CLEAR)
@@ -539,6 +572,17 @@ class Program:
     def tap_poll(self, length, expect, mask, tdi=0):
         self.blocking()
         self.emit(OP_TAP_POLL, length, tdi, expect, mask)
+
+    def tap_sequence(self, steps, expect=None):
+        """Steps of (tms, tdi) from Run-Test/Idle; expect holds the tdo of each step, None where not checked."""
+        assert len(steps) <= 64
+        tms = sum(bit << i for i, (bit, _) in enumerate(steps))
+        tdi = sum(bit << i for i, (_, bit) in enumerate(steps))
+        expect = expect or [None] * len(steps)
+        value = sum((bit or 0) << i for i, bit in enumerate(expect))
+        mask = sum((bit is not None) << i for i, bit in enumerate(expect))
+        self.blocking()
+        self.emit(OP_TAP_SEQUENCE, len(steps), tms, tdi, value, mask)
 
     def tck(self, running):
         self.blocking()
@@ -1079,6 +1123,37 @@ def bist(data):
     p.tap_dr(1, 0, 1, 1)
     p.tap_dr(1, 0, 0, 1)
 
+    # DR and IR scans through the pause states
+    p.phase("DR and IR scans through the pause states")
+    p.tap_ir(IR_IDCODE)
+    steps = ([(1, 0), (0, 0), (0, 0)] + [(0, 0)] * 9 + [(1, 0)] + [(0, 0), (0, 0), (1, 0), (0, 0)]
+             + [(0, 0)] * 21 + [(1, 0), (1, 0), (0, 0)])
+    tdo = ([None] * 3 + [IDCODE >> i & 1 for i in range(10)] + [None] * 4
+           + [IDCODE >> i & 1 for i in range(10, 32)] + [None] * 2)
+    p.tap_sequence(steps, tdo)
+    code = IR_BYPASS
+    steps = [(1, 0), (1, 0), (0, 0), (0, 0), (0, code & 1), (1, code >> 1 & 1), (0, 0), (0, 0), (1, 0), (0, 0),
+             (0, code >> 2 & 1), (1, code >> 3 & 1), (1, 0), (0, 0)]
+    tdo = [None] * 4 + [1, 0] + [None] * 4 + [0, 0] + [None] * 2
+    p.tap_sequence(steps, tdo)
+    p.tap_dr(9, 0b101100111, 0b011001110, 0x1FF)
+    # Capture-IR straight to Update-IR loads the captured 0001, which is IDCODE
+    p.tap_sequence([(1, 0), (1, 0), (0, 0), (1, 0), (0, 0), (1, 0), (1, 0), (0, 0)])
+    p.tap_dr(32, 0, IDCODE, 0xFFFFFFFF)
+    # Capture-DR straight to Update-DR writes the captured scan mode back
+    p.tap_ir(IR_SCAN_CONFIG)
+    p.tap_dr(1, 1, 0, 1)
+    p.tap_sequence([(1, 0), (0, 0), (1, 0), (0, 0), (1, 0), (1, 0), (0, 0)])
+    p.tap_dr(1, 0, 1, 1)
+
+    # rst_n in scan mode, where the synchronizer is bypassed and the ports close and open one edge after it
+    p.phase("rst_n in scan mode, where the synchronizer is bypassed")
+    settle(p)
+    p.tap_dr(1, 1, 0, 1)
+    p.reset(clk=True, scan=True)
+    p.tap_dr(1, 0, 1, 1)
+    p.ports_open(200)
+
     # status before any run
     p.phase("status before any run")
     p.bist_status(0, BIST_BUSY | BIST_DONE)
@@ -1163,6 +1238,94 @@ def bist(data):
     p.bist_status(BIST_DONE | BIST_PASS, BIST_BUSY | BIST_DONE | BIST_PASS)
     p.end()
     return p
+
+
+def extremes(data):
+    """Curve end points, a beta of zero, edge covariance entries and uncommon symbol lengths."""
+    p = Program("extremes", data)
+    power_up(p)
+
+    # A ramp on curve 2 reads a different BLER at every point, so each end point is told from its neighbour.
+    # Beta word 8 is zero and word 9 holds the largest beta of the format.
+    p.load_tables(betas=(0, 4, 5), curves=())
+    ramp = [RAMP_TOP - RAMP_STEP * point for point in range(64)]
+    for point, value in enumerate(ramp):
+        p.table_write(CURVE_TABLE, 128 + point, value)
+    p.table_write(BETA_TABLE, 8, 0)
+    p.table_write(BETA_TABLE, 9, mapping.beta_word(255.99))
+
+    # With both shifts zero and both thresholds at one half, every BLER gives an indication that carries it
+    def configure(carrier, nprb, beta_index):
+        p.configure(carrier, nprb=nprb, beta_index=beta_index, curve=2, slow_shift=0, fast_shift=0,
+                    q_out=0x8000, q_in=0x8000, period=1)
+
+    # Point 0: a beta of zero, a mean term of 1.0 and an SINR_eff below -20 dB
+    p.phase("point 0: a beta of zero, a mean term of 1.0 and an SINR_eff below -20 dB")
+    configure(0, 1, 8)
+    configure(1, 1, 0)
+    configure(2, 2, 0)
+    settle(p)
+    p.apply()
+    p.symbol(0, 1, 20, offset=777)
+    zero = p.symbol(1, 1, 20, offset=FADE_START)
+    low = p.symbol(2, 2, 3, offset=FADE_START + FADE_ZERO)
+    p.drain()
+    check_position(p, zero, lambda total, count, u: total == 2048 * count)
+    check_position(p, low, lambda total, count, u: u is not None and u < 0)
+
+    # Point 63: SINR_eff above 11.5 dB with terms left in the sum, far enough for log2(SINR_eff) to saturate
+    p.phase("point 63: SINR_eff above 11.5 dB with terms left in the sum")
+    configure(0, 4, 4)
+    configure(1, 24, 4)
+    configure(2, 1, 9)
+    settle(p)
+    p.apply()
+    high = p.symbol(0, 4, 0, offset=1200)
+    p.symbol(1, 24, 5, offset=2400)
+    top = p.symbol(2, 1, 0, offset=24)
+    p.drain()
+    check_position(p, high, lambda total, count, u: total > 0 and u is not None and u >= 63 << 10)
+    check_position(p, top, lambda total, count, u: u == Z_SATURATED)
+
+    # The edge entries of the covariance unit, one symbol over all of them
+    p.phase("the edge entries of the covariance unit, one symbol over all of them")
+    configure(0, 128, 0)
+    configure(1, 128, 5)
+    settle(p)
+    p.apply()
+    p.symbol(0, 128, EDGE_LEVEL, offset=500)
+    p.symbol(1, 128, EDGE_LEVEL, offset=2000)
+    p.drain()
+
+    # Lengths whose term counts reach the upper rows of the logarithm table
+    p.phase("lengths whose term counts reach the upper rows of the logarithm table")
+    for nprbs in ((75, 159, 164), (166, 35, 166)):
+        for carrier, nprb in enumerate(nprbs):
+            configure(carrier, nprb, 0)
+        settle(p)
+        p.apply()
+        for carrier, nprb in enumerate(nprbs):
+            p.symbol(carrier, nprb, (9, 16, 17)[carrier])
+        p.drain()
+    p.status(framing=False, overflow=False, blocked=False)
+    p.end()
+    return p
+
+
+def check_position(p, number, check):
+    """A processed symbol must land where the case needs it on the curve."""
+    outcome = [o for o in p.outcomes if o.kind == "processed" and o.number == number][-1]
+    est = [s for s in p.est.symbols if s[3] == number][-1]
+    cov = [s for s in p.cov.symbols if s[3] == number][-1]
+    res = est[1] - est[0]
+    est_symbol = rlm_model.Symbol(0, number, items=[(est[5] + k) % CHANNEL_WORDS for k in range(res)])
+    cov_symbol = rlm_model.Symbol(0, number, items=[cov[5] + k % NOISE_PER_LEVEL for k in range((cov[1] - cov[0]) // 4)])
+    sinrs = p.block.datapath.symbol_sinrs(est_symbol, cov_symbol)
+    beta = p.block.tables.beta[outcome.config.beta_index]
+    total, count = mapping.symbol_sum(sinrs, beta >> 16)
+    _, _, u = mapping.position(total, count, beta & 0xFFFF)
+    assert check(total, count, u), f"{p.name}: symbol {number} has sum {total} of {count} terms, position {u}"
+    assert outcome.indication is not None
 
 
 def stuck(data, index):
@@ -1327,6 +1490,24 @@ def resets(data):
     reload_probe(p)
     restart_probe(p)
 
+    # rst_n while the lanes work through a symbol; nothing of it may reach the probe after the reset
+    p.phase("rst_n while the lanes work through a symbol; nothing of it may reach the probe after the reset")
+    for cut in (200, 301, 402):
+        number = p.next_number()
+        p.send_cov(0, number, 20, level=21)
+        p.send_est(0, number, 480, offset=1500 + cut)
+        hit = len(p.est.symbols) - 1
+        p.limit(p.est, p.est.end(hit))
+        p.limit(p.cov, p.cov.queued)
+        p.plan_cut(est=p.est.start(hit) + cut, cov=p.cov.queued)
+        p.wait_beats(p.cov, p.cov.queued)
+        p.wait_beats(p.est, p.est.start(hit) + cut)
+        p.reset(clk=True)
+        p.wait_beats(p.est, p.est.end(hit))
+        p.limit(p.est, None)
+        p.limit(p.cov, None)
+        restart_probe(p)
+
     # rst_n in each clk cycle of an apply
     p.phase("rst_n in each clk cycle of an apply")
     for delay in range(0, 128):
@@ -1411,7 +1592,7 @@ def resets(data):
     for delay in range(24, 280):
         p.tap_dr(1, 1, 0, 0, stay=True)
         p.wait_clk(delay)
-        p.reset(clk=True)
+        p.reset(clk=True, check_ports=False)
         p.wait_clk(200)
         p.reset(clk=True)
         p.ports_open(300)
@@ -1456,7 +1637,7 @@ def resets(data):
     return p
 
 
-PROGRAMS = ["workload", "resets", "ring", "streams", "review", "rate", "bist", "stuck"]
+PROGRAMS = ["workload", "resets", "ring", "streams", "review", "rate", "bist", "stuck", "extremes"]
 
 # The macro whose model the stuck run breaks: raw covariance, bits [255:128] (BIST index 13)
 STUCK_INDEX = 13

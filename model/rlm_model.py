@@ -22,8 +22,8 @@ FIFO_DEPTH = eval_filter.FIFO_DEPTH
 
 def reset_config():
     """Shadow configuration of one carrier after a clk-side reset."""
-    return eval_filter.CarrierConfig(enable=0, nprb=0, beta_index=0, curve=0, slow_shift=0, fast_shift=0,
-                                     q_out=0, q_in=0, period=0)
+    return eval_filter.CarrierConfig(enable=0, nprb=273, beta_index=0, curve=0, slow_shift=6, fast_shift=3,
+                                     q_out=0x1999, q_in=0x051F, period=280)
 
 
 @dataclass

@@ -39,6 +39,7 @@ module rlm_tb;
   localparam logic [7:0] OP_WAIT_RING   = 8'h1C;
   localparam logic [7:0] OP_WAIT_TCK    = 8'h1D;
   localparam logic [7:0] OP_SOFTEN      = 8'h1E;
+  localparam logic [7:0] OP_TAP_SEQUENCE = 8'h1F;
   localparam logic [7:0] OP_BEGIN       = 8'h20;
 
   localparam logic [55:0] PROGRAM_MAGIC = 56'h524C4D_0001_0000;
@@ -640,9 +641,29 @@ module rlm_tb;
       tap_step(1'b0, 1'b0, unused);
   endtask
 
+  // Any TMS path from Run-Test/Idle, such as scans that pass through the pause states
+  task automatic tap_sequence(input int steps, input logic [63:0] tms, input logic [63:0] tdi,
+                              output logic [63:0] data_out);
+    tap_idle();
+    data_out = '0;
+    for (int i = 0; i < steps; i++)
+      tap_step(tms[i], tdi[i], data_out[i]);
+  endtask
+
+  // Stream ports at a reset
+  // est_tready and cov_tready close at the third edge that samples rst_n low
+  // and open at the third edge that samples it high. In scan mode the reset
+  // synchronizer is bypassed, so both happen at the first edge.
+  task automatic check_tready(input logic expected, input string when);
+    if (est_tready !== expected || cov_tready !== expected)
+      fail($sformatf("est_tready %b, cov_tready %b %s, expected %b", est_tready, cov_tready, when, expected));
+  endtask
+
   // Resets, each released after its length in its own clock
   task automatic apply_resets(input logic [2:0] which, input int clk_cycles, input int ring_cycles,
-                              input int tck_cycles);
+                              input int tck_cycles, input logic check_ports, input logic scan_bypass);
+    int latency;
+    latency = scan_bypass ? 1 : 3;
     #0.05;
     if (which[0])
       rst_n = 1'b0;
@@ -652,10 +673,31 @@ module rlm_tb;
       trst_n = 1'b0;
     fork
       if (which[0]) begin
-        repeat (clk_cycles)
-          @(posedge clk);
+        if (check_ports) begin
+          repeat (latency)
+            @(posedge clk);
+          #(clk_half_ns);
+          check_tready(1'b0, $sformatf("after the edge %0d that samples rst_n low", latency));
+          if (ind_valid !== 1'b0)
+            fail($sformatf("ind_valid high after the edge %0d that samples rst_n low", latency));
+          repeat (clk_cycles - latency)
+            @(posedge clk);
+        end else begin
+          repeat (clk_cycles)
+            @(posedge clk);
+        end
         #(clk_half_ns / 2.0);
         rst_n = 1'b1;
+        if (check_ports) begin
+          repeat (latency - 1)
+            @(posedge clk);
+          #(clk_half_ns);
+          if (!scan_bypass)
+            check_tready(1'b0, "after the second edge that samples rst_n high");
+          @(posedge clk);
+          #(clk_half_ns);
+          check_tready(1'b1, $sformatf("after the edge %0d that samples rst_n high", latency));
+        end
       end
       if (which[1]) begin
         repeat (ring_cycles)
@@ -832,7 +874,7 @@ module rlm_tb;
             est_limit = longint'(word[39:8]);
 
         OP_RESET:
-          apply_resets(word[2:0], int'(word[15:8]), int'(word[23:16]), int'(word[31:24]));
+          apply_resets(word[2:0], int'(word[15:8]), int'(word[23:16]), int'(word[31:24]), word[3], word[4]);
 
         OP_MODE: begin
           est_stall = int'(word[7:0]);
@@ -863,6 +905,17 @@ module rlm_tb;
           tap_dr(int'(word[7:0]), tdi_word, word[8], captured);
           if ((captured & mask_word) != (expect_word & mask_word))
             fail($sformatf("TAP data register gave %0h, expected %0h (mask %0h)", captured, expect_word, mask_word));
+        end
+
+        OP_TAP_SEQUENCE: begin
+          logic [63:0] tms_word;
+          tms_word = next_word();
+          tdi_word = next_word();
+          expect_word = next_word();
+          mask_word = next_word();
+          tap_sequence(int'(word[6:0]), tms_word, tdi_word, captured);
+          if ((captured & mask_word) != (expect_word & mask_word))
+            fail($sformatf("TAP sequence gave tdo %0h, expected %0h (mask %0h)", captured, expect_word, mask_word));
         end
 
         OP_TAP_POLL: begin
