@@ -1,0 +1,123 @@
+# Synthesis of rlm at the slow corner (gatesyn script)
+#   gatesyn tools/synth.tcl FILE_LIST SDC OUT_DIR
+# with LANES, NUM_THREADS, PLATFORM_DIR and SYNTH_SLVT taken from the environment.
+
+lassign $argv file_list sdc out_dir
+set lanes $::env(LANES)
+set libs $::env(PLATFORM_DIR)/lib/NLDM
+file mkdir $out_dir
+
+set_thread_count $::env(NUM_THREADS)
+
+# Libraries
+# LVT comes first, so that the units are ps and fF and flops and clock buffers are LVT. RVT is read
+# only for the kit cells that the RTL instantiates (clock gates and the mode buffers), and SLVT only
+# when the run asks for it. The SRAM views come last, since they are in ns and pF.
+set vts {LVT RVT}
+if {[info exists ::env(SYNTH_SLVT)] && $::env(SYNTH_SLVT)} {
+    lappend vts SLVT
+}
+foreach vt $vts {
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+        read_liberty [lindex [lsort [glob $libs/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*]] 0]
+    }
+}
+foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_256x32} {
+    read_liberty $libs/$macro.lib
+}
+
+# Cells
+# DFFHQx4 and DFFLQx4 have no scan twin, the scan flops themselves go in after the floorplan, and
+# clock gates come only from the RTL's wrapper. Flops and latches stay LVT even where SLVT is read.
+# The small xp cells are barred as in the kit's flow.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG* *_ASAP7_75t_R DFF*_SL DHL*_SL DLL*_SL}
+set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
+
+# Registers
+# Registers stay as the RTL names them, including constant and equal ones, because sign-off's RTL
+# check pairs registers by name and can't follow joined ones. Same polarity keeps every flop storing
+# the RTL's value, so that equivalence and the scan swap see the true bit.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Design
+set files {}
+foreach line [split [string trim [read [set list_channel [open $file_list]]]] \n] {
+    if {[string trim $line] ne ""} {
+        lappend files [string trim $line]
+    }
+}
+close $list_channel
+read_rtl -top rlm -parameter LANES=$lanes {*}$files
+
+# The units keep their borders, so that every cell is named after its unit. Their ports are
+# registered, so little is lost across them.
+set_keep_hierarchy {rlm_est_buffer* rlm_cov_buffer* rlm_dispatch* rlm_sinr_lane* rlm_mapping* rlm_eval_filter* rlm_ring_node* rlm_regfile* rlm_tap* rlm_mbist}
+link_design
+
+read_sdc -read_dir /opt/signoff $sdc
+
+# gatesyn cuts a case-analysis value at its pin but does not carry it through logic, so it would
+# time the reset pins through the scan-mode bypass of the reset synchronizers into every flop.
+# Outside scan mode they reach only the synchronizers, and layout checks their bound.
+set_false_path -from [get_ports {rst_n ring_rst_n trst_n}]
+
+# The clock gates of the wrappers stay even where an enable is constant.
+set_dont_touch [get_cells -hierarchical *u_icg]
+
+synthesize -stages $out_dir/stages
+
+# Reports
+report_results > $out_dir/results.txt
+report_cell_usage > $out_dir/cell_usage.txt
+report_checks -path_count 20 > $out_dir/paths.txt
+report_estimate > $out_dir/estimate.txt
+
+# Cells by unit
+# A unit is the first instance below the top, with a generate scope joined to the instance inside
+# it (g_lane[0].u_lane). Macros are counted apart from the standard cells.
+set counts [dict create]
+set areas [dict create]
+set macros [dict create]
+set slvt 0
+set total 0
+set total_area 0.0
+set total_macros 0
+foreach cell [get_cells *] {
+    set parts [split [get_full_name $cell] ./]
+    if {[llength $parts] == 1} {
+        set unit rlm
+    } elseif {[string match g_* [lindex $parts 0]] && [llength $parts] > 2} {
+        set unit [join [lrange $parts 0 1] .]
+    } else {
+        set unit [lindex $parts 0]
+    }
+    if {[get_property $cell is_macro]} {
+        dict incr macros $unit
+        incr total_macros
+        continue
+    }
+    dict incr counts $unit
+    if {![dict exists $areas $unit]} {
+        dict set areas $unit 0.0
+    }
+    dict set areas $unit [expr {[dict get $areas $unit] + [get_property $cell area]}]
+    set total_area [expr {$total_area + [get_property $cell area]}]
+    if {[string match *_SL [get_property $cell ref_name]]} {
+        incr slvt
+    }
+    incr total
+}
+set report [open $out_dir/units.txt w]
+puts $report [format "%-24s %8s %10s %7s" unit cells area_um2 macros]
+foreach unit [lsort [dict keys $counts]] {
+    set macro_count [expr {[dict exists $macros $unit] ? [dict get $macros $unit] : 0}]
+    puts $report [format "%-24s %8d %10.1f %7d" $unit [dict get $counts $unit] [dict get $areas $unit] $macro_count]
+}
+puts $report [format "%-24s %8d %10.1f %7d" total $total $total_area $total_macros]
+puts $report [format "slvt_share_pct %.1f" [expr {100.0 * $slvt / $total}]]
+puts $report "lanes $lanes"
+close $report
+
+write_netlist -flat -paths $out_dir/rlm.v
