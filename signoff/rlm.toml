@@ -1,6 +1,11 @@
 include = "signoff/rlm.limits.toml"
 design = "design.json"
 
+# The specification plans about 80,000 cells and the locked figure of 160,000 is read as the
+# planned size, so the synthesized netlist is held to 1.5 times 80,000 (120,000) here.
+[limits]
+size_ratio = 0.75
+
 [files]
 synth = "build/rlm/synth/rlm.v"
 def = "build/rlm/place/rlm_placed.def"

@@ -1,0 +1,125 @@
+# Cervia-RLM: synthesis, floorplan and placement of rlm
+
+NUM_THREADS ?= 8
+LANES ?= 3
+SYNTH_SLVT ?= 1
+BUILD ?= build/rlm
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+include tools/tools.mk
+include tools/equiv.mk
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILES := $(wildcard constraints/*.sdc constraints/*.tcl)
+
+export PLATFORM_DIR NUM_THREADS LANES FLOW_HOME
+export BUILD_DIR := $(BUILD)
+export NETLIST := $(BUILD)/synth/rlm.v
+export FLOW_HOOKS := $(LAYOUT_HOOKS)
+export FLOW_SLVT := $(SYNTH_SLVT)
+
+.PHONY: all synth floorplan place picture check-floorplan early unit-tests xprop function ci clean FORCE
+all: place
+
+# Content stamps
+# A stage's stamp holds the hashes of its inputs and settings and is rewritten only when they
+# change, so a stage is redone when an input's content changes, whatever its date.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Synthesis
+$(BUILD)/synth/inputs.sha: FORCE
+	$(call stamp,$(RTL_FILES) tools/synth.tcl $(SDC_FILES),LANES=$(LANES) SLVT=$(SYNTH_SLVT))
+
+$(BUILD)/synth/files.f: $(BUILD)/synth/inputs.sha
+	printf '%s\n' $(RTL_FILES) > $@
+
+$(BUILD)/synth/rlm.v: $(BUILD)/synth/inputs.sha $(BUILD)/synth/files.f
+	SYNTH_SLVT=$(SYNTH_SLVT) $(SYNTHESIZE) $(BUILD)/synth/files.f constraints/rlm_func.sdc $(BUILD)/synth \
+		> $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+	@cat $(BUILD)/synth/units.txt
+
+synth: $(BUILD)/synth/rlm.v
+
+# Floorplan: outline, scan flops, macros, taps, grid and pins, one session and database each
+floorplan_script = flow/$(word 2,$(subst _, ,$(1))).tcl
+
+$(BUILD)/floorplan/1_floorplan.sha: $(NETLIST) FORCE
+	$(call stamp,$(NETLIST) flow/common.tcl flow/floorplan.tcl,$(PLATFORM_DIR))
+
+$(BUILD)/floorplan/1_floorplan.odb: $(BUILD)/floorplan/1_floorplan.sha
+	$(LAYOUT) flow/floorplan.tcl > $(BUILD)/floorplan/1_floorplan.log 2>&1 \
+		|| { tail -20 $(BUILD)/floorplan/1_floorplan.log; exit 1; }
+
+define floorplan_stage
+$(BUILD)/floorplan/$(2).sha: $(BUILD)/floorplan/$(1).odb FORCE
+	$$(call stamp,$(BUILD)/floorplan/$(1).odb flow/common.tcl $(call floorplan_script,$(2)) $(wildcard $(LAYOUT_HOOKS)/*.tcl),$(PLATFORM_DIR))
+
+$(BUILD)/floorplan/$(2).odb: $(BUILD)/floorplan/$(2).sha
+	$$(LAYOUT) $(call floorplan_script,$(2)) > $(BUILD)/floorplan/$(2).log 2>&1 \
+		|| { tail -20 $(BUILD)/floorplan/$(2).log; exit 1; }
+endef
+$(eval $(call floorplan_stage,1_floorplan,2_scan))
+$(eval $(call floorplan_stage,2_scan,3_macros))
+$(eval $(call floorplan_stage,3_macros,4_taps))
+$(eval $(call floorplan_stage,4_taps,5_pdn))
+$(eval $(call floorplan_stage,5_pdn,6_pins))
+
+floorplan: $(BUILD)/floorplan/6_pins.odb
+
+# Placement, timed in the functional and BIST modes
+$(BUILD)/place/inputs.sha: $(BUILD)/floorplan/6_pins.odb FORCE
+	$(call stamp,$(BUILD)/floorplan/6_pins.odb flow/common.tcl flow/place.tcl $(SDC_FILES) $(wildcard $(LAYOUT_HOOKS)/*.tcl),$(PLATFORM_DIR) SLVT=$(SYNTH_SLVT))
+
+$(BUILD)/place/rlm_placed.def: $(BUILD)/place/inputs.sha
+	$(LAYOUT) flow/place.tcl > $(BUILD)/place/place.log 2>&1 || { tail -20 $(BUILD)/place/place.log; exit 1; }
+	@cat $(BUILD)/place/timing.txt
+
+place: $(BUILD)/place/rlm_placed.def
+
+$(BUILD)/place/rlm_placed.v: $(BUILD)/place/rlm_placed.def ;
+
+# Checks and pictures of the placed design
+check-floorplan: $(BUILD)/place/rlm_placed.def
+	python3 flow/check_floorplan.py --def $< --platform $(PLATFORM_DIR) --flow flow --netlist $(NETLIST)
+
+picture: $(BUILD)/place/rlm_placed.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=runs/rlm_placed.png \
+		openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
+
+early: $(BUILD)/place/rlm_placed.def
+	signoff run signoff/rlm.toml --early $<
+
+# Unit tests, the four-state reset check and the function checks of sign-off
+UNIT_TESTS = $(wildcard tests/unit/*/run.sh)
+
+unit-tests:
+	@for test in $(UNIT_TESTS); do echo "== $$test"; bash $$test > $(BUILD)/unit_$$(basename $$(dirname $$test)).log 2>&1 \
+		|| { tail -20 $(BUILD)/unit_$$(basename $$(dirname $$test)).log; exit 1; }; tail -1 $(BUILD)/unit_$$(basename $$(dirname $$test)).log; done
+
+xprop:
+	$(XPROP) > $(BUILD)/xprop.log 2>&1 || { tail -20 $(BUILD)/xprop.log; exit 1; }
+	@tail -2 $(BUILD)/xprop.log
+
+function:
+	signoff run signoff/rlm.toml --only lock,design,bench,mutants -j $(NUM_THREADS) --out $(BUILD)/signoff_function
+
+# Continuous integration: the README's test command
+ci:
+	mkdir -p $(BUILD)
+	$(MAKE) unit-tests
+	$(MAKE) xprop
+	$(MAKE) function
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	$(MAKE) early
+	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/place/rlm_placed.v
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

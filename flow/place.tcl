@@ -1,0 +1,46 @@
+# Global and detailed placement, timed in the functional and BIST modes
+source flow/common.tcl
+open_stage floorplan/6_pins
+
+read_sdc -mode func constraints/rlm_func.sdc
+read_sdc -mode bist constraints/rlm_bist.sdc
+set libraries [lmap lib [get_libs *] {get_name $lib}]
+define_scene func -mode func -liberty $libraries
+define_scene bist -mode bist -liberty $libraries
+
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M7
+
+# Port buffers
+# Every switching port gets a buffer of its own. scan_en is held by case analysis in the timing
+# modes, so buffer_ports passes it over and it gets its buffer by hand.
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net scan_en -buffer_name scan_en_port
+
+run_hook place
+
+# Placement
+global_placement -timing_driven -density 0.65
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement
+
+# Timing at SS with derates and uncertainty, clocks ideal before the tree
+estimate_parasitics -placement
+file mkdir $build/place
+set report [open $build/place/timing.txt w]
+foreach scene [sta::scenes] {
+    set mode [$scene name]
+    set wns [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+    set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]
+    puts $report [format "%s wns_ps %.1f tns_ps %.1f" $mode $wns $tns]
+    report_checks -scenes $mode -path_delay max -sort_by_slack -group_path_count 30 -endpoint_path_count 1 \
+        -fields {fanout capacitance slew} -digits 1 > $build/place/paths_$mode.txt
+}
+close $report
+report_design_area
+
+save_stage place/rlm_placed
+write_verilog $build/place/rlm_placed.v
