@@ -43,10 +43,13 @@ rlm_mbist           clk             March C- controller and status, with the    
 
 The wrappers are ``rlm_sram_256x64``, ``rlm_sram_256x128`` and
 ``rlm_sram_256x32`` (macro and BIST collar ``rlm_mbist_collar``),
-``rlm_clock_gate``, ``rlm_sync`` and ``rlm_reset_sync``. The total is about
-89,000 cells at ``LANES`` = 3 and 107,000 at 4, with some 1,500 hold buffers
-on macro inputs still to come. The first synthesis replaces these figures,
-and ``LANES`` is then set to 3 or 4, whichever gives the count nearer 80,000.
+``rlm_clock_gate``, ``rlm_sync`` and ``rlm_reset_sync``. The estimates in
+the table are the plan's. The first synthesis (runs synth-l3 and synth-l4)
+gave 86,673 cells at ``LANES`` = 3, with each lane at about 14,500, the
+covariance buffer and unit at 16,693, the estimate buffer with its twelve
+collars at 12,158 and the mapping unit at 6,121, and 101,084 cells at
+``LANES`` = 4. Three lanes come nearer 80,000, so ``LANES`` is 3. Some 1,500
+hold buffers on macro inputs are still to come with the clock tree.
 
 Data flow
 =========
@@ -479,12 +482,14 @@ the notch's west inner edge and the covariance stream on its south inner
 edge. Indications, the ring, clk, ring_clk and the clk-domain resets use the
 south edge, and the TAP, scan ports, tck and ``trst_n`` the west edge.
 
-The size follows from the starting utilization of 63%. With about 12,000 um2
-of standard cells and 14,747 um2 of macros, the core needs 26,750 / 0.63 =
-42,500 um2. The L covers 1 - 0.35 x 0.4 = 0.86 of its rectangle, so W x 5W/6
-x 0.86 = 42,500 gives W = 243 um and H = 203 um, with a notch of 85 x 81 um.
-These figures are estimates until the first synthesis gives the cell area,
-and the flow's run record gives the outline that was built.
+The size follows from the starting utilization of 63%. The first synthesis
+at LANES = 3 gave 12,058 um2 of standard cells, and the macros take
+14,747 um2, so the core needs 26,805 / 0.63 = 42,548 um2. The L covers
+1 - 0.35 x 0.4 = 0.86 of its rectangle, so W x 5W/6 x 0.86 = 42,548 gives
+about W = 244 um and H = 203 um for the core. With the 1.08 um margin and the
+rounding of the edges to the placement grid, the die built in run place-l3
+is 246.4 x 205.5 um with a notch of 86.2 x 82.1 um and an L core of
+42,578 um2, filled to 63.0% at the start.
 
 ================================  ==========================================================
 Region                            Holds
