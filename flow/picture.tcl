@@ -23,4 +23,4 @@ foreach net {VDD VSS} {
     }
 }
 
-save_image -width 1100 $::env(PICTURE_PNG)
+save_image -width 1000 $::env(PICTURE_PNG)
