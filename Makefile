@@ -9,6 +9,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
 include tools/equiv.mk
+include tools/scan.mk
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := $(wildcard constraints/*.sdc constraints/*.tcl)
@@ -19,7 +20,7 @@ export NETLIST := $(BUILD)/synth/rlm.v
 export FLOW_HOOKS := $(LAYOUT_HOOKS)
 export FLOW_SLVT := $(SYNTH_SLVT)
 
-.PHONY: all synth floorplan place picture check-floorplan early unit-tests xprop function ci clean FORCE
+.PHONY: all synth floorplan place stitch check-chains scan-shift picture check-floorplan early unit-tests xprop function ci clean FORCE
 all: place
 
 # Content stamps
@@ -83,6 +84,24 @@ place: $(BUILD)/place/rlm_placed.def
 
 $(BUILD)/place/rlm_placed.v: $(BUILD)/place/rlm_placed.def ;
 
+# Scan chains, stitched in placement order
+$(BUILD)/place/stitch.sha: $(BUILD)/place/rlm_placed.def FORCE
+	$(call stamp,$(BUILD)/place/rlm_placed.odb flow/common.tcl flow/stitch.tcl $(wildcard $(LAYOUT_HOOKS)/*.tcl),$(PLATFORM_DIR))
+
+$(BUILD)/place/rlm_stitched.def: $(BUILD)/place/stitch.sha
+	$(LAYOUT) flow/stitch.tcl > $(BUILD)/place/stitch.log 2>&1 || { tail -20 $(BUILD)/place/stitch.log; exit 1; }
+	@grep '^stitch:' $(BUILD)/place/stitch.log
+
+$(BUILD)/place/rlm_stitched.v $(BUILD)/place/scan_chains.txt: $(BUILD)/place/rlm_stitched.def ;
+
+stitch: $(BUILD)/place/rlm_stitched.def
+
+check-chains: $(BUILD)/place/rlm_stitched.def
+	python3 flow/check_chains.py --def $< --platform $(PLATFORM_DIR) --chains $(BUILD)/place/scan_chains.txt
+
+scan-shift: $(BUILD)/place/rlm_stitched.def
+	VERILATE="$(SCAN_VERILATE)" sh tests/scan/run.sh $(BUILD)/place/rlm_stitched.v $(BUILD)/place/scan_chains.txt $(BUILD)/scan_shift
+
 # Checks and pictures of the placed design
 check-floorplan: $(BUILD)/place/rlm_placed.def
 	python3 flow/check_floorplan.py --def $< --platform $(PLATFORM_DIR) --flow flow --netlist $(NETLIST)
@@ -116,8 +135,11 @@ ci:
 	$(MAKE) function
 	$(MAKE) place
 	$(MAKE) check-floorplan
+	$(MAKE) stitch
+	$(MAKE) check-chains
+	$(MAKE) scan-shift
 	$(MAKE) early
-	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/place/rlm_placed.v
+	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/place/rlm_stitched.v
 
 clean:
 	rm -rf $(BUILD)

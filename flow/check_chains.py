@@ -1,0 +1,324 @@
+#!/usr/bin/env python3
+"""Traces the scan chains of a stitched rlm DEF and holds them to the test targets; exits 1 on a violation."""
+
+import argparse
+import glob
+import os
+import re
+import sys
+
+CHAIN_COUNT = 16
+HOP_LIMIT_UM = 30.0
+SCAN_CLOCKS = ("clk", "ring_clk")
+FIRST_STAGE = re.compile(r"_sync\.stage1(\[\d+\])?\$")
+
+
+def read_lefs(paths):
+    sizes = {}
+    directions = {}
+    for path in paths:
+        macro = None
+        pin = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    macro = words[1]
+                    directions[macro] = {}
+                elif words[:1] == ["SIZE"] and macro:
+                    sizes[macro] = (float(words[1]), float(words[3]))
+                elif words[:1] == ["PIN"] and macro:
+                    pin = words[1]
+                elif words[:1] == ["DIRECTION"] and macro and pin:
+                    directions[macro][pin] = words[1]
+    return sizes, directions
+
+
+def read_def(path):
+    design = {"components": {}, "nets": {}, "ports": {}, "die": []}
+    section = None
+    statement = ""
+    with open(path) as def_file:
+        for line in def_file:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS":
+                design["units"] = float(words[3])
+            elif words[0] == "DIEAREA":
+                numbers = [float(value) for value in re.findall(r"-?\d+", line)]
+                design["die"] = list(zip(numbers[0::2], numbers[1::2]))
+            elif words[0] in ("COMPONENTS", "PINS", "NETS"):
+                section = words[0]
+                statement = ""
+            elif words[0] == "END" and len(words) > 1 and words[1] == section:
+                section = None
+            elif section:
+                statement += " " + line.strip()
+                if statement.rstrip().endswith(";"):
+                    store(design, section, statement)
+                    statement = ""
+    return design
+
+
+def store(design, section, statement):
+    words = statement.split()
+    if words[0] != "-":
+        return
+    name = words[1].replace("\\", "")
+    if section == "COMPONENTS":
+        place = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \)", statement)
+        design["components"][name] = {
+            "master": words[2],
+            "x": float(place.group(1)) if place else None,
+            "y": float(place.group(2)) if place else None,
+        }
+    elif section == "PINS":
+        direction = re.search(r"\+ DIRECTION (\w+)", statement)
+        design["ports"][name] = direction.group(1) if direction else None
+    elif section == "NETS":
+        connections = re.findall(r"\( (\S+) (\S+) \)", statement)
+        design["nets"][name] = [(inst.replace("\\", ""), pin.replace("\\", "")) for inst, pin in connections]
+
+
+class Netlist:
+    def __init__(self, design, sizes, directions):
+        self.design = design
+        self.sizes = sizes
+        self.directions = directions
+        self.net_of = {}
+        self.driver = {}
+        for net, connections in design["nets"].items():
+            for inst, pin in connections:
+                self.net_of[(inst, pin)] = net
+                if inst == "PIN":
+                    if design["ports"].get(pin) == "INPUT":
+                        self.driver[net] = (inst, pin)
+                elif self.direction(inst, pin) == "OUTPUT":
+                    self.driver[net] = (inst, pin)
+
+    def master(self, inst):
+        return self.design["components"][inst]["master"]
+
+    def direction(self, inst, pin):
+        return self.directions.get(self.master(inst), {}).get(pin)
+
+    def center(self, inst):
+        cell = self.design["components"][inst]
+        width, height = self.sizes.get(cell["master"], (0.0, 0.0))
+        unit = self.design["units"]
+        return cell["x"] / unit + width / 2, cell["y"] / unit + height / 2
+
+    def clock_root(self, net, inverted=False, depth=0):
+        """Clock port behind a net and whether it arrives inverted."""
+        driver = self.driver.get(net)
+        if driver is None or depth > 64:
+            return None, inverted
+        inst, pin = driver
+        if inst == "PIN":
+            return pin, inverted
+        master = self.master(inst)
+        if master.startswith("ICG"):
+            return self.clock_root(self.net_of.get((inst, "CLK")), inverted, depth + 1)
+        if master.startswith(("BUF", "HB")):
+            return self.clock_root(self.net_of.get((inst, "A")), inverted, depth + 1)
+        if master.startswith("INV"):
+            return self.clock_root(self.net_of.get((inst, "A")), not inverted, depth + 1)
+        return None, inverted
+
+    def scan_loads(self, net, depth=0):
+        """Scan elements fed by a net, through buffers: flop SI pins, latch D pins and scan_out ports."""
+        found = []
+        for inst, pin in self.design["nets"].get(net, []):
+            if inst == "PIN":
+                if pin.startswith("scan_out["):
+                    found.append(("port", pin))
+                continue
+            master = self.master(inst)
+            if master.startswith("SDF") and pin == "SI":
+                found.append(("flop", inst))
+            elif master.startswith("DLL") and pin == "D":
+                found.append(("latch", inst))
+            elif master.startswith(("BUF", "HB")) and pin == "A" and depth < 16:
+                found += self.scan_loads(self.net_of.get((inst, "Y")), depth + 1)
+        return found
+
+
+def trace(netlist, index, faults):
+    """The elements of one chain from scan_in to scan_out, latches included."""
+    elements = []
+    net = netlist.net_of.get(("PIN", f"scan_in[{index}]"))
+    seen = set()
+    while True:
+        loads = netlist.scan_loads(net) if net else []
+        if len(loads) != 1:
+            faults.append(f"chain {index}: {len(loads)} scan loads after {elements[-1][1] if elements else 'scan_in'}")
+            return elements, None
+        kind, name = loads[0]
+        if kind == "port":
+            return elements, name
+        if name in seen:
+            faults.append(f"chain {index}: loops back to {name}")
+            return elements, None
+        seen.add(name)
+        elements.append((kind, name))
+        net = netlist.net_of.get((name, "QN" if kind == "flop" else "Q"))
+
+
+def read_handoff(path):
+    rows = {}
+    with open(path) as handoff:
+        for line in handoff:
+            if line.startswith("#") or not line.strip():
+                continue
+            chain, position, inst, clock, lockup, parity = line.split()
+            rows.setdefault(int(chain), []).append((int(position), inst, clock, lockup, int(parity)))
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--platform", required=True)
+    parser.add_argument("--chains", help="chain order written by the stitch stage, checked against the DEF")
+    options = parser.parse_args()
+
+    lefs = glob.glob(os.path.join(options.platform, "lef", "asap7sc7p5t_28_*_1x_*.lef"))
+    lefs += [os.path.join(options.platform, "lef", name + ".lef")
+             for name in ("fakeram_256x64", "fakeram_256x128", "fakeram7_256x32")]
+    sizes, directions = read_lefs(lefs)
+    design = read_def(options.def_path)
+    netlist = Netlist(design, sizes, directions)
+    faults = []
+
+    # Inner corner of the L
+    unit = design["units"]
+    die = [(x / unit, y / unit) for x, y in design["die"]]
+    width = max(x for x, _ in die)
+    height = max(y for _, y in die)
+    inner = [(x, y) for x, y in die if 0 < x < width and 0 < y < height]
+    if len(inner) != 1:
+        faults.append(f"outline has {len(inner)} inner corners, not an L")
+        corner_x, corner_y = width, height
+    else:
+        corner_x, corner_y = inner[0]
+
+    def side(point):
+        x, y = point
+        if y > corner_y:
+            return "arm"
+        if x > corner_x:
+            return "east"
+        return None
+
+    # Trace every chain
+    chains = []
+    for index in range(CHAIN_COUNT):
+        elements, port = trace(netlist, index, faults)
+        if port is not None and port != f"scan_out[{index}]":
+            faults.append(f"chain {index}: ends at {port}")
+        chains.append(elements)
+
+    scan_flops = {name for name, cell in design["components"].items()
+                  if cell["master"].startswith("SDF") and not name.startswith("u_tap.")}
+    chained = [name for chain in chains for kind, name in chain if kind == "flop"]
+    lengths = [sum(1 for kind, _ in chain if kind == "flop") for chain in chains]
+    if len(set(chained)) != len(chained):
+        faults.append("a flop sits in more than one chain")
+    missing = scan_flops - set(chained)
+    for name in sorted(missing)[:5]:
+        faults.append(f"{name}: scan flop in no chain")
+    if len(missing) > 5:
+        faults.append(f"{len(missing) - 5} more scan flops in no chain")
+    if not chained or max(lengths) - min(lengths) > 1:
+        faults.append(f"chain lengths {min(lengths)} to {max(lengths)} differ by more than one")
+
+    # Clocks, lockups, ends, hops and the inner corner
+    lockups = 0
+    hops = []
+    handoff = read_handoff(options.chains) if options.chains else None
+    for index, chain in enumerate(chains):
+        flops = [name for kind, name in chain if kind == "flop"]
+        for name in flops:
+            if name.startswith("u_tap."):
+                faults.append(f"chain {index}: TAP flop {name}")
+        if flops and FIRST_STAGE.search(flops[-1]):
+            faults.append(f"chain {index}: ends on the synchronizer first stage {flops[-1]}")
+
+        clocks = {}
+        for name in flops:
+            clock, inverted = netlist.clock_root(netlist.net_of.get((name, "CLK")))
+            if clock not in SCAN_CLOCKS or inverted:
+                faults.append(f"chain {index}: {name} clocked from {clock}{' inverted' if inverted else ''}")
+            clocks[name] = clock
+
+        previous = None
+        latches = []
+        crossings = 0
+        last_side = None
+        lockup_after = set()
+        for kind, name in chain:
+            if kind == "latch":
+                latches.append(name)
+                continue
+            if previous is not None:
+                change = clocks[previous] != clocks[name]
+                if change and len(latches) != 1:
+                    faults.append(f"chain {index}: {previous} to {name} changes clock with {len(latches)} lockup latches")
+                if not change and latches:
+                    faults.append(f"chain {index}: lockup latch {latches[0]} between flops of one clock")
+                for latch in latches:
+                    clock, inverted = netlist.clock_root(netlist.net_of.get((latch, "CLK")))
+                    if clock != clocks[previous] or inverted:
+                        faults.append(f"chain {index}: lockup {latch} clocked from {clock}"
+                                      f"{' inverted' if inverted else ''}, not by the launching {clocks[previous]}")
+                lockups += len(latches)
+                if latches:
+                    lockup_after.add(previous)
+                length = sum(abs(a - b) for a, b in zip(netlist.center(previous), netlist.center(name)))
+                hops.append((length, index, previous, name))
+            elif latches:
+                faults.append(f"chain {index}: lockup latch before the first flop")
+            where = side(netlist.center(name))
+            if where and last_side and where != last_side:
+                crossings += 1
+            last_side = where or last_side
+            previous = name
+            latches = []
+        if latches:
+            faults.append(f"chain {index}: lockup latch after the last flop")
+        if crossings > 1:
+            faults.append(f"chain {index}: passes the inner corner {crossings} times")
+
+        # Hand-off order, clocks, lockups and parity
+        if handoff is not None:
+            rows = handoff.get(index, [])
+            if len(rows) != len(flops):
+                faults.append(f"chain {index}: hand-off lists {len(rows)} flops, the DEF {len(flops)}")
+            for (position, inst, clock, lockup, parity), name in zip(rows, flops):
+                wanted = (position, name, clocks[name], "yes" if name in lockup_after else "no", position + 1 & 1)
+                if (position, inst, clock, lockup, parity) != wanted:
+                    faults.append(f"chain {index} position {position}: hand-off row {inst} {clock} {lockup} "
+                                  f"{parity} differs from the DEF")
+                    break
+
+    long_hops = sorted((hop for hop in hops if hop[0] > HOP_LIMIT_UM), reverse=True)
+    print(f"chains {sum(1 for chain in chains if chain)}")
+    print(f"chain_lengths {' '.join(str(length) for length in lengths)}")
+    print(f"scan_flops {len(scan_flops)}")
+    print(f"lockup_latches {lockups}")
+    print(f"longest_hop_um {max(hop[0] for hop in hops):.1f}" if hops else "longest_hop_um 0")
+    print(f"flop_to_flop_um {sum(hop[0] for hop in hops):.0f}")
+    print(f"hops_over_{HOP_LIMIT_UM:.0f}_um {len(long_hops)}")
+    for length, index, source, target in long_hops:
+        print(f"  chain {index}: {length:.1f} um from {source} to {target}")
+    for fault in faults[:40]:
+        print(f"FAIL {fault}")
+    if len(faults) > 40:
+        print(f"FAIL {len(faults) - 40} more faults")
+    print("chain check: " + ("FAIL" if faults else "PASS"))
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
