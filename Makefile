@@ -110,7 +110,7 @@ picture: $(BUILD)/place/rlm_placed.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=runs/rlm_placed.png \
 		openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
 
-early: $(BUILD)/place/rlm_placed.def
+early: $(BUILD)/place/rlm_stitched.def
 	signoff run signoff/rlm.toml --early $<
 
 # Unit tests, the four-state reset check and the function checks of sign-off

@@ -83,6 +83,14 @@ if {$rlm_mode in {shift capture}} {
     set_input_delay {*}$at_clk -min 0 [get_ports {scan_in[*] scan_en}]
     set_output_delay {*}$at_clk -max 4500 [get_ports {scan_out[*]}]
     set_output_delay {*}$at_clk -min 0 [get_ports {scan_out[*]}]
+} else {
+    # In func and bist the chains are idle: scan_en is held low, so scan_in reaches only unselected
+    # scan inputs, and scan_out follows the last flop of its chain with nothing sampling it. Both
+    # are bounded to the tester's 10 ns scan period instead of a clk budget.
+    set_max_delay 10000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+    set_false_path -hold -from [get_ports {scan_in[*]}]
+    set_max_delay 10000 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+    set_false_path -hold -to [get_ports {scan_out[*]}]
 }
 
 # Resets
