@@ -9,3 +9,6 @@ LAYOUT_HOOKS = tools/hooks
 
 # Four-state reset check: poppy runs tb/xprop
 XPROP = sh tools/xprop.sh
+
+# Four-state reset check on a netlist
+XPROP_NETLIST = sh tools/xprop_netlist.sh
