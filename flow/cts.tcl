@@ -9,7 +9,8 @@ set block [ord::get_db_block]
 
 # Corners and modes
 # Setup is repaired at SS and hold at FF as well as SS. The SRAM views are typical only, so both
-# corners share them.
+# corners share them. Every mode is timed, because in shift clk and ring_clk run in phase and the
+# paths between their trees need hold there.
 set slow_libraries [lmap lib [get_libs *] {get_name $lib}]
 foreach vt {LVT RVT SLVT} {
     foreach group {SEQ INVBUF SIMPLE AO OA} {
@@ -19,9 +20,10 @@ foreach vt {LVT RVT SLVT} {
 set fast_libraries [lmap lib [get_libs *_FF_*] {get_name $lib}]
 lappend fast_libraries {*}$sram_masters
 
-read_sdc -mode func constraints/rlm_func.sdc
-read_sdc -mode bist constraints/rlm_bist.sdc
-foreach mode {func bist} {
+foreach mode {func bist shift capture} {
+    read_sdc -mode $mode constraints/rlm_$mode.sdc
+}
+foreach mode {func bist shift capture} {
     define_scene ${mode}_ss -mode $mode -liberty $slow_libraries
     define_scene ${mode}_ff -mode $mode -liberty $fast_libraries
 }
@@ -59,24 +61,25 @@ foreach inst [$block getInsts] {
     }
 }
 
-run_hook cts
 file mkdir $build/cts
 
 # Clock trees
-# Every clock gets a tree of buffers, without inverters, so that an SRAM can take a copy of any
-# leaf buffer. The slew aim leaves room under the 60 ps that sign-off allows at the clock pins.
+# The trees are built of buffers alone, so that every net of a tree has the clock's own polarity
+# and an SRAM buffer can be fed from any of them. The hook adds the tree builder's own limits on
+# slew and skew.
+set ::tree_options {}
+run_hook cts
 clock_tree_synthesis \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
     -root_buf BUFx16f_ASAP7_75t_L \
-    -no_inverters \
-    -max_slew 45 \
-    -max_skew 25
+    {*}$::tree_options
 report_cts -out_file $build/cts/tree.txt
 
 # SRAM clocks on the register tree
-# Each SRAM gets a copy of the leaf buffer that clocks its nearest register, fed from that
-# buffer's own input, so that its clock arrives with the registers beside it. Only the buffers
-# below the SRAM's own clock root count, so registers behind a clock gate are passed over.
+# Each SRAM gets a buffer of its own, fed from the net that feeds the leaf buffer of its nearest
+# register, so that its clock arrives with the registers beside it. Only the buffers below the
+# SRAM's own clock root count, so registers behind a clock gate are passed over. The clock pin
+# takes 25 fF, and a BUFx4 leaves it at 64 ps of slew at SS, so the buffer is a BUFx8.
 proc is_register {master} {
     expr {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]}
 }
@@ -120,11 +123,11 @@ foreach entry $srams {
 
     [$sram findITerm clk] connect [[$leaf_inst findITerm A] getNet]
     set sram_name [$sram getName]
-    insert_buffer -buffer_cell [[$leaf_inst getMaster] getName] \
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L \
         -load_pins [get_pins $sram_name/clk] \
         -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
         -buffer_name clkbuf_sram -net_name clknet_sram
-    puts [format "%s: copy of %s, register %.1f um away" $sram_name [$leaf_inst getName] \
+    puts [format "%s: fed beside %s, register %.1f um away" $sram_name [$leaf_inst getName] \
         [ord::dbu_to_microns $best_distance]]
 }
 
@@ -149,10 +152,45 @@ detailed_placement
 
 # Port budgets against the built tree
 set ::clock_tree_built 1
-read_sdc -mode func constraints/rlm_func.sdc
-read_sdc -mode bist constraints/rlm_bist.sdc
+foreach mode {func bist shift capture} {
+    read_sdc -mode $mode constraints/rlm_$mode.sdc
+}
 estimate_parasitics -placement
 report_scenes $build/cts/timing_tree.txt
+
+# Ring clock delayed to the main tree
+# In shift the tester pulses clk and ring_clk together, and the paths between their registers are
+# timed as synchronous. The ring tree is far shorter than the main one, so buffers at its root
+# bring its mean arrival to within half a buffer (12 ps) of that of clk, which spares the hold
+# buffers on those paths. The means come from a sample of about 500 registers of each clock.
+proc mean_arrival {clock scene} {
+    set pins [all_registers -rise_clock $clock -edge_triggered -clock_pins]
+    set step [expr {max(1, [llength $pins] / 500)}]
+    set total 0.0
+    set count 0
+    for {set index 0} {$index < [llength $pins]} {incr index $step} {
+        with_output_to_variable text {report_arrival -scene $scene [lindex $pins $index]}
+        if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+            set total [expr {$total + ($early + $late) / 2}]
+            incr count
+        }
+    }
+    expr {$total / $count}
+}
+
+for {set added 0} {$added < 20} {incr added} {
+    set gap [expr {[mean_arrival clk shift_ss] - [mean_arrival ring_clk shift_ss]}]
+    puts [format "ring_clk: %d delay buffers, %.1f ps behind clk at SS" $added $gap]
+    if {$gap < 12} {
+        break
+    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net ring_clk -buffer_name ring_clk_delay -net_name ring_clk_delay
+    estimate_parasitics -placement
+}
+puts [format "ring_clk: %.1f ps behind clk at FF" [expr {[mean_arrival clk shift_ff] - [mean_arrival ring_clk shift_ff]}]]
+detailed_placement
+estimate_parasitics -placement
+report_scenes $build/cts/timing_balanced.txt
 report_clock_latency
 report_clock_skew
 
