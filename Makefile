@@ -20,7 +20,8 @@ export NETLIST := $(BUILD)/synth/rlm.v
 export FLOW_HOOKS := $(LAYOUT_HOOKS)
 export FLOW_SLVT := $(SYNTH_SLVT)
 
-.PHONY: all synth floorplan place stitch check-chains scan-shift picture check-floorplan early unit-tests xprop function ci clean FORCE
+PHONY_OWN = own-slvt own-clock-slew own-tap own-xprop own-power signoff
+.PHONY: $(PHONY_OWN) all synth floorplan place cts route gds own-checks stitch check-chains scan-shift picture check-floorplan early unit-tests xprop function ci clean FORCE
 all: place
 
 # Content stamps
@@ -101,6 +102,67 @@ check-chains: $(BUILD)/place/rlm_stitched.def
 
 scan-shift: $(BUILD)/place/rlm_stitched.def
 	VERILATE="$(SCAN_VERILATE)" sh tests/scan/run.sh $(BUILD)/place/rlm_stitched.v $(BUILD)/place/scan_chains.txt $(BUILD)/scan_shift
+
+# Clock tree, routing and GDS
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/rlm_stitched.def FORCE
+	$(call stamp,$(BUILD)/place/rlm_stitched.odb flow/common.tcl flow/cts.tcl $(SDC_FILES) $(wildcard $(LAYOUT_HOOKS)/*.tcl),$(PLATFORM_DIR) SLVT=$(SYNTH_SLVT))
+
+$(BUILD)/cts/rlm_cts.odb: $(BUILD)/cts/inputs.sha
+	$(LAYOUT) flow/cts.tcl > $(BUILD)/cts/cts.log 2>&1 || { tail -20 $(BUILD)/cts/cts.log; exit 1; }
+	@cat $(BUILD)/cts/timing.txt
+
+cts: $(BUILD)/cts/rlm_cts.odb
+
+$(BUILD)/route/inputs.sha: $(BUILD)/cts/rlm_cts.odb FORCE
+	$(call stamp,$(BUILD)/cts/rlm_cts.odb flow/common.tcl flow/route.tcl $(SDC_FILES) $(wildcard $(LAYOUT_HOOKS)/*.tcl),$(PLATFORM_DIR) SLVT=$(SYNTH_SLVT))
+
+$(BUILD)/route/rlm_routed.def: $(BUILD)/route/inputs.sha
+	$(LAYOUT) flow/route.tcl > $(BUILD)/route/route.log 2>&1 || { tail -20 $(BUILD)/route/route.log; exit 1; }
+	@cat $(BUILD)/route/timing.txt
+
+$(BUILD)/route/rlm_routed.v $(BUILD)/route/rlm_routed.odb: $(BUILD)/route/rlm_routed.def ;
+
+route: $(BUILD)/route/rlm_routed.def
+
+$(BUILD)/final/inputs.sha: $(BUILD)/route/rlm_routed.def FORCE
+	$(call stamp,$(BUILD)/route/rlm_routed.def flow/gds.py,$(PLATFORM_DIR))
+
+$(BUILD)/final/rlm.gds: $(BUILD)/final/inputs.sha
+	python3 flow/gds.py --def $(BUILD)/route/rlm_routed.def --platform $(PLATFORM_DIR) --out $@ \
+		> $(BUILD)/final/gds.log 2>&1 || { tail -20 $(BUILD)/final/gds.log; exit 1; }
+
+gds: $(BUILD)/final/rlm.gds
+
+# Own checks on the finished layout; own-power reads the whole sign-off's report
+OWN_DEF ?= $(BUILD)/route/rlm_routed.def
+OWN_ODB ?= $(BUILD)/route/rlm_routed.odb
+OWN_NETLIST ?= $(BUILD)/route/rlm_routed.v
+OWN_REPORT ?= build/signoff/rlm/report.json
+OWN_BUILD = $(BUILD)/own_checks
+
+own-checks: own-slvt own-clock-slew own-tap own-xprop own-power
+
+own-slvt:
+	python3 checks/slvt_util.py --def $(OWN_DEF) --platform $(PLATFORM_DIR) --netlist $(NETLIST)
+
+own-clock-slew:
+	LAYOUT="$(LAYOUT)" python3 checks/clock_slew.py --layout $(OWN_ODB) --platform $(PLATFORM_DIR) --work $(OWN_BUILD)/clock_slew
+
+own-tap:
+	VERILATE="$(SCAN_VERILATE)" sh checks/tap_gate_sim.sh $(OWN_NETLIST) $(OWN_BUILD)/tap_gate
+
+own-xprop:
+	mkdir -p $(OWN_BUILD)
+	XPROP_BUILD=$(OWN_BUILD)/xprop $(XPROP_NETLIST) $(OWN_NETLIST) > $(OWN_BUILD)/xprop.log 2>&1 || { tail -20 $(OWN_BUILD)/xprop.log; exit 1; }
+	@tail -1 $(OWN_BUILD)/xprop.log
+
+own-power:
+	python3 checks/power_peak.py $(OWN_REPORT)
+
+# Whole sign-off from a clean build, then the own checks
+signoff: gds
+	signoff run signoff/rlm.toml -j $(NUM_THREADS)
+	$(MAKE) -k own-checks
 
 # Checks and pictures of the placed design
 check-floorplan: $(BUILD)/place/rlm_placed.def

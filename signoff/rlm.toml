@@ -8,7 +8,7 @@ size_ratio = 0.75
 
 [files]
 synth = "build/rlm/synth/rlm.v"
-def = "build/rlm/place/rlm_placed.def"
+def = "build/rlm/route/rlm_routed.def"
 gds = "build/rlm/final/rlm.gds"
 
 # modes

@@ -1,0 +1,35 @@
+#!/bin/sh
+# TAP sequence on a netlist, once with clean macros and once with a stuck read bit in one
+# Usage: checks/tap_gate_sim.sh NETLIST BUILD   (from the repository root; VERILATE names the compiler)
+
+set -eu
+root=$(cd "$(dirname "$0")/.." && pwd)
+netlist=$1
+build=$2
+verilate=${VERILATE:-verilator}
+test -f "$netlist" || { echo "FAIL $netlist not found"; exit 1; }
+mkdir -p "$build"
+
+sh "$root/checks/cell_models.sh" "$build/models"
+
+$verilate --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+  --x-initial unique --x-assign unique --top-module tap_gate_tb -Mdir "$build/obj" -o tap_gate_tb \
+  -I"$root/tests/unit/control" "$build/models/cells.v" "$root"/tb/models/fakeram*.sv "$netlist" \
+  "$root/tests/gate/tap_gate_tb.sv" > "$build/build.log" 2>&1 \
+  || { tail -20 "$build/build.log"; echo "FAIL the bench did not build"; exit 1; }
+
+# Clean run, then a read bit of estimate bank 1, column 1 (BIST index 4) stuck at 1
+status=0
+for run in clean:"" stuck:"+stuck=u_bank1_col1:5 +expect_fail=4"; do
+  name=${run%%:*}
+  plusargs=${run#*:}
+  "$build/obj/tap_gate_tb" +verilator+rand+reset+2 +verilator+seed+1 $plusargs > "$build/$name.log" 2>&1 || true
+  grep -E "^(FAIL|IDCODE|BIST|SCAN_CONFIG)" "$build/$name.log" | sed "s/^/$name: /"
+  if grep -q "^TEST PASS" "$build/$name.log" && ! grep -q "^FAIL" "$build/$name.log"; then
+    echo "$name: pass"
+  else
+    echo "$name: FAIL (see $build/$name.log)"
+    status=1
+  fi
+done
+exit $status

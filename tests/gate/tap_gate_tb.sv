@@ -1,0 +1,171 @@
+// TAP sequence of the production test on the netlist: IDCODE, BIST, status and scan configuration
+
+`timescale 1ns/1ps
+
+module tap_gate_tb;
+
+  localparam int TCK_HALF_NS = 20;
+  localparam logic [31:0] IDCODE = 32'h0C5A_1001;
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_BIST_START = 4'b0100;
+  localparam logic [3:0] IR_BIST_STATUS = 4'b0101;
+  localparam logic [3:0] IR_SCAN_CONFIG = 4'b0110;
+  localparam int STATUS_BITS = 26;
+  localparam int POLLS_MAX = 40;
+  localparam int NO_FAIL = 31;
+
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic tck = 1'b0;
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic trst_n = 1'b0;
+  logic tms = 1'b1;
+  logic tdi = 1'b0;
+  logic tdo;
+  logic tdo_en;
+
+  logic est_tready;
+  logic cov_tready;
+  logic [31:0] ind_data;
+  logic ind_valid;
+  logic [15:0] ring_out_data;
+  logic ring_out_valid;
+  logic ring_out_sof;
+  logic [15:0] scan_out;
+
+  rlm dut (
+    .clk           (clk),
+    .ring_clk      (ring_clk),
+    .tck           (tck),
+    .rst_n         (rst_n),
+    .ring_rst_n    (ring_rst_n),
+    .trst_n        (trst_n),
+    .est_tdata     ('0),
+    .est_tvalid    (1'b0),
+    .est_tlast     (1'b0),
+    .est_tuser     ('0),
+    .est_tready    (est_tready),
+    .cov_tdata     ('0),
+    .cov_tvalid    (1'b0),
+    .cov_tlast     (1'b0),
+    .cov_tuser     ('0),
+    .cov_tready    (cov_tready),
+    .ind_data      (ind_data),
+    .ind_valid     (ind_valid),
+    .ind_ready     (1'b1),
+    .ring_in_data  ('0),
+    .ring_in_valid (1'b0),
+    .ring_in_sof   (1'b0),
+    .ring_out_data (ring_out_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_sof  (ring_out_sof),
+    .tap_tms       (tms),
+    .tap_tdi       (tdi),
+    .tap_tdo       (tdo),
+    .tap_tdo_en    (tdo_en),
+    .scan_in       ('0),
+    .scan_en       (1'b0),
+    .scan_out      (scan_out)
+  );
+
+  `include "jtag_tasks.svh"
+
+  always #0.339 clk = ~clk;
+  always #5.0 ring_clk = ~ring_clk;
+
+  int failures = 0;
+  int expected_fail;
+  logic [3:0] ir_captured;
+  logic [63:0] captured;
+  bit enable_seen;
+  logic [STATUS_BITS-1:0] status;
+  logic [17:0] expected_map;
+  int polls;
+
+  task automatic expect_equal(input string what, input logic [63:0] seen, input logic [63:0] wanted);
+    if (seen !== wanted) begin
+      failures++;
+      $display("FAIL %s: read %h, expected %h", what, seen, wanted);
+    end else begin
+      $display("%s: %h", what, seen);
+    end
+  endtask
+
+  initial begin
+    // +expect_fail=K names the one macro that a stuck bit of the SRAM model breaks
+    if (!$value$plusargs("expect_fail=%d", expected_fail))
+      expected_fail = -1;
+    expected_map = expected_fail >= 0 ? 18'(1) << expected_fail : '0;
+
+    // Resets at their minimum lengths, with every clock running
+    repeat (8)
+      @(posedge clk);
+    #0.1 rst_n = 1'b1;
+    repeat (8)
+      @(posedge ring_clk);
+    #1.0 ring_rst_n = 1'b1;
+    #(TCK_HALF_NS) trst_n = 1'b1;
+    jtag_reset();
+
+    // IDCODE, selected by the reset and then by its own code
+    jtag_dr(32, 64'd0, captured, enable_seen);
+    expect_equal("IDCODE after reset", captured[31:0], IDCODE);
+    jtag_ir(IR_IDCODE, ir_captured, enable_seen);
+    expect_equal("IR capture", ir_captured, 4'b0001);
+    if (!enable_seen) begin
+      failures++;
+      $display("FAIL tap_tdo_en low in Shift-IR");
+    end
+    jtag_dr(32, 64'd0, captured, enable_seen);
+    expect_equal("IDCODE", captured[31:0], IDCODE);
+
+    // Status before any run
+    jtag_ir(IR_BIST_STATUS, ir_captured, enable_seen);
+    jtag_dr(STATUS_BITS, 64'd0, captured, enable_seen);
+    expect_equal("BIST_STATUS before a run", captured[STATUS_BITS-1:0], '0);
+
+    // BIST through BIST_START, then polled until done
+    jtag_ir(IR_BIST_START, ir_captured, enable_seen);
+    jtag_dr(1, 64'd1, captured, enable_seen);
+    jtag_ir(IR_BIST_STATUS, ir_captured, enable_seen);
+    polls = 0;
+    do begin
+      jtag_dr(STATUS_BITS, 64'd0, captured, enable_seen);
+      status = captured[STATUS_BITS-1:0];
+      polls++;
+    end while (status[1] !== 1'b1 && polls < POLLS_MAX);
+    $display("BIST done after %0d polls", polls);
+    if (status[1] !== 1'b1) begin
+      failures++;
+      $display("FAIL BIST not done after %0d polls, status %h", polls, status);
+    end
+    expect_equal("BIST busy", status[0], 1'b0);
+    expect_equal("BIST pass", status[2], expected_fail < 0);
+    expect_equal("BIST fail map", status[20:3], expected_map);
+    expect_equal("BIST first fail", status[25:21], expected_fail < 0 ? NO_FAIL : expected_fail);
+
+    // Scan configuration set, read back and cleared
+    jtag_ir(IR_SCAN_CONFIG, ir_captured, enable_seen);
+    jtag_dr(1, 64'd1, captured, enable_seen);
+    expect_equal("SCAN_CONFIG before", captured[0], 1'b0);
+    jtag_dr(1, 64'd0, captured, enable_seen);
+    expect_equal("SCAN_CONFIG after writing 1", captured[0], 1'b1);
+    jtag_dr(1, 64'd0, captured, enable_seen);
+    expect_equal("SCAN_CONFIG after writing 0", captured[0], 1'b0);
+
+    if (failures == 0)
+      $display("TEST PASS");
+    else
+      $display("FAIL %0d checks", failures);
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #200us;
+    $display("FAIL time-out");
+    $finish;
+  end
+
+endmodule
