@@ -6,15 +6,19 @@ One row for each run that decided something. Slacks are at SS with 5% derates
 and 20 ps setup uncertainty, with ideal clocks before the tree. Area is the
 standard-cell area without macros, taps and fill.
 
-==================  =======  =============  ========  =========  ====  ========  =========  ==========  ============================
-Run                 Commit   Stage reached  WNS (ps)  TNS (ps)   Hold  Overflow  DRC count  Area (um2)  Record
-==================  =======  =============  ========  =========  ====  ========  =========  ==========  ============================
-synth-l3            2abc6bd  synthesis      met       0          --    --        --         12,058      synth-lanes.rst
-synth-l4            2abc6bd  synthesis      met       0          --    --        --         14,065      synth-lanes.rst
-place-l3-noslvt     (early)  placement      -371.9    -227,313   --    --        --         11,611      place-l3.rst
-place-l3            2abc6bd  placement      +15.6     0          --    --        --         13,938      place-l3.rst
-==================  =======  =============  ========  =========  ====  ========  =========  ==========  ============================
+==================  =======  =============  ========  =========  =====  ========  =========  ==========  ============================
+Run                 Commit   Stage reached  WNS (ps)  TNS (ps)   Hold   Overflow  DRC count  Area (um2)  Record
+==================  =======  =============  ========  =========  =====  ========  =========  ==========  ============================
+synth-l3            2abc6bd  synthesis      met       0          --     --        --         12,058      synth-lanes.rst
+synth-l4            2abc6bd  synthesis      met       0          --     --        --         14,065      synth-lanes.rst
+place-l3-noslvt     (early)  placement      -371.9    -227,313   --     --        --         11,611      place-l3.rst
+place-l3            2abc6bd  placement      +15.6     0          --     --        --         13,938      place-l3.rst
+cts-l3              6f79454  clock tree     +8.4      0          +10.0  --        --         --          route-l3.rst
+route-l3            6f79454  routed         +14.7     0          +6.4   0         6          --          route-l3.rst
+==================  =======  =============  ========  =========  =====  ========  =========  ==========  ============================
 
 The bist mode of place-l3 has +8.7 ps WNS and 0 TNS, and that of place-l3-noslvt
--261.7 ps and -204,119 ps. Hold, overflow and DRC need the clock tree and the
-router, which no run has reached yet.
+-261.7 ps and -204,119 ps. The cts-l3 and route-l3 rows were made from the
+placement without scan stitching. For route-l3 the slacks are sign-off's own
+(slack check, extracted parasitics): setup at SS in func, hold at FF, and the
+DRC count is sign-off's routing check.
