@@ -21,7 +21,7 @@ export FLOW_HOOKS := $(LAYOUT_HOOKS)
 export FLOW_SLVT := $(SYNTH_SLVT)
 
 PHONY_OWN = own-slvt own-clock-slew own-tap own-xprop own-power signoff
-.PHONY: $(PHONY_OWN) all synth floorplan place cts route gds own-checks stitch check-chains scan-shift picture check-floorplan early unit-tests xprop function ci clean FORCE
+.PHONY: $(PHONY_OWN) all synth floorplan place cts route route-check check-bumps gds own-checks stitch check-chains scan-shift picture check-floorplan early unit-tests xprop function ci clean FORCE
 all: place
 
 # Content stamps
@@ -133,6 +133,12 @@ $(BUILD)/final/rlm.gds: $(BUILD)/final/inputs.sha
 
 gds: $(BUILD)/final/rlm.gds
 
+# Route check: connectivity of the routed database, then slack and router markers against the
+# open items of signoff/pending
+route-check: $(BUILD)/route/rlm_routed.def
+	$(LAYOUT) flow/route_checks.tcl > $(BUILD)/route/route_checks.log 2>&1 || { tail -20 $(BUILD)/route/route_checks.log; exit 1; }
+	python3 flow/check_route.py --route $(BUILD)/route --pending signoff/pending
+
 # Own checks on the finished layout; own-power reads the whole sign-off's report
 OWN_DEF ?= $(BUILD)/route/rlm_routed.def
 OWN_ODB ?= $(BUILD)/route/rlm_routed.odb
@@ -168,6 +174,11 @@ signoff: gds
 check-floorplan: $(BUILD)/place/rlm_placed.def
 	python3 flow/check_floorplan.py --def $< --platform $(PLATFORM_DIR) --flow flow --netlist $(NETLIST)
 
+# The committed bump feed points must follow the floorplan's straps
+check-bumps: $(BUILD)/floorplan/6_pins.odb
+	python3 flow/bumps.py --def $(BUILD)/floorplan/6_pins.def --out $(BUILD)/floorplan/rlm_bumps.toml
+	cmp $(BUILD)/floorplan/rlm_bumps.toml signoff/rlm_bumps.toml
+
 picture: $(BUILD)/place/rlm_placed.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=runs/rlm_placed.png \
 		openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
@@ -197,11 +208,14 @@ ci:
 	$(MAKE) function
 	$(MAKE) place
 	$(MAKE) check-floorplan
+	$(MAKE) check-bumps
 	$(MAKE) stitch
 	$(MAKE) check-chains
 	$(MAKE) scan-shift
 	$(MAKE) early
-	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/place/rlm_stitched.v
+	$(MAKE) route
+	$(MAKE) route-check
+	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/route/rlm_routed.v
 
 clean:
 	rm -rf $(BUILD)

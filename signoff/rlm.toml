@@ -1,4 +1,4 @@
-include = "signoff/rlm.limits.toml"
+include = ["signoff/rlm.limits.toml", "signoff/rlm_bumps.toml"]
 design = "design.json"
 
 # The specification plans about 80,000 cells and the locked figure of 160,000 is read as the
@@ -48,7 +48,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement, so scan_out is tied low and scan_in is unread in the RTL"
 
-# power from the workload's steady state
+# power from the workload's steady state, fed at the bumps (signoff/rlm_bumps.toml)
 [power]
 workload = "test=workload"
 from_ns = "steady_start_ns"

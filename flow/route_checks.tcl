@@ -1,0 +1,55 @@
+# Connectivity checks of the routed layout, written for the route check
+source flow/common.tcl
+open_stage route/rlm_routed
+set block [ord::get_db_block]
+set report [open $build/route/connectivity.txt w]
+
+# Signal nets without wires
+# A net with a driver and at least one load must have a wire, unless all its pins lie on one
+# instance, which never happens here.
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$pins >= 2 && [$net getWire] eq "NULL"} {
+        lappend unrouted [$net getName]
+    }
+}
+puts $report "unrouted_nets [llength $unrouted] [lrange $unrouted 0 9]"
+
+# Supply pins of every instance
+set unconnected {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} {
+            continue
+        }
+        set net [$iterm getNet]
+        set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+        if {$net eq "NULL" || [$net getName] ne $expected} {
+            lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+puts $report "unconnected_supply_pins [llength $unconnected] [lrange $unconnected 0 9]"
+
+# Grid continuity
+# Every rail and macro pin must reach the M9 straps. The grid checker needs a resistance on M8
+# and M9, which the platform leaves at zero, so the extraction rules' values are set first.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
+foreach net {VDD VSS} {
+    set failed [catch {check_power_grid -net $net -error_file $build/route/grid_$net.rpt} result]
+    puts $report "grid_$net [expr {$failed || $result == 0 ? "open" : "connected"}]"
+}
+
+# Placement legality, macros included
+set failed [catch {check_placement -verbose} result]
+puts $report "placement [expr {$failed ? "illegal" : "legal"}]"
+
+close $report
+puts [read [set channel [open $build/route/connectivity.txt]]]
+close $channel
