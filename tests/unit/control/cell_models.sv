@@ -28,6 +28,16 @@ module BUFx2_ASAP7_75t_R (
 
 endmodule
 
+module AND2x2_ASAP7_75t_R (
+  input  logic A,
+  input  logic B,
+  output logic Y
+);
+
+  assign Y = A & B;
+
+endmodule
+
 // Single-port macro: read data changes only after a clock edge with ce_in
 // high (old data on a write) and goes to X after an edge with ce_in low.
 module test_sram #(

@@ -28,6 +28,16 @@ module BUFx2_ASAP7_75t_R (
 
 endmodule
 
+module AND2x2_ASAP7_75t_R (
+  input  logic A,
+  input  logic B,
+  output logic Y
+);
+
+  assign Y = A & B;
+
+endmodule
+
 // A write replaces the word (the kit model ORs it in), a write cycle returns
 // the old word, and an idle edge leaves the output unknown.
 module datapath_sram #(
