@@ -11,8 +11,9 @@ set_thread_count $::env(NUM_THREADS)
 
 # Libraries
 # LVT comes first, so that the units are ps and fF and flops and clock buffers are LVT. RVT is read
-# only for the kit cells that the RTL instantiates (clock gates and the mode buffers), and SLVT only
-# when the run asks for it. The SRAM views come last, since they are in ns and pF.
+# only for the kit cells that the RTL instantiates (clock gates, mode buffers and reset bypass
+# gates), and SLVT only when the run asks for it. The SRAM views come last, since they are in ns
+# and pF.
 set vts {LVT RVT}
 if {[info exists ::env(SYNTH_SLVT)] && $::env(SYNTH_SLVT)} {
     lappend vts SLVT
@@ -63,8 +64,10 @@ read_sdc -read_dir /opt/signoff $sdc
 # Outside scan mode they reach only the synchronizers, and layout checks their bound.
 set_false_path -from [get_ports {rst_n ring_rst_n trst_n}]
 
-# The clock gates of the wrappers stay even where an enable is constant.
+# The clock gates of the wrappers stay even where an enable is constant, and the reset bypass
+# gates stay as cells, since case analysis of scan mode must stop the raw reset at them.
 set_dont_touch [get_cells -hierarchical *u_icg]
+set_dont_touch [get_cells -hierarchical *u_bypass_gate]
 
 synthesize -stages $out_dir/stages
 
