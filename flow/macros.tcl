@@ -87,12 +87,16 @@ if {$estimate_channel < 10.0} {
     error "macros: the arm leaves [format %.2f $estimate_channel] um channels, under 10 um"
 }
 set pair_width [expr {2 * $sram_width + $estimate_channel}]
+
+# The rows stand apart by five M4 tracks. Abutted, the wire into an upper macro's lowest pin
+# (0.048 um above its edge) broke M4 spacing to the lower macro's corner.
+set row_gap 0.24
 set array_right [expr {$corner_x - $input_strip}]
 foreach inst $estimates index {0 1 2 3 4 5 6 7 8 9 10 11} {
     set bank [expr {$index / 3}]
     set column [expr {$index % 3}]
     set pair_left [expr {$array_right - (3 - $column) * $pair_width}]
-    set y [expr {$bank < 2 ? $core_top - $estimate_height : $core_top - 2 * $estimate_height}]
+    set y [expr {$bank < 2 ? $core_top - $estimate_height : $core_top - 2 * $estimate_height - $row_gap}]
     if {$bank % 2 == 0} {
         put $inst $pair_left $y MY
     } else {

@@ -28,7 +28,8 @@ proc ports {args} {
     return $names
 }
 
-# Supply straps on M5, as x ranges widened by a wire's spacing, which pins on M5 must keep clear of
+# Supply straps on M5, as x ranges that the centres of pins on M5 must keep clear of. The straps
+# are wide, so the spacing to them is 0.072 um, not the minimum 0.024, plus half a pin's width.
 set straps {}
 foreach net {VDD VSS} {
     foreach swire [[$block findNet $net] getSWires] {
@@ -37,7 +38,7 @@ foreach net {VDD VSS} {
                 continue
             }
             if {[[$wire getTechLayer] getName] eq "M5"} {
-                lappend straps [list [expr {[um [$wire xMin]] - 0.036}] [expr {[um [$wire xMax]] + 0.036}]]
+                lappend straps [list [expr {[um [$wire xMin]] - 0.084}] [expr {[um [$wire xMax]] + 0.084}]]
             }
         }
     }
