@@ -84,9 +84,13 @@ beats. tlast marks the last RE of a symbol. A symbol has 12 x N_PRB REs, at
 most 3,276 (273 PRB). A symbol still open after 3,276 REs is closed there,
 and its further beats up to tlast are accepted and discarded.
 
-``est_tready`` is low while all 1,024 REs or all 8 symbol descriptors of the
-buffer are taken, counting the beats that are still on their way to it, and
-for a cycle after a beat had to wait behind a bank read.
+``est_tready`` is low while all 1,024 REs of the buffer are taken, counting
+the beats that are still on their way to it, and for a cycle after a beat
+had to wait behind a bank read. It is also low in a cycle if, at the edge
+that began it, 8 symbols had started and not been freed, or 7 had and
+``est_tready`` was high. The rest of a seventh waiting symbol therefore
+enters at half rate, and the first beat of the eighth is the last beat taken
+until a descriptor is freed.
 
 Covariance stream
 =================
@@ -113,8 +117,9 @@ discarded. A tlast on beat 0, 1 or 2 ends the entry and the symbol, which
 is then a length fault.
 
 ``cov_tready`` is low while the buffer holds more than 252 of its 256
-entries, or while all 8 symbol descriptors are taken, counting a symbol that
-is starting.
+entries. The descriptor rule of the estimate stream holds here too: it is
+low in a cycle if, at the edge that began it, 8 symbols had started and not
+been freed, or 7 had and ``cov_tready`` was high.
 
 Symbol delimiting
 =================

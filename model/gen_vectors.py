@@ -56,6 +56,7 @@ OP_WAIT_TCK = 0x1D
 OP_SOFTEN = 0x1E
 OP_TAP_SEQUENCE = 0x1F
 OP_BEGIN = 0x20
+OP_DESCRIPTORS = 0x21
 PROGRAM_MAGIC = 0x524C4D_0001_0000
 
 CHANNEL_WORDS = 4096
@@ -128,6 +129,9 @@ Z_SATURATED = ((mapping.POSITION_OFFSET << mapping.POSITION_FRACTION)
 # Lane time of one RE at three lanes, the planned minimum
 CYCLES_PER_RE = 4
 MARCH_CYCLES = 2560
+
+# Symbol descriptors that each stream buffer keeps
+DESCRIPTORS = 8
 
 
 # Test data
@@ -411,6 +415,15 @@ class Program:
             self.held = 0
         self.hold = hold
         self.emit(OP_IND_HOLD, int(hold))
+
+    def watch_descriptors(self, stream):
+        """The bench follows tready of an idle stream against the descriptor rule until checked."""
+        self.blocking()
+        self.emit(OP_DESCRIPTORS, int(stream is self.cov) | (1 << 8))
+
+    def check_descriptors(self, stream, started):
+        self.blocking()
+        self.emit(OP_DESCRIPTORS, int(stream is self.cov) | (started << 16))
 
     def mark(self, kind, number=0):
         self.blocking()
@@ -790,8 +803,34 @@ def streams(data):
     p.status(overflow=True)
     p.apply()
     p.status(overflow=False)
+
+    # descriptor limit on each stream while the other is held
+    p.phase("descriptor limit: the estimate stream runs ahead of a held covariance stream")
+    fill_descriptors(p, p.est, p.cov, range(14, 24))
+    p.phase("descriptor limit: the covariance stream runs ahead of a held estimate stream")
+    fill_descriptors(p, p.cov, p.est, range(24, 14, -1))
+    p.status(framing=False, overflow=False)
     p.end()
     return p
+
+
+def fill_descriptors(p, full, held, levels):
+    """One-PRB symbols on carrier 0 with the held stream stopped before them. The full stream takes the
+    first beat of its eighth symbol and then waits, and the rest pairs in order once the held stream runs."""
+    p.limit(held, held.queued)
+    p.watch_descriptors(full)
+    first = len(full.symbols)
+    outcomes = len(p.outcomes)
+    for index, level in enumerate(levels):
+        p.symbol(0, 1, level, offset=211 * index + 5)
+    p.wait_beats(full, full.start(first + DESCRIPTORS - 1) + 1)
+    p.wait_clk(200)
+    p.check_descriptors(full, DESCRIPTORS)
+    p.limit(held, None)
+    p.drain()
+    words = [outcome.indication for outcome in p.outcomes[outcomes:]]
+    assert len(words) == len(levels) and None not in words, "every symbol must give an indication"
+    assert len({word >> 16 for word in words}) == len(words), "a reordered symbol must change the indications"
 
 
 def review(data):

@@ -41,6 +41,7 @@ module rlm_tb;
   localparam logic [7:0] OP_SOFTEN      = 8'h1E;
   localparam logic [7:0] OP_TAP_SEQUENCE = 8'h1F;
   localparam logic [7:0] OP_BEGIN       = 8'h20;
+  localparam logic [7:0] OP_DESCRIPTORS = 8'h21;
 
   localparam logic [55:0] PROGRAM_MAGIC = 56'h524C4D_0001_0000;
 
@@ -48,6 +49,7 @@ module rlm_tb;
   localparam int CHANNEL_WORDS = 4096;
   localparam int NOISE_WORDS = 2048;
   localparam int ERROR_LIMIT = 50;
+  localparam int DESCRIPTORS = 8;
 
   // Ring node answers after two ring_clk cycles, and the loop back to the
   // master adds three more.
@@ -366,6 +368,78 @@ module rlm_tb;
     end
     rst_history <= {rst_history[2:0], rst_n};
   end
+
+  // Descriptor limit
+  // The program arms this on an idle stream whose partner is held, so no descriptor is freed while it
+  // runs. tready is a pin flop and cannot see the beat taken at its own edge, so it must fall when the
+  // symbols started so far, plus one for a beat that the coming edge may take, reach DESCRIPTORS.
+  logic watching [2] = '{1'b0, 1'b0};
+  logic between [2];
+  logic ready_due [2];
+  logic due_known [2];
+  int started [2];
+  longint full_cycle [2];
+  longint held_low [2];
+
+  function automatic string stream_name(input int index);
+    return index == 0 ? "estimate" : "covariance";
+  endfunction
+
+  always @(posedge clk) begin
+    logic valid [2];
+    logic ready [2];
+    logic last [2];
+    valid = '{est_tvalid, cov_tvalid};
+    ready = '{est_tready, cov_tready};
+    last = '{est_tlast, cov_tlast};
+    for (int index = 0; index < 2; index++) begin
+      if (watching[index]) begin
+        if (due_known[index] && ready[index] !== ready_due[index])
+          fail($sformatf("%s tready %b with %0d symbols started, expected %b", stream_name(index),
+                         ready[index], started[index], ready_due[index]));
+        if (ready[index] === 1'b0)
+          held_low[index]++;
+        ready_due[index] = started[index] + int'(ready[index] === 1'b1) < DESCRIPTORS;
+        due_known[index] = 1'b1;
+        if (valid[index] && ready[index] === 1'b1) begin
+          if (between[index]) begin
+            started[index]++;
+            if (started[index] == DESCRIPTORS)
+              full_cycle[index] = cycle;
+          end
+          between[index] = last[index];
+        end
+      end
+    end
+  end
+
+  task automatic watch_descriptors(input int index);
+    logic idle;
+    idle = index == 0 ? !est_open && est_queue.size() == 0 && !est_tvalid
+                      : !cov_open && cov_queue.size() == 0 && !cov_tvalid;
+    if (!idle)
+      fail($sformatf("descriptor watch armed on a busy %s stream", stream_name(index)));
+    started[index] = 0;
+    between[index] = 1'b1;
+    due_known[index] = 1'b0;
+    held_low[index] = 0;
+    full_cycle[index] = -1;
+    watching[index] = 1'b1;
+  endtask
+
+  task automatic check_descriptors(input int index, input int expected_started);
+    logic ready;
+    ready = index == 0 ? est_tready : cov_tready;
+    if (!watching[index])
+      fail($sformatf("descriptor check on an unwatched %s stream", stream_name(index)));
+    else if (started[index] != expected_started || ready !== 1'b0)
+      fail($sformatf("%s stream has %0d symbols started and tready %b, expected %0d and 0", stream_name(index),
+                     started[index], ready, expected_started));
+    else
+      $display("descriptor limit, %s stream: %0d symbols started at clk cycle %0d, tready low in %0d cycles",
+               stream_name(index), started[index], full_cycle[index], held_low[index]);
+    watching[index] = 1'b0;
+  endtask
 
   // Ports closed while BIST holds the functional logic
   logic ports_closed = 1'b0;
@@ -971,6 +1045,12 @@ module rlm_tb;
             default: $display("phase %0d at clk cycle %0d, %0.1f ns", word[31:0], cycle, $realtime);
           endcase
         end
+
+        OP_DESCRIPTORS:
+          if (word[8])
+            watch_descriptors(int'(word[0]));
+          else
+            check_descriptors(int'(word[0]), int'(word[23:16]));
 
         default: begin
           fail($sformatf("unknown program word %016h at %0d", word, pc - 1));
