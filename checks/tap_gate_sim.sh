@@ -7,15 +7,29 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 netlist=$1
 build=$2
 verilate=${VERILATE:-verilator}
+platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
 test -f "$netlist" || { echo "FAIL $netlist not found"; exit 1; }
-mkdir -p "$build"
+mkdir -p "$build/lib"
 
-sh "$root/checks/cell_models.sh" "$build/models"
+# Cell models from the SS Liberty of the three flavours, whose flops update by nonblocking assignment.
+# Verilator updates the kit's UDP flops at once, so a collar flop that feeds its own clock gate's enable
+# changed before the other flops of that edge sampled it, and BIST never reported done. The clock gate
+# and tap cells come from tests/scan/cells.sv, because the Liberty gives them no function.
+read_commands=""
+for vt in LVT SLVT RVT; do
+  for group in SEQ INVBUF SIMPLE AO OA; do
+    library=$(ls "$platform"/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib* | sort | head -1)
+    zcat -f "$library" > "$build/lib/${group}_${vt}.lib"
+    read_commands="$read_commands read_liberty -ignore_miss_func $build/lib/${group}_${vt}.lib;"
+  done
+done
+yosys -q -p "$read_commands write_verilog -noattr $build/cells.v" > "$build/models.log" 2>&1 \
+  || { tail -20 "$build/models.log"; echo "FAIL no cell models"; exit 1; }
 
 $verilate --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
   --x-initial unique --x-assign unique --top-module tap_gate_tb -Mdir "$build/obj" -o tap_gate_tb \
-  -I"$root/tests/unit/control" "$build/models/cells.v" "$root"/tb/models/fakeram*.sv "$netlist" \
-  "$root/tests/gate/tap_gate_tb.sv" > "$build/build.log" 2>&1 \
+  -I"$root/tests/unit/control" "$build/cells.v" "$root/tests/scan/cells.sv" "$root"/tb/models/fakeram*.sv \
+  "$netlist" "$root/tests/gate/tap_gate_tb.sv" > "$build/build.log" 2>&1 \
   || { tail -20 "$build/build.log"; echo "FAIL the bench did not build"; exit 1; }
 
 # Clean run, then a read bit of estimate bank 1, column 1 (BIST index 4) stuck at 1
