@@ -526,9 +526,28 @@ at their mouths.
 
 Signals route on M1 to M7. The grid uses rails on M1 and M2 along the rows,
 M5 and M6 straps over logic and macros (picking up the macro supply pins on
-M4), and M8 and M9 straps fed by bumps on a 50 um pitch over
-the whole L, VDD and VSS in a checkerboard. Bumps of one rail are then 70 um
-apart on the diagonal.
+M4), M7 straps that join M6 to M8, and M8 and M9 straps fed by bumps on a
+50 um pitch over the whole L, VDD and VSS in a checkerboard. Bumps of one
+rail are then 70 um apart on the diagonal. M6 and M8 both run east to west,
+so without M7 they would meet only where one strap lies over the other.
+
+=====  ===========  ===========  =========  ================================
+Layer  Width (um)   Pitch (um)   Direction  Joins
+=====  ===========  ===========  =========  ================================
+M1/M2  0.018        0.54         rows       cells, M5
+M5     0.12         2.16         vertical   M2, M6, macro pins on M4
+M6     0.288        4.32         horizontal M5, M7
+M7     0.544        5.4          vertical   M6, M8
+M8     1.6          5.4          horizontal M7, M9
+M9     1.6          5.4          vertical   M8, bumps (the block's pins)
+=====  ===========  ===========  =========  ================================
+
+The pitch is that of one rail, and the other rail's strap lies halfway. The
+bump grid starts 25 um inside the die's south-west corner, which gives 8
+bumps of each rail inside the L. We assume a 16 um square pad under each
+bump that lands on every M9 strap of its rail beneath it (three straps at
+this pitch), and sign-off's IR analysis is fed there. Chip integration must
+keep to this bump placement, or run the IR analysis again with its own.
 
 IR budget
 =========
