@@ -48,8 +48,73 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement, so scan_out is tied low and scan_in is unread in the RTL"
 
+# structures
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (DLLx1) where a scan chain passes between clk and ring_clk, added by the stitching"
+
+[[allow]]
+what = "constant_output"
+names = ["ind_data[4]", "ind_data[5]", "ind_data[6]", "ind_data[7]"]
+reason = "bits 7 to 4 of the indication word are zero (interface, Indications)"
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func", "bist"]
+reason = "each reset enters through a two-flop synchronizer in its own clock, so assertion and release are both synchronous"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["capture"]
+reason = "scan mode bypasses the reset synchronizers, so the tester drives every flop's reset from the pins and changes it only between capture pulses"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 asynchronous clear of the TAP flops, which must work with tck stopped; the TAP leaves Test-Logic-Reset only on tms, so its release needs no synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.active", "u_mbist.start_ack", "u_mbist.status_done", "u_mbist.tables_blocked", "u_regfile.apply_req", "u_regfile.apply_ack", "u_regfile.tbl_req", "u_regfile.tbl_ack", "u_regfile.framing_sticky", "u_regfile.overflow_sticky", "u_tap.bist_req"]
+reason = "four-phase level handshakes and status levels, each through a two-flop synchronizer (rlm_sync)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.status_pass", "u_mbist.status_fail_map", "u_mbist.status_first_fail"]
+reason = "BIST status is held from done until the next start, and the TAP captures it only after the synchronized done level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.cfg_held"]
+reason = "carrier configuration held in ring_clk while the apply request is up, taken in clk on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.tbl_held_write", "u_regfile.tbl_held_wdata", "u_regfile.tbl_held_select", "u_regfile.tbl_held_index"]
+reason = "table access held in ring_clk while the table request is up, taken in clk on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.tbl_rdata_held"]
+reason = "table read data held in clk while the table acknowledge is up, taken in ring_clk on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["est_tdata", "est_tvalid", "est_tlast", "est_tuser", "cov_tdata", "cov_tvalid", "cov_tlast", "cov_tuser", "ind_ready"]
+modes = ["capture"]
+reason = "the stream and indication ports are timed in func and bist; in capture the tester holds them steady around each capture pulse"
+
 # power from the workload's steady state, fed at the bumps (signoff/rlm_bumps.toml)
 [power]
 workload = "test=workload"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
+
+# The outline is frozen with the RTL: the bounding box of the L (246.402 x 205.47 um)
+[[goal]]
+figure = "die_area_um2"
+max = 50629
