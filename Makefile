@@ -198,7 +198,7 @@ xprop:
 	@tail -2 $(BUILD)/xprop.log
 
 function:
-	signoff run signoff/rlm.toml --only lock,design,bench,mutants -j $(NUM_THREADS) --out $(BUILD)/signoff_function
+	signoff run signoff/rlm.toml --only lock,design,bench,mutants,coverage -j $(NUM_THREADS) --out $(BUILD)/signoff_function
 
 # Continuous integration: the README's test command
 ci:
