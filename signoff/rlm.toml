@@ -114,7 +114,7 @@ workload = "test=workload"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
 
-# The outline is frozen with the RTL: the bounding box of the L (246.402 x 205.47 um)
+# The outline is frozen with the RTL: the bounding box of the L (246.348 x 205.2 um)
 [[goal]]
 figure = "die_area_um2"
-max = 50629
+max = 50551

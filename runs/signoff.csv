@@ -1,0 +1,19 @@
+name,figure,value
+rlm,bench_steady_end_ns,72073.8
+rlm,bench_steady_start_ns,36535.7
+rlm,bench_symbol_cycles,13104
+rlm,bench_symbol_cycles_133,6384
+rlm,bench_symbol_cycles_217,10416
+rlm,cell_area_um2,14674.2
+rlm,core_area_um2,49579.9
+rlm,die_area_um2,50550.6
+rlm,excepted_endpoints,11926
+rlm,exceptions,32
+rlm,hold_slack_ns,0.007964
+rlm,max_delays_ns,50.678
+rlm,period_ns,0.678
+rlm,power_mw,129.532
+rlm,setup_slack_ns,0.010869
+rlm,synth_cells,86544
+rlm,timed_endpoints,127404
+rlm,wire_length_um,549039
