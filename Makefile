@@ -20,7 +20,7 @@ export NETLIST := $(BUILD)/synth/rlm.v
 export FLOW_HOOKS := $(LAYOUT_HOOKS)
 export FLOW_SLVT := $(SYNTH_SLVT)
 
-PHONY_OWN = own-slvt own-clock-slew own-tap own-xprop own-power signoff
+PHONY_OWN = own-slvt own-clock-slew own-tap own-xprop own-power own-scan own-chains signoff
 .PHONY: $(PHONY_OWN) all synth floorplan place cts route route-check check-bumps gds own-checks stitch check-chains scan-shift picture check-floorplan early unit-tests xprop function ci clean FORCE
 all: place
 
@@ -146,7 +146,7 @@ OWN_NETLIST ?= $(BUILD)/route/rlm_routed.v
 OWN_REPORT ?= build/signoff/rlm/report.json
 OWN_BUILD = $(BUILD)/own_checks
 
-own-checks: own-slvt own-clock-slew own-tap own-xprop own-power
+own-checks: own-slvt own-clock-slew own-tap own-xprop own-power own-scan own-chains
 
 own-slvt:
 	python3 checks/slvt_util.py --def $(OWN_DEF) --platform $(PLATFORM_DIR) --netlist $(NETLIST)
@@ -164,6 +164,13 @@ own-xprop:
 
 own-power:
 	python3 checks/power_peak.py $(OWN_REPORT)
+
+# The chains keep their stitched order through the tree and routing, which add buffers on SI
+own-scan:
+	VERILATE="$(SCAN_VERILATE)" sh tests/scan/run.sh $(OWN_NETLIST) $(BUILD)/place/scan_chains.txt $(OWN_BUILD)/scan_shift
+
+own-chains:
+	python3 flow/check_chains.py --def $(OWN_DEF) --platform $(PLATFORM_DIR) --chains $(BUILD)/place/scan_chains.txt
 
 # Whole sign-off from a clean build, then the own checks
 signoff: gds

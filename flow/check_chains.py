@@ -77,7 +77,8 @@ def store(design, section, statement):
         direction = re.search(r"\+ DIRECTION (\w+)", statement)
         design["ports"][name] = direction.group(1) if direction else None
     elif section == "NETS":
-        connections = re.findall(r"\( (\S+) (\S+) \)", statement)
+        # Connections come before the first option, so that a routed DEF's wire points are skipped
+        connections = re.findall(r"\( (\S+) (\S+) \)", statement.split(" + ")[0])
         design["nets"][name] = [(inst.replace("\\", ""), pin.replace("\\", "")) for inst, pin in connections]
 
 
@@ -126,21 +127,25 @@ class Netlist:
             return self.clock_root(self.net_of.get((inst, "A")), not inverted, depth + 1)
         return None, inverted
 
-    def scan_loads(self, net, depth=0):
-        """Scan elements fed by a net, through buffers: flop SI pins, latch D pins and scan_out ports."""
+    def scan_loads(self, net, depth=0, inverted=False):
+        """Scan elements fed by a net, through buffers and inverters: flop SI pins, latch D pins and
+        scan_out ports, each with whether it sees the net inverted. Timing repair after the tree
+        can put an inverter pair on a scan path."""
         found = []
         for inst, pin in self.design["nets"].get(net, []):
             if inst == "PIN":
                 if pin.startswith("scan_out["):
-                    found.append(("port", pin))
+                    found.append(("port", pin, inverted))
                 continue
             master = self.master(inst)
             if master.startswith("SDF") and pin == "SI":
-                found.append(("flop", inst))
+                found.append(("flop", inst, inverted))
             elif master.startswith("DLL") and pin == "D":
-                found.append(("latch", inst))
+                found.append(("latch", inst, inverted))
             elif master.startswith(("BUF", "HB")) and pin == "A" and depth < 16:
-                found += self.scan_loads(self.net_of.get((inst, "Y")), depth + 1)
+                found += self.scan_loads(self.net_of.get((inst, "Y")), depth + 1, inverted)
+            elif master.startswith("INV") and pin == "A" and depth < 16:
+                found += self.scan_loads(self.net_of.get((inst, "Y")), depth + 1, not inverted)
         return found
 
 
@@ -154,7 +159,9 @@ def trace(netlist, index, faults):
         if len(loads) != 1:
             faults.append(f"chain {index}: {len(loads)} scan loads after {elements[-1][1] if elements else 'scan_in'}")
             return elements, None
-        kind, name = loads[0]
+        kind, name, inverted = loads[0]
+        if inverted:
+            faults.append(f"chain {index}: an odd number of inverters before {name}")
         if kind == "port":
             return elements, name
         if name in seen:
