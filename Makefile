@@ -21,7 +21,7 @@ export FLOW_HOOKS := $(LAYOUT_HOOKS)
 export FLOW_SLVT := $(SYNTH_SLVT)
 
 PHONY_OWN = own-slvt own-clock-slew own-tap own-xprop own-power own-scan own-chains signoff
-.PHONY: $(PHONY_OWN) all synth floorplan place cts route route-check check-bumps gds own-checks stitch check-chains scan-shift picture check-floorplan early unit-tests xprop function ci clean FORCE
+.PHONY: $(PHONY_OWN) all synth floorplan place cts route route-check check-bumps picture-routed gds own-checks stitch check-chains scan-shift picture check-floorplan early unit-tests xprop function ci clean FORCE
 all: place
 
 # Content stamps
@@ -189,6 +189,10 @@ check-bumps: $(BUILD)/floorplan/6_pins.odb
 picture: $(BUILD)/place/rlm_placed.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=runs/rlm_placed.png \
 		openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
+
+picture-routed: $(BUILD)/route/rlm_routed.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=runs/rlm_routed.png \
+		openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/route/picture.log 2>&1
 
 early: $(BUILD)/place/rlm_stitched.def
 	signoff run signoff/rlm.toml --early $<

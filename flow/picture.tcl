@@ -1,4 +1,4 @@
-# Picture of a placed layout from its DEF, for the README and the run records
+# Picture of a placed or routed layout from its DEF, for the README and the run records
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
@@ -9,7 +9,7 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_256x32} {
 }
 read_def $::env(PICTURE_DEF)
 
-# The supply straps and their pins would hide the placement, so this session drops them before
+# The supply straps and their pins would hide the cells and wires, so this session drops them before
 # drawing. Display controls need the GUI, which can't save an image offscreen here.
 foreach net {VDD VSS} {
     set supply [[ord::get_db_block] findNet $net]
