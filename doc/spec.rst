@@ -388,8 +388,13 @@ domain reset by one more cycle. Its early output, after the second flop,
 clears the pin flops of ``est_tready``, ``cov_tready`` and ``ind_valid`` one
 cycle before the rest of the domain sees the reset. No port therefore
 completes a handshake at a clk edge at which the logic behind it samples its
-reset asserted. In scan mode the synchronizer is bypassed. ``trst_n`` clears
-the TAP flops asynchronously and works with ``tck`` stopped.
+reset asserted. In scan mode the synchronizer is bypassed. The raw reset
+reaches the bypass through an AND2 with scan mode (``u_bypass_gate``), a kit
+cell that synthesis keeps. Outside scan mode its output is constant, so no
+path from the reset pin reaches the domain except through the synchronizer.
+A plain mux was mapped with a consensus term that kept such a path in the
+netlist. ``trst_n`` clears the TAP flops asynchronously and works with
+``tck`` stopped.
 
 Every flop has a synchronous reset or none, except the TAP flops, because
 ASAP7 has no scan flop with an asynchronous reset. Flops without reset hold

@@ -15,6 +15,8 @@ place-l3-noslvt     (early)  placement      -371.9    -227,313   --     --      
 place-l3            2abc6bd  placement      +15.6     0          --     --        --         13,938      place-l3.rst
 cts-l3              6f79454  clock tree     +8.4      0          +10.0  --        --         --          route-l3.rst
 route-l3            6f79454  routed         +14.7     0          +6.4   0         6          --          route-l3.rst
+signoff-1           8e26d9b  sign-off       +5.5      0          +2.0   0         11,574     14,869      signoff.rst
+signoff-2           47e4413  sign-off       +10.9     0          +8.0   0         0          14,674      signoff.rst
 ==================  =======  =============  ========  =========  =====  ========  =========  ==========  ============================
 
 The bist mode of place-l3 has +8.7 ps WNS and 0 TNS, and that of place-l3-noslvt
@@ -22,3 +24,10 @@ The bist mode of place-l3 has +8.7 ps WNS and 0 TNS, and that of place-l3-noslvt
 placement without scan stitching. For route-l3 the slacks are sign-off's own
 (slack check, extracted parasitics): setup at SS in func, hold at FF, and the
 DRC count is sign-off's routing check.
+
+The signoff rows are the whole sign-off on routed layouts with the chains
+stitched. Their slacks are the worst over every mode and corner, setup at
+SS and hold at FF, their DRC count is the kit's deck on sign-off's sample of
+windows, and their area is sign-off's cell area without fill and taps.
+signoff-1 ran with the M5 pin clearance of the flow's working tree at the
+time (0.048 um rather than the committed 0.084 um).
