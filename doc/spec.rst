@@ -536,16 +536,16 @@ M4), M7 straps that join M6 to M8, and M8 and M9 straps fed by bumps on a
 rail are then 70 um apart on the diagonal. M6 and M8 both run east to west,
 so without M7 they would meet only where one strap lies over the other.
 
-=====  ===========  ===========  =========  ================================
-Layer  Width (um)   Pitch (um)   Direction  Joins
-=====  ===========  ===========  =========  ================================
-M1/M2  0.018        0.54         rows       cells, M5
-M5     0.12         2.16         vertical   M2, M6, macro pins on M4
-M6     0.288        4.32         horizontal M5, M7
-M7     0.544        5.4          vertical   M6, M8
-M8     1.6          5.4          horizontal M7, M9
-M9     1.6          5.4          vertical   M8, bumps (the block's pins)
-=====  ===========  ===========  =========  ================================
+=====  ==========  ==========  ==========  ================================
+Layer  Width (um)  Pitch (um)  Direction   Joins
+=====  ==========  ==========  ==========  ================================
+M1/M2  0.018       0.54        rows        cells, M5
+M5     0.12        2.16        vertical    M2, M6, macro pins on M4
+M6     0.288       4.32        horizontal  M5, M7
+M7     0.544       5.4         vertical    M6, M8
+M8     1.6         5.4         horizontal  M7, M9
+M9     1.6         5.4         vertical    M8, bumps (the block's pins)
+=====  ==========  ==========  ==========  ================================
 
 The pitch is that of one rail, and the other rail's strap lies halfway. The
 bump grid starts 25 um inside the die's south-west corner, which gives 8
