@@ -73,6 +73,8 @@ The worst setup path in func and bist runs from ``ind_ready`` into the
 indication FIFO's pointers, which the specification already names as the
 one port that is not registered at the pin. The worst hold paths are scan
 paths at FF (+8.0 ps). The DRC check ran the deck on 105 of the die's 525
-windows, as sign-off does by default, so four fifths of the die were not
-checked by the deck in either run. Leakage and macro power come from the
+windows, as sign-off does by default. On the layout of signoff-2 we also ran
+``signoff run signoff/rlm.toml --only drc --seed N`` for seeds 2 to 5, each
+on another random draw of 105 windows, and every one passed. The draws may
+overlap, so part of the die may still be unchecked by the deck. Leakage and macro power come from the
 kit's typical views, which sign-off notes as estimates.
