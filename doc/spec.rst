@@ -51,6 +51,11 @@ collars at 12,158 and the mapping unit at 6,121, and 101,084 cells at
 ``LANES`` = 4. Three lanes come nearer 80,000, so ``LANES`` is 3. Some 1,500
 hold buffers on macro inputs are still to come with the clock tree.
 
+The sign-off limits give 160,000 cells as the base of the size ceiling, twice
+the plan of about 80,000, and allow synthesized cells up to 1.5 times that
+base. The sign-off configuration tightens the ratio to 0.75, so the ceiling
+that the block is held to is 120,000 synthesized cells, 1.5 times the plan.
+
 Data flow
 =========
 

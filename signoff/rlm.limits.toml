@@ -110,3 +110,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 13104
+
+# outline at RTL freeze: bounding box of the L (246.348 x 205.2 um) at 63% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 50551
