@@ -2,7 +2,8 @@
 // Each BLER updates the carrier's slow and fast averages (U0.16 with 12 guard bits) over
 // three cycles and counts a symbol. When the count reaches the period, the slow average above
 // Q_OUT gives out-of-sync, else the fast average below Q_IN gives in-sync. Indications wait
-// in an 8-deep queue whose head registers drive ind_data and ind_valid.
+// in a queue behind a two-entry port slice, 8 in all, and the slice's registers drive ind_data
+// and ind_valid.
 
 module rlm_eval_filter
   import rlm_pkg::*;
@@ -264,13 +265,15 @@ module rlm_eval_filter
     end
   end
 
-  // Queue: head registers at the port and seven entries behind them
-  logic [27:0] buffer [7];
+  // Queue: a head register and five entries behind it
+  logic [27:0] buffer [5];
   logic [27:0] buffer_head;
   logic [2:0]  read_pointer;
   logic [2:0]  write_pointer;
   logic [2:0]  buffer_count;
+  logic        queue_valid;
   logic        pop;
+  logic [3:0]  held;
   logic        full;
   logic        stored;
   logic        buffer_write;
@@ -279,13 +282,24 @@ module rlm_eval_filter
   logic [27:0] head_word;
   logic [27:0] head;
 
-  // ind_ready is used at its pin, so a word is taken at the edge where valid and ready are both high
-  assign pop = ind_valid & ind_ready;
-  assign full = ind_valid && buffer_count == 3'd7;
+  // Port slice
+  logic        port_free;
+  logic        skid_valid;
+  logic [27:0] skid;
+  logic [27:0] port_word;
+
+  // The port, the skid entry, the head and the five entries hold the 8 indications together.
+  // The five entries suffice: with the port empty the buffer is empty, and with the skid entry
+  // empty it holds no more than a cycle before.
+  assign held = 4'(ind_valid) + 4'(skid_valid) + 4'(queue_valid) + 4'(buffer_count);
+  assign full = held == 4'd8;
   assign stored = push & !full;
+
+  // The head leaves whenever the skid entry is free, so ind_ready never reaches the queue
+  assign pop = queue_valid & !skid_valid;
   assign buffer_read = pop && buffer_count != 3'd0;
-  assign buffer_write = stored && ind_valid && !(pop && buffer_count == 3'd0);
-  assign head_load = buffer_read || (stored && (!ind_valid || pop));
+  assign buffer_write = stored && queue_valid && !(pop && buffer_count == 3'd0);
+  assign head_load = buffer_read || (stored && (!queue_valid || pop));
   assign head_word = buffer_read ? buffer_head : push_word;
 
   always_comb begin
@@ -294,22 +308,17 @@ module rlm_eval_filter
       3'd1: buffer_head = buffer[1];
       3'd2: buffer_head = buffer[2];
       3'd3: buffer_head = buffer[3];
-      3'd4: buffer_head = buffer[4];
-      3'd5: buffer_head = buffer[5];
-      default: buffer_head = buffer[6];
+      default: buffer_head = buffer[4];
     endcase
   end
 
-  // The early reset clears ind_valid a cycle ahead, so no word is offered at an edge in reset
   always_ff @(posedge clk) begin
-    if (!rst_n_early) begin
-      ind_valid <= 1'b0;
-    end else if (!rst_n) begin
-      ind_valid <= 1'b0;
+    if (!rst_n) begin
+      queue_valid <= 1'b0;
     end else if (head_load) begin
-      ind_valid <= 1'b1;
+      queue_valid <= 1'b1;
     end else if (pop) begin
-      ind_valid <= 1'b0;
+      queue_valid <= 1'b0;
     end
   end
 
@@ -319,8 +328,6 @@ module rlm_eval_filter
     end
   end
 
-  assign ind_data = {head[27:4], 4'd0, head[3:0]};
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pointer <= 3'd0;
@@ -328,22 +335,61 @@ module rlm_eval_filter
       buffer_count <= 3'd0;
     end else begin
       if (buffer_read) begin
-        read_pointer <= read_pointer == 3'd6 ? 3'd0 : read_pointer + 3'd1;
+        read_pointer <= read_pointer == 3'd4 ? 3'd0 : read_pointer + 3'd1;
       end
       if (buffer_write) begin
-        write_pointer <= write_pointer == 3'd6 ? 3'd0 : write_pointer + 3'd1;
+        write_pointer <= write_pointer == 3'd4 ? 3'd0 : write_pointer + 3'd1;
       end
       buffer_count <= buffer_count + 3'(buffer_write) - 3'(buffer_read);
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int entry = 0; entry < 7; entry++) begin
+    for (int entry = 0; entry < 5; entry++) begin
       if (buffer_write && write_pointer == 3'(entry)) begin
         buffer[entry] <= push_word;
       end
     end
   end
+
+  // ind_ready only enables the port registers and clears the skid entry. A word that the port
+  // can't take waits in the skid entry, which is refilled from the head only while it is empty.
+  assign port_free = !ind_valid || ind_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+    end else if (port_free) begin
+      skid_valid <= 1'b0;
+    end else if (queue_valid) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!skid_valid) begin
+      skid <= head;
+    end
+  end
+
+  // The early reset clears ind_valid a cycle ahead, so no word is offered at an edge in reset
+  always_ff @(posedge clk) begin
+    if (!rst_n_early) begin
+      ind_valid <= 1'b0;
+    end else if (!rst_n) begin
+      ind_valid <= 1'b0;
+    end else if (port_free) begin
+      ind_valid <= skid_valid || queue_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_free) begin
+      port_word <= skid_valid ? skid : head;
+    end
+  end
+
+  assign ind_data = {port_word[27:4], 4'd0, port_word[3:0]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
