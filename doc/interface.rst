@@ -12,9 +12,10 @@ explains what happens inside.
 Ports
 =====
 
-Every output comes from a flop, and every input is registered at its pin
-except ``ind_ready``, which decides at the same edge whether the head
-indication leaves. ``tap_tdo`` and ``tap_tdo_en`` come from flops on the
+Every output comes from a flop, and every input is registered at its pin.
+``ind_ready`` must decide at the same edge whether the indication on the
+port leaves, so it only enables the port registers and a skid entry behind
+them. ``tap_tdo`` and ``tap_tdo_en`` come from flops on the
 falling edge of ``tck``. A budget is the external delay at the pin, counted
 from the mean clock arrival at the block's registers. Port drivers are taken
 as BUFx2_ASAP7_75t_L and loads as 5 fF.

@@ -165,7 +165,9 @@ Processing
 6. The evaluation filter keeps a slow and a fast average of the BLER for each
    carrier. Every indication period it sends out-of-sync when the slow average
    is above Qout, or else in-sync when the fast average is below Qin. When
-   both are due, out-of-sync alone is sent.
+   both are due, out-of-sync alone is sent. Indications wait in a queue of a
+   head and five entries behind a two-entry output slice (the port registers
+   and a skid entry), 8 in all. ``ind_ready`` reaches only the slice.
 
 Number formats
 ==============
