@@ -20,7 +20,7 @@ export NETLIST := $(BUILD)/synth/rlm.v
 export FLOW_HOOKS := $(LAYOUT_HOOKS)
 export FLOW_SLVT := $(SYNTH_SLVT)
 
-PHONY_OWN = own-slvt own-clock-slew own-tap own-xprop own-power own-scan own-chains signoff
+PHONY_OWN = own-slvt own-clock-slew own-tap own-xprop own-power own-scan own-chains own-check-faults signoff
 .PHONY: $(PHONY_OWN) all synth floorplan place cts route route-check check-bumps picture-routed gds own-checks stitch check-chains scan-shift picture check-floorplan early unit-tests xprop function ci clean FORCE
 all: place
 
@@ -172,6 +172,13 @@ own-scan:
 own-chains:
 	python3 flow/check_chains.py --def $(OWN_DEF) --platform $(PLATFORM_DIR) --chains $(BUILD)/place/scan_chains.txt
 
+# The own checks that need the finished layout, each on a broken copy of it, must fail there
+FAULTS_BUILD ?= $(BUILD)/check_faults
+
+own-check-faults:
+	VERILATE="$(SCAN_VERILATE)" XPROP_NETLIST="$(XPROP_NETLIST)" LAYOUT="$(LAYOUT)" sh tests/unit/own_checks/faults.sh \
+		$(OWN_NETLIST) $(BUILD)/place/scan_chains.txt $(OWN_ODB) $(FAULTS_BUILD)
+
 # Whole sign-off from a clean build, then the own checks
 signoff: gds
 	signoff run signoff/rlm.toml -j $(NUM_THREADS)
@@ -201,7 +208,7 @@ early: $(BUILD)/place/rlm_stitched.def
 UNIT_TESTS = $(wildcard tests/unit/*/run.sh)
 
 unit-tests:
-	@for test in $(UNIT_TESTS); do echo "== $$test"; bash $$test > $(BUILD)/unit_$$(basename $$(dirname $$test)).log 2>&1 \
+	@for test in $(UNIT_TESTS); do echo "== $$test"; XPROP="$(XPROP)" bash $$test > $(BUILD)/unit_$$(basename $$(dirname $$test)).log 2>&1 \
 		|| { tail -20 $(BUILD)/unit_$$(basename $$(dirname $$test)).log; exit 1; }; tail -1 $(BUILD)/unit_$$(basename $$(dirname $$test)).log; done
 
 xprop:

@@ -1,0 +1,62 @@
+#!/bin/sh
+# The own checks of the finished layout, each run on a broken copy of it; exits 1 unless every one fails
+# Usage: tests/unit/own_checks/faults.sh NETLIST CHAINS DATABASE BUILD   (VERILATE, XPROP_NETLIST and LAYOUT name the tools)
+
+set -u
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+here=$root/tests/unit/own_checks
+cd "$root"
+netlist=$(realpath -e "$1") || { echo "FAIL netlist $1 not found"; exit 1; }
+chains=$(realpath -e "$2") || { echo "FAIL chain order $2 not found"; exit 1; }
+database=$(realpath -e "$3") || { echo "FAIL database $3 not found"; exit 1; }
+mkdir -p "$4"
+build=$(realpath "$4")
+platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
+: "${VERILATE:?FAIL VERILATE names no compiler}" "${XPROP_NETLIST:?FAIL XPROP_NETLIST names no simulation}"
+: "${LAYOUT:?FAIL LAYOUT names no layout tool}"
+status=0
+
+# expect_fail NAME MESSAGE COMMAND...: the command must exit non-zero and print MESSAGE
+expect_fail() {
+  name=$1
+  message=$2
+  shift 2
+  start=$(date +%s)
+  "$@" > "$build/$name.log" 2>&1
+  code=$?
+  seconds=$(($(date +%s) - start))
+  if [ $code -eq 0 ]; then
+    echo "FAIL $name: the check passed a broken input (see $build/$name.log)"
+    status=1
+  elif ! grep -qF -- "$message" "$build/$name.log"; then
+    echo "FAIL $name: exit $code without '$message' (see $build/$name.log)"
+    status=1
+  else
+    echo "$name: fails as it should in $seconds s: $(grep -F -m1 -- "$message" "$build/$name.log")"
+  fi
+}
+
+# Scan shift with one flop of chain 3 fed a constant in place of its neighbour
+length=$(awk '$1 == 3' "$chains" | wc -l)
+flop=$(awk -v middle=$((length / 2)) '$1 == 3 && $2 == middle { print $3 }' "$chains")
+python3 "$here/break_netlist.py" "$netlist" "$build/scan_input_tied.v" --tie-scan-input "$flop" || exit 1
+expect_fail scan_shift "FAIL chain 3 cycle" \
+  sh tests/scan/run.sh "$build/scan_input_tied.v" "$chains" "$build/scan_shift"
+
+# TAP sequence with tap_tdo undriven
+python3 "$here/break_netlist.py" "$netlist" "$build/tdo_undriven.v" --undrive tap_tdo || exit 1
+expect_fail tap_sequence "clean: FAIL IDCODE after reset" \
+  sh checks/tap_gate_sim.sh "$build/tdo_undriven.v" "$build/tap_gate"
+
+# Four-state reset check with tap_tdo_en undriven
+python3 "$here/break_netlist.py" "$netlist" "$build/tdo_en_undriven.v" --undrive tap_tdo_en || exit 1
+expect_fail four_state "tap_tdo_en z" \
+  env XPROP_BUILD="$build/xprop" $XPROP_NETLIST "$build/tdo_en_undriven.v"
+
+# Clock slew against a limit that the slow corner's tree cannot meet
+expect_fail clock_slew "pins over the clock-path limit" \
+  python3 checks/clock_slew.py --layout "$database" --tool "$LAYOUT" --platform "$platform" --work "$build/clock_slew" \
+  --extra-sdc "$here/clock_path_30ps.sdc"
+
+[ $status -eq 0 ] && echo "TEST PASS" || echo "TEST FAIL"
+exit $status
