@@ -179,9 +179,10 @@ own-check-faults:
 	VERILATE="$(SCAN_VERILATE)" XPROP_NETLIST="$(XPROP_NETLIST)" LAYOUT="$(LAYOUT)" sh tests/unit/own_checks/faults.sh \
 		$(OWN_NETLIST) $(BUILD)/place/scan_chains.txt $(OWN_ODB) $(FAULTS_BUILD)
 
-# Whole sign-off from a clean build, then the own checks
+# Whole sign-off from a clean build, then the own checks (SIGNOFF_ARGS=--record renews the record)
+SIGNOFF_ARGS ?=
 signoff: gds
-	signoff run signoff/rlm.toml -j $(NUM_THREADS)
+	signoff run signoff/rlm.toml -j $(NUM_THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) -k own-checks
 
 # Checks and pictures of the placed design
