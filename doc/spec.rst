@@ -494,14 +494,29 @@ the notch's west inner edge and the covariance stream on its south inner
 edge. Indications, the ring, clk, ring_clk and the clk-domain resets use the
 south edge, and the TAP, scan ports, tck and ``trst_n`` the west edge.
 
-The size follows from the starting utilization of 63%. The first synthesis
-at LANES = 3 gave 12,058 um2 of standard cells, and the macros take
-14,747 um2, so the core needs 26,805 / 0.63 = 42,548 um2. The L covers
-1 - 0.35 x 0.4 = 0.86 of its rectangle, so W x 5W/6 x 0.86 = 42,548 gives
-about W = 244 um and H = 203 um for the core. With the 1.08 um margin and the
-rounding of the edges to the placement grid, the die built in run place-l3
-is 246.4 x 205.5 um with a notch of 86.2 x 82.1 um and an L core of
-42,578 um2, filled to 63.0% at the start.
+The size follows from the starting utilization of 63%. The netlist of the
+frozen RTL at LANES = 3 (the one signed off in run signoff-2) holds 12,047 um2
+of standard cells by their LEF sizes, and the macros take 14,747 um2, so the
+core needs 26,794 / 0.63 = 42,531 um2. The core is the L drawn 1.08 um (four
+rows) inside the die, so with W = 1.2 H its area is
+(W - 2.16)(H - 2.16) - 0.14 W H, and setting that to 42,531 gives a die of
+about 246.4 x 205.3 um. Rounding the core's edges to the rows (0.27 um) and
+sites (0.054 um) gives the outline below, which fills the core to 63.04%.
+
+=============================  ==================
+Figure                         Value
+=============================  ==================
+Die (bounding box)             246.348 x 205.2 um
+Notch (north-east corner)      86.238 x 82.08 um
+Inner corner                   (160.11, 123.12) um
+Core margin                    1.08 um
+L core                         42,501.5 um2
+=============================  ==================
+
+These figures are frozen in the floorplan script, because chip integration
+plans around the outline. A later netlist changes only the starting
+utilization, and the floorplan check fails when that is more than one point
+from 63%.
 
 ================================  ==========================================================
 Region                            Holds

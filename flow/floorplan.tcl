@@ -6,6 +6,28 @@ read_libraries
 read_verilog $::env(NETLIST)
 link_design rlm
 
+# Outline
+# The die is a 6:5 rectangle with its north-east corner (0.35 W x 0.4 H) notched for the channel
+# estimator, and the core is the same L drawn four rows inside it. The figures are frozen for chip
+# integration, so a new netlist moves the starting utilization and never the outline. Every edge
+# of the core lies on the row (0.27 um) and site (0.054 um) grid.
+set width 246.348
+set height 205.2
+set notch_width 86.238
+set notch_height 82.08
+set margin 1.08
+
+set corner_x [expr {$width - $notch_width}]
+set corner_y [expr {$height - $notch_height}]
+set die [list 0 0 $width 0 $width $corner_y $corner_x $corner_y $corner_x $height 0 $height]
+set m $margin
+set core [list $m $m [expr {$width - $m}] $m [expr {$width - $m}] [expr {$corner_y - $m}] \
+    [expr {$corner_x - $m}] [expr {$corner_y - $m}] [expr {$corner_x - $m}] [expr {$height - $m}] \
+    $m [expr {$height - $m}]]
+initialize_floorplan -die_area $die -core_area $core -site asap7sc7p5t
+
+source $platform/openRoad/make_tracks.tcl
+
 # Areas from synthesis
 set block [ord::get_db_block]
 set cell_area 0.0
@@ -19,37 +41,6 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-
-# Outline
-# The die is a 6:5 rectangle W x H with its north-east corner (0.35 W x 0.4 H) notched for the
-# channel estimator. The core is the same L drawn 1.08 um (four rows) inside it, and its area
-# (W - 2m)(H - 2m) - 0.14 W H holds cells and macros at 63%. With W = 1.2 H that gives
-# 1.032 H^2 - 4.4 m H + 4 m^2 - A = 0.
-set utilization 0.63
-set margin 1.08
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set height [expr {(4.4 * $margin + sqrt(pow(4.4 * $margin, 2) - 4 * 1.032 * (4 * $margin * $margin - $core_target))) / (2 * 1.032)}]
-set width [expr {1.2 * $height}]
-
-# Snap to rows (0.27 um) and sites (0.054 um), so that every edge of the core is on the grid.
-proc snap {value step} {
-    expr {round($value / $step) * $step}
-}
-set height [expr {[snap [expr {$height - 2 * $margin}] 0.27] + 2 * $margin}]
-set width [expr {[snap [expr {$width - 2 * $margin}] 0.054] + 2 * $margin}]
-set notch_width [snap [expr {0.35 * $width}] 0.054]
-set notch_height [snap [expr {0.4 * $height}] 0.27]
-set corner_x [expr {$width - $notch_width}]
-set corner_y [expr {$height - $notch_height}]
-
-set die [list 0 0 $width 0 $width $corner_y $corner_x $corner_y $corner_x $height 0 $height]
-set m $margin
-set core [list $m $m [expr {$width - $m}] $m [expr {$width - $m}] [expr {$corner_y - $m}] \
-    [expr {$corner_x - $m}] [expr {$corner_y - $m}] [expr {$corner_x - $m}] [expr {$height - $m}] \
-    $m [expr {$height - $m}]]
-initialize_floorplan -die_area $die -core_area $core -site asap7sc7p5t
-
-source $platform/openRoad/make_tracks.tcl
 
 # Record of the outline
 set core_area [expr {($width - 2 * $m) * ($height - 2 * $m) - $notch_width * $notch_height}]
