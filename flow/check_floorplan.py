@@ -3,7 +3,6 @@
 
 import argparse
 import glob
-import math
 import os
 import re
 import sys
@@ -19,6 +18,9 @@ SIGNAL_TOP_LAYER = 7
 GRID_LAYERS = ("M8", "M9")
 EDGE_TOLERANCE_UM = 0.5
 SLVT_SHARE_MAX = 35.0
+START_TOLERANCE_POINTS = 1.0
+OUTLINE_FIGURES = ("width", "height", "notch_width", "notch_height", "margin")
+INSTANCE = re.compile(r"^\s*(\w+)\s+\S+\s+\($")
 
 # Pin sides by port name
 SIDES = [
@@ -44,7 +46,7 @@ def read_lef_sizes(paths):
 
 
 def read_def(path):
-    design = {"components": [], "pins": [], "special_layers": {}, "die": []}
+    design = {"components": [], "pins": [], "special_layers": {}, "die": [], "rows": []}
     section = None
     statement = ""
     with open(path) as def_file:
@@ -57,6 +59,8 @@ def read_def(path):
             elif words[0] == "DIEAREA":
                 numbers = [float(value) for value in re.findall(r"-?\d+", line)]
                 design["die"] = list(zip(numbers[0::2], numbers[1::2]))
+            elif words[0] == "ROW" and section is None:
+                design["rows"].append((float(words[3]), float(words[4])))
             elif words[0] in ("COMPONENTS", "PINS", "SPECIALNETS"):
                 section = words[0]
                 statement = ""
@@ -101,12 +105,42 @@ def signal_top_layers(flow_dir):
     return found
 
 
+def fixed_outline(flow_dir):
+    """The outline's figures as the floorplan script sets them, in um."""
+    figures = {}
+    with open(os.path.join(flow_dir, "floorplan.tcl")) as script:
+        for line in script:
+            match = re.match(r"set (\w+) (-?[\d.]+)\s*$", line)
+            if match and match.group(1) in OUTLINE_FIGURES:
+                figures[match.group(1)] = float(match.group(2))
+    return figures
+
+
+def netlist_area(path, sizes):
+    """Cell and macro area of a flat netlist, and the masters that have no LEF size."""
+    area = 0.0
+    instances = 0
+    unknown = set()
+    with open(path) as netlist:
+        for line in netlist:
+            match = INSTANCE.match(line)
+            if not match or match.group(1) == "module":
+                continue
+            if match.group(1) in sizes:
+                width, height = sizes[match.group(1)]
+                area += width * height
+                instances += 1
+            else:
+                unknown.add(match.group(1))
+    return area, instances, unknown
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--platform", required=True)
     parser.add_argument("--flow", default="flow")
-    parser.add_argument("--netlist", help="synthesized netlist, for the starting utilization")
+    parser.add_argument("--netlist", required=True, help="synthesized netlist, for the starting utilization")
     options = parser.parse_args()
 
     lefs = glob.glob(os.path.join(options.platform, "lef", "asap7sc7p5t_28_*_1x_*.lef"))
@@ -137,10 +171,31 @@ def main():
     if abs(notch_width / width - NOTCH_WIDTH) > 0.01 or abs(notch_height / height - NOTCH_HEIGHT) > 0.01:
         faults.append(f"notch {notch_width / width:.3f} W x {notch_height / height:.3f} H, not 0.35 x 0.40")
 
-    # Core of the L, one margin inside the die
+    # Core of the L, one margin inside the die, as the rows show it
     cells = design["components"]
-    margin = min(cell["x"] for cell in cells) / unit if cells else 0.0
+    margin = min(row[0] for row in design["rows"]) / unit if design["rows"] else 0.0
+    if not design["rows"]:
+        faults.append("no ROW statements, so the core margin is unknown")
     core_area = (width - 2 * margin) * (height - 2 * margin) - notch_width * notch_height
+
+    # Outline against the fixed figures of the floorplan script
+    try:
+        fixed = fixed_outline(options.flow)
+    except OSError as error:
+        fixed = {}
+        faults.append(f"no fixed outline: {error}")
+    built = {"width": width, "height": height, "notch_width": notch_width, "notch_height": notch_height,
+             "margin": margin}
+    for name in OUTLINE_FIGURES:
+        if name not in fixed:
+            faults.append(f"floorplan.tcl sets no fixed {name}")
+        elif abs(fixed[name] - built[name]) > 0.5 / unit:
+            faults.append(f"{name} {built[name]:.3f} um differs from the fixed {fixed[name]:.3f} um")
+    if len(fixed) == len(OUTLINE_FIGURES):
+        fixed_core_area = (fixed["width"] - 2 * fixed["margin"]) * (fixed["height"] - 2 * fixed["margin"]) \
+            - fixed["notch_width"] * fixed["notch_height"]
+    else:
+        fixed_core_area = core_area
 
     def inside_l(left, bottom, right, top):
         in_box = left >= margin - 1e-3 and bottom >= margin - 1e-3 and right <= width - margin + 1e-3 \
@@ -270,20 +325,25 @@ def main():
     if figures["slvt_share_pct"] > SLVT_SHARE_MAX:
         faults.append(f"SLVT holds {figures['slvt_share_pct']:.1f}% of the cells, over {SLVT_SHARE_MAX}%")
 
-    # Starting utilization from the synthesized netlist
-    if options.netlist:
-        area = 0.0
-        with open(options.netlist) as netlist:
-            for line in netlist:
-                words = line.split()
-                if len(words) >= 2 and words[0] in sizes and words[-1] == "(":
-                    area += sizes[words[0]][0] * sizes[words[0]][1]
-        figures["start_utilization_pct"] = 100 * area / core_area
-        if abs(figures["start_utilization_pct"] - UTILIZATION_START) > 1.0:
-            faults.append(f"starting utilization {figures['start_utilization_pct']:.1f}%, not {UTILIZATION_START}%")
+    # Starting utilization: the synthesized netlist in the L core of the fixed outline
+    area, instances, unknown = netlist_area(options.netlist, sizes)
+    figures.update(fixed_core_area_um2=fixed_core_area, synthesized_area_um2=area,
+                   start_utilization_pct=100 * area / fixed_core_area)
+    if instances == 0:
+        faults.append(f"{options.netlist}: no cell instances")
+    for master in sorted(unknown)[:5]:
+        faults.append(f"{options.netlist}: no LEF size for {master}")
+    if abs(figures["start_utilization_pct"] - UTILIZATION_START) > START_TOLERANCE_POINTS:
+        faults.append(f"starting utilization {figures['start_utilization_pct']:.2f}% of the fixed L core, "
+                      f"more than {START_TOLERANCE_POINTS:.0f} point from {UTILIZATION_START}%")
 
     for key, value in figures.items():
-        print(f"{key} {value:.1f}" if isinstance(value, float) else f"{key} {value}")
+        if key.endswith("_um"):
+            print(f"{key} {value:.3f}")
+        elif key.endswith("_pct"):
+            print(f"{key} {value:.2f}")
+        else:
+            print(f"{key} {value:.1f}" if isinstance(value, float) else f"{key} {value}")
     for fault in faults:
         print(f"FAIL {fault}")
     print("floorplan check: " + ("FAIL" if faults else "PASS"))
