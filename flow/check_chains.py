@@ -210,6 +210,12 @@ def main():
     else:
         corner_x, corner_y = inner[0]
 
+    def region(point):
+        x, y = point
+        if y > corner_y:
+            return "arm"
+        return "under the notch" if x > corner_x else "band"
+
     def side(point):
         x, y = point
         if y > corner_y:
@@ -318,7 +324,9 @@ def main():
     print(f"flop_to_flop_um {sum(hop[0] for hop in hops):.0f}")
     print(f"hops_over_{HOP_LIMIT_UM:.0f}_um {len(long_hops)}")
     for length, index, source, target in long_hops:
-        print(f"  chain {index}: {length:.1f} um from {source} to {target}")
+        regions = [region(netlist.center(name)) for name in (source, target)]
+        where = regions[0] if regions[0] == regions[1] else " to ".join(regions)
+        print(f"  chain {index}: {length:.1f} um from {source} to {target}, {where}")
     for fault in faults[:40]:
         print(f"FAIL {fault}")
     if len(faults) > 40:

@@ -7,6 +7,7 @@ set db [ord::get_db]
 set chain_count 16
 set column_width 4.0
 set macro_halo 2.0
+set arm_strip 8.0
 set hop_limit 30.0
 set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
@@ -79,11 +80,15 @@ puts "stitch: [llength $flops] scan flops"
 lassign [inner_corner [$block getDieAreaPolygon]] corner_x corner_y
 set die_right [ord::dbu_to_microns [[$block getDieArea] xMax]]
 set edges [list 0.0 $corner_x $die_right]
+set arm_floor $corner_y
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "BLOCK"} {
         set box [$inst getBBox]
         lappend edges [expr {[ord::dbu_to_microns [$box xMin]] - $macro_halo}]
         lappend edges [expr {[ord::dbu_to_microns [$box xMax]] + $macro_halo}]
+        if {[ord::dbu_to_microns [$box yMax]] > $corner_y} {
+            set arm_floor [expr {min($arm_floor, [ord::dbu_to_microns [$box yMin]] - $macro_halo - $arm_strip)}]
+        }
     }
 }
 set bounds {0.0}
@@ -101,10 +106,16 @@ foreach left [lrange $bounds 0 end-1] right [lrange $bounds 1 end] {
     }
 }
 
-# Serpentine over the columns of one clock. The direction of each column is chosen by dynamic
-# programming for the shortest hops between columns.
+puts [format "stitch: %d columns, the arm's from %.2f um up" [llength $column_left] $arm_floor]
+
+# Serpentine over the columns of one clock. The arm's columns end a strip below its macros and
+# are visited from east to west, then the band's from west to east, so the path passes from the
+# arm to the band once, at the west edge. A column that ran the whole height beside the inner
+# corner would jump from the arm over the factored covariance macro, which reaches west of the
+# corner. The direction of each column is chosen by dynamic programming for the shortest hops
+# between columns.
 proc serpentine {names} {
-    global place column_left
+    global place column_left corner_x arm_floor
     set columns [dict create]
     foreach name $names {
         lassign $place($name) x y
@@ -112,7 +123,8 @@ proc serpentine {names} {
         while {$column + 1 < [llength $column_left] && [lindex $column_left [expr {$column + 1}]] <= $x} {
             incr column
         }
-        dict lappend columns $column [list $y $name]
+        set key [expr {$x < $corner_x && $y > $arm_floor ? -1 - $column : $column}]
+        dict lappend columns $key [list $y $name]
     }
     set upward {}
     foreach column [lsort -integer [dict keys $columns]] {
