@@ -20,7 +20,7 @@ export NETLIST := $(BUILD)/synth/rlm.v
 export FLOW_HOOKS := $(LAYOUT_HOOKS)
 export FLOW_SLVT := $(SYNTH_SLVT)
 
-PHONY_OWN = own-slvt own-clock-slew own-tap own-xprop own-power own-scan own-chains own-check-faults signoff
+PHONY_OWN = own-slvt own-clock-slew own-tap own-xprop own-power own-scan own-chains own-check-faults integration-tables signoff
 .PHONY: $(PHONY_OWN) all synth floorplan place cts route route-check check-bumps picture-routed gds own-checks stitch check-chains scan-shift picture check-floorplan early unit-tests xprop function ci clean FORCE
 all: place
 
@@ -178,6 +178,14 @@ FAULTS_BUILD ?= $(BUILD)/check_faults
 own-check-faults:
 	VERILATE="$(SCAN_VERILATE)" XPROP_NETLIST="$(XPROP_NETLIST)" LAYOUT="$(LAYOUT)" sh tests/unit/own_checks/faults.sh \
 		$(OWN_NETLIST) $(BUILD)/place/scan_chains.txt $(OWN_ODB) $(FAULTS_BUILD)
+
+# Pin and clock tables of the integration notes, from the routed database of the run named by
+# INTEGRATION_RUN and the parasitics that sign-off extracted from it
+INTEGRATION_SPEF ?= build/signoff/rlm/parasitics/{corner}.spef
+
+integration-tables:
+	python3 flow/integration_tables.py --layout $(OWN_ODB) --spef '$(INTEGRATION_SPEF)' --run '$(INTEGRATION_RUN)' \
+		--tool "$(LAYOUT)" --platform $(PLATFORM_DIR) --work $(BUILD)/integration --out doc/generated
 
 # Whole sign-off from a clean build, then the own checks (SIGNOFF_ARGS=--record renews the record)
 SIGNOFF_ARGS ?=
