@@ -177,6 +177,9 @@ module rlm_tb;
   logic [32:0] expected [$];
   int mandatory_pending = 0;
   logic [3:0] rst_history = 4'b1111;
+  // ind_ready stays low from power-up until rst_n has cleared the port, so that no word of a random
+  // start state is taken
+  logic port_cleared = 1'b0;
 
   // Stream driver state
   logic [63:0] est_queue [$];
@@ -353,7 +356,7 @@ module rlm_tb;
 
     if (ind_valid === 1'b1 && ind_ready)
       check_indication(ind_data);
-    ind_ready <= !ind_hold && !stalled(ind_stall);
+    ind_ready <= port_cleared && !ind_hold && !stalled(ind_stall);
   end
 
   // No port completes a transfer once rst_n has been sampled low three edges ago
@@ -367,6 +370,8 @@ module rlm_tb;
         fail("ind_valid high while rst_n is asserted");
     end
     rst_history <= {rst_history[2:0], rst_n};
+    if (!rst_history[2])
+      port_cleared <= 1'b1;
   end
 
   // Descriptor limit
