@@ -79,7 +79,8 @@
       "+test=rate",
       "+test=bist",
       "+test=stuck +stuck=u_raw_high:77",
-      "+test=extremes"
+      "+test=extremes",
+      "+test=indications"
     ]
   },
   "spec": "doc/spec.rst",

@@ -42,6 +42,11 @@ module rlm_tb;
   localparam logic [7:0] OP_TAP_SEQUENCE = 8'h1F;
   localparam logic [7:0] OP_BEGIN       = 8'h20;
   localparam logic [7:0] OP_DESCRIPTORS = 8'h21;
+  localparam logic [7:0] OP_IND_PATTERN = 8'h22;
+  localparam logic [7:0] OP_IND_DRAIN   = 8'h23;
+  localparam logic [7:0] OP_ALIGN       = 8'h24;
+  localparam logic [7:0] OP_IND_LATENCY = 8'h25;
+  localparam logic [7:0] OP_IND_AIM     = 8'h26;
 
   localparam logic [55:0] PROGRAM_MAGIC = 56'h524C4D_0001_0000;
 
@@ -50,6 +55,8 @@ module rlm_tb;
   localparam int NOISE_WORDS = 2048;
   localparam int ERROR_LIMIT = 50;
   localparam int DESCRIPTORS = 8;
+  // Every lane takes an RE once in each frame of 12 cycles
+  localparam int LANE_FRAME = 12;
 
   // Ring node answers after two ring_clk cycles, and the loop back to the
   // master adds three more.
@@ -255,8 +262,11 @@ module rlm_tb;
   // Estimate driver
   always @(posedge clk) begin
     if (est_tvalid && est_tready) begin
-      if (est_beat == 0)
+      if (est_beat == 0) begin
         note_first_beat(est_symbol);
+        est_first_cycle = cycle;
+        est_started++;
+      end
       est_count++;
       est_beat++;
       if (est_beat == int'(est_symbol[23:12]))
@@ -340,6 +350,50 @@ module rlm_tb;
     end
   endtask
 
+  // ind_ready patterns
+  localparam logic [1:0] READY_STALLS = 2'd0;
+  localparam logic [1:0] READY_TOGGLE = 2'd1;
+  localparam logic [1:0] READY_BURSTS = 2'd2;
+  localparam logic [1:0] READY_AIMED  = 2'd3;
+
+  logic [1:0] ready_pattern = READY_STALLS;
+  int longest_stall = 0;
+  int longest_burst = 1;
+  int burst_left = 0;
+
+  // Full rate: while drain_left is above zero, every edge with ind_ready high must take an indication
+  int drain_left = 0;
+
+  // Latency of a lone symbol, from its first estimate beat to its indication on the port, and the
+  // edge at which an aimed ind_ready is first sampled high
+  longint est_first_cycle = 0;
+  int est_started = 0;
+  int latency_mark = -1;
+  int aim_mark = -1;
+  longint latency = -1;
+  longint aim_offset = 0;
+  longint aim_cycle = 0;
+
+  function automatic logic next_ready();
+    case (ready_pattern)
+      READY_TOGGLE:
+        return !ind_ready;
+      READY_BURSTS: begin
+        if (burst_left == 0) begin
+          burst_left = ind_ready ? longest_stall / 2 + int'($urandom % (longest_stall / 2 + 1))
+                                 : 1 + int'($urandom % longest_burst);
+          return !ind_ready;
+        end
+        burst_left--;
+        return ind_ready;
+      end
+      READY_AIMED:
+        return aim_mark < 0 && cycle + 1 >= aim_cycle;
+      default:
+        return !ind_hold && !stalled(ind_stall);
+    endcase
+  endfunction
+
   // Indication sink with backpressure and AXI hold rules
   logic held_valid = 1'b0;
   logic [31:0] held_data = '0;
@@ -354,10 +408,96 @@ module rlm_tb;
     held_valid <= ind_valid === 1'b1 && !ind_ready;
     held_data <= ind_data;
 
+    if (drain_left > 0 && ind_ready) begin
+      if (ind_valid !== 1'b1) begin
+        fail($sformatf("ind_valid low with ind_ready high while %0d held indications are still to leave", drain_left));
+        drain_left = 0;
+      end else begin
+        drain_left--;
+      end
+    end
+
     if (ind_valid === 1'b1 && ind_ready)
       check_indication(ind_data);
-    ind_ready <= port_cleared && !ind_hold && !stalled(ind_stall);
+
+    if (latency_mark >= 0 && est_started > latency_mark && ind_valid === 1'b1) begin
+      latency = cycle - est_first_cycle;
+      latency_mark = -1;
+    end
+    if (aim_mark >= 0 && est_started > aim_mark) begin
+      aim_cycle = est_first_cycle + latency + aim_offset;
+      aim_mark = -1;
+    end
+    ind_ready <= port_cleared && next_ready();
   end
+
+  // Hand over the held indications at full rate, or at every second edge with ind_ready toggling
+  task automatic wait_drained(input int count);
+    longint waited;
+    waited = 0;
+    while (drain_left > 0 && waited < 4 * count + 64) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (drain_left > 0) begin
+      fail($sformatf("%0d of %0d held indications did not leave", drain_left, count));
+      drain_left = 0;
+    end
+  endtask
+
+  // The next symbol starts on the lane frame, so that its latency repeats exactly
+  task automatic align_frame();
+    do begin
+      @(posedge clk);
+      #(clk_half_ns);
+    end while (cycle % LANE_FRAME != 0);
+  endtask
+
+  task automatic measure_latency();
+    longint waited;
+    latency_mark = est_started;
+    waited = 0;
+    while (latency_mark >= 0 && waited < 100000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (latency_mark >= 0) begin
+      fail("no indication came for the latency measurement");
+      latency_mark = -1;
+    end else begin
+      $display("indication latency %0d cycles from the first estimate beat", latency);
+    end
+  endtask
+
+  // ind_ready stays low, and is first sampled high at the edge given by the next symbol's first
+  // estimate beat, the measured latency and the offset. The held indications must then leave at full rate.
+  task automatic aim_ready(input int offset, input int count);
+    longint waited;
+    if (latency < 0) begin
+      fail("aimed release without a latency measurement");
+      return;
+    end
+    aim_offset = offset;
+    aim_mark = est_started;
+    ready_pattern = READY_AIMED;
+    while (ind_ready !== 1'b0)
+      @(posedge clk);
+    drain_left = count;
+    waited = 0;
+    while (aim_mark >= 0 && waited < 100000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (aim_mark >= 0) begin
+      fail("no symbol came to aim ind_ready at");
+      aim_mark = -1;
+      drain_left = 0;
+      return;
+    end
+    while (cycle < aim_cycle)
+      @(posedge clk);
+    wait_drained(count);
+  endtask
 
   // No port completes a transfer once rst_n has been sampled low three edges ago
   always @(posedge clk) begin
@@ -965,8 +1105,34 @@ module rlm_tb;
           stability_off = word[40];
         end
 
-        OP_IND_HOLD:
+        OP_IND_HOLD: begin
           ind_hold = word[0];
+          ready_pattern = READY_STALLS;
+        end
+
+        OP_IND_PATTERN: begin
+          ready_pattern = word[1:0];
+          longest_stall = int'(word[23:8]);
+          longest_burst = word[31:24] == 0 ? 1 : int'(word[31:24]);
+          burst_left = 0;
+        end
+
+        OP_IND_DRAIN: begin
+          ready_pattern = word[8] ? READY_TOGGLE : READY_STALLS;
+          ind_hold = 1'b0;
+          ind_stall = 0;
+          drain_left = int'(word[7:0]);
+          wait_drained(int'(word[7:0]));
+        end
+
+        OP_ALIGN:
+          align_frame();
+
+        OP_IND_LATENCY:
+          measure_latency();
+
+        OP_IND_AIM:
+          aim_ready(int'($signed(word[15:8])), int'(word[7:0]));
 
         OP_TAP_RESET:
           tap_reset();
