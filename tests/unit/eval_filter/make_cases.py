@@ -14,6 +14,55 @@ from model import eval_filter  # noqa: E402
 from model.eval_filter import CarrierConfig  # noqa: E402
 
 
+# Cycles with ind_ready high that the testbench adds after every case
+TAIL = 20
+
+# The head register and the port registers: a word that enters the queue at edge g can leave at g + 2
+PORT_DELAY = 2
+
+
+class SliceQueue:
+    """The queue and its output slice, 8 words in all; step() is one clock edge."""
+
+    def __init__(self):
+        self.entries = []
+
+    def step(self, edge, push, ready):
+        """Returns the word handed over at this edge or None, and whether push was dropped."""
+        full = len(self.entries) == eval_filter.FIFO_DEPTH
+        popped = None
+        if self.entries and ready and self.entries[0][1] <= edge - PORT_DELAY:
+            popped = self.entries.pop(0)[0]
+        dropped = push is not None and full
+        if push is not None and not full:
+            self.entries.append((push, edge))
+        return popped, dropped
+
+
+def run(configs, cycles):
+    """Run a cycle trace of (sym_valid, carrier, bler, tables_blocked, ind_ready).
+
+    Returns the words handed over with the edge (cycle) of each, and the number of dropped indications.
+    """
+    model = eval_filter.EvalFilter(configs)
+    queue = SliceQueue()
+    pending = {}
+    handed = []
+    dropped = 0
+    for cycle, (valid, carrier, bler, _, ready) in enumerate(cycles):
+        model.clear_disabled()
+        if valid:
+            blocked = cycles[cycle + 1][3] if cycle + 1 < len(cycles) else 0
+            word = model.symbol(carrier, bler, blocked)
+            if word is not None:
+                pending[cycle + eval_filter.PUSH_DELAY] = word
+        popped, lost = queue.step(cycle, pending.pop(cycle, None), ready)
+        if popped is not None:
+            handed.append((popped, cycle))
+        dropped += int(lost)
+    return handed, dropped
+
+
 def percent(value):
     return round(value / 100 * 65536)
 
@@ -32,7 +81,7 @@ class Case:
         self.cycles.append((1, carrier, bler, blocked, ready))
 
     def write(self, folder):
-        handed, dropped = eval_filter.run(copy.deepcopy(self.configs), self.cycles)
+        handed, dropped = run(copy.deepcopy(self.configs), self.cycles + [(0, 0, 0, 0, 1)] * TAIL)
         path = folder / f"eval_filter_{self.title}.hex"
         with open(path, "w") as handle:
             handle.write("// Written by tests/unit/eval_filter/make_cases.py from the bit-exact filter model\n")
@@ -42,8 +91,8 @@ class Case:
             handle.write(f"{(len(self.cycles) << 32) | (len(handed) << 16) | dropped:020x}\n")
             for valid, carrier, bler, blocked, ready in self.cycles:
                 handle.write(f"{valid | (carrier << 1) | (bler << 3) | (blocked << 19) | (ready << 20):020x}\n")
-            for word in handed:
-                handle.write(f"{word:020x}\n")
+            for word, edge in handed:
+                handle.write(f"{(edge << 32) | word:020x}\n")
         return handed, dropped
 
 
@@ -127,6 +176,72 @@ def blocked(rng):
     return case
 
 
+def every_symbol():
+    """Thresholds at the top, so that every BLER gives an in-sync indication."""
+    return [CarrierConfig(slow_shift=2, fast_shift=1, q_out=0xFFFF, q_in=0xFFFF, period=1) for _ in range(3)]
+
+
+def toggle(rng):
+    case = Case("toggle", every_symbol())
+    case.idle(4)
+
+    # light backlog, ind_ready high at every second edge
+    ready = 0
+    for step in range(60):
+        for index in range(3):
+            if index == 0:
+                case.symbol(int(rng.integers(0, 3)), int(rng.integers(0, 65536)), ready=ready)
+            else:
+                case.idle(1, ready=ready)
+            ready ^= 1
+    case.idle(30)
+
+    # 8 held and more coming, then toggling in both phases while the queue sits at its limit
+    for phase in range(2):
+        ready = phase
+        for step in range(40):
+            stalled = step < 12
+            for index in range(3):
+                line = (int(rng.integers(0, 3)), int(rng.integers(0, 65536)))
+                level = 0 if stalled else ready
+                if index == 0:
+                    case.symbol(*line, ready=level)
+                else:
+                    case.idle(1, ready=level)
+                ready ^= 1
+        case.idle(30)
+    return case
+
+
+def exact(rng):
+    """Overflow at the exact count, with the port's word leaving around the edge of the ninth."""
+    case = Case("exact", every_symbol())
+    case.idle(4)
+
+    def fill(count):
+        for step in range(count):
+            case.symbol(step % 3, int(rng.integers(0, 65536)), ready=0)
+            case.idle(2, ready=0)
+        case.idle(8, ready=0)
+
+    # 8 held and kept, then 9 with the ninth dropped
+    for count in (8, 9):
+        fill(count)
+        case.idle(20)
+
+    # The ninth enters at the fourth edge after its BLER. ind_ready is first high there, or one edge before, or after it, held
+    # high or for that edge alone.
+    for offset, pulse in ((4, False), (3, False), (5, False), (4, True), (3, True)):
+        fill(8)
+        case.symbol(0, int(rng.integers(0, 65536)), ready=0)
+        case.idle(offset - 1, ready=0)
+        if pulse:
+            case.idle(1, ready=1)
+            case.idle(10, ready=0)
+        case.idle(20)
+    return case
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
@@ -135,7 +250,7 @@ def main():
     folder = pathlib.Path(args.out)
     folder.mkdir(parents=True, exist_ok=True)
     rng = np.random.default_rng(args.seed)
-    for build in [recovery, overflow, backpressure, blocked]:
+    for build in [recovery, overflow, backpressure, blocked, toggle, exact]:
         handed, dropped = build(rng).write(folder)
         print(f"{build.__name__}: {len(handed)} indications, {dropped} dropped")
 

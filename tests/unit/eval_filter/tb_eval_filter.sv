@@ -45,6 +45,7 @@ module tb_eval_filter;
   int          expected_drops;
   int          word_base;
   bit          running = 1'b0;
+  int          case_cycle = 0;
 
   // Inputs change a little after the edge
   task automatic next_cycle();
@@ -64,6 +65,10 @@ module tb_eval_filter;
         errors++;
       end else if (ind_data !== lines[word_base + handed][31:0]) begin
         $display("ERROR: indication %0d is %08x, expected %08x", handed, ind_data, lines[word_base + handed][31:0]);
+        errors++;
+      end else if (case_cycle != int'(lines[word_base + handed][63:32])) begin
+        $display("ERROR: indication %0d handed over in cycle %0d, expected in cycle %0d", handed, case_cycle,
+                 lines[word_base + handed][63:32]);
         errors++;
       end
       handed++;
@@ -107,11 +112,15 @@ module tb_eval_filter;
       sym_bler <= line[18:3];
       tables_blocked <= line[19];
       ind_ready <= line[20];
+      case_cycle = cycle;
       next_cycle();
     end
     sym_valid <= 1'b0;
     ind_ready <= 1'b1;
-    repeat (20) next_cycle();
+    for (int cycle = cycles; cycle < cycles + 20; cycle++) begin
+      case_cycle = cycle;
+      next_cycle();
+    end
 
     if (handed != expected_words) begin
       $display("ERROR: %0d indications handed over, expected %0d", handed, expected_words);
