@@ -7,18 +7,25 @@ set table [open $::env(INTEGRATION_TABLE) w]
 read_db $::env(INTEGRATION_LAYOUT)
 set block [ord::get_db_block]
 
-# Pins
-# Each shape of a signal pin gets a row with its layer and centre in microns.
+# Outline and pins
+# Each shape of a signal pin gets a row with its layer and centre, and each supply shape one with
+# its box, in microns.
 if {[info exists ::env(INTEGRATION_PINS)]} {
     set die [$block getDieArea]
     puts $table [join [list die [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]] \
         {*}[inner_corner [$block getDieAreaPolygon]]] \t]
+    foreach point [[$block getDieAreaPolygon] getPoints] {
+        puts $table [join [list vertex {*}[lmap value $point {ord::dbu_to_microns $value}]] \t]
+    }
     foreach term [$block getBTerms] {
-        if {[$term getSigType] in {POWER GROUND}} {
-            continue
-        }
         foreach pin [$term getBPins] {
             foreach shape [$pin getBoxes] {
+                if {[$term getSigType] in {POWER GROUND}} {
+                    puts $table [join [list supply [$term getName] [[$shape getTechLayer] getName] \
+                        {*}[lmap value [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] \
+                        {ord::dbu_to_microns $value}]] \t]
+                    continue
+                }
                 set x [expr {[ord::dbu_to_microns [expr {[$shape xMin] + [$shape xMax]}]] / 2.0}]
                 set y [expr {[ord::dbu_to_microns [expr {[$shape yMin] + [$shape yMax]}]] / 2.0}]
                 puts $table [join [list pin [$term getName] [$term getIoType] \
@@ -45,16 +52,20 @@ set_propagated_clock [all_clocks]
 # The tables give the tree as built, so the constraints' 5% on-chip variation is taken off.
 unset_timing_derate
 
-# Insertion delay of a clock pin
+# Insertion delay of a clock pin, early and late
 # A pin behind an inverted branch sees its rising transition from the source's falling edge,
 # half a period later, so the earlier of the two transitions is the insertion delay.
 proc insertion {pin} {
-    set rise [get_property $pin arrival_max_rise]
-    set fall [get_property $pin arrival_max_fall]
-    if {$rise eq "" || $fall eq ""} {
-        error "[get_full_name $pin]: no clock arrival"
+    set delays {}
+    foreach side {min max} {
+        set rise [get_property $pin arrival_${side}_rise]
+        set fall [get_property $pin arrival_${side}_fall]
+        if {$rise eq "" || $fall eq ""} {
+            error "[get_full_name $pin]: no clock arrival"
+        }
+        lappend delays [expr {min($rise, $fall)}]
     }
-    return [expr {min($rise, $fall)}]
+    return $delays
 }
 
 proc mean {values} {
@@ -88,17 +99,26 @@ set budgeted(ring_clk) {ring_in_data[*] ring_in_valid ring_in_sof ring_out_data[
 set budgeted(tck) {tap_tms tap_tdi tap_tdo tap_tdo_en}
 
 # One row a clock: the pins on the clock port's net, every register clock pin, then the port
-# registers alone. The first show what the driver that the constraints put at the port adds.
+# registers alone. The first show what the driver that the constraints put at the port adds. A
+# pin's arrival is the middle of its early and late arrival, as the port budgets take it.
 foreach clock {clk ring_clk tck} {
-    set root_delays [lmap pin [get_pins -of_objects [get_nets $clock]] {insertion $pin}]
-    set delays [lmap pin [all_registers -clock $clock -clock_pins] {insertion $pin}]
-    set port_pins [port_registers $budgeted($clock)]
-    set port_delays [lmap name $port_pins {insertion [get_pins $name]}]
-    if {![llength $root_delays] || ![llength $delays] || ![llength $port_delays]} {
-        error "$clock: [llength $delays] register clock pins, [llength $port_delays] port registers"
+    set root_delays [lmap pin [get_pins -of_objects [get_nets $clock]] {mean [insertion $pin]}]
+    set early {}
+    set middle {}
+    set late {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        lassign [insertion $pin] pin_early pin_late
+        lappend early $pin_early
+        lappend late $pin_late
+        lappend middle [expr {($pin_early + $pin_late) / 2}]
     }
-    puts $table [join [list clock $clock $mode $corner [tcl::mathfunc::max {*}$root_delays] [llength $delays] \
-        [tcl::mathfunc::min {*}$delays] [mean $delays] [tcl::mathfunc::max {*}$delays] \
+    set port_pins [port_registers $budgeted($clock)]
+    set port_delays [lmap name $port_pins {mean [insertion [get_pins $name]]}]
+    if {![llength $root_delays] || ![llength $middle] || ![llength $port_delays]} {
+        error "$clock: [llength $middle] register clock pins, [llength $port_delays] port registers"
+    }
+    puts $table [join [list clock $clock $mode $corner [tcl::mathfunc::max {*}$root_delays] [llength $middle] \
+        [tcl::mathfunc::min {*}$early] [mean $middle] [tcl::mathfunc::max {*}$late] \
         [llength $port_delays] [tcl::mathfunc::min {*}$port_delays] [mean $port_delays] \
         [tcl::mathfunc::max {*}$port_delays]] \t]
 }
