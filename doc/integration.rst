@@ -1,0 +1,279 @@
+=============================
+Cervia-RLM integration notes
+=============================
+
+Cervia-RLM is one flat ASAP7 block in the shape of an L. The channel
+estimator sits in the notch at its north-east corner and feeds the block
+through pins on the notch's two inner edges. The L1 controller, the register
+ring and the clocks and resets meet the block on its south edge, and the
+chip's test controller and scan network on its west edge. Power comes from
+bumps straight onto the block's own M9 straps. This note gives what the
+chip needs to place, power, clock and test the block. The ports and
+registers themselves are specified in the Cervia-RLM interface, and the test
+sequences in the Cervia-RLM test protocol.
+
+Every figure here comes from the whole sign-off run signoff-2 on the routed
+layout of commit ``47e4413`` (run record "Whole sign-off of the routed L"),
+unless a paragraph names another run. The outline, pin, supply and clock
+tables are generated from that routed database by
+``flow/integration_tables.py`` (``make integration-tables
+INTEGRATION_RUN=<run>``), and each names its run and database in its first
+line. When the layout is rebuilt, the tables are made again by that target
+and are never edited by hand.
+
+Outline
+=======
+
+The die is the polygon below. The notch is 86.238 um wide and 82.080 um tall
+and belongs to the channel estimator, which was placed first. Positions are
+in um from the die's south-west corner.
+
+.. include:: generated/outline.rst
+
+The L uses every routing layer from M1 to M9 over its whole area. Signals
+route on M2 to M7, the power grid has rails on M1 and M2 and straps on M5
+to M9, and the M9 straps are the supply pins that the bumps land on. The
+chip must therefore route nothing over the L on M1 to M9. The notch holds no
+shape of the block, so the channel estimator owns it on every layer.
+
+Pins
+====
+
+Every signal pin sits on an edge of the L. Pins on the west edge and the
+notch's west edge are on M4, and pins on the south edge and the notch's
+south edge are on M5. A position is the centre of the pin along its edge,
+so it is a y coordinate on the west edges and an x coordinate on the south
+edges. For a bus the first position is that of bit 0 and the second that of
+the highest bit, and the pitch is the mean step between neighbouring bits.
+For example, ``est_tdata[0]`` lies at y = 125.100 um on the notch's west
+edge and ``est_tdata[191]`` at y = 199.308 um. The LEF abstract of the
+hand-off gives the exact shape of every pin.
+
+.. include:: generated/pins.rst
+
+The ``est_`` and ``cov_`` pins end exactly on the notch's edges, so the
+channel estimator's pins can abut them without any wiring between the two
+blocks. Port drivers and loads are taken as BUFx2_ASAP7_75t_L and 5 fF
+(Cervia-RLM interface, Ports).
+
+Supplies and power
+==================
+
+Supply pins
+-----------
+
+VDD and VSS are the block's M9 straps. Each strap runs from the south edge
+to the north edge of the L, or to the notch's south edge where the notch is
+above it, and the two nets alternate every 2.7 um.
+
+.. include:: generated/supplies.rst
+
+Bumps
+-----
+
+The IR analysis assumed bumps on a 50 um grid whose first bump is 25 um
+inside the die's south-west corner in both directions, with VDD and VSS in a
+checkerboard and VDD on that first bump. Sixteen grid points fall on the L,
+eight of each rail. Under each bump we assumed a 16 um square pad that lands
+on every M9 strap of its rail beneath it, which is three straps at this
+pitch. The chip must keep to this bump placement and pad, or repeat the IR
+analysis with its own.
+
+=========  ========  ========  ========  ========  ========
+y (um)     x = 25    x = 75    x = 125   x = 175   x = 225
+=========  ========  ========  ========  ========  ========
+175        VSS       VDD       VSS
+125        VDD       VSS       VDD
+75         VSS       VDD       VSS       VDD       VSS
+25         VDD       VSS       VDD       VSS       VDD
+=========  ========  ========  ========  ========  ========
+
+Power
+-----
+
+Sign-off takes the power of the bench's sustained workload (three lanes
+streaming back-to-back 273-PRB symbols) in func at TT. The specification
+defines peak power as the higher of that workload and BIST on all 18 macros,
+with each macro counted at 2.0, 3.5 or 1.2 mW (Cervia-RLM specification, IR
+budget). The project's power check (``make own-power``) worked the peak out
+from the signoff-2 report as the workload's logic power plus those 40.4 mW
+of macros. The workload draws more than that peak, so the IR analysis ran on
+the workload as it is.
+
+=================================  ==========
+Figure                             mW
+=================================  ==========
+Workload, total                    129.5
+of which macros (estimate)         74.0
+of which clock network             9.7
+of which leakage                   2.7
+Peak, logic and macros             95.9
+=================================  ==========
+
+IR drop
+-------
+
+The specification allows a static drop of 3% per rail at 1.25 times peak
+power, which is 2.4% at peak, and gives the whole of it to the block because
+the block is one level. The drop is measured from the bumps, so anything that
+the package and the chip's own grid drop in front of the bumps adds to it.
+
+==================================================  ========  ========
+Case                                                VDD       VSS
+==================================================  ========  ========
+workload power, 16 um pads (signoff-2)              1.49%     1.26%
+the same, in mV                                     10.4      8.8
+workload power, one feed point a bump               2.90%     2.80%
+1.25 times peak, scaled from signoff-2              1.38%
+==================================================  ========  ========
+
+The third row is the sensitivity to the pad. It comes from a sign-off run of
+the layout checks alone on the same layout, in which each bump fed one point
+of one strap (run record "Whole sign-off of the routed L", Second run). That
+is over the 2.4% limit, so the pad that reaches all three straps of its rail
+is part of the block's budget. The last row is the project's power
+check, which scales the worse rail's drop by 1.25 times peak over workload
+power. At 1.38% the block uses a little under half of the 3%. If the chip
+holds the sum of its own drop and the block's to the same 3%, it has 1.6
+points left for the package and its grid at 1.25 times peak.
+
+Clocks
+======
+
+The block has three clocks, each with its own tree from its pin: ``clk``
+(678 ps in func and bist, 10 ns in shift and capture), ``ring_clk`` (10 ns)
+and ``tck`` (40 ns). They are asynchronous to each other except in shift,
+where the tester drives ``clk`` and ``ring_clk`` from one waveform
+(Cervia-RLM specification, Clocking). The SRAM clock pins hang on the
+register tree of ``clk``.
+
+Insertion delay
+---------------
+
+The table gives, for each clock and corner, the arrival of the clock's
+rising edge at the block's register clock pins, SRAM clock pins included. It
+comes from the routed tree with sign-off's extracted parasitics, at the
+kit's SS, TT and FF corners, without the 5% on-chip variation of the
+constraints. Each pin's arrival is the middle of its early and late arrival, and the
+earliest and latest columns give the extremes of those two.
+Times count from the clock edge at the input of the BUFx2 driver that the
+constraints place at every port, and the driver column gives the arrival at
+the pin's own loads, which is what that driver and the pin's wire add. The
+mean is taken over every register clock pin, and the port mean over the port
+registers alone, which take or drive a port with a budget against the clock
+in that mode. The tree is the same in every mode, and modes share a row
+where every figure agrees.
+
+.. include:: generated/clocks.rst
+
+The port budgets count from the mean, so the chip balances against it and
+takes the mean less the driver column as the insertion delay of the block's
+clock pin. For ``clk`` at SS that is 313.1 - 20.2 = 292.9 ps. For the
+block's registers to see an edge at the same time t as the chip's registers
+that talk to them, the edge must reach the block's ``clk`` pin at about
+t - 293 ps, and the budgets below then apply as they stand.
+
+Port budgets
+------------
+
+A budget is the external delay at the pin, counted from the mean clock
+arrival at the block's registers. Inputs have a minimum delay of zero. The
+port registers stay within 12.5 ps of the mean at every corner (sign-off's
+clocks check in signoff-2).
+
+==============================================  ============  =============  ==================
+Ports                                           Clock         Budget         Modes
+==============================================  ============  =============  ==================
+``est_*``, ``cov_*``, in and out                ``clk``       270 ps         func, bist
+``ind_data``, ``ind_valid``, ``ind_ready``      ``clk``       340 ps         func, bist
+``ring_in_*``, ``ring_out_*``                   ``ring_clk``  4.5 ns         every mode
+``tap_tms``, ``tap_tdi``                        ``tck``       20 ns          every mode
+``tap_tdo``, ``tap_tdo_en``                     ``tck``       20 ns from     every mode
+                                                              the falling
+                                                              edge
+``scan_in``, ``scan_en``, ``scan_out``          ``clk``       4.5 ns         shift, capture
+==============================================  ============  =============  ==================
+
+Sign-off works the mean out itself in every mode and corner. In signoff-2
+it was 313.6, 233.2 and 188.2 ps for ``clk`` at SS, TT and FF, and it lay
+within 0.5 ps of the generated mean for every clock and corner.
+
+The worst setup path of signoff-2 starts at ``ind_ready``, with 10.9 ps of
+slack at SS in func, so the 340 ps input budget of that pin had the least
+room of all the ports. The RTL has since put ``ind_ready`` in front of a
+two-entry output slice (commit ``6d23ab6``), and no layout of that RTL has
+been timed yet.
+
+Resets and modes
+================
+
+Each clock domain has its own active-low reset, and a reset alone clears
+only its own domain (Cervia-RLM specification, Resets). ``rst_n`` and
+``ring_rst_n`` may be asserted at any time, from any clock or none, because
+each passes a synchronizer in its own clock. Their clock must run for the
+whole minimum length. ``trst_n`` clears the TAP directly and works with
+``tck`` stopped.
+
+==============  ==============================  ============================================
+Reset           Minimum length                  While it is asserted
+==============  ==============================  ============================================
+``rst_n``       8 ``clk`` cycles, ``clk``       ``est_tready``, ``cov_tready`` and
+                running                         ``ind_valid`` are low
+``ring_rst_n``  8 ``ring_clk`` cycles,          ``ring_out_valid`` and ``ring_out_sof`` are
+                ``ring_clk`` running            low, and ring words are dropped
+``trst_n``      40 ns (one ``tck`` period)      the TAP is in Test-Logic-Reset with IDCODE
+                                                selected and scan mode off
+==============  ==============================  ============================================
+
+After ``rst_n`` every carrier is disabled and no indication is sent until
+software has written the tables and applied a configuration, and each
+stream is discarded up to its first tlast (Cervia-RLM interface, Symbol
+delimiting).
+
+The chip selects the mode through the block's pins and its TAP. The block
+has no mode pin of its own.
+
+=========  =============================================  ==============================================
+Mode       How it is entered                              What the chip provides
+=========  =============================================  ==============================================
+func       the state after ``trst_n``: scan mode off,     ``clk`` at 1.47456 GHz, ``ring_clk`` at
+           no BIST running, ``scan_en`` low               100 MHz, ``scan_en`` held low
+bist       BIST_START through the TAP. It ends by itself  ``clk`` at full rate for the whole run, tck
+           after 2,567 ``clk`` cycles.                    for the start and the status reads
+shift      SCAN_CONFIG set to 1 through the TAP, then     ``clk`` and ``ring_clk`` at 10 ns from one
+           ``scan_en`` high                               waveform, ``tck`` stopped, ``trst_n`` high
+capture    as shift, with ``scan_en`` low                 one pulse of ``clk`` or ``ring_clk`` in a
+                                                          10 ns cycle, never both
+=========  =============================================  ==============================================
+
+A BIST run holds the functional ``clk`` logic in reset with the stream and
+indication ports closed, and it leaves the tables blocked until software
+rewrites them. The test side finds the TAP instructions and access
+sequences, the BIST status codes, the chain lengths and parities, the
+format of the chain order file and the shift and capture waveforms in the
+Cervia-RLM test protocol (TAP, Memory BIST and Scan).
+
+Estimates from the SRAM views
+=============================
+
+The kit's SRAM macros come with typical views only. Sign-off times them at
+every corner from those views, with their own delays derated by 10% instead
+of 5%. The figures below rest on them and are estimates.
+
+* Setup and hold of every path into and out of the 18 macros, at SS and FF.
+* The 74.0 mW of macro power, and with it the workload power, the peak and
+  every IR drop figure above.
+* The load of the 18 SRAM clock pins on the ``clk`` tree, and so the
+  insertion delay at those pins.
+* Any arc of the hand-off's Liberty models that passes a macro. The ports
+  meet only their own registers and the output slice, so the port arcs
+  themselves pass none.
+
+Hand-off views
+==============
+
+.. note::
+
+   To be completed when ``make handoff`` has landed: the views it writes
+   into ``build/handoff``, how they are rebuilt from the routed database,
+   and what the read-back check read and found.
