@@ -42,6 +42,75 @@ proc report_scenes {file} {
     close $channel
 }
 
+# Notch obstructions at the stream pins
+# The floorplan obstructs the notch on every layer, and the router takes that for wide metal of
+# another net, flush with the est_ and cov_ pins that end on the notch's edges. On the pins'
+# layers the obstruction is redrawn with a gap in front of each pin, the wide-metal spacing deep
+# and to either side, since the channel estimator's own pin of that net abuts there. The pieces
+# are marked system-reserved like the floorplan's own, so the DEF carries none of them.
+lassign [inner_corner [$block getDieAreaPolygon]] corner_x corner_y
+set corner_x [ord::microns_to_dbu $corner_x]
+set corner_y [ord::microns_to_dbu $corner_y]
+set die [$block getDieArea]
+
+proc obstruct {layer x1 y1 x2 y2} {
+    if {$x2 > $x1 && $y2 > $y1} {
+        set obstruction [odb::dbObstruction_create [ord::get_db_block] $layer $x1 $y1 $x2 $y2]
+        $obstruction setIsSystemReserved 1
+    }
+}
+
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set layer [$box getTechLayer]
+    if {[$obstruction getInstance] ne "NULL" || [$box xMin] != $corner_x || [$box yMin] != $corner_y} {
+        continue
+    }
+
+    set west {}
+    set south {}
+    foreach term [$block getBTerms] {
+        foreach pin [$term getBPins] {
+            foreach shape [$pin getBoxes] {
+                if {[$shape getTechLayer] ne $layer} {
+                    continue
+                }
+                if {[$shape xMax] == $corner_x && [$shape yMin] >= $corner_y} {
+                    lappend west [list [$shape yMin] [$shape yMax]]
+                } elseif {[$shape yMax] == $corner_y && [$shape xMin] >= $corner_x} {
+                    lappend south [list [$shape xMin] [$shape xMax]]
+                }
+            }
+        }
+    }
+    if {![llength $west] && ![llength $south]} {
+        continue
+    }
+
+    set clearance [$layer getSpacing [expr {min([$box dx], [$box dy])}] 0]
+    set inner_x [expr {[llength $west] ? $corner_x + $clearance : $corner_x}]
+    set inner_y [expr {[llength $south] ? $corner_y + $clearance : $corner_y}]
+    odb::dbObstruction_destroy $obstruction
+    obstruct $layer $inner_x $inner_y [$die xMax] [$die yMax]
+
+    set from $inner_y
+    foreach span [lsort -integer -index 0 $west] {
+        lassign $span low high
+        obstruct $layer $corner_x $from $inner_x [expr {$low - $clearance}]
+        set from [expr {$high + $clearance}]
+    }
+    obstruct $layer $corner_x $from $inner_x [$die yMax]
+
+    set from $inner_x
+    foreach span [lsort -integer -index 0 $south] {
+        lassign $span low high
+        obstruct $layer $from $corner_y [expr {$low - $clearance}] $inner_y
+        set from [expr {$high + $clearance}]
+    }
+    obstruct $layer $from $corner_y [$die xMax] $inner_y
+    puts "notch: [$layer getName] gaps for [llength $west] pins on the west edge and [llength $south] on the south edge, [ord::dbu_to_microns $clearance] um"
+}
+
 # Global route
 # Signals keep to M2 to M7, since the grid owns M8 and M9. Clock nets above the leaves stay on
 # M4 and up, where the tree was priced. The router writes the congestion report only where gcells
