@@ -18,8 +18,8 @@ def read_pending(path):
 
 
 def read_connectivity(path):
-    expected = {"unrouted_nets": "0", "unconnected_supply_pins": "0", "grid_VDD": "connected",
-                "grid_VSS": "connected", "placement": "legal"}
+    expected = {"unrouted_nets": "0", "unconnected_supply_pins": "0", "notch_wires": "0",
+                "grid_VDD": "connected", "grid_VSS": "connected", "placement": "legal"}
     found = {}
     with open(path) as report:
         for line in report:

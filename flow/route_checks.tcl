@@ -36,6 +36,35 @@ foreach inst [$block getInsts] {
 }
 puts $report "unconnected_supply_pins [llength $unconnected] [lrange $unconnected 0 9]"
 
+# Signal wires in the notch
+# The notch's obstruction has gaps in front of the stream pins, where the router's checker sees
+# nothing, so every wire shape is kept out of the notch here. Only nets whose wire box reaches
+# into the notch are walked.
+lassign [inner_corner [$block getDieAreaPolygon]] corner_x corner_y
+set corner_x [ord::microns_to_dbu $corner_x]
+set corner_y [ord::microns_to_dbu $corner_y]
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+set in_notch {}
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    set box [$wire getBBox]
+    if {[$box xMax] <= $corner_x || [$box yMax] <= $corner_y} {
+        continue
+    }
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape xMax] > $corner_x && [$shape yMax] > $corner_y} {
+            lappend in_notch [$net getName]
+            break
+        }
+    }
+}
+puts $report "notch_wires [llength $in_notch] [lrange $in_notch 0 9]"
+
 # Grid continuity
 # Every rail and macro pin must reach the M9 straps. The grid checker needs a resistance on M8
 # and M9, which the platform leaves at zero, so the extraction rules' values are set first.
