@@ -201,3 +201,34 @@ Later changes
 A later change to the architecture gets the same review from one fresh
 reviewer who reads only the requirements and the plan with the change, and
 its findings are added here as new rows.
+
+After the freeze
+----------------
+
+A review of the routed block, read as its receiving owner would read it,
+found one case, and it is the reason for the only RTL change after the
+freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R19
+     - ``ind_ready`` was used at its pin by the indication queue's pop,
+       pointer and head logic. Its 340 ps budget left 10.9 ps of setup slack
+       at SS (run signoff-2), so an arrival at the port a little later than
+       the budget fails the block's own setup, and the port's zero minimum
+       delay cost some 50 ps of hold buffers on the same path.
+     - serious
+     - A two-entry output slice between the queue and the port. ``ind_ready``
+       only enables the port registers and clears the skid entry, and the
+       queue's head leaves whenever the skid entry is free. The queue keeps
+       a head and five entries, so 8 indications are held with the one on
+       the port, as before.
+     - bench run ``test=indications``, filter unit test
+

@@ -624,9 +624,9 @@ and data registers are given in the interface document.
 Verification
 ============
 
-The top-level testbench runs nine programs against the bit-exact model, with
+The top-level testbench runs ten programs against the bit-exact model, with
 self-checks at the ports. Sign-off draws 30 mutants over all modules and 20
-in control logic (seed 1). Four survive, and we believe that none can be
+in control logic (seed 1, numbers of the draw on the RTL with the port slice). Four survive, and we believe that none can be
 seen at the ports under the interface's rules. These arguments come from
 reading the RTL and from hand-applied copies of each mutant that passed
 every run. They are not proofs.
@@ -639,13 +639,13 @@ Mutant    Change                            Why the ports cannot show it
           of the reset                      rst_n of the specified 8 cycles or more, and any BIST
                                             run, clears it again at the next edge. A one-cycle
                                             pulse, outside the interface's rule, shows it.
-90        product_valid inverted in the     product_valid is high only while slot_second or
+91        product_valid inverted in the     product_valid is high only while slot_second or
           mapping unit's busy term          ratio_valid is high as well, so the change only
                                             keeps the mapping clock running. No valid bit or
                                             close step is set in the extra cycles.
-96        the covariance unit's clock       The extra cycles reload only the idle entry
+97        the covariance unit's clock       The extra cycles reload only the idle entry
           gate enable held open             register, and the idle pipeline writes nothing.
-104       reset dropped from lane 2's       After any reset the schedule flops that the lost
+105       reset dropped from lane 2's       After any reset the schedule flops that the lost
           clock gate enable                 edges would clear already hold zero. A difference
                                             needs a power-up state that the ports cannot make.
 ========  ================================  ====================================================

@@ -2,9 +2,10 @@
 
 Each carrier keeps a slow and a fast average of its BLER. Every PERIOD symbols
 the filter sends out-of-sync when the slow average is above Q_OUT, else
-in-sync when the fast average is below Q_IN. Indications wait in an 8-deep
-queue whose head drives the port. The per-symbol arithmetic is exact; the
-queue is stepped once a clock cycle, with the RTL's latency.
+in-sync when the fast average is below Q_IN. Up to 8 indications are held,
+the one on the port included. The per-symbol arithmetic is exact. The queue
+is stepped once a clock cycle and gives the order and the drops; it leaves out
+the edge that the RTL's port slice adds between the queue and the port.
 """
 
 from dataclasses import dataclass, field
@@ -101,7 +102,7 @@ class EvalFilter:
 
 
 class IndicationQueue:
-    """The 8-deep queue; step() is one clock edge."""
+    """The 8 held indications; step() is one clock edge."""
 
     def __init__(self):
         self.entries = []
