@@ -103,7 +103,7 @@ check-chains: $(BUILD)/place/rlm_stitched.def
 scan-shift: $(BUILD)/place/rlm_stitched.def
 	VERILATE="$(SCAN_VERILATE)" sh tests/scan/run.sh $(BUILD)/place/rlm_stitched.v $(BUILD)/place/scan_chains.txt $(BUILD)/scan_shift
 
-# Clock tree, routing and GDS
+# Clock tree, routing, hold ECO and GDS
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/rlm_stitched.def FORCE
 	$(call stamp,$(BUILD)/place/rlm_stitched.odb flow/common.tcl flow/cts.tcl $(SDC_FILES) $(wildcard $(LAYOUT_HOOKS)/*.tcl),$(PLATFORM_DIR) SLVT=$(SYNTH_SLVT))
 
@@ -116,8 +116,17 @@ cts: $(BUILD)/cts/rlm_cts.odb
 $(BUILD)/route/inputs.sha: $(BUILD)/cts/rlm_cts.odb FORCE
 	$(call stamp,$(BUILD)/cts/rlm_cts.odb flow/common.tcl flow/route.tcl $(SDC_FILES) $(wildcard $(LAYOUT_HOOKS)/*.tcl),$(PLATFORM_DIR) SLVT=$(SYNTH_SLVT))
 
-$(BUILD)/route/rlm_routed.def: $(BUILD)/route/inputs.sha
+$(BUILD)/route/rlm_detailed.def: $(BUILD)/route/inputs.sha
 	$(LAYOUT) flow/route.tcl > $(BUILD)/route/route.log 2>&1 || { tail -20 $(BUILD)/route/route.log; exit 1; }
+	@cat $(BUILD)/route/timing_detailed.txt
+
+# Hold ECO on the routed database, which gives the routed views
+$(BUILD)/route/eco.sha: $(BUILD)/route/rlm_detailed.def FORCE
+	$(call stamp,$(BUILD)/route/rlm_detailed.def flow/common.tcl flow/eco.tcl $(SDC_FILES),$(PLATFORM_DIR) SLVT=$(SYNTH_SLVT))
+
+$(BUILD)/route/rlm_routed.def: $(BUILD)/route/eco.sha
+	$(LAYOUT) flow/eco.tcl > $(BUILD)/route/eco.log 2>&1 || { tail -20 $(BUILD)/route/eco.log; exit 1; }
+	@grep '^eco:' $(BUILD)/route/eco.log
 	@cat $(BUILD)/route/timing.txt
 
 $(BUILD)/route/rlm_routed.v $(BUILD)/route/rlm_routed.odb: $(BUILD)/route/rlm_routed.def ;

@@ -165,7 +165,7 @@ foreach scene [sta::scenes] {
 }
 
 # Detailed route
-detailed_route -output_drc $build/route/drc.rpt -verbose 1
+detailed_route -output_drc $build/route/drc_detailed.rpt -verbose 1
 
 # Fill
 # Every gap in the rows gets a filler, so that the wells run through. Taps stay as placed. A gap
@@ -176,20 +176,11 @@ filler_placement $fillers
 global_connect
 check_placement
 
-save_stage route/rlm_routed
-write_verilog -remove_cells $fillers $build/route/rlm_routed.v
+save_stage route/rlm_detailed
 
-# Timing on extracted wires
+# Timing on extracted wires, for the hold ECO that follows
 # Extraction drops the router's patches, so it runs only after the database is written.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/route/rlm_routed.spef
-read_spef $build/route/rlm_routed.spef
-report_scenes $build/route/timing.txt
-foreach scene [sta::scenes] {
-    set name [$scene name]
-    report_checks -scenes $name -path_delay max -group_path_count 20 -endpoint_path_count 1 \
-        -fields {fanout capacitance slew} -digits 1 > $build/route/setup_$name.txt
-    report_checks -scenes $name -path_delay min -group_path_count 20 -endpoint_path_count 1 \
-        -fields {fanout capacitance slew} -digits 1 > $build/route/hold_$name.txt
-}
-report_design_area
+write_spef $build/route/rlm_detailed.spef
+read_spef $build/route/rlm_detailed.spef
+report_scenes $build/route/timing_detailed.txt
