@@ -31,10 +31,12 @@ in um from the die's south-west corner.
 .. include:: generated/outline.rst
 
 The L uses every routing layer from M1 to M9 over its whole area. Signals
-route on M2 to M7, the power grid has rails on M1 and M2 and straps on M5
-to M9, and the M9 straps are the supply pins that the bumps land on. The
-chip must therefore route nothing over the L on M1 to M9. The notch holds no
-shape of the block, so the channel estimator owns it on every layer.
+route on M2 to M7, the power grid has rails on M1 and M2 and straps on M5 to
+M9, and the M9 straps are the supply pins that the bumps land on. The chip
+must therefore route nothing over the L on M1 to M9. The hand-off's LEF
+abstract obstructs M1 to M8 over the L, and on M9 the supply straps
+themselves are pins. The notch holds no shape of the block, so the channel
+estimator owns it on every layer.
 
 Pins
 ====
@@ -154,9 +156,9 @@ The table gives, for each clock and corner, the arrival of the clock's
 rising edge at the block's register clock pins, SRAM clock pins included. It
 comes from the routed tree with sign-off's extracted parasitics, at the
 kit's SS, TT and FF corners, without the 5% on-chip variation of the
-constraints. Each pin's arrival is the middle of its early and late arrival, and the
-earliest and latest columns give the extremes of those two.
-Times count from the clock edge at the input of the BUFx2 driver that the
+constraints. Each pin's arrival is the middle of its early and late arrival,
+and the earliest and latest columns give the extremes of those two. Times
+count from the clock edge at the input of the BUFx2 driver that the
 constraints place at every port, and the driver column gives the arrival at
 the pin's own loads, which is what that driver and the pin's wire add. The
 mean is taken over every register clock pin, and the port mean over the port
@@ -272,8 +274,50 @@ of 5%. The figures below rest on them and are estimates.
 Hand-off views
 ==============
 
-.. note::
+``make handoff`` writes the views below into ``build/handoff`` from the
+routed database of the build folder that ``HANDOFF_FROM`` names
+(``build/rlm`` by default), and from nothing else. None of them is
+committed, so they are made again after every rebuild of the layout, and
+``SHA256SUMS`` in the same folder names the files of one hand-off.
 
-   To be completed when ``make handoff`` has landed: the views it writes
-   into ``build/handoff``, how they are rebuilt from the routed database,
-   and what the read-back check read and found.
+============================  ==============================================================
+File                          Contents
+============================  ==============================================================
+``rlm.odb``, ``rlm.def``      the routed database and its DEF
+``rlm.gds``                   the GDS that sign-off read
+``rlm.lef``                   abstract of the L: SIZE is the bounding box, an OVERLAP
+                              obstruction has the L's outline, so that the channel
+                              estimator can be placed in the notch, routing obstructions on
+                              M1 to M8 cover the L alone, signal pins lie on their edges
+                              and layers, and VDD and VSS are the M9 straps
+``rlm_<corner>.lib``          timing model of the block in func at SS, TT and FF (``ss``,
+                              ``tt``, ``ff``), from the routed design with its parasitics
+                              and propagated clocks
+``rlm.v``, ``rlm.pg.v``       routed netlist, without and with supply pins
+``rlm.spef``                  parasitics as sign-off extracts them, one file because the
+                              three corners share one extraction on ASAP7
+``rlm_<mode>_<corner>.sdc``   plain constraints of each of the four modes at each corner,
+                              with every port budget resolved to a number from the clock's
+                              edge at its pin, so that they read without the sign-off
+                              installation
+``rlm_scan_chains.txt``       chain order, in the format of the Cervia-RLM test protocol
+                              (Scan, Chains)
+============================  ==============================================================
+
+``make handoff-check`` reads the views back as a chip would, in fresh
+sessions. It compares the ports and the outline of every view, places the
+LEF and the Liberty model in a test top with a stand-in in the notch at each
+corner, and times the netlist with its SPEF under each SDC. It fails on a
+read error, on a port that one view lacks, on a LEF size that differs from
+the die and on any unconstrained endpoint. ``make handoff-test`` shows it
+failing on broken copies of the views.
+
+We ran the read-back on the views made from the layout of signoff-2. It
+compared 389 signal ports in nine views and the two supply ports in seven,
+found the die of 246.348 x 205.2 um with its outline of six vertices, and
+read 16 chains of 950 to 951 flops. The twelve timing sessions found no
+unconstrained endpoint, and in func they gave a worst setup slack of 11.0 ps
+at SS and a worst hold slack of 8.0 ps at FF, against sign-off's 10.9 and
+8.0 ps. The models give ``ind_data[7:4]`` and ``scan_en`` no timing arc,
+because the first are constant zero and the second is held by case analysis
+in func.
