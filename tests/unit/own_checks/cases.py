@@ -80,7 +80,7 @@ def chain_case(variant, def_path, order_path):
             source = (name, "QN")
         nets[f"chain{index}_out"] = [source, ("PIN", f"scan_out[{index}]")]
 
-    pins = [f"clk + NET clk + DIRECTION INPUT", f"ring_clk + NET ring_clk + DIRECTION INPUT"]
+    pins = ["clk + NET clk + DIRECTION INPUT", "ring_clk + NET ring_clk + DIRECTION INPUT"]
     for index in range(CHAINS):
         pins.append(f"scan_in[{index}] + NET scan_in[{index}] + DIRECTION INPUT")
         pins.append(f"scan_out[{index}] + NET scan_out[{index}] + DIRECTION OUTPUT")
