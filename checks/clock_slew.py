@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import math
 import os
 import shlex
 import subprocess
@@ -76,6 +77,8 @@ def main():
                 scene, pin, cell, _direction, slew_text, limit_text = fields
                 slew = float(slew_text)
                 limit = float(limit_text) if limit_text else None
+                if not math.isfinite(slew) or (limit is not None and not math.isfinite(limit)):
+                    raise ValueError(slew_text)
             except ValueError:
                 faults.append(f"{table}:{number}: unreadable row {line.strip()!r}")
                 continue

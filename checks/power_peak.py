@@ -65,13 +65,21 @@ def main():
         projected = drop * PEAK_SCALE * peak / power
         print(f"static drop {drop:.3f}% at sign-off power, {projected:.3f}% at {PEAK_SCALE} x peak "
               f"(limit {IR_LIMIT_AT_PEAK_PCT}%)")
+        if projected > IR_LIMIT_AT_PEAK_PCT:
+            faults.append(f"the drop at {PEAK_SCALE} x peak is over {IR_LIMIT_AT_PEAK_PCT}%")
     else:
-        print("note: the report has no ir_drop_pct, so the drop at 1.25 x peak is not worked out")
+        faults.append("the report has no ir_drop_pct, so the drop at 1.25 x peak can't be worked out")
+    for fault in faults:
+        print(f"FAIL {fault}")
 
-    if power >= peak:
+    if power >= peak and not faults:
         print(f"sign-off power covers the peak by {power - peak:.2f} mW")
         print("peak power check: PASS")
         return 0
+
+    if power >= peak:
+        print("peak power check: FAIL")
+        return 1
 
     # Shortfall shared over the macros in proportion to their figures
     shortfall = peak - power

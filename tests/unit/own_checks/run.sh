@@ -74,7 +74,19 @@ expect_fail utilization_unplaced "logic_0 (INVx1_ASAP7_75t_SL) is not placed" ut
 # Power against the peak
 printf '{"figures": {"power_mw": 150.0, "macro_power_mw": 60.0}, "checks": {"ir": {"status": "pass"}}}\n' \
   > "$build/power_unchecked.json"
+python3 - "$build/power_drop.json" "$build/power_no_drop.json" <<'PY'
+import json, sys
+report = json.load(open("tests/cases/power_report_covered.json"))
+report["figures"]["ir_drop_pct"] = 3.5
+json.dump(report, open(sys.argv[1], "w"))
+del report["figures"]["ir_drop_pct"]
+json.dump(report, open(sys.argv[2], "w"))
+PY
 expect_pass power_covered python3 checks/power_peak.py tests/cases/power_report_covered.json
+expect_fail power_drop "the drop at 1.25 x peak is over 3.0%" \
+  python3 checks/power_peak.py "$build/power_drop.json"
+expect_fail power_no_drop "the report has no ir_drop_pct" \
+  python3 checks/power_peak.py "$build/power_no_drop.json"
 expect_fail power_short "sign-off power is 8.70 mW under the peak" \
   python3 checks/power_peak.py tests/cases/power_report_short.json
 expect_fail power_unchecked "the report has no power check that ran" \
