@@ -21,7 +21,7 @@ export FLOW_HOOKS := $(LAYOUT_HOOKS)
 export FLOW_SLVT := $(SYNTH_SLVT)
 
 PHONY_OWN = own-slvt own-clock-slew own-tap own-xprop own-power own-scan own-chains own-check-faults integration-tables signoff
-.PHONY: $(PHONY_OWN) all synth floorplan place cts route route-check check-bumps picture-routed gds own-checks stitch check-chains scan-shift picture check-floorplan early unit-tests xprop function ci clean FORCE
+.PHONY: $(PHONY_OWN) port-paths all synth floorplan place cts route route-check check-bumps picture-routed gds own-checks stitch check-chains scan-shift picture check-floorplan early unit-tests xprop function ci clean FORCE
 all: place
 
 # Content stamps
@@ -147,6 +147,11 @@ gds: $(BUILD)/final/rlm.gds
 route-check: $(BUILD)/route/rlm_routed.def
 	$(LAYOUT) flow/route_checks.tcl > $(BUILD)/route/route_checks.log 2>&1 || { tail -20 $(BUILD)/route/route_checks.log; exit 1; }
 	python3 flow/check_route.py --route $(BUILD)/route --pending signoff/pending
+
+# Worst paths through the indication port, for the run record
+port-paths: $(BUILD)/route/rlm_routed.def
+	$(LAYOUT) flow/port_paths.tcl > $(BUILD)/route/port_paths.log 2>&1 || { tail -20 $(BUILD)/route/port_paths.log; exit 1; }
+	@grep -E '^(Startpoint|Endpoint|Corner)|slack' $(BUILD)/route/port_paths.txt | head -12
 
 # Own checks on the finished layout; own-power reads the whole sign-off's report
 OWN_DEF ?= $(BUILD)/route/rlm_routed.def
