@@ -10,6 +10,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 include tools/tools.mk
 include tools/equiv.mk
 include tools/scan.mk
+include tools/handoff.mk
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := $(wildcard constraints/*.sdc constraints/*.tcl)
@@ -21,7 +22,8 @@ export FLOW_HOOKS := $(LAYOUT_HOOKS)
 export FLOW_SLVT := $(SYNTH_SLVT)
 
 PHONY_OWN = own-slvt own-clock-slew own-tap own-xprop own-power own-scan own-chains own-check-faults integration-tables signoff
-.PHONY: $(PHONY_OWN) port-paths all synth floorplan place cts route route-check check-bumps picture-routed gds own-checks stitch check-chains scan-shift picture check-floorplan early unit-tests xprop function ci clean FORCE
+PHONY_HANDOFF = handoff
+.PHONY: $(PHONY_OWN) $(PHONY_HANDOFF) all synth floorplan place cts route route-check check-bumps picture-routed gds own-checks stitch check-chains scan-shift picture check-floorplan early unit-tests xprop function ci clean FORCE
 all: place
 
 # Content stamps
@@ -226,6 +228,47 @@ picture-routed: $(BUILD)/route/rlm_routed.def
 
 early: $(BUILD)/place/rlm_stitched.def
 	signoff run signoff/rlm.toml --early $<
+
+# Hand-off views
+# Every view comes from the routed database in HANDOFF_FROM, with its DEF, GDS and chain order, so
+# the views follow whatever layout that folder holds. Nothing here is committed.
+HANDOFF_FROM ?= $(BUILD)
+HANDOFF_DIR ?= build/handoff
+HANDOFF_WORK ?= build/handoff_work/views
+HANDOFF_THREADS ?= 4
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_MODES = func bist shift capture
+HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_DB=$(HANDOFF_DIR)/rlm.odb \
+	HANDOFF_DEF=$(HANDOFF_DIR)/rlm.def
+
+$(PHONY_HANDOFF): NUM_THREADS = $(HANDOFF_THREADS)
+
+# Constraints and models take one session for each mode and corner, because in a session with all
+# four modes the clock arrivals came out wrong for all but the first. A corner's model reads its
+# functional constraints, so they come first.
+handoff:
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	cp $(HANDOFF_FROM)/route/rlm_routed.odb $(HANDOFF_DIR)/rlm.odb
+	cp $(HANDOFF_FROM)/route/rlm_routed.def $(HANDOFF_DIR)/rlm.def
+	cp $(HANDOFF_FROM)/final/rlm.gds $(HANDOFF_DIR)/rlm.gds
+	cp $(HANDOFF_FROM)/place/scan_chains.txt $(HANDOFF_DIR)/rlm_scan_chains.txt
+	$(HANDOFF_ENV) $(LAYOUT) flow/handoff_layout.tcl > $(HANDOFF_WORK)/layout.log 2>&1 \
+		|| { tail -20 $(HANDOFF_WORK)/layout.log; exit 1; }
+	python3 flow/handoff_lef.py --abstract $(HANDOFF_WORK)/rlm_abstract.lef --def $(HANDOFF_DIR)/rlm.def \
+		--tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --out $(HANDOFF_DIR)/rlm.lef
+	$(HANDOFF_ENV) $(EXTRACT) flow/handoff_spef.tcl > $(HANDOFF_WORK)/spef.log 2>&1 \
+		|| { tail -20 $(HANDOFF_WORK)/spef.log; exit 1; }
+	for corner in $(HANDOFF_CORNERS); do \
+		for view in $(HANDOFF_MODES) liberty; do \
+			log=$(HANDOFF_WORK)/timing_$${view}_$$corner.log; \
+			HANDOFF_CORNER=$$corner HANDOFF_VIEW=$$view $(HANDOFF_ENV) $(LAYOUT) flow/handoff_timing.tcl \
+				> $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+		done; \
+	done
+	cd $(HANDOFF_DIR) && sha256sum * > SHA256SUMS
+	@ls -l $(HANDOFF_DIR)
+
 
 # Unit tests, the four-state reset check and the function checks of sign-off
 UNIT_TESTS = $(wildcard tests/unit/*/run.sh)
