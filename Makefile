@@ -22,7 +22,7 @@ export FLOW_HOOKS := $(LAYOUT_HOOKS)
 export FLOW_SLVT := $(SYNTH_SLVT)
 
 PHONY_OWN = own-slvt own-clock-slew own-tap own-xprop own-power own-scan own-chains own-check-faults integration-tables signoff
-PHONY_HANDOFF = handoff
+PHONY_HANDOFF = handoff handoff-check handoff-test
 .PHONY: $(PHONY_OWN) $(PHONY_HANDOFF) all synth floorplan place cts route route-check check-bumps picture-routed gds own-checks stitch check-chains scan-shift picture check-floorplan early unit-tests xprop function ci clean FORCE
 all: place
 
@@ -269,6 +269,14 @@ handoff:
 	cd $(HANDOFF_DIR) && sha256sum * > SHA256SUMS
 	@ls -l $(HANDOFF_DIR)
 
+# Read-back of the views in fresh sessions: ports, outline, test top and timing
+handoff-check:
+	LAYOUT="$(LAYOUT)" python3 checks/handoff_readback.py --views $(HANDOFF_DIR) --platform $(PLATFORM_DIR) \
+		--work $(HANDOFF_WORK)/readback
+
+# The read-back must fail on broken copies of the views; it needs make handoff first
+handoff-test:
+	LAYOUT="$(LAYOUT)" HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK)/test bash tests/unit/handoff/bad_views.sh
 
 # Unit tests, the four-state reset check and the function checks of sign-off
 UNIT_TESTS = $(wildcard tests/unit/*/run.sh)
