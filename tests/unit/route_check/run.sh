@@ -5,8 +5,10 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 cases=$root/tests/cases
 status=0
 
-python3 "$root/flow/check_route.py" --route "$cases/route_clean" --pending "$cases/route_clean/pending" \
+clean=$(python3 "$root/flow/check_route.py" --route "$cases/route_clean" --pending "$cases/route_clean/pending") \
   || { echo "FAIL clean case"; status=1; }
+echo "$clean"
+echo "$clean" | grep -q "4 router markers accepted at 2 notch pins" || { echo "FAIL notch pin markers not accepted"; status=1; }
 
 output=$(python3 "$root/flow/check_route.py" --route "$cases/route_bad" --pending "$cases/route_bad/pending")
 if [ $? -eq 0 ]; then
@@ -19,6 +21,14 @@ for key in unrouted_nets unconnected_supply_pins notch_wires grid_VDD placement 
   echo "$output" | grep -q "FAIL route/$key:" || { echo "FAIL not flagged: $key"; status=1; }
 done
 echo "$output" | grep -q "grid_VSS" && { echo "FAIL flagged a connected grid"; status=1; }
+# A second marker of one kind at a pin, one off the pin's span, one on the wrong layer, a spacing
+# marker at a pin and one off the edge are all die-edge failures; one short is accepted.
+echo "$output" | grep -q "FAIL route/drc/die-edge: 5 router markers" || { echo "FAIL notch markers miscounted"; status=1; }
+echo "$output" | grep -q "1 router markers accepted at 1 notch pins" || { echo "FAIL accepted count"; status=1; }
+sed 's/# none listed/route\/drc\/die-edge  listed to show a pending row/' "$cases/route_bad/pending" > /tmp/route_check_pending_$$
+python3 "$root/flow/check_route.py" --route "$cases/route_bad" --pending /tmp/route_check_pending_$$ \
+  | grep -q "pending route/drc/die-edge" || { echo "FAIL a listed row not shown as pending"; status=1; }
+rm -f /tmp/route_check_pending_$$
 
 printf 'func_ss setup_wns_ps 1.0\n' > /tmp/route_check_$$.txt
 mkdir -p /tmp/route_check_$$ && cp "$cases"/route_clean/* /tmp/route_check_$$/ && mv /tmp/route_check_$$.txt /tmp/route_check_$$/timing.txt
