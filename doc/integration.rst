@@ -304,6 +304,11 @@ File                          Contents
                               (Scan, Chains)
 ============================  ==============================================================
 
+The kit's technology LEF leaves its OVERLAP layer commented out, and a tool
+that reads it drops the abstract's L outline with only a warning, so that a
+block in the notch then overlaps rlm's bounding box. The chip must read a
+copy of the technology LEF with that layer enabled, as the read-back does.
+
 ``make handoff-check`` reads the views back as a chip would, in fresh
 sessions. It compares the ports and the outline of every view, places the
 LEF and the Liberty model in a test top with a stand-in in the notch at each
