@@ -12,9 +12,9 @@ chip needs to place, power, clock and test the block. The ports and
 registers themselves are specified in the Cervia-RLM interface, and the test
 sequences in the Cervia-RLM test protocol.
 
-Every figure here comes from the whole sign-off run signoff-2 on the routed
-layout of commit ``47e4413`` (run record "Whole sign-off of the routed L"),
-unless a paragraph names another run. The outline, pin, supply and clock
+Every figure here comes from the whole sign-off run signoff-4 on the routed
+layout of commit ``3d87231`` (run record "Closure of the routed L"), unless a
+paragraph names another run. The outline, pin, supply and clock
 tables are generated from that routed database by
 ``flow/integration_tables.py`` (``make integration-tables
 INTEGRATION_RUN=<run>``), and each names its run and database in its first
@@ -98,18 +98,18 @@ streaming back-to-back 273-PRB symbols) in func at TT. The specification
 defines peak power as the higher of that workload and BIST on all 18 macros,
 with each macro counted at 2.0, 3.5 or 1.2 mW (Cervia-RLM specification, IR
 budget). The project's power check (``make own-power``) worked the peak out
-from the signoff-2 report as the workload's logic power plus those 40.4 mW
+from the signoff-4 report as the workload's logic power plus those 40.4 mW
 of macros. The workload draws more than that peak, so the IR analysis ran on
 the workload as it is.
 
 =================================  ==========
 Figure                             mW
 =================================  ==========
-Workload, total                    129.5
+Workload, total                    130.5
 of which macros (estimate)         74.0
-of which clock network             9.7
+of which clock network             10.3
 of which leakage                   2.7
-Peak, logic and macros             95.9
+Peak, logic and macros             96.9
 =================================  ==========
 
 IR drop
@@ -123,15 +123,16 @@ the package and the chip's own grid drop in front of the bumps adds to it.
 ==================================================  ========  ========
 Case                                                VDD       VSS
 ==================================================  ========  ========
-workload power, 16 um pads (signoff-2)              1.49%     1.26%
+workload power, 16 um pads (signoff-4)              1.49%     1.26%
 the same, in mV                                     10.4      8.8
-workload power, one feed point a bump               2.90%     2.80%
-1.25 times peak, scaled from signoff-2              1.38%
+workload power, one feed point a bump (signoff-2)   2.90%     2.80%
+1.25 times peak, scaled from signoff-4              1.38%
 ==================================================  ========  ========
 
 The third row is the sensitivity to the pad. It comes from a sign-off run of
 the layout checks alone on the same layout, in which each bump fed one point
-of one strap (run record "Whole sign-off of the routed L", Second run). That
+of one strap, on the signoff-2 layout, whose grid and bumps are those of
+signoff-4 (run record "Whole sign-off of the routed L", Second run). That
 is over the 2.4% limit, so the pad that reaches all three straps of its rail
 is part of the block's budget. The last row is the project's power
 check, which scales the worse rail's drop by 1.25 times peak over workload
@@ -170,18 +171,18 @@ where every figure agrees.
 
 The port budgets count from the mean, so the chip balances against it and
 takes the mean less the driver column as the insertion delay of the block's
-clock pin. For ``clk`` at SS that is 313.1 - 20.2 = 292.9 ps. For the
+clock pin. For ``clk`` at SS that is 296.4 - 20.2 = 276.2 ps. For the
 block's registers to see an edge at the same time t as the chip's registers
 that talk to them, the edge must reach the block's ``clk`` pin at about
-t - 293 ps, and the budgets below then apply as they stand.
+t - 276 ps, and the budgets below then apply as they stand.
 
 Port budgets
 ------------
 
 A budget is the external delay at the pin, counted from the mean clock
 arrival at the block's registers. Inputs have a minimum delay of zero. The
-port registers stay within 12.5 ps of the mean at every corner (sign-off's
-clocks check in signoff-2).
+port registers stay within 13.5 ps of the mean at every corner (sign-off's
+clocks check in signoff-4).
 
 ==============================================  ============  =============  ==================
 Ports                                           Clock         Budget         Modes
@@ -196,15 +197,17 @@ Ports                                           Clock         Budget         Mod
 ``scan_in``, ``scan_en``, ``scan_out``          ``clk``       4.5 ns         shift, capture
 ==============================================  ============  =============  ==================
 
-Sign-off works the mean out itself in every mode and corner. In signoff-2
-it was 313.6, 233.2 and 188.2 ps for ``clk`` at SS, TT and FF, and it lay
-within 0.5 ps of the generated mean for every clock and corner.
+Sign-off counts each budget from the clock pin of a register whose arrival
+lies nearest the mean, in every mode and corner, which is where the
+hand-off's plain constraints take their figures from.
 
-The worst setup path of signoff-2 starts at ``ind_ready``, with 10.9 ps of
-slack at SS in func, so the 340 ps input budget of that pin had the least
-room of all the ports. The RTL has since put ``ind_ready`` in front of a
-two-entry output slice (commit ``6d23ab6``), and no layout of that RTL has
-been timed yet.
+The worst setup path of the block, +20.1 ps at SS in func and bist
+(signoff-4), starts at ``ind_ready``, so the 340 ps input budget of that pin
+still has the least room of all the ports. The pin now only enables the
+port registers and a skid entry behind them, and the port registers' own
+clock arrives about 49 ps before the mean that the budget counts from (run
+record "Closure of the routed L"). Before the output slice the same pin had
+10.9 ps (signoff-2).
 
 Resets and modes
 ================
@@ -317,12 +320,17 @@ read error, on a port that one view lacks, on a LEF size that differs from
 the die and on any unconstrained endpoint. ``make handoff-test`` shows it
 failing on broken copies of the views.
 
-We ran the read-back on the views made from the layout of signoff-2. It
+We ran the read-back on the views made from the layout of signoff-4. It
 compared 389 signal ports in nine views and the two supply ports in seven,
 found the die of 246.348 x 205.2 um with its outline of six vertices, and
 read 16 chains of 950 to 951 flops. The twelve timing sessions found no
-unconstrained endpoint, and in func they gave a worst setup slack of 11.0 ps
-at SS and a worst hold slack of 8.0 ps at FF, against sign-off's 10.9 and
-8.0 ps. The models give ``ind_data[7:4]`` and ``scan_en`` no timing arc,
+unconstrained endpoint. In func they gave a worst setup slack of 20.2 ps at
+SS and a worst hold slack of 10.1 ps at FF, against sign-off's 20.1 and
+10.2 ps. In bist at SS the router's timer reads 15.2 ps against sign-off's
+20.1 ps, with the hand-off SDC and with the project's own alike, so the gap
+lies between the two timers. Each plain SDC counts its budgets from a fixed
+number, so output hold reads up to 35 ps more pessimistic than with the
+project's constraints, which count from a register's clock pin.
+The models give ``ind_data[7:4]`` and ``scan_en`` no timing arc,
 because the first are constant zero and the second is held by case analysis
 in func.
