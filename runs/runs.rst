@@ -17,6 +17,8 @@ cts-l3              6f79454  clock tree     +8.4      0          +10.0  --      
 route-l3            6f79454  routed         +14.7     0          +6.4   0         6          --          route-l3.rst
 signoff-1           8e26d9b  sign-off       +5.5      0          +2.0   0         11,574     14,869      signoff.rst
 signoff-2           47e4413  sign-off       +10.9     0          +8.0   0         0          14,674      signoff.rst
+signoff-3           ab7dbb9  sign-off       +19.9     0          +10.2  0         0          15,120      closure.rst
+signoff-4           3d87231  sign-off       +20.1     0          +10.2  0         0          15,120      closure.rst
 ==================  =======  =============  ========  =========  =====  ========  =========  ==========  ============================
 
 The bist mode of place-l3 has +8.7 ps WNS and 0 TNS, and that of place-l3-noslvt
@@ -31,3 +33,6 @@ SS and hold at FF, their DRC count is the kit's deck on sign-off's sample of
 windows, and their area is sign-off's cell area without fill and taps.
 signoff-1 ran with the M5 pin clearance of the flow's working tree at the
 time (0.048 um rather than the committed 0.084 um).
+signoff-3 failed sign-off's routing check on 4 M5 spacing markers at the
+notch gaps, which the DRC count column does not show. signoff-4 is the
+closing run, made by ``make signoff`` from a clean checkout.
