@@ -153,6 +153,15 @@ almost all in the lanes (about 500 each), because the worst path of its
 estimate moved from the indication port into a lane multiplier, and its
 SLVT share rose from 25.8% to 28.6%. The registers grew by two.
 
+Release run
+===========
+
+signoff-5 ran ``signoff run signoff/rlm.toml --release -j 8`` on the layout of
+signoff-4, at the release commit ``3bc8575``, in 46 minutes. It ended
+``SIGNOFF PASS`` with 29 checks passed, the record check among them (20
+figures within 2% of signoff-4's), and every figure of its excerpt equals
+signoff-4's.
+
 Not checked
 ===========
 

@@ -19,6 +19,7 @@ signoff-1           8e26d9b  sign-off       +5.5      0          +2.0   0       
 signoff-2           47e4413  sign-off       +10.9     0          +8.0   0         0          14,674      signoff.rst
 signoff-3           ab7dbb9  sign-off       +19.9     0          +10.2  0         0          15,120      closure.rst
 signoff-4           3d87231  sign-off       +20.1     0          +10.2  0         0          15,120      closure.rst
+signoff-5           3bc8575  release        +20.1     0          +10.2  0         0          15,120      closure.rst
 ==================  =======  =============  ========  =========  =====  ========  =========  ==========  ============================
 
 The bist mode of place-l3 has +8.7 ps WNS and 0 TNS, and that of place-l3-noslvt
@@ -35,4 +36,6 @@ signoff-1 ran with the M5 pin clearance of the flow's working tree at the
 time (0.048 um rather than the committed 0.084 um).
 signoff-3 failed sign-off's routing check on 4 M5 spacing markers at the
 notch gaps, which the DRC count column does not show. signoff-4 is the
-closing run, made by ``make signoff`` from a clean checkout.
+closing run, made by ``make signoff`` from a clean checkout, and signoff-5
+is the release run (``--release``) on the same layout, at the release
+commit.
