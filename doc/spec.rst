@@ -516,7 +516,8 @@ L core                         42,501.5 um2
 These figures are frozen in the floorplan script, because chip integration
 plans around the outline. A later netlist changes only the starting
 utilization, and the floorplan check fails when that is more than one point
-from 63%.
+from 63%. The netlist with the indication port's output slice holds
+12,285 um2 of standard cells and starts at 63.60% (run signoff-4).
 
 ================================  ==========================================================
 Region                            Holds
