@@ -23,7 +23,8 @@ export FLOW_SLVT := $(SYNTH_SLVT)
 
 PHONY_OWN = own-slvt own-clock-slew own-tap own-xprop own-power own-scan own-chains own-check-faults integration-tables signoff
 PHONY_HANDOFF = handoff handoff-check handoff-test
-.PHONY: $(PHONY_OWN) $(PHONY_HANDOFF) all synth floorplan place cts route route-check check-bumps picture-routed gds own-checks stitch check-chains scan-shift picture check-floorplan early unit-tests xprop function ci clean FORCE
+PHONY_RELEASE = release-1.0
+.PHONY: $(PHONY_OWN) $(PHONY_HANDOFF) $(PHONY_RELEASE) all synth floorplan place cts route route-check check-bumps picture-routed gds own-checks stitch check-chains scan-shift picture check-floorplan early unit-tests xprop function ci clean FORCE
 all: place
 
 # Content stamps
@@ -34,6 +35,42 @@ define stamp
 	@{ sha256sum $(1); echo '$(2)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
+
+# Release 1.0
+# The layout that chip integration holds is rebuilt from the release commit's own files, in a tree
+# of its own under build/, with the release's thread count (placement and routing repeat exactly
+# only at a fixed count). Its routed database is the start of the 1.1 ECO. The sub-make gets a
+# clean environment, so that no setting of this Makefile reaches the release's.
+RELEASE_1_0_COMMIT = 3bc8575c6f4bf101a4660e0b3d2460c21177ff7e
+RELEASE_1_0_THREADS = 8
+RELEASE_1_0 = build/rel-1.0
+START_BUILD = $(RELEASE_1_0)/src/build/rlm
+START_ODB = $(START_BUILD)/route/rlm_routed.odb
+START_DEF = $(START_BUILD)/route/rlm_routed.def
+START_CHAINS = $(START_BUILD)/place/scan_chains.txt
+
+$(RELEASE_1_0)/commit.sha: FORCE
+	@git cat-file -e $(RELEASE_1_0_COMMIT)^{commit} 2>/dev/null \
+		|| { echo "release 1.0: commit $(RELEASE_1_0_COMMIT) is not in this clone's history"; exit 1; }
+	$(call stamp,/dev/null,$(RELEASE_1_0_COMMIT))
+
+$(RELEASE_1_0)/src/Makefile: $(RELEASE_1_0)/commit.sha
+	rm -rf $(RELEASE_1_0)/src
+	mkdir -p $(RELEASE_1_0)/src
+	git archive $(RELEASE_1_0_COMMIT) | tar -x -C $(RELEASE_1_0)/src
+
+release-1.0: $(RELEASE_1_0)/src/Makefile
+	cd $(RELEASE_1_0)/src && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u BUILD_DIR -u NETLIST -u FLOW_HOOKS \
+		-u FLOW_SLVT -u NUM_THREADS -u LANES $(MAKE) gds NUM_THREADS=$(RELEASE_1_0_THREADS)
+
+# START_BUILD=DIR on the command line takes a 1.0 build from elsewhere, as it stands
+ifeq ($(origin START_BUILD),command line)
+$(START_ODB) $(START_DEF) $(START_CHAINS): ;
+else
+$(START_ODB) $(START_DEF) $(START_CHAINS): release-1.0 ;
+endif
+
+include flow/eco.mk
 
 # Synthesis
 $(BUILD)/synth/inputs.sha: FORCE
@@ -155,10 +192,19 @@ port-paths: $(BUILD)/route/rlm_routed.def
 	$(LAYOUT) flow/port_paths.tcl > $(BUILD)/route/port_paths.log 2>&1 || { tail -20 $(BUILD)/route/port_paths.log; exit 1; }
 	@grep -E '^(Startpoint|Endpoint|Corner)|slack' $(BUILD)/route/port_paths.txt | head -12
 
+# The released layout: release 1.1 is the ECO's result on the 1.0 database. The flow above
+# (floorplan to route and gds) lays out the present RTL from scratch and is not the release.
+FINAL_ODB = $(ECO)/rlm_routed.odb
+FINAL_DEF = $(ECO)/rlm_routed.def
+FINAL_NETLIST = $(ECO)/rlm_routed.v
+FINAL_GDS = $(ECO)/rlm.gds
+FINAL_CHAINS = $(ECO)/scan_chains.txt
+
 # Own checks on the finished layout; own-power reads the whole sign-off's report
-OWN_DEF ?= $(BUILD)/route/rlm_routed.def
-OWN_ODB ?= $(BUILD)/route/rlm_routed.odb
-OWN_NETLIST ?= $(BUILD)/route/rlm_routed.v
+OWN_DEF ?= $(FINAL_DEF)
+OWN_ODB ?= $(FINAL_ODB)
+OWN_NETLIST ?= $(FINAL_NETLIST)
+OWN_CHAINS ?= $(FINAL_CHAINS)
 OWN_REPORT ?= build/signoff/rlm/report.json
 OWN_BUILD = $(BUILD)/own_checks
 
@@ -183,17 +229,17 @@ own-power:
 
 # The chains keep their stitched order through the tree and routing, which add buffers on SI
 own-scan:
-	VERILATE="$(SCAN_VERILATE)" sh tests/scan/run.sh $(OWN_NETLIST) $(BUILD)/place/scan_chains.txt $(OWN_BUILD)/scan_shift
+	VERILATE="$(SCAN_VERILATE)" sh tests/scan/run.sh $(OWN_NETLIST) $(OWN_CHAINS) $(OWN_BUILD)/scan_shift
 
 own-chains:
-	python3 flow/check_chains.py --def $(OWN_DEF) --platform $(PLATFORM_DIR) --chains $(BUILD)/place/scan_chains.txt
+	python3 flow/check_chains.py --def $(OWN_DEF) --platform $(PLATFORM_DIR) --chains $(OWN_CHAINS)
 
 # The own checks that need the finished layout, each on a broken copy of it, must fail there
 FAULTS_BUILD ?= $(BUILD)/check_faults
 
 own-check-faults:
 	VERILATE="$(SCAN_VERILATE)" XPROP_NETLIST="$(XPROP_NETLIST)" LAYOUT="$(LAYOUT)" sh tests/unit/own_checks/faults.sh \
-		$(OWN_NETLIST) $(BUILD)/place/scan_chains.txt $(OWN_ODB) $(FAULTS_BUILD)
+		$(OWN_NETLIST) $(OWN_CHAINS) $(OWN_ODB) $(FAULTS_BUILD)
 
 # Pin and clock tables of the integration notes, from the routed database of the run named by
 # INTEGRATION_RUN and the parasitics that sign-off extracted from it
@@ -205,7 +251,7 @@ integration-tables:
 
 # Whole sign-off from a clean build, then the own checks (SIGNOFF_ARGS=--record renews the record)
 SIGNOFF_ARGS ?=
-signoff: gds
+signoff: $(FINAL_GDS)
 	signoff run signoff/rlm.toml -j $(NUM_THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) -k own-checks
 
@@ -222,7 +268,7 @@ picture: $(BUILD)/place/rlm_placed.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=runs/rlm_placed.png \
 		openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
 
-picture-routed: $(BUILD)/route/rlm_routed.def
+picture-routed: $(FINAL_DEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=runs/rlm_routed.png \
 		openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/route/picture.log 2>&1
 
@@ -230,9 +276,13 @@ early: $(BUILD)/place/rlm_stitched.def
 	signoff run signoff/rlm.toml --early $<
 
 # Hand-off views
-# Every view comes from the routed database in HANDOFF_FROM, with its DEF, GDS and chain order, so
-# the views follow whatever layout that folder holds. Nothing here is committed.
-HANDOFF_FROM ?= $(BUILD)
+# Every view comes from the released routed database, with its DEF, GDS and chain order (or from
+# the files given in HANDOFF_SRC_ODB, _DEF, _GDS and _CHAINS). Nothing here is
+# committed.
+HANDOFF_SRC_ODB ?= $(FINAL_ODB)
+HANDOFF_SRC_DEF ?= $(FINAL_DEF)
+HANDOFF_SRC_GDS ?= $(FINAL_GDS)
+HANDOFF_SRC_CHAINS ?= $(FINAL_CHAINS)
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= build/handoff_work/views
 HANDOFF_THREADS ?= 4
@@ -249,10 +299,10 @@ $(PHONY_HANDOFF): NUM_THREADS = $(HANDOFF_THREADS)
 handoff:
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
-	cp $(HANDOFF_FROM)/route/rlm_routed.odb $(HANDOFF_DIR)/rlm.odb
-	cp $(HANDOFF_FROM)/route/rlm_routed.def $(HANDOFF_DIR)/rlm.def
-	cp $(HANDOFF_FROM)/final/rlm.gds $(HANDOFF_DIR)/rlm.gds
-	cp $(HANDOFF_FROM)/place/scan_chains.txt $(HANDOFF_DIR)/rlm_scan_chains.txt
+	cp $(HANDOFF_SRC_ODB) $(HANDOFF_DIR)/rlm.odb
+	cp $(HANDOFF_SRC_DEF) $(HANDOFF_DIR)/rlm.def
+	cp $(HANDOFF_SRC_GDS) $(HANDOFF_DIR)/rlm.gds
+	cp $(HANDOFF_SRC_CHAINS) $(HANDOFF_DIR)/rlm_scan_chains.txt
 	$(HANDOFF_ENV) $(LAYOUT) flow/handoff_layout.tcl > $(HANDOFF_WORK)/layout.log 2>&1 \
 		|| { tail -20 $(HANDOFF_WORK)/layout.log; exit 1; }
 	python3 flow/handoff_lef.py --abstract $(HANDOFF_WORK)/rlm_abstract.lef --def $(HANDOFF_DIR)/rlm.def \
