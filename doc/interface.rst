@@ -130,8 +130,30 @@ ends, and after BIST, each stream is accepted and discarded up to and
 including its first tlast. Symbols pair by equal symbol number, and the
 older of two unequal heads is dropped. A pair or a symbol that is dropped is
 still consumed, as the specification lists under drops and framing errors,
-so it never stalls a stream. Every dropped pair except one of carrier 3 or a
-disabled carrier sets the framing status.
+so it never stalls a stream.
+
+A drop is a framing event of the carrier that it drops, and sets that
+carrier's framing bit in STATUS. Only carriers 0 to 2 have a bit, and a
+pairing drop counts only for a carrier that is enabled in the clk-side
+configuration when the two heads are compared.
+
+==========================================  ==================================================
+Drop                                        Framing bit set
+==========================================  ==================================================
+a pair of equal numbers and carriers,       the pair's carrier, which was enabled when the
+enabled, with a length fault                pair was formed. An apply that disables the
+                                            carrier later does not stop the event.
+numbers equal, carriers differ (both        the carrier of each symbol, when it is 0 to 2 and
+symbols are dropped)                        enabled
+numbers differ (the older symbol is         the older symbol's carrier, when it is 0 to 2 and
+dropped)                                    enabled
+numbers equal, carrier 3 or a disabled      none
+carrier
+==========================================  ==================================================
+
+In release 1.0 a pairing drop set the framing bit whatever its carriers. From
+release 1.1 bit 0 of STATUS is the OR of the carrier bits, so a pairing drop
+of carrier 3 or of disabled carriers sets nothing.
 
 Indications
 ===========
@@ -140,7 +162,7 @@ An indication is one 32-bit word on ``ind_data`` with ``ind_valid``, taken
 at a clk edge where ``ind_ready`` is also high. The evaluation filter holds
 up to 8 indications, the one on the port included. An indication generated
 while 8 are held is dropped, even if one leaves at the same edge, and the
-overflow status is set.
+overflow bit of its carrier is set in STATUS.
 
 ==========  ============================================================
 Bits        Meaning
@@ -201,8 +223,11 @@ Address    Name           Type  Reset   Meaning
 0x0001     APPLY          RW    0       write with bit 0 set to apply the carrier
                                         registers, reads 1 while an apply is in flight
                                         or waiting
-0x0002     STATUS         R     0       [0] framing, [1] overflow, [2] tables
-                                        blocked, [3] apply busy, [4] table busy
+0x0002     STATUS         R     0       [0] framing, the OR of [7:5], [1] overflow,
+                                        the OR of [10:8], [2] tables blocked, [3] apply
+                                        busy, [4] table busy, [7:5] framing of carrier
+                                        0, 1 and 2, [10:8] overflow of carrier 0, 1
+                                        and 2
 0x0003     TBL_ADDR       RW    0       [8] table (0 beta, 1 curve), [7:0] word
 0x0004     TBL_WDATA_LO   RW    0       write data [15:0]
 0x0005     TBL_WDATA_HI   RW    0       write data [31:16]
@@ -233,12 +258,24 @@ Offset   Name          Reset   Meaning
 
 The carrier registers act on the clk side only after an apply. An apply
 copies all three carriers into a snapshot when its request is sent, and the
-clk side loads the snapshot into its shadow configuration at once. The
-framing and overflow bits are sticky in clk and are cleared by an apply,
-unless a new event falls in the same cycle. Tables blocked is set by
-``rst_n`` and when BIST ends, and cleared by an apply. The three STATUS bits
-from clk reach the register through a two-flop synchronizer, so they lag by
-up to three ring_clk cycles.
+clk side loads the snapshot into its shadow configuration at once. Tables
+blocked is set by ``rst_n`` and when BIST ends, and cleared by an apply.
+
+The six carrier bits of STATUS are sticky in clk. Each is set by an event of
+its own carrier and kind, cleared by an apply and cleared by ``rst_n``. An
+event in the clk cycle of an apply wins for its own bit only, so the bits of
+the other carriers still clear in that apply. In clk, framing (bit 0) is the
+OR of bits [7:5] and overflow (bit 1) the OR of bits [10:8] in every cycle.
+``ring_rst_n`` does not clear any of them.
+
+The STATUS bits from clk (bits 0, 1, 2 and 5 to 10) reach the register
+through two-flop synchronizers, one for each bit, so each bit lags by up to
+three ring_clk cycles. Counted in ring_clk edges after a change in clk, a
+read whose data word arrives at the third edge or later shows the change, one
+that arrives at the second may show it, and one that arrives at the first
+never does. Because each bit resolves on its own, a read within one ring_clk
+cycle of a change may see bit 0 differ from the OR of bits [7:5], or bit 1
+from the OR of bits [10:8]. Every other read sees them agree.
 
 Table access
 ============
@@ -265,7 +302,7 @@ significant bit first.
 ===========  ======  ========  ===============================================
 Instruction  Code    DR bits   Data register
 ===========  ======  ========  ===============================================
-IDCODE       0001    32        32'h0C5A1001
+IDCODE       0001    32        32'h1C5A1001
 BIST_START   0100    1         captures busy, and Update-DR with 1 starts
                                BIST unless busy
 BIST_STATUS  0101    26        status of the last BIST run, below
@@ -284,6 +321,9 @@ BIST_STATUS bits  Meaning
 ================  ===================================================
 
 Bits [25:1] read zero until a run is done. ``rst_n`` clears done.
+
+The version field of IDCODE, bits [31:28], gives the release: 0 in release
+1.0 (32'h0C5A1001) and 1 in release 1.1. Bits [27:0] are the same in both.
 
 Concurrent requests
 ===================
@@ -313,8 +353,13 @@ APPLY written while an apply is in flight      Remembered and sent, with a new s
                                                the first completes. Several such writes make
                                                one apply.
 TBL_CMD written while an access is in flight   Ignored.
-framing or overflow event in the cycle of an   The event wins and the bit stays set.
-apply
+framing or overflow event of a carrier in the  That carrier's bit stays set, and bit 0 or 1
+cycle of an apply                              with it. The apply clears the bits of the other
+                                               carriers in the same cycle.
+two framing events in one cycle (a pairing     Each carrier's bit is set in that cycle. Nothing
+drop and the drop of a faulty pair, on one     is deferred to a later cycle.
+carrier or two, or the two symbols of a drop
+whose carriers differ)
 table access or apply during BIST              The handshake completes without effect, and a
                                                read leaves TBL_RDATA as it was. Software waits
                                                for BIST to finish first.
@@ -334,7 +379,9 @@ Reset         Minimum length       Effect seen at the ports
 ============  ===================  ==================================================
 rst_n         8 clk cycles         A handshake can still complete at the first three
                                    edges. ``est_tready``, ``cov_tready`` and
-                                   ``ind_valid`` are low after the third. The two
+                                   ``ind_valid`` are low after the third, and the
+                                   rest of the clk side, STATUS bits included, is
+                                   cleared at the fourth. The two
                                    treadys rise again after the third edge that
                                    samples ``rst_n`` high, so the first beat can be
                                    taken at the fourth. The indication FIFO,
@@ -345,8 +392,9 @@ rst_n         8 clk cycles         A handshake can still complete at the first t
                                    tables keep their contents.
 ring_rst_n    8 ring_clk cycles    Ring words are dropped and the registers return
                                    to their reset values. The clk side goes on with
-                                   the last applied configuration. Nothing is
-                                   decoded or forwarded until the next ``sof``.
+                                   the last applied configuration, and STATUS still
+                                   shows its sticky bits. Nothing is decoded or
+                                   forwarded until the next ``sof``.
 trst_n        one tck period       The TAP goes to Test-Logic-Reset with IDCODE
                                    selected and scan mode off, also with ``tck``
                                    stopped. A BIST run in progress completes.

@@ -130,17 +130,42 @@ faults are:
 * the number of entries differs from ceil(REs/24),
 * the number of REs differs from 12 x N_PRB of the carrier.
 
-=========================================================  ============  =========  =============
-Case                                                       Lane work     BLER       Framing error
-=========================================================  ============  =========  =============
-numbers and carriers equal, enabled, no length fault        yes           yes        no
-the same with a length fault                               yes           no         yes
-numbers equal, carrier 3 or a disabled carrier             no            no         no
-numbers equal, carriers differ                             no            no         yes
-numbers differ (the older symbol alone is dropped)         no            no         yes
-=========================================================  ============  =========  =============
+=============================================  =========  ====  =======================================
+Case                                           Lane work  BLER  Framing error, on carrier
+=============================================  =========  ====  =======================================
+numbers and carriers equal, enabled, no        yes        yes   none
+length fault
+the same with a length fault                   yes        no    the pair's, from its tag
+numbers equal, carrier 3 or a disabled         no         no    none
+carrier
+numbers equal, carriers differ                 no         no    each symbol's, if enabled (both in
+                                                                one cycle when both are)
+numbers differ (the older symbol alone is      no         no    the older symbol's, if enabled
+dropped)
+=============================================  =========  ====  =======================================
 
-A disabled carrier or carrier 3 is not checked for length.
+A disabled carrier or carrier 3 is not checked for length. Enabled means
+enabled in the shadow configuration that the dispatcher reads when it
+compares the two heads, and only carriers 0 to 2 can be enabled, so carrier 3
+never takes a framing error. A length fault belongs to the carrier in the
+pair's tag, which was enabled when the pair was formed, so an apply that
+disables the carrier while the pair is in the lanes does not stop the error.
+
+Each framing error of a carrier sets its own sticky bit in the register
+file, with the delays of release 1.0: at the third clk edge after the cycle
+of the pairing decision for a pairing drop, and at the second clk edge after
+the cycle in which the last RE leaves the dispatcher for a length fault. A
+pairing drop and the length fault of the pair in progress can fall in the
+same cycle, on one carrier or two, and the two symbols of a drop whose
+carriers differ always do. Each carrier's bit is then set in that cycle, and
+nothing waits for a later one. The STATUS register shows the three carrier
+bits and their OR (interface document, Registers).
+
+Release 1.0 had one framing bit, which every pairing drop set whatever its
+carriers, and it held a second error of the same cycle in a small count to
+send it one cycle later. From release 1.1 the framing bit is the OR of the
+carrier bits, so a pairing drop of carrier 3 or of a disabled carrier sets
+nothing, and the count is gone.
 
 Processing
 ----------
@@ -167,7 +192,10 @@ Processing
    is above Qout, or else in-sync when the fast average is below Qin. When
    both are due, out-of-sync alone is sent. Indications wait in a queue of a
    head and five entries behind a two-entry output slice (the port registers
-   and a skid entry), 8 in all. ``ind_ready`` reaches only the slice.
+   and a skid entry), 8 in all. ``ind_ready`` reaches only the slice. An
+   indication generated while 8 are held is dropped, and sets the overflow
+   bit of its own carrier at the second clk edge after the cycle of the
+   drop.
 
 Number formats
 ==============
@@ -381,7 +409,8 @@ tck, clk    BIST start                           four-phase
 clk, tck    BIST status                          held data, read only while the synchronized
                                                  done is high
 clk, tck    BIST acknowledge and active          levels through ``rlm_sync``
-clk, ring   framing, overflow, tables blocked    levels through ``rlm_sync``
+clk, ring   framing and overflow of each         levels through ``rlm_sync``, two flops
+            carrier, their ORs, tables blocked   for each bit
 tck, clk    scan mode                            static in every mode
 ==========  ===================================  ==========================================
 

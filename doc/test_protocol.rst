@@ -54,7 +54,7 @@ mode is switched off.
 ===========  ====  ==================  =======  =========================================
 Instruction  Code  TDI in Shift-IR     DR bits  Data register
 ===========  ====  ==================  =======  =========================================
-IDCODE       0001  1, 0, 0, 0          32       32'h0C5A1001
+IDCODE       0001  1, 0, 0, 0          32       32'h1C5A1001
 BIST_START   0100  0, 0, 1, 0          1        captures busy. Update-DR with 1 starts
                                                 BIST unless busy.
 BIST_STATUS  0101  1, 0, 1, 0          26       result of the last run, below
@@ -96,7 +96,23 @@ data scan of n bits      n + 5       1 0 0, then n - 1 zeros,    data on cycles 
 The data register captures at the rising edge of cycle 3 and updates at the
 falling edge that ends cycle n + 4. A read of IDCODE, for example, is a data
 scan of 32 bits (37 cycles), and its TDO bits from cycle 4 to cycle 35 form
-0x0C5A1001 with the least significant bit first.
+0x1C5A1001 with the least significant bit first.
+
+The top four bits of IDCODE are the version, which tells the two releases of
+the block apart. The test program reads IDCODE first, checks bits [27:0]
+against 0xC5A1001, and takes the release from bits [31:28].
+
+=====================  =======  ==================================================
+IDCODE                 Version  Release
+=====================  =======  ==================================================
+32'h0C5A1001           0        1.0
+32'h1C5A1001           1        1.1, with the per-carrier framing and overflow
+                                bits in STATUS
+=====================  =======  ==================================================
+
+The TAP, BIST and scan sequences of this protocol are the same for both
+releases. Only the scan chains differ, because release 1.1 adds flops, so
+each release needs its own chain order file and patterns.
 
 Memory BIST
 ===========
