@@ -1,0 +1,159 @@
+# ECO timing repair: new cells are sized and nets buffered, while every start cell stays as placed
+source flow/common.tcl
+open_stage eco/3_scan
+set block [ord::get_db_block]
+set_thread_count $::env(NUM_THREADS)
+
+# Corners and modes, as for routing
+set slow_libraries [lmap lib [get_libs *] {get_name $lib}]
+foreach vt {LVT RVT SLVT} {
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+        read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_2*.lib*]] 0]
+    }
+}
+set fast_libraries [lmap lib [get_libs *_FF_*] {get_name $lib}]
+lappend fast_libraries {*}$sram_masters
+
+set ::clock_tree_built 1
+foreach mode {func bist shift capture} {
+    read_sdc -mode $mode constraints/rlm_$mode.sdc
+}
+foreach mode {func bist shift capture} {
+    define_scene ${mode}_ss -mode $mode -liberty $slow_libraries
+    define_scene ${mode}_ff -mode $mode -liberty $fast_libraries
+}
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+
+proc report_scenes {file} {
+    set report [open $file w]
+    foreach scene [sta::scenes] {
+        puts $report [format "%-8s setup_wns_ps %7.1f setup_tns_ps %9.1f hold_wns_ps %7.1f hold_tns_ps %9.1f" \
+            [$scene name] \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+    }
+    close $report
+    puts [read [set channel [open $file]]]
+    close $channel
+}
+
+proc worst_slacks {} {
+    set setup {}
+    set hold {}
+    foreach scene [sta::scenes] {
+        lappend setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+        if {[string match *_ff [$scene name]]} {
+            lappend hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+        }
+    }
+    return [format "setup %.1f ps, hold at FF %.1f ps" [tcl::mathfunc::min {*}$setup] [tcl::mathfunc::min {*}$hold]]
+}
+
+# Start cells
+# Every cell of the start layout that the logic change kept, with its place and size there. Fill
+# is left out, since it is placed anew.
+set orients {N R0 S R180 FN MY FS MX W R90 E R270 FW MXR90 FE MYR90}
+set start_cells [dict create]
+set channel [open $::env(ECO_START_DEF)]
+while {[gets $channel line] >= 0 && ![string match "COMPONENTS *" $line]} {}
+while {[gets $channel line] >= 0 && $line ne "END COMPONENTS"} {
+    if {![regexp {^\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)} $line -> name master x y orient]} {
+        continue
+    }
+    if {[string match FILLER* $master]} {
+        continue
+    }
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        dict set start_cells $inst [list $master $x $y [dict get $orients $orient]]
+    }
+}
+close $channel
+if {[dict size $start_cells] == 0} {
+    puts "eco: no start cell found in $::env(ECO_START_DEF)"
+    exit 1
+}
+
+# Parasitics
+# Nets that the logic change left alone keep the start layout's extracted parasitics. New nets
+# are estimated from global routes, and so are changed ones, whose stale extraction is cut anew.
+remove_fillers
+global_route -start_incremental
+global_route -end_incremental
+estimate_parasitics -global_routing
+read_spef [file rootname $::env(ECO_START_ODB)].spef
+report_scenes $build/eco/4_repair_before.txt
+puts "eco: before repair [worst_slacks]"
+
+# Repair
+# Start cells are locked and kept from resizing, so that none has to move. Resizing is left to
+# the new cells, and start nets get buffers instead. Steps that move, remove or remap cells, or
+# change the clock tree, are left out for the same reason.
+set statuses [dict create]
+dict for {inst place} $start_cells {
+    dict set statuses $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+    $inst setDoNotTouch 1
+}
+set cells_before [llength [$block getInsts]]
+set kept {-skip_cell_moves -skip_placing_again -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_remap}
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0 -skip_last_gasp {*}$kept
+repair_timing -hold -hold_margin 8 -setup_margin 0 -hold_missed_only {*}$kept
+detailed_placement
+global_route -end_incremental
+
+dict for {inst status} $statuses {
+    $inst setPlacementStatus $status
+    $inst setDoNotTouch 0
+}
+puts "eco: repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
+
+report_scenes $build/eco/4_repair_after.txt
+puts "eco: after repair [worst_slacks]"
+puts "eco: after repair [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance,\
+    [sta::max_fanout_violation_count] fanout violations"
+
+# Start cells in place
+set moved {}
+set resized 0
+dict for {inst place} $start_cells {
+    lassign $place master x y orient
+    lassign [$inst getLocation] now_x now_y
+    if {$now_x != $x || $now_y != $y || [$inst getOrient] ne $orient} {
+        lappend moved [$inst getName]
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+        incr resized
+    }
+}
+puts "eco: [dict size $start_cells] start cells, [llength $moved] moved, $resized resized"
+if {[llength $moved] > 0} {
+    puts "eco: start cells moved: [lrange $moved 0 9]"
+    exit 1
+}
+
+# SLVT share of the logic cells
+set logic 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[$inst isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} $master]} {
+        continue
+    }
+    incr logic
+    incr slvt [string match *_SL $master]
+}
+set share [expr {100.0 * $slvt / $logic}]
+puts [format "eco: SLVT %d of %d cells (%.1f%%)" $slvt $logic $share]
+if {$share > 35.0} {
+    puts "eco: SLVT share over 35%"
+    exit 1
+}
+
+save_stage eco/4_repair
