@@ -1,0 +1,69 @@
+# ECO routing: the nets whose pins changed or moved are routed again, every other wire stays
+source flow/common.tcl
+open_stage eco/4_repair
+set block [ord::get_db_block]
+set_thread_count $::env(NUM_THREADS)
+
+# Corners and modes, as for routing
+set slow_libraries [lmap lib [get_libs *] {get_name $lib}]
+foreach vt {LVT RVT SLVT} {
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+        read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_2*.lib*]] 0]
+    }
+}
+set fast_libraries [lmap lib [get_libs *_FF_*] {get_name $lib}]
+lappend fast_libraries {*}$sram_masters
+
+set ::clock_tree_built 1
+foreach mode {func bist shift capture} {
+    read_sdc -mode $mode constraints/rlm_$mode.sdc
+}
+foreach mode {func bist shift capture} {
+    define_scene ${mode}_ss -mode $mode -liberty $slow_libraries
+    define_scene ${mode}_ff -mode $mode -liberty $fast_libraries
+}
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+
+# Nets to route again
+# A net loses its wires where its connections differ from the start layout or one of its cells
+# is new, resized or moved. The repair stage's own nets have lost theirs already.
+set changed_file $build/eco/5_route_nets.txt
+exec python3 flow/eco/route_compare.py --start $::env(ECO_START_DEF) --layout $build/eco/4_repair.def \
+    --changed-nets $changed_file >@ stdout
+set channel [open $changed_file]
+set names [split [string trim [read $channel]] \n]
+close $channel
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -start_incremental
+set destroyed 0
+foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        puts "eco: net $name is not in the layout"
+        exit 1
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+global_route -end_incremental
+puts "eco: [llength $names] nets with changed pins, $destroyed of them lost their wires"
+
+# Detailed route
+detailed_route -output_drc $build/eco/drc.rpt -verbose 1
+
+save_stage eco/5_route
+
+# Rerouted nets
+set figures_file $build/eco/5_route_figures.txt
+exec python3 flow/eco/route_compare.py --start $::env(ECO_START_DEF) --layout $build/eco/5_route.def \
+    --figures $figures_file > /dev/null
+set channel [open $figures_file]
+set figures [dict create {*}[read $channel]]
+close $channel
+puts "eco: [dict get $figures nets_rerouted] of [dict get $figures nets_total] nets rerouted\
+    ([dict get $figures nets_rerouted_pct]%)"
