@@ -1,8 +1,14 @@
 # Connectivity checks of the routed layout, written for the route check
 source flow/common.tcl
-open_stage route/rlm_routed
+
+# ROUTE_CHECK_FOLDER names the folder of the build that holds the routed layout (eco for the ECO)
+set folder route
+if {[info exists ::env(ROUTE_CHECK_FOLDER)]} {
+    set folder $::env(ROUTE_CHECK_FOLDER)
+}
+open_stage $folder/rlm_routed
 set block [ord::get_db_block]
-set report [open $build/route/connectivity.txt w]
+set report [open $build/$folder/connectivity.txt w]
 
 # Signal nets without wires
 # A net with a driver and at least one load must have a wire, unless all its pins lie on one
@@ -71,7 +77,7 @@ puts $report "notch_wires [llength $in_notch] [lrange $in_notch 0 9]"
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
 foreach net {VDD VSS} {
-    set failed [catch {check_power_grid -net $net -error_file $build/route/grid_$net.rpt} result]
+    set failed [catch {check_power_grid -net $net -error_file $build/$folder/grid_$net.rpt} result]
     puts $report "grid_$net [expr {$failed || $result == 0 ? "open" : "connected"}]"
 }
 
@@ -80,5 +86,5 @@ set failed [catch {check_placement -verbose} result]
 puts $report "placement [expr {$failed ? "illegal" : "legal"}]"
 
 close $report
-puts [read [set channel [open $build/route/connectivity.txt]]]
+puts [read [set channel [open $build/$folder/connectivity.txt]]]
 close $channel
