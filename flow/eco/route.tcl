@@ -54,7 +54,37 @@ global_route -end_incremental
 puts "eco: [llength $names] nets with changed pins, $destroyed of them lost their wires"
 
 # Detailed route
-detailed_route -output_drc $build/eco/drc.rpt -verbose 1
+# The notch pins keep the router markers that they have in the start layout, where no wire can
+# mend them. A net in any other marker loses its wires and is routed once more, up to three times.
+proc read_markers {file} {
+    set markers {}
+    set channel [open $file]
+    foreach {kind sources box} [split [string trim [read $channel]] \n] {
+        lappend markers [string trim "$kind $sources $box"]
+    }
+    close $channel
+    return $markers
+}
+
+set start_markers [read_markers [file dirname $::env(ECO_START_ODB)]/drc.rpt]
+for {set round 1} {1} {incr round} {
+    detailed_route -output_drc $build/eco/drc.rpt -verbose 1
+    set markers [read_markers $build/eco/drc.rpt]
+    set new_markers [lmap marker $markers {expr {$marker in $start_markers ? [continue] : $marker}}]
+    set nets [lsort -unique [regexp -all -inline {net:\S+} [join $new_markers]]]
+    puts "eco: route $round leaves [llength $markers] router markers, [llength $new_markers] of them new"
+    if {[llength $new_markers] == 0 || $round == 3} {
+        break
+    }
+    foreach name $nets {
+        set net [$block findNet [string range $name 4 end]]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+set missing [lmap marker $start_markers {expr {$marker in $markers ? [continue] : $marker}}]
+puts "eco: [llength $missing] of the start layout's [llength $start_markers] router markers are gone"
 
 save_stage eco/5_route
 
