@@ -57,6 +57,10 @@ OP_SOFTEN = 0x1E
 OP_TAP_SEQUENCE = 0x1F
 OP_BEGIN = 0x20
 OP_DESCRIPTORS = 0x21
+OP_ALIGN = 0x24
+OP_STATUS_RESET = 0x27
+OP_EITHER_SEEN = 0x28
+OP_ALIGN_RING = 0x29
 PROGRAM_MAGIC = 0x524C4D_0001_0000
 
 CHANNEL_WORDS = 4096
@@ -95,6 +99,7 @@ STATUS_OVERFLOW = 1 << 1
 STATUS_BLOCKED = 1 << 2
 STATUS_APPLY_BUSY = 1 << 3
 STATUS_TABLE_BUSY = 1 << 4
+STATUS_STICKY = rlm_model.STATUS_STICKY
 BETA_TABLE = 0
 CURVE_TABLE = 1
 
@@ -104,7 +109,8 @@ IR_BIST_START = 0b0100
 IR_BIST_STATUS = 0b0101
 IR_SCAN_CONFIG = 0b0110
 IR_BYPASS = 0b1111
-IDCODE = 0x0C5A1001
+IDCODE = 0x1C5A1001
+IDCODE_VERSION = 1
 STATUS_BITS = 26
 BIST_BUSY = 1 << 0
 BIST_DONE = 1 << 1
@@ -132,6 +138,15 @@ MARCH_CYCLES = 2560
 
 # Symbol descriptors that each stream buffer keeps
 DESCRIPTORS = 8
+
+# The status run's sweeps. An event in clk meets an apply whose clk cycle is fixed by a ring_clk edge, and the
+# event moves one clk cycle a step across it.
+STATUS_OVERFLOW_APPLY_CLK = (8, 14)
+STATUS_OVERFLOW_APPLY_IDLE = 4
+STATUS_FRAMING_APPLY_CLK = range(64, 80)
+STATUS_TWO_EVENTS_CLK = range(114, 126)
+STATUS_RESET_OFFSETS = range(64, 112, 2)
+STATUS_RESET_FRAMES = 8
 
 
 # Test data
@@ -296,7 +311,7 @@ class Program:
             if outcome.indication is None:
                 continue
             if self.hold and self.held >= rlm_model.FIFO_DEPTH:
-                self.block.clk.overflow = True
+                self.block.clk.drop_indication(outcome.carrier)
                 continue
             if self.hold:
                 self.held += 1
@@ -401,6 +416,17 @@ class Program:
         self.blocking()
         self.emit(OP_WAIT_TCK, cycles)
 
+    def align(self):
+        """The next symbol starts on the lane frame, so that its timing in clk repeats."""
+        self.blocking()
+        self.emit(OP_ALIGN)
+
+    def align_ring(self, residue):
+        """Wait for a ring_clk edge in the given clk cycle of the lane frame, so that a ring access that follows
+        meets the frame at a known point."""
+        self.blocking()
+        self.emit(OP_ALIGN_RING, residue)
+
     def wait_indications(self, cycles=2000000):
         self.blocking()
         self.emit(OP_WAIT_IND, cycles)
@@ -478,11 +504,19 @@ class Program:
             enable=enable, nprb=nprb, beta_index=beta_index, curve=curve, slow_shift=slow_shift,
             fast_shift=fast_shift, q_out=q_out, q_in=q_in, period=period)
 
-    def apply(self):
-        """Pairs that start later take the new configuration, so no stream may be moving."""
-        assert self.est.settled and self.cov.settled, f"{self.name}: apply while a stream moves"
+    def apply(self, formed=False):
+        """Pairs that start later take the new configuration, so no stream may be moving, unless formed says
+        that the pair of every beat still to come was formed before the apply."""
+        assert formed or (self.est.settled and self.cov.settled), f"{self.name}: apply while a stream moves"
         self.ring_write(REG_APPLY, 1)
         self.ring_poll(REG_APPLY, 0, 1)
+        self.block.apply()
+
+    def apply_unwaited(self):
+        """Send an apply without waiting for it, so that the words following it in the program run at once."""
+        self.blocking()
+        for word, sof in ((0x1000 | NODE, True), (REG_APPLY, False), (1, False)):
+            self.ring_raw(word, sof=sof)
         self.block.apply()
 
     def table_write(self, table, index, value):
@@ -515,14 +549,45 @@ class Program:
                 self.table_write(CURVE_TABLE, 64 * curve + point, self.data.curve[64 * curve + point])
 
     def status(self, framing=None, overflow=None, blocked=None):
-        """Read STATUS at a quiet point; a None bit is not checked."""
-        value = 0
+        """Read STATUS at a quiet point. framing and overflow give bit 0 or 1 as True or False, or the carriers
+        whose bits are set. The model gives the carrier bits and must agree; a None group is not checked."""
+        clk = self.block.clk
+        value = clk.status()
         mask = 0
-        for bit, want in ((STATUS_FRAMING, framing), (STATUS_OVERFLOW, overflow), (STATUS_BLOCKED, blocked)):
-            if want is not None:
-                mask |= bit
-                value |= bit if want else 0
+        for want, carriers, bit, shift in ((framing, clk.framing_carriers, STATUS_FRAMING, rlm_model.STATUS_FRAMING_SHIFT),
+                                           (overflow, clk.overflow_carriers, STATUS_OVERFLOW,
+                                            rlm_model.STATUS_OVERFLOW_SHIFT)):
+            if want is None:
+                continue
+            if isinstance(want, bool):
+                assert bool(carriers) == want, f"{self.name}: the model has carriers {sorted(carriers)}, not {want}"
+            else:
+                assert carriers == set(want), f"{self.name}: the model has carriers {sorted(carriers)}, not {want}"
+            mask |= bit | (0x7 << shift)
+        if blocked is not None:
+            mask |= STATUS_BLOCKED
+            value = (value & ~STATUS_BLOCKED) | (STATUS_BLOCKED if blocked else 0)
         self.ring_read(REG_STATUS, value, mask)
+
+    def status_either(self, first, second):
+        """The sticky bits read one of two values, where the order of an event and an apply is open. The bench
+        counts which of the two it saw, for either_seen."""
+        self.ring_either(REG_STATUS, first, second, STATUS_STICKY)
+
+    def either_seen(self):
+        """Every status_either since the last check matched its first value at least once, and its second."""
+        self.blocking()
+        self.emit(OP_EITHER_SEEN)
+
+    def status_across_reset(self, offset, frames):
+        """Back-to-back STATUS reads with rst_n asserted offset clk cycles after the first is queued. The bench
+        judges each read by the ring_clk edge at which its data word arrives, counted from the clk edge that
+        clears the sticky bits: the model's bits up to the first edge, zero from the second."""
+        self.blocking()
+        before = self.block.clk.status()
+        self.cut_streams()
+        self.emit(OP_STATUS_RESET, before | (offset << 16) | (frames << 24) | (RST_CYCLES << 32))
+        self.emit(OP_CLEAR)
 
     # Resets
 
@@ -1019,7 +1084,7 @@ def ring(data):
     p = Program("ring", data)
     power_up(p)
     p.ring_read(REG_ID, ID_VALUE)
-    p.ring_read(REG_STATUS, 0, STATUS_FRAMING | STATUS_OVERFLOW | STATUS_APPLY_BUSY | STATUS_TABLE_BUSY)
+    p.ring_read(REG_STATUS, 0, STATUS_STICKY | STATUS_APPLY_BUSY | STATUS_TABLE_BUSY)
 
     # every carrier register, with its writable bits
     p.phase("every carrier register, with its writable bits")
@@ -1410,12 +1475,14 @@ def resets(data):
     hit = first + 5
     est_cut = p.est.start(hit) + 40
     cov_cut = p.cov.start(hit + 2) + 8
-    p.limit(p.est, p.est.end(hit))
+    # Both streams stop at their cuts, so that the reset falls inside a symbol on each
+    p.limit(p.est, est_cut)
     p.limit(p.cov, cov_cut)
     p.plan_cut(est=est_cut, cov=cov_cut)
     p.wait_beats(p.cov, cov_cut)
     p.wait_beats(p.est, est_cut)
     p.reset(clk=True)
+    p.limit(p.est, p.est.end(hit))
     p.limit(p.cov, p.cov.end(hit + 2))
     p.wait_beats(p.est, p.est.end(hit))
     p.wait_beats(p.cov, p.cov.end(hit + 2))
@@ -1475,12 +1542,13 @@ def resets(data):
     hit = first + 3
     est_cut = p.est.start(hit) + 30
     cov_cut = p.cov.start(hit + 2) + 4
-    p.limit(p.est, p.est.end(hit))
+    p.limit(p.est, est_cut)
     p.limit(p.cov, cov_cut)
     p.plan_cut(est=est_cut, cov=cov_cut)
     p.wait_beats(p.cov, cov_cut)
     p.wait_beats(p.est, est_cut)
     p.reset(clk=True, ring=True, tap=True)
+    p.limit(p.est, p.est.end(hit))
     p.limit(p.cov, p.cov.end(hit + 2))
     p.wait_beats(p.est, p.est.end(hit))
     p.wait_beats(p.cov, p.cov.end(hit + 2))
@@ -1676,7 +1744,291 @@ def resets(data):
     return p
 
 
-PROGRAMS = ["workload", "resets", "ring", "streams", "review", "rate", "bist", "stuck", "extremes"]
+def status_config(p, carrier, enable=1):
+    """One PRB and an indication for every symbol, as the probe has it."""
+    p.configure(carrier, enable=enable, nprb=1, beta_index=0, curve=1, slow_shift=0, fast_shift=0, q_out=0xFFFF,
+                q_in=0xFFFF, period=1)
+
+
+def status_carriers(p, enabled=(0, 1, 2)):
+    for carrier in range(3):
+        status_config(p, carrier, enable=int(carrier in enabled))
+
+
+def good(p, carrier):
+    """A symbol that pairs and gives an indication."""
+    return p.symbol(carrier, 1, 20, offset=777)
+
+
+def length_fault(p, carrier):
+    """12 REs against two entries: the lengths disagree, which shows when the pair's last RE leaves."""
+    number = p.next_number()
+    p.send_cov(carrier, number, 2, level=20)
+    p.send_est(carrier, number, 12, offset=900)
+
+
+def lost_covariance(p, carrier):
+    """The estimate symbol has no partner and is dropped as the older head."""
+    p.send_est(carrier, p.next_number(), 12, offset=910)
+
+
+def lost_estimate(p, carrier):
+    p.send_cov(carrier, p.next_number(), 1, level=20)
+
+
+def crossed(p, est_carrier, cov_carrier):
+    """Equal numbers with carriers that differ: both symbols are dropped."""
+    number = p.next_number()
+    p.send_cov(cov_carrier, number, 1, level=20)
+    p.send_est(est_carrier, number, 12, offset=920)
+
+
+def all_bits(p):
+    """Framing and overflow of every carrier, with 8 indications held at the port."""
+    crossed(p, 0, 1)
+    lost_covariance(p, 2)
+    good(p, 0)
+    p.drain()
+    p.hold_indications(True)
+    for index in range(rlm_model.FIFO_DEPTH + 3):
+        good(p, index % 3)
+    settle(p)
+    p.quiet()
+
+
+def status(data):
+    """The carrier bits of STATUS: every drop case, apply, events that meet, the crossing and the resets."""
+    p = Program("status", data)
+    power_up(p)
+
+    p.phase("IDCODE of release 1.1 through the TAP, version field 1")
+    assert IDCODE >> 28 == IDCODE_VERSION
+    p.tap_dr(32, 0, IDCODE, 0xFFFFFFFF)
+    p.tap_ir(IR_IDCODE)
+    p.tap_dr(32, 0, IDCODE, 0xFFFFFFFF)
+
+    reload_probe(p)
+    status_carriers(p)
+    settle(p)
+    p.apply()
+    p.status(framing=(), overflow=(), blocked=False)
+
+    p.phase("framing of each carrier alone, by a length fault, cleared by an apply")
+    for carrier in range(3):
+        length_fault(p, carrier)
+        p.drain()
+        p.status(framing={carrier}, overflow=())
+        p.apply()
+        p.status(framing=(), overflow=())
+
+    p.phase("framing of each carrier alone, by a pairing drop of either stream")
+    for carrier in range(3):
+        lost_covariance(p, carrier)
+        good(p, (carrier + 1) % 3)
+        p.drain()
+        p.status(framing={carrier})
+        p.apply()
+        lost_estimate(p, carrier)
+        good(p, (carrier + 2) % 3)
+        p.drain()
+        p.status(framing={carrier})
+        p.apply()
+
+    p.phase("carriers that differ: both carriers' bits from one drop")
+    for est_carrier, cov_carrier in ((0, 1), (1, 2), (2, 0)):
+        crossed(p, est_carrier, cov_carrier)
+        p.drain()
+        p.status(framing={est_carrier, cov_carrier}, overflow=())
+        p.apply()
+
+    p.phase("three carriers' framing bits together, cleared by one apply")
+    crossed(p, 2, 0)
+    lost_estimate(p, 1)
+    good(p, 0)
+    p.drain()
+    p.status(framing={0, 1, 2}, overflow=())
+    p.apply()
+    p.status(framing=(), overflow=())
+
+    p.phase("carrier 3 and a disabled carrier set nothing, where release 1.0 set bit 0")
+    status_carriers(p, enabled=(0, 2))
+    settle(p)
+    p.apply()
+    lost_covariance(p, 3)
+    good(p, 0)
+    lost_estimate(p, 1)
+    good(p, 2)
+    crossed(p, 3, 1)
+    crossed(p, 1, 3)
+    length_fault(p, 1)
+    length_fault(p, 3)
+    lost_estimate(p, 3)
+    good(p, 2)
+    p.drain()
+    p.status(framing=(), overflow=())
+    crossed(p, 1, 2)
+    crossed(p, 3, 0)
+    p.drain()
+    p.status(framing={0, 2}, overflow=())
+    p.apply()
+
+    p.phase("an apply that disables the carrier while its faulty pair is in the lanes does not stop the event")
+    status_carriers(p)
+    settle(p)
+    p.apply()
+    number = p.next_number()
+    p.send_cov(0, number, 10, level=20)
+    p.send_est(0, number, 240, offset=930)
+    first = len(p.est.symbols) - 1
+    p.limit(p.est, p.est.start(first) + 120)
+    p.wait_beats(p.est, p.est.start(first) + 120)
+    p.wait_beats(p.cov, p.cov.queued)
+    status_carriers(p, enabled=(1, 2))
+    p.apply(formed=True)
+    p.limit(p.est, None)
+    p.drain()
+    p.status(framing={0}, overflow=())
+    status_carriers(p)
+    p.apply()
+
+    p.phase("overflow of each carrier alone, then of all three, with framing")
+    p.hold_indications(True)
+    for index in range(rlm_model.FIFO_DEPTH):
+        good(p, index % 3)
+    settle(p)
+    p.quiet()
+    p.status(framing=(), overflow=())
+    for carrier in range(3):
+        good(p, carrier)
+        settle(p)
+        p.quiet()
+        p.status(framing=(), overflow={carrier})
+        p.apply()
+        p.status(framing=(), overflow=())
+    for carrier in range(3):
+        good(p, carrier)
+    crossed(p, 0, 2)
+    settle(p)
+    p.quiet()
+    p.status(framing={0, 2}, overflow={0, 1, 2})
+    p.apply()
+    p.status(framing=(), overflow=())
+
+    p.phase("carrier 0's overflow meets an apply that clears carriers 1 and 2, at every clk cycle around it")
+    # The drop keeps to the lane frame, so the ring_clk edge also steps through the 12 cycles of the frame
+    for delay in STATUS_OVERFLOW_APPLY_CLK:
+        for residue in range(12):
+            good(p, 1)
+            good(p, 2)
+            settle(p)
+            p.quiet()
+            p.limit(p.est, p.est.queued)
+            good(p, 0)
+            p.wait_beats(p.cov, p.cov.queued)
+            p.align_ring(residue)
+            for _ in range(STATUS_OVERFLOW_APPLY_IDLE):
+                p.ring_raw(0, valid=False)
+            p.apply_unwaited()
+            p.wait_clk(delay)
+            p.limit(p.est, None)
+            settle(p)
+            p.quiet()
+            p.ring_poll(REG_APPLY, 0, 1)
+            p.status_either(STATUS_OVERFLOW | 1 << rlm_model.STATUS_OVERFLOW_SHIFT, 0)
+            p.apply()
+    p.either_seen()
+    p.hold_indications(False)
+    p.wait_indications()
+
+    p.phase("carrier 0's pairing drop meets an apply that clears carriers 1 and 2, at every clk cycle around it")
+    for delay in STATUS_FRAMING_APPLY_CLK:
+        crossed(p, 1, 2)
+        p.drain()
+        p.limit(p.est, p.est.queued)
+        lost_covariance(p, 0)
+        good(p, 1)
+        p.wait_beats(p.cov, p.cov.queued)
+        p.align_ring(0)
+        p.apply_unwaited()
+        p.wait_clk(delay)
+        p.limit(p.est, None)
+        p.drain()
+        p.ring_poll(REG_APPLY, 0, 1)
+        p.status_either(STATUS_FRAMING | 1 << rlm_model.STATUS_FRAMING_SHIFT, 0)
+        p.apply()
+    p.either_seen()
+
+    p.phase("a pairing drop in the cycle of a faulty pair's drop, on one carrier, two and three")
+    for delay in STATUS_TWO_EVENTS_CLK:
+        for est_carrier, cov_carrier, expected in ((0, 0, {0}), (1, 1, {0, 1}), (1, 2, {0, 1, 2})):
+            p.align()
+            length_fault(p, 0)
+            fault = len(p.est.symbols) - 1
+            p.limit(p.cov, p.cov.queued)
+            number = p.next_number()
+            p.send_est(est_carrier, number, 12, offset=940)
+            if est_carrier == cov_carrier:
+                number = p.next_number()
+                good_number = number
+            p.send_cov(cov_carrier, number, 1, level=20)
+            if est_carrier == cov_carrier:
+                p.send_est(cov_carrier, good_number, 12, offset=777)
+            p.wait_beats(p.est, p.est.start(fault))
+            p.wait_clk(delay)
+            p.limit(p.cov, None)
+            p.drain()
+            p.status(framing=expected, overflow=())
+            p.apply()
+
+    p.phase("every sticky bit across rst_n, read back to back: the lag through the synchronizers")
+    for offset in STATUS_RESET_OFFSETS:
+        all_bits(p)
+        p.status(framing={0, 1, 2}, overflow={0, 1, 2})
+        p.status_across_reset(offset, STATUS_RESET_FRAMES)
+        p.hold_indications(False)
+        p.status(framing=(), overflow=(), blocked=True)
+        p.flush()
+        settle(p)
+        p.apply()
+
+    p.phase("ring_rst_n while the bits cross: they still read set afterwards")
+    for ring_wait in range(4):
+        crossed(p, 2, 1)
+        lost_covariance(p, 0)
+        p.limit(p.cov, p.cov.queued - 4)
+        p.wait_beats(p.est, p.est.queued)
+        p.wait_ring(1)
+        p.limit(p.cov, None)
+        p.wait_ring(ring_wait)
+        p.reset(ring=True)
+        good(p, 1)
+        p.drain()
+        p.status(framing={0, 1, 2}, overflow=())
+        status_carriers(p)
+        p.apply()
+        p.status(framing=(), overflow=())
+
+    p.phase("ring_rst_n in each ring_clk cycle of an apply: every bit clear, or every bit still set")
+    for ring_wait in range(9):
+        all_bits(p)
+        p.hold_indications(False)
+        p.wait_indications()
+        before = p.block.clk.status()
+        p.wait_ring(1)
+        p.apply_unwaited()
+        p.wait_ring(ring_wait)
+        p.reset(ring=True)
+        p.ring_read(REG_APPLY, 0, 1)
+        p.status_either(before, 0)
+        status_carriers(p)
+        p.apply()
+        p.status(framing=(), overflow=())
+    p.either_seen()
+    p.end()
+    return p
+
+
+PROGRAMS = ["workload", "resets", "ring", "streams", "review", "rate", "bist", "stuck", "extremes", "status"]
 
 # The macro whose model the stuck run breaks: raw covariance, bits [255:128] (BIST index 13)
 STUCK_INDEX = 13

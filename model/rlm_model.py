@@ -4,7 +4,8 @@ Both streams are framed into symbols (tlast, or the 273-PRB limit), the
 heads are paired by symbol number, and each pair is processed or dropped by
 the rules of the specification. A processed pair runs through the bit-exact
 unit models (covariance unit, lane, mapping) and its BLER feeds the
-evaluation filter, which gives the indication words.
+evaluation filter, which gives the indication words. Every drop and every
+lost indication names the carriers whose sticky bits it sets in STATUS.
 """
 
 import copy
@@ -18,6 +19,11 @@ MAX_ENTRIES = 137
 RES_PER_ENTRY = 24
 CURVE_POINTS = 64
 FIFO_DEPTH = eval_filter.FIFO_DEPTH
+
+# STATUS: framing and overflow in bits 0 and 1, each the OR of its carrier bits at 5 to 7 and 8 to 10
+STATUS_FRAMING_SHIFT = 5
+STATUS_OVERFLOW_SHIFT = 8
+STATUS_STICKY = 0x0003 | (0x7 << STATUS_FRAMING_SHIFT) | (0x7 << STATUS_OVERFLOW_SHIFT)
 
 
 def reset_config():
@@ -59,12 +65,12 @@ class Framer:
 
 @dataclass
 class Outcome:
-    """What became of one head symbol or pair."""
+    """What became of one head symbol or pair. framing lists the carriers whose framing bit it sets."""
 
     kind: str
     carrier: int
     number: int
-    framing: bool
+    framing: tuple = ()
     bler: int = None
     indication: int = None
     config: object = None
@@ -110,9 +116,17 @@ class ClkSide:
         self.epoch = epoch
         self.filter = eval_filter.EvalFilter(self.shadow)
         self.blocked = blocked
-        self.framing = False
-        self.overflow = False
+        self.framing_carriers = set()
+        self.overflow_carriers = set()
         self.outcomes = []
+
+    @property
+    def framing(self):
+        return bool(self.framing_carriers)
+
+    @property
+    def overflow(self):
+        return bool(self.overflow_carriers)
 
     def apply(self, configs, epoch):
         for carrier in range(CARRIERS):
@@ -121,12 +135,18 @@ class ClkSide:
         self.filter.clear_disabled()
         self.epoch = epoch
         self.history[epoch] = copy.deepcopy(self.shadow)
-        self.framing = False
-        self.overflow = False
+        self.framing_carriers = set()
+        self.overflow_carriers = set()
         self.blocked = False
 
     def pair_config(self, est, cov):
+        """The shadow configuration that the dispatcher reads when it compares the two heads."""
         return self.history[max(est.epoch, cov.epoch)]
+
+    @staticmethod
+    def enabled(configs, *carriers):
+        """The carriers among these that can take a pairing drop's framing event."""
+        return tuple(sorted({carrier for carrier in carriers if carrier < CARRIERS and configs[carrier].enable}))
 
     def step(self):
         """Pair closed head symbols; returns the new outcomes."""
@@ -135,41 +155,56 @@ class ClkSide:
             est = self.est.closed[0]
             cov = self.cov.closed[0]
             difference = (est.number - cov.number) % 32
+            configs = self.pair_config(est, cov)
             if difference >= 16:
                 self.est.closed.pop(0)
-                fresh.append(Outcome("estimate older", est.carrier, est.number, True))
+                fresh.append(Outcome("estimate older", est.carrier, est.number, self.enabled(configs, est.carrier)))
                 continue
             if difference != 0:
                 self.cov.closed.pop(0)
-                fresh.append(Outcome("covariance older", cov.carrier, cov.number, True))
+                fresh.append(Outcome("covariance older", cov.carrier, cov.number, self.enabled(configs, cov.carrier)))
                 continue
             self.est.closed.pop(0)
             self.cov.closed.pop(0)
-            fresh.append(self.process(est, cov))
+            fresh.append(self.process(est, cov, configs))
         for outcome in fresh:
-            self.framing |= outcome.framing
+            self.framing_carriers.update(outcome.framing)
         self.outcomes += fresh
         return fresh
 
-    def process(self, est, cov):
-        configs = self.pair_config(est, cov)
+    def process(self, est, cov, configs):
         if est.carrier != cov.carrier:
-            return Outcome("carriers differ", est.carrier, est.number, True)
+            return Outcome("carriers differ", est.carrier, est.number, self.enabled(configs, est.carrier, cov.carrier))
         if est.carrier == 3:
-            return Outcome("carrier 3", est.carrier, est.number, False)
+            return Outcome("carrier 3", est.carrier, est.number)
         config = configs[est.carrier]
         if not config.enable:
-            return Outcome("disabled", est.carrier, est.number, False)
+            return Outcome("disabled", est.carrier, est.number)
+        # A length fault belongs to the carrier of the pair's tag
+        fault = (est.carrier,)
         if est.overlong or cov.overlong:
-            return Outcome("over 273 PRB", est.carrier, est.number, True)
+            return Outcome("over 273 PRB", est.carrier, est.number, fault)
         if -(-len(est.items) // RES_PER_ENTRY) != len(cov.items):
-            return Outcome("lengths disagree", est.carrier, est.number, True)
+            return Outcome("lengths disagree", est.carrier, est.number, fault)
         if len(est.items) != 12 * config.nprb:
-            return Outcome("not N_PRB", est.carrier, est.number, True)
+            return Outcome("not N_PRB", est.carrier, est.number, fault)
         points = [word & 0xFFFF for word in self.tables.curve[CURVE_POINTS * config.curve:][:CURVE_POINTS]]
         bler = self.datapath.bler(est, cov, self.tables.beta[config.beta_index], points)
         word = self.filter.symbol(est.carrier, bler, self.blocked)
-        return Outcome("processed", est.carrier, est.number, False, bler, word, copy.deepcopy(config))
+        return Outcome("processed", est.carrier, est.number, (), bler, word, copy.deepcopy(config))
+
+    def drop_indication(self, carrier):
+        """An indication generated while the queue is full is lost, and its carrier's overflow bit is set."""
+        self.overflow_carriers.add(carrier)
+
+    def status(self):
+        """The sticky bits of STATUS: framing, overflow and the six carrier bits."""
+        value = 0
+        for carrier in self.framing_carriers:
+            value |= 1 << (STATUS_FRAMING_SHIFT + carrier)
+        for carrier in self.overflow_carriers:
+            value |= 1 << (STATUS_OVERFLOW_SHIFT + carrier)
+        return value | int(self.framing) | (int(self.overflow) << 1)
 
 
 @dataclass

@@ -17,7 +17,6 @@ HEADER = "// written by tb/make_indications.py"
 # Operations that only this program uses
 OP_IND_PATTERN = 0x22
 OP_IND_DRAIN = 0x23
-OP_ALIGN = 0x24
 OP_IND_LATENCY = 0x25
 OP_IND_AIM = 0x26
 
@@ -44,11 +43,6 @@ class IndicationProgram(Program):
         self.blocking()
         self.emit(OP_IND_DRAIN, self.held | (int(toggle) << 8))
         self.hold_indications(False)
-
-    def align(self):
-        """The next symbol starts on the lane frame, so that its latency repeats."""
-        self.blocking()
-        self.emit(OP_ALIGN)
 
     def measure_latency(self):
         self.blocking()
