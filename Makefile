@@ -23,7 +23,7 @@ export FLOW_SLVT := $(SYNTH_SLVT)
 
 PHONY_OWN = own-slvt own-clock-slew own-tap own-xprop own-power own-scan own-chains own-check-faults integration-tables signoff
 PHONY_HANDOFF = handoff handoff-check handoff-test
-PHONY_RELEASE = release-1.0
+PHONY_RELEASE = release-1.0 eco-route-check eco-frozen check-bumps-start
 .PHONY: $(PHONY_OWN) $(PHONY_HANDOFF) $(PHONY_RELEASE) all synth floorplan place cts route route-check check-bumps picture-routed gds own-checks stitch check-chains scan-shift picture check-floorplan early unit-tests xprop function ci clean FORCE
 all: place
 
@@ -40,7 +40,8 @@ endef
 # The layout that chip integration holds is rebuilt from the release commit's own files, in a tree
 # of its own under build/, with the release's thread count (placement and routing repeat exactly
 # only at a fixed count). Its routed database is the start of the 1.1 ECO. The sub-make gets a
-# clean environment, so that no setting of this Makefile reaches the release's.
+# clean environment, so that no setting of this Makefile reaches the release's. The tree is laid
+# out again only when the commit changes (tar -m dates its files now, not at the commit).
 RELEASE_1_0_COMMIT = 3bc8575c6f4bf101a4660e0b3d2460c21177ff7e
 RELEASE_1_0_THREADS = 8
 RELEASE_1_0 = build/rel-1.0
@@ -57,7 +58,7 @@ $(RELEASE_1_0)/commit.sha: FORCE
 $(RELEASE_1_0)/src/Makefile: $(RELEASE_1_0)/commit.sha
 	rm -rf $(RELEASE_1_0)/src
 	mkdir -p $(RELEASE_1_0)/src
-	git archive $(RELEASE_1_0_COMMIT) | tar -x -C $(RELEASE_1_0)/src
+	git archive $(RELEASE_1_0_COMMIT) | tar -x -m -C $(RELEASE_1_0)/src
 
 release-1.0: $(RELEASE_1_0)/src/Makefile
 	cd $(RELEASE_1_0)/src && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u BUILD_DIR -u NETLIST -u FLOW_HOOKS \
@@ -342,22 +343,37 @@ xprop:
 function:
 	signoff run signoff/rlm.toml --only lock,design,bench,mutants,coverage -j $(NUM_THREADS) --out $(BUILD)/signoff_function
 
-# Continuous integration: the README's test command
+# Checks of the ECO's routed layout: connectivity, slack and router markers, the chains and their
+# shift, and sign-off's frozen check against the 1.0 layout
+eco-route-check: $(FINAL_DEF)
+	ROUTE_CHECK_FOLDER=eco $(LAYOUT) flow/route_checks.tcl > $(ECO)/route_checks.log 2>&1 \
+		|| { tail -20 $(ECO)/route_checks.log; exit 1; }
+	python3 flow/check_route.py --route $(ECO) --pending signoff/pending
+
+eco-frozen: $(FINAL_GDS)
+	signoff run signoff/rlm.toml --only frozen -j $(NUM_THREADS) --out $(BUILD)/signoff_frozen
+
+# The grid is the 1.0 floorplan's, so the committed bump feed points must follow its straps
+check-bumps-start: $(START_ODB)
+	mkdir -p $(ECO)
+	python3 flow/bumps.py --def $(START_BUILD)/floorplan/6_pins.def --out $(ECO)/rlm_bumps.toml
+	cmp $(ECO)/rlm_bumps.toml signoff/rlm_bumps.toml
+
+# Continuous integration: the README's test command. It builds release 1.1 as a release is built:
+# release 1.0 from its commit, then the ECO on its routed database.
 ci:
 	mkdir -p $(BUILD)
 	$(MAKE) unit-tests
 	$(MAKE) xprop
 	$(MAKE) function
-	$(MAKE) place
-	$(MAKE) check-floorplan
-	$(MAKE) check-bumps
-	$(MAKE) stitch
-	$(MAKE) check-chains
-	$(MAKE) scan-shift
-	$(MAKE) early
-	$(MAKE) route
-	$(MAKE) route-check
-	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/route/rlm_routed.v
+	$(MAKE) release-1.0
+	$(MAKE) check-bumps-start
+	$(MAKE) eco-gds
+	$(MAKE) eco-route-check
+	$(MAKE) own-chains
+	$(MAKE) own-scan
+	$(MAKE) eco-frozen
+	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_NETLIST)
 
 clean:
 	rm -rf $(BUILD)
