@@ -232,3 +232,185 @@ freeze.
        the port, as before.
      - bench run ``test=indications``, filter unit test
 
+Release 1.1 change
+------------------
+
+Release 1.1 adds a sticky framing bit and a sticky overflow bit for each
+carrier to STATUS and sets the version field of IDCODE to 1. It reaches the
+layout as a functional ECO on the routed 1.0 block. The change was reviewed
+by one reviewer who had no part in it. The review read the requirements, the
+changed specification, interface and test protocol, the ECO plan and the
+change request's section on the ECO, and worked cases through them. It then
+read the RTL change, the ECO's stage scripts, the stitched chain order of
+release 1.0 rebuilt from its commit, and the logs of a trial of the first
+ECO stages in a separate build folder (not a recorded run), to confirm or
+refute each case. Every row of the specification's drops table, the
+attribution of overflows, the lag across the crossing, ``rst_n`` and
+``ring_rst_n`` at any point of it, an apply in flight and a reset in
+mid-traffic gave the outcome that the documents state. Row C1 is the change
+itself, and R20 onwards are the faults found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - Change request of release 1.1. With three carriers, software cannot
+       tell which carrier a framing error or an overflow came from, so it
+       has to restart every stream on either bit. The test program must
+       also tell the two releases apart.
+     - change
+     - STATUS bits [7:5] and [10:8] are sticky framing and overflow bits of
+       carriers 0 to 2, and bits 0 and 1 are their OR in clk. A drop sets
+       the bit of the carrier that it drops, so a pairing drop of carrier 3
+       or of a disabled carrier now sets nothing, and the 1.0 count that
+       deferred a second event of one cycle is gone. The six bits reach
+       ring_clk through two-flop synchronizers of their own. IDCODE is
+       32'h1C5A1001. The layout takes the change as a functional ECO on
+       the routed 1.0 database.
+     - bench run ``test=status``, register file, TAP, datapath and
+       evaluation filter unit tests
+   * - R20
+     - The test protocol (Scan) gives 15,211 flops with chains 0 to 10 at
+       951, a load of 951 shift cycles, ``scan_out`` inverted on the
+       951-flop chains and the chain order file from ``make stitch``, and
+       says that the scan sequences are the same for both releases. The
+       release layout rebuilt from its commit already stitches 15,213 flops
+       with chains 0 to 12 at 951 (its order has the lockup
+       ``scan_lockup_6_663`` that run signoff-5 reports). Release 1.1 adds
+       27 flops and removes 6, which gives 15,234 flops in fourteen chains
+       of 952 and two of 953, 657 of them on ring_clk. A tester that shifts
+       951 cycles leaves the last one or two positions of every chain
+       unloaded, and the last flop of a 952-flop chain has parity 0, so
+       ``scan_out`` is not inverted where the protocol says it is. ``make
+       stitch`` on the 1.1 sources stitches a new placement, while the 1.1
+       order is the file of the ECO's scan stage, which ``make handoff``
+       delivers as ``rlm_scan_chains.txt``.
+     - serious
+     - Open. The Scan section must give the 1.1 figures, or defer to the
+       chain order file and say which stage writes it.
+     - Open. ``make own-scan`` and ``make own-chains`` check the ECO's
+       chain order file against the netlist and layout, not the protocol.
+   * - R21
+     - The TAP simulation on the netlist (``make own-tap``), by which the
+       ECO plan judges the final netlist, expects IDCODE 32'h0C5A1001 in
+       the committed project. The ECO changes ``u_tap.dr_shift[28]``, so
+       the 1.1 netlist captures 32'h1C5A1001 and the sequence fails at
+       "IDCODE after reset". No run on a netlist has yet shown the test
+       program reading version 1.
+     - minor
+     - Open. The netlist bench must expect 32'h1C5A1001.
+     - bench run ``test=status`` and the TAP unit test read version 1 on
+       the RTL. On the netlist, open.
+   * - R22
+     - The ECO's scan stage gathers every buffer and inverter that a scan
+       net reaches, functional ones included, and deletes those whose
+       output has no load. The routed 1.0 layout holds three such INVx1
+       (``rebuffer1808``, ``rebuffer1990`` and ``rebuffer2058``), each
+       driven through an inverter from a scan flop's QN and driving
+       nothing. In the trial these three cells, and no others, were gone
+       after the scan stage. They are start cells that the logic change
+       does not remove, so sign-off's frozen placement check fails on them,
+       and the ECO plan allows exceptions only for fill and the logic
+       change's own cells.
+     - minor
+     - Open. The sweep should take only the cells of hops that the stage
+       rewired.
+     - Open. Sign-off's frozen check on the 1.1 layout will show it.
+   * - R23
+     - The interface says that an event in the clk cycle of an apply wins
+       for its own bit, but not in which cycle a drop's event falls. With
+       the specification's delays, a pairing drop decided in either of the
+       two clk cycles before the apply loads the shadow configuration is
+       judged with the old enables and still sets its bit after the apply,
+       and so does a late drop in the cycle before. For example, software
+       disables carrier 0 and writes APPLY to clear STATUS, a carrier 0
+       symbol is dropped for its number one cycle before the load, and bit
+       5 then reads set under a configuration in which carrier 0 is
+       disabled. A verifier working from the interface alone would take
+       that for a fault.
+     - minor
+     - Open. The interface should give the delay from a drop to its bit,
+       or the cycles before an apply whose drops survive it.
+     - bench run ``test=status`` moves an apply across a pairing drop and
+       an overflow of carrier 0, cycle by cycle, with carrier 0 enabled.
+       An apply that disables the carrier is open.
+   * - R24
+     - The interface names an apply and ``rst_n`` as what clears the six
+       carrier bits and bits 0 and 1. A BIST run clears them as well,
+       because it holds the clk side of the register file in reset
+       (specification, Resets). With carrier 1's framing bit set, BIST
+       runs through the TAP, and STATUS then reads 0x0004 where a bench
+       written from the interface expects 0x0045.
+     - minor
+     - Open. The interface should name BIST among the clears.
+     - Open. Bench run ``test=bist`` reads only the tables blocked bit
+       after BIST.
+   * - R25
+     - The ECO's start is release 1.0 rebuilt from its commit at 8
+       threads, on the premise that placement and routing then repeat
+       exactly, and the frozen check compares the 1.1 layout with that
+       rebuild only. The project keeps no figure of the layout that chip
+       integration holds, such as a checksum of its DEF or GDS, to hold
+       the rebuild against. If the placer or router where the rebuild runs
+       differs from the release's, the rebuild differs, the ECO keeps it,
+       the frozen check passes, and cells outside the change are not where
+       chip integration has them. The rebuild's chain order does carry the
+       lockup ``scan_lockup_6_663`` of run signoff-5, but the hand-off
+       folder in the build area holds 15,211 scan flops against the
+       rebuild's 15,213, so a hand-off from another layout would not be
+       noticed either.
+     - minor
+     - Open. The checksums of the released hand-off should be recorded and
+       the rebuild's routed DEF compared with them before the ECO starts.
+     - Open.
+   * - R26
+     - The placement stage hangs each new flop on the leaf net of the
+       nearest start flop of its clock, with no limit on the load that a
+       leaf takes, and the repair stage may neither buffer nor resize the
+       clock tree. In the trial, ``clknet_leaf_27_ring_clk`` took five of
+       the twelve new synchronizer flops, and ``clknet_leaf_119_clk`` took
+       four dispatcher flops, three of them 19 to 24 um from the flop
+       whose leaf they share. A leaf pushed over the clock-path slew limit
+       can then be mended only by placing the new flops again.
+     - note
+     - None in the plan. A limit on new sinks for each leaf, or a choice
+       among the nearest leaves by their load, would bound it.
+     - Open. Sign-off's clocks and slack checks and ``make
+       own-clock-slew`` have not run on the 1.1 layout.
+   * - R27
+     - The ECO plan lets timing repair size cells and says that start
+       cells are locked while new and resized cells are legalized. A start
+       cell sized up is wider than its old sites and must move or overlap
+       its neighbour, which the frozen placement check rejects.
+     - note
+     - The repair stage keeps every start cell from sizing (do-not-touch)
+       and stops on a moved start cell. The plan's text does not say so.
+     - the repair stage's count of moved and resized start cells
+   * - R28
+     - Only the TAP tells the releases apart. Software reads ID 0x524C
+       from both, so a 1.1 driver on a 1.0 block sees bit 0 set with bits
+       [7:5] clear, which the 1.1 interface allows only within one ring_clk
+       cycle of a change, and it cannot tell the two cases apart without a
+       second read.
+     - note
+     - None in this release, because the change request leaves every
+       other register as it was.
+     - no test, a property of the register map
+   * - R29
+     - The interface lets a read within one ring_clk cycle of a change
+       show bit 0 apart from the OR of bits [7:5]. An apply that clears
+       carrier 0 in the cycle of carrier 1's event, with carrier 0's
+       synchronizer taking its change one edge before carrier 1's, reads
+       bit 0 set and bits [7:5] clear. Simulation without delays resolves
+       every synchronizer at the same edge, so no run shows such a read,
+       and the bench fails any read in which the bits differ.
+     - note
+     - None in the design, since the interface states the window.
+     - No run can show it. Bench run ``test=status`` checks the lag of
+       each read and the OR rule in clk.
