@@ -41,7 +41,8 @@ endef
 # of its own under build/, with the release's thread count (placement and routing repeat exactly
 # only at a fixed count). Its routed database is the start of the 1.1 ECO. The sub-make gets a
 # clean environment, so that no setting of this Makefile reaches the release's. The tree is laid
-# out again only when the commit changes (tar -m dates its files now, not at the commit).
+# out again only when the commit changes (tar -m dates its files now, not at the commit). The
+# rebuilt layout must equal the released one, whose digest runs/release-1.0.digest holds.
 RELEASE_1_0_COMMIT = 3bc8575c6f4bf101a4660e0b3d2460c21177ff7e
 RELEASE_1_0_THREADS = 8
 RELEASE_1_0 = build/rel-1.0
@@ -63,6 +64,7 @@ $(RELEASE_1_0)/src/Makefile: $(RELEASE_1_0)/commit.sha
 release-1.0: $(RELEASE_1_0)/src/Makefile
 	cd $(RELEASE_1_0)/src && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u BUILD_DIR -u NETLIST -u FLOW_HOOKS \
 		-u FLOW_SLVT -u NUM_THREADS -u LANES $(MAKE) gds NUM_THREADS=$(RELEASE_1_0_THREADS)
+	python3 flow/layout_digest.py $(START_BUILD) --check runs/release-1.0.digest
 
 # START_BUILD=DIR on the command line takes a 1.0 build from elsewhere, as it stands
 ifeq ($(origin START_BUILD),command line)
