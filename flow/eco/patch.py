@@ -632,6 +632,15 @@ def compare(start, new):
     for key in sorted(set(start.registers) - set(new.registers)):
         changes["removed"].append(key)
 
+    # A register that lost its name would come back as a new one beside a removed one with the
+    # same next state, and the patch would copy its cone for nothing
+    removed_by_next = {start.pin_signature(start.registers[key], "D"): key for key in changes["removed"]}
+    for key in changes["new"]:
+        value = new.pin_signature(new.registers[key], "D")
+        if value in removed_by_next and value not in (0, MASK):
+            raise PatchError(f"{key} of the new netlist has the next state of {removed_by_next[value]}, "
+                             f"which it lacks: a register has lost its name")
+
     # Clock gates and macros by name
     start_by_plain = {plain(name): name for name in start.netlist.insts}
     new_plain = {plain(name) for name in new.netlist.insts}
@@ -1044,7 +1053,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--netlist", required=True, help="new synthesized netlist")
     parser.add_argument("--start", required=True, help="connectivity of the start database, as logic.tcl lists it")
-    parser.add_argument("--liberty", required=True, nargs="+")
+    parser.add_argument("--liberty", required=True, nargs="+", action="extend")
     parser.add_argument("--out", help="folder for the patch and its reports")
     parser.add_argument("--verify", action="store_true",
                         help="check a patched database instead: no register may differ any more")
