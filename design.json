@@ -80,7 +80,8 @@
       "+test=bist",
       "+test=stuck +stuck=u_raw_high:77",
       "+test=extremes",
-      "+test=indications"
+      "+test=indications",
+      "+test=status"
     ]
   },
   "spec": "doc/spec.rst",

@@ -3,7 +3,7 @@
 // Top-level testbench of the radio link monitor. A run executes one program
 // from tests/cases/ (written by model/gen_vectors.py), which drives the
 // streams, the ring and the TAP and holds the indications the model expects.
-// Monitors check the reset, handshake, ring and TAP rules all the time.
+// Monitors check the reset, handshake, ring, STATUS and TAP rules all the time.
 
 module rlm_tb;
 
@@ -47,6 +47,9 @@ module rlm_tb;
   localparam logic [7:0] OP_ALIGN       = 8'h24;
   localparam logic [7:0] OP_IND_LATENCY = 8'h25;
   localparam logic [7:0] OP_IND_AIM     = 8'h26;
+  localparam logic [7:0] OP_STATUS_RESET = 8'h27;
+  localparam logic [7:0] OP_EITHER_SEEN = 8'h28;
+  localparam logic [7:0] OP_ALIGN_RING  = 8'h29;
 
   localparam logic [55:0] PROGRAM_MAGIC = 56'h524C4D_0001_0000;
 
@@ -64,6 +67,12 @@ module rlm_tb;
   localparam int RING_LOOP = 3;
   localparam logic [7:0] NODE_ID = 8'h10;
   localparam logic [15:0] READ_FILL = 16'h5A3C;
+  localparam real RING_PERIOD_NS = 10.0;
+
+  // STATUS: framing and overflow in bits 1:0, tables blocked, apply and table busy, then the framing
+  // bits of carriers 0 to 2 in 7:5 and their overflow bits in 10:8
+  localparam logic [15:0] REG_STATUS = 16'h0002;
+  localparam logic [15:0] STATUS_STICKY = 16'h07E3;
 
   // TAP controller states
   typedef enum logic [3:0] {
@@ -156,7 +165,7 @@ module rlm_tb;
 
   initial begin
     #2.7;
-    forever #5.0 ring_clk = ~ring_clk;
+    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
   end
 
   // tck stops low when tck_running falls
@@ -453,6 +462,15 @@ module rlm_tb;
     end while (cycle % LANE_FRAME != 0);
   endtask
 
+  // A ring_clk edge in a given clk cycle of the lane frame, so that a ring access meets the frame at a
+  // known point
+  task automatic align_ring(input int residue);
+    do
+      @(posedge ring_clk);
+    while (cycle % LANE_FRAME != residue);
+    #0.1;
+  endtask
+
   task automatic measure_latency();
     longint waited;
     latency_mark = est_started;
@@ -600,16 +618,20 @@ module rlm_tb;
     end
   end
 
-  // Ring master: transmit queue of {sof, valid, data}
-  logic [17:0] ring_tx [$];
+  // Ring master: transmit queue of {stamp, sof, valid, data}; a stamped word has the time at which it
+  // is driven recorded
+  logic [18:0] ring_tx [$];
   longint ring_tx_sent = 0;
   longint ring_cycle = 0;
+  realtime ring_stamps [$];
 
   always @(posedge ring_clk) begin
-    logic [17:0] word;
+    logic [18:0] word;
     ring_cycle++;
     if (ring_tx.size() > 0) begin
       word = ring_tx.pop_front();
+      if (word[18])
+        ring_stamps.push_back($realtime);
       ring_in_sof <= word[17];
       ring_in_valid <= word[16];
       ring_in_data <= word[15:0];
@@ -762,6 +784,104 @@ module rlm_tb;
     end
     if (!answered)
       fail($sformatf("ring read of node %02h address %04h never came back", node, address));
+    else if (node == NODE_ID && address == REG_STATUS)
+      check_status_word(data);
+  endtask
+
+  // In simulation the synchronizer flops of all STATUS bits sample at the same ring_clk edge, so every
+  // read must show framing and overflow as the OR of their carrier bits, as the clk side holds them
+  task automatic check_status_word(input logic [15:0] value);
+    if (value[0] !== |value[7:5] || value[1] !== |value[10:8] || value[15:11] !== 5'd0)
+      fail($sformatf("STATUS reads %04h: bits 1:0 are not the OR of the carrier bits 7:5 and 10:8, or 15:11 are set",
+                     value));
+  endtask
+
+  // The clk side clears its sticky bits at the fourth edge that samples rst_n low
+  int rst_low_edges = 0;
+  realtime sticky_clear_time = 0.0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      rst_low_edges++;
+      if (rst_low_edges == 4)
+        sticky_clear_time = $realtime;
+    end else begin
+      rst_low_edges = 0;
+    end
+  end
+
+  // Back-to-back STATUS reads with rst_n asserted among them. A read whose data word arrives at the
+  // node at the first ring_clk edge after the clear, or earlier, must still show the bits from before.
+  // The interface lets a read at the second edge show either, because a synchronizer flop may resolve
+  // a cycle late on silicon. No flop is metastable here, so the second edge must already show the bits
+  // clear, which holds the synchronizers to two flops.
+  task automatic status_across_reset(input logic [15:0] held_bits, input int offset, input int frames,
+                                     input int clk_cycles);
+    int waited;
+    int early;
+    int late;
+    int second_edge;
+    real first_edge;
+    real last_edge;
+    logic [15:0] value;
+    logic keeps;
+    logic clears;
+    ring_answers.delete();
+    ring_stamps.delete();
+    for (int i = 0; i < frames; i++) begin
+      ring_tx.push_back({1'b0, 1'b1, 1'b1, 4'h2, 4'h0, NODE_ID});
+      ring_tx.push_back({1'b0, 1'b0, 1'b1, REG_STATUS});
+      ring_tx.push_back({1'b1, 1'b0, 1'b1, READ_FILL});
+    end
+    repeat (offset)
+      @(posedge clk);
+    apply_resets(3'b001, clk_cycles, 0, 0, 1'b1, 1'b0);
+    ring_wait_sent();
+    waited = 0;
+    while (ring_answers.size() < frames && waited < 40) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    if (ring_answers.size() != frames || ring_stamps.size() != frames) begin
+      fail($sformatf("%0d of %0d STATUS reads came back, %0d data words sent", ring_answers.size(), frames,
+                     ring_stamps.size()));
+      return;
+    end
+    early = 0;
+    late = 0;
+    second_edge = 0;
+    foreach (ring_answers[i]) begin
+      value = ring_answers[i][15:0];
+      check_status_word(value);
+      // Edges counted from the clear; the node takes the data word one ring_clk edge after it is driven,
+      // and a few picoseconds either way make the count open
+      first_edge = $floor((ring_stamps[i] + RING_PERIOD_NS - sticky_clear_time - 0.002) / RING_PERIOD_NS) + 1.0;
+      last_edge = $floor((ring_stamps[i] + RING_PERIOD_NS - sticky_clear_time + 0.002) / RING_PERIOD_NS) + 1.0;
+      keeps = (value & STATUS_STICKY) == (held_bits & STATUS_STICKY);
+      clears = (value & STATUS_STICKY) == 16'h0000;
+      if (last_edge <= 1.0) begin
+        early++;
+        if (!keeps)
+          fail($sformatf("STATUS read %0d arrives %0.0f ring_clk edges after the clear and reads %04h, expected %04h",
+                         i, last_edge, value & STATUS_STICKY, held_bits & STATUS_STICKY));
+      end else if (first_edge >= 2.0) begin
+        late++;
+        if (!clears)
+          fail($sformatf("STATUS read %0d arrives %0.0f ring_clk edges after the clear and reads %04h, expected 0",
+                         i, first_edge, value & STATUS_STICKY));
+        if (first_edge < 3.0)
+          second_edge++;
+      end else if (!keeps && !clears) begin
+        fail($sformatf("STATUS read %0d at the clear reads %04h, neither %04h nor 0", i, value & STATUS_STICKY,
+                       held_bits & STATUS_STICKY));
+      end
+    end
+    if (early == 0 || late == 0)
+      fail($sformatf("the STATUS reads do not span the clear at %0.3f ns (%0d before, %0d after)", sticky_clear_time,
+                     early, late));
+    else
+      $display("STATUS across rst_n: %0d reads up to the first ring_clk edge after the clear, %0d at the second, %0d later",
+               early, second_edge, late - second_edge);
   endtask
 
   // TAP: state tracker and tdo_en rule
@@ -939,6 +1059,8 @@ module rlm_tb;
 
   // Program execution
   int pc = 0;
+  int either_first = 0;
+  int either_second = 0;
 
   function automatic logic [63:0] next_word();
     logic [63:0] word;
@@ -987,11 +1109,31 @@ module rlm_tb;
         OP_RING_READ, OP_RING_EITHER: begin
           second = word[63:56] == OP_RING_EITHER ? next_word() : '0;
           ring_read(word[7:0], word[23:8], data, answered);
-          if (answered && (data & word[55:40]) != (word[39:24] & word[55:40])
-              && !(word[63:56] == OP_RING_EITHER && (data & word[55:40]) == (second & word[55:40])))
-            fail($sformatf("ring read of %04h gave %04h, expected %04h (mask %04h)", word[23:8], data,
-                           word[39:24], word[55:40]));
+          if (answered) begin
+            if ((data & word[55:40]) == (word[39:24] & word[55:40])) begin
+              if (word[63:56] == OP_RING_EITHER)
+                either_first++;
+            end else if (word[63:56] == OP_RING_EITHER && (data & word[55:40]) == (second & word[55:40])) begin
+              either_second++;
+            end else begin
+              fail($sformatf("ring read of %04h gave %04h, expected %04h (mask %04h)", word[23:8], data,
+                             word[39:24], word[55:40]));
+            end
+          end
         end
+
+        OP_EITHER_SEEN: begin
+          if (either_first == 0 || either_second == 0)
+            fail($sformatf("a sweep read its first value %0d times and its second %0d times; it must see both",
+                           either_first, either_second));
+          else
+            $display("sweep: first value %0d times, second %0d times", either_first, either_second);
+          either_first = 0;
+          either_second = 0;
+        end
+
+        OP_STATUS_RESET:
+          status_across_reset(word[15:0], int'(word[23:16]), int'(word[31:24]), int'(word[39:32]));
 
         OP_RING_POLL: begin
           tries = 0;
@@ -1127,6 +1269,9 @@ module rlm_tb;
 
         OP_ALIGN:
           align_frame();
+
+        OP_ALIGN_RING:
+          align_ring(int'(word[3:0]));
 
         OP_IND_LATENCY:
           measure_latency();

@@ -5,7 +5,8 @@
 module tap_gate_tb;
 
   localparam int TCK_HALF_NS = 20;
-  localparam logic [31:0] IDCODE = 32'h0C5A_1001;
+  // Release 1.1, version field 1
+  localparam logic [31:0] IDCODE = 32'h1C5A_1001;
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_BIST_START = 4'b0100;
   localparam logic [3:0] IR_BIST_STATUS = 4'b0101;
