@@ -78,36 +78,117 @@ if {[dict size $start_cells] == 0} {
 }
 
 # Parasitics
-# Nets that the logic change left alone keep the start layout's extracted parasitics. New nets
-# are estimated from global routes, and so are changed ones, whose stale extraction is cut anew.
+# Nets that the logic change left alone keep the start layout's extracted parasitics. A net whose
+# pins changed or moved loses its wires and its extraction, and is estimated whole from a new
+# global route. Its old wires and extraction had read up to 18 fF too light where loads were added.
+set changed_file $build/eco/4_repair_nets.txt
+set kept_spef $build/eco/4_repair_kept.spef
+exec python3 flow/eco/route_compare.py --start $::env(ECO_START_DEF) --layout $build/eco/3_scan.def \
+    --changed-nets $changed_file --spef [file rootname $::env(ECO_START_ODB)].spef --kept-spef $kept_spef >@ stdout
+set channel [open $changed_file]
+set changed [split [string trim [read $channel]] \n]
+close $channel
+
 remove_fillers
 global_route -start_incremental
+foreach name $changed {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
 global_route -end_incremental
 estimate_parasitics -global_routing
-read_spef [file rootname $::env(ECO_START_ODB)].spef
+read_spef $kept_spef
+puts "eco: [llength $changed] nets with changed pins estimated, the rest extracted"
 report_scenes $build/eco/4_repair_before.txt
 puts "eco: before repair [worst_slacks]"
 
 # Repair
-# Start cells are locked and kept from resizing, so that none has to move. Resizing is left to
-# the new cells, and start nets get buffers instead. Steps that move, remove or remap cells, or
-# change the clock tree, are left out for the same reason.
+# A start cell may take another size but never moves. The repair shifts a cell that it resizes
+# where the larger one fits, so every resized start cell is put back in its place. The new size
+# stays only where it fits there, in the row's free sites to its right, so no other start cell
+# has to make room. Otherwise the cell takes its old size back and is kept from resizing, and the
+# repair runs again, up to three times. Steps that move, remove or remap cells are left out.
+proc fits {inst} {
+    global row_spans row_cells macros
+    set box [$inst getBBox]
+    set left [$box xMin]
+    set right [$box xMax]
+    set bottom [$box yMin]
+    set top [$box yMax]
+    if {![dict exists $row_spans $bottom]} {
+        return 0
+    }
+    set in_row 0
+    foreach span [dict get $row_spans $bottom] {
+        lassign $span low high
+        set in_row [expr {$in_row || ($left >= $low && $right <= $high)}]
+    }
+    if {!$in_row} {
+        return 0
+    }
+    foreach other [concat [dict get $row_cells $bottom] $macros] {
+        set other_box [$other getBBox]
+        if {$other ne $inst && $left < [$other_box xMax] && $right > [$other_box xMin]
+                && $bottom < [$other_box yMax] && $top > [$other_box yMin]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set row_spans [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set row_cells [dict create]
+set macros {}
+dict for {inst place} $start_cells {
+    if {[$inst isBlock]} {
+        lappend macros $inst
+    } else {
+        dict lappend row_cells [[$inst getBBox] yMin] $inst
+    }
+}
+
+set cells_before [llength [$block getInsts]]
+set kept {-skip_cell_moves -skip_placing_again -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_remap}
+set db [ord::get_db]
+global_route -start_incremental
+for {set round 1} {$round <= 3} {incr round} {
+    repair_design
+    repair_timing -setup -setup_margin 0 -skip_last_gasp {*}$kept
+    repair_timing -hold -hold_margin 8 -setup_margin 0 -hold_missed_only {*}$kept
+    set restored 0
+    dict for {inst place} $start_cells {
+        lassign $place master x y orient
+        if {[[$inst getMaster] getName] eq $master} {
+            continue
+        }
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        if {![fits $inst]} {
+            $inst swapMaster [$db findMaster $master]
+            $inst setDoNotTouch 1
+            incr restored
+        }
+    }
+    puts "eco: repair round $round, $restored start cells took their old size back"
+    if {$restored == 0} {
+        break
+    }
+}
+
+# Only the new cells are legalized, around the start cells, which are locked meanwhile.
 set statuses [dict create]
 dict for {inst place} $start_cells {
     dict set statuses $inst [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
-    $inst setDoNotTouch 1
 }
-set cells_before [llength [$block getInsts]]
-set kept {-skip_cell_moves -skip_placing_again -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_remap}
-
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0 -skip_last_gasp {*}$kept
-repair_timing -hold -hold_margin 8 -setup_margin 0 -hold_missed_only {*}$kept
 detailed_placement
 global_route -end_incremental
-
 dict for {inst status} $statuses {
     $inst setPlacementStatus $status
     $inst setDoNotTouch 0

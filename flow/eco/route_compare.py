@@ -72,12 +72,43 @@ def read_layout(path):
     return cells, nets
 
 
+def write_kept_spef(path, changed, output_path):
+    """Copies a SPEF without the nets in changed, and returns how many it left out."""
+    plain = {name.replace("\\", "") for name in changed}
+    names = {}
+    section = None
+    skip = False
+    left_out = 0
+    with open(path) as spef, open(output_path, "w") as output:
+        for line in spef:
+            if line.startswith("*NAME_MAP"):
+                section = "names"
+            elif line.startswith("*D_NET"):
+                section = "nets"
+                key = line.split()[1]
+                skip = names.get(key, key).replace("\\", "") in plain
+                left_out += skip
+            elif section == "names" and line.startswith("*"):
+                words = line.split()
+                if len(words) == 2:
+                    names[words[0]] = words[1]
+            if not skip:
+                output.write(line)
+            if skip and line.startswith("*END"):
+                skip = False
+    if section != "nets":
+        raise ValueError(f"{path}: no nets")
+    return left_out
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--start", required=True, help="DEF of the start layout")
     parser.add_argument("--layout", required=True, help="DEF of the ECO layout")
     parser.add_argument("--changed-nets", help="file that gets the nets whose pins changed or moved")
     parser.add_argument("--figures", help="file that gets the ECO's figures")
+    parser.add_argument("--spef", help="parasitics of the start layout")
+    parser.add_argument("--kept-spef", help="file that gets those parasitics without the changed nets")
     args = parser.parse_args()
 
     try:
@@ -128,6 +159,13 @@ def main():
     if args.changed_nets:
         with open(args.changed_nets, "w") as output:
             output.write("".join(f"{name}\n" for name in sorted(changed)))
+    if args.spef and args.kept_spef:
+        try:
+            left_out = write_kept_spef(args.spef, changed, args.kept_spef)
+        except (OSError, ValueError) as error:
+            print(f"eco compare: cannot copy the parasitics: {error}")
+            return 1
+        print(f"spef_nets_left_out {left_out}")
     return 0
 
 
