@@ -66,25 +66,73 @@ proc read_markers {file} {
     return $markers
 }
 
-set start_markers [read_markers [file dirname $::env(ECO_START_ODB)]/drc.rpt]
-for {set round 1} {1} {incr round} {
-    detailed_route -output_drc $build/eco/drc.rpt -verbose 1
-    set markers [read_markers $build/eco/drc.rpt]
-    set new_markers [lmap marker $markers {expr {$marker in $start_markers ? [continue] : $marker}}]
-    set nets [lsort -unique [regexp -all -inline {net:\S+} [join $new_markers]]]
-    puts "eco: route $round leaves [llength $markers] router markers, [llength $new_markers] of them new"
-    if {[llength $new_markers] == 0 || $round == 3} {
-        break
-    }
-    foreach name $nets {
-        set net [$block findNet [string range $name 4 end]]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+proc route_clean {} {
+    global block build start_markers
+    for {set round 1} {1} {incr round} {
+        detailed_route -output_drc $build/eco/drc.rpt -verbose 1
+        set markers [read_markers $build/eco/drc.rpt]
+        set new_markers [lmap marker $markers {expr {$marker in $start_markers ? [continue] : $marker}}]
+        puts "eco: route $round leaves [llength $markers] router markers, [llength $new_markers] of them new"
+        if {[llength $new_markers] == 0 || $round == 3} {
+            break
+        }
+        foreach name [lsort -unique [regexp -all -inline {net:\S+} [join $new_markers]]] {
+            set net [$block findNet [string range $name 4 end]]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
         }
     }
+    set missing [lmap marker $start_markers {expr {$marker in $markers ? [continue] : $marker}}]
+    puts "eco: [llength $missing] of the start layout's [llength $start_markers] router markers are gone"
 }
-set missing [lmap marker $start_markers {expr {$marker in $markers ? [continue] : $marker}}]
-puts "eco: [llength $missing] of the start layout's [llength $start_markers] router markers are gone"
+
+proc worst_slacks {} {
+    set setup {}
+    set hold {}
+    foreach scene [sta::scenes] {
+        if {[string match *_ss [$scene name]]} {
+            lappend setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+        } else {
+            lappend hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+        }
+    }
+    return [list [tcl::mathfunc::min {*}$setup] [tcl::mathfunc::min {*}$hold]]
+}
+
+set start_markers [read_markers [file dirname $::env(ECO_START_ODB)]/drc.rpt]
+route_clean
+
+# Timing on extracted wires
+# Setup at SS and hold at FF are judged on the extracted routes. Where either misses, buffers
+# are added with every cell locked and kept from resizing, and their nets routed, up to twice.
+set kept {-skip_cell_moves -skip_placing_again -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_remap}
+for {set round 1} {1} {incr round} {
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    lassign [worst_slacks] setup hold
+    puts [format "eco: extracted after route %d: setup at SS %.1f ps, hold at FF %.1f ps" $round $setup $hold]
+    if {($setup >= 0 && $hold >= 8) || $round == 3} {
+        break
+    }
+    set statuses [dict create]
+    foreach inst [$block getInsts] {
+        dict set statuses $inst [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+        $inst setDoNotTouch 1
+    }
+    set cells_before [llength [$block getInsts]]
+    global_route -start_incremental
+    repair_timing -setup -setup_margin 0 -skip_last_gasp {*}$kept
+    repair_timing -hold -hold_margin 8 -setup_margin 0 -hold_missed_only {*}$kept
+    detailed_placement
+    global_route -end_incremental
+    dict for {inst status} $statuses {
+        $inst setPlacementStatus $status
+        $inst setDoNotTouch 0
+    }
+    puts "eco: repair after route $round added [expr {[llength [$block getInsts]] - $cells_before}] cells"
+    route_clean
+}
 
 save_stage eco/5_route
 
