@@ -654,9 +654,11 @@ and data registers are given in the interface document.
 Verification
 ============
 
-The top-level testbench runs ten programs against the bit-exact model, with
-self-checks at the ports. Sign-off draws 30 mutants over all modules and 20
-in control logic (seed 1, numbers of the draw on the RTL with the port slice). Four survive, and we believe that none can be
+The top-level testbench runs eleven programs against the bit-exact model,
+with self-checks at the ports. Sign-off draws 30 mutants over all modules and
+20 in control logic (seed 1). The draw on the release 1.1 RTL catches 29 of 30
+and 17 of 20 (sign-off's function checks on that RTL), and the same four
+survive as in release 1.0, with the same numbers. We believe that none can be
 seen at the ports under the interface's rules. These arguments come from
 reading the RTL and from hand-applied copies of each mutant that passed
 every run. They are not proofs.
@@ -679,6 +681,59 @@ Mutant    Change                            Why the ports cannot show it
           clock gate enable                 edges would clear already hold zero. A difference
                                             needs a power-up state that the ports cannot make.
 ========  ================================  ====================================================
+
+STATUS bits
+-----------
+
+The status program works through every case of the drops table on each
+carrier, alone and together, carrier 3 and disabled carriers, an apply that
+disables a carrier while its faulty pair is in the lanes, and the overflow
+of each carrier. Three sweeps move an event one clk cycle at a time across
+another: carrier 0's overflow and carrier 0's pairing drop across an apply
+that clears carriers 1 and 2, and a pairing drop across the length fault of
+the pair in progress, on one, two and three carriers. STATUS is then read
+back to back while ``rst_n`` clears the bits, and ``ring_rst_n`` is asserted
+while bits cross and in each ring_clk cycle of an apply. The STATUS reads of
+the other programs check the carrier bits against the model as well, and
+every read of every program must show bit 0 as the OR of bits [7:5] and bit
+1 as the OR of bits [10:8].
+
+The bench sees only the ports, which limits what it can show.
+
+* An event kept in the apply's cycle looks the same at the ports as one set a
+  cycle later. The sweeps accept either outcome and fail only if they never
+  see both. A probe of the clk side, used while the program was written and
+  not part of the bench, showed that each sweep contains the cycle in which
+  the two meet (three, one and three times).
+* The OR rule is checked on the ring side. The bench stays outside the
+  design, because it also runs on flat netlists, so no assertion watches the
+  clk flops. In simulation the synchronizer flops of all bits sample at the
+  same ring_clk edge, so each read samples the clk-side rule.
+* No flop is metastable in simulation. A read whose data word arrives at the
+  second ring_clk edge after the clear must therefore already show it, which
+  is tighter than the interface's bound, and a read in which bit 0 disagrees
+  with bits [7:5] cannot occur.
+
+We ran the status program on broken copies of the RTL, outside the project.
+
+==============================================  ========================================================
+Copy                                            Status program
+==============================================  ========================================================
+bit 0 not cleared by an apply                   fails, 50 errors, where the bench stops
+a third flop on bits 0, 1 and 5 to 10           fails, 10 reads at the second edge after the clear
+STATUS read straight from the clk flops         fails, 14 reads at the first edge after the clear
+pairing drop counted for a disabled carrier     fails, 2 errors
+the newer symbol's carrier for a pairing drop   fails, 50 errors, where the bench stops
+one carrier of a drop whose carriers differ     fails, 50 errors, where the bench stops
+length fault on every carrier, or on none       fails, 28 errors each
+overflow on every carrier                       fails, 19 errors
+carrier bits not cleared by an apply, or not    fails, 50 errors each (the bench stops there)
+by ``rst_n``
+overflow bit of carrier 0 stuck at 0 in STATUS  fails, 50 errors, where the bench stops
+IDCODE version 0                                fails, 2 errors (and the bist program, 5)
+the apply wins over an event in its cycle       passes, as above
+the pairing event one cycle earlier             passes, since the ports cannot tell
+==============================================  ========================================================
 
 Fixed-point error
 =================
