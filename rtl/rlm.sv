@@ -195,7 +195,7 @@ module rlm
   logic [19:0]            result_sinr0;
   logic [19:0]            result_sinr1;
   re_tag_t                result_tag;
-  logic                   ev_framing;
+  logic [CARRIERS-1:0]    ev_framing_carrier;
 
   rlm_dispatch #(
     .LANES(LANES)
@@ -242,7 +242,7 @@ module rlm
     .result_sinr0     (result_sinr0),
     .result_sinr1     (result_sinr1),
     .result_tag       (result_tag),
-    .ev_framing       (ev_framing)
+    .ev_framing_carrier(ev_framing_carrier)
   );
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -273,7 +273,7 @@ module rlm
   logic        tbl_done;
   logic [31:0] tbl_rdata;
   logic        tables_blocked;
-  logic        ev_overflow;
+  logic [2:0]  ev_overflow_carrier;
 
   rlm_mapping u_mapping (
     .clk         (clk),
@@ -312,7 +312,7 @@ module rlm
     .ind_data      (ind_data),
     .ind_valid     (ind_valid),
     .ind_ready     (ind_ready),
-    .ev_overflow   (ev_overflow)
+    .ev_overflow_carrier(ev_overflow_carrier)
   );
 
   // Register ring
@@ -355,8 +355,8 @@ module rlm
     .tbl_wdata     (tbl_wdata),
     .tbl_done      (tbl_done),
     .tbl_rdata     (tbl_rdata),
-    .ev_framing    (ev_framing),
-    .ev_overflow   (ev_overflow),
+    .ev_framing_carrier (ev_framing_carrier),
+    .ev_overflow_carrier(ev_overflow_carrier),
     .tables_blocked(tables_blocked)
   );
 

@@ -57,7 +57,7 @@ module rlm_dispatch
   output logic [19:0]                 result_sinr1,
   output re_tag_t                     result_tag,
 
-  output logic                        ev_framing
+  output logic [CARRIERS-1:0]         ev_framing_carrier
 );
 
   localparam int SPACING = LANE_INTERVAL / LANES;
@@ -374,31 +374,48 @@ module rlm_dispatch
   end
 
   // Framing events
-  // A pairing drop and a late drop can fall in one cycle, so events wait in
-  // a small count and leave as one pulse each.
-  logic       pair_framing_seen;
-  logic       late_framing;
-  logic [2:0] framing_backlog;
-  logic [2:0] framing_total;
+  // Each event belongs to the carrier of what it drops. A pairing drop of
+  // unequal numbers drops the older symbol; one of equal numbers and unequal
+  // carriers drops both symbols, so each carrier gets its event. Carrier 3
+  // and carriers disabled in the shadow configuration get none. A late drop
+  // belongs to the carrier in the pair's tag, which was enabled at pairing.
+  // A pairing drop and a late drop can fall in one cycle, on one carrier or
+  // on two, and each carrier's event is then a single pulse.
+  logic [CARRIERS-1:0] pair_framing_carrier;
+  logic [CARRIERS-1:0] pair_framing_seen_carrier;
+  logic                late_framing;
+
+  always_comb begin
+    pair_framing_carrier = '0;
+    for (int carrier = 0; carrier < CARRIERS; carrier++) begin
+      if (pair_framing && cfg[carrier].enable) begin
+        if (!numbers_equal) begin
+          pair_framing_carrier[carrier] = (est_older ? est_look_carrier : cov_look_carrier) == 2'(carrier);
+        end else begin
+          pair_framing_carrier[carrier] = (est_look_carrier == 2'(carrier)) || (cov_look_carrier == 2'(carrier));
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pair_framing_seen <= 1'b0;
+      pair_framing_seen_carrier <= '0;
     end else begin
-      pair_framing_seen <= pair_framing;
+      pair_framing_seen_carrier <= pair_framing_carrier;
     end
   end
 
   assign late_framing = issue & ready_drop;
-  assign framing_total = framing_backlog + 3'(pair_framing_seen) + 3'(late_framing);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      framing_backlog <= '0;
-      ev_framing <= 1'b0;
+      ev_framing_carrier <= '0;
     end else begin
-      ev_framing <= framing_total != 3'd0;
-      framing_backlog <= (framing_total != 3'd0) ? framing_total - 3'd1 : 3'd0;
+      for (int carrier = 0; carrier < CARRIERS; carrier++) begin
+        ev_framing_carrier[carrier] <= pair_framing_seen_carrier[carrier]
+                                     | (late_framing && (issue_tag.carrier == 2'(carrier)));
+      end
     end
   end
 

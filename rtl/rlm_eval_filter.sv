@@ -22,7 +22,7 @@ module rlm_eval_filter
   output logic [31:0]        ind_data,
   output logic               ind_valid,
   input  logic               ind_ready,
-  output logic               ev_overflow
+  output logic [2:0]         ev_overflow_carrier
 );
 
   localparam int GUARD = 12;
@@ -391,11 +391,14 @@ module rlm_eval_filter
 
   assign ind_data = {port_word[27:4], 4'd0, port_word[3:0]};
 
+  // An overflow belongs to the carrier of the dropped indication
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ev_overflow <= 1'b0;
+      ev_overflow_carrier <= '0;
     end else begin
-      ev_overflow <= push & full;
+      for (int carrier = 0; carrier < 3; carrier++) begin
+        ev_overflow_carrier[carrier] <= push && full && (decide_carrier == 2'(carrier));
+      end
     end
   end
 

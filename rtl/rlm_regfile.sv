@@ -25,8 +25,8 @@ module rlm_regfile
   output logic [31:0]                        tbl_wdata,
   input  logic                               tbl_done,
   input  logic [31:0]                        tbl_rdata,
-  input  logic                               ev_framing,
-  input  logic                               ev_overflow,
+  input  logic [CARRIERS-1:0]                ev_framing_carrier,
+  input  logic [CARRIERS-1:0]                ev_overflow_carrier,
   input  logic                               tables_blocked
 );
 
@@ -87,6 +87,8 @@ module rlm_regfile
   logic        tbl_ack_sync;
   logic        framing_sync;
   logic        overflow_sync;
+  logic [CARRIERS-1:0] framing_carrier_sync;
+  logic [CARRIERS-1:0] overflow_carrier_sync;
   logic        blocked_sync;
   logic        apply_busy;
   logic        tbl_busy;
@@ -102,6 +104,8 @@ module rlm_regfile
   logic [31:0] tbl_rdata_held;
   logic        framing_sticky;
   logic        overflow_sticky;
+  logic [CARRIERS-1:0] framing_carrier_sticky;
+  logic [CARRIERS-1:0] overflow_carrier_sticky;
 
   rlm_sync #(
     .WIDTH(5)
@@ -109,6 +113,16 @@ module rlm_regfile
     .clk(ring_clk),
     .d  ({apply_ack, tbl_ack, framing_sticky, overflow_sticky, tables_blocked}),
     .q  ({apply_ack_sync, tbl_ack_sync, framing_sync, overflow_sync, blocked_sync})
+  );
+
+  // The carrier bits cross beside the bits above, through flops of their own,
+  // so each bit has the same lag as framing and overflow.
+  rlm_sync #(
+    .WIDTH(2 * CARRIERS)
+  ) u_ring_sync_carrier (
+    .clk(ring_clk),
+    .d  ({overflow_carrier_sticky, framing_carrier_sticky}),
+    .q  ({overflow_carrier_sync, framing_carrier_sync})
   );
 
   // Address decode
@@ -251,7 +265,8 @@ module rlm_regfile
       case (reg_address)
         ADDR_ID:           reg_rdata = ID_VALUE;
         ADDR_APPLY:        reg_rdata = {15'd0, apply_busy};
-        ADDR_STATUS:       reg_rdata = {11'd0, tbl_busy, apply_busy, blocked_sync, overflow_sync, framing_sync};
+        ADDR_STATUS:       reg_rdata = {5'd0, overflow_carrier_sync, framing_carrier_sync, tbl_busy, apply_busy,
+                                        blocked_sync, overflow_sync, framing_sync};
         ADDR_TBL_ADDR:     reg_rdata = {7'd0, tbl_select_reg, tbl_index_reg};
         ADDR_TBL_WDATA_LO: reg_rdata = tbl_wdata_reg[15:0];
         ADDR_TBL_WDATA_HI: reg_rdata = tbl_wdata_reg[31:16];
@@ -333,13 +348,27 @@ module rlm_regfile
   end
 
   // Sticky events, cleared by an apply
+  // Each carrier bit is set by its event and cleared by an apply, and an event
+  // in the apply's cycle wins. Framing and overflow are the OR of their
+  // carrier bits' next values, so they equal the OR of the carrier bits in
+  // every cycle.
+  logic [CARRIERS-1:0] framing_carrier_next;
+  logic [CARRIERS-1:0] overflow_carrier_next;
+
+  assign framing_carrier_next = ev_framing_carrier | (framing_carrier_sticky & ~{CARRIERS{cfg_apply}});
+  assign overflow_carrier_next = ev_overflow_carrier | (overflow_carrier_sticky & ~{CARRIERS{cfg_apply}});
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       framing_sticky <= 1'b0;
       overflow_sticky <= 1'b0;
+      framing_carrier_sticky <= '0;
+      overflow_carrier_sticky <= '0;
     end else begin
-      framing_sticky <= ev_framing | (framing_sticky & ~cfg_apply);
-      overflow_sticky <= ev_overflow | (overflow_sticky & ~cfg_apply);
+      framing_sticky <= |framing_carrier_next;
+      overflow_sticky <= |overflow_carrier_next;
+      framing_carrier_sticky <= framing_carrier_next;
+      overflow_carrier_sticky <= overflow_carrier_next;
     end
   end
 

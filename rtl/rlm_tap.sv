@@ -26,7 +26,7 @@ module rlm_tap (
   localparam logic [3:0] IR_BIST_START = 4'b0100;
   localparam logic [3:0] IR_BIST_STATUS = 4'b0101;
   localparam logic [3:0] IR_SCAN_CONFIG = 4'b0110;
-  localparam logic [31:0] IDCODE = 32'h0C5A_1001;
+  localparam logic [31:0] IDCODE = 32'h1C5A_1001;
 
   typedef enum logic [3:0] {
     TEST_LOGIC_RESET = 4'hF,

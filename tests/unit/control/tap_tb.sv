@@ -78,7 +78,7 @@ module tap_tb;
     // IDCODE after reset
     jtag_move(1'b0);
     jtag_dr(32, 64'h0, data, enable_seen);
-    check(data[31:0] == 32'h0C5A_1001, $sformatf("IDCODE after trst_n, got %h", data[31:0]));
+    check(data[31:0] == 32'h1C5A_1001, $sformatf("IDCODE after trst_n, got %h", data[31:0]));
     check(enable_seen, "tdo_en high in Shift-DR");
     check(tdo_en == 1'b0, "tdo_en low outside shift");
 
@@ -112,7 +112,7 @@ module tap_tb;
     jtag_reset();
     check(scan_mode == 1'b0, "Test-Logic-Reset clears scan_mode");
     jtag_dr(32, 64'h0, data, enable_seen);
-    check(data[31:0] == 32'h0C5A_1001, "IDCODE after Test-Logic-Reset");
+    check(data[31:0] == 32'h1C5A_1001, "IDCODE after Test-Logic-Reset");
 
     // trst_n with tck stopped, from Shift-DR under SCAN_CONFIG
     jtag_ir(4'b0110, captured, enable_seen);
@@ -129,7 +129,7 @@ module tap_tb;
     #50 trst_n = 1'b1;
     jtag_move(1'b0);
     jtag_dr(32, 64'h0, data, enable_seen);
-    check(data[31:0] == 32'h0C5A_1001, "IDCODE after trst_n with tck stopped");
+    check(data[31:0] == 32'h1C5A_1001, "IDCODE after trst_n with tck stopped");
 
     // Status before any run: not done, not busy
     jtag_ir(4'b0101, captured, enable_seen);

@@ -89,7 +89,7 @@ module datapath_tb;
   logic [19:0] result_sinr0;
   logic [19:0] result_sinr1;
   re_tag_t     result_tag;
-  logic        ev_framing;
+  logic [2:0]  ev_framing_carrier;
 
   logic [11:0] est_bist_done;
   logic [11:0] est_bist_fail;
@@ -206,7 +206,7 @@ module datapath_tb;
     .result_sinr0     (result_sinr0),
     .result_sinr1     (result_sinr1),
     .result_tag       (result_tag),
-    .ev_framing       (ev_framing)
+    .ev_framing_carrier(ev_framing_carrier)
   );
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -372,8 +372,8 @@ module datapath_tb;
   bit        cov_discard;
   bit        cov_tail_drop;
   int        cov_beat_index;
-  int        framing_expected;
-  int        framing_seen;
+  int        framing_expected[3];
+  int        framing_seen[3];
   int        results_seen;
   int        dropped_pairs;
   int        quiet_drops;
@@ -392,8 +392,16 @@ module datapath_tb;
     cov_discard = 1'b1;
     cov_tail_drop = 1'b0;
     cov_beat_index = 0;
-    framing_expected = 0;
-    framing_seen = 0;
+    framing_expected = '{0, 0, 0};
+    framing_seen = '{0, 0, 0};
+  endfunction
+
+  // A pairing drop is the event of the dropped symbol's carrier, if that is
+  // carrier 0 to 2 and enabled at the pairing.
+  function automatic void count_framing(int carrier);
+    if (carrier < 3 && cfg[carrier].enable) begin
+      framing_expected[carrier]++;
+    end
   endfunction
 
   function automatic void model_est(est_beat_t beat);
@@ -464,7 +472,7 @@ module datapath_tb;
       symbol_t covariance = cov_queue[0];
       logic [4:0] difference = 5'(estimate.number - covariance.number);
       if (difference != 5'd0) begin
-        framing_expected++;
+        count_framing(difference[4] ? estimate.carrier : covariance.carrier);
         if (difference[4]) begin
           void'(est_queue.pop_front());
         end else begin
@@ -475,7 +483,8 @@ module datapath_tb;
       void'(est_queue.pop_front());
       void'(cov_queue.pop_front());
       if (estimate.carrier != covariance.carrier) begin
-        framing_expected++;
+        count_framing(estimate.carrier);
+        count_framing(covariance.carrier);
         continue;
       end
       if (estimate.carrier == 3 || !cfg[estimate.carrier].enable) begin
@@ -495,7 +504,7 @@ module datapath_tb;
       bit drop = estimate.overlong || covariance.overlong || covariance.partial
               || (res + 23) / 24 != entries || res != 12 * int'(estimate.pair_cfg.nprb);
       if (drop) begin
-        framing_expected++;
+        framing_expected[estimate.carrier]++;
         dropped_pairs++;
       end
       for (int index = 0; index < res; index++) begin
@@ -569,8 +578,10 @@ module datapath_tb;
     end
     model_pair();
 
-    if (armed && rst_sync_n && ev_framing) begin
-      framing_seen++;
+    for (int carrier = 0; carrier < 3; carrier++) begin
+      if (armed && rst_sync_n && ev_framing_carrier[carrier]) begin
+        framing_seen[carrier]++;
+      end
     end
 
     if (armed && rst_sync_n && result_valid) begin
@@ -878,14 +889,23 @@ module datapath_tb;
     if (observed.size() > 0) begin
       fail($sformatf("%0d results without a predicted RE, first %05h", observed.size(), observed[0].sinr0));
     end
-    if (framing_seen != framing_expected) begin
-      fail($sformatf("%0d framing errors expected, %0d seen", framing_expected, framing_seen));
+    // Each carrier's events are pulses of its own. Two of one carrier in one
+    // cycle (a pairing drop beside a late drop) make one pulse, so a carrier
+    // may show fewer pulses than events, never more, and none only if it had
+    // no event.
+    for (int carrier = 0; carrier < 3; carrier++) begin
+      if (framing_seen[carrier] > framing_expected[carrier]
+          || (framing_seen[carrier] == 0) != (framing_expected[carrier] == 0)) begin
+        fail($sformatf("carrier %0d: %0d framing errors expected, %0d seen", carrier,
+                       framing_expected[carrier], framing_seen[carrier]));
+      end
     end
     if (rate_from >= 0) begin
       check_rate(rate_from, rate_to);
     end
-    $display("%s: %0d results, %0d framing errors, %0d late drops, %0d quiet drops, %0d cycles",
-             test_name, results_seen, framing_seen, dropped_pairs, quiet_drops, cycle);
+    $display("%s: %0d results, framing errors %0d/%0d/%0d of %0d/%0d/%0d, %0d late drops, %0d quiet drops, %0d cycles",
+             test_name, results_seen, framing_seen[0], framing_seen[1], framing_seen[2], framing_expected[0],
+             framing_expected[1], framing_expected[2], dropped_pairs, quiet_drops, cycle);
     if (errors == 0) begin
       $display("TEST PASS");
     end else begin

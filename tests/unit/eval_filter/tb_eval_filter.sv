@@ -18,6 +18,7 @@ module tb_eval_filter;
   logic [31:0]        ind_data;
   logic               ind_valid;
   logic               ind_ready = 1'b0;
+  logic [2:0]         ev_overflow_carrier;
   logic               ev_overflow;
 
   always #339 clk = ~clk;
@@ -34,13 +35,16 @@ module tb_eval_filter;
     .ind_data      (ind_data),
     .ind_valid     (ind_valid),
     .ind_ready     (ind_ready),
-    .ev_overflow   (ev_overflow)
+    .ev_overflow_carrier(ev_overflow_carrier)
   );
 
   logic [79:0] lines [DEPTH];
   int          errors = 0;
   int          handed = 0;
   int          overflows = 0;
+
+  // One indication is decided in a cycle, so at most one carrier's overflow pulses
+  assign ev_overflow = |ev_overflow_carrier;
   int          expected_words;
   int          expected_drops;
   int          word_base;
@@ -74,6 +78,10 @@ module tb_eval_filter;
       handed++;
     end
     if (running && ev_overflow) begin
+      if (!$onehot(ev_overflow_carrier)) begin
+        $display("ERROR: overflow pulses on several carriers at once (%b)", ev_overflow_carrier);
+        errors++;
+      end
       overflows++;
     end
   end
