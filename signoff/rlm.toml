@@ -5,10 +5,24 @@ design = "design.json"
 [limits]
 size_ratio = 0.75
 
+# Release 1.1 is the 1.0 layout changed by a functional ECO. build names the build folder, so that
+# a run can judge another build (-D build=DIR); start is the release 1.0 build that the ECO began
+# from, rebuilt from the release commit.
+[vars]
+build = "build/rlm"
+start = "build/rel-1.0/src/build/rlm"
+
 [files]
-synth = "build/rlm/synth/rlm.v"
-def = "build/rlm/route/rlm_routed.def"
-gds = "build/rlm/final/rlm.gds"
+synth = "$build/synth/rlm.v"
+def = "$build/eco/rlm_routed.def"
+gds = "$build/eco/rlm.gds"
+
+# The ECO keeps the 1.0 block as chip integration holds it: ports and their pins, their order on
+# each edge, the outline, and every placed cell where it stood.
+[frozen]
+start = "$start/route/rlm_routed.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "release 1.1 is a functional ECO on the routed release 1.0 block, which chip integration already holds"
 
 # modes
 [[mode]]
@@ -78,7 +92,7 @@ reason = "IEEE 1149.1 asynchronous clear of the TAP flops, which must work with 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mbist.active", "u_mbist.start_ack", "u_mbist.status_done", "u_mbist.tables_blocked", "u_regfile.apply_req", "u_regfile.apply_ack", "u_regfile.tbl_req", "u_regfile.tbl_ack", "u_regfile.framing_sticky", "u_regfile.overflow_sticky", "u_tap.bist_req"]
+from = ["u_mbist.active", "u_mbist.start_ack", "u_mbist.status_done", "u_mbist.tables_blocked", "u_regfile.apply_req", "u_regfile.apply_ack", "u_regfile.tbl_req", "u_regfile.tbl_ack", "u_regfile.framing_sticky", "u_regfile.overflow_sticky", "u_regfile.framing_carrier_sticky", "u_regfile.overflow_carrier_sticky", "u_tap.bist_req"]
 reason = "four-phase level handshakes and status levels, each through a two-flop synchronizer (rlm_sync)"
 
 [[crossing]]
