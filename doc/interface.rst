@@ -262,11 +262,17 @@ clk side loads the snapshot into its shadow configuration at once. Tables
 blocked is set by ``rst_n`` and when BIST ends, and cleared by an apply.
 
 The six carrier bits of STATUS are sticky in clk. Each is set by an event of
-its own carrier and kind, cleared by an apply and cleared by ``rst_n``. An
-event in the clk cycle of an apply wins for its own bit only, so the bits of
-the other carriers still clear in that apply. In clk, framing (bit 0) is the
-OR of bits [7:5] and overflow (bit 1) the OR of bits [10:8] in every cycle.
-``ring_rst_n`` does not clear any of them.
+its own carrier and kind, and cleared by an apply, by ``rst_n`` and by a
+BIST run, which holds the clk side in reset. An event in the clk cycle of an
+apply wins for its own bit only, so the bits of the other carriers still
+clear in that apply. In clk, framing (bit 0) is the OR of bits [7:5] and
+overflow (bit 1) the OR of bits [10:8] in every cycle. ``ring_rst_n`` does
+not clear any of them.
+
+A bit is set two or three clk cycles after its drop, as the specification
+gives under drops and framing errors. A pairing drop decided just before an
+apply is therefore judged with the enables from before it, and can set its
+bit after the apply has cleared the others.
 
 The STATUS bits from clk (bits 0, 1, 2 and 5 to 10) reach the register
 through two-flop synchronizers, one for each bit, so each bit lags by up to

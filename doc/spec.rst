@@ -731,6 +731,7 @@ carrier bits not cleared by an apply, or not    fails, 50 errors each (the bench
 by ``rst_n``
 overflow bit of carrier 0 stuck at 0 in STATUS  fails, 50 errors, where the bench stops
 IDCODE version 0                                fails, 2 errors (and the bist program, 5)
+carrier bits kept through a BIST run            the bist program fails, 1 error
 the apply wins over an event in its cycle       passes, as above
 the pairing event one cycle earlier             passes, since the ports cannot tell
 ==============================================  ========================================================

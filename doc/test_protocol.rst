@@ -110,9 +110,9 @@ IDCODE                 Version  Release
                                 bits in STATUS
 =====================  =======  ==================================================
 
-The TAP, BIST and scan sequences of this protocol are the same for both
-releases. Only the scan chains differ, because release 1.1 adds flops, so
-each release needs its own chain order file and patterns.
+The TAP and BIST sequences of this protocol are the same for both releases.
+The scan chains are not, because release 1.1 adds flops, so each release has
+its own chain order file, chain lengths and patterns.
 
 Memory BIST
 ===========
