@@ -1300,6 +1300,12 @@ def bist(data):
         p.symbol(index, sizes[index], 20 + index)
     p.drain()
 
+    # a lost covariance symbol sets carrier 2's framing bit, which the BIST run below clears
+    p.send_est(2, p.next_number(), 12, offset=60)
+    p.symbol(0, sizes[0], 21)
+    p.drain()
+    p.status(framing={2}, overflow=())
+
     # R3: BIST started in the middle of an estimate symbol
     p.phase("R3: BIST started in the middle of an estimate symbol")
     p.tap_ir(IR_BIST_START)
@@ -1332,7 +1338,7 @@ def bist(data):
         p.symbol(index, sizes[index], 20)
     settle(p)
     p.quiet()
-    p.status(blocked=True)
+    p.status(framing=(), overflow=(), blocked=True)
     p.load_tables(betas=(0, 1), curves=(1,))
     p.apply()
     p.status(blocked=False, framing=False)
