@@ -16,7 +16,7 @@ import re
 import sys
 from collections import defaultdict
 
-WIDTH = 2560
+WIDTH = 3584
 MASK = (1 << WIDTH) - 1
 PREFIX = "eco_"
 INVERTER = "INVx1_ASAP7_75t_L"
@@ -362,6 +362,8 @@ def read_verilog(path, library):
                     position += 1
             expect("punct", ")")
             expect("punct", ";")
+            if not pins and master not in library.cells:
+                continue
             library.cell(master)
             netlist.insts[name] = (master, pins)
         else:
@@ -393,16 +395,44 @@ def read_dump(path, library):
 # Signatures
 
 def word(key):
-    """2560 patterns of one variable: 1024 at even odds, then 512 each with ones at 1/4, 1/16 and
-    15/16. The sparse and dense ones reach address decoders and counters at their ends, which even
-    odds hit about once in 2^16 patterns."""
-    stream = hashlib.shake_256(key.encode()).digest(768)
+    """3584 patterns of one variable: 1024 at even odds, then 512 each with ones at 1/4, 1/16 and
+    15/16, then 1024 in which every bus holds a small number. The sparse and dense ones reach
+    counters at their ends, and the small numbers reach address decoders, which even odds hit
+    about once in 2^16 patterns."""
+    stream = hashlib.shake_256(key.encode()).digest(896)
     parts = [int.from_bytes(stream[i:i + 64], "little") for i in range(128, 768, 64)]
     value = int.from_bytes(stream[:128], "little")
     value |= (parts[0] & parts[1]) << 1024
     value |= (parts[2] & parts[3] & parts[4] & parts[5]) << 1536
     value |= (parts[6] | parts[7] | parts[8] | parts[9]) << 2048
+    value |= (int.from_bytes(stream[768:896], "little") & small_number_mask(key)) << 2560
     return value
+
+
+SMALL = (1 << 1024) - 1
+BIT = re.compile(r"^(.*)\[(\d+)\]$")
+bus_masks = {}
+
+
+def small_number_mask(key):
+    """Patterns in which a bus bit may be 1. In half of them, chosen anew for each bus, bit i is
+    free only where the bus has more than i bits in use, which halves from bit to bit, so that the
+    bus holds 0 to 3 most often. In the other half every bit is free, so that the data beside a
+    small address still varies."""
+    bit = BIT.match(key)
+    if not bit:
+        return SMALL
+    base, index = bit.group(1), int(bit.group(2))
+    if base not in bus_masks:
+        stream = hashlib.shake_256(("bus " + base).encode()).digest(128 * 17)
+        words = [int.from_bytes(stream[128 * i:128 * (i + 1)], "little") for i in range(17)]
+        free = SMALL ^ words[16]
+        masks = [SMALL]
+        for i in range(16):
+            masks.append(masks[-1] & words[i])
+        bus_masks[base] = [mask | free for mask in masks] + [free]
+    masks = bus_masks[base]
+    return masks[min(index, 16)]
 
 
 def plain(name):
@@ -429,6 +459,7 @@ class Design:
                     raise PatchError(f"{netlist.label}: registers {self.registers[key]} and {name} share the name {key}")
                 self.registers[key] = name
         self.signature = {}
+        self.supports = {}
         self.order = []
         self.simulate()
 
@@ -532,6 +563,37 @@ class Design:
                 reached.update(pins[pin] for pin in cell.outputs if pin in pins)
         return reached
 
+    def support(self, net):
+        """Keys of the registers, ports and macro outputs that a net's cone reads."""
+        if net in self.supports:
+            return self.supports[net]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.supports:
+                stack.pop()
+                continue
+            driver = self.drivers.get(current)
+            if driver is None:
+                self.supports[current] = frozenset()
+            elif driver[0] == "PORT":
+                self.supports[current] = frozenset(["port " + driver[1]])
+            elif self.kinds[driver[0]] != "logic":
+                name = driver[0]
+                key = "register " + register_key(name) if self.kinds[name] == "flop" else plain(name)
+                self.supports[current] = frozenset([key])
+            else:
+                master, pins = self.netlist.insts[driver[0]]
+                cell = self.library.cell(master)
+                inputs = [pins[pin] for pin in pins if cell.direction(pin) == "input"]
+                missing = [input_net for input_net in inputs if input_net not in self.supports]
+                if missing:
+                    stack.extend(missing)
+                    continue
+                self.supports[current] = frozenset().union(*(self.supports[n] for n in inputs))
+            stack.pop()
+        return self.supports[net]
+
     def pin_signature(self, name, pin):
         net = self.netlist.insts[name][1].get(pin)
         return None if net is None else self.signature.get(net)
@@ -601,14 +663,17 @@ def endpoints(design, name):
 
 def compare(start, new):
     """Registers, clock gates, macro inputs and outputs whose next value differs. A pin whose cone
-    holds a new register differs even where the patterns never told the two apart."""
-    changes = {"changed": [], "new": [], "removed": [], "kept": [], "renamed": [], "clock": [], "notes": []}
+    holds a new register, or a register that the new netlist lacks, differs even where the patterns
+    never told the two apart."""
+    changes = {"changed": [], "new": [], "removed": [], "renamed": [], "clock": [], "notes": []}
     new.reach = new.reached_from(set(new.registers) - set(start.registers))
     start.reach = start.reached_from(set(start.registers) - set(new.registers))
 
     def differs(old_name, name, pin):
         net = new.netlist.insts[name][1].get(pin)
-        return net in new.reach or start.pin_signature(old_name, pin) != new.pin_signature(name, pin)
+        old_net = start.netlist.insts[old_name][1].get(pin)
+        return (net in new.reach or old_net in start.reach
+                or start.pin_signature(old_name, pin) != new.pin_signature(name, pin))
 
     for key, name in sorted(new.registers.items()):
         if key not in start.registers:
@@ -667,7 +732,8 @@ def compare(start, new):
         if old_net is None:
             raise PatchError(f"output {port} missing from the start database")
         new_net = new.netlist.port_net[port]
-        if new_net in new.reach or start.signature.get(old_net) != new.signature.get(new_net):
+        if (new_net in new.reach or old_net in start.reach
+                or start.signature.get(old_net) != new.signature.get(new_net)):
             outputs.append(port)
     changes["outputs"] = outputs
     return changes
@@ -709,6 +775,7 @@ class Patch:
         self.added_nets = []
         self.new_flops = []
         self.reused = 0
+        self.rejected = 0
         self.clock_nets = start.clock_nets()
         self.by_signature = self.index_start()
         self.names_in_use = set(start.netlist.insts)
@@ -778,12 +845,20 @@ class Patch:
         value = self.new.signature.get(net)
         if value is None:
             raise PatchError(f"{net} is undriven in the new netlist")
+        # A start net serves only if it reads the same registers too, since signatures can agree
+        # by chance where a rare case, such as one address of a decoder, tells them apart
         if value not in (0, MASK) and net not in self.new.reach:
-            if value in self.by_signature:
+            match = self.by_signature.get(value)
+            if match is not None and self.start.support(match) == self.new.support(net):
                 self.reused += 1
-                self.built[net] = self.by_signature[value]
+                self.built[net] = match
                 return self.built[net]
+            if match is not None:
+                self.rejected += 1
             source = self.by_signature.get(MASK ^ value)
+            if source is not None and self.start.support(source) != self.new.support(net):
+                self.rejected += 1
+                source = None
             if source is not None:
                 if source not in self.inverted:
                     inverter = self.create_inst(new_name(f"{unit_of(user)}inv_{len(self.inverted)}"), INVERTER)
@@ -886,26 +961,18 @@ class Patch:
 
     def remove_and_sweep(self):
         """Removes the registers that the new netlist lacks, then the cells left without loads. A
-        register that logic outside the change still reads stays: its value cannot reach any
-        compared point, since every register's next state matched, and the new synthesis dropped
-        it for that reason. A removed flop's scan path is handed on to the net at its SI, so that
-        its chain stays whole and no SI is left undriven."""
-        removed = list(self.changes["removed"])
-        while True:
-            gone = {self.start.registers[key] for key in removed}
-            edits = list(self.commands)
-            for key in removed:
-                edits += self.chain_join(self.start.registers[key], gone)
-            edits += [f"remove {name}" for name in sorted(gone)]
-            self.after, self.after_loads, swept = self.sweep(edits)
-            still_read = [key for key in removed if self.still_read(self.start.registers[key])]
-            if not still_read:
-                break
-            self.changes["kept"] += still_read
-            removed = [key for key in removed if key not in still_read]
-        self.changes["removed"] = removed
-        self.swept = swept
-        self.commands = edits + [f"remove {name}" for name in swept]
+        removed flop's scan path is handed on to the net at its SI, so that its chain stays whole
+        and no SI is left undriven."""
+        gone = {self.start.registers[key] for key in self.changes["removed"]}
+        edits = list(self.commands)
+        for name in sorted(gone):
+            edits += self.chain_join(name, gone)
+        edits += [f"remove {name}" for name in sorted(gone)]
+        self.after, self.after_loads, self.swept = self.sweep(edits)
+        still_read = [key for key in self.changes["removed"] if self.still_read(self.start.registers[key])]
+        if still_read:
+            raise PatchError("logic outside the patch still reads the removed registers " + " ".join(still_read))
+        self.commands = edits + [f"remove {name}" for name in self.swept]
 
     def chain_join(self, name, gone):
         pins = self.start.netlist.insts[name][1]
@@ -1032,27 +1099,25 @@ def write_lines(path, lines):
 
 
 def verify(start, new, changes):
-    """A patched database matches the new netlist at every register, clock gate, macro and output.
-    Registers that the new netlist lacks may stay only where unchanged logic reads them."""
+    """A patched database has the new netlist's registers and matches it at every register, clock
+    gate, macro input and output."""
     faults = [f"{key} differs at {','.join(pins)}" for key, pins in changes["changed"]]
     faults += [f"{key} is missing" for key in changes["new"]]
+    faults += [f"{key} is left over" for key in changes["removed"]]
     faults += [f"output {port} differs" for port in changes["outputs"]]
     faults += [f"{key} changes clock" for key, _, _ in changes["clock"]]
-    patch = Patch(start, new, changes)
-    patch.remove_and_sweep()
-    faults += [f"{key} is left without loads" for key in changes["removed"]]
-    faults += [f"{plain(name)} is left without loads" for name in patch.swept]
     for fault in faults[:20]:
         print(f"eco: check FAIL {fault}")
     print(f"eco: check of the patched database: {len(new.registers)} registers compared, "
-          f"{len(changes['kept'])} kept that the new netlist lacks, {'FAIL' if faults else 'PASS'}")
+          f"{'FAIL' if faults else 'PASS'}")
     return 1 if faults else 0
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--netlist", required=True, help="new synthesized netlist")
-    parser.add_argument("--start", required=True, help="connectivity of the start database, as logic.tcl lists it")
+    parser.add_argument("--start", required=True,
+                        help="the start database as logic.tcl lists it, or a netlist of it (.v)")
     parser.add_argument("--liberty", required=True, nargs="+", action="extend")
     parser.add_argument("--out", help="folder for the patch and its reports")
     parser.add_argument("--verify", action="store_true",
@@ -1063,7 +1128,8 @@ def main():
 
     try:
         library = Library(read_liberty(options.liberty))
-        start = Design(read_dump(options.start, library), library)
+        reader = read_verilog if options.start.endswith(".v") else read_dump
+        start = Design(reader(options.start, library), library)
         new = Design(read_verilog(options.netlist, library), library)
         changes = compare(start, new)
         if options.verify:
@@ -1087,7 +1153,6 @@ def main():
                 [f"changed {key} {','.join(pins)}" for key, pins in changes["changed"]]
                 + [f"new {key}" for key in changes["new"]]
                 + [f"removed {key}" for key in changes["removed"]]
-                + [f"kept {key}" for key in changes["kept"]]
                 + [f"renamed {old} {new_}" for old, new_ in changes["renamed"]]
                 + [f"note {note}" for note in changes["notes"]])
     write_lines(f"{options.out}/removed_cells.txt",
@@ -1103,14 +1168,13 @@ def main():
         print(f"eco: new {key}")
     for key in changes["removed"]:
         print(f"eco: removed {key}")
-    for key in changes["kept"]:
-        print(f"eco: kept {key}, which the new netlist lacks but unchanged logic still reads")
     for old, new_ in changes["renamed"]:
         print(f"eco: renamed {old} to {new_}")
     print(f"eco: registers {len(changes['changed'])} changed, {len(changes['new'])} new, "
           f"{len(changes['removed'])} removed; outputs unchanged")
     print(f"eco: cells {len(patch.added_cells)} added, {len(changes['removed']) + len(patch.swept)} removed "
-          f"({len(patch.swept)} swept), {len(patch.added_nets)} nets added, {patch.reused} start nets reused, "
+          f"({len(patch.swept)} swept), {len(patch.added_nets)} nets added, {patch.reused} start nets reused "
+          f"({patch.rejected} matches refused for other registers read), "
           f"{len(touched)} nets touched")
     return 0
 

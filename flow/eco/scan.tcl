@@ -425,32 +425,69 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     dict set old_hops $previous out$chain
 }
 
-# Chain entry and exit: the net at the first element's scan input, and the scan-only loads of the
-# last element's output
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set elements [lindex $chains $chain]
-    set chain_entry($chain) [[scan_input [lindex $elements 0 1]] getNet]
-    set exit_loads($chain) {}
-    set last_net [output_net [lindex $elements end 1]]
-    array set ignored {}
-    foreach iterm [$last_net getITerms] {
+# Whether a net serves scan alone: SI pins, lockup latches and scan_out, through buffers and
+# inverters that serve scan alone
+proc scan_only {net} {
+    foreach term [$net getBTerms] {
+        if {![string match scan_out* [$term getName]]} {
+            return 0
+        }
+    }
+    foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             continue
         }
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|HB|INV)} $master]} {
-            set reached [scan_loads [[$inst findITerm Y] getNet] ignored]
-            if {[llength $reached] == 1 && [lindex $reached 0 0] eq "port"} {
-                lappend exit_loads($chain) $iterm
+        set pin [[$iterm getMTerm] getName]
+        if {([string match SDF* $master] && $pin eq "SI") || ([string match DLL* $master] && $pin eq "D")} {
+            continue
+        }
+        if {[regexp {^(BUF|HB|INV)} $master] && [scan_only [[$inst findITerm Y] getNet]]} {
+            continue
+        }
+        return 0
+    }
+    return 1
+}
+
+# Chain entry and exit
+# A chain enters at the net on its first element's scan input. It leaves through the cells from
+# its last element to scan_out, which repair may share with logic: the exit is the input of the
+# cell nearest the element that serves scan alone, with an even number of inverters before it.
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set elements [lindex $chains $chain]
+    set chain_entry($chain) [[scan_input [lindex $elements 0 1]] getNet]
+    set last_net [output_net [lindex $elements end 1]]
+    set exit_cells {}
+    set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    while {$net ne $last_net} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
             }
         }
+        if {$driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]] || [llength $exit_cells] > 16} {
+            error "chain $chain: no path of buffers from its last element to scan_out"
+        }
+        lappend exit_cells $driver
+        set net [[$driver findITerm A] getNet]
     }
-    foreach term [$last_net getBTerms] {
-        error "chain $chain: [$term getName] sits on a flop's output net"
+    set exit_load($chain) ""
+    set inverters 0
+    for {set i [expr {[llength $exit_cells] - 1}]} {$i >= 0} {incr i -1} {
+        set cell [lindex $exit_cells $i]
+        if {$inverters % 2 == 0 && [scan_only [[$cell findITerm Y] getNet]]} {
+            set exit_load($chain) [$cell findITerm A]
+            break
+        }
+        if {[string match INV* [[$cell getMaster] getName]]} {
+            incr inverters
+        }
     }
-    if {[llength $exit_loads($chain)] != 1} {
-        error "chain $chain: [llength $exit_loads($chain)] paths from the last flop to scan_out"
+    if {$exit_load($chain) eq ""} {
+        error "chain $chain: no cell on the way to scan_out serves scan alone"
     }
 }
 
@@ -531,7 +568,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     # Exit to scan_out
     set last_chain [lsearch -exact [lmap elements $chains {lindex $elements end 1}] $previous]
     if {$last_chain != $chain} {
-        set load [lindex $exit_loads($chain) 0]
+        set load $exit_load($chain)
         $load disconnect
         $load connect [hop_source $previous]
         incr rewired
@@ -539,7 +576,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # Cells of the old hops left without loads
-set removed_cells 0
+set removed_cells {}
 set again 1
 while {$again} {
     set again 0
@@ -557,11 +594,16 @@ while {$again} {
         if {$net ne "NULL"} {
             odb::dbNet_destroy $net
         }
-        incr removed_cells
+        lappend removed_cells [plain $name]
         set again 1
     }
 }
-puts "eco: $rewired hops rewired, $lockups lockup latches ([llength $new_latches] new), $removed_cells scan path cells removed"
+set removed_file [open $build/eco/removed_cells_scan.txt w]
+foreach name $removed_cells {
+    puts $removed_file $name
+}
+close $removed_file
+puts "eco: $rewired hops rewired, $lockups lockup latches ([llength $new_latches] new), [llength $removed_cells] scan path cells removed"
 
 # New latches into free sites, every other cell locked
 if {[llength $new_latches] > 0} {
@@ -573,7 +615,7 @@ if {[llength $new_latches] > 0} {
     set held {}
     foreach inst [$block getInsts] {
         if {[$inst isPlaced] && [lsearch -exact $new_latches $inst] < 0} {
-            lappend held [list $inst [$inst getPlacementStatus]]
+            lappend held [list $inst [$inst getPlacementStatus] [$inst getLocation] [$inst getOrient]]
             $inst setPlacementStatus LOCKED
         }
     }
@@ -582,8 +624,11 @@ if {[llength $new_latches] > 0} {
     }
     detailed_placement
     foreach entry $held {
-        lassign $entry inst status
+        lassign $entry inst status location orient
         $inst setPlacementStatus $status
+        if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+            error "[$inst getName] moved while the lockup latches were placed"
+        }
     }
     filler_placement $fillers
 }
@@ -608,21 +653,48 @@ close $handoff
 set longest 0.0
 set wire 0.0
 set over 0
+set new_over 0
 foreach names $new_chains {
     for {set i 1} {$i < [llength $names]} {incr i} {
         set length [distance [center [lindex $names [expr {$i - 1}]]] [center [lindex $names $i]]]
         set longest [expr {max($longest, $length)}]
         set wire [expr {$wire + $length}]
         if {$length > $hop_limit} {
+            set from [lindex $names [expr {$i - 1}]]
+            set kept [expr {[dict exists $old_hops $from] && [dict get $old_hops $from] eq [lindex $names $i]}]
+            if {!$kept} {
+                incr new_over
+            }
             incr over
-            puts [format "eco: hop of %.1f um from %s to %s" $length [plain [lindex $names [expr {$i - 1}]]] [plain [lindex $names $i]]]
+            puts [format "eco: hop of %.1f um from %s to %s%s" $length [plain $from] [plain [lindex $names $i]] \
+                [expr {$kept ? ", as in the start" : ""}]]
         }
     }
 }
 puts "eco: chain lengths [lmap names $new_chains {llength $names}]"
-puts [format "eco: %d hops over %.0f um, longest %.1f um, %.0f um from flop to flop" $over $hop_limit $longest $wire]
+puts [format "eco: %d hops over %.0f um (%d new), longest %.1f um, %.0f um from flop to flop" \
+    $over $hop_limit $new_over $longest $wire]
+if {$new_over > 0} {
+    error "$new_over new hops over $hop_limit um"
+}
 
 global_connect
 check_placement
-save_stage eco/3_scan
+
+# Logic check
+# Rewiring touches only scan pins, but a buffer at a chain's end can be shared with logic, so the
+# stage's netlist is simulated against the new netlist once more before it is saved.
 write_verilog -remove_cells $fillers $build/eco/3_scan.v
+set libraries {}
+foreach vt {LVT RVT SLVT} {
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+        lappend libraries [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*]] 0]
+    }
+}
+foreach macro $sram_masters {
+    lappend libraries $platform/lib/NLDM/$macro.lib
+}
+exec python3 flow/eco/patch.py --verify --netlist $::env(ECO_NETLIST) --start $build/eco/3_scan.v \
+    --liberty {*}$libraries >@ stdout 2>@ stderr
+
+save_stage eco/3_scan
