@@ -3,9 +3,11 @@
 # The patch is found by query, not by names: gate and net names differ between any two syntheses.
 # patch.py simulates the start database and the new netlist with random words keyed by register,
 # port and macro pin names, finds the registers whose next state differs, copies their new cones
-# down to nets that the database already carries, and sweeps what is left without loads. The
-# new cells are unplaced here. New flops are scan flops with SE on scan_en and SI on their own QN
-# until stage 3 stitches them, and a removed flop leaves its successor's SI on its old output net.
+# down to nets that the database already carries, removes the registers that the new netlist
+# lacks and sweeps what is left without loads. The new cells are unplaced here. New flops are scan
+# flops with SE on scan_en and SI on their own QN until stage 3 stitches them. A removed flop's
+# successor in its chain takes the removed flop's SI net at once, since an undriven SI stops the
+# equivalence check.
 source flow/common.tcl
 read_db $::env(ECO_START_ODB)
 read_libraries

@@ -1,12 +1,13 @@
 # ECO stage 3: the new flops stitched into the scan chains, the chains balanced again
 #
-# The 16 chains are cut from one path through the block, so the end of a chain and the start of
-# the next are neighbours. Each new flop goes into that path between two flops of its own clock,
-# where it lengthens the path least, so that no lockup latch is added or lost. The path is then
-# cut into 16 chains again, with each cut as near its old place as the lengths allow. Only hops
-# that differ from the placed chains are rewired, directly from QN to SI, and the buffers and
-# latches of the old hops go with them. Stage 1 already took the removed flops out of their
-# chains.
+# The 16 chains were cut from one path through the block, so the end of a chain and the start of
+# the next are neighbours. Each new flop goes between two flops of its own clock in a chain, where
+# it lengthens the chain least, so that no lockup latch is added or lost. To keep the chains within
+# one flop of each other, flops then pass across the boundaries between chains: a boundary whose
+# two ends are near moves as a whole, and elsewhere single flops pass to the best place in the next
+# chain. Only hops that differ from the placed chains are rewired, each from where the element's
+# old hop ended, and cells of the old hops left without loads go. Stage 1 already took the removed
+# flops out of their chains.
 source flow/common.tcl
 open_stage eco/2_place
 
