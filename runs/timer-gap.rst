@@ -24,9 +24,9 @@ to 40% a gate. From ``b_second_s1[2]`` to ``second_low_s2[26]`` it reads
 15.2 ps in bist and 72.6 ps in func, and sign-off reads 69.4 ps at that
 endpoint in both modes. With the model on, 1,372 endpoints in the covariance
 unit and the lanes read up to 75 ps worse in bist than in func. With it off,
-none do, and bist reads as func in every session below. Holding only the clock-gate enables at
-1 in func leaves the model off, and holding five ``micro_q`` D pins at 0
-turns it on.
+none do, and bist reads as func in every session below. Holding only the
+clock-gate enables at 1 in func leaves the model off, and holding five
+``micro_q`` D pins at 0 turns it on.
 
 =========================================  ======  ======  ===============
 Setup at SS (ps)                           func    bist    bist, model off
