@@ -216,6 +216,7 @@ foreach inst $start_cells {
         lappend start_flops $inst
     }
 }
+array set touched {}
 foreach flop $new_flops {
     set clock_pin [$flop findITerm CLK]
     set wanted [clock_source [$clock_pin getNet]]
@@ -240,18 +241,24 @@ foreach flop $new_flops {
     if {$best_clock eq {} || $best_enable eq {}} {
         error "[$flop getName]: no start flop to take the clock or scan enable from"
     }
+    set touched([[$clock_pin getNet] getName]) 1
+    set touched([[lindex $best_clock 1] getName]) 1
     $clock_pin disconnect
     $clock_pin connect [lindex $best_clock 1]
     if {[clock_source [lindex $best_enable 1]] ne {port scan_en}} {
         error "[$flop getName]: [[lindex $best_enable 1] getName] is not a branch of scan_en"
     }
     set enable_pin [$flop findITerm SE]
+    set touched([[$enable_pin getNet] getName]) 1
+    set touched([[lindex $best_enable 1] getName]) 1
     $enable_pin disconnect
     $enable_pin connect [lindex $best_enable 1]
     puts [format "eco: %s clocked by %s beside %s (%.1f um), SE on %s" [string map {\\ ""} [$flop getName]] \
         [[lindex $best_clock 1] getName] [string map {\\ ""} [lindex $best_clock 2]] \
         [expr {[lindex $best_clock 0] / double($micron)}] [[lindex $best_enable 1] getName]]
 }
+
+puts "eco: [array size touched] clock and scan enable nets touched"
 
 # Fill, supplies and checks
 filler_placement $fillers

@@ -511,6 +511,7 @@ proc hop_source {from} {
     return [output_net $from]
 }
 
+array set touched {}
 set rows {}
 set lockups 0
 set rewired 0
@@ -551,8 +552,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
                 continue
             }
             set pin [scan_input $to]
+            if {[$pin getNet] ne "NULL"} {
+                set touched([[$pin getNet] getName]) 1
+            }
             $pin disconnect
             $pin connect [hop_source $from]
+            set touched([[$pin getNet] getName]) 1
             incr rewired
         }
         if {$latch ne ""} {
@@ -570,8 +575,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set last_chain [lsearch -exact [lmap elements $chains {lindex $elements end 1}] $previous]
     if {$last_chain != $chain} {
         set load $exit_load($chain)
+        set touched([[$load getNet] getName]) 1
         $load disconnect
         $load connect [hop_source $previous]
+        set touched([[$load getNet] getName]) 1
         incr rewired
     }
 }
@@ -591,6 +598,11 @@ while {$again} {
         if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
             continue
         }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+                set touched([[$iterm getNet] getName]) 1
+            }
+        }
         odb::dbInst_destroy $inst
         if {$net ne "NULL"} {
             odb::dbNet_destroy $net
@@ -604,7 +616,8 @@ foreach name $removed_cells {
     puts $removed_file $name
 }
 close $removed_file
-puts "eco: $rewired hops rewired, $lockups lockup latches ([llength $new_latches] new), [llength $removed_cells] scan path cells removed"
+puts "eco: $rewired hops rewired, $lockups lockup latches ([llength $new_latches] new),\
+    [llength $removed_cells] scan path cells removed, [array size touched] nets touched"
 
 # New latches into free sites, every other cell locked
 if {[llength $new_latches] > 0} {
