@@ -502,14 +502,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 proc hop_source {from} {
-    global tail
+    global tail from_tail
     if {[info exists tail($from)]} {
         set net $tail($from)
         unset tail($from)
+        incr from_tail
         return $net
     }
     return [output_net $from]
 }
+set from_tail 0
 
 array set touched {}
 set rows {}
@@ -616,8 +618,9 @@ foreach name $removed_cells {
     puts $removed_file $name
 }
 close $removed_file
-puts "eco: $rewired hops rewired, $lockups lockup latches ([llength $new_latches] new),\
-    [llength $removed_cells] scan path cells removed, [array size touched] nets touched"
+puts "eco: $rewired hops rewired ($from_tail after the buffers of an old hop, [expr {$rewired - $from_tail}] from QN),\
+    $lockups lockup latches ([llength $new_latches] new), [llength $removed_cells] scan path cells removed,\
+    [array size touched] nets touched"
 
 # New latches into free sites, every other cell locked
 if {[llength $new_latches] > 0} {
