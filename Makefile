@@ -74,6 +74,7 @@ $(START_ODB) $(START_DEF) $(START_CHAINS): release-1.0 ;
 endif
 
 include flow/eco.mk
+include tools/eco_equiv.mk
 
 # Synthesis
 $(BUILD)/synth/inputs.sha: FORCE

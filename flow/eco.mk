@@ -29,19 +29,22 @@ $(ECO)/1_logic.odb: $(ECO)/1_logic.sha
 
 define eco_stage
 $(ECO)/$(2).sha: $(ECO)/$(1).odb FORCE
-	$$(call stamp,$(ECO)/$(1).odb flow/common.tcl $(ECO_SCRIPTS)/$(3).tcl $(wildcard $(ECO_SCRIPTS)/$(3)_*.py) $(SDC_FILES),$(PLATFORM_DIR) SLVT=$(SYNTH_SLVT))
+	$$(call stamp,$(ECO)/$(1).odb flow/common.tcl $(ECO_SCRIPTS)/$(3).tcl $(wildcard $(ECO_SCRIPTS)/$(3)_*.py) $(4) $(SDC_FILES),$(PLATFORM_DIR) SLVT=$(SYNTH_SLVT))
 
 $(ECO)/$(2).odb: $(ECO)/$(2).sha
 	$$(LAYOUT) $(ECO_SCRIPTS)/$(3).tcl > $(ECO)/$(2).log 2>&1 || { tail -20 $(ECO)/$(2).log; exit 1; }
 	@grep '^eco:' $(ECO)/$(2).log || true
 endef
 $(eval $(call eco_stage,1_logic,2_place,place))
-$(eval $(call eco_stage,2_place,3_scan,scan))
-$(eval $(call eco_stage,3_scan,4_repair,repair))
+$(eval $(call eco_stage,2_place,3_scan,scan,$(ECO_SCRIPTS)/patch.py))
+$(eval $(call eco_stage,3_scan,4_repair,repair,$(ECO_SCRIPTS)/route_compare.py))
 $(eval $(call eco_stage,4_repair,5_route,route))
-$(eval $(call eco_stage,5_route,rlm_routed,finish))
+$(eval $(call eco_stage,5_route,rlm_routed,finish,$(ECO_SCRIPTS)/route_compare.py))
 
-$(ECO)/rlm_routed.def $(ECO)/rlm_routed.v $(ECO)/scan_chains.txt: $(ECO)/rlm_routed.odb ;
+$(ECO)/rlm_routed.def $(ECO)/rlm_routed.v: $(ECO)/rlm_routed.odb ;
+
+# The chain order is written by the scan stage; later stages keep it.
+$(ECO)/scan_chains.txt: $(ECO)/3_scan.odb ;
 
 $(ECO)/gds.sha: $(ECO)/rlm_routed.odb FORCE
 	$(call stamp,$(ECO)/rlm_routed.def flow/gds.py,$(PLATFORM_DIR))

@@ -6,7 +6,8 @@
 # one flop of each other, flops then pass across the boundaries between chains: a boundary whose
 # two ends are near moves as a whole, and elsewhere single flops pass to the best place in the next
 # chain. Only hops that differ from the placed chains are rewired, each from where the element's
-# old hop ended, and cells of the old hops left without loads go. Stage 1 already took the removed
+# old hop ended, and cells of the old hops that the rewiring leaves without loads go (cells that
+# drove nothing in the start layout stay). Stage 1 already took the removed
 # flops out of their chains.
 source flow/common.tcl
 open_stage eco/2_place
@@ -18,6 +19,20 @@ set hop_limit 30.0
 set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
+
+# Buffers and inverters that drive nothing in the start layout stay as they are: they are start
+# cells that the change does not touch, and the frozen placement counts a removed one.
+array set dead_at_start {}
+foreach inst [$block getInsts] {
+    set output [$inst findITerm Y]
+    if {$output eq "NULL"} {
+        continue
+    }
+    set net [$output getNet]
+    if {$net eq "NULL" || ([llength [$net getITerms]] <= 1 && [llength [$net getBTerms]] == 0)} {
+        set dead_at_start([$inst getName]) 1
+    }
+}
 
 proc center {name} {
     set box [[[ord::get_db_block] findInst $name] getBBox]
@@ -592,7 +607,7 @@ while {$again} {
     set again 0
     foreach name [concat [array names path_cells] [array names latches]] {
         set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
+        if {$inst eq "NULL" || [info exists dead_at_start($name)]} {
             continue
         }
         set output [$inst findITerm [expr {[string match DLL* [[$inst getMaster] getName]] ? "Q" : "Y"}]]
