@@ -153,6 +153,11 @@ dict for {inst place} $start_cells {
     }
 }
 
+# Hold is repaired to 10 ps, not to the 8 ps that flat timing of the chip may take from it,
+# because sign-off read a new scan hop 0.2 ps below the flow's timer. The start layout reads
+# 10.3 ps at worst, so only paths of the ECO are padded. Endpoints that meet the margin get no
+# further padding, which would have buffered about 1,300 of them and rerouted 1,100 nets.
+set hold_margin 10
 set cells_before [llength [$block getInsts]]
 set kept {-skip_cell_moves -skip_placing_again -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_remap}
 set db [ord::get_db]
@@ -160,7 +165,7 @@ global_route -start_incremental
 for {set round 1} {$round <= 3} {incr round} {
     repair_design
     repair_timing -setup -setup_margin 0 -skip_last_gasp {*}$kept
-    repair_timing -hold -hold_margin 8 -setup_margin 0 -hold_missed_only {*}$kept
+    repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -hold_missed_only {*}$kept
     set restored 0
     dict for {inst place} $start_cells {
         lassign $place master x y orient

@@ -27,7 +27,7 @@ set_wire_rc -clock -layer M5
 
 # Nets to route again
 # A net loses its wires where its connections differ from the start layout or one of its cells
-# is new, resized or moved. The repair stage's own nets have lost theirs already.
+# is new, resized or moved. Most of them lost their wires in the repair stage already.
 set changed_file $build/eco/5_route_nets.txt
 exec python3 flow/eco/route_compare.py --start $::env(ECO_START_DEF) --layout $build/eco/4_repair.def \
     --changed-nets $changed_file >@ stdout
@@ -104,14 +104,16 @@ set start_markers [read_markers [file dirname $::env(ECO_START_ODB)]/drc.rpt]
 route_clean
 
 # Timing on extracted wires
-# Setup at SS and hold at FF are judged on the extracted routes. Where either misses, buffers
-# are added with every cell locked and kept from resizing, and their nets routed, up to twice.
+# Setup at SS and hold at FF are judged on the extracted routes, hold against the repair stage's
+# margin of 10 ps. Where either misses, buffers are added with every cell locked and kept from
+# resizing, and their nets routed, up to twice.
+set hold_margin 10
 set kept {-skip_cell_moves -skip_placing_again -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_remap}
 for {set round 1} {1} {incr round} {
     extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
     lassign [worst_slacks] setup hold
     puts [format "eco: extracted after route %d: setup at SS %.1f ps, hold at FF %.1f ps" $round $setup $hold]
-    if {($setup >= 0 && $hold >= 8) || $round == 3} {
+    if {($setup >= 0 && $hold >= $hold_margin) || $round == 3} {
         break
     }
     set statuses [dict create]
@@ -123,7 +125,7 @@ for {set round 1} {1} {incr round} {
     set cells_before [llength [$block getInsts]]
     global_route -start_incremental
     repair_timing -setup -setup_margin 0 -skip_last_gasp {*}$kept
-    repair_timing -hold -hold_margin 8 -setup_margin 0 -hold_missed_only {*}$kept
+    repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -hold_missed_only {*}$kept
     detailed_placement
     global_route -end_incremental
     dict for {inst status} $statuses {

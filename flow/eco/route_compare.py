@@ -133,10 +133,11 @@ def main():
                 or any(instance in touched_cells for instance, _ in pins):
             changed.append(name)
 
-    # Wires that differ from the start's, on nets of both layouts and on new nets
+    # Wires that differ from the start's: on nets of both layouts, on new nets and on removed ones
     rerouted = [name for name, (_, segments) in nets.items()
                 if name in start_nets and segments != start_nets[name][1]]
     new_wired = [name for name, (_, segments) in nets.items() if name not in start_nets and segments]
+    gone = [name for name, (_, segments) in start_nets.items() if name not in nets and segments]
 
     figures = {
         "cells_added": len(added),
@@ -145,9 +146,10 @@ def main():
         "cells_moved": len(moved),
         "nets_total": len(nets),
         "nets_changed": len(changed),
-        "nets_rerouted": len(rerouted) + len(new_wired),
+        "nets_rerouted": len(rerouted) + len(new_wired) + len(gone),
         "nets_rerouted_kept": len(rerouted),
         "nets_rerouted_new": len(new_wired),
+        "nets_rerouted_removed": len(gone),
     }
     figures["nets_rerouted_pct"] = round(100.0 * figures["nets_rerouted"] / len(nets), 2)
     text = "".join(f"{key} {value}\n" for key, value in figures.items())
