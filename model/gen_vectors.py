@@ -1300,12 +1300,6 @@ def bist(data):
         p.symbol(index, sizes[index], 20 + index)
     p.drain()
 
-    # a lost covariance symbol sets carrier 2's framing bit, which the BIST run below clears
-    p.send_est(2, p.next_number(), 12, offset=60)
-    p.symbol(0, sizes[0], 21)
-    p.drain()
-    p.status(framing={2}, overflow=())
-
     # R3: BIST started in the middle of an estimate symbol
     p.phase("R3: BIST started in the middle of an estimate symbol")
     p.tap_ir(IR_BIST_START)
@@ -2030,6 +2024,16 @@ def status(data):
         p.apply()
         p.status(framing=(), overflow=())
     p.either_seen()
+
+    p.phase("a BIST run clears every sticky bit, as rst_n does")
+    all_bits(p)
+    p.hold_indications(False)
+    p.wait_indications()
+    p.status(framing={0, 1, 2}, overflow={0, 1, 2})
+    p.cut_streams(blocked=True)
+    p.bist_start()
+    p.bist_wait_done()
+    p.status(framing=(), overflow=(), blocked=True)
     p.end()
     return p
 
