@@ -692,8 +692,9 @@ of each carrier. Three sweeps move an event one clk cycle at a time across
 another: carrier 0's overflow and carrier 0's pairing drop across an apply
 that clears carriers 1 and 2, and a pairing drop across the length fault of
 the pair in progress, on one, two and three carriers. STATUS is then read
-back to back while ``rst_n`` clears the bits, and ``ring_rst_n`` is asserted
-while bits cross and in each ring_clk cycle of an apply. The STATUS reads of
+back to back while ``rst_n`` clears the bits, ``ring_rst_n`` is asserted
+while bits cross and in each ring_clk cycle of an apply, and a BIST run
+clears all six bits at the end. The STATUS reads of
 the other programs check the carrier bits against the model as well, and
 every read of every program must show bit 0 as the OR of bits [7:5] and bit
 1 as the OR of bits [10:8].
@@ -731,7 +732,7 @@ carrier bits not cleared by an apply, or not    fails, 50 errors each (the bench
 by ``rst_n``
 overflow bit of carrier 0 stuck at 0 in STATUS  fails, 50 errors, where the bench stops
 IDCODE version 0                                fails, 2 errors (and the bist program, 5)
-carrier bits kept through a BIST run            the bist program fails, 1 error
+carrier bits kept through a BIST run            fails, 1 error
 the apply wins over an event in its cycle       passes, as above
 the pairing event one cycle earlier             passes, since the ports cannot tell
 ==============================================  ========================================================
