@@ -106,7 +106,7 @@ puts "eco: before repair [worst_slacks]"
 
 # Repair
 # A start cell may take another size but never moves. The repair shifts a cell that it resizes
-# where the larger one fits, so every resized start cell is put back in its place. The new size
+# where the larger one fits, so every start cell is put back in its place after it. A new size
 # stays only where it fits there, in the row's free sites to its right, so no other start cell
 # has to make room. Otherwise the cell takes its old size back and is kept from resizing, and the
 # repair runs again, up to three times. Steps that move, remove or remap cells are left out.
@@ -166,15 +166,17 @@ for {set round 1} {$round <= 3} {incr round} {
     repair_design
     repair_timing -setup -setup_margin 0 -skip_last_gasp {*}$kept
     repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -hold_missed_only {*}$kept
-    set restored 0
     dict for {inst place} $start_cells {
         lassign $place master x y orient
-        if {[[$inst getMaster] getName] eq $master} {
-            continue
+        if {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} {
+            $inst setOrient $orient
+            $inst setLocation $x $y
         }
-        $inst setOrient $orient
-        $inst setLocation $x $y
-        if {![fits $inst]} {
+    }
+    set restored 0
+    dict for {inst place} $start_cells {
+        set master [lindex $place 0]
+        if {[[$inst getMaster] getName] ne $master && ![fits $inst]} {
             $inst swapMaster [$db findMaster $master]
             $inst setDoNotTouch 1
             incr restored
