@@ -372,4 +372,17 @@ module rlm_regfile
     end
   end
 
+  // Framing and overflow equal the OR of their carrier bits in every clk cycle once a reset has
+  // been sampled (from a random power-up state they are unrelated until then).
+  logic or_rule_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      or_rule_armed <= 1'b1;
+    end
+  end
+
+  framing_is_or: assert property (@(posedge clk) or_rule_armed && rst_n |-> framing_sticky == |framing_carrier_sticky);
+  overflow_is_or: assert property (@(posedge clk) or_rule_armed && rst_n |-> overflow_sticky == |overflow_carrier_sticky);
+
 endmodule

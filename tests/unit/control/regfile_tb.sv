@@ -225,6 +225,35 @@ module regfile_tb;
     expect_read(STATUS, 16'h0004, "apply clears framing and overflow");
     tables_blocked = 1'b0;
 
+    // An event in the apply's cycle wins, bit by bit: all three framing bits and overflow of
+    // carrier 1 set, then carrier 1's framing event and carrier 2's overflow event in the cycle
+    // that the apply clears in
+    @(posedge clk);
+    #0.05 ev_framing_carrier = 3'b111;
+    ev_overflow_carrier = 3'b010;
+    @(posedge clk);
+    #0.05 ev_framing_carrier = 3'b000;
+    ev_overflow_carrier = 3'b000;
+    ring_idle(3);
+    expect_read(STATUS, 16'h02E3, "three framing bits and overflow of carrier 1");
+    ring_write(APPLY, 16'h0001);
+    do begin
+      @(posedge clk);
+      #0.05;
+    end while (!cfg_apply);
+    ev_framing_carrier = 3'b010;
+    ev_overflow_carrier = 3'b100;
+    @(posedge clk);
+    #0.05 ev_framing_carrier = 3'b000;
+    ev_overflow_carrier = 3'b000;
+    check(dut.framing_carrier_sticky == 3'b010 && dut.overflow_carrier_sticky == 3'b100,
+          "events in the apply's cycle kept, the other bits cleared");
+    wait_idle();
+    expect_read(STATUS, 16'h0443, "framing of carrier 1 and overflow of carrier 2 kept through the apply");
+    ring_write(APPLY, 16'h0001);
+    wait_idle();
+    expect_read(STATUS, 16'h0000, "the next apply clears them");
+
     // Table write and read back on both tables
     start_before = start_count;
     table_access(1'b1, 1'b0, 8'h12, 32'h1357_9BDF);

@@ -11,7 +11,7 @@ status=0
 
 for test in $tests; do
   mkdir -p "$build/$test"
-  if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  if ! verilator --binary --timing --assert -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
       --top-module "$test" -Mdir "$build/$test" -o "$test" \
       "$rtl/rlm_pkg.sv" "$rtl/rlm_sync.sv" "$rtl/rlm_reset_sync.sv" \
       "$rtl/rlm_clock_gate.sv" "$rtl/rlm_mbist_collar.sv" "$rtl"/rlm_sram_256x*.sv \
