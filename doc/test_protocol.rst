@@ -233,26 +233,42 @@ Scan
 Chains
 ------
 
-The 16 chains hold 15,211 flops. Chains 0 to 10 have 951 flops and chains 11
-to 15 have 950, because the first chains take the extra flop where the count
-does not divide by 16. The chain order file below gives the exact split.
+The chains differ between the releases:
+
+=======  ======  ==================================  ========  =========  =======
+Release  Flops   Chain lengths                       ring_clk  Lockup     Load
+                                                     flops     latches    cycles
+=======  ======  ==================================  ========  =========  =======
+1.0      15,213  chains 0 to 12: 951, 13 to 15: 950  645       2          951
+1.1      15,233  chain 6: 953, every other: 952      657       2          953
+=======  ======  ==================================  ========  =========  =======
+
+Release 1.1 adds 27 flops to the chains and takes 7 out (Release 1.1: the ECO
+on the 1.0 block). Its ECO stitches each new flop next to a near flop of its
+own clock and moves the boundaries between chains so that they stay within
+one flop of each other; flops elsewhere keep their order. The chain order
+file of each release gives the exact split, and only that file describes the
+release's chains.
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]`` through a port buffer at
 each end. The chains are stitched in placement order, so each one mixes
 units.
 
-Most chains are all clk. The 645 ring_clk flops lie together in the
+Most chains are all clk. The ring_clk flops lie together in the
 south-west and are spliced into the clk path at one place, so the path
 changes clock at most twice, and the chain order file shows where. A lockup
 latch (DLLx1, named ``scan_lockup_<chain>_<position>`` after the flop that
-follows it) sits at each change. It is clocked by the launching flop's clock
+follows it in release 1.0; the 1.1 ECO keeps both latches and their names,
+though their positions moved) sits at each change. It is clocked by the launching flop's clock
 and is transparent while that clock is low, so it holds the bit through the
 high phase and hands it on half a period late, which covers the skew between
 the two clock trees. The latch adds no shift cycle, so a chain's length in
 shift cycles is its number of flops.
 
-The flow writes the chain order to ``scan_chains.txt`` in the placement build
-folder (``make stitch``). It has one row per flop under the header line
-``# chain position instance clock lockup parity``.
+The chain order file is ``rlm_scan_chains.txt`` among the hand-off views
+(``make handoff``). The flow writes it as ``scan_chains.txt``: release 1.0's
+in the placement build folder of its stitch stage, release 1.1's in the ECO
+build folder by the ECO's scan stage. It has one row per flop under the
+header line ``# chain position instance clock lockup parity``.
 
 ==========  ==========================================================
 Column      Meaning
@@ -268,17 +284,18 @@ parity      1 when the flop's QN output carries the inverse of the bit
             that was applied at ``scan_in``
 ==========  ==========================================================
 
-A row such as ``3 346 u_regfile.cfg[116]$_SDFFE_PP1P_ clk yes 1`` says that
-position 346 of chain 3 is a clk flop whose output passes a lockup latch
-into ring_clk flops from position 347 on.
+A row such as ``6 667 u_regfile.tbl_rdata_reg[5]$_SDFFE_PP0P_ ring_clk yes 0``
+(release 1.1) says that position 667 of chain 6 is a ring_clk flop whose
+output passes a lockup latch into clk flops from position 668 on.
 
 ASAP7's scan flops (SDFHx1 to SDFHx3) have only a QN output, and the chain
 runs from QN to the next flop's SI. Every flop therefore inverts the bit once
 on its way to the next, while the port buffers and lockup latches do not. A
 bit b applied at ``scan_in`` ends in position p with QN = b XOR parity, and
 parity is (p + 1) mod 2. The parity of a chain's last flop says whether
-``scan_out`` shows the bits inverted. It is 1 for the 951-flop chains and 0
-for the 950-flop chains. The shift simulation checks this. It
+``scan_out`` shows the bits inverted. It is 1 for a chain with an odd number
+of flops (1.0's 951-flop chains, 1.1's chain 6) and 0 for one with an even
+number. The shift simulation checks this. It
 expects ``scan_out`` after shift cycle k of an n-flop chain to show the bit
 applied before cycle k - n + 1, XOR the last flop's parity. On unload, a
 flop at position p whose QN holds q after capture reaches ``scan_out`` as q
@@ -337,11 +354,11 @@ Time         clk and ring_clk      ``scan_in``                 ``scan_out``
                                                                at the latest
 ===========  ====================  ==========================  ======================
 
-A load of 951 shift cycles fills every chain. The bit applied before the
-first cycle ends in the last position, and the bit strobed before the first
-cycle comes from the last position. On the 950-flop chains the first bit of a
-load is a pad that falls out at the far end, and the 951st strobe is not part
-of the response. Unload and the next load overlap in the usual way.
+A load of as many shift cycles as the longest chain has flops (951 in 1.0,
+953 in 1.1) fills every chain. The bit applied before the first cycle ends in
+the last position, and the bit strobed before the first cycle comes from the
+last position. On a shorter chain the first bits of a load are pads that fall
+out at the far end, and the last strobes are not part of its response. Unload and the next load overlap in the usual way.
 
 ``rst_n`` and ``ring_rst_n`` do not disturb the shift, because every scan
 flop has a synchronous reset or none and ``scan_en`` selects SI. The clock
