@@ -156,7 +156,7 @@ dict for {inst place} $start_cells {
 # Hold is repaired to 10 ps, not to the 8 ps that flat timing of the chip may take from it,
 # because sign-off read a new scan hop 0.2 ps below the flow's timer. The start layout reads
 # 10.3 ps at worst, so only paths of the ECO are padded. Endpoints that meet the margin get no
-# further padding, which would have buffered about 1,300 of them and rerouted 1,100 nets.
+# further padding, which had put 875 buffers on about 1,300 of them and rerouted 1,100 nets.
 set hold_margin 10
 set cells_before [llength [$block getInsts]]
 set kept {-skip_cell_moves -skip_placing_again -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_remap}
