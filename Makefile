@@ -354,6 +354,7 @@ eco-route-check: $(FINAL_DEF)
 	python3 flow/check_route.py --route $(ECO) --pending signoff/pending
 
 eco-frozen: $(FINAL_GDS)
+	python3 flow/eco/frozen_except.py --eco $(ECO) --config signoff/rlm.toml --check
 	signoff run signoff/rlm.toml --only frozen -j $(NUM_THREADS) --out $(BUILD)/signoff_frozen
 
 # The grid is the 1.0 floorplan's, so the committed bump feed points must follow its straps
