@@ -292,10 +292,14 @@ itself, and R20 onwards are the faults found.
        order is the file of the ECO's scan stage, which ``make handoff``
        delivers as ``rlm_scan_chains.txt``.
      - serious
-     - Open. The Scan section must give the 1.1 figures, or defer to the
-       chain order file and say which stage writes it.
-     - Open. ``make own-scan`` and ``make own-chains`` check the ECO's
-       chain order file against the netlist and layout, not the protocol.
+     - Fixed. The Scan section gives both releases' chains from their
+       chain order files (1.1: 15,233 flops, chain 6 at 953 and the others
+       at 952, 657 on ring_clk, loads of 953 cycles; the ECO also removes
+       ``u_mapping.mantissa[1]``, which the 1.1 netlist drops), parity by
+       chain length, and the scan stage of the ECO as the writer of the 1.1
+       file.
+     - ``make own-scan`` and ``make own-chains`` on the ECO's chain order
+       file; the protocol's figures are read from that file by hand.
    * - R21
      - The TAP simulation on the netlist (``make own-tap``), by which the
        ECO plan judges the final netlist, expects IDCODE 32'h0C5A1001 in
@@ -304,9 +308,9 @@ itself, and R20 onwards are the faults found.
        "IDCODE after reset". No run on a netlist has yet shown the test
        program reading version 1.
      - minor
-     - Open. The netlist bench must expect 32'h1C5A1001.
-     - bench run ``test=status`` and the TAP unit test read version 1 on
-       the RTL. On the netlist, open.
+     - Fixed. The netlist bench expects 32'h1C5A1001.
+     - ``make own-tap`` on the 1.1 routed netlist, which ``make signoff``
+       runs; bench run ``test=status`` and the TAP unit test on the RTL.
    * - R22
      - The ECO's scan stage gathers every buffer and inverter that a scan
        net reaches, functional ones included, and deletes those whose
@@ -319,9 +323,11 @@ itself, and R20 onwards are the faults found.
        and the ECO plan allows exceptions only for fill and the logic
        change's own cells.
      - minor
-     - Open. The sweep should take only the cells of hops that the stage
-       rewired.
-     - Open. Sign-off's frozen check on the 1.1 layout will show it.
+     - Fixed. The scan stage keeps every cell that drove nothing before
+       it ran, and removes only cells of hops that its rewiring leaves
+       without a load.
+     - sign-off's frozen check on the 1.1 layout, whose exceptions name
+       none of the three
    * - R23
      - The interface says that an event in the clk cycle of an apply wins
        for its own bit, but not in which cycle a drop's event falls. With
@@ -335,11 +341,11 @@ itself, and R20 onwards are the faults found.
        disabled. A verifier working from the interface alone would take
        that for a fault.
      - minor
-     - Open. The interface should give the delay from a drop to its bit,
-       or the cycles before an apply whose drops survive it.
+     - Fixed. The interface gives the delay from a drop to its bit.
      - bench run ``test=status`` moves an apply across a pairing drop and
-       an overflow of carrier 0, cycle by cycle, with carrier 0 enabled.
-       An apply that disables the carrier is open.
+       an overflow of carrier 0, cycle by cycle, with carrier 0 enabled; the
+       register file unit test puts events into the apply's own cycle. An
+       apply that disables the carrier is not tested.
    * - R24
      - The interface names an apply and ``rst_n`` as what clears the six
        carrier bits and bits 0 and 1. A BIST run clears them as well,
@@ -348,9 +354,9 @@ itself, and R20 onwards are the faults found.
        runs through the TAP, and STATUS then reads 0x0004 where a bench
        written from the interface expects 0x0045.
      - minor
-     - Open. The interface should name BIST among the clears.
-     - Open. Bench run ``test=bist`` reads only the tables blocked bit
-       after BIST.
+     - Fixed. The interface names BIST among the clears.
+     - bench run ``test=status`` sets carrier bits, runs BIST and reads
+       them clear
    * - R25
      - The ECO's start is release 1.0 rebuilt from its commit at 8
        threads, on the premise that placement and routing then repeat
@@ -366,9 +372,16 @@ itself, and R20 onwards are the faults found.
        rebuild's 15,213, so a hand-off from another layout would not be
        noticed either.
      - minor
-     - Open. The checksums of the released hand-off should be recorded and
-       the rebuild's routed DEF compared with them before the ECO starts.
-     - Open.
+     - Fixed. ``runs/release-1.0.digest`` holds the SHA-256 of the released
+       layout's routed DEF (the one that run signoff-5 lists among its
+       inputs), netlist, chain order and GDS without its dates, and ``make
+       release-1.0`` fails unless the rebuild equals it. The hand-off of the
+       released layout (built from the signoff-4 layout) holds 15,213 scan
+       flops and that DEF; the 15,211 were an older hand-off in another
+       build folder.
+     - ``make release-1.0`` (in CI); unit test ``layout_digest`` shows the
+       digest failing on a changed DEF byte, GDS shape, cut GDS and missing
+       file
    * - R26
      - The placement stage hangs each new flop on the leaf net of the
        nearest start flop of its clock, with no limit on the load that a
@@ -389,9 +402,12 @@ itself, and R20 onwards are the faults found.
        cell sized up is wider than its old sites and must move or overlap
        its neighbour, which the frozen placement check rejects.
      - note
-     - The repair stage keeps every start cell from sizing (do-not-touch)
-       and stops on a moved start cell. The plan's text does not say so.
-     - the repair stage's count of moved and resized start cells
+     - The repair stage sizes a start cell only where the free sites
+       beside it take the new width, puts back every start cell that the
+       repair shifted, and stops on a moved start cell; the plan now says
+       so.
+     - the repair stage's count of moved and resized start cells, and
+       sign-off's frozen check (0 moved, 12 resized on the ECO build)
    * - R28
      - Only the TAP tells the releases apart. Software reads ID 0x524C
        from both, so a 1.1 driver on a 1.0 block sees bit 0 set with bits

@@ -64,9 +64,12 @@ saving a database under ``build/rlm/eco/``:
    only where a chain changes clock, and no new hop costs shift hold. The
    chain order file is written again.
 4. **Repair.** Timing repair at SS and FF in every mode may size and buffer
-   but moves no start cell: start cells are locked while new and resized
-   cells are legalized. Hold is repaired to 8 ps at FF, the margin that the
-   chip's flat timing may take.
+   but moves no start cell. New cells are legalized with every start cell
+   locked. A start cell keeps a new size only where the free sites beside
+   it take the new width, in place; every start cell that the repair
+   shifted is put back, and the stage stops if one has moved. Hold is
+   repaired to 10 ps at FF on the paths that miss it, so that 8 ps, the
+   margin that the chip's flat timing may take, stands after routing.
 5. **Route.** Incremental global routing, the wires of the nets whose pins
    changed or moved destroyed, detailed routing of those nets.
 6. **Finish.** Fill, supply connection, the routed views, extraction and
