@@ -737,6 +737,56 @@ the apply wins over an event in its cycle       passes, as above
 the pairing event one cycle earlier             passes, since the ports cannot tell
 ==============================================  ========================================================
 
+RTL assertions
+--------------
+
+Two assertions in the RTL check what the ports cannot show. ``interval_kept``
+in each lane requires REs at least 12 cycles apart, and ``c_half_apart`` in
+the covariance unit requires the rounding half to lie below the lowest bit of
+C, so that an OR adds them. Each is judged from the edge after the first one
+that samples the unit's reset asserted, and takes the reset as sampled at
+the edge. From a random power-up state the synchronized reset can read high
+at the first edges, before the domain has been cleared, and the schedule and
+pipeline hold whatever they came up with. Release 1.0 judged the assertions
+from the first edge, with a disable iff that sees the reset's value after
+the edge, so they failed the resets run for some random starts. The flop
+that remembers the reset is read only by the assertion. Synthesis drops it,
+and the netlist of the release 1.0 RTL with the new assertions is the same
+file as the release's, byte for byte.
+
+The table gives the resets run (``+test=resets +seed=1``, random start)
+for seeds 1 to 96 of the random start, on the release 1.0 RTL and bench with
+the old and the new assertions (``tests/unit/assertions/seeds.sh`` for the two
+Verilator rows).
+
+=================================================  ===========  ===========
+Simulation                                         1.0          new
+=================================================  ===========  ===========
+Verilator, built as sign-off builds the bench      71 of 96     96 of 96
+the simulator's Verilator mode, same options       84 of 96     96 of 96
+the simulator in four states, the block started    60 of 96     96 of 96
+from random two-state values
+=================================================  ===========  ===========
+
+The first row is the figure that release 1.0 gave (25 seeds failing), seed
+for seed as sign-off's own build of the bench gives it. Every failure was one
+of the two assertions, at time 0 or at the first or second clk edge.
+
+Each assertion still fires after reset on a broken copy of the logic that it
+guards. ``tests/unit/assertions/run.sh`` copies the RTL, breaks it, and runs
+the workload program from a random start, and it fails unless the unbroken
+copy passes and each broken copy stops on its own assertion.
+
+====================================================  =================================
+Copy                                                  Workload program
+====================================================  =================================
+unbroken                                              passes
+the dispatcher's read slots 9 cycles apart, not 12    stops on ``interval_kept`` at
+                                                      21.55 us
+the rounding half two bits higher, on C's low bits    stops on ``c_half_apart`` at
+                                                      21.51 us
+====================================================  =================================
+
 Fixed-point error
 =================
 

@@ -580,8 +580,20 @@ module rlm_cov_unit (
   logic [2:0] pair_s3;
   logic [1:0] col_s3;
 
-  c_half_apart: assert property (@(posedge gated_clk) disable iff (!rst_n) first_s2 |-> (((40'(c_re_s2) <<< 14) & 40'(half_s2)) == 40'd0)
-                                                          && (((40'(c_im_s2) <<< 14) & 40'(half_s2)) == 40'd0));
+  // The rounding half and C must not overlap. The check starts one edge after the first that
+  // samples the reset asserted, and takes the reset as sampled at the edge, because from a random
+  // power-up state the pipeline holds garbage until the reset has run the gated clock.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  c_half_apart: assert property (@(posedge gated_clk) reset_seen && rst_n && first_s2
+                                 |-> (((40'(c_re_s2) <<< 14) & 40'(half_s2)) == 40'd0)
+                                  && (((40'(c_im_s2) <<< 14) & 40'(half_s2)) == 40'd0));
 
   assign base_re = first_s2 ? ((40'(c_re_s2) <<< 14) | 40'(half_s2)) : acc_re_q;
   assign base_im = first_s2 ? ((40'(c_im_s2) <<< 14) | 40'(half_s2)) : acc_im_q;

@@ -557,10 +557,18 @@ module rlm_sinr_lane
   end
 
   // REs must be at least 12 cycles apart
-  property interval_kept;
-    @(posedge clk) disable iff (!rst_n) in_valid |-> !(|slot[LANE_INTERVAL-1:1]);
-  endproperty
+  // The check starts one edge after the first that samples the reset asserted, and takes the
+  // reset as sampled at the edge. From a random power-up state the synchronized reset can read
+  // high at the first edges while the schedule and the dispatcher still hold what they came up
+  // with, and a disable iff would see the reset's value after the edge.
+  logic reset_seen = 1'b0;
 
-  assert property (interval_kept);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  interval_kept: assert property (@(posedge clk) reset_seen && rst_n && in_valid |-> !(|slot[LANE_INTERVAL-1:1]));
 
 endmodule
