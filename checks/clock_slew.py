@@ -66,6 +66,7 @@ def main():
     worst = {}
     pins = collections.Counter()
     misses = collections.defaultdict(list)
+    unlimited = collections.defaultdict(list)
     limits = {}
     faults = []
     with open(table) as rows:
@@ -85,7 +86,9 @@ def main():
             pins[scene] += 1
             if scene not in worst or slew > worst[scene][0]:
                 worst[scene] = (slew, pin, cell)
-            if limit is not None:
+            if limit is None:
+                unlimited[scene].append(pin)
+            else:
                 limits[scene] = min(limit, limits.get(scene, limit))
                 if slew > limit:
                     misses[scene].append((slew, limit, pin, cell))
@@ -107,8 +110,10 @@ def main():
         faults.append(f"{scene}: {len(found)} pins over the clock-path limit, the worst {pin} ({cell}) "
                       f"at {slew:.1f} ps against {limit:.1f} ps")
 
-    if not limits and not faults:
-        print("no SDC sets set_max_transition -clock_path, so no clock-path limit applies")
+    # Every clock pin must be judged, so a pin that no set_max_transition -clock_path reaches fails
+    for scene, found in sorted(unlimited.items()):
+        faults.append(f"{scene}: {len(found)} clock pins have no clock-path limit, such as {found[0]}")
+
     for fault in faults:
         print(f"FAIL {fault}")
     print("clock slew check: " + ("FAIL" if faults else "PASS"))

@@ -16,6 +16,9 @@ create_clock -name tck -period $tck_period [get_ports tck]
 set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Clock-path slew, held at every corner
+set_max_transition 55 -clock_path [all_clocks]
+
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

@@ -388,6 +388,42 @@ it, and it is open while ``scan_en`` is high. The SRAM clock pins hang on the
 register tree. The clock enters on the south edge at the middle of the band
 that holds the lanes.
 
+The constraints limit the slew on every clock path to 55 ps in every mode
+(``set_max_transition -clock_path``), and the project's clock slew check
+holds every pin of the trees to it at SS, TT and FF. Sign-off's clocks check
+allows 60 ps at typical only. We judge every corner, because SS reads about
+1.5 times the typical slew on this tree, so the limit binds at SS. The
+figures below are the project's clock slew check at SS on the release 1.0
+layout (run signoff-4), and on a trial layout of the release 1.1 ECO, which
+hangs 27 new flops on existing leaf nets.
+
+=======================================  =========  ================
+Pin, at SS                               1.0        1.1 ECO trial
+=======================================  =========  ================
+root buffer input, from the port driver  46.3 ps    46.3 ps
+SRAM clock buffers, one macro each       45.4 ps    45.4 ps
+worst register clock pin                 33.1 ps    33.1 ps
+worst leaf buffer of clk and ring_clk    25.1 ps    25.1 ps
+``clknet_leaf_27_ring_clk``              16.0 ps    19.2 ps (5 new flops)
+=======================================  =========  ================
+
+The limit is set from these figures. The tree builder aims at 45 ps at the
+register pins. The first two rows drive no register, and the ECO adds no
+load to them, but the root's figure follows the driver that the constraints
+assume at the clock port, so the limit keeps 8.7 ps above it. A new flop
+adds its clock pin (0.46 fF for SDFHx1 at SS) and its stub of the leaf net.
+The trial's busiest leaf, a BUFx8, rose by 3.2 ps for five flops. With the
+stub at its worst, 25 um of wire or about 4 fF, the SS Liberty gives 1.0 to
+2.0 ps a fF on the leaf buffers (BUFx12f to BUFx6f), so the 21.9 ps between
+the worst register pin and the limit hold at least two such flops on any
+leaf. At 55 ps the limit also stays 5 ps under sign-off's figure. The flops
+are characterized at clock slews of 40 and 80 ps, and their clock-to-output
+delay moves little between them (SDFHx1 at SS into 1.44 fF: 67.7 and 73.7
+ps). A register pin at 55 ps therefore gives about 1.5 ps more
+clock-to-output delay than one at the tree builder's 45 ps. Synthesis gives
+the same netlist with the limit as without it, and sign-off's sdc and slack
+checks pass with it on the release 1.0 layout.
+
 Signals cross between the domains in the places listed below. The handshakes
 are four-phase level requests and acknowledges with held data. The sender
 raises its request only while the synchronized acknowledge is low and holds

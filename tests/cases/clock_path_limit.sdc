@@ -1,2 +1,2 @@
-# Project-written input of the clock slew check: a 60 ps limit on every clock path
-set_max_transition 60 -clock_path [all_clocks]
+# A clock-path slew limit of 30 ps, below the slow corner's tree, which the clock slew check must fail
+set_max_transition 30 -clock_path [all_clocks]

@@ -56,7 +56,7 @@ expect_fail four_state "tap_tdo_en z" \
 # Clock slew against a limit that the slow corner's tree cannot meet
 expect_fail clock_slew "pins over the clock-path limit" \
   python3 checks/clock_slew.py --layout "$database" --tool "$LAYOUT" --platform "$platform" --work "$build/clock_slew" \
-  --extra-sdc "$here/clock_path_30ps.sdc"
+  --extra-sdc "$root/tests/cases/clock_path_limit.sdc"
 
 [ $status -eq 0 ] && echo "TEST PASS" || echo "TEST FAIL"
 exit $status

@@ -113,6 +113,7 @@ slew() {
 }
 expect_pass slew_good slew good
 expect_fail slew_over "shift_ss: 1 pins over the clock-path limit" slew over
+expect_fail slew_unlimited "capture_ff: 1 clock pins have no clock-path limit" slew unlimited
 expect_fail slew_missing "func_ff: no clock pins measured" slew missing
 expect_fail slew_unread "unreadable row" slew unread
 expect_fail slew_crash "the layout tool exited 1 in func" slew crash

@@ -20,7 +20,8 @@ def main():
         if case == "missing" and corner == "ff":
             continue
         scene = f"{mode}_{corner}"
-        rows.append(f"{scene}\tclkbuf_0_clk/A\tBUFx16f_ASAP7_75t_L\tinput\t{slew}\t{LIMIT_PS}")
+        limit = "" if case == "unlimited" and mode == "capture" else LIMIT_PS
+        rows.append(f"{scene}\tclkbuf_0_clk/A\tBUFx16f_ASAP7_75t_L\tinput\t{slew}\t{limit}")
         rows.append(f"{scene}\tclkbuf_1_clk/Y\tBUFx12f_ASAP7_75t_L\toutput\t{slew - 5}\t{LIMIT_PS}")
         if case == "over" and mode == "shift" and corner == "ss":
             rows.append(f"{scene}\tclkbuf_leaf_7_clk/Y\tBUFx4f_ASAP7_75t_L\toutput\t52.5\t{LIMIT_PS}")
