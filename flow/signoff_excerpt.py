@@ -12,7 +12,7 @@ FIGURES = ["synth_cells", "registers", "die_area_um2", "core_area_um2", "cell_ar
            "utilisation_pct", "wire_length_um", "router_violations", "power_mw", "leakage_power_mw",
            "macro_power_mw", "clock_power_mw", "ir_drop_pct", "ir_drop_mv", "setup_slack_ns", "hold_slack_ns",
            "lines_percent", "branches_percent", "mutants_percent", "control_mutants_percent",
-           "bench_symbol_cycles"]
+           "bench_symbol_cycles", "cells_added", "cells_removed", "cells_resized", "cells_moved", "nets_rerouted"]
 
 
 def worst_path(report_path):
