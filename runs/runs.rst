@@ -20,6 +20,8 @@ signoff-2           47e4413  sign-off       +10.9     0          +8.0   0       
 signoff-3           ab7dbb9  sign-off       +19.9     0          +10.2  0         0          15,120      closure.rst
 signoff-4           3d87231  sign-off       +20.1     0          +10.2  0         0          15,120      closure.rst
 signoff-5           3bc8575  release        +20.1     0          +10.2  0         0          15,120      closure.rst
+signoff-6           819f4c0  sign-off, ECO  +20.3     0          +10.2  0         0          15,132      eco-1.1.rst
+signoff-7           5b8823a  release, ECO   +20.3     0          +10.2  0         0          15,132      eco-1.1.rst
 ==================  =======  =============  ========  =========  =====  ========  =========  ==========  ============================
 
 The bist mode of place-l3 has +8.7 ps WNS and 0 TNS, and that of place-l3-noslvt
@@ -39,3 +41,26 @@ notch gaps, which the DRC count column does not show. signoff-4 is the
 closing run, made by ``make signoff`` from a clean checkout, and signoff-5
 is the release run (``--release``) on the same layout, at the release
 commit.
+
+signoff-6 and signoff-7 are release 1.1: the routed 1.0 layout, rebuilt from
+its commit, changed by the functional ECO (run record "Release 1.1 ECO").
+signoff-6 is the closing run, made by ``make signoff`` from a clean checkout
+and an empty build folder, and signoff-7 is the release run on the same
+layout at the release commit. Both passed sign-off's frozen check against
+the 1.0 layout. Five further draws of the DRC deck (``--seed`` 2 to 6) on
+that layout are listed below (``signoff run signoff/rlm.toml --only drc
+--seed N``, each on another random draw of 105 of the 525 windows, which
+may overlap; the release run's own draw passed too). Markers in the rules
+that stock blocks break too are counted by sign-off and not judged, as in
+every run.
+
+=========  =====================  ==============================================================
+Draw       Deck result            Note
+=========  =====================  ==============================================================
+seed 2     pass, 3 of 3 items     192,194 markers in 16 rules not judged
+seed 3     pass, 3 of 3 items     197,094 markers in 17 rules not judged
+seed 4     pass, 3 of 3 items     190,512 markers in 16 rules not judged
+seed 5     pass, 3 of 3 items     187,193 markers in 17 rules not judged
+seed 6     pass, 3 of 3 items     196,333 markers in 17 rules not judged
+=========  =====================  ==============================================================
+
