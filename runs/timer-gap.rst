@@ -67,6 +67,30 @@ identical parasitics, the two timers pick different registers, and
 ``ind_ready`` reads 22.1 ps against 20.3 ps. An OpenSTA session of bist also
 needs sign-off's Liberty copies. Bist holds 23 clock-gate enables at 1, and the
 stock gate arc then passes no edge, so OpenSTA leaves those gates' registers
-untimed. We did not find the tool's rule for when inputs switch together. The
-1.1 layout is not built yet: the ECO output (DEF sha256 93b6c43e) carries a
-stand-in logic change and has no sign-off. Hold and FF were not compared.
+untimed. We did not find the tool's rule for when inputs switch together. Hold and
+FF were not compared.
+
+On the 1.1 layout
+=================
+
+The decisive comparison was repeated on the release 1.1 layout, the routed
+database of the closing run signoff-6, in the same session as the route
+stage's timing (func and bist at SS) with sign-off's SS parasitics of that
+run, once with the model on and once with it off:
+
+=========================================  ======  ======
+Setup at SS (ps)                           func    bist
+=========================================  ======  ======
+ECO finish stage (flow extraction)         17.9    10.9
+sign-off's SPEF, model on                  21.0    15.3
+sign-off's SPEF, model off                 21.0    21.0
+sign-off, signoff-6                        20.3    20.3
+=========================================  ======  ======
+
+The cause is the same as on 1.0: with the model off, bist reads as func.
+What still differs is 0.7 ps in both modes between the session with
+sign-off's SPEF and sign-off itself, on the path from ``ind_ready``, which is
+within the 1.9 ps by which the two timers' reference registers for the port
+budgets can differ; and the flow's own extraction, 3.1 ps in func. The
+flow's stages were left timing with the model on, so their bist figures
+stay pessimistic.
