@@ -12,9 +12,15 @@ chip needs to place, power, clock and test the block. The ports and
 registers themselves are specified in the Cervia-RLM interface, and the test
 sequences in the Cervia-RLM test protocol.
 
-Every figure here comes from the whole sign-off run signoff-4 on the routed
-layout of commit ``3d87231`` (run record "Closure of the routed L"), unless a
-paragraph names another run. The outline, pin, supply and clock
+This note is for release 1.1, the routed release 1.0 block changed by a
+functional ECO (run record "Release 1.1 ECO"). The outline, the pins and
+their order, the grid, the bumps and the clock tree are those of release
+1.0, which chip integration already holds; what changes for the chip is the
+netlist and the views (27 more flops, 12 of them on ring_clk, hung on
+existing leaves of the tree), the IDCODE (version 1, Cervia-RLM test
+protocol) and the chain order file. Every figure here comes from the whole
+sign-off run signoff-6 on the release 1.1 layout, unless a paragraph names
+another run. The outline, pin, supply and clock
 tables are generated from that routed database by
 ``flow/integration_tables.py`` (``make integration-tables
 INTEGRATION_RUN=<run>``), and each names its run and database in its first
@@ -98,7 +104,7 @@ streaming back-to-back 273-PRB symbols) in func at TT. The specification
 defines peak power as the higher of that workload and BIST on all 18 macros,
 with each macro counted at 2.0, 3.5 or 1.2 mW (Cervia-RLM specification, IR
 budget). The project's power check (``make own-power``) worked the peak out
-from the signoff-4 report as the workload's logic power plus those 40.4 mW
+from the signoff-6 report as the workload's logic power plus those 40.4 mW
 of macros. The workload draws more than that peak, so the IR analysis ran on
 the workload as it is.
 
@@ -123,10 +129,10 @@ the package and the chip's own grid drop in front of the bumps adds to it.
 ==================================================  ========  ========
 Case                                                VDD       VSS
 ==================================================  ========  ========
-workload power, 16 um pads (signoff-4)              1.49%     1.26%
+workload power, 16 um pads (signoff-6)              1.49%     1.26%
 the same, in mV                                     10.4      8.8
 workload power, one feed point a bump (signoff-2)   2.90%     2.80%
-1.25 times peak, scaled from signoff-4              1.38%
+1.25 times peak, scaled from signoff-6              1.38%
 ==================================================  ========  ========
 
 The third row is the sensitivity to the pad. It comes from a sign-off run of
@@ -181,8 +187,8 @@ Port budgets
 
 A budget is the external delay at the pin, counted from the mean clock
 arrival at the block's registers. Inputs have a minimum delay of zero. The
-port registers stay within 13.5 ps of the mean at every corner (sign-off's
-clocks check in signoff-4).
+port registers stay within 13.9 ps of the mean at every corner (sign-off's
+clocks check in signoff-6; 13.5 ps in release 1.0).
 
 ==============================================  ============  =============  ==================
 Ports                                           Clock         Budget         Modes
@@ -201,8 +207,8 @@ Sign-off counts each budget from the clock pin of a register whose arrival
 lies nearest the mean, in every mode and corner, which is where the
 hand-off's plain constraints take their figures from.
 
-The worst setup path of the block, +20.1 ps at SS in func and bist
-(signoff-4), starts at ``ind_ready``, so the 340 ps input budget of that pin
+The worst setup path of the block, +20.3 ps at SS in func and bist
+(signoff-6; +20.1 ps in release 1.0), starts at ``ind_ready``, so the 340 ps input budget of that pin
 still has the least room of all the ports. The pin now only enables the
 port registers and a skid entry behind them, and the port registers' own
 clock arrives about 49 ps before the mean that the budget counts from (run
