@@ -125,6 +125,22 @@ setup at SS reads +17.9 ps in func and +10.9 ps in bist, and hold at FF
 +10.3 ps; the bist figure is the timer's joint-switching model (run record
 "Timer gap in bist at SS").
 
+Sign-off and own checks
+=======================
+
+The closing run signoff-6 (``make signoff SIGNOFF_ARGS=--record`` from a
+clean checkout of ``819f4c0`` and an empty build folder) rebuilt release 1.0
+from its commit (equal to its digest), synthesized the 1.1 RTL, ran the ECO
+and ended ``SIGNOFF PASS`` with 29 checks passed, the frozen check 6 of 6
+among them. The own checks after it passed: SLVT 22.74% of 107,208 cells,
+clock-pin slew 46.3 ps worst against the 55 ps limit in every mode and
+corner, the TAP sequence reading IDCODE 32'h1C5A1001 with BIST passing and a
+stuck macro found, the four-state reset check, power against the peak, the
+chain check and the shift of all 16 chains. The release run signoff-7
+(``--release``, at ``5b8823a``) passed 30 checks on the same layout with
+every figure equal. Excerpts: ``runs/signoff/signoff-6.txt`` and
+``runs/signoff/signoff-7.txt``.
+
 What failed on the way
 ======================
 
