@@ -394,8 +394,10 @@ itself, and R20 onwards are the faults found.
      - note
      - None in the plan. A limit on new sinks for each leaf, or a choice
        among the nearest leaves by their load, would bound it.
-     - Open. Sign-off's clocks and slack checks and ``make
-       own-clock-slew`` have not run on the 1.1 layout.
+     - Sign-off's clocks and slack checks and ``make own-clock-slew``
+       on the 1.1 layout (run signoff-6): pass, with 46.3 ps worst at SS
+       against the 55 ps clock-path limit; the busiest leaf rose by
+       3.2 ps.
    * - R27
      - The ECO plan lets timing repair size cells and says that start
        cells are locked while new and resized cells are legalized. A start
