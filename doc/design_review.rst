@@ -396,8 +396,8 @@ itself, and R20 onwards are the faults found.
        among the nearest leaves by their load, would bound it.
      - Sign-off's clocks and slack checks and ``make own-clock-slew``
        on the 1.1 layout (run signoff-6): pass, with 46.3 ps worst at SS
-       against the 55 ps clock-path limit; the busiest leaf rose by
-       3.2 ps.
+       against the 55 ps clock-path limit; in a trial of the ECO the
+       busiest leaf rose by 3.2 ps.
    * - R27
      - The ECO plan lets timing repair size cells and says that start
        cells are locked while new and resized cells are legalized. A start
