@@ -87,7 +87,11 @@ foreach net [$block getNets] {
 }
 source $platform/setRC.tcl
 if {$routed} {
+    # The extraction reaches the timer only through a SPEF that is written and read back
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set spef [file rootname $table].spef
+    write_spef $spef
+    read_spef $spef
 } else {
     estimate_parasitics -placement
 }
