@@ -424,6 +424,32 @@ clock-to-output delay than one at the tree builder's 45 ps. Synthesis gives
 the same netlist with the limit as without it, and sign-off's sdc and slack
 checks pass with it on the release 1.0 layout.
 
+The figures above were read without the wires of the routed layout: the
+check's extraction did not reach the timer. With the extracted wires (the
+check as it now runs, on the release 1.1 layout of run signoff-6), the
+register pins stay within the limit (43.5 ps at worst at SS) and so do the
+SRAM clock buffers, but 12 pins of the trees are over 55 ps at SS, 6 at TT
+and 3 at FF, the same on release 1.0 (90.3 ps at the tck root there):
+
+==================================================  =======  =======  =======
+Pin of release 1.1                                  SS       TT       FF
+==================================================  =======  =======  =======
+``clkbuf_0_tck/A``, the tck root from the port      91.9 ps  61.7 ps  46.2 ps
+``u_cov_buffer.u_cov_unit.u_clock_gate.u_icg/CLK``  72.9 ps  64.4 ps  61.6 ps
+buffer inputs of the clk tree over the limit        58.3 to  55.2 to  56.2 to
+(10 at SS, 4 at TT, 2 at FF)                        69.0 ps  59.8 ps  56.4 ps
+==================================================  =======  =======  =======
+
+The tck root's slew is that of the driver that the constraints assume at
+every input (BUFx2) through 112 um of wire to the root buffer. The covariance
+unit's clock gate and the ten clk buffers hang on long nets of the upper tree.
+The limit stands as derived for the register pins, and these 12 pins do not
+meet it in either release. Meeting it needs an ECO of the clock tree (a
+buffer at the tck port, and the gate's and buffers' nets split or their
+drivers sized), which release 1.1, whose ECO leaves the tree as it was, does
+not make. The project's clock slew check fails on them, so ``make signoff``
+ends with that check failing on both releases.
+
 Signals cross between the domains in the places listed below. The handshakes
 are four-phase level requests and acknowledges with held data. The sender
 raises its request only while the synchronized acknowledge is low and holds
