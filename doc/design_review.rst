@@ -394,10 +394,12 @@ itself, and R20 onwards are the faults found.
      - note
      - None in the plan. A limit on new sinks for each leaf, or a choice
        among the nearest leaves by their load, would bound it.
-     - Sign-off's clocks and slack checks and ``make own-clock-slew``
-       on the 1.1 layout (run signoff-6): pass, with 46.3 ps worst at SS
-       against the 55 ps clock-path limit; in a trial of the ECO the
-       busiest leaf rose by 3.2 ps.
+     - Sign-off's clocks check (register pins at TT) and slack check on
+       the 1.1 layout (run signoff-6) pass. ``make own-clock-slew``, with
+       the layout's wires, finds the register pins within the 55 ps
+       clock-path limit (43.5 ps worst at SS) but 12 pins of the upper
+       trees over it, as in 1.0, none of them a leaf that took new flops;
+       in a trial of the ECO the busiest leaf rose by 3.2 ps.
    * - R27
      - The ECO plan lets timing repair size cells and says that start
        cells are locked while new and resized cells are legalized. A start

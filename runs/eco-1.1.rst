@@ -133,8 +133,9 @@ clean checkout of ``819f4c0`` and an empty build folder) rebuilt release 1.0
 from its commit (equal to its digest), synthesized the 1.1 RTL, ran the ECO
 and ended ``SIGNOFF PASS`` with 29 checks passed, the frozen check 6 of 6
 among them. The own checks after it passed: SLVT 22.74% of 107,208 cells,
-clock-pin slew 46.3 ps worst against the 55 ps limit in every mode and
-corner, the TAP sequence reading IDCODE 32'h1C5A1001 with BIST passing and a
+clock-pin slew (46.3 ps worst against the 55 ps limit, read without the
+layout's wires; with them, after the release run, 12 tree pins are over the
+limit at SS, worst 91.9 ps at the tck root, specification, Clocks), the TAP sequence reading IDCODE 32'h1C5A1001 with BIST passing and a
 stuck macro found, the four-state reset check, power against the peak, the
 chain check and the shift of all 16 chains. The release run signoff-7
 (``--release``, at ``5b8823a``) passed 30 checks on the same layout with
@@ -178,8 +179,8 @@ Not checked
   behind it. Sign-off's rtl check leaves 2,257 of 47,458 compare points to
   20,000 random cycles, as in 1.0.
 * The new flops' leaves were not limited in load (design review R26). The
-  clock-pin slew of the 1.1 layout was judged by sign-off's clocks check and
-  the project's clock slew check only.
+  clock trees miss the 55 ps clock-path limit on 12 pins at SS, as in 1.0;
+  the ECO did not touch the tree.
 * The flow's timer still reads bist with its joint-switching model (run
   record "Timer gap in bist at SS"), so the repair may have padded bist
   paths that sign-off passes; how many was not counted.
