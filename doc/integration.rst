@@ -326,15 +326,16 @@ read error, on a port that one view lacks, on a LEF size that differs from
 the die and on any unconstrained endpoint. ``make handoff-test`` shows it
 failing on broken copies of the views.
 
-We ran the read-back on the views made from the layout of signoff-4. It
-compared 389 signal ports in nine views and the two supply ports in seven,
-found the die of 246.348 x 205.2 um with its outline of six vertices, and
-read 16 chains of 950 to 951 flops. The twelve timing sessions found no
-unconstrained endpoint. In func they gave a worst setup slack of 20.2 ps at
-SS and a worst hold slack of 10.1 ps at FF, against sign-off's 20.1 and
-10.2 ps. In bist at SS the router's timer reads 15.2 ps against sign-off's
-20.1 ps, with the hand-off SDC and with the project's own alike, so the gap
-lies between the two timers. Each plain SDC counts its budgets from a fixed
+We ran the read-back on the views made from the release 1.1 layout of
+signoff-6. It compared 389 signal ports in nine views and the two supply
+ports in seven, found the die of 246.348 x 205.2 um with its outline of six
+vertices, and read 16 chains of 952 to 953 flops. The twelve timing sessions
+found no unconstrained endpoint. In func they gave a worst setup slack of
+20.2 ps at SS and a worst hold slack of 10.1 ps at FF, against sign-off's
+20.3 and 10.2 ps. In bist at SS the router's timer reads 15.3 ps against
+sign-off's 20.3 ps; the gap lies in the router's timer (run record "Timer gap
+in bist at SS"). ``make handoff-test`` failed the read-back on each of its
+three broken copies of these views. Each plain SDC counts its budgets from a fixed
 number, so output hold reads up to 35 ps more pessimistic than with the
 project's constraints, which count from a register's clock pin.
 The models give ``ind_data[7:4]`` and ``scan_en`` no timing arc,
