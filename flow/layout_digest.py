@@ -6,6 +6,9 @@ before hashing; every other byte counts. Usage:
 
     layout_digest.py BUILD_FOLDER            prints the digest
     layout_digest.py BUILD_FOLDER --check F  exits 1 unless the digest equals file F
+
+With --folder eco the four files are those of an ECO's stage folder (eco/rlm_routed.def,
+eco/rlm_routed.v, eco/scan_chains.txt, eco/rlm.gds) instead of a flow build's.
 """
 
 import argparse
@@ -20,6 +23,7 @@ FILES = (
     ("place/scan_chains.txt", "chains"),
     ("final/rlm.gds", "gds"),
 )
+ECO_FILES = ("rlm_routed.def", "rlm_routed.v", "scan_chains.txt", "rlm.gds")
 DATED_RECORDS = (0x01, 0x05)  # BGNLIB, BGNSTR
 
 
@@ -59,10 +63,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("build")
     parser.add_argument("--check", help="digest file to compare with")
+    parser.add_argument("--folder", help="an ECO's stage folder in the build that holds all four files")
     options = parser.parse_args()
 
+    files = FILES
+    if options.folder:
+        files = tuple((os.path.join(options.folder, base), name) for base, (_, name) in zip(ECO_FILES, FILES))
     lines = []
-    for relative, name in FILES:
+    for relative, name in files:
         path = os.path.join(options.build, relative)
         if not os.path.exists(path):
             print(f"FAIL {path} not found")
@@ -82,12 +90,12 @@ def main():
     except OSError as error:
         print(f"FAIL {error}")
         return 1
-    if sorted(wanted) != sorted(lines) or len(wanted) != len(FILES):
+    if sorted(wanted) != sorted(lines) or len(wanted) != len(files):
         for line in lines:
             print(("ok   " if line in wanted else "DIFF ") + line)
         print(f"FAIL the build in {options.build} is not the layout of {options.check}")
         return 1
-    print(f"PASS the build in {options.build} equals {options.check}: " + ", ".join(name for _, name in FILES))
+    print(f"PASS the build in {options.build} equals {options.check}: " + ", ".join(name for _, name in files))
     return 0
 
 

@@ -1,6 +1,7 @@
 #!/bin/sh
 # Unit test of the layout digest (flow/layout_digest.py): a copy of a small build with other GDS
-# dates passes, and a changed DEF byte, a changed GDS shape, a cut GDS and a missing file fail.
+# dates passes, and a changed DEF byte, a changed GDS shape, a cut GDS and a missing file fail;
+# the same files in an ECO's stage folder (--folder eco) pass, and a changed DEF byte there fails.
 # Usage: tests/unit/layout_digest/run.sh   (from the repository root)
 
 set -u
@@ -69,6 +70,17 @@ expect cut_gds 1 "$work/cut" --check "$work/good.digest"
 make_build "$work/missing" 2026 10
 rm "$work/missing/place/scan_chains.txt"
 expect missing_chains 1 "$work/missing" --check "$work/good.digest"
+
+# An ECO's stage folder holding the same four files
+make_eco() {
+  mkdir -p "$2/eco"
+  cp "$1/route/rlm_routed.def" "$1/route/rlm_routed.v" "$1/place/scan_chains.txt" "$1/final/rlm.gds" "$2/eco/"
+}
+make_eco "$work/redated" "$work/eco_good"
+expect eco_folder 0 "$work/eco_good" --folder eco --check "$work/good.digest"
+make_eco "$work/def" "$work/eco_def"
+expect eco_changed_def 1 "$work/eco_def" --folder eco --check "$work/good.digest"
+expect eco_folder_missing 1 "$work/good" --folder eco --check "$work/good.digest"
 
 expect missing_digest 1 "$work/good" --check "$work/none.digest"
 
