@@ -23,7 +23,7 @@ export FLOW_SLVT := $(SYNTH_SLVT)
 
 PHONY_OWN = own-slvt own-clock-slew own-tap own-xprop own-power own-scan own-chains own-check-faults integration-tables signoff
 PHONY_HANDOFF = handoff handoff-check handoff-test
-PHONY_RELEASE = release-1.0 eco-route-check eco-frozen check-bumps-start
+PHONY_RELEASE = release-1.0 release-1.1 eco-route-check eco-frozen check-bumps-start
 .PHONY: $(PHONY_OWN) $(PHONY_HANDOFF) $(PHONY_RELEASE) all synth floorplan place cts route route-check check-bumps picture-routed gds own-checks stitch check-chains scan-shift picture check-floorplan early unit-tests xprop function ci clean FORCE
 all: place
 
@@ -36,41 +36,58 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# Release 1.0
-# The layout that chip integration holds is rebuilt from the release commit's own files, in a tree
-# of its own under build/, with the release's thread count (placement and routing repeat exactly
-# only at a fixed count). Its routed database is the start of the 1.1 ECO. The sub-make gets a
-# clean environment, so that no setting of this Makefile reaches the release's. The tree is laid
-# out again only when the commit changes (tar -m dates its files now, not at the commit). The
-# rebuilt layout must equal the released one, whose digest runs/release-1.0.digest holds.
+# Releases 1.0 and 1.1
+# A released layout is rebuilt from its commit's own files, in a tree of its own under build/,
+# with the release's thread count (placement and routing repeat exactly only at a fixed count),
+# and must equal the released layout, whose digest runs/release-1.X.digest holds. The sub-make
+# gets a clean environment, so that no setting of this Makefile reaches the release's. A tree is
+# laid out again only when its commit changes (tar -m dates its files now, not at the commit).
+# Release 1.0 is the flow's layout of its RTL; release 1.1 is the functional ECO on the routed
+# 1.0 database; the routed 1.1 database is the start of the clock ECO of release 1.2.
 RELEASE_1_0_COMMIT = 3bc8575c6f4bf101a4660e0b3d2460c21177ff7e
-RELEASE_1_0_THREADS = 8
-RELEASE_1_0 = build/rel-1.0
-START_BUILD = $(RELEASE_1_0)/src/build/rlm
-START_ODB = $(START_BUILD)/route/rlm_routed.odb
-START_DEF = $(START_BUILD)/route/rlm_routed.def
-START_CHAINS = $(START_BUILD)/place/scan_chains.txt
+RELEASE_1_1_COMMIT = 5b8823a7b755ff1945ff9abeb07552bef1bf0021
+RELEASE_THREADS = 8
+RELEASE_ENV = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u BUILD_DIR -u NETLIST -u FLOW_HOOKS -u FLOW_SLVT \
+	-u NUM_THREADS -u LANES -u ECO_START_ODB -u ECO_START_DEF -u ECO_NETLIST
+RELEASE_1_0_BUILD = build/rel-1.0/src/build/rlm
+RELEASE_1_1_BUILD = build/rel-1.1/src/build/rlm
 
-$(RELEASE_1_0)/commit.sha: FORCE
-	@git cat-file -e $(RELEASE_1_0_COMMIT)^{commit} 2>/dev/null \
-		|| { echo "release 1.0: commit $(RELEASE_1_0_COMMIT) is not in this clone's history"; exit 1; }
-	$(call stamp,/dev/null,$(RELEASE_1_0_COMMIT))
+define release_tree
+build/rel-$(1)/commit.sha: FORCE
+	@git cat-file -e $(2)^{commit} 2>/dev/null \
+		|| { echo "release $(1): commit $(2) is not in this clone's history"; exit 1; }
+	$$(call stamp,/dev/null,$(2))
 
-$(RELEASE_1_0)/src/Makefile: $(RELEASE_1_0)/commit.sha
-	rm -rf $(RELEASE_1_0)/src
-	mkdir -p $(RELEASE_1_0)/src
-	git archive $(RELEASE_1_0_COMMIT) | tar -x -m -C $(RELEASE_1_0)/src
+build/rel-$(1)/src/Makefile: build/rel-$(1)/commit.sha
+	rm -rf build/rel-$(1)/src
+	mkdir -p build/rel-$(1)/src
+	git archive $(2) | tar -x -m -C build/rel-$(1)/src
+endef
+$(eval $(call release_tree,1.0,$(RELEASE_1_0_COMMIT)))
+$(eval $(call release_tree,1.1,$(RELEASE_1_1_COMMIT)))
 
-release-1.0: $(RELEASE_1_0)/src/Makefile
-	cd $(RELEASE_1_0)/src && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u BUILD_DIR -u NETLIST -u FLOW_HOOKS \
-		-u FLOW_SLVT -u NUM_THREADS -u LANES $(MAKE) gds NUM_THREADS=$(RELEASE_1_0_THREADS)
-	python3 flow/layout_digest.py $(START_BUILD) --check runs/release-1.0.digest
+release-1.0: build/rel-1.0/src/Makefile
+	cd build/rel-1.0/src && $(RELEASE_ENV) $(MAKE) gds NUM_THREADS=$(RELEASE_THREADS)
+	python3 flow/layout_digest.py $(RELEASE_1_0_BUILD) --check runs/release-1.0.digest
 
-# START_BUILD=DIR on the command line takes a 1.0 build from elsewhere, as it stands
+# Release 1.1's Makefile takes the 1.0 build that its ECO starts from as START_BUILD
+release-1.1: release-1.0 build/rel-1.1/src/Makefile
+	cd build/rel-1.1/src && $(RELEASE_ENV) $(MAKE) eco-gds NUM_THREADS=$(RELEASE_THREADS) \
+		START_BUILD=$(abspath $(RELEASE_1_0_BUILD))
+	python3 flow/layout_digest.py $(RELEASE_1_1_BUILD) --folder eco --check runs/release-1.1.digest
+
+# The clock ECO's start: the routed 1.1 database with its extraction and router markers, its chain
+# order and the synthesized 1.1 netlist. START_BUILD=DIR on the command line takes a 1.1 build
+# from elsewhere, as it stands.
+START_BUILD = $(RELEASE_1_1_BUILD)
+START_ODB = $(START_BUILD)/eco/rlm_routed.odb
+START_DEF = $(START_BUILD)/eco/rlm_routed.def
+START_CHAINS = $(START_BUILD)/eco/scan_chains.txt
+START_SYNTH = $(START_BUILD)/synth/rlm.v
 ifeq ($(origin START_BUILD),command line)
-$(START_ODB) $(START_DEF) $(START_CHAINS): ;
+$(START_ODB) $(START_DEF) $(START_CHAINS) $(START_SYNTH): ;
 else
-$(START_ODB) $(START_DEF) $(START_CHAINS): release-1.0 ;
+$(START_ODB) $(START_DEF) $(START_CHAINS) $(START_SYNTH): release-1.1 ;
 endif
 
 include flow/eco.mk
@@ -196,7 +213,7 @@ port-paths: $(BUILD)/route/rlm_routed.def
 	$(LAYOUT) flow/port_paths.tcl > $(BUILD)/route/port_paths.log 2>&1 || { tail -20 $(BUILD)/route/port_paths.log; exit 1; }
 	@grep -E '^(Startpoint|Endpoint|Corner)|slack' $(BUILD)/route/port_paths.txt | head -12
 
-# The released layout: release 1.1 is the ECO's result on the 1.0 database. The flow above
+# The released layout: release 1.2 is the clock ECO's result on the 1.1 database. The flow above
 # (floorplan to route and gds) lays out the present RTL from scratch and is not the release.
 FINAL_ODB = $(ECO)/rlm_routed.odb
 FINAL_DEF = $(ECO)/rlm_routed.def
@@ -209,13 +226,14 @@ OWN_DEF ?= $(FINAL_DEF)
 OWN_ODB ?= $(FINAL_ODB)
 OWN_NETLIST ?= $(FINAL_NETLIST)
 OWN_CHAINS ?= $(FINAL_CHAINS)
+OWN_SYNTH ?= $(START_SYNTH)
 OWN_REPORT ?= build/signoff/rlm/report.json
 OWN_BUILD = $(BUILD)/own_checks
 
 own-checks: own-slvt own-clock-slew own-tap own-xprop own-power own-scan own-chains
 
 own-slvt:
-	python3 checks/slvt_util.py --def $(OWN_DEF) --platform $(PLATFORM_DIR) --netlist $(NETLIST)
+	python3 checks/slvt_util.py --def $(OWN_DEF) --platform $(PLATFORM_DIR) --netlist $(OWN_SYNTH)
 
 own-clock-slew:
 	LAYOUT="$(LAYOUT)" python3 checks/clock_slew.py --layout $(OWN_ODB) --platform $(PLATFORM_DIR) --work $(OWN_BUILD)/clock_slew
@@ -347,37 +365,37 @@ function:
 	signoff run signoff/rlm.toml --only lock,design,bench,mutants,coverage -j $(NUM_THREADS) --out $(BUILD)/signoff_function
 
 # Checks of the ECO's routed layout: connectivity, slack and router markers, the chains and their
-# shift, and sign-off's frozen check against the 1.0 layout
+# shift, and sign-off's frozen check against the 1.1 layout
 eco-route-check: $(FINAL_DEF)
 	ROUTE_CHECK_FOLDER=eco $(LAYOUT) flow/route_checks.tcl > $(ECO)/route_checks.log 2>&1 \
 		|| { tail -20 $(ECO)/route_checks.log; exit 1; }
 	python3 flow/check_route.py --route $(ECO) --pending signoff/pending
 
 eco-frozen: $(FINAL_GDS)
-	python3 flow/eco/frozen_except.py --eco $(ECO) --config signoff/rlm.toml --check
 	signoff run signoff/rlm.toml --only frozen -j $(NUM_THREADS) --out $(BUILD)/signoff_frozen
 
 # The grid is the 1.0 floorplan's, so the committed bump feed points must follow its straps
-check-bumps-start: $(START_ODB)
+check-bumps-start: release-1.0
 	mkdir -p $(ECO)
-	python3 flow/bumps.py --def $(START_BUILD)/floorplan/6_pins.def --out $(ECO)/rlm_bumps.toml
+	python3 flow/bumps.py --def $(RELEASE_1_0_BUILD)/floorplan/6_pins.def --out $(ECO)/rlm_bumps.toml
 	cmp $(ECO)/rlm_bumps.toml signoff/rlm_bumps.toml
 
-# Continuous integration: the README's test command. It builds release 1.1 as a release is built:
-# release 1.0 from its commit, then the ECO on its routed database.
+# Continuous integration: the README's test command. It builds release 1.2 as a release is built:
+# releases 1.0 and 1.1 from their commits, then the clock ECO on the routed 1.1 database.
 ci:
 	mkdir -p $(BUILD)
 	$(MAKE) unit-tests
 	$(MAKE) xprop
 	$(MAKE) function
-	$(MAKE) release-1.0
+	$(MAKE) release-1.1
 	$(MAKE) check-bumps-start
 	$(MAKE) eco-gds
 	$(MAKE) eco-route-check
+	$(MAKE) own-clock-slew
 	$(MAKE) own-chains
 	$(MAKE) own-scan
 	$(MAKE) eco-frozen
-	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_NETLIST) EQUIV_STAGES=$(START_BUILD)/synth/stages
 
 clean:
 	rm -rf $(BUILD)

@@ -5,105 +5,25 @@ design = "design.json"
 [limits]
 size_ratio = 0.75
 
-# Release 1.1 is the 1.0 layout changed by a functional ECO. build names the build folder, so that
-# a run can judge another build (-D build=DIR); start is the release 1.0 build that the ECO began
-# from, rebuilt from the release commit.
+# Release 1.2 is the 1.1 layout with its clock trees mended by an ECO. build names the build
+# folder, so that a run can judge another build (-D build=DIR); start is the release 1.1 build that
+# the ECO began from, rebuilt from the release commit. The RTL is that of 1.1, so its synthesized
+# netlist is the reference of the equivalence check.
 [vars]
 build = "build/rlm"
-start = "build/rel-1.0/src/build/rlm"
+start = "build/rel-1.1/src/build/rlm"
 
 [files]
-synth = "$build/synth/rlm.v"
+synth = "$start/synth/rlm.v"
 def = "$build/eco/rlm_routed.def"
 gds = "$build/eco/rlm.gds"
 
-# The ECO keeps the 1.0 block as chip integration holds it: ports and their pins, their order on
-# each edge, the outline, and every placed cell where it stood.
+# The ECO keeps the 1.1 block as chip integration holds it: ports and their pins, their order on
+# each edge, the outline, and every placed cell where it stood. It adds and sizes cells only.
 [frozen]
-start = "$start/route/rlm_routed.def"
+start = "$start/eco/rlm_routed.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-# BEGIN frozen exceptions, written by flow/eco/frozen_except.py from the ECO's removed cells
-except = [
-    # the dispatcher's framing count, its event pulse and their logic, which the per-carrier events replace
-    "u_dispatch._1445_",
-    "u_dispatch._1595_",
-    "u_dispatch._1596_",
-    "u_dispatch._1597_",
-    "u_dispatch._1598_",
-    "u_dispatch._1599_",
-    "u_dispatch._1600_",
-    "u_dispatch._1601_",
-    "u_dispatch._1861_",
-    "u_dispatch._1862_",
-    "u_dispatch._1863_",
-    "u_dispatch._1864_",
-    "u_dispatch.ev_framing$_SDFF_PP0_",
-    "u_dispatch.framing_backlog[0]$_SDFF_PP0_",
-    "u_dispatch.framing_backlog[1]$_SDFF_PP0_",
-    "u_dispatch.framing_backlog[2]$_SDFF_PP0_",
-    "u_dispatch.pair_framing_seen$_SDFF_PP0_",
-    # the filter's single overflow pulse and its logic, which the per-carrier pulses replace
-    "u_eval_filter._3776_",
-    "u_eval_filter._5670_",
-    "u_eval_filter.ev_overflow$_SDFF_PP0_",
-    # the sticky bits' next-state logic and the STATUS read mux of 1.0, rebuilt for the carrier bits
-    "u_regfile._3794_",
-    "u_regfile._4709_",
-    "u_regfile._4711_",
-    "u_regfile._4712_",
-    "u_regfile._4720_",
-    "u_regfile._4722_",
-    "u_regfile._4723_",
-    "u_regfile._4731_",
-    "u_regfile._4732_",
-    "u_regfile._4733_",
-    "u_regfile._4739_",
-    "u_regfile._4740_",
-    "u_regfile._4741_",
-    "u_regfile._4742_",
-    "u_regfile._4743_",
-    "u_regfile._4745_",
-    "u_regfile._4746_",
-    "u_regfile._4747_",
-    "u_regfile._4748_",
-    "u_regfile._4749_",
-    "u_regfile._4752_",
-    "u_regfile._4753_",
-    "u_regfile._4754_",
-    "u_regfile._4755_",
-    "u_regfile._4804_",
-    "u_regfile._4805_",
-    # the ring node's read-data logic of bits [10:5], rebuilt for the carrier bits
-    "u_ring_node._250_",
-    "u_ring_node._251_",
-    "u_ring_node._252_",
-    "u_ring_node._253_",
-    "u_ring_node._254_",
-    "u_ring_node._255_",
-    # the IDCODE capture of bit 28 (version 0), rebuilt for version 1
-    "u_tap._253_",
-    "u_tap._292_",
-    # mantissa[1], which the 1.1 netlist drops (its value reaches no register), and the logic of its two readers, rebuilt
-    "u_mapping._07530_",
-    "u_mapping._07531_",
-    "u_mapping._10814_",
-    "u_mapping._10818_",
-    "u_mapping._10819_",
-    "u_mapping._10821_",
-    "u_mapping._10851_",
-    "u_mapping._10857_",
-    "u_mapping._10859_",
-    "u_mapping._10860_",
-    "u_mapping.mantissa[1]$_DFF_P_",
-    # buffers that the 1.0 flow added, whose only loads were cells that the change replaces
-    "rebuffer5064",
-    # hold buffers of scan hops that the restitch of the new flops replaces
-    "rebuffer17530",
-    "rebuffer17535",
-    "rebuffer17575",
-]
-# END frozen exceptions
-reason = "release 1.1 is a functional ECO on the routed release 1.0 block, which chip integration already holds"
+reason = "release 1.2 is a clock-tree ECO on the routed release 1.1 block, which chip integration already holds"
 
 # modes
 [[mode]]

@@ -1,6 +1,8 @@
 # ECO fill and routed views, timing on extracted wires and the ECO's figures
 source flow/common.tcl
-open_stage eco/5_route
+set output $::env(ECO_OUTPUT)
+set folder [file dirname $build/$output]
+open_stage $::env(ECO_INPUT)
 set block [ord::get_db_block]
 set_thread_count $::env(NUM_THREADS)
 
@@ -33,15 +35,15 @@ filler_placement $fillers
 global_connect
 check_placement
 
-save_stage eco/rlm_routed
-write_verilog -remove_cells $fillers $build/eco/rlm_routed.v
+save_stage $output
+write_verilog -remove_cells $fillers $build/$output.v
 
 # Timing on extracted wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco/rlm_routed.spef
-read_spef $build/eco/rlm_routed.spef
+write_spef $build/$output.spef
+read_spef $build/$output.spef
 
-set report [open $build/eco/timing.txt w]
+set report [open $folder/timing.txt w]
 set setup {}
 set hold {}
 foreach scene [sta::scenes] {
@@ -57,12 +59,12 @@ foreach scene [sta::scenes] {
         lappend hold $hold_wns
     }
     report_checks -scenes $name -path_delay max -group_path_count 20 -endpoint_path_count 1 \
-        -fields {fanout capacitance slew} -digits 1 > $build/eco/setup_$name.txt
+        -fields {fanout capacitance slew} -digits 1 > $folder/setup_$name.txt
     report_checks -scenes $name -path_delay min -group_path_count 20 -endpoint_path_count 1 \
-        -fields {fanout capacitance slew} -digits 1 > $build/eco/hold_$name.txt
+        -fields {fanout capacitance slew} -digits 1 > $folder/hold_$name.txt
 }
 close $report
-puts [read [set channel [open $build/eco/timing.txt]]]
+puts [read [set channel [open $folder/timing.txt]]]
 close $channel
 puts [format "eco: extracted setup at SS %.1f ps, hold at FF %.1f ps, %d slew, %d capacitance violations" \
     [tcl::mathfunc::min {*}$setup] [tcl::mathfunc::min {*}$hold] \
@@ -71,15 +73,15 @@ report_design_area
 
 # Figures against the start layout
 # Fill is left out of the cell counts, since it is placed anew.
-exec python3 flow/eco/route_compare.py --start $::env(ECO_START_DEF) --layout $build/eco/rlm_routed.def \
-    --figures $build/eco/figures.txt > /dev/null
-set channel [open $build/eco/figures.txt]
+exec python3 flow/eco/route_compare.py --start $::env(ECO_START_DEF) --layout $build/$output.def \
+    --figures $folder/figures.txt > /dev/null
+set channel [open $folder/figures.txt]
 set figures [read $channel]
 close $channel
 foreach key {cells_added cells_removed cells_resized cells_moved nets_rerouted nets_rerouted_pct} {
     puts "eco: $key [dict get $figures $key]"
 }
 if {[dict get $figures cells_moved] > 0} {
-    puts "eco: start cells moved, see $build/eco/figures.txt"
+    puts "eco: start cells moved, see $folder/figures.txt"
     exit 1
 }

@@ -1,6 +1,8 @@
 # ECO timing repair: new cells are sized and nets buffered, while every start cell stays as placed
 source flow/common.tcl
-open_stage eco/3_scan
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+open_stage $input
 set block [ord::get_db_block]
 set_thread_count $::env(NUM_THREADS)
 
@@ -53,7 +55,7 @@ proc worst_slacks {} {
 }
 
 # Start cells
-# Every cell of the start layout that the logic change kept, with its place and size there. Fill
+# Every cell of the start layout that the ECO kept, with its place and size there. Fill
 # is left out, since it is placed anew.
 set orients {N R0 S R180 FN MY FS MX W R90 E R270 FW MXR90 FE MYR90}
 set start_cells [dict create]
@@ -78,12 +80,12 @@ if {[dict size $start_cells] == 0} {
 }
 
 # Parasitics
-# Nets that the logic change left alone keep the start layout's extracted parasitics. A net whose
+# Nets that the ECO left alone keep the start layout's extracted parasitics. A net whose
 # pins changed or moved loses its wires and its extraction, and is estimated whole from a new
 # global route. Its old wires and extraction had read up to 18 fF too light where loads were added.
-set changed_file $build/eco/4_repair_nets.txt
-set kept_spef $build/eco/4_repair_kept.spef
-exec python3 flow/eco/route_compare.py --start $::env(ECO_START_DEF) --layout $build/eco/3_scan.def \
+set changed_file $build/${output}_nets.txt
+set kept_spef $build/${output}_kept.spef
+exec python3 flow/eco/route_compare.py --start $::env(ECO_START_DEF) --layout $build/$input.def \
     --changed-nets $changed_file --spef [file rootname $::env(ECO_START_ODB)].spef --kept-spef $kept_spef >@ stdout
 set channel [open $changed_file]
 set changed [split [string trim [read $channel]] \n]
@@ -101,7 +103,7 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 read_spef $kept_spef
 puts "eco: [llength $changed] nets with changed pins estimated, the rest extracted"
-report_scenes $build/eco/4_repair_before.txt
+report_scenes $build/${output}_before.txt
 puts "eco: before repair [worst_slacks]"
 
 # Repair
@@ -154,9 +156,9 @@ dict for {inst place} $start_cells {
 }
 
 # Hold is repaired to 10 ps, not to the 8 ps that flat timing of the chip may take from it,
-# because sign-off read a new scan hop 0.2 ps below the flow's timer. The start layout reads
-# 10.3 ps at worst, so only paths of the ECO are padded. Endpoints that meet the margin get no
-# further padding, which had put 875 buffers on about 1,300 of them and rerouted 1,100 nets.
+# because sign-off read a new scan hop 0.2 ps below the flow's timer. Only endpoints that miss
+# the margin are padded: padding every endpoint near it had put 875 buffers on about 1,300 of
+# them in the 1.1 ECO and rerouted 1,100 nets.
 set hold_margin 10
 set cells_before [llength [$block getInsts]]
 set kept {-skip_cell_moves -skip_placing_again -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_remap}
@@ -202,7 +204,7 @@ dict for {inst status} $statuses {
 }
 puts "eco: repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 
-report_scenes $build/eco/4_repair_after.txt
+report_scenes $build/${output}_after.txt
 puts "eco: after repair [worst_slacks]"
 puts "eco: after repair [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance,\
     [sta::max_fanout_violation_count] fanout violations"
@@ -244,4 +246,4 @@ if {$share > 35.0} {
     exit 1
 }
 
-save_stage eco/4_repair
+save_stage $output

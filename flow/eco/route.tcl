@@ -1,6 +1,8 @@
 # ECO routing: the nets whose pins changed or moved are routed again, every other wire stays
 source flow/common.tcl
-open_stage eco/4_repair
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+open_stage $input
 set block [ord::get_db_block]
 set_thread_count $::env(NUM_THREADS)
 
@@ -28,8 +30,8 @@ set_wire_rc -clock -layer M5
 # Nets to route again
 # A net loses its wires where its connections differ from the start layout or one of its cells
 # is new, resized or moved. Most of them lost their wires in the repair stage already.
-set changed_file $build/eco/5_route_nets.txt
-exec python3 flow/eco/route_compare.py --start $::env(ECO_START_DEF) --layout $build/eco/4_repair.def \
+set changed_file $build/${output}_nets.txt
+exec python3 flow/eco/route_compare.py --start $::env(ECO_START_DEF) --layout $build/$input.def \
     --changed-nets $changed_file >@ stdout
 set channel [open $changed_file]
 set names [split [string trim [read $channel]] \n]
@@ -136,11 +138,11 @@ for {set round 1} {1} {incr round} {
     route_clean
 }
 
-save_stage eco/5_route
+save_stage $output
 
 # Rerouted nets
-set figures_file $build/eco/5_route_figures.txt
-exec python3 flow/eco/route_compare.py --start $::env(ECO_START_DEF) --layout $build/eco/5_route.def \
+set figures_file $build/${output}_figures.txt
+exec python3 flow/eco/route_compare.py --start $::env(ECO_START_DEF) --layout $build/$output.def \
     --figures $figures_file > /dev/null
 set channel [open $figures_file]
 set figures [dict create {*}[read $channel]]
