@@ -1,7 +1,7 @@
-# Equivalence of an ECO stage's netlist with the synthesized netlist, register by register, by eqcheck
-# (make eco-equiv ECO_EQUIV_NETLIST=$(BUILD)/eco/1_logic.v). It needs tools/equiv.mk and flow/eco.mk.
+# Equivalence of the ECO's routed netlist with the synthesized netlist of the released RTL, register
+# by register, by eqcheck (make eco-equiv). It needs tools/equiv.mk and flow/eco.mk.
 
-ECO_EQUIV_NETLIST ?= $(BUILD)/eco/3_scan.v
+ECO_EQUIV_NETLIST ?= $(BUILD)/eco/rlm_routed.v
 ECO_EQUIV_DIR ?= $(BUILD)/eco/equiv_$(basename $(notdir $(ECO_EQUIV_NETLIST)))
 
 .PHONY: eco-equiv
