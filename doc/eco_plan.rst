@@ -41,28 +41,50 @@ Stages
 ======
 
 The ECO is a sequence of layout sessions on the 1.0 routed database, each
-saving a database under ``build/rlm/eco/``:
+saving a database under ``build/rlm/eco/``. Release 1.1's stage scripts are
+those of its release commit ``5b8823a``, which ``make release-1.1`` runs in a
+tree of its own.
 
 1. **Logic.** Both netlists are simulated with the same random values on
    every register, input port and macro output (keyed by name), and every
-   net gets a signature. A register of the 1.1 netlist whose next-state
-   signature differs from the same register's in the start database, or
-   that the start lacks, is changed; a start register that 1.1 lacks is
-   removed. Each changed register's new cone is built from the 1.1 netlist,
-   reusing every start net whose signature it needs and creating cells only
-   for the functions that the start lacks. Cells that the change leaves
-   without a load are swept. A signature match can be wrong only by a
-   collision, and the proof of the final netlist against the RTL would fail
-   on it.
-2. **Placement.** New cells go near the pins that they connect to, into free
-   sites, with every start cell fixed. New flops take their clock from the
-   leaf net of the tree that clocks a nearby flop of the same synthesized
-   clock, and their scan enable from the nearest net of the scan-enable tree.
-3. **Scan.** Removed flops leave their chains, which are joined round them;
-   new flops join chains of their own clock, next to near flops, so that the
-   16 chains stay within one flop of each other, a lockup latch still stands
-   only where a chain changes clock, and no new hop costs shift hold. The
-   chain order file is written again.
+   net gets a signature, its value over all the patterns. A register of the
+   1.1 netlist is changed if its next-state signature differs from the same
+   register's in the start database, if its cone reads a register that only
+   one of the two netlists has, or if the start lacks it. A start register
+   that 1.1 lacks is removed. Each changed register's new cone is copied
+   from the 1.1 netlist down to the first nets whose signature, or its
+   complement, the start database already carries from the same registers,
+   so cells are created only for the functions that the start lacks. Cells
+   that the change leaves without a load are swept. The new cells are left
+   unplaced. New flops are scan flops with SE on ``scan_en`` and SI on their
+   own QN until stage 3 stitches them. A removed flop's successor in its
+   chain takes the removed flop's SI net at once, because an undriven SI
+   stops the equivalence check, so the chains are joined round the removed
+   flops before stage 3. A signature match can be wrong where no pattern
+   sets the case that tells two nets apart. The patched database is
+   therefore simulated once more against the 1.1 netlist, and the proof of
+   the final netlist against the RTL would fail on such a match.
+2. **Placement.** A new cell starts at the centroid of the placed pins that
+   it connects to, and new cells that connect only to each other follow in
+   a few rounds of averaging. Fill is taken out around those points alone,
+   the detailed placer puts the new cells into the nearest free sites with
+   every start cell locked, and fill goes back into what is left. A new flop
+   then takes its clock from the leaf net of the nearest start flop behind
+   the same clock port and clock gates, and its scan enable from the nearest
+   scan flop's branch of the scan-enable tree.
+3. **Scan.** The 16 chains were cut from one path through the block, so the
+   end of one chain and the start of the next are neighbours. Each new flop
+   goes between two flops of its own clock in a chain, where it lengthens
+   the chain least, so that a lockup latch still stands only where a chain
+   changes clock and none is added or lost. To keep the chains within one
+   flop of each other, flops then pass across the boundaries between
+   chains. A boundary whose two ends are near moves as a whole, and
+   elsewhere single flops pass to the best place in the next chain. Only the
+   hops that differ from the placed chains are rewired, each from where the
+   element's old hop ended, and no new hop costs shift hold. Cells of the
+   old hops that the rewiring leaves without loads are removed, but cells
+   that drove nothing in the start layout stay. The chain order file is
+   written again.
 4. **Repair.** Timing repair at SS and FF in every mode may size and buffer
    but moves no start cell. New cells are legalized with every start cell
    locked. A start cell keeps a new size only where the free sites beside
@@ -82,11 +104,16 @@ How the result is judged
 Sign-off judges the 1.1 layout with a ``[frozen]`` section whose start is
 the routed 1.0 layout, rebuilt from the release commit (``make
 release-1.0``), and which keeps the ports, the pins and their order on each
-edge, the outline and the placement. Its exceptions may name only fill and
-the cells that the logic change itself removes or replaces, each with its
-reason. Equivalence runs against the resynthesized 1.1 RTL. The figures are
-cells added, removed, resized and moved, and nets rerouted; the aim is no
-start cell moved and under 1% of the nets rerouted.
+edge, the outline and the placement. Its exceptions may name only fill, the
+cells that the logic change itself removes or replaces (the removed
+registers and the gates and buffers that only they or the replaced cones
+used) and the buffers of the scan hops that the restitch replaces. Each cell
+is named exactly and grouped under its group's reason. A script writes that
+block of the configuration from the ECO's lists of removed cells, and in its
+check mode fails where the configuration differs from them. Equivalence
+runs against the resynthesized 1.1 RTL. The figures are cells added,
+removed, resized and moved, and nets rerouted; the aim is no start cell
+moved and under 1% of the nets rerouted.
 
 Every mode closes at SS and FF as in 1.0, with 8 ps of hold at FF; IR drop
 stays within 2.4% at peak, SLVT within 35% of the cells, the outline within
