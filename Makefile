@@ -21,7 +21,7 @@ export NETLIST := $(BUILD)/synth/rlm.v
 export FLOW_HOOKS := $(LAYOUT_HOOKS)
 export FLOW_SLVT := $(SYNTH_SLVT)
 
-PHONY_OWN = own-slvt own-clock-slew own-tap own-xprop own-power own-scan own-chains own-check-faults integration-tables signoff
+PHONY_OWN = own-slvt own-clock-slew clock-latency clock-nets own-tap own-xprop own-power own-scan own-chains own-check-faults integration-tables signoff
 PHONY_HANDOFF = handoff handoff-check handoff-test
 PHONY_RELEASE = release-1.0 release-1.1 eco-route-check eco-frozen check-bumps-start
 .PHONY: $(PHONY_OWN) $(PHONY_HANDOFF) $(PHONY_RELEASE) all synth floorplan place cts route route-check check-bumps picture-routed gds own-checks stitch check-chains scan-shift picture check-floorplan early unit-tests xprop function ci clean FORCE
@@ -237,6 +237,22 @@ own-slvt:
 
 own-clock-slew:
 	LAYOUT="$(LAYOUT)" python3 checks/clock_slew.py --layout $(OWN_ODB) --platform $(PLATFORM_DIR) --work $(OWN_BUILD)/clock_slew
+
+# Insertion delay and skew of each clock at every register and SRAM clock pin, by mode at SS and
+# FF, and each clock net's driver, loads, wires and worst slew, for the run records
+clock-latency:
+	mkdir -p $(OWN_BUILD)/clock_latency
+	CLOCK_LATENCY_LAYOUT=$(abspath $(OWN_ODB)) CLOCK_LATENCY_TABLE=$(abspath $(OWN_BUILD))/clock_latency/latency.tsv \
+		CLOCK_LATENCY_PINS=$(abspath $(OWN_BUILD))/clock_latency/pins.tsv $(LAYOUT) flow/clock_latency.tcl \
+		> $(OWN_BUILD)/clock_latency/latency.log 2>&1 || { tail -20 $(OWN_BUILD)/clock_latency/latency.log; exit 1; }
+	@grep -E '^(func|bist|shift|capture)_' $(OWN_BUILD)/clock_latency/latency.log
+
+clock-nets:
+	mkdir -p $(OWN_BUILD)/clock_nets
+	CLOCK_NETS_LAYOUT=$(abspath $(OWN_ODB)) CLOCK_NETS_SPEF=$(abspath $(OWN_BUILD))/clock_nets/layout.spef \
+		CLOCK_NETS_OUT=$(abspath $(OWN_BUILD))/clock_nets/nets.tsv $(LAYOUT) flow/clock_nets.tcl \
+		> $(OWN_BUILD)/clock_nets/nets.log 2>&1 || { tail -20 $(OWN_BUILD)/clock_nets/nets.log; exit 1; }
+	@echo "$(OWN_BUILD)/clock_nets/nets.tsv and nets_pins.tsv written"
 
 own-tap:
 	VERILATE="$(SCAN_VERILATE)" sh checks/tap_gate_sim.sh $(OWN_NETLIST) $(OWN_BUILD)/tap_gate
