@@ -1,4 +1,86 @@
-=====================================
+========
+ECO plan
+========
+
+Release 1.2: the clock ECO on the 1.1 block
+===========================================
+
+Release 1.1 (commit ``5b8823a``) is the block that chip integration holds.
+Its clock trees miss the constraints' 55 ps clock-path slew limit on 12 tree
+pins at SS once the clock slew check reads the extracted wires. Release 1.2
+mends the trees as an ECO on the routed 1.1 database. The RTL, the ports and
+the pins are those of 1.1, so the IDCODE stays 32'h1C5A1001 and the test
+program is unchanged. The run record is "Clock ECO, release 1.2" in
+``runs/``.
+
+Where the trees miss the limit
+------------------------------
+
+Every pin over the limit sits on one of three nets, and the cause is the
+same on all three. The tree builder aims its 45 ps target at the leaves,
+where the registers are, and holds the upper tree and the nets from the
+ports to no target of its own.
+
+* The tck root buffer stands at the centroid of the tck registers, 62 um of
+  M6 and M7 from the tck pin. The constraints drive every input with a
+  BUFx2, which takes that wire to 91.9 ps at SS.
+* Two upper nets of the clk tree, ``clknet_2_0__f_clk`` and
+  ``clknet_leaf_0_clk``, each driven by a BUFx16f, reach 6 to 8 buffers and
+  the covariance unit's clock gate across 233 and 252 um of M6 and M7. Their
+  far loads read 58 to 73 ps.
+
+The two clk nets are the only loads of ``clknet_1_0__f_clk``, so the whole
+clk tree passes through them. An extra stage on both therefore delays every
+clk register alike and keeps the tree's balance.
+
+Stages
+------
+
+The ECO is a sequence of layout sessions on the routed 1.1 database, each
+saving a database under ``build/rlm/eco/``. Objects are found by query, not
+by name.
+
+1. **Tree.** The nets with a load over 55 ps at SS are read with the 1.1
+   extraction. Each clock port whose loads lie more than 20 um away gets a
+   BUFx12f beside its pin; the clk and ring_clk port nets reach 4.1 and
+   1.9 um and keep their wiring. Every net over the limit is split together
+   with its siblings, the other nets fed by its driver's input net. The
+   loads of a split net are grouped by direction from the driver (loads
+   within 30 um form one group, and a gap of more than 45 degrees starts a
+   new one), and each group goes behind a new buffer of the driver's size,
+   placed at the driver. The new buffers are legalized with every start
+   cell locked. The trees stay buffers only, with the clock's own polarity,
+   and the SRAM clock buffers stay on the register tree where they are.
+2. **Repair.** As in 1.1: setup at SS in every mode and hold at FF to 10 ps
+   on the paths that miss it, sizing and buffering only, no start cell
+   moved. The extra clk stage moves clk later against ring_clk, which runs
+   in phase with it in shift mode, so hold across the two clocks is the
+   repair's main work.
+3. **Route.** Incremental global and detailed routing of the nets whose
+   pins changed or moved, as in 1.1.
+4. **Finish.** Fill, supply connection, the routed views, extraction,
+   timing per mode and corner and the ECO's figures. The chain order is
+   that of 1.1, since no flop moves between chains. The GDS is streamed
+   from the routed DEF.
+
+How the result is judged
+------------------------
+
+Sign-off judges 1.2 with a ``[frozen]`` section whose start is the routed
+1.1 layout, rebuilt from its release commit (``make release-1.1``), keeping
+the ports, the pins and their order on each edge, the outline and the
+placement. The ECO removes and replaces no cell, so the section has no
+exceptions. Equivalence runs against the synthesized 1.1 netlist, and the
+rtl check against the RTL. The aim is no start cell moved and under 1% of
+the nets rerouted.
+
+The clock slew check must pass on the 1.2 layout at every pin of every
+tree, at SS, TT and FF in every mode. Every mode closes at SS and FF, and
+no mode's worst setup slack at SS or hold slack at FF may fall more than
+2 ps below its 1.1 figure unless the run record shows the path and why. Hold
+at FF stays at least 8 ps. IR drop, SLVT share, the outline, BIST, the TAP
+sequence and the shift of every chain are judged as in 1.1.
+
 Release 1.1: the ECO on the 1.0 block
 =====================================
 
@@ -9,10 +91,10 @@ reaches the layout as a functional ECO on the routed 1.0 database, not as a
 new layout: the outline, the pins, the power grid, the clock tree and every
 placed cell outside the change stay where chip integration has them.
 
-This document is the plan. The run record of the ECO is in ``runs/``.
+The run record of this ECO is "Release 1.1 ECO" in ``runs/``.
 
 The change in the logic
-=======================
+-----------------------
 
 The RTL change touches four units and the top's wiring:
 
@@ -38,7 +120,7 @@ follows timing across the whole design. A diff of names can't find the
 change.
 
 Stages
-======
+------
 
 The ECO is a sequence of layout sessions on the 1.0 routed database, each
 saving a database under ``build/rlm/eco/``. Release 1.1's stage scripts are
@@ -99,7 +181,7 @@ tree of its own.
    from the routed DEF as in 1.0.
 
 How the result is judged
-========================
+------------------------
 
 Sign-off judges the 1.1 layout with a ``[frozen]`` section whose start is
 the routed 1.0 layout, rebuilt from the release commit (``make
@@ -121,7 +203,7 @@ its goal; BIST, the TAP sequence with the 1.1 IDCODE and the shift of every
 chain are simulated on the final netlist.
 
 What the plan does not hold
-===========================
+---------------------------
 
 * Only the logic change is in the patch. Cells that the 1.0 flow added
   (buffers, hold cells, the tree) stay as they are unless the change removes
