@@ -390,65 +390,61 @@ that holds the lanes.
 
 The constraints limit the slew on every clock path to 55 ps in every mode
 (``set_max_transition -clock_path``), and the project's clock slew check
-holds every pin of the trees to it at SS, TT and FF. Sign-off's clocks check
-allows 60 ps at typical only. We judge every corner, because SS reads about
-1.5 times the typical slew on this tree, so the limit binds at SS. The
-figures below are the project's clock slew check at SS on the release 1.0
-layout (run signoff-4), and on a trial layout of the release 1.1 ECO, which
-hangs 27 new flops on existing leaf nets.
+holds every pin of the trees to it at SS, TT and FF, with the extracted
+wires of the routed layout. Sign-off's clocks check allows 60 ps at typical
+only. We judge every corner, because SS reads about 1.5 times the typical
+slew on this tree, so the limit binds at SS.
 
-=======================================  =========  ================
-Pin, at SS                               1.0        1.1 ECO trial
-=======================================  =========  ================
-root buffer input, from the port driver  46.3 ps    46.3 ps
-SRAM clock buffers, one macro each       45.4 ps    45.4 ps
-worst register clock pin                 33.1 ps    33.1 ps
-worst leaf buffer of clk and ring_clk    25.1 ps    25.1 ps
-``clknet_leaf_27_ring_clk``              16.0 ps    19.2 ps (5 new flops)
-=======================================  =========  ================
+The table gives the worst slew of each group of clock pins, inputs and
+outputs alike, from the clock slew check with the wires on the routed
+layouts of the three releases (1.0 and 1.1 rebuilt from their commits, 1.2
+the clock ECO's layout of the closing run). The figures are the same in
+every mode.
 
-The limit is set from these figures. The tree builder aims at 45 ps at the
-register pins. The first two rows drive no register, and the ECO adds no
-load to them, but the root's figure follows the driver that the constraints
-assume at the clock port, so the limit keeps 8.7 ps above it. A new flop
-adds its clock pin (0.46 fF for SDFHx1 at SS) and its stub of the leaf net.
-The trial's busiest leaf, a BUFx8, rose by 3.2 ps for five flops. With the
+=========================  =====  =======================  =======================  =======================
+Pins                       Count  1.0 SS / TT / FF (ps)    1.1 SS / TT / FF (ps)    1.2 SS / TT / FF (ps)
+=========================  =====  =======================  =======================  =======================
+register clock pins        15289  43.5 / 30.7 / 24.7       43.5 / 30.7 / 24.7       43.5 / 30.7 / 24.7
+SRAM clock pins            18     37.1 / 25.8 / 20.0       37.1 / 25.8 / 20.0       37.1 / 25.8 / 20.0
+clock gates                76     72.9 / 64.3 / 61.6       72.9 / 64.4 / 61.6       47.7 / 44.3 / 43.3
+clk tree buffers           1970   69.0 / 59.7 / 56.3       69.0 / 59.8 / 56.4       49.7 / 46.3 / 45.1
+SRAM clock buffers         36     52.9 / 41.0 / 35.7       53.6 / 41.5 / 36.1       53.6 / 41.5 / 36.1
+ring_clk tree              150    38.1 / 25.0 / 19.4       38.1 / 25.0 / 19.5       38.1 / 25.0 / 19.5
+tck tree                   42     90.3 / 60.7 / 45.5       91.9 / 61.7 / 46.2       23.3 / 19.2 / 17.6
+tck port buffer            2      none                     none                     48.1 / 32.1 / 23.7
+pins over 55 ps                   12 / 6 / 3               12 / 6 / 3               0 / 0 / 0
+=========================  =====  =======================  =======================  =======================
+
+The count is that of release 1.2 (1.0 has 15,269 register clock pins and
+1.0 and 1.1 have 1,954 clk tree buffer pins). In releases 1.0 and 1.1 the
+tree builder aimed its 45 ps target at the register pins and held nothing
+above the leaves to it. The tck root buffer stood at the centroid of the
+tck registers, 62 um of M6 and M7 from the tck pin, so the BUFx2 that the
+constraints assume at every input read 91.9 ps there. Two upper nets of
+the clk tree, each a BUFx16f with 6 to 8 loads over about 250 um, read 58
+to 73 ps at their far loads, among them the covariance unit's clock gate.
+Release 1.2 puts a BUFx12f beside the tck pin and splits the two clk nets
+by direction behind new buffers at their drivers (ECO plan, Release 1.2).
+The SRAM clock buffers, at 53.6 ps, are now the pins closest to the limit,
+and the ECO left them as they were.
+
+The limit is set from the register pins. A new flop on a leaf adds its
+clock pin (0.46 fF for SDFHx1 at SS) and its stub of the leaf net. With the
 stub at its worst, 25 um of wire or about 4 fF, the SS Liberty gives 1.0 to
-2.0 ps a fF on the leaf buffers (BUFx12f to BUFx6f), so the 21.9 ps between
-the worst register pin and the limit hold at least two such flops on any
+2.0 ps a fF on the leaf buffers (BUFx12f to BUFx6f), so the 11.5 ps between
+the worst register pin and the limit hold at least one such flop on any
 leaf. At 55 ps the limit also stays 5 ps under sign-off's figure. The flops
 are characterized at clock slews of 40 and 80 ps, and their clock-to-output
 delay moves little between them (SDFHx1 at SS into 1.44 fF: 67.7 and 73.7
 ps). A register pin at 55 ps therefore gives about 1.5 ps more
 clock-to-output delay than one at the tree builder's 45 ps. Synthesis gives
-the same netlist with the limit as without it, and sign-off's sdc and slack
-checks pass with it on the release 1.0 layout.
+the same netlist with the limit as without it.
 
-The figures above were read without the wires of the routed layout: the
-check's extraction did not reach the timer. With the extracted wires (the
-check as it now runs, on the release 1.1 layout of run signoff-6), the
-register pins stay within the limit (43.5 ps at worst at SS) and so do the
-SRAM clock buffers, but 12 pins of the trees are over 55 ps at SS, 6 at TT
-and 3 at FF, the same on release 1.0 (90.3 ps at the tck root there):
-
-==================================================  =======  =======  =======
-Pin of release 1.1                                  SS       TT       FF
-==================================================  =======  =======  =======
-``clkbuf_0_tck/A``, the tck root from the port      91.9 ps  61.7 ps  46.2 ps
-``u_cov_buffer.u_cov_unit.u_clock_gate.u_icg/CLK``  72.9 ps  64.4 ps  61.6 ps
-buffer inputs of the clk tree over the limit        58.3 to  55.2 to  56.2 to
-(10 at SS, 4 at TT, 2 at FF)                        69.0 ps  59.8 ps  56.4 ps
-==================================================  =======  =======  =======
-
-The tck root's slew is that of the driver that the constraints assume at
-every input (BUFx2) through 112 um of wire to the root buffer. The covariance
-unit's clock gate and the ten clk buffers hang on long nets of the upper tree.
-The limit stands as derived for the register pins, and these 12 pins do not
-meet it in either release. Meeting it needs an ECO of the clock tree (a
-buffer at the tck port, and the gate's and buffers' nets split or their
-drivers sized), which release 1.1, whose ECO leaves the tree as it was, does
-not make. The project's clock slew check fails on them, so ``make signoff``
-ends with that check failing on both releases.
+Note that the first clock slew check read no wire, because the layout
+tool's extraction did not reach its timer. It gave 46.3 ps at the tck root,
+45.4 ps at the SRAM clock buffers and 33.1 ps at the worst register pin on
+release 1.0 (run signoff-4), the same on a trial of the 1.1 ECO, and the
+limit was first derived from those figures.
 
 Signals cross between the domains in the places listed below. The handshakes
 are four-phase level requests and acknowledges with held data. The sender
