@@ -98,21 +98,24 @@ falling edge that ends cycle n + 4. A read of IDCODE, for example, is a data
 scan of 32 bits (37 cycles), and its TDO bits from cycle 4 to cycle 35 form
 0x1C5A1001 with the least significant bit first.
 
-The top four bits of IDCODE are the version, which tells the two releases of
-the block apart. The test program reads IDCODE first, checks bits [27:0]
-against 0xC5A1001, and takes the release from bits [31:28].
+The top four bits of IDCODE are the version, which tells the logic releases
+of the block apart. The test program reads IDCODE first, checks bits [27:0]
+against 0xC5A1001, and takes the release from bits [31:28]. Release 1.2
+changes only the clock trees of the 1.1 layout, so it keeps IDCODE
+32'h1C5A1001 and the 1.1 chains, and the test program is unchanged.
 
 =====================  =======  ==================================================
 IDCODE                 Version  Release
 =====================  =======  ==================================================
 32'h0C5A1001           0        1.0
-32'h1C5A1001           1        1.1, with the per-carrier framing and overflow
-                                bits in STATUS
+32'h1C5A1001           1        1.1 and 1.2, with the per-carrier framing and
+                                overflow bits in STATUS
 =====================  =======  ==================================================
 
-The TAP and BIST sequences of this protocol are the same for both releases.
-The scan chains are not, because release 1.1 adds flops, so each release has
-its own chain order file, chain lengths and patterns.
+The TAP and BIST sequences of this protocol are the same for every release.
+The scan chains are not, because release 1.1 adds flops, so 1.0 and 1.1 each
+have their own chain order file, chain lengths and patterns. Release 1.2
+uses the chain order file of 1.1 unchanged.
 
 Memory BIST
 ===========
@@ -241,6 +244,7 @@ Release  Flops   Chain lengths                       ring_clk  Lockup     Load
 =======  ======  ==================================  ========  =========  =======
 1.0      15,213  chains 0 to 12: 951, 13 to 15: 950  645       2          951
 1.1      15,233  chain 6: 953, every other: 952      657       2          953
+1.2      15,233  as 1.1                              657       2          953
 =======  ======  ==================================  ========  =========  =======
 
 Release 1.1 adds 27 flops to the chains and takes 7 out (Release 1.1: the ECO
