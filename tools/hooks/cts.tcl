@@ -1,4 +1,9 @@
-# laypnr's tree builder: no inverters, slew aimed at 45 ps at the register pins (sign-off allows
-# 60 at typical), and skew bounded at 25 ps, since without a bound it spends skew on timing and
-# moves the port registers away from the mean arrival.
+# laypnr's tree builder: no inverters, slew aimed at 45 ps at the register pins (the clock-path
+# limit of 55 ps less 5 ps for the extracted wires and 5 ps for flops added later to a leaf), and
+# skew bounded at 25 ps, since without a bound it spends skew on timing and moves the port
+# registers away from the mean arrival.
 lappend ::tree_options -no_inverters -max_slew 45 -max_skew 25
+
+# laypnr picks each root from a list, by its load. The ICGx1 of a clock gate takes a BUFx16f's
+# input to 52 ps at SS, and a BUFx8 at the root of the gate's branch leaves it near 40 ps.
+set ::root_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
