@@ -66,12 +66,15 @@ file mkdir $build/cts
 # Clock trees
 # The trees are built of buffers alone, so that every net of a tree has the clock's own polarity
 # and an SRAM buffer can be fed from any of them. The hook adds the tree builder's own limits on
-# slew and skew.
+# slew and skew, and the root cells that it may choose from. No wire between two cells of a tree
+# may be longer than 70 um, which a BUFx12f drives within the clock-path limit at SS.
 set ::tree_options {}
+set ::root_buffers BUFx16f_ASAP7_75t_L
 run_hook cts
 clock_tree_synthesis \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-    -root_buf BUFx16f_ASAP7_75t_L \
+    -root_buf $::root_buffers \
+    -distance_between_buffers 70 \
     {*}$::tree_options
 report_cts -out_file $build/cts/tree.txt
 
@@ -79,7 +82,9 @@ report_cts -out_file $build/cts/tree.txt
 # Each SRAM gets a buffer of its own, fed from the net that feeds the leaf buffer of its nearest
 # register, so that its clock arrives with the registers beside it. Only the buffers below the
 # SRAM's own clock root count, so registers behind a clock gate are passed over. The clock pin
-# takes 25 fF, and a BUFx4 leaves it at 64 ps of slew at SS, so the buffer is a BUFx8.
+# takes 25 fF, and a BUFx4 leaves it at 64 ps of slew at SS, so the buffer is a BUFx8. The tree
+# builder sized the net that feeds the leaf without this load, so the net's driver becomes a
+# BUFx16f (a BUFx4 with two SRAM buffers added read 58.6 ps at SS).
 proc is_register {master} {
     expr {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]}
 }
@@ -121,7 +126,12 @@ foreach entry $srams {
         }
     }
 
-    [$sram findITerm clk] connect [[$leaf_inst findITerm A] getNet]
+    set feed [[$leaf_inst findITerm A] getNet]
+    [$sram findITerm clk] connect $feed
+    set feeder [$feed getFirstOutput]
+    if {$feeder ne "NULL" && [string match BUF* [[[$feeder getInst] getMaster] getName]]} {
+        [$feeder getInst] swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+    }
     set sram_name [$sram getName]
     insert_buffer -buffer_cell BUFx8_ASAP7_75t_L \
         -load_pins [get_pins $sram_name/clk] \
@@ -148,6 +158,25 @@ foreach clock {clk ring_clk tck} {
         puts "$clock: $loads loads without a tree, root buffer added"
     }
 }
+
+# Buffers at the clock ports
+# The constraints drive every input from a BUFx2 into 5 fF, which leaves about 40 ps at a BUFx8
+# input beside the port and adds about 1 ps for each micron of wire after it. Each clock port
+# therefore drives a BUFx8 at its pin, which takes the wire to the root. The steps after this one
+# leave it as it is.
+foreach clock {clk ring_clk tck} {
+    set port [$block findBTerm $clock]
+    lassign [$port getFirstPinLocation] found x y
+    set root [[lindex [[$port getNet] getITerms] 0] getInst]
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [[$port getNet] getName] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name ${clock}_port -net_name ${clock}_port
+    set buffer [[lindex [[$port getNet] getITerms] 0] getInst]
+    set_dont_touch [get_cells [$buffer getName]]
+    lassign [$root getLocation] root_x root_y
+    puts [format "%s: port buffer %s, %.1f um from %s" $clock [$buffer getName] \
+        [ord::dbu_to_microns [expr {abs($root_x - $x) + abs($root_y - $y)}]] [$root getName]]
+}
 detailed_placement
 
 # Port budgets against the built tree
@@ -160,8 +189,8 @@ report_scenes $build/cts/timing_tree.txt
 
 # Ring clock delayed to the main tree
 # In shift the tester pulses clk and ring_clk together, and the paths between their registers are
-# timed as synchronous. The ring tree is far shorter than the main one, so buffers at its root
-# bring its mean arrival to within half a buffer (12 ps) of that of clk, which spares the hold
+# timed as synchronous. The ring tree is far shorter than the main one, so buffers between the
+# port and its buffer bring its mean arrival to within half a buffer (12 ps) of that of clk, which spares the hold
 # buffers on those paths. The means come from a sample of about 500 registers of each clock.
 proc mean_arrival {clock scene} {
     set pins [all_registers -rise_clock $clock -edge_triggered -clock_pins]
@@ -195,8 +224,21 @@ report_clock_latency
 report_clock_skew
 
 # Timing repair
+# Registers and clock gates are held in place while timing is repaired. The repair moves cells
+# along late paths, and a register moved that way stretches the leaf net that the tree built
+# for it (71 um took a leaf to 75.6 ps at SS).
+set sinks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isSequential] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend sinks $inst
+    }
+}
 repair_timing -setup
 repair_timing -hold -hold_margin 10
+foreach inst $sinks {
+    $inst setPlacementStatus PLACED
+}
 detailed_placement
 check_placement
 
