@@ -472,6 +472,75 @@ clk, ring   framing and overflow of each         levels through ``rlm_sync``, tw
 tck, clk    scan mode                            static in every mode
 ==========  ===================================  ==========================================
 
+Clock-tree limits
+-----------------
+
+The limit of 55 ps holds at every pin of the trees, at SS and with the
+extracted wires. We design every pin to 50 ps and keep 5 ps for what the
+estimate below misses. A pin's slew is the slew that its driver puts out into
+the whole net, grown by the wire between the driver and the pin. The nets
+above the leaves route on M6 and M7, which have about 12 ohm and 0.135 fF per
+micron in the extraction of a fresh layout, and about 15 ohm for each via
+(run record "Clock tree of a fresh layout").
+
+We estimate the worst pin of a net in three steps. The driver's output slew
+is read from its SS table at the net's capacitance, wire and pins together.
+The branch to the farthest pin, of length L, adds about four times its Elmore
+delay, r c L² / 2 + r L C, where C is that pin's capacitance, and the two
+slews add as squares. The factor of four comes from the long nets of the
+release 1.0 tree, where the timer added 3.3 to 4.3 times the Elmore delay of
+each branch's wire. On the two worst of those nets the estimate reads 62 and
+69 ps where the clock slew check reads 66 and 73 ps, so it falls about 5 ps
+short, which the margin covers.
+
+For a net of the upper tree we take an input slew of 45 ps, four BUFx16f
+inputs (2.26 fF each) as its loads, and 2.3 L of wire in all, as on the long
+nets of the 1.0 tree:
+
+=============  ==============  ============  ============
+Branch L (um)  Net load (fF)   BUFx12f (ps)  BUFx16f (ps)
+=============  ==============  ============  ============
+60             27.7            39.6          35.4
+70             30.8            45.0          40.4
+80             33.9            50.9          46.0
+100            40.1            64.6          59.2
+112            43.8            74.0          68.4
+=============  ==============  ============  ============
+
+A BUFx12f reaches 50 ps at 79 um and a BUFx16f at 86 um. The tree builder
+may therefore put no more than 70 um of wire between two cells of a tree,
+where a BUFx12f reads 45 ps. On the 1.0 tree, 11 of the 12 pins over the
+limit hang on two nets whose farthest pins lie 100 and 112 um from their
+BUFx16f drivers.
+
+At the register pins the tree builder aims at 45 ps. That is the limit less
+5 ps for the extracted wires (the registers of the 1.0 tree read 1.2 ps over
+the builder's own figure, and those of the fresh layout 2.0 ps) and 5 ps for
+flops that an ECO adds to a leaf (the busiest leaf of the 1.1 trial rose by
+3.2 ps for five flops).
+
+The constraints drive each clock port from a BUFx2 into 5 fF. Its table
+leaves 39.6 ps at a BUFx8 input beside the port and 47.8 ps at a BUFx16f, and
+every micron of wire after the port adds about 1 ps (the tck root of
+release 1.0, 63 um from its port, read 90.3 ps). Each clock port therefore
+drives a BUFx8 at its pin, which takes the wire to the root. By the estimate
+a BUFx8 can drive one BUFx16f input 94 um away within 50 ps.
+
+The ICGx1 of a clock gate rises by about 14 ps for each fF of load at SS, so
+it reaches 50 ps at about 3.2 fF. A BUFx16f at the root of the gate's branch
+takes 2.26 fF of that and leaves about 1 fF for the wire, and a trial read
+52.4 ps at such a gate. The tree builder may therefore also choose a BUFx8
+(0.82 fF) as a root, which it does below the gates (40.6 ps at worst on the
+fresh layout).
+
+Two steps after the tree change what the tree builder sized. Each SRAM's
+clock buffer hangs on the net above its nearest register's leaf, which then
+carries more than the builder planned, so that net's driver becomes a
+BUFx16f. Timing repair moves cells along late paths, and a register moved
+that way stretches its leaf net, so registers and clock gates are held in
+place while timing is repaired. In trials a BUFx4 that took two SRAM buffers
+read 58.6 ps, and a register moved by 71 um took its leaf to 75.6 ps.
+
 Resets
 ======
 
