@@ -22,6 +22,7 @@ signoff-4           3d87231  sign-off       +20.1     0          +10.2  0       
 signoff-5           3bc8575  release        +20.1     0          +10.2  0         0          15,120      closure.rst
 signoff-6           819f4c0  sign-off, ECO  +20.3     0          +10.2  0         0          15,132      eco-1.1.rst
 signoff-7           5b8823a  release, ECO   +20.3     0          +10.2  0         0          15,132      eco-1.1.rst
+fresh-tree          9429692  routed         +9.7      0          +8.7   0         552        --          clock-tree-fresh.rst
 ==================  =======  =============  ========  =========  =====  ========  =========  ==========  ============================
 
 The bist mode of place-l3 has +8.7 ps WNS and 0 TNS, and that of place-l3-noslvt
@@ -64,3 +65,8 @@ seed 5     pass, 3 of 3 items     187,193 markers in 17 rules not judged
 seed 6     pass, 3 of 3 items     196,333 markers in 17 rules not judged
 =========  =====================  ==============================================================
 
+fresh-tree is a layout of the present RTL from an empty stage folder with the
+clock-tree stage of 9429692, and not a release. Its slacks are the flow's own
+after the hold ECO (worst of func and bist at SS, hold at FF), and its DRC
+count is the router's: the two accepted markers at each of the 276 notch
+pins.
