@@ -785,29 +785,57 @@ The top-level testbench runs eleven programs against the bit-exact model,
 with self-checks at the ports. Sign-off draws 30 mutants over all modules and
 20 in control logic (seed 1). The draw on the release 1.1 RTL catches 29 of 30
 and 17 of 20 (sign-off's function checks on that RTL), and the same four
-survive as in release 1.0, with the same numbers. We believe that none can be
-seen at the ports under the interface's rules. These arguments come from
-reading the RTL and from hand-applied copies of each mutant that passed
-every run. They are not proofs.
+survive as in release 1.0, with the same numbers. Three of them are proved
+equivalent to the RTL at the ports of their unit, and one is still a
+survivor.
 
-========  ================================  ====================================================
-Mutant    Change                            Why the ports cannot show it
-========  ================================  ====================================================
-8         carrier 1's indication count      The count differs only if an indication is pushed
-          increments at a clearing edge     at the single edge where the reset clears it. Any
-          of the reset                      rst_n of the specified 8 cycles or more, and any BIST
-                                            run, clears it again at the next edge. A one-cycle
-                                            pulse, outside the interface's rule, shows it.
-91        product_valid inverted in the     product_valid is high only while slot_second or
-          mapping unit's busy term          ratio_valid is high as well, so the change only
-                                            keeps the mapping clock running. No valid bit or
-                                            close step is set in the extra cycles.
-97        the covariance unit's clock       The extra cycles reload only the idle entry
-          gate enable held open             register, and the idle pipeline writes nothing.
-105       reset dropped from lane 2's       After any reset the schedule flops that the lost
-          clock gate enable                 edges would clear already hold zero. A difference
-                                            needs a power-up state that the ports cannot make.
-========  ================================  ====================================================
+Each proof is a miter of the unit and its mutated copy, in a folder of its
+own under ``tests/proofs/mutants/``. Its ``run.sh`` makes the copy from the
+RTL by a one-line edit and passes only when SBY proves, by k-induction on
+smtbmc with Yices, that the ports agree in every cycle. No sum in these units
+is wider than 43 bits, so Yices serves. The proofs assume what the interface
+and the block give a unit: both copies start from the same power-up state,
+``rst_n`` is low for the first 8 clk edges and every later pulse lasts 8
+edges or more (the interface's minimum, which the synchronized reset and
+BIST's hold both meet), ``scan_en`` is low, and every other input is free.
+The folder's README tells how the model takes the clock gates, the table
+macros and the registers that a mutant changes while they do not count. Every
+harness was also seen to fail, on a mutant of its unit that the bench kills
+(``run.sh --killed``) and on an edit whose difference it finds at the ports
+(``run.sh --broken``). The run times below are those of ``run.sh`` on one
+thread of this machine.
+
+========  ==================================  ====================================================
+Mutant    Change                              Fate
+========  ==================================  ====================================================
+8         rst_n stuck at 1 in the condition   Proved equivalent (mutant8, 4 s). Carrier 1's count
+          of carrier 1's count increment, so  can differ only after the first edge of a reset
+          the count increments at a clearing  pulse, and the next edge clears it in both. With
+          edge of the reset                   one-edge pulses, outside the interface's rule, a
+                                              bounded search finds ind_data differing at cycle 7
+                                              (run.sh --short-reset).
+91        product_valid inverted in the       Proved equivalent (mutant91, 7 s), with the beta and
+          mapping unit's busy term            curve tables compared at their pins. The pipeline
+                                              registers count only while their stage is valid, and
+                                              the close registers from the step after the one that
+                                              loads them.
+97        accept stuck at 1 in the            Proved equivalent (mutant97, about a minute), with
+          covariance unit's clock gate        out_w and out_index compared only with out_valid, as
+          enable, which holds the gate open   the covariance buffer reads them. The entry register
+                                              and the pipeline may differ while the unit is idle,
+                                              and count again from the step at which the accepted
+                                              entry reaches them.
+105       !rst_n stuck at 0 in lane 2's       Survivor. With every register paired, the proof
+          clock gate enable                   fails at the first reset edge: from a power-up state
+                                              with an empty schedule, 31 of the lane's gated
+                                              registers (schedule and datapath) take other values
+                                              than the RTL's during the reset. Conditions for them
+                                              by schedule slot were not written. A bounded search
+                                              of the ports alone from a shared power-up state
+                                              found no difference in cycles 0 to 37 and was
+                                              undecided at cycle 38, the first at which a result
+                                              can leave, after 13 minutes. Neither is a proof.
+========  ==================================  ====================================================
 
 STATUS bits
 -----------
