@@ -1,7 +1,7 @@
 #!/bin/bash
 # Proves a mutated unit equal to the RTL unit at its ports; exits 0 only on the expected verdict.
 # Usage: tests/proofs/mutants/prove.sh FOLDER [--killed | --broken | --short-reset | --search]
-# (BUILD_DIR moves the work folder)
+# (BUILD_DIR moves the work folder, PROOF_SECONDS limits the prover, 1800 s by default)
 
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -102,7 +102,8 @@ if [ "$expect" = difference ] || [ "$expect" = bounded ]; then
   depth=$(awk '$1 == "depth" {print $2}' "$edit")
   sed -i -e 's/^mode prove/mode bmc/' -e "s/^depth .*/depth ${depth:-24}/" proof.sby
 fi
-sby -f proof.sby > sby.log 2>&1
+# A run cut off by the time limit leaves no status, which fails below
+timeout "${PROOF_SECONDS:-1800}" sby -f proof.sby > sby.log 2>&1
 status=$(awk '{print $1}' proof/status 2>/dev/null)
 seconds=$(( $(date +%s) - started ))
 grep -E "summary|DONE" sby.log | tail -8
