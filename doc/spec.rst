@@ -789,18 +789,21 @@ survive as in release 1.0, with the same numbers. Three of them are proved
 equivalent to the RTL at the ports of their unit, and one is still a
 survivor.
 
-Each proof is a miter of the unit and its mutated copy, in a folder of its
-own under ``tests/proofs/mutants/``. Its ``run.sh`` makes the copy from the
-RTL by a one-line edit and passes only when SBY proves, by k-induction on
-smtbmc with Yices, that the ports agree in every cycle. No sum in these units
-is wider than 43 bits, so Yices serves. The proofs assume what the interface
-and the block give a unit: both copies start from the same power-up state,
-``rst_n`` is low for the first 8 clk edges and every later pulse lasts 8
-edges or more (the interface's minimum, which the synchronized reset and
-BIST's hold both meet), ``scan_en`` is low, and every other input is free.
-The folder's README tells how the model takes the clock gates, the table
-macros and the registers that a mutant changes while they do not count. Every
-harness was also seen to fail, on a mutant of its unit that the bench kills
+Each proof is a miter of the unit and its mutated copy, in a folder of its own
+under ``tests/proofs/mutants/``. Its ``run.sh`` makes the copy from the RTL by
+a one-line edit and passes only when SBY proves, by k-induction on smtbmc with
+Yices, that the ports agree in every cycle. No sum in these units is wider
+than 43 bits, so Yices serves. The proofs assume what the interface and the
+block give a unit: both copies start from the same power-up state, ``rst_n``
+is low for the first 8 clk edges and every later pulse lasts 8 edges or more
+(the interface's minimum, which the synchronized reset and BIST's hold both
+meet), ``scan_en`` is low, and every other input is free. Note that inside the
+block the reset synchronizer's own power-up state sets the unit's reset for
+the first three clk cycles, so it may be high there before it goes low. The
+proofs take it as low from the first edge and do not cover those cycles. The
+folder's README tells how the model takes the clock gates, the table macros
+and the registers that a mutant changes while they do not count. Every harness
+was also seen to fail, on a mutant of its unit that the bench kills
 (``run.sh --killed``) and on an edit whose difference it finds at the ports
 (``run.sh --broken``). The run times below are those of ``run.sh`` on one
 thread of this machine.
