@@ -12,15 +12,16 @@ chip needs to place, power, clock and test the block. The ports and
 registers themselves are specified in the Cervia-RLM interface, and the test
 sequences in the Cervia-RLM test protocol.
 
-This note is for release 1.1, the routed release 1.0 block changed by a
-functional ECO (run record "Release 1.1 ECO"). The outline, the pins and
-their order, the grid, the bumps and the clock tree are those of release
-1.0, which chip integration already holds; what changes for the chip is the
-netlist and the views (27 more flops, 12 of them on ring_clk, hung on
-existing leaves of the tree), the IDCODE (version 1, Cervia-RLM test
-protocol) and the chain order file. Every figure here comes from the whole
-sign-off run signoff-6 on the release 1.1 layout, unless a paragraph names
-another run. The outline, pin, supply and clock
+This note is for release 1.2, the routed release 1.1 block with its clock
+trees mended by an ECO (run record "Clock ECO, release 1.2"). The outline,
+the pins and their order, the grid, the bumps, the logic and the chain order
+are those of release 1.1, which chip integration already holds, and the
+IDCODE stays 32'h1C5A1001 (Cervia-RLM test protocol). What changes for the
+chip is the clock tree: a buffer beside the ``tck`` pin, eight buffers that
+split two long nets of the ``clk`` tree, and 25 repair buffers, so the clock
+insertion delays below, the netlist and the views are new. Every figure
+here comes from the whole sign-off run signoff-8 on the release 1.2 layout,
+unless a paragraph names another run. The outline, pin, supply and clock
 tables are generated from that routed database by
 ``flow/integration_tables.py`` (``make integration-tables
 INTEGRATION_RUN=<run>``), and each names its run and database in its first
@@ -104,18 +105,18 @@ streaming back-to-back 273-PRB symbols) in func at TT. The specification
 defines peak power as the higher of that workload and BIST on all 18 macros,
 with each macro counted at 2.0, 3.5 or 1.2 mW (Cervia-RLM specification, IR
 budget). The project's power check (``make own-power``) worked the peak out
-from the signoff-6 report as the workload's logic power plus those 40.4 mW
+from the signoff-8 report as the workload's logic power plus those 40.4 mW
 of macros. The workload draws more than that peak, so the IR analysis ran on
 the workload as it is.
 
 =================================  ==========
 Figure                             mW
 =================================  ==========
-Workload, total                    130.5
+Workload, total                    130.6
 of which macros (estimate)         74.0
-of which clock network             10.3
+of which clock network             10.4
 of which leakage                   2.7
-Peak, logic and macros             96.9
+Peak, logic and macros             97.0
 =================================  ==========
 
 IR drop
@@ -129,10 +130,10 @@ the package and the chip's own grid drop in front of the bumps adds to it.
 ==================================================  ========  ========
 Case                                                VDD       VSS
 ==================================================  ========  ========
-workload power, 16 um pads (signoff-6)              1.49%     1.26%
+workload power, 16 um pads (signoff-8)              1.49%     1.26%
 the same, in mV                                     10.4      8.8
 workload power, one feed point a bump (signoff-2)   2.90%     2.80%
-1.25 times peak, scaled from signoff-6              1.38%
+1.25 times peak, scaled from signoff-8              1.38%
 ==================================================  ========  ========
 
 The third row is the sensitivity to the pad. It comes from a sign-off run of
@@ -177,18 +178,21 @@ where every figure agrees.
 
 The port budgets count from the mean, so the chip balances against it and
 takes the mean less the driver column as the insertion delay of the block's
-clock pin. For ``clk`` at SS that is 296.4 - 20.2 = 276.2 ps. For the
+clock pin. For ``clk`` at SS that is 302.1 - 20.2 = 281.9 ps. For the
 block's registers to see an edge at the same time t as the chip's registers
 that talk to them, the edge must reach the block's ``clk`` pin at about
-t - 276 ps, and the budgets below then apply as they stand.
+t - 282 ps, and the budgets below then apply as they stand. The clock ECO
+moved that figure from 276.2 ps in release 1.1, and the ``tck`` figure from
+102.8 to 121.4 ps at SS, where the new buffer beside the pin now takes the
+wire that the driver drove in 1.1.
 
 Port budgets
 ------------
 
 A budget is the external delay at the pin, counted from the mean clock
 arrival at the block's registers. Inputs have a minimum delay of zero. The
-port registers stay within 13.9 ps of the mean at every corner (sign-off's
-clocks check in signoff-6; 13.5 ps in release 1.0).
+port registers stay within 13.3 ps of the mean at every corner (sign-off's
+clocks check in signoff-8; 13.9 ps in release 1.1, 13.5 ps in 1.0).
 
 ==============================================  ============  =============  ==================
 Ports                                           Clock         Budget         Modes
@@ -207,8 +211,9 @@ Sign-off counts each budget from the clock pin of a register whose arrival
 lies nearest the mean, in every mode and corner, which is where the
 hand-off's plain constraints take their figures from.
 
-The worst setup path of the block, +20.3 ps at SS in func and bist
-(signoff-6; +20.1 ps in release 1.0), starts at ``ind_ready``, so the 340 ps input budget of that pin
+The worst setup path through a port, +25.2 ps at SS in func and bist
+(signoff-8; +20.3 ps in release 1.1, where it was the worst path of the
+block), starts at ``ind_ready``, so the 340 ps input budget of that pin
 still has the least room of all the ports. The pin now only enables the
 port registers and a skid entry behind them, and the port registers' own
 clock arrives about 49 ps before the mean that the budget counts from (run
@@ -326,16 +331,16 @@ read error, on a port that one view lacks, on a LEF size that differs from
 the die and on any unconstrained endpoint. ``make handoff-test`` shows it
 failing on broken copies of the views.
 
-We ran the read-back on the views made from the release 1.1 layout of
-signoff-6. It compared 389 signal ports in nine views and the two supply
-ports in seven, found the die of 246.348 x 205.2 um with its outline of six
-vertices, and read 16 chains of 952 to 953 flops. The twelve timing sessions
-found no unconstrained endpoint. In func they gave a worst setup slack of
-20.2 ps at SS and a worst hold slack of 10.1 ps at FF, against sign-off's
-20.3 and 10.2 ps. In bist at SS the router's timer reads 15.3 ps against
-sign-off's 20.3 ps; the gap lies in the router's timer (run record "Timer gap
-in bist at SS"). ``make handoff-test`` failed the read-back on each of its
-three broken copies of these views. Each plain SDC counts its budgets from a fixed
+We ran the read-back on the views made from the release 1.2 layout of
+signoff-8 and signoff-9. It compared 389 signal ports in nine views and the
+two supply ports in seven, found the die of 246.348 x 205.2 um with its
+outline of six vertices, and read 16 chains of 952 to 953 flops. The twelve
+timing sessions found no unconstrained endpoint. In func they gave a worst
+setup slack of 21.5 ps at SS and a worst hold slack of 10.1 ps at FF,
+against sign-off's 21.7 and 10.2 ps. In bist at SS the router's timer reads
+15.3 ps against sign-off's 21.7 ps; the gap lies in the router's timer (run
+record "Timer gap in bist at SS"). ``make handoff-test`` failed the
+read-back on each of its three broken copies of these views. Each plain SDC counts its budgets from a fixed
 number, so output hold reads up to 35 ps more pessimistic than with the
 project's constraints, which count from a register's clock pin.
 The models give ``ind_data[7:4]`` and ``scan_en`` no timing arc,

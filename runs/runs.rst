@@ -23,6 +23,7 @@ signoff-5           3bc8575  release        +20.1     0          +10.2  0       
 signoff-6           819f4c0  sign-off, ECO  +20.3     0          +10.2  0         0          15,132      eco-1.1.rst
 signoff-7           5b8823a  release, ECO   +20.3     0          +10.2  0         0          15,132      eco-1.1.rst
 signoff-8           a7e40d6  sign-off, ECO  +21.7     0          +10.2  0         0          15,137      clock-eco-1.2.rst
+signoff-9           22346c8  release, ECO   +21.7     0          +10.2  0         0          15,137      clock-eco-1.2.rst
 fresh-tree          9429692  routed         +9.7      0          +8.7   0         552        --          clock-tree-fresh.rst
 ==================  =======  =============  ========  =========  =====  ========  =========  ==========  ============================
 
@@ -69,7 +70,9 @@ seed 6     pass, 3 of 3 items     196,333 markers in 17 rules not judged
 signoff-8 is release 1.2: the routed 1.1 layout, rebuilt from its commit,
 changed by the clock ECO (run record "Clock ECO, release 1.2"). It is the
 closing run, made by ``make signoff`` from a clean clone and an empty build
-folder, and passed sign-off's frozen check against the 1.1 layout.
+folder, and signoff-9 is the release run on the same layout. Both passed
+sign-off's frozen check against the 1.1 layout. Five further draws of the
+DRC deck on that layout are listed in the run record.
 
 fresh-tree is a layout of the present RTL from an empty stage folder with the
 clock-tree stage of 9429692, and not a release. Its slacks are the flow's own
