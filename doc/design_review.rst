@@ -399,7 +399,9 @@ itself, and R20 onwards are the faults found.
        the layout's wires, finds the register pins within the 55 ps
        clock-path limit (43.5 ps worst at SS) but 12 pins of the upper
        trees over it, as in 1.0, none of them a leaf that took new flops;
-       in a trial of the ECO the busiest leaf rose by 3.2 ps.
+       in a trial of the ECO the busiest leaf rose by 3.2 ps. Release
+       1.2's clock ECO mends those 12 pins, and the check passes on the
+       1.2 layout (53.6 ps worst at SS, run signoff-8).
    * - R27
      - The ECO plan lets timing repair size cells and says that start
        cells are locked while new and resized cells are legalized. A start
