@@ -24,7 +24,7 @@ export FLOW_SLVT := $(SYNTH_SLVT)
 PHONY_OWN = own-slvt own-clock-slew clock-latency clock-nets own-tap own-xprop own-power own-scan own-chains own-check-faults integration-tables signoff
 PHONY_HANDOFF = handoff handoff-check handoff-test
 PHONY_RELEASE = release-1.0 release-1.1 eco-route-check eco-frozen check-bumps-start
-.PHONY: $(PHONY_OWN) $(PHONY_HANDOFF) $(PHONY_RELEASE) all synth floorplan place cts route route-check check-bumps picture-routed gds own-checks stitch check-chains scan-shift picture check-floorplan early unit-tests xprop function ci clean FORCE
+.PHONY: $(PHONY_OWN) $(PHONY_HANDOFF) $(PHONY_RELEASE) mutant-proofs all synth floorplan place cts route route-check check-bumps picture-routed gds own-checks stitch check-chains scan-shift picture check-floorplan early unit-tests xprop function ci clean FORCE
 all: place
 
 # Content stamps
@@ -373,6 +373,20 @@ unit-tests:
 	@for test in $(UNIT_TESTS); do echo "== $$test"; XPROP="$(XPROP)" bash $$test > $(BUILD)/unit_$$(basename $$(dirname $$test)).log 2>&1 \
 		|| { tail -20 $(BUILD)/unit_$$(basename $$(dirname $$test)).log; exit 1; }; tail -1 $(BUILD)/unit_$$(basename $$(dirname $$test)).log; done
 
+# Sequential equivalence proofs of the surviving mutants 8, 91 and 97 at their units' ports, each
+# also run on a mutant that the bench kills, where it must fail
+PROVED_MUTANTS = 8 91 97
+
+mutant-proofs:
+	@for mutant in $(PROVED_MUTANTS); do \
+		for mode in "" --killed; do \
+			echo "== mutant $$mutant $$mode"; \
+			BUILD_DIR=$(abspath $(BUILD))/proofs/mutants tests/proofs/mutants/mutant$$mutant/run.sh $$mode \
+				> $(BUILD)/proofs_mutant$$mutant$$mode.log 2>&1 || { tail -20 $(BUILD)/proofs_mutant$$mutant$$mode.log; exit 1; }; \
+			tail -1 $(BUILD)/proofs_mutant$$mutant$$mode.log; \
+		done; \
+	done
+
 xprop:
 	$(XPROP) > $(BUILD)/xprop.log 2>&1 || { tail -20 $(BUILD)/xprop.log; exit 1; }
 	@tail -2 $(BUILD)/xprop.log
@@ -403,6 +417,7 @@ ci:
 	$(MAKE) unit-tests
 	$(MAKE) xprop
 	$(MAKE) function
+	$(MAKE) mutant-proofs
 	$(MAKE) release-1.1
 	$(MAKE) check-bumps-start
 	$(MAKE) eco-gds
