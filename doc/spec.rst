@@ -835,9 +835,11 @@ Mutant    Change                              Fate
                                               than the RTL's during the reset. Conditions for them
                                               by schedule slot were not written. A bounded search
                                               of the ports alone from a shared power-up state
-                                              found no difference in cycles 0 to 37 and was
-                                              undecided at cycle 38, the first at which a result
-                                              can leave, after 13 minutes. Neither is a proof.
+                                              (smtbmc with Yices) found no difference in cycles 0
+                                              to 37, the last before a result can leave, and cycle
+                                              38 was still undecided when the search was stopped
+                                              after 43 minutes on it. With z3 the same search
+                                              reached cycle 17 in 10 minutes. Neither is a proof.
 ========  ==================================  ====================================================
 
 STATUS bits
