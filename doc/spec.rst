@@ -733,6 +733,164 @@ bump that lands on every M9 strap of its rail beneath it (three straps at
 this pitch), and sign-off's IR analysis is fed there. Chip integration must
 keep to this bump placement, or run the IR analysis again with its own.
 
+Power
+=====
+
+Sign-off measures the block's power on the routed layout at TT in func mode,
+with the activity of the bench's workload program (``test=workload``) on the
+final netlist. It takes the activity of the steady window that the bench
+marks, from 36,535.7 to 72,073.8 ns, which is 52,416 clk cycles or four
+273-PRB symbols.
+The kit's SRAM views are typical only, so every figure below that includes a
+macro is an estimate.
+
+Release 1.2 draws the figures below in its closing run signoff-8, grouped by
+instance from that run's power report. The clock network is every buffer,
+inverter and clock gate on the trees from clk, ring_clk and tck, found by
+tracing the routed netlist, and it includes the 18 SRAM clock buffers.
+Registers are the flops and the two lockup latches, and the rest is
+combinational (apart from 344,758 fill and tap cells, which draw nothing).
+Leakage is a column, and each group's total includes it. The groups agree with
+sign-off's own clock, sequential, combinational and macro figures to 0.01 mW
+(``tests/power/expected.py``).
+
+=================  ======  ========  =========  =======  =======
+Group              Cells   Internal  Switching  Leakage  Total
+                           (mW)      (mW)       (mW)     (mW)
+=================  ======  ========  =========  =======  =======
+fakeram_256x64     12      47.697    0.194      1.547    49.438
+fakeram_256x128    4       15.874    0.024      0.516    16.413
+fakeram7_256x32    2       7.935     0.000      0.258    8.193
+Clock network      1,138   3.881     6.520      0.004    10.405
+Registers          15,289  21.476    1.910      0.041    23.428
+Combinational      90,815  9.852     12.600     0.299    22.750
+All                        106.716   21.248     2.664    130.628
+=================  ======  ========  =========  =======  =======
+
+The 18 macros take 74.04 mW, and each draws about 4.1 mW whether it is used
+or not. The kit's view charges 1.345 pJ on every clock edge, rising and
+falling, whatever ce_in is. At the 0.678 ns period that comes to
+P_clock = 2 x 1.345 pJ / 0.678 ns = 3.968 mW, and the view adds
+P_leakage = 128.9 uW. The rest of a macro's figure, 39 uW at most, is the
+internal power of its input pins (0.013 pJ a transition) and the switching of
+its read data nets.
+
+Enable counts
+-------------
+
+In the workload the macros are idle most of the time. We counted, for each
+macro, the clk rising edges of the steady window at which its ce_in is high,
+in a simulation of the RTL with the bench. ``tests/power/run.sh`` binds a
+counter into each SRAM wrapper and leaves the bench as it is. It generates the
+count table ``tests/power/enable_counts.tsv`` and fails when the RTL or the
+bench change the counts. A macro's duty is its count over the window's clk
+edges, and the duty of each macro's ce_in in the gate-level activity of
+signoff-8 equals it to six digits.
+
+Each RE is written once and read once, and each access enables one bank's
+three macros, so over four symbols a bank sees 2 x 4 x 3,276 / 4 = 6,552
+accesses on average, about one cycle in eight. The covariance macros are
+written and read a few times for each PRB pair, and the beta and curve tables
+are read once and twice a symbol.
+
+With its clock gated by its chip enable, a macro gets a clock pulse only in an
+enabled cycle, so with the duty d it draws::
+
+    P = d x P_clock + P_leakage + P_pins
+
+where P_pins is the input pins' internal power and the read data switching of
+that macro in signoff-8, which the gate leaves as they are. For macro 0 that
+gives 0.488 + 0.129 + 0.025 mW. Note that a gated macro holds its read data,
+where the bench's model of an idle edge made it unknown, so P_pins may fall a
+little. ``tests/power/expected.py`` generates each macro's figure into
+``tests/power/expected_power.tsv`` from the count table, the kit's SRAM views
+and the power report of signoff-8.
+
+=====  ==================================  =============  =======  ========
+Index  Instance                            Enabled edges  Duty     Expected
+                                                                   (mW)
+=====  ==================================  =============  =======  ========
+0      u_est_buffer.u_bank0_col0.u_ram     6,448          12.30%   0.642
+1      u_est_buffer.u_bank0_col1.u_ram     6,448          12.30%   0.654
+2      u_est_buffer.u_bank0_col2.u_ram     6,448          12.30%   0.645
+3      u_est_buffer.u_bank1_col0.u_ram     6,448          12.30%   0.649
+4      u_est_buffer.u_bank1_col1.u_ram     6,448          12.30%   0.656
+5      u_est_buffer.u_bank1_col2.u_ram     6,448          12.30%   0.650
+6      u_est_buffer.u_bank2_col0.u_ram     6,656          12.70%   0.646
+7      u_est_buffer.u_bank2_col1.u_ram     6,656          12.70%   0.648
+8      u_est_buffer.u_bank2_col2.u_ram     6,656          12.70%   0.646
+9      u_est_buffer.u_bank3_col0.u_ram     6,656          12.70%   0.647
+10     u_est_buffer.u_bank3_col1.u_ram     6,656          12.70%   0.649
+11     u_est_buffer.u_bank3_col2.u_ram     6,656          12.70%   0.646
+12     u_cov_buffer.u_raw_low.u_ram        784            1.50%    0.193
+13     u_cov_buffer.u_raw_high.u_ram       784            1.50%    0.194
+14     u_cov_buffer.u_factored_low.u_ram   995            1.90%    0.214
+15     u_cov_buffer.u_factored_high.u_ram  995            1.90%    0.211
+16     u_mapping.u_beta_table.u_ram        4              0.008%   0.129
+17     u_mapping.u_curve_table.u_ram       8              0.015%   0.130
+=====  ==================================  =============  =======  ========
+
+Expected power after gating
+---------------------------
+
+The macro groups add up as below, so the 18 macros fall to 8.850 mW. The last
+column is the macro power that sign-off adds for the peak (Peak and IR).
+
+================  =============  ===================
+Group             Expected (mW)  macro_mw, each (mW)
+================  =============  ===================
+fakeram_256x64    7.779          1.57
+fakeram_256x128   0.813          2.74
+fakeram7_256x32   0.259          0.94
+================  =============  ===================
+
+The gates also change the clock network. Each SRAM clock buffer (BUFx8)
+drives its macro's 25 fF clock pin and drew about 24 uW in signoff-8. Behind
+a gate it switches only in enabled cycles, which saves 0.392 mW over the 18.
+Each new ICGx1 is clocked in every cycle. We take its power between that of
+the block's gates that are clocked and never enabled (0.51 uW, the 18 BIST
+collar gates) and that of a gate enabled in every cycle (3.31 uW, the mapping
+unit's gate) in proportion to its duty, which adds 0.014 mW. On each feeder
+net the gate's clock pin (2.19 fF) takes the place of the buffer's input
+(0.88 fF), which adds 0.017 mW. The clock network therefore falls by
+0.36 mW. Buffers that split the feeder nets and the extra load on the enable
+nets are not counted.
+
+The macros save 65.19 mW, and the workload draws 65.07 mW with the gates.
+
+Peak and IR
+-----------
+
+BIST enables every macro in every cycle, so with the gates it sets the peak.
+The project's peak check (``checks/power_peak.py``) takes sign-off's power
+less its macro power as the block's logic (56.22 mW expected) and adds the
+macro figures of the IR budget, so the peak comes to 96.62 mW, 31.55 mW above
+the workload. For that shortfall the check asks the sign-off configuration for
+power.macro_mw, shared among the macros in proportion to those figures and
+rounded up to 0.01 mW (table above), which adds 31.68 mW. Sign-off adds
+macro_mw to each macro instance inside the one measurement that its power and
+ir checks share, so its power then reads 96.75 mW and the IR analysis runs at
+the peak, where the drop is judged against the IR budget's limit at peak. The
+check works from the measured figures of the gated layout, and the
+configuration takes the values that it asks there.
+
+Sign-off's power then includes macro_mw and is no longer the workload's. The
+release's workload figure is sign-off's power less the configured macro_mw of
+each macro instance, taken from sign-off's per-instance power report by a
+project script in ``make signoff``, which also holds each macro group to its
+expected figure.
+
+===============================================  ===========================
+Target                                           Limit
+===============================================  ===========================
+Workload power (sign-off's power less the        85 mW at most
+configured macro_mw, per instance)
+Each macro group                                 within 10% of its expected
+                                                 figure
+Static IR drop at the peak, on the sign-off run  the IR budget's limit at
+with macro_mw                                    peak, per rail
+===============================================  ===========================
+
 IR budget
 =========
 
@@ -745,12 +903,13 @@ all 18 macros at once. For the macros we count 2.0, 3.5 and 1.2 mW per
 256x64, 256x128 and 256x32 macro, so BIST on all of them draws 12 x 2.0 + 4
 x 3.5 + 2 x 1.2 = 40.4 mW in the macros, plus the collars and controller.
 
-The kit's SRAM Liberty already gives about 4.1 mW for a macro clocked every
-cycle (1.345 pJ an edge and 129 uW leakage), so sign-off's power from the
-streaming workload normally exceeds the peak above. Macro power is therefore
-not added on top. A project script compares sign-off's workload power with
-the peak worked out from these macro figures, and the sign-off configuration
-adds macro power only where the workload falls short.
+Up to release 1.2 every macro was clocked in every cycle (Power), so
+sign-off's workload power exceeded the peak above and no macro power was
+added. With the macro clocks gated the workload falls short of the peak. The
+sign-off configuration therefore adds power.macro_mw to each macro instance,
+so that sign-off's IR analysis runs at the peak (Power). The project's peak
+check compares sign-off's power with the peak worked out from these macro
+figures and, where it falls short, gives the macro_mw that covers it.
 
 Test
 ====
