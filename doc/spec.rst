@@ -877,8 +877,8 @@ configuration takes the values that it asks there.
 Sign-off's power then includes macro_mw and is no longer the workload's. The
 release's workload figure is sign-off's power less the configured macro_mw of
 each macro instance, taken from sign-off's per-instance power report by a
-project script in ``make signoff``, which also holds each macro group to its
-expected figure.
+project script in ``make signoff`` (``checks/power_workload.py``), which also
+holds each macro group to its expected figure.
 
 ===============================================  ===========================
 Target                                           Limit
