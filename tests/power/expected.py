@@ -149,7 +149,7 @@ def main():
     network, feeds_macro, others = clock_network(cells)
     groups = {}
     for name, (cell, internal, switching, leakage, total) in instances.items():
-        if cell.startswith(("fakeram", "fakeram7")):
+        if cell.startswith("fakeram"):
             group = cell
         elif name in network:
             group = "clock network"
