@@ -1,4 +1,4 @@
-// 256x64 macro with its BIST collar
+// 256x64 macro with its BIST collar and its clock gate
 
 module rlm_sram_256x64 (
   input  logic        clk,
@@ -18,6 +18,8 @@ module rlm_sram_256x64 (
   logic        bist_ce;
   logic        bist_we;
   logic [7:0]  bist_addr;
+  logic        ram_ce;
+  logic        ram_clk;
   logic [63:0] bist_wdata;
 
   rlm_mbist_collar #(
@@ -37,9 +39,21 @@ module rlm_sram_256x64 (
     .fail       (bist_fail)
   );
 
+  // The macro is clocked only in a cycle in which it is enabled: the kit's macro takes the same
+  // energy at every clock edge, enabled or not. The gate's enable is the chip enable that the macro
+  // sees, and scan_en clocks it in shift, as every other gate of the block.
+  assign ram_ce = bist_active ? bist_ce : ce;
+
+  rlm_clock_gate u_ram_gate (
+    .clk        (clk),
+    .enable     (ram_ce),
+    .test_enable(scan_en),
+    .gated_clk  (ram_clk)
+  );
+
   fakeram_256x64 u_ram (
-    .clk    (clk),
-    .ce_in  (bist_active ? bist_ce : ce),
+    .clk    (ram_clk),
+    .ce_in  (ram_ce),
     .we_in  (bist_active ? bist_we : we),
     .addr_in(bist_active ? bist_addr : addr),
     .wd_in  (bist_active ? bist_wdata : wdata),
