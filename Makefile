@@ -21,9 +21,9 @@ export NETLIST := $(BUILD)/synth/rlm.v
 export FLOW_HOOKS := $(LAYOUT_HOOKS)
 export FLOW_SLVT := $(SYNTH_SLVT)
 
-PHONY_OWN = own-slvt own-clock-slew clock-latency clock-nets own-tap own-xprop own-power own-scan own-chains own-check-faults integration-tables signoff
+PHONY_OWN = own-slvt own-clock-slew own-macro-clocks clock-latency clock-nets own-tap own-xprop own-power own-power-workload own-scan own-chains own-check-faults integration-tables signoff
 PHONY_HANDOFF = handoff handoff-check handoff-test
-PHONY_RELEASE = release-1.0 release-1.1 eco-route-check eco-frozen check-bumps-start
+PHONY_RELEASE = release-1.0 release-1.1 release-1.2 eco-route-check eco-frozen check-bumps-start
 .PHONY: $(PHONY_OWN) $(PHONY_HANDOFF) $(PHONY_RELEASE) mutant-proofs all synth floorplan place cts route route-check check-bumps picture-routed gds own-checks stitch check-chains scan-shift picture check-floorplan early unit-tests xprop function ci clean FORCE
 all: place
 
@@ -36,21 +36,24 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# Releases 1.0 and 1.1
+# Releases 1.0 to 1.2
 # A released layout is rebuilt from its commit's own files, in a tree of its own under build/,
 # with the release's thread count (placement and routing repeat exactly only at a fixed count),
 # and must equal the released layout, whose digest runs/release-1.X.digest holds. The sub-make
 # gets a clean environment, so that no setting of this Makefile reaches the release's. A tree is
 # laid out again only when its commit changes (tar -m dates its files now, not at the commit).
-# Release 1.0 is the flow's layout of its RTL; release 1.1 is the functional ECO on the routed
-# 1.0 database; the routed 1.1 database is the start of the clock ECO of release 1.2.
+# Release 1.0 is the flow's layout of its RTL, release 1.1 the functional ECO on the routed 1.0
+# database, release 1.2 the clock ECO on the routed 1.1 database. The routed 1.2 database is the
+# start of the macro clock gating ECO of release 1.3.
 RELEASE_1_0_COMMIT = 3bc8575c6f4bf101a4660e0b3d2460c21177ff7e
 RELEASE_1_1_COMMIT = 5b8823a7b755ff1945ff9abeb07552bef1bf0021
+RELEASE_1_2_COMMIT = 22346c80ec69fc8144a52fd417c9a2001d0c259a
 RELEASE_THREADS = 8
 RELEASE_ENV = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u BUILD_DIR -u NETLIST -u FLOW_HOOKS -u FLOW_SLVT \
 	-u NUM_THREADS -u LANES -u ECO_START_ODB -u ECO_START_DEF -u ECO_NETLIST
 RELEASE_1_0_BUILD = build/rel-1.0/src/build/rlm
 RELEASE_1_1_BUILD = build/rel-1.1/src/build/rlm
+RELEASE_1_2_BUILD = build/rel-1.2/src/build/rlm
 
 define release_tree
 build/rel-$(1)/commit.sha: FORCE
@@ -65,29 +68,34 @@ build/rel-$(1)/src/Makefile: build/rel-$(1)/commit.sha
 endef
 $(eval $(call release_tree,1.0,$(RELEASE_1_0_COMMIT)))
 $(eval $(call release_tree,1.1,$(RELEASE_1_1_COMMIT)))
+$(eval $(call release_tree,1.2,$(RELEASE_1_2_COMMIT)))
 
 release-1.0: build/rel-1.0/src/Makefile
 	cd build/rel-1.0/src && $(RELEASE_ENV) $(MAKE) gds NUM_THREADS=$(RELEASE_THREADS)
 	python3 flow/layout_digest.py $(RELEASE_1_0_BUILD) --check runs/release-1.0.digest
 
-# Release 1.1's Makefile takes the 1.0 build that its ECO starts from as START_BUILD
+# Each ECO release's Makefile takes the build that its ECO starts from as START_BUILD
 release-1.1: release-1.0 build/rel-1.1/src/Makefile
 	cd build/rel-1.1/src && $(RELEASE_ENV) $(MAKE) eco-gds NUM_THREADS=$(RELEASE_THREADS) \
 		START_BUILD=$(abspath $(RELEASE_1_0_BUILD))
 	python3 flow/layout_digest.py $(RELEASE_1_1_BUILD) --folder eco --check runs/release-1.1.digest
 
-# The clock ECO's start: the routed 1.1 database with its extraction and router markers, its chain
-# order and the synthesized 1.1 netlist. START_BUILD=DIR on the command line takes a 1.1 build
-# from elsewhere, as it stands.
-START_BUILD = $(RELEASE_1_1_BUILD)
+release-1.2: release-1.1 build/rel-1.2/src/Makefile
+	cd build/rel-1.2/src && $(RELEASE_ENV) $(MAKE) eco-gds NUM_THREADS=$(RELEASE_THREADS) \
+		START_BUILD=$(abspath $(RELEASE_1_1_BUILD))
+	python3 flow/layout_digest.py $(RELEASE_1_2_BUILD) --folder eco --check runs/release-1.2.digest
+
+# The macro gating ECO's start: the routed 1.2 database with its extraction and router markers,
+# and its chain order. START_BUILD=DIR on the command line takes a 1.2 build from elsewhere, as it
+# stands.
+START_BUILD = $(RELEASE_1_2_BUILD)
 START_ODB = $(START_BUILD)/eco/rlm_routed.odb
 START_DEF = $(START_BUILD)/eco/rlm_routed.def
 START_CHAINS = $(START_BUILD)/eco/scan_chains.txt
-START_SYNTH = $(START_BUILD)/synth/rlm.v
 ifeq ($(origin START_BUILD),command line)
-$(START_ODB) $(START_DEF) $(START_CHAINS) $(START_SYNTH): ;
+$(START_ODB) $(START_DEF) $(START_CHAINS): ;
 else
-$(START_ODB) $(START_DEF) $(START_CHAINS) $(START_SYNTH): release-1.1 ;
+$(START_ODB) $(START_DEF) $(START_CHAINS): release-1.2 ;
 endif
 
 include flow/eco.mk
@@ -213,7 +221,7 @@ port-paths: $(BUILD)/route/rlm_routed.def
 	$(LAYOUT) flow/port_paths.tcl > $(BUILD)/route/port_paths.log 2>&1 || { tail -20 $(BUILD)/route/port_paths.log; exit 1; }
 	@grep -E '^(Startpoint|Endpoint|Corner)|slack' $(BUILD)/route/port_paths.txt | head -12
 
-# The released layout: release 1.2 is the clock ECO's result on the 1.1 database. The flow above
+# The released layout: release 1.3 is the macro clock gating ECO's result on the 1.2 database. The flow above
 # (floorplan to route and gds) lays out the present RTL from scratch and is not the release.
 FINAL_ODB = $(ECO)/rlm_routed.odb
 FINAL_DEF = $(ECO)/rlm_routed.def
@@ -226,17 +234,29 @@ OWN_DEF ?= $(FINAL_DEF)
 OWN_ODB ?= $(FINAL_ODB)
 OWN_NETLIST ?= $(FINAL_NETLIST)
 OWN_CHAINS ?= $(FINAL_CHAINS)
-OWN_SYNTH ?= $(START_SYNTH)
+OWN_SYNTH ?= $(BUILD)/synth/rlm.v
 OWN_REPORT ?= build/signoff/rlm/report.json
 OWN_BUILD = $(BUILD)/own_checks
 
-own-checks: own-slvt own-clock-slew own-tap own-xprop own-power own-scan own-chains
+own-checks: own-slvt own-clock-slew own-macro-clocks own-tap own-xprop own-power own-power-workload own-scan own-chains
 
 own-slvt:
 	python3 checks/slvt_util.py --def $(OWN_DEF) --platform $(PLATFORM_DIR) --netlist $(OWN_SYNTH)
 
 own-clock-slew:
 	LAYOUT="$(LAYOUT)" python3 checks/clock_slew.py --layout $(OWN_ODB) --platform $(PLATFORM_DIR) --work $(OWN_BUILD)/clock_slew
+
+# Each SRAM's clock arrival, and slew at every pin of its clock path, at SS and FF. The paths must
+# read under 50 ps at SS.
+own-macro-clocks:
+	mkdir -p $(OWN_BUILD)/macro_clocks
+	for corner in SS FF; do \
+		limit=$$([ $$corner = SS ] && echo 50 || echo 55); \
+		MACRO_CLOCKS_LAYOUT=$(abspath $(OWN_ODB)) MACRO_CLOCKS_CORNER=$$corner MACRO_CLOCKS_LIMIT=$$limit \
+			MACRO_CLOCKS_OUT=$(abspath $(OWN_BUILD))/macro_clocks/$$corner.tsv $(LAYOUT) flow/macro_clocks.tcl \
+			> $(OWN_BUILD)/macro_clocks/$$corner.log 2>&1 || { tail -5 $(OWN_BUILD)/macro_clocks/$$corner.log; exit 1; }; \
+		grep '^macro clocks:' $(OWN_BUILD)/macro_clocks/$$corner.log; \
+	done
 
 # Insertion delay and skew of each clock at every register and SRAM clock pin, by mode at SS and
 # FF, and each clock net's driver, loads, wires and worst slew, for the run records
@@ -265,6 +285,13 @@ own-xprop:
 own-power:
 	python3 checks/power_peak.py $(OWN_REPORT)
 
+# Workload power: sign-off's power less the configured macro_mw of each macro instance, and each
+# macro group against the specification's expected figure
+OWN_CONFIG ?= signoff/rlm.toml
+own-power-workload:
+	python3 checks/power_workload.py $(OWN_REPORT) --instances $(dir $(OWN_REPORT))power/instances.tsv \
+		--config $(OWN_CONFIG) --expected tests/power/expected_power.tsv
+
 # The chains keep their stitched order through the tree and routing, which add buffers on SI
 own-scan:
 	VERILATE="$(SCAN_VERILATE)" sh tests/scan/run.sh $(OWN_NETLIST) $(OWN_CHAINS) $(OWN_BUILD)/scan_shift
@@ -289,7 +316,7 @@ integration-tables:
 
 # Whole sign-off from a clean build, then the own checks (SIGNOFF_ARGS=--record renews the record)
 SIGNOFF_ARGS ?=
-signoff: $(FINAL_GDS)
+signoff: $(FINAL_GDS) $(BUILD)/synth/rlm.v
 	signoff run signoff/rlm.toml -j $(NUM_THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) -k own-checks
 
@@ -395,7 +422,7 @@ function:
 	signoff run signoff/rlm.toml --only lock,design,bench,mutants,coverage -j $(NUM_THREADS) --out $(BUILD)/signoff_function
 
 # Checks of the ECO's routed layout: connectivity, slack and router markers, the chains and their
-# shift, and sign-off's frozen check against the 1.1 layout
+# shift, and sign-off's frozen check against the 1.2 layout
 eco-route-check: $(FINAL_DEF)
 	ROUTE_CHECK_FOLDER=eco $(LAYOUT) flow/route_checks.tcl > $(ECO)/route_checks.log 2>&1 \
 		|| { tail -20 $(ECO)/route_checks.log; exit 1; }
@@ -410,23 +437,24 @@ check-bumps-start: release-1.0
 	python3 flow/bumps.py --def $(RELEASE_1_0_BUILD)/floorplan/6_pins.def --out $(ECO)/rlm_bumps.toml
 	cmp $(ECO)/rlm_bumps.toml signoff/rlm_bumps.toml
 
-# Continuous integration: the README's test command. It builds release 1.2 as a release is built:
-# releases 1.0 and 1.1 from their commits, then the clock ECO on the routed 1.1 database.
+# Continuous integration: the README's test command. It builds release 1.3 as a release is built:
+# releases 1.0 to 1.2 from their commits, then the macro clock gating ECO on the routed 1.2 database.
 ci:
 	mkdir -p $(BUILD)
 	$(MAKE) unit-tests
 	$(MAKE) xprop
 	$(MAKE) function
 	$(MAKE) mutant-proofs
-	$(MAKE) release-1.1
+	$(MAKE) release-1.2
 	$(MAKE) check-bumps-start
+	$(MAKE) synth
 	$(MAKE) eco-gds
 	$(MAKE) eco-route-check
 	$(MAKE) own-clock-slew
 	$(MAKE) own-chains
 	$(MAKE) own-scan
 	$(MAKE) eco-frozen
-	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_NETLIST) EQUIV_STAGES=$(START_BUILD)/synth/stages
+	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_NETLIST)
 
 clean:
 	rm -rf $(BUILD)

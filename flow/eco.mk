@@ -1,20 +1,21 @@
-# Release 1.2: the clock ECO on the routed release 1.1 database, included by the Makefile
-# Stages under $(BUILD)/eco, one session and database each: 1_tree, 2_repair, 3_route, rlm_routed.
+# Release 1.3: the macro clock gating ECO on the routed release 1.2 database, included by the Makefile
+# Stages under $(BUILD)/eco, one session and database each: 1_gates, 2_repair, 3_route, 4_tune,
+# 5_route, rlm_routed.
 
 ECO = $(BUILD)/eco
-ECO_NETLIST = $(START_SYNTH)
+ECO_NETLIST = $(BUILD)/synth/rlm.v
 ECO_SCRIPTS = flow/eco
 export ECO_START_ODB := $(START_ODB)
 export ECO_START_DEF := $(START_DEF)
 export ECO_NETLIST
 
-$(ECO)/1_tree.sha: $(START_ODB) FORCE
-	$(call stamp,$(START_ODB) $(START_DEF) $(basename $(START_ODB)).spef flow/common.tcl $(ECO_SCRIPTS)/clock_tree.tcl $(SDC_FILES),$(PLATFORM_DIR))
+$(ECO)/1_gates.sha: $(START_ODB) FORCE
+	$(call stamp,$(START_ODB) $(START_DEF) flow/common.tcl $(ECO_SCRIPTS)/macro_gates.tcl,$(PLATFORM_DIR))
 
-$(ECO)/1_tree.odb: $(ECO)/1_tree.sha
-	ECO_OUTPUT=eco/1_tree $(LAYOUT) $(ECO_SCRIPTS)/clock_tree.tcl > $(ECO)/1_tree.log 2>&1 \
-		|| { tail -20 $(ECO)/1_tree.log; exit 1; }
-	@grep '^eco:' $(ECO)/1_tree.log || true
+$(ECO)/1_gates.odb: $(ECO)/1_gates.sha
+	ECO_OUTPUT=eco/1_gates $(LAYOUT) $(ECO_SCRIPTS)/macro_gates.tcl > $(ECO)/1_gates.log 2>&1 \
+		|| { tail -20 $(ECO)/1_gates.log; exit 1; }
+	@grep '^eco:' $(ECO)/1_gates.log || true
 
 define eco_stage
 $(ECO)/$(2).sha: $(ECO)/$(1).odb FORCE
@@ -25,13 +26,39 @@ $(ECO)/$(2).odb: $(ECO)/$(2).sha
 		|| { tail -20 $(ECO)/$(2).log; exit 1; }
 	@grep '^eco:' $(ECO)/$(2).log || true
 endef
-$(eval $(call eco_stage,1_tree,2_repair,repair))
+$(eval $(call eco_stage,1_gates,2_repair,repair))
 $(eval $(call eco_stage,2_repair,3_route,route))
-$(eval $(call eco_stage,3_route,rlm_routed,finish))
+$(eval $(call eco_stage,4_tune,5_route,route))
+$(eval $(call eco_stage,5_route,rlm_routed,finish))
+
+# The gates are sized again on the routed wires against the start layout's macro clocks
+ECO_START_CLOCKS = $(ECO)/start_clocks
+export ECO_START_CLOCKS
+
+$(ECO_START_CLOCKS)/FF.tsv: $(ECO)/1_gates.sha flow/macro_clocks.tcl
+	mkdir -p $(ECO_START_CLOCKS)
+	for corner in SS FF; do \
+		MACRO_CLOCKS_LAYOUT=$(abspath $(START_ODB)) MACRO_CLOCKS_CORNER=$$corner \
+			MACRO_CLOCKS_OUT=$(abspath $(ECO_START_CLOCKS))/$$corner.tsv $(LAYOUT) flow/macro_clocks.tcl \
+			> $(ECO_START_CLOCKS)/$$corner.log 2>&1 || { tail -5 $(ECO_START_CLOCKS)/$$corner.log; exit 1; }; \
+	done
+
+$(ECO)/4_tune.sha: $(ECO)/3_route.odb $(ECO_START_CLOCKS)/FF.tsv FORCE
+	$(call stamp,$(ECO)/3_route.odb $(ECO_START_CLOCKS)/SS.tsv $(ECO_START_CLOCKS)/FF.tsv flow/common.tcl $(ECO_SCRIPTS)/tune.tcl $(ECO_SCRIPTS)/tune_pick.py constraints/rlm_func.sdc,$(PLATFORM_DIR))
+
+$(ECO)/4_tune.odb: $(ECO)/4_tune.sha
+	for step in SS FF; do \
+		TUNE_STEP=$$step ECO_INPUT=eco/3_route ECO_OUTPUT=eco/4_tune $(LAYOUT) $(ECO_SCRIPTS)/tune.tcl \
+			> $(ECO)/4_tune_$$step.log 2>&1 || { tail -20 $(ECO)/4_tune_$$step.log; exit 1; }; \
+	done
+	python3 $(ECO_SCRIPTS)/tune_pick.py --start $(ECO_START_CLOCKS) --sizes $(ECO)/4_tune --out $(ECO)/4_tune_sizes.txt
+	TUNE_STEP=apply TUNE_SIZES=$(ECO)/4_tune_sizes.txt ECO_INPUT=eco/3_route ECO_OUTPUT=eco/4_tune \
+		$(LAYOUT) $(ECO_SCRIPTS)/tune.tcl > $(ECO)/4_tune.log 2>&1 || { tail -20 $(ECO)/4_tune.log; exit 1; }
+	@grep '^eco:' $(ECO)/4_tune.log || true
 
 $(ECO)/rlm_routed.def $(ECO)/rlm_routed.v: $(ECO)/rlm_routed.odb ;
 
-# The clock ECO adds buffers only, so the chains keep the 1.1 order
+# The gates and buffers of the ECO join no chain, so the chains keep the 1.2 order (that of 1.1)
 $(ECO)/scan_chains.txt: $(START_CHAINS)
 	mkdir -p $(ECO)
 	cp $< $@

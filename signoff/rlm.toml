@@ -5,25 +5,25 @@ design = "design.json"
 [limits]
 size_ratio = 0.75
 
-# Release 1.2 is the 1.1 layout with its clock trees mended by an ECO. build names the build
-# folder, so that a run can judge another build (-D build=DIR); start is the release 1.1 build that
-# the ECO began from, rebuilt from the release commit. The RTL is that of 1.1, so its synthesized
-# netlist is the reference of the equivalence check.
+# Release 1.3 is the 1.2 layout with a clock gate ahead of each SRAM macro, added by an ECO. build
+# names the build folder, so that a run can judge another build (-D build=DIR); start is the release
+# 1.2 build that the ECO began from, rebuilt from the release commit. The gates change the RTL, so the
+# reference of the equivalence check is the synthesized netlist of the 1.3 RTL.
 [vars]
 build = "build/rlm"
-start = "build/rel-1.1/src/build/rlm"
+start = "build/rel-1.2/src/build/rlm"
 
 [files]
-synth = "$start/synth/rlm.v"
+synth = "$build/synth/rlm.v"
 def = "$build/eco/rlm_routed.def"
 gds = "$build/eco/rlm.gds"
 
-# The ECO keeps the 1.1 block as chip integration holds it: ports and their pins, their order on
+# The ECO keeps the 1.2 block as chip integration holds it: ports and their pins, their order on
 # each edge, the outline, and every placed cell where it stood. It adds and sizes cells only.
 [frozen]
 start = "$start/eco/rlm_routed.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "release 1.2 is a clock-tree ECO on the routed release 1.1 block, which chip integration already holds"
+reason = "release 1.3 is a power ECO on the routed release 1.2 block, which chip integration already holds"
 
 # modes
 [[mode]]
@@ -122,8 +122,14 @@ from = ["est_tdata", "est_tvalid", "est_tlast", "est_tuser", "cov_tdata", "cov_t
 modes = ["capture"]
 reason = "the stream and indication ports are timed in func and bist; in capture the tester holds them steady around each capture pulse"
 
-# power from the workload's steady state, fed at the bumps (signoff/rlm_bumps.toml)
+# Power from the workload's steady state, fed at the bumps (signoff/rlm_bumps.toml). With each macro's
+# clock gated the workload falls short of the peak, so each macro gets the share of the shortfall
+# that the peak check asks (checks/power_peak.py), and power and IR are judged at the peak. The
+# workload's own power is the measurement less these (checks/power_workload.py).
 [power]
 workload = "test=workload"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
+macro_mw.fakeram_256x64 = 1.57
+macro_mw.fakeram_256x128 = 2.74
+macro_mw.fakeram7_256x32 = 0.94
