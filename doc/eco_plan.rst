@@ -2,6 +2,87 @@
 ECO plan
 ========
 
+Release 1.3: macro clock gating on the 1.2 block
+================================================
+
+Release 1.2 (commit ``22346c8``) is the block that chip integration holds.
+Its 18 SRAM macros are clocked in every cycle, and the kit's view charges
+the same energy at every clock edge whether the macro is enabled or not, so
+the macros draw 74.0 of the workload's 130.6 mW. Release 1.3 gates each
+macro's clock with its own chip enable (specification, Power) as an ECO on
+the routed 1.2 database. The RTL change is one clock gate in each SRAM
+wrapper. Nothing at the ports changes, so the IDCODE stays 32'h1C5A1001 and
+the test program is unchanged. The run record is "Power ECO, release 1.3" in
+``runs/``.
+
+The macro clock paths of 1.2
+----------------------------
+
+Each macro's clock pin is driven by a BUFx8 (``clkbuf_sram*``) beside the
+pin, because the pin takes 25 fF. That buffer hangs on a leaf-feeding net of
+the clk tree (the feeder net), next to the leaf buffers of the registers that
+talk to the macro, so that the macro's clock arrives with theirs. The feeder
+nets are driven by BUFx4 to BUFx8 cells, one stage below a net of the upper
+tree. In 1.2 the macro pins read 347 to 364 ps of clock arrival at SS and 206
+to 217 ps at FF, and the slowest SRAM clock-path pin reads 53.6 ps at SS
+(``clkbuf_sram17079/A``).
+
+No clock gate can take the BUFx8's place. An ICGx1 into the macro pin reads
+about 290 ps at SS, and only the large DC gates reach 50 ps, with a 5.75 fF
+clock pin that would push the feeder net over the 55 ps limit. The gate
+therefore goes ahead of the BUFx8, and because it adds 25 to 35 ps it is fed
+one stage up the tree, from the net that fed the feeder net's driver.
+
+Stages
+------
+
+The ECO is a sequence of layout sessions on the routed 1.2 database, each
+saving a database under ``build/rlm/eco/``. Objects are found by query: a
+macro is a block instance, its BUFx8 drives its clock pin, and the feeder net
+and the net above it follow from the drivers.
+
+#. ``1_gates`` (``flow/eco/macro_gates.tcl``): for each macro, an ICG named
+   as synthesis names it (``<wrapper>.u_ram_gate.u_icg``) with its clock pin
+   on the net above the feeder net, its enable on the macro's ce net where
+   its logic drives it (ahead of the hold buffers on the macro input), its
+   test enable on the scan_en net of the nearest clock gate, and its output
+   on the BUFx8's input. The rows around the macros are packed, so each gate
+   takes the free gap nearest its BUFx8 that adds no more than 5 um to the
+   wire from the upper net. A net that then feeds gates across a bank and
+   reads over 45 ps at SS on placement estimates gives those gates a driver
+   of their own, fed from the same net as its driver, so that they keep their
+   stage. Each new driver, then each gate, takes the size and threshold
+   voltage that bring its macros' clock arrival at SS nearest 1.2's.
+#. ``2_repair`` and ``3_route``: timing repair that moves no start cell and
+   incremental routing of the nets whose pins changed, as in 1.2.
+#. ``4_tune`` (``flow/eco/tune.tcl``, ``flow/eco/tune_pick.py``): placement
+   estimates put some macros up to 8 ps from 1.2 once routed. On the
+   extracted wires, each gate whose macro is more than 3 ps from 1.2's
+   arrival at SS or FF takes the size that fits its place and comes nearest,
+   with its BUFx8's input within 45 ps at SS.
+#. ``5_route`` and ``rlm_routed``: routing of the resized gates' nets, fill,
+   the routed views and the ECO's figures against the start layout.
+
+The chains are those of 1.2, since the ECO adds no flop.
+
+How the result is judged
+------------------------
+
+* The workload power is sign-off's power less the configured macro_mw, at
+  most 85 mW, and each macro group is within 10% of the specification's
+  expected figure (``make own-power-workload``). IR is judged at the peak, on
+  the same run.
+* Every SRAM clock-path pin reads under 50 ps at SS (``make
+  own-macro-clocks``), every clock-path pin within 55 ps at every corner and
+  mode (``make own-clock-slew``), and each macro's clock arrival at SS and FF
+  is within 3 ps of 1.2's or the run record says why not.
+* Sign-off's frozen check holds the ports, pins, pin order, outline and every
+  start cell's place against the routed 1.2 layout, and its equiv and rtl
+  checks compare the routed netlist with the synthesized 1.3 RTL and with the
+  RTL itself.
+* Setup at SS is at least +18.7 ps in func and bist, hold at FF at least
+  +8 ps in every mode, and TNS is 0.
+
 Release 1.2: the clock ECO on the 1.1 block
 ===========================================
 

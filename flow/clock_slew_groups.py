@@ -10,6 +10,7 @@ GROUPS = (
     "register clock pins",
     "SRAM clock pins",
     "clock gates",
+    "SRAM clock gates",
     "port buffers",
     "clk tree buffers",
     "SRAM clock buffers",
@@ -23,7 +24,7 @@ def group(pin, cell):
     if cell.startswith("fakeram"):
         return "SRAM clock pins"
     if cell.startswith("ICG"):
-        return "clock gates"
+        return "SRAM clock gates" if instance.endswith("u_ram_gate.u_icg") else "clock gates"
     if cell.startswith(("SDF", "DFF", "DHL", "DLL")):
         return "register clock pins"
     if instance.startswith("clkbuf_port_"):
