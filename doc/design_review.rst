@@ -436,3 +436,137 @@ itself, and R20 onwards are the faults found.
      - None in the design, since the interface states the window.
      - No run can show it. Bench run ``test=status`` checks the lag of
        each read and the OR rule in clk.
+
+Release 1.3 change
+------------------
+
+Release 1.3 gates the clock of each SRAM macro with the chip enable that the
+macro sees, so that an idle macro takes no clock edge, and reaches the layout
+as an ECO on the routed 1.2 block. The change was reviewed by one reviewer
+who had no part in it and read the requirements, the plan with the change
+and the released project. The review gave the three serious cases R30 to R32
+and no failing case on the functional side.
+
+We then worked the functional cases through the RTL change and the benches.
+Every macro enable is a register or logic of registers that the reset clears
+at its first edge, and the table macros' enable is logic in the mapping unit.
+BIST enables every macro in every cycle of March C-, ``scan_en`` opens every
+gate in shift, and in capture each gate follows its functional enable. Each
+reader takes ``rd_out`` at the edge right after its access (the bank output
+registers, the covariance unit's entry and factor registers, the mapping
+unit's beta word, curve points and table read register, and each collar's
+check register). The four-state reset check (``make xprop``) finds no
+control output unknown after reset. None of these gave a failing case. The
+gate's enable is the net that drives the macro's ``ce_in``, whose worst paths
+in run signoff-8 had 151.4 ps of setup slack at SS (the beta table, from
+``u_mapping.input_valid``) and 16.5 ps of hold slack at FF. The gate is
+clocked some 25 to 35 ps ahead of its macro pin, which that setup slack
+covers, and its hold gains as much. Sign-off times the enable as a setup and
+hold check of the gate cell. Rows R33 to R35 are what this second reading
+found, with the unit test ``sram_gate`` and sign-off's function checks on the
+1.3 RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C2
+     - Change request of release 1.3. The kit's SRAM view charges 1.345 pJ
+       on every clock edge whatever the enable, so each macro draws about
+       4.1 mW while idle, and the 18 macros take 74.04 of the workload's
+       130.63 mW in run signoff-8.
+     - change
+     - Each SRAM wrapper puts a clock gate (``rlm_clock_gate``) ahead of its
+       macro, with the macro's chip enable on the enable (the collar's while
+       ``bist_active`` is high) and ``scan_en`` on the test enable. The
+       layout takes the gates as an ECO on the routed 1.2 block. Nothing
+       changes at the ports, and IDCODE stays 32'h1C5A1001.
+     - sign-off's function checks on the 1.3 RTL, unit test ``sram_gate``,
+       the workload power check
+   * - R30
+     - With the gates the workload draws about 65 mW (specification,
+       Power), 31.55 mW under the peak of 96.62 mW. The peak check then
+       asks for power.macro_mw (1.57, 2.74 and 0.94 mW a macro), and
+       sign-off adds it inside the one measurement that its power and ir
+       checks share, so its power reads about 97 mW. Either the 85 mW
+       target fails on that figure, or IR is never shown at the peak.
+     - serious
+     - IR is judged on the sign-off run that carries macro_mw. The
+       release's workload figure is sign-off's power less the configured
+       macro_mw of each macro instance, taken from sign-off's per-instance
+       power report.
+     - workload power check (``make own-power-workload``) in ``make
+       signoff`` and its unit test ``power_workload``, with both figures in
+       the release's run record
+   * - R31
+     - A macro clock pin is 25 fF. An ICGx1 driving it reads about 290 ps
+       at SS, an ICGx4 63 ps and an ICGx5 53 ps. Only the large DC gates
+       reach 50 ps, and their 5.75 fF clock pin takes the feeder net, at
+       53.6 ps in 1.2, to about 58 ps, over the 55 ps limit. A later macro
+       clock also costs hold on the 1,524 macro input pins, which carry the
+       kit's 50 ps hold and were the hold-critical paths.
+     - serious
+     - Each macro keeps its BUFx8, and a small gate goes ahead of it, fed
+       one tree stage earlier so that the macro pin's clock arrives within a
+       few ps of 1.2's at SS and FF. The feeder nets are split so that every
+       pin on them reads under 50 ps at SS.
+     - macro clock check (``make own-macro-clocks``) and clock slew check
+       on the 1.3 layout, macro clock arrival at SS and FF before and after
+       (``make clock-latency``), sign-off's hold at FF
+   * - R32
+     - The clock-tree stage (``flow/cts.tcl``) disconnects each SRAM's
+       clock net and walks only buffer inputs from it. With the gate in the
+       wrapper that net is the gate's output, so no leaf is found and the
+       stage stops at the first SRAM. Patching the guard would hang the
+       macro on a register leaf and bypass its gate.
+     - serious
+     - The stage takes each gate's clock pin as the sink that hangs on the
+       register tree, with the BUFx8 between the gate and the macro pin.
+     - one fresh ``make route`` of the 1.3 RTL from an empty stage folder,
+       with the clock slew check
+   * - R33
+     - ``make mutant-proofs``, which CI runs, fails at mutant 91 on the 1.3
+       RTL. The proof harness turns clock gates into register enables and
+       compares macros at their pins on the free clock, and it stops with
+       "a gated clock reaches u_golden.u_beta_table.u_ram.clk". Mutants 8
+       and 97 have no macro in their units and still prove (5 s and 93 s).
+     - minor
+     - Open. A macro behind a gate can be compared at its pins with the
+       gate's enable in place of its clock, since the harness leaves the
+       read data free in every cycle. With that change to
+       ``tests/proofs/mutants/miter_model.py``, tried outside the project,
+       mutant 91 proves in 10 s and its killed mutant fails as it should.
+     - ``make mutant-proofs``
+   * - R34
+     - The bench's macro models make ``rd_out`` unknown after an idle clock
+       edge, and up to 1.2 every idle cycle gave one, so a reader that took
+       ``rd_out`` late failed the bench. A gated macro sees no idle edge and
+       holds ``rd_out``, so the bench no longer sees such a reader. A copy
+       of the mapping unit that takes the table read data two edges after
+       the access, with ``tbl_done`` a cycle later to match, passes bench
+       run ``test=ring`` on the 1.3 RTL and fails it with the macros on the
+       free clock.
+     - minor
+     - None in the RTL, whose readers all take ``rd_out`` at the edge after
+       the access. The unit test builds the bench with macro models that
+       put a random word on ``rd_out`` at every clk edge without
+       ``ce_in``, as an ungated macro did. All eleven runs pass there, and
+       the late copy fails run ``test=ring``.
+     - unit test ``sram_gate`` (block bench, cases ``none`` and
+       ``late_reader``)
+   * - R35
+     - Sign-off's mutant 11 of seed 1 holds the functional ce at 1 in the
+       256x64 wrapper's gate enable, so every estimate macro is clocked and
+       read in every cycle and draws its 1.2 power. The bench passes, and
+       sign-off sets the mutant aside as a change of idle RAM pins, so no
+       function check guards the saving.
+     - note
+     - None in the design. The unit test counts each macro's clock edges
+       cycle by cycle against its enable and fails on that mutation.
+     - unit test ``sram_gate`` (wrapper case ``enable_stuck``), the
+       workload power check on the layout
