@@ -103,19 +103,22 @@ of the block apart. The test program reads IDCODE first, checks bits [27:0]
 against 0xC5A1001, and takes the release from bits [31:28]. Release 1.2
 changes only the clock trees of the 1.1 layout, so it keeps IDCODE
 32'h1C5A1001 and the 1.1 chains, and the test program is unchanged.
+Release 1.3 adds a clock gate ahead of each SRAM macro as an ECO on the 1.2
+layout. It keeps IDCODE 32'h1C5A1001, the chains and the TAP and BIST
+sequences as well, so the test program is again unchanged.
 
 =====================  =======  ==================================================
 IDCODE                 Version  Release
 =====================  =======  ==================================================
 32'h0C5A1001           0        1.0
-32'h1C5A1001           1        1.1 and 1.2, with the per-carrier framing and
+32'h1C5A1001           1        1.1 to 1.3, with the per-carrier framing and
                                 overflow bits in STATUS
 =====================  =======  ==================================================
 
 The TAP and BIST sequences of this protocol are the same for every release.
 The scan chains are not, because release 1.1 adds flops, so 1.0 and 1.1 each
-have their own chain order file, chain lengths and patterns. Release 1.2
-uses the chain order file of 1.1 unchanged.
+have their own chain order file, chain lengths and patterns. Releases 1.2
+and 1.3 use the chain order file of 1.1 unchanged.
 
 Memory BIST
 ===========
@@ -245,6 +248,7 @@ Release  Flops   Chain lengths                       ring_clk  Lockup     Load
 1.0      15,213  chains 0 to 12: 951, 13 to 15: 950  645       2          951
 1.1      15,233  chain 6: 953, every other: 952      657       2          953
 1.2      15,233  as 1.1                              657       2          953
+1.3      15,233  as 1.1                              657       2          953
 =======  ======  ==================================  ========  =========  =======
 
 Release 1.1 adds 27 flops to the chains and takes 7 out (Release 1.1: the ECO
@@ -252,7 +256,8 @@ on the 1.0 block). Its ECO stitches each new flop next to a near flop of its
 own clock and moves the boundaries between chains so that they stay within
 one flop of each other; flops elsewhere keep their order. The chain order
 file of each release gives the exact split, and only that file describes the
-release's chains.
+release's chains. The 1.3 ECO adds only clock gates and buffers, which join
+no chain, so its chain order file is a copy of that of 1.2.
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]`` through a port buffer at
 each end. The chains are stitched in placement order, so each one mixes
 units.
@@ -409,6 +414,13 @@ unload bit before the first shift cycle.
 
 The SRAM macros are on no chain, and BIST covers them. A pattern generator
 should treat their read data as unknown.
+
+From release 1.3 each macro is clocked through a gate of its own, whose
+enable is the macro's chip enable. In shift ``scan_en`` opens the gates, so
+the macros are clocked in every shift cycle as before, and their contents are
+lost. In capture a macro takes a pulse only where its chip enable, which scan
+flops drive, is high. Neither changes what the flops capture, because the
+macros' read data is unknown to the pattern generator in every release.
 
 What was verified
 =================
