@@ -130,6 +130,6 @@ reason = "the stream and indication ports are timed in func and bist; in capture
 workload = "test=workload"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
-macro_mw.fakeram_256x64 = 1.57
-macro_mw.fakeram_256x128 = 2.74
-macro_mw.fakeram7_256x32 = 0.94
+macro_mw.fakeram_256x64 = 1.58
+macro_mw.fakeram_256x128 = 2.75
+macro_mw.fakeram7_256x32 = 0.95
