@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Workload power of a sign-off run less the macro power that its configuration adds for the peak,
-and each macro group against its expected figure."""
+"""Workload power of a sign-off run: its power less the macro power that its configuration adds for
+the peak, with each macro group against its expected figure."""
 
 import argparse
 import json
@@ -18,6 +18,15 @@ class Fault(Exception):
     pass
 
 
+def figure(report, check, name):
+    value = report.get("figures", {}).get(name)
+    if value is None:
+        value = check.get("figures", {}).get(name)
+    if isinstance(value, dict):
+        value = value.get("value")
+    return float(value) if isinstance(value, (int, float)) else None
+
+
 def read_report(path):
     try:
         with open(path) as report_file:
@@ -29,14 +38,10 @@ def read_report(path):
         raise Fault(f"{path} has no power check")
     if check.get("status") != "pass":
         raise Fault(f"{path}: the power check did not run and pass (status {check.get('status')})")
-    power = report.get("figures", {}).get("power_mw")
-    if power is None:
-        power = check.get("figures", {}).get("power_mw")
-    if isinstance(power, dict):
-        power = power.get("value")
-    if not isinstance(power, (int, float)) or power <= 0:
+    power = figure(report, check, "power_mw")
+    if power is None or power <= 0:
         raise Fault(f"{path} gives no power_mw")
-    return float(power)
+    return power, figure(report, check, "macro_power_mw")
 
 
 def read_instances(path):
@@ -51,7 +56,7 @@ def read_instances(path):
                 if len(fields) != len(COLUMNS):
                     raise Fault(f"{path} line {number}: {len(fields)} fields, not {len(COLUMNS)}")
                 try:
-                    instances.append((fields[0], fields[1], float(fields[5])))
+                    instances.append((fields[0], fields[1], float(fields[5]) * 1e3))
                 except ValueError:
                     raise Fault(f"{path} line {number}: total_w '{fields[5]}' is not a number")
     except OSError as error:
@@ -87,14 +92,14 @@ def read_config(path, root, seen=()):
 
 
 def macro_power(config, path):
-    """The configured power.macro_mw of each macro master, in watts."""
+    """The configured power.macro_mw of each macro master."""
     added = config.get("power", {}).get("macro_mw", {})
     if not isinstance(added, dict):
         raise Fault(f"{path}: power.macro_mw is not a table")
     for master, milliwatts in added.items():
         if not isinstance(milliwatts, (int, float)) or milliwatts < 0:
             raise Fault(f"{path}: power.macro_mw.{master} = {milliwatts!r} is not a power in mW")
-    return {master: milliwatts * 1e-3 for master, milliwatts in added.items()}
+    return dict(added)
 
 
 def read_expected(path):
@@ -109,8 +114,8 @@ def read_expected(path):
     macro, value = rows[0].index("macro"), rows[0].index("expected_w")
     for row in rows[1:]:
         try:
-            count, watts = expected.get(row[macro], (0, 0.0))
-            expected[row[macro]] = (count + 1, watts + float(row[value]))
+            count, milliwatts = expected.get(row[macro], (0, 0.0))
+            expected[row[macro]] = (count + 1, milliwatts + float(row[value]) * 1e3)
         except (IndexError, ValueError):
             raise Fault(f"{path}: unreadable row {row}")
     if not expected:
@@ -129,7 +134,7 @@ def main():
     instances_path = options.instances or os.path.join(os.path.dirname(options.report), "power", "instances.tsv")
 
     try:
-        power = read_report(options.report)
+        power, macro_figure = read_report(options.report)
         instances = read_instances(instances_path)
         added = macro_power(read_config(options.config, options.root), options.config)
         expected = read_expected(options.expected)
@@ -139,50 +144,56 @@ def main():
         return 1
     faults = []
 
-    # Sum of the instances against the run's figure
-    total = sum(watts for _, _, watts in instances)
-    apart = abs(total * 1e3 - power) / power
-    print(f"sign-off power {power:.2f} mW, {total * 1e3:.2f} mW summed over {len(instances)} instances "
-          f"({100 * apart:.2f}% apart)")
-    if apart > SUM_TOLERANCE:
-        faults.append(f"the instances sum to {total * 1e3:.2f} mW, more than {100 * SUM_TOLERANCE:.1f}% "
-                      f"from power_mw {power:.2f} mW")
-
-    # Configured macro power, which must show in every instance of its macro
+    # Configured macro power of the run's macros
     masters = {cell for _, cell, _ in instances}
     for master in sorted(set(added) - masters):
         faults.append(f"power.macro_mw.{master} names no instance of the run")
-    workload = total
-    measured = {}
-    for name, cell, watts in instances:
-        own = watts - added.get(cell, 0.0)
-        if cell in added:
-            if own < 0:
-                faults.append(f"{name} draws {watts * 1e3:.3f} mW, less than its macro_mw of "
-                              f"{added[cell] * 1e3:.3f} mW, so that was not applied")
-            workload -= added[cell]
-        if cell in expected:
-            count, watts_sum = measured.get(cell, (0, 0.0))
-            measured[cell] = (count + 1, watts_sum + own)
+    configured = sum(added.get(cell, 0.0) for _, cell, _ in instances)
 
-    # Each macro group against its expected figure
+    # Sign-off adds macro_mw to its power figures and leaves it out of the instance rows, so
+    # the run's power must be the rows' sum plus the configured macro power.
+    total = sum(milliwatts for _, _, milliwatts in instances)
+    apart = abs(power - configured - total) / power
+    print(f"sign-off power {power:.2f} mW: {total:.2f} mW summed over {len(instances)} instances "
+          f"and {configured:.2f} mW of configured macro_mw ({100 * apart:.2f}% apart)")
+    if apart > SUM_TOLERANCE:
+        faults.append(f"the run's power is not its instances plus the configured macro_mw: power_mw "
+                      f"{power:.2f} mW, instances {total:.2f} mW and macro_mw {configured:.2f} mW "
+                      f"({100 * apart:.1f}% apart, limit {100 * SUM_TOLERANCE:.1f}%)")
+
+    # Macro power of the run against its rows
+    macros = set(added) | set(expected)
+    rows = sum(milliwatts for _, cell, milliwatts in instances if cell in macros)
+    if macro_figure is None:
+        print(f"sign-off gives no macro_power_mw; the macro rows sum to {rows:.2f} mW")
+    else:
+        print(f"sign-off macro power {macro_figure:.2f} mW less {configured:.2f} mW of macro_mw is "
+              f"{macro_figure - configured:.2f} mW, against {rows:.2f} mW in the macro rows")
+
+    # Each macro group on its own rows
+    measured = {}
+    for _, cell, milliwatts in instances:
+        if cell in expected:
+            count, group = measured.get(cell, (0, 0.0))
+            measured[cell] = (count + 1, group + milliwatts)
     print(f"{'macro':18s} {'count':>5s} {'macro_mw':>8s} {'measured':>9s} {'expected':>9s} {'off':>7s}")
-    for master, (count, watts) in sorted(expected.items(), key=lambda item: -item[1][1]):
+    for master, (count, target) in sorted(expected.items(), key=lambda item: -item[1][1]):
         seen, own = measured.get(master, (0, 0.0))
-        off = (own - watts) / watts
-        print(f"{master:18s} {seen:5d} {added.get(master, 0.0) * 1e3:8.2f} {own * 1e3:9.3f} {watts * 1e3:9.3f} "
+        off = (own - target) / target
+        print(f"{master:18s} {seen:5d} {added.get(master, 0.0):8.2f} {own:9.3f} {target:9.3f} "
               f"{100 * off:+6.1f}%")
         if seen != count:
             faults.append(f"{master}: {seen} instances in the run, {count} expected")
         elif abs(off) > GROUP_TOLERANCE:
-            faults.append(f"{master} draws {own * 1e3:.3f} mW, {100 * off:+.1f}% off its expected "
-                          f"{watts * 1e3:.3f} mW (limit {100 * GROUP_TOLERANCE:.0f}%)")
+            faults.append(f"{master} draws {own:.3f} mW, {100 * off:+.1f}% off its expected "
+                          f"{target:.3f} mW (limit {100 * GROUP_TOLERANCE:.0f}%)")
 
     # The release's figure
-    print(f"workload power {workload * 1e3:.2f} mW: sign-off power less {(total - workload) * 1e3:.2f} mW of "
-          f"configured macro_mw (limit {WORKLOAD_LIMIT_MW:.1f} mW)")
-    if workload * 1e3 > WORKLOAD_LIMIT_MW:
-        faults.append(f"workload power {workload * 1e3:.2f} mW is over {WORKLOAD_LIMIT_MW:.1f} mW")
+    workload = power - configured
+    print(f"workload power {workload:.2f} mW: sign-off power {power:.2f} mW less {configured:.2f} mW of "
+          f"configured macro_mw, with {total:.2f} mW in the instance rows (limit {WORKLOAD_LIMIT_MW:.1f} mW)")
+    if workload > WORKLOAD_LIMIT_MW:
+        faults.append(f"workload power {workload:.2f} mW is over {WORKLOAD_LIMIT_MW:.1f} mW")
 
     for fault in faults:
         print(f"FAIL {fault}")

@@ -57,15 +57,19 @@ expect_fail broken_config "rlm_broken.toml: Invalid value" check report.json ins
 expect_fail no_power_check "has no power check" check report_no_power.json instances.tsv rlm.toml
 expect_fail power_not_run "the power check did not run and pass (status not_run)" \
   check report_not_run.json instances.tsv rlm.toml
-expect_fail unapplied "less than its macro_mw of 2.500 mW, so that was not applied" \
-  check report.json instances.tsv rlm_unapplied.toml
+expect_fail unapplied "not its instances plus the configured macro_mw: power_mw 61.62 mW, instances 61.62 mW" \
+  check report_unapplied.json instances.tsv rlm.toml
+expect_fail rows_with_macro_mw "not its instances plus the configured macro_mw: power_mw 68.44 mW, instances 68.44 mW" \
+  check report.json instances_with_macro_mw.tsv rlm.toml
 expect_fail unknown_macro "power.macro_mw.fakeram_512x64 names no instance of the run" \
   check report.json instances.tsv rlm_unknown.toml
 expect_fail over "workload power 85.62 mW is over 85.0 mW" check report_over.json instances_over.tsv rlm.toml
 expect_fail group_off "fakeram_256x128 draws 0.240 mW, +26.3% off its expected 0.190 mW" \
   check report.json instances_group_off.tsv rlm.toml
-expect_fail sum_off "the instances sum to 68.45 mW, more than 0.5% from power_mw 70.00 mW" \
+expect_fail sum_off "not its instances plus the configured macro_mw: power_mw 70.00 mW, instances 61.62 mW" \
   check report_sum_off.json instances.tsv rlm.toml
+expect_fail extra_macro "fakeram_256x64: 3 instances in the run, 2 expected" \
+  check report.json instances_extra_macro.tsv rlm.toml
 
 # Enable count of the macros in the workload
 counts() {
