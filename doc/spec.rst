@@ -868,23 +868,28 @@ macro figures of the IR budget, so the peak comes to 96.62 mW, 31.55 mW above
 the workload. For that shortfall the check asks the sign-off configuration for
 power.macro_mw, shared among the macros in proportion to those figures and
 rounded up to 0.01 mW (table above), which adds 31.68 mW. Sign-off adds
-macro_mw to each macro instance inside the one measurement that its power and
+macro_mw for each macro instance inside the one measurement that its power and
 ir checks share, so its power then reads 96.75 mW and the IR analysis runs at
 the peak, where the drop is judged against the IR budget's limit at peak. The
 check works from the measured figures of the gated layout, and the
 configuration takes the values that it asks there.
 
-Sign-off's power then includes macro_mw and is no longer the workload's. The
-release's workload figure is sign-off's power less the configured macro_mw of
-each macro instance, taken from sign-off's per-instance power report by a
-project script in ``make signoff`` (``checks/power_workload.py``), which also
-holds each macro group to its expected figure.
+Sign-off's power then includes macro_mw and is no longer the workload's.
+Sign-off counts macro_mw in the run's figures (power_mw and macro_power_mw)
+and not in its per-instance power report, whose rows keep each instance's own
+power, so a macro's row holds only what its Liberty view gives. The release's
+workload figure is therefore sign-off's power less the configured macro_mw of
+all the run's macro instances, worked out by a project script in ``make
+signoff`` (``checks/power_workload.py``). The script first requires sign-off's
+power to equal the sum of the rows plus that macro_mw within 0.5%, which fails
+when macro_mw was not applied or when it went into the rows. It holds each
+macro group to its expected figure on the group's own rows.
 
 ===============================================  ===========================
 Target                                           Limit
 ===============================================  ===========================
 Workload power (sign-off's power less the        85 mW at most
-configured macro_mw, per instance)
+configured macro_mw of the run's macros)
 Each macro group                                 within 10% of its expected
                                                  figure
 Static IR drop at the peak, on the sign-off run  the IR budget's limit at
