@@ -454,7 +454,7 @@ ci:
 	$(MAKE) own-chains
 	$(MAKE) own-scan
 	$(MAKE) eco-frozen
-	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_NETLIST) EQUIV_STAGES=$(RELEASE_1_1_BUILD)/synth/stages
 
 clean:
 	rm -rf $(BUILD)

@@ -130,7 +130,7 @@ def copies(model, golden, mutant, kinds):
 # A register behind the kit's clock gate takes an edge exactly when the gate's enable was high
 # before it, so it becomes a register on the free clock with that enable. The test enable must be
 # tied low, as in functional mode.
-def gates_to_enables(model):
+def gates_to_enables(model, macros):
     gates = {}
     for name, cell in list(model.cells.items()):
         if cell["type"] != CLOCK_GATE:
@@ -163,9 +163,17 @@ def gates_to_enables(model):
         cell["connections"]["CLK"] = [free_clock]
         converted += 1
 
+    # A macro behind a gate is compared at its pins with the gate's enable in place of its clock,
+    # since its read data is free in every cycle anyway
     for name, cell in model.cells.items():
         for port, bits in cell["connections"].items():
             if port != "CLK" and cell["port_directions"].get(port) == "input" and any(b in gates for b in bits):
+                if cell["type"] in macros and port == "clk" and len(bits) == 1:
+                    free_clock, enable = gates[bits[0]]
+                    if free_clock in gates:
+                        fail(f"{name}: a clock gate behind a clock gate is not handled")
+                    cell["connections"][port] = [enable]
+                    continue
                 fail(f"a gated clock reaches {name}.{port}")
     return len(gates), converted
 
@@ -433,7 +441,7 @@ def main():
         fail(f"no module {arguments.top}")
     model = Module(design["modules"][arguments.top])
 
-    gates, converted = gates_to_enables(model)
+    gates, converted = gates_to_enables(model, set(arguments.macro))
     macros = macros_at_pins(model, arguments.golden, arguments.mutant, set(arguments.macro))
     paired, golden_count, mutant_count = shared_start(model, arguments.golden, arguments.mutant)
     if golden_count == 0 or paired == 0:
