@@ -498,8 +498,8 @@ found, with the unit test ``sram_gate`` and sign-off's function checks on the
      - serious
      - IR is judged on the sign-off run that carries macro_mw. The
        release's workload figure is sign-off's power less the configured
-       macro_mw of each macro instance, taken from sign-off's per-instance
-       power report.
+       macro_mw of the run's macro instances, which must equal the sum of
+       the instances' own power in sign-off's per-instance power report.
      - workload power check (``make own-power-workload``) in ``make
        signoff`` and its unit test ``power_workload``, with both figures in
        the release's run record
@@ -515,9 +515,9 @@ found, with the unit test ``sram_gate`` and sign-off's function checks on the
        one tree stage earlier so that the macro pin's clock arrives within a
        few ps of 1.2's at SS and FF. The feeder nets are split so that every
        pin on them reads under 50 ps at SS.
-     - macro clock check (``make own-macro-clocks``) and clock slew check
-       on the 1.3 layout, macro clock arrival at SS and FF before and after
-       (``make clock-latency``), sign-off's hold at FF
+     - macro clock check (``make own-macro-clocks``, whose tables also give
+       each macro's clock arrival at SS and FF before and after) and clock
+       slew check on the 1.3 layout, sign-off's hold at FF
    * - R32
      - The clock-tree stage (``flow/cts.tcl``) disconnects each SRAM's
        clock net and walks only buffer inputs from it. With the gate in the
@@ -536,11 +536,11 @@ found, with the unit test ``sram_gate`` and sign-off's function checks on the
        "a gated clock reaches u_golden.u_beta_table.u_ram.clk". Mutants 8
        and 97 have no macro in their units and still prove (5 s and 93 s).
      - minor
-     - Open. A macro behind a gate can be compared at its pins with the
-       gate's enable in place of its clock, since the harness leaves the
-       read data free in every cycle. With that change to
-       ``tests/proofs/mutants/miter_model.py``, tried outside the project,
-       mutant 91 proves in 10 s and its killed mutant fails as it should.
+     - Fixed. A macro behind a gate is compared at its pins with the gate's
+       enable in place of its clock, since the harness leaves the read data
+       free in every cycle (``tests/proofs/mutants/miter_model.py``).
+       Mutants 8, 91 and 97 prove again (5, 11 and 66 s) and each killed
+       mutant fails as it should.
      - ``make mutant-proofs``
    * - R34
      - The bench's macro models make ``rd_out`` unknown after an idle clock
