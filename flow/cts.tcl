@@ -48,17 +48,23 @@ proc report_scenes {file} {
     close $channel
 }
 
-# SRAM clock pins off the tree
-# The tree builder gives macros a tree of their own, which clocks them far ahead of the registers
-# that they talk to. Their clock pins are taken off before the tree and hung on the register tree
-# after it.
+# SRAM clock gates off the tree
+# Each macro is clocked by its own gate. The tree builder would balance the gate as a register
+# leaf and clock the macro a gate and a buffer after the registers that it talks to, so the
+# gate's clock pin is taken off before the tree and hung on the register tree after it.
 set srams {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $sram_masters} {
-        set pin [$inst findITerm clk]
-        lappend srams [list $inst [$pin getNet]]
-        $pin disconnect
+    if {![[$inst getMaster] isBlock]} {
+        continue
     }
+    set driver [[[$inst findITerm clk] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        error "[$inst getName]: clock pin not driven by a clock gate"
+    }
+    set gate [$driver getInst]
+    set gate_clock [$gate findITerm CLK]
+    lappend srams [list $inst $gate [$gate_clock getNet]]
+    $gate_clock disconnect
 }
 
 file mkdir $build/cts
@@ -79,18 +85,26 @@ clock_tree_synthesis \
 report_cts -out_file $build/cts/tree.txt
 
 # SRAM clocks on the register tree
-# Each SRAM gets a buffer of its own, fed from the net that feeds the leaf buffer of its nearest
-# register, so that its clock arrives with the registers beside it. Only the buffers below the
-# SRAM's own clock root count, so registers behind a clock gate are passed over. The clock pin
-# takes 25 fF, and a BUFx4 leaves it at 64 ps of slew at SS, so the buffer is a BUFx8. The tree
-# builder sized the net that feeds the leaf without this load, so the net's driver becomes a
-# BUFx16f (a BUFx4 with two SRAM buffers added read 58.6 ps at SS).
+# Each gate takes the place of the buffer that feeds the leaf of the register nearest its macro,
+# so that the gate and the macro's buffer stand where the tree's last two buffers do and the
+# macro is clocked with the registers beside it. Only the buffers below the gate's own clock root
+# count, so registers behind another clock gate are passed over. An ICGx1 into the 25 fF macro
+# pin reads about 290 ps at SS, so the gate stands at the pin and drives a BUFx8 there.
 proc is_register {master} {
     expr {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]}
 }
 
+proc tree_buffer_above {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        return NULL
+    }
+    $driver getInst
+}
+
+set feeders [dict create]
 foreach entry $srams {
-    lassign $entry sram root_net
+    lassign $entry sram gate root_net
     lassign [[$sram findITerm clk] getAvgXY] found pin_x pin_y
 
     set leaves {}
@@ -126,19 +140,44 @@ foreach entry $srams {
         }
     }
 
-    set feed [[$leaf_inst findITerm A] getNet]
-    [$sram findITerm clk] connect $feed
-    set feeder [$feed getFirstOutput]
-    if {$feeder ne "NULL" && [string match BUF* [[[$feeder getInst] getMaster] getName]]} {
-        [$feeder getInst] swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+    set stage [tree_buffer_above [[$leaf_inst findITerm A] getNet]]
+    set parent NULL
+    if {$stage ne "NULL"} {
+        set parent [tree_buffer_above [[$stage findITerm A] getNet]]
     }
+    if {$parent eq "NULL"} {
+        error "[$sram getName]: the leaf [$leaf_inst getName] has fewer than two tree buffers above it"
+    }
+    [$gate findITerm CLK] connect [[$parent findITerm Y] getNet]
+    dict lappend feeders $parent $gate
+
+    lassign [$gate getLocation] gate_x gate_y
+    $gate setLocation $pin_x $pin_y
     set sram_name [$sram getName]
     insert_buffer -buffer_cell BUFx8_ASAP7_75t_L \
         -load_pins [get_pins $sram_name/clk] \
         -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
         -buffer_name clkbuf_sram -net_name clknet_sram
-    puts [format "%s: fed beside %s, register %.1f um away" $sram_name [$leaf_inst getName] \
-        [ord::dbu_to_microns $best_distance]]
+    puts [format "%s: gate in place of %s above %s, register %.1f um away, gate moved %.1f um" $sram_name \
+        [$stage getName] [$leaf_inst getName] [ord::dbu_to_microns $best_distance] \
+        [ord::dbu_to_microns [expr {abs($gate_x - $pin_x) + abs($gate_y - $pin_y)}]]]
+}
+
+# SRAM gate feeders
+# The gates below one tree buffer share a BUFx16f beside it, on its input net. Hung on the tree
+# net itself, whose loads lie up to 70 um apart, five gates took a tree buffer's input on that net
+# to 57.9 ps at SS. The feeder goes in on the tree buffer's output and then moves to its input.
+dict for {parent gates} $feeders {
+    lassign [$parent getLocation] x y
+    set parent_input [[$parent findITerm A] getNet]
+    set pins [get_pins [lmap gate $gates {string cat [$gate getName] /CLK}]]
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins $pins \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clkbuf_sram_feed -net_name clknet_sram_feed
+    set feeder [[[[[lindex $gates 0] findITerm CLK] getNet] getFirstOutput] getInst]
+    [$feeder findITerm A] disconnect
+    [$feeder findITerm A] connect $parent_input
+    puts "[$feeder getName]: beside [$parent getName], feeds [llength $gates] gates"
 }
 
 # Small trees
