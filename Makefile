@@ -234,7 +234,7 @@ OWN_DEF ?= $(FINAL_DEF)
 OWN_ODB ?= $(FINAL_ODB)
 OWN_NETLIST ?= $(FINAL_NETLIST)
 OWN_CHAINS ?= $(FINAL_CHAINS)
-OWN_SYNTH ?= $(BUILD)/synth/rlm.v
+OWN_SYNTH ?= $(ECO)/reference.v
 OWN_REPORT ?= build/signoff/rlm/report.json
 OWN_BUILD = $(BUILD)/own_checks
 
@@ -316,7 +316,7 @@ integration-tables:
 
 # Whole sign-off from a clean build, then the own checks (SIGNOFF_ARGS=--record renews the record)
 SIGNOFF_ARGS ?=
-signoff: $(FINAL_GDS) $(BUILD)/synth/rlm.v
+signoff: $(FINAL_GDS) $(ECO)/reference.v
 	signoff run signoff/rlm.toml -j $(NUM_THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) -k own-checks
 
@@ -449,8 +449,10 @@ ci:
 	$(MAKE) check-bumps-start
 	$(MAKE) synth
 	$(MAKE) eco-gds
+	$(MAKE) eco-reference
 	$(MAKE) eco-route-check
 	$(MAKE) own-clock-slew
+	$(MAKE) own-macro-clocks
 	$(MAKE) own-chains
 	$(MAKE) own-scan
 	$(MAKE) eco-frozen

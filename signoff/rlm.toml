@@ -7,14 +7,18 @@ size_ratio = 0.75
 
 # Release 1.3 is the 1.2 layout with a clock gate ahead of each SRAM macro, added by an ECO. build
 # names the build folder, so that a run can judge another build (-D build=DIR); start is the release
-# 1.2 build that the ECO began from, rebuilt from the release commit. The gates change the RTL, so the
-# reference of the equivalence check is the synthesized netlist of the 1.3 RTL.
+# 1.2 build that the ECO began from, rebuilt from the release commit. The reference of the
+# equivalence check is the synthesized 1.1 netlist that the layout derives from, with the 18 gates
+# as synthesis of the 1.3 RTL maps them (flow/eco/reference_netlist.py). Against a fresh synthesis
+# of the 1.3 RTL, which restructures the mapping unit's multipliers and keeps another of two
+# unobservable mantissa bits, the check left registers undecided. The rtl check compares the layout
+# with the 1.3 RTL itself.
 [vars]
 build = "build/rlm"
 start = "build/rel-1.2/src/build/rlm"
 
 [files]
-synth = "$build/synth/rlm.v"
+synth = "$build/eco/reference.v"
 def = "$build/eco/rlm_routed.def"
 gds = "$build/eco/rlm.gds"
 
