@@ -1,0 +1,27 @@
+module rlm(clk, scan_en, a, b, q);
+  input clk;
+  input scan_en;
+  input a;
+  input b;
+  output [1:0] q;
+  wire \u_one._01_ ;
+  wire \u_two._02_ ;
+  fakeram_256x64 \u_one.u_ram  (
+    .clk(clk),
+    .ce_in(\u_one._01_ ),
+    .rd_out(q[0])
+  );
+  fakeram7_256x32 \u_two.u_ram  (
+    .clk(clk),
+    .ce_in(\u_two._02_ ),
+    .rd_out(q[1])
+  );
+  BUFx2_ASAP7_75t_L \u_one._03_  (
+    .A(a),
+    .Y(\u_one._01_ )
+  );
+  BUFx2_ASAP7_75t_L \u_two._04_  (
+    .A(b),
+    .Y(\u_two._02_ )
+  );
+endmodule
