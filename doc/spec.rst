@@ -951,7 +951,14 @@ with self-checks at the ports. Sign-off draws 30 mutants over all modules and
 and 17 of 20 (sign-off's function checks on that RTL), and the same four
 survive as in release 1.0, with the same numbers. Three of them are proved
 equivalent to the RTL at the ports of their unit, and one is still a
-survivor.
+survivor. The release 1.3 RTL gives the same score and the same four
+survivors with their numbers and edits. The SRAM wrappers' clock gates
+change three draws in the wrappers: mutant 11 now holds the functional ce at
+1 in the 256x64 wrapper's gate enable, which sign-off sets aside as a change
+of idle RAM pins and replaces with mutant 31, which the bench kills (the unit
+test ``sram_gate`` fails on mutant 11's edit, design review R35). The proofs
+take a macro behind a clock gate with the gate's enable in place of its
+clock.
 
 Each proof is a miter of the unit and its mutated copy, in a folder of its own
 under ``tests/proofs/mutants/``. Its ``run.sh`` makes the copy from the RTL by
