@@ -953,10 +953,12 @@ survive as in release 1.0, with the same numbers. Three of them are proved
 equivalent to the RTL at the ports of their unit, and one is still a
 survivor. The release 1.3 RTL gives the same score and the same four
 survivors with their numbers and edits. The SRAM wrappers' clock gates
-change three draws in the wrappers: mutant 11 now holds the functional ce at
-1 in the 256x64 wrapper's gate enable, which sign-off sets aside as a change
-of idle RAM pins and replaces with mutant 31, which the bench kills (the unit
-test ``sram_gate`` fails on mutant 11's edit, design review R35). The proofs
+change the draws in the wrappers. Mutant 11 now holds the functional ce at 1
+in the 256x64 wrapper's gate enable, which sign-off sets aside as a change of
+idle RAM pins and replaces with mutant 31, which the bench kills (the unit
+test ``sram_gate`` fails on mutant 11's edit, design review R35). The former
+11 and 12 are now 12 and 13, the former 13 is no longer drawn, and 19 holds
+its signal at 0 where it inverted it. All of these are killed. The proofs
 take a macro behind a clock gate with the gate's enable in place of its
 clock.
 
