@@ -989,7 +989,13 @@ Mutant    Change                              Fate
           the count increments at a clearing  pulse, and the next edge clears it in both. With
           edge of the reset                   one-edge pulses, outside the interface's rule, a
                                               bounded search finds ind_data differing at cycle 7
-                                              (run.sh --short-reset).
+                                              (run.sh --short-reset). The equivalence checker's
+                                              not-equivalent answer on the synthesized mutant
+                                              comes from synthesis, which keeps one flop for bits
+                                              3 and 2 of the unreset queue words, and the
+                                              unmutated filter gets the same answer. With both
+                                              bits kept, it finds the one-edge pulse instead
+                                              (the mutant proofs' README).
 91        product_valid inverted in the       Proved equivalent (mutant91, 7 s), with the beta and
           mapping unit's busy term            curve tables compared at their pins. The pipeline
                                               registers count only while their stage is valid, and
