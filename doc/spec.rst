@@ -397,26 +397,27 @@ slew on this tree, so the limit binds at SS.
 
 The table gives the worst slew of each group of clock pins, inputs and
 outputs alike, from the clock slew check with the wires on the routed
-layouts of the three releases (1.0 and 1.1 rebuilt from their commits, 1.2
-the clock ECO's layout of the closing run). The figures are the same in
-every mode.
+layouts of the four releases (1.0 to 1.2 rebuilt from their commits, 1.3
+the macro gating ECO's layout of the closing run). The figures are the same
+in every mode.
 
-=========================  =====  =======================  =======================  =======================
-Pins                       Count  1.0 SS / TT / FF (ps)    1.1 SS / TT / FF (ps)    1.2 SS / TT / FF (ps)
-=========================  =====  =======================  =======================  =======================
-register clock pins        15289  43.5 / 30.7 / 24.7       43.5 / 30.7 / 24.7       43.5 / 30.7 / 24.7
-SRAM clock pins            18     37.1 / 25.8 / 20.0       37.1 / 25.8 / 20.0       37.1 / 25.8 / 20.0
-clock gates                76     72.9 / 64.3 / 61.6       72.9 / 64.4 / 61.6       47.7 / 44.3 / 43.3
-clk tree buffers           1970   69.0 / 59.7 / 56.3       69.0 / 59.8 / 56.4       49.7 / 46.3 / 45.1
-SRAM clock buffers         36     52.9 / 41.0 / 35.7       53.6 / 41.5 / 36.1       53.6 / 41.5 / 36.1
-ring_clk tree              150    38.1 / 25.0 / 19.4       38.1 / 25.0 / 19.5       38.1 / 25.0 / 19.5
-tck tree                   42     90.3 / 60.7 / 45.5       91.9 / 61.7 / 46.2       23.3 / 19.2 / 17.6
-tck port buffer            2      none                     none                     48.1 / 32.1 / 23.7
-pins over 55 ps                   12 / 6 / 3               12 / 6 / 3               0 / 0 / 0
-=========================  =====  =======================  =======================  =======================
+=========================  =====  ====================  ====================  ====================  ====================
+Pins                       Count  1.0 SS / TT / FF      1.1 SS / TT / FF      1.2 SS / TT / FF      1.3 SS / TT / FF
+=========================  =====  ====================  ====================  ====================  ====================
+register clock pins        15289  43.5 / 30.7 / 24.7    43.5 / 30.7 / 24.7    43.5 / 30.7 / 24.7    43.5 / 30.7 / 24.7
+SRAM clock pins            18     37.1 / 25.8 / 20.0    37.1 / 25.8 / 20.0    37.1 / 25.8 / 20.0    37.0 / 25.7 / 19.9
+clock gates                76     72.9 / 64.3 / 61.6    72.9 / 64.4 / 61.6    47.7 / 44.3 / 43.3    47.7 / 44.3 / 43.3
+SRAM clock gates           36     none                  none                  none                  43.7 / 35.3 / 33.0
+clk tree buffers           1974   69.0 / 59.7 / 56.3    69.0 / 59.8 / 56.4    49.7 / 46.3 / 45.1    49.7 / 46.3 / 45.1
+SRAM clock buffers         36     52.9 / 41.0 / 35.7    53.6 / 41.5 / 36.1    53.6 / 41.5 / 36.1    48.6 / 33.2 / 25.0
+ring_clk tree              150    38.1 / 25.0 / 19.4    38.1 / 25.0 / 19.5    38.1 / 25.0 / 19.5    38.1 / 25.0 / 19.5
+tck tree                   42     90.3 / 60.7 / 45.5    91.9 / 61.7 / 46.2    23.3 / 19.2 / 17.6    23.3 / 19.2 / 17.6
+tck port buffer            2      none                  none                  48.1 / 32.1 / 23.7    48.1 / 32.1 / 23.7
+pins over 55 ps                   12 / 6 / 3            12 / 6 / 3            0 / 0 / 0             0 / 0 / 0
+=========================  =====  ====================  ====================  ====================  ====================
 
-The count is that of release 1.2 (1.0 has 15,269 register clock pins and
-1.0 and 1.1 have 1,954 clk tree buffer pins). In releases 1.0 and 1.1 the
+The count is that of release 1.3 (1.0 has 15,269 register clock pins, 1.0
+and 1.1 have 1,954 clk tree buffer pins and 1.2 has 1,970). In releases 1.0 and 1.1 the
 tree builder aimed its 45 ps target at the register pins and held nothing
 above the leaves to it. The tck root buffer stood at the centroid of the
 tck registers, 62 um of M6 and M7 from the tck pin, so the BUFx2 that the
@@ -425,8 +426,12 @@ the clk tree, each a BUFx16f with 6 to 8 loads over about 250 um, read 58
 to 73 ps at their far loads, among them the covariance unit's clock gate.
 Release 1.2 puts a BUFx12f beside the tck pin and splits the two clk nets
 by direction behind new buffers at their drivers (ECO plan, Release 1.2).
-The SRAM clock buffers, at 53.6 ps, are now the pins closest to the limit,
-and the ECO left them as they were.
+The SRAM clock buffers, at 53.6 ps, were then the pins closest to the limit.
+Release 1.3 puts a clock gate ahead of each of them (ECO plan, Release 1.3),
+and the gate's short wire brings their inputs down, so the slowest SRAM
+clock-path pin is a buffer's output into its 25 fF macro pin (48.6 ps at
+SS). The macro clock check holds every pin of the SRAM clock paths under
+50 ps at SS.
 
 The limit is set from the register pins. A new flop on a leaf adds its
 clock pin (0.46 fF for SDFHx1 at SS) and its stub of the leaf net. With the
@@ -834,14 +839,15 @@ Expected power after gating
 ---------------------------
 
 The macro groups add up as below, so the 18 macros fall to 8.850 mW. The last
-column is the macro power that sign-off adds for the peak (Peak and IR).
+column is the macro power that sign-off adds for the peak (Peak and IR), as
+the configuration of release 1.3 sets it.
 
 ================  =============  ===================
 Group             Expected (mW)  macro_mw, each (mW)
 ================  =============  ===================
-fakeram_256x64    7.779          1.57
-fakeram_256x128   0.813          2.74
-fakeram7_256x32   0.259          0.94
+fakeram_256x64    7.779          1.58
+fakeram_256x128   0.813          2.75
+fakeram7_256x32   0.259          0.95
 ================  =============  ===================
 
 The gates also change the clock network. Each SRAM clock buffer (BUFx8)
@@ -867,12 +873,15 @@ less its macro power as the block's logic (56.22 mW expected) and adds the
 macro figures of the IR budget, so the peak comes to 96.62 mW, 31.55 mW above
 the workload. For that shortfall the check asks the sign-off configuration for
 power.macro_mw, shared among the macros in proportion to those figures and
-rounded up to 0.01 mW (table above), which adds 31.68 mW. Sign-off adds
-macro_mw for each macro instance inside the one measurement that its power and
-ir checks share, so its power then reads 96.75 mW and the IR analysis runs at
-the peak, where the drop is judged against the IR budget's limit at peak. The
-check works from the measured figures of the gated layout, and the
-configuration takes the values that it asks there.
+rounded up to 0.01 mW. Sign-off adds macro_mw for each macro instance inside
+the one measurement that its power and ir checks share, so the IR analysis
+runs at the peak, where the drop is judged against the IR budget's limit at
+peak. The check works from the measured figures of the gated layout, and the
+configuration takes the values that it asks there. On the 1.3 layout the
+estimate's 1.57, 2.74 and 0.94 mW left sign-off's power 0.03 mW under the
+peak of 96.66 mW, and the check asked 0.01 mW more a macro. With the 1.58,
+2.75 and 0.95 mW of the table, which add 31.86 mW, sign-off's power reads
+96.81 mW (run record "Power ECO, release 1.3").
 
 Sign-off's power then includes macro_mw and is no longer the workload's.
 Sign-off counts macro_mw in the run's figures (power_mw and macro_power_mw)
