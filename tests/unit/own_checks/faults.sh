@@ -58,5 +58,10 @@ expect_fail clock_slew "pins over the clock-path limit" \
   python3 checks/clock_slew.py --layout "$database" --tool "$LAYOUT" --platform "$platform" --work "$build/clock_slew" \
   --extra-sdc "$root/tests/cases/clock_path_limit.sdc"
 
+# SRAM clock paths against a limit under their slowest pin
+expect_fail macro_clocks "macro clocks: FAIL" \
+  env MACRO_CLOCKS_LAYOUT="$database" MACRO_CLOCKS_CORNER=SS MACRO_CLOCKS_LIMIT=40 \
+  MACRO_CLOCKS_OUT="$build/macro_clocks.tsv" $LAYOUT flow/macro_clocks.tcl
+
 [ $status -eq 0 ] && echo "TEST PASS" || echo "TEST FAIL"
 exit $status
