@@ -23,7 +23,7 @@ export FLOW_SLVT := $(SYNTH_SLVT)
 
 PHONY_OWN = own-slvt own-clock-slew own-macro-clocks clock-latency clock-nets own-tap own-xprop own-power own-power-workload own-scan own-chains own-check-faults integration-tables signoff
 PHONY_HANDOFF = handoff handoff-check handoff-test
-PHONY_RELEASE = release-1.0 release-1.1 release-1.2 eco-route-check eco-frozen check-bumps-start
+PHONY_RELEASE = release-1.0 release-1.1 release-1.2 eco-digest eco-route-check eco-frozen check-bumps-start
 .PHONY: $(PHONY_OWN) $(PHONY_HANDOFF) $(PHONY_RELEASE) mutant-proofs all synth floorplan place cts route route-check check-bumps picture-routed gds own-checks stitch check-chains scan-shift picture check-floorplan early unit-tests xprop function ci clean FORCE
 all: place
 
@@ -428,6 +428,10 @@ eco-route-check: $(FINAL_DEF)
 		|| { tail -20 $(ECO)/route_checks.log; exit 1; }
 	python3 flow/check_route.py --route $(ECO) --pending signoff/pending
 
+# The released 1.3 layout is held to its digest as 1.0 to 1.2 are
+eco-digest: $(FINAL_GDS)
+	python3 flow/layout_digest.py $(BUILD) --folder eco --check runs/release-1.3.digest
+
 eco-frozen: $(FINAL_GDS)
 	signoff run signoff/rlm.toml --only frozen -j $(NUM_THREADS) --out $(BUILD)/signoff_frozen
 
@@ -449,6 +453,7 @@ ci:
 	$(MAKE) check-bumps-start
 	$(MAKE) synth
 	$(MAKE) eco-gds
+	$(MAKE) eco-digest
 	$(MAKE) eco-reference
 	$(MAKE) eco-route-check
 	$(MAKE) own-clock-slew
