@@ -12,17 +12,17 @@ chip needs to place, power, clock and test the block. The ports and
 registers themselves are specified in the Cervia-RLM interface, and the test
 sequences in the Cervia-RLM test protocol.
 
-This note is for release 1.2, the routed release 1.1 block with its clock
-trees mended by an ECO (run record "Clock ECO, release 1.2"). The outline,
-the pins and their order, the grid, the bumps, the logic and the chain order
-are those of release 1.1, which chip integration already holds, and the
-IDCODE stays 32'h1C5A1001 (Cervia-RLM test protocol). What changes for the
-chip is the clock tree: a buffer beside the ``tck`` pin, eight buffers that
-split two long nets of the ``clk`` tree, and 25 repair buffers, so the clock
-insertion delays below, the netlist and the views are new. Every figure
-here comes from the whole sign-off run signoff-8 on the release 1.2 layout,
-unless a paragraph names another run. The outline, pin, supply and clock
-tables are generated from that routed database by
+This note is for release 1.3, the routed release 1.2 block with a clock gate
+ahead of each SRAM macro, added by an ECO (run record "Power ECO, release
+1.3"). The outline, the pins and their order, the grid, the bumps and the
+chain order are those of release 1.2, which chip integration already holds,
+and the IDCODE stays 32'h1C5A1001 (Cervia-RLM test protocol). What changes
+for the chip is the power: the workload draws 65.0 mW where 1.2 drew
+130.6 mW. The netlist gains 18 clock gates, two buffers that drive them and
+seven hold buffers, so the netlist, the views and the clock tables below are
+new. Every figure here comes from the whole sign-off run signoff-11 on the
+release 1.3 layout, unless a paragraph names another run. The outline, pin,
+supply and clock tables are generated from that routed database by
 ``flow/integration_tables.py`` (``make integration-tables
 INTEGRATION_RUN=<run>``), and each names its run and database in its first
 line. When the layout is rebuilt, the tables are made again by that target
@@ -101,23 +101,27 @@ Power
 -----
 
 Sign-off takes the power of the bench's sustained workload (three lanes
-streaming back-to-back 273-PRB symbols) in func at TT. The specification
-defines peak power as the higher of that workload and BIST on all 18 macros,
-with each macro counted at 2.0, 3.5 or 1.2 mW (Cervia-RLM specification, IR
-budget). The project's power check (``make own-power``) worked the peak out
-from the signoff-8 report as the workload's logic power plus those 40.4 mW
-of macros. The workload draws more than that peak, so the IR analysis ran on
-the workload as it is.
+streaming back-to-back 273-PRB symbols) in func at TT. Each SRAM macro is
+clocked only in the cycles in which it is enabled, so the macros draw
+8.7 mW of it, where release 1.2 drew 74.0 mW (Cervia-RLM specification,
+Power). The specification defines peak power as the higher of that workload
+and BIST on all 18 macros, with each macro counted at 2.0, 3.5 or 1.2 mW
+(Cervia-RLM specification, IR budget). BIST now sets the peak. Sign-off's
+configuration adds 1.58, 2.75 or 0.95 mW to each macro, so that its one
+power measurement, on which the IR analysis also runs, stands at the peak
+(``make own-power``), and the workload's own figure is that measurement less
+what was added (``make own-power-workload``).
 
-=================================  ==========
-Figure                             mW
-=================================  ==========
-Workload, total                    130.6
-of which macros (estimate)         74.0
-of which clock network             10.4
-of which leakage                   2.7
-Peak, logic and macros             97.0
-=================================  ==========
+=================================  ==========  ==========
+Figure (mW)                        1.3         1.2
+=================================  ==========  ==========
+Workload, total                    64.9        130.6
+of which macros (estimate)         8.7         74.0
+of which clock network             10.1        10.4
+of which leakage                   2.7         2.7
+Peak, logic and macros             96.7        97.0
+Sign-off's measurement, at peak    96.8        130.6
+=================================  ==========  ==========
 
 IR drop
 -------
@@ -130,22 +134,25 @@ the package and the chip's own grid drop in front of the bumps adds to it.
 ==================================================  ========  ========
 Case                                                VDD       VSS
 ==================================================  ========  ========
-workload power, 16 um pads (signoff-8)              1.49%     1.26%
-the same, in mV                                     10.4      8.8
-workload power, one feed point a bump (signoff-2)   2.90%     2.80%
-1.25 times peak, scaled from signoff-8              1.38%
+peak power, 16 um pads (signoff-11)                 0.95%     0.77%
+the same, in mV                                     6.65      5.40
+workload power of 1.2, 16 um pads (signoff-8)       1.49%     1.26%
+1.2's workload, one feed point a bump (signoff-2)   2.90%     2.80%
+1.25 times peak, scaled from signoff-11             1.19%
 ==================================================  ========  ========
 
-The third row is the sensitivity to the pad. It comes from a sign-off run of
+The first two rows are release 1.3 at the peak of 96.8 mW. The next two are
+release 1.2 at its workload of 130.6 mW, which stood above the peak then,
+and the fourth is the sensitivity to the pad. It comes from a sign-off run of
 the layout checks alone on the same layout, in which each bump fed one point
 of one strap, on the signoff-2 layout, whose grid and bumps are those of
-signoff-4 (run record "Whole sign-off of the routed L", Second run). That
-is over the 2.4% limit, so the pad that reaches all three straps of its rail
-is part of the block's budget. The last row is the project's power
-check, which scales the worse rail's drop by 1.25 times peak over workload
-power. At 1.38% the block uses a little under half of the 3%. If the chip
-holds the sum of its own drop and the block's to the same 3%, it has 1.6
-points left for the package and its grid at 1.25 times peak.
+every later release (run record "Whole sign-off of the routed L", Second
+run). That is over the 2.4% limit, so the pad that reaches all three straps
+of its rail is part of the block's budget. The last row is the project's
+power check, which scales the worse rail's drop by 1.25 times peak over
+sign-off's power. At 1.19% the block uses less than half of the 3%. If the
+chip holds the sum of its own drop and the block's to the same 3%, it has
+1.8 points left for the package and its grid at 1.25 times peak.
 
 Clocks
 ======
@@ -178,21 +185,23 @@ where every figure agrees.
 
 The port budgets count from the mean, so the chip balances against it and
 takes the mean less the driver column as the insertion delay of the block's
-clock pin. For ``clk`` at SS that is 302.1 - 20.2 = 281.9 ps. For the
+clock pin. For ``clk`` at SS that is 302.8 - 20.2 = 282.6 ps. For the
 block's registers to see an edge at the same time t as the chip's registers
 that talk to them, the edge must reach the block's ``clk`` pin at about
-t - 282 ps, and the budgets below then apply as they stand. The clock ECO
-moved that figure from 276.2 ps in release 1.1, and the ``tck`` figure from
-102.8 to 121.4 ps at SS, where the new buffer beside the pin now takes the
-wire that the driver drove in 1.1.
+t - 283 ps, and the budgets below then apply as they stand. Release 1.3
+moved that figure by 0.7 ps, from 281.9 ps in release 1.2 (276.2 ps in 1.1),
+and left ``tck`` at 121.4 ps, where the 1.2 clock ECO had put it.
 
 Port budgets
 ------------
 
 A budget is the external delay at the pin, counted from the mean clock
 arrival at the block's registers. Inputs have a minimum delay of zero. The
-port registers stay within 13.3 ps of the mean at every corner (sign-off's
-clocks check in signoff-8; 13.9 ps in release 1.1, 13.5 ps in 1.0).
+port registers stay within 20.1 ps of the mean at every corner (sign-off's
+clocks check in signoff-11; 13.3 ps in release 1.2, 13.9 ps in 1.1, 13.5 ps
+in 1.0). The furthest is an estimate input register
+(``u_est_buffer.pin_data[188]``), 20.1 ps after the mean at SS, against the
+33.9 ps that sign-off's clocks check allows.
 
 ==============================================  ============  =============  ==================
 Ports                                           Clock         Budget         Modes
@@ -211,10 +220,10 @@ Sign-off counts each budget from the clock pin of a register whose arrival
 lies nearest the mean, in every mode and corner, which is where the
 hand-off's plain constraints take their figures from.
 
-The worst setup path through a port, +25.2 ps at SS in func and bist
-(signoff-8; +20.3 ps in release 1.1, where it was the worst path of the
-block), starts at ``ind_ready``, so the 340 ps input budget of that pin
-still has the least room of all the ports. The pin now only enables the
+The worst setup path through a port, +21.2 ps at SS in func and bist
+(signoff-11; +25.2 ps in release 1.2, +20.3 ps in release 1.1), starts at
+``ind_ready`` and is again the worst path of the block, so the 340 ps input
+budget of that pin still has the least room of all the ports. The pin now only enables the
 port registers and a skid entry behind them, and the port registers' own
 clock arrives about 49 ps before the mean that the budget counts from (run
 record "Closure of the routed L"). Before the output slice the same pin had
@@ -331,15 +340,16 @@ read error, on a port that one view lacks, on a LEF size that differs from
 the die and on any unconstrained endpoint. ``make handoff-test`` shows it
 failing on broken copies of the views.
 
-We ran the read-back on the views made from the release 1.2 layout of
-signoff-8 and signoff-9. It compared 389 signal ports in nine views and the
-two supply ports in seven, found the die of 246.348 x 205.2 um with its
-outline of six vertices, and read 16 chains of 952 to 953 flops. The twelve
-timing sessions found no unconstrained endpoint. In func they gave a worst
-setup slack of 21.5 ps at SS and a worst hold slack of 10.1 ps at FF,
-against sign-off's 21.7 and 10.2 ps. In bist at SS the router's timer reads
-15.3 ps against sign-off's 21.7 ps; the gap lies in the router's timer (run
-record "Timer gap in bist at SS"). ``make handoff-test`` failed the
+We ran the read-back on the views made from the release 1.3 layout (the
+layout of signoff-11, built in the working tree with the same four hashes).
+It compared 389 signal ports in nine views and the two supply ports in
+seven, found the die of 246.348 x 205.2 um with its outline of six
+vertices, and read 16 chains of 952 to 953 flops. The twelve timing
+sessions found no unconstrained endpoint. In func they gave a worst setup
+slack of 20.4 ps at SS and a worst hold slack of 10.2 ps at FF, against
+sign-off's 21.2 and 10.2 ps. In bist at SS the router's timer reads 15.3 ps
+against sign-off's 21.2 ps; the gap lies in the router's timer (run record
+"Timer gap in bist at SS"). ``make handoff-test`` failed the
 read-back on each of its three broken copies of these views. Each plain SDC counts its budgets from a fixed
 number, so output hold reads up to 35 ps more pessimistic than with the
 project's constraints, which count from a register's clock pin.
