@@ -79,3 +79,68 @@ clock-tree stage of 9429692, and not a release. Its slacks are the flow's own
 after the hold ECO (worst of func and bist at SS, hold at FF), and its DRC
 count is the router's: the two accepted markers at each of the 276 notch
 pins.
+
+DRC draws on release 1.3
+========================
+
+The deck checks 105 of the die's 525 windows in a run. The 1.3 layout
+(``build/rlm/eco``, equal to ``runs/release-1.3.digest``) was run on the draw
+that sign-off makes without ``--seed`` and on five further draws, each with
+``signoff run signoff/rlm.toml --only drc -j 3`` and ``--seed`` 2 to 6. The
+draw without a seed is the one that sign-off and a release run make. The
+closing runs signoff-10 and signoff-11 and the 1.3 release run clipped the
+same 105 windows, and so did the 1.2 release run signoff-9 on its own
+layout. Every draw passed. Markers in the rules that stock blocks break too
+are counted by sign-off and not judged, as in every run.
+
+=========  ==================  ======================================  =======  ===  =====
+Draw       Deck result         Note                                    Windows  New  Union
+=========  ==================  ======================================  =======  ===  =====
+no seed    pass, 3 of 3 items  193,773 markers in 17 rules not judged  105      105  105
+seed 2     pass, 3 of 3 items  192,257 markers in 16 rules not judged  105      66   171
+seed 3     pass, 3 of 3 items  197,159 markers in 17 rules not judged  105      32   203
+seed 4     pass, 3 of 3 items  190,568 markers in 16 rules not judged  105      36   239
+seed 5     pass, 3 of 3 items  187,246 markers in 17 rules not judged  104      22   261
+seed 6     pass, 3 of 3 items  196,397 markers in 17 rules not judged  105      11   272
+=========  ==================  ======================================  =======  ===  =====
+
+Windows counts the draw's clips that were placed on the die's grid, New the
+windows that no draw above it had, and Union the distinct windows so far.
+
+Sign-off's reports do not name the windows. ``report.json`` gives only
+their number, ``violations.txt`` gives each marker's rule and box, each
+window's log holds only the deck's last line, and the clips are numbered in
+the order of the draw.
+
+The windows were therefore placed from the clips themselves, by
+``checks/drc_windows.py``. Each ``drc/windowK.gds`` is a flat copy of the
+shapes that touch its window, together with the block's outline. A cell that
+touches the window is kept whole, so only the routing layers (M2 to M9 and
+V1 to V8) are read, and their lowest right and top edges and highest left and
+bottom edges give the clip's extent. Inside the die the extents are 11.05 x
+10.97 um and start 9.854 um apart in x and 9.771 um apart in y. The grid
+thus cuts the die of 246.348 x 205.2 um into 25 columns and 21 rows, 525
+windows, and the clips reach 0.600 um past their window. Each clip was
+placed in the window whose box with that margin holds its extent, and was
+then held to the layout's GDS, where every routing shape that touches the
+box must be in the clip. The clips also hold 6,885 M4 shapes that the
+layout's GDS does not have. All of them lie inside the 18 macros (checked
+against the macros' placements in the DEF and their LEF sizes), so they are
+the black boxes' LEF pins.
+
+The last clip of seed 5 (``window104.gds``) holds one edge tap cell
+(``PHY_EDGE_ROW_447_8_Left_4724`` at 176.958, 121.770 um) and nothing else,
+not even the rails along its edges. It matches no window of the grid, so the deck
+checked only that cell there, and it is left out of the union. Seed 5 drew
+the same clip on the 1.2 layout.
+
+The six draws cover 272 of the 525 windows. The 64 windows past the block's
+L-shaped outline hold nothing, so 272 of the 461 windows with layout were
+checked and 189 were not. Standard cells are drawn far more often than
+macros. Of the 309 windows with layout that are less than half SRAM macro,
+252 were checked, and of the 152 that are at least half SRAM macro, 20. Two draws share 34 to
+47 windows, where independent draws of equal chance would share about 21,
+so each seed adds fewer windows and the sixth adds 11. Each seed drew the
+same windows on the 1.2 layout as here, so the five draws in the run record
+"Clock ECO, release 1.2" and the 1.2 release run also cover these 272
+windows.
