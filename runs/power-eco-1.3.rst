@@ -17,7 +17,10 @@ sign-off. The first closing run, signoff-10 on ``e549f37``, built the same
 layout (the same four hashes) and gave the same sign-off figures. Its own
 checks failed on missing simulation models (What failed on the way). The
 figures of release 1.2 come from its closing run signoff-8 and from the same
-own checks on the 1.2 layout rebuilt by ``make release-1.2``.
+own checks on the 1.2 layout rebuilt by ``make release-1.2``. The release
+run signoff-12 (``signoff run signoff/rlm.toml --release`` at ``ff03c5d``,
+41 minutes at 8 threads) passed 30 checks with the lock compared and the
+record of signoff-11 met, and gave the same figures.
 
 The start
 =========
@@ -365,5 +368,6 @@ What was not checked
   power spread by sign-off over the macros' cells. A BIST run's own activity
   was not measured.
 * The five early macro clocks were left early (Macro clocks).
-* The DRC deck checked the run's sampled windows, and five further draws on
-  this layout are in ``runs/runs.rst``.
+* The DRC deck checks sampled windows. The run's draw and five further
+  draws on this layout (``runs/runs.rst``) cover 272 of the 461 windows with
+  layout, and 20 of the 152 that are mostly SRAM macro.

@@ -25,6 +25,10 @@ signoff-7           5b8823a  release, ECO   +20.3     0          +10.2  0       
 signoff-8           a7e40d6  sign-off, ECO  +21.7     0          +10.2  0         0          15,137      clock-eco-1.2.rst
 signoff-9           22346c8  release, ECO   +21.7     0          +10.2  0         0          15,137      clock-eco-1.2.rst
 fresh-tree          9429692  routed         +9.7      0          +8.7   0         552        --          clock-tree-fresh.rst
+signoff-10          e549f37  sign-off, ECO  +21.2     0          +10.2  0         0          15,143      power-eco-1.3.rst
+signoff-11          92467f6  sign-off, ECO  +21.2     0          +10.2  0         0          15,143      power-eco-1.3.rst
+signoff-12          ff03c5d  release, ECO   +21.2     0          +10.2  0         0          15,143      power-eco-1.3.rst
+fresh-tree-1.3      c866e38  routed         +10.3     0          +10.8  0         552        --          clock-tree-fresh-1.3.rst
 ==================  =======  =============  ========  =========  =====  ========  =========  ==========  ============================
 
 The bist mode of place-l3 has +8.7 ps WNS and 0 TNS, and that of place-l3-noslvt
@@ -80,6 +84,21 @@ after the hold ECO (worst of func and bist at SS, hold at FF), and its DRC
 count is the router's: the two accepted markers at each of the 276 notch
 pins.
 
+signoff-10 and signoff-11 are release 1.3: the routed 1.2 layout, rebuilt
+from its commit, changed by the macro clock gating ECO (run record "Power
+ECO, release 1.3"). Both are ``make signoff`` from a clean clone and an
+empty build folder, and both built the same layout. signoff-10 passed
+sign-off (29 checks), but two of its own checks, the TAP sequence and the
+scan shift on the routed netlist, did not build for want of models of the
+ECO's gate sizes. signoff-11 is the closing run after that fix, with every
+own check passing. signoff-12 is the release run on the same layout, which
+passed 30 checks with the lock compared and the record of signoff-11 met.
+All three passed sign-off's frozen check against the 1.2 layout.
+
+fresh-tree-1.3 is a layout of the 1.3 RTL from an empty stage folder with
+the clock-tree stage that hangs each SRAM's clock gate on the register tree,
+and not a release. Its slacks are the flow's own, as for fresh-tree.
+
 DRC draws on release 1.3
 ========================
 
@@ -88,8 +107,8 @@ The deck checks 105 of the die's 525 windows in a run. The 1.3 layout
 that sign-off makes without ``--seed`` and on five further draws, each with
 ``signoff run signoff/rlm.toml --only drc -j 3`` and ``--seed`` 2 to 6. The
 draw without a seed is the one that sign-off and a release run make. The
-closing runs signoff-10 and signoff-11 and the 1.3 release run clipped the
-same 105 windows, and so did the 1.2 release run signoff-9 on its own
+closing runs signoff-10 and signoff-11 and the 1.3 release run signoff-12
+clipped the same 105 windows, and so did the 1.2 release run signoff-9 on its own
 layout. Every draw passed. Markers in the rules that stock blocks break too
 are counted by sign-off and not judged, as in every run.
 
