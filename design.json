@@ -21,6 +21,7 @@
     "rtl/rlm_eval_filter.sv",
     "rtl/rlm_ring_node.sv",
     "rtl/rlm_regfile.sv",
+    "rtl/rlm_version_ties.sv",
     "rtl/rlm_tap.sv",
     "rtl/rlm_mbist.sv",
     "rtl/rlm.sv"

@@ -26,7 +26,7 @@ module rlm_tap (
   localparam logic [3:0] IR_BIST_START = 4'b0100;
   localparam logic [3:0] IR_BIST_STATUS = 4'b0101;
   localparam logic [3:0] IR_SCAN_CONFIG = 4'b0110;
-  localparam logic [31:0] IDCODE = 32'h1C5A_1001;
+  localparam logic [27:0] IDCODE_PART = 28'hC5A_1001;
 
   typedef enum logic [3:0] {
     TEST_LOGIC_RESET = 4'hF,
@@ -57,6 +57,7 @@ module rlm_tap (
   logic bist_active_sync;
   logic status_done_sync;
   logic busy;
+  logic [3:0] version;
 
   // Crossings from clk
   rlm_sync #(
@@ -65,6 +66,11 @@ module rlm_tap (
     .clk(tck),
     .d  ({bist_ack, bist_active, status_done}),
     .q  ({bist_ack_sync, bist_active_sync, status_done_sync})
+  );
+
+  // IDCODE version bits, which a metal-only release can change
+  rlm_version_ties u_version (
+    .version(version)
   );
 
   // State machine
@@ -133,7 +139,7 @@ module rlm_tap (
       dr_shift <= '0;
     end else if (state == CAPTURE_DR) begin
       case (ir)
-        IR_IDCODE:      dr_shift <= IDCODE;
+        IR_IDCODE:      dr_shift <= {version, IDCODE_PART};
         IR_BIST_START:  dr_shift <= {31'd0, busy};
         IR_BIST_STATUS: dr_shift <= status_done_sync ? {6'd0, status_first_fail, status_fail_map, status_pass, 1'b1, busy} : {31'd0, busy};
         IR_SCAN_CONFIG: dr_shift <= {31'd0, scan_mode_q};

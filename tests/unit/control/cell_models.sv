@@ -38,6 +38,22 @@ module AND2x2_ASAP7_75t_R (
 
 endmodule
 
+module TIEHIx1_ASAP7_75t_R (
+  output logic H
+);
+
+  assign H = 1'b1;
+
+endmodule
+
+module TIELOx1_ASAP7_75t_R (
+  output logic L
+);
+
+  assign L = 1'b0;
+
+endmodule
+
 // Single-port macro: read data changes only after a clock edge with ce_in
 // high (old data on a write) and goes to X after an edge with ce_in low.
 module test_sram #(

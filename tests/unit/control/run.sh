@@ -15,7 +15,7 @@ for test in $tests; do
       --top-module "$test" -Mdir "$build/$test" -o "$test" \
       "$rtl/rlm_pkg.sv" "$rtl/rlm_sync.sv" "$rtl/rlm_reset_sync.sv" \
       "$rtl/rlm_clock_gate.sv" "$rtl/rlm_mbist_collar.sv" "$rtl"/rlm_sram_256x*.sv \
-      "$rtl/rlm_mbist.sv" "$rtl/rlm_tap.sv" "$rtl/rlm_ring_node.sv" "$rtl/rlm_regfile.sv" \
+      "$rtl/rlm_mbist.sv" "$rtl/rlm_version_ties.sv" "$rtl/rlm_tap.sv" "$rtl/rlm_ring_node.sv" "$rtl/rlm_regfile.sv" \
       -I"$root/tests/unit/control" "$root/tests/unit/control/cell_models.sv" "$root/tests/unit/control/$test.sv" \
       > "$build/$test/build.log" 2>&1; then
     echo "$test: BUILD FAILED (see $build/$test/build.log)"
