@@ -69,6 +69,10 @@ set_false_path -from [get_ports {rst_n ring_rst_n trst_n}]
 set_dont_touch [get_cells -hierarchical *u_icg]
 set_dont_touch [get_cells -hierarchical *u_bypass_gate]
 
+# The IDCODE version ties stay as placed pairs, the open one too, and the capture logic reads the
+# connected one rather than a folded constant, so that a metal change of the tie changes the version.
+set_dont_touch [get_cells -hierarchical {*u_version.u_bit*}]
+
 synthesize -stages $out_dir/stages
 
 # Reports
