@@ -1,67 +1,44 @@
-# Release 1.3: the macro clock gating ECO on the routed release 1.2 database, included by the Makefile
-# Stages under $(BUILD)/eco, one session and database each: 1_gates, 2_repair, 3_route, 4_tune,
-# 5_route, rlm_routed.
+# Release 1.4: the spare-cell ECO on the routed release 1.3 database, included by the Makefile
+# Stages under $(BUILD)/eco, one session and database each: 1_version, 2_spares, 3_route,
+# rlm_routed.
 
 ECO = $(BUILD)/eco
 ECO_NETLIST = $(ECO)/reference.v
 ECO_SCRIPTS = flow/eco
+SPARE_TRIAL ?= 0
 export ECO_START_ODB := $(START_ODB)
 export ECO_START_DEF := $(START_DEF)
-export ECO_NETLIST
+export ECO_NETLIST SPARE_TRIAL
 
-$(ECO)/1_gates.sha: $(START_ODB) FORCE
-	$(call stamp,$(START_ODB) $(START_DEF) flow/common.tcl $(ECO_SCRIPTS)/macro_gates.tcl,$(PLATFORM_DIR))
+$(ECO)/1_version.sha: $(START_ODB) FORCE
+	$(call stamp,$(START_ODB) $(START_DEF) flow/common.tcl $(ECO_SCRIPTS)/version_ties.tcl,$(PLATFORM_DIR))
 
-$(ECO)/1_gates.odb: $(ECO)/1_gates.sha
-	ECO_OUTPUT=eco/1_gates $(LAYOUT) $(ECO_SCRIPTS)/macro_gates.tcl > $(ECO)/1_gates.log 2>&1 \
-		|| { tail -20 $(ECO)/1_gates.log; exit 1; }
-	@grep '^eco:' $(ECO)/1_gates.log || true
+$(ECO)/1_version.odb: $(ECO)/1_version.sha
+	ECO_OUTPUT=eco/1_version $(LAYOUT) $(ECO_SCRIPTS)/version_ties.tcl > $(ECO)/1_version.log 2>&1 \
+		|| { tail -20 $(ECO)/1_version.log; exit 1; }
+	@grep '^eco:' $(ECO)/1_version.log || true
 
+# A stage's stamp holds its input database, its script and the files that the script reads
 define eco_stage
 $(ECO)/$(2).sha: $(ECO)/$(1).odb FORCE
-	$$(call stamp,$(ECO)/$(1).odb $(START_DEF) flow/common.tcl $(ECO_SCRIPTS)/$(3).tcl $(ECO_SCRIPTS)/route_compare.py $(SDC_FILES),$(PLATFORM_DIR) SLVT=$(SYNTH_SLVT))
+	$$(call stamp,$(ECO)/$(1).odb $(START_DEF) flow/common.tcl $(ECO_SCRIPTS)/$(3).tcl $(4) $(SDC_FILES),$(PLATFORM_DIR) SLVT=$(SYNTH_SLVT) TRIAL=$(SPARE_TRIAL))
 
 $(ECO)/$(2).odb: $(ECO)/$(2).sha
 	ECO_INPUT=eco/$(1) ECO_OUTPUT=eco/$(2) $$(LAYOUT) $(ECO_SCRIPTS)/$(3).tcl > $(ECO)/$(2).log 2>&1 \
 		|| { tail -20 $(ECO)/$(2).log; exit 1; }
 	@grep '^eco:' $(ECO)/$(2).log || true
 endef
-$(eval $(call eco_stage,1_gates,2_repair,repair))
-$(eval $(call eco_stage,2_repair,3_route,route))
-$(eval $(call eco_stage,4_tune,5_route,route))
-$(eval $(call eco_stage,5_route,rlm_routed,finish))
-
-# The gates are sized again on the routed wires against the start layout's macro clocks
-ECO_START_CLOCKS = $(ECO)/start_clocks
-export ECO_START_CLOCKS
-
-$(ECO_START_CLOCKS)/FF.tsv: $(ECO)/1_gates.sha flow/macro_clocks.tcl
-	mkdir -p $(ECO_START_CLOCKS)
-	for corner in SS FF; do \
-		MACRO_CLOCKS_LAYOUT=$(abspath $(START_ODB)) MACRO_CLOCKS_CORNER=$$corner \
-			MACRO_CLOCKS_OUT=$(abspath $(ECO_START_CLOCKS))/$$corner.tsv $(LAYOUT) flow/macro_clocks.tcl \
-			> $(ECO_START_CLOCKS)/$$corner.log 2>&1 || { tail -5 $(ECO_START_CLOCKS)/$$corner.log; exit 1; }; \
-	done
-
-$(ECO)/4_tune.sha: $(ECO)/3_route.odb $(ECO_START_CLOCKS)/FF.tsv FORCE
-	$(call stamp,$(ECO)/3_route.odb $(ECO_START_CLOCKS)/SS.tsv $(ECO_START_CLOCKS)/FF.tsv flow/common.tcl $(ECO_SCRIPTS)/tune.tcl $(ECO_SCRIPTS)/tune_pick.py constraints/rlm_func.sdc,$(PLATFORM_DIR))
-
-$(ECO)/4_tune.odb: $(ECO)/4_tune.sha
-	for step in SS FF; do \
-		TUNE_STEP=$$step ECO_INPUT=eco/3_route ECO_OUTPUT=eco/4_tune $(LAYOUT) $(ECO_SCRIPTS)/tune.tcl \
-			> $(ECO)/4_tune_$$step.log 2>&1 || { tail -20 $(ECO)/4_tune_$$step.log; exit 1; }; \
-	done
-	python3 $(ECO_SCRIPTS)/tune_pick.py --start $(ECO_START_CLOCKS) --sizes $(ECO)/4_tune --out $(ECO)/4_tune_sizes.txt
-	TUNE_STEP=apply TUNE_SIZES=$(ECO)/4_tune_sizes.txt ECO_INPUT=eco/3_route ECO_OUTPUT=eco/4_tune \
-		$(LAYOUT) $(ECO_SCRIPTS)/tune.tcl > $(ECO)/4_tune.log 2>&1 || { tail -20 $(ECO)/4_tune.log; exit 1; }
-	@grep '^eco:' $(ECO)/4_tune.log || true
+$(eval $(call eco_stage,1_version,2_spares,spares,flow/spares.tcl flow/spare_mix.tsv))
+$(eval $(call eco_stage,2_spares,3_route,route,$(ECO_SCRIPTS)/route_compare.py))
+$(eval $(call eco_stage,3_route,rlm_routed,finish,$(ECO_SCRIPTS)/route_compare.py))
 
 $(ECO)/rlm_routed.def $(ECO)/rlm_routed.v: $(ECO)/rlm_routed.odb ;
 
-# Reference of sign-off's equiv check: the synthesized 1.1 netlist that the layout derives from, with
-# the 18 SRAM clock gates as synthesis of the 1.3 RTL maps them. A fresh synthesis of the 1.3 RTL
-# restructures the mapping unit's multipliers and keeps another of two unobservable mantissa bits,
-# which left registers undecided against the layout.
+# Reference of sign-off's equiv check: the netlist of release 1.3's reference (the synthesized 1.1
+# netlist with the 18 SRAM clock gates) with the TAP as synthesis of the present RTL maps it, which
+# reads the version ties. A fresh synthesis of the whole RTL restructures the mapping unit's
+# multipliers and keeps another of two unobservable mantissa bits, which left registers undecided
+# against the layout in release 1.3.
 ECO_BASE_NETLIST = $(RELEASE_1_1_BUILD)/synth/rlm.v
 
 $(ECO_BASE_NETLIST): release-1.1 ;
@@ -70,7 +47,7 @@ $(ECO)/reference.v: $(ECO_BASE_NETLIST) $(BUILD)/synth/rlm.v flow/eco/reference_
 	mkdir -p $(ECO)
 	python3 flow/eco/reference_netlist.py --base $(ECO_BASE_NETLIST) --synth $(BUILD)/synth/rlm.v --out $@
 
-# The gates and buffers of the ECO join no chain, so the chains keep the 1.2 order (that of 1.1)
+# The version ties and the spares join no chain, so the chains keep the 1.3 order (that of 1.1)
 $(ECO)/scan_chains.txt: $(START_CHAINS)
 	mkdir -p $(ECO)
 	cp $< $@

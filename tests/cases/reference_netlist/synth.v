@@ -1,9 +1,13 @@
-module rlm(clk, scan_en, a, b, q);
+module rlm(clk, scan_en, a, b, q, t);
   input clk;
   input scan_en;
   input a;
   input b;
   output [1:0] q;
+  output t;
+  wire _40_;
+  wire \u_tap._50_ ;
+  wire \u_tap._52_ ;
   wire \u_one._11_ ;
   wire \u_one._12_ ;
   wire \u_two._13_ ;
@@ -37,5 +41,23 @@ module rlm(clk, scan_en, a, b, q);
   BUFx2_ASAP7_75t_L \u_two._06_  (
     .A(b),
     .Y(\u_two._13_ )
+  );
+  INVx1_ASAP7_75t_L _41_  (
+    .A(a),
+    .Y(_40_)
+  );
+  TIEHIx1_ASAP7_75t_R \u_tap.u_version.u_bit0_high  (
+    .H(\u_tap._52_ )
+  );
+  AND3x1_ASAP7_75t_L \u_tap._51_  (
+    .A(_40_),
+    .B(b),
+    .C(\u_tap._52_ ),
+    .Y(\u_tap._50_ )
+  );
+  DFFHQNx1_ASAP7_75t_L \u_tap.bit$_DFF_P_  (
+    .CLK(clk),
+    .D(\u_tap._50_ ),
+    .QN(t)
   );
 endmodule
