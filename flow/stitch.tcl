@@ -183,6 +183,74 @@ foreach run [list $ring_path [lreverse $ring_path]] {
 lassign $best detour splice run
 set path [concat [lrange $clk_path 0 $splice] $run [lrange $clk_path [expr {$splice + 1}] end]]
 
+# Long hops
+# A column that holds only a few flops of one clock leaves a gap inside the serpentine, as where
+# three ring_clk flops at the ring ports lie 33 um below the register file in a column of their
+# own. Each hop over the limit is taken out by the 2-opt move that reverses the stretch between it
+# and another edge of the path. Of the moves that keep the path as long or shorter, with no more
+# clock changes and no more passes between the arm and the band, the one whose longer new hop is
+# shortest is taken, if that hop is shorter than the old one.
+proc side {name} {
+    global place corner_x arm_floor
+    lassign $place($name) x y
+    expr {$x < $corner_x && $y > $arm_floor}
+}
+
+proc changes {first second} {
+    global domain
+    list [expr {$domain($first) ne $domain($second)}] [expr {[side $first] != [side $second]}]
+}
+
+set moves 0
+for {set pass 0} {$pass < 4} {incr pass} {
+    set moved 0
+    for {set i 0} {$i + 1 < [llength $path]} {incr i} {
+        set a [lindex $path $i]
+        set b [lindex $path [expr {$i + 1}]]
+        set hop [distance $place($a) $place($b)]
+        if {$hop <= $hop_limit} {
+            continue
+        }
+        set best {}
+        for {set j 0} {$j + 1 < [llength $path]} {incr j} {
+            if {abs($j - $i) <= 1} {
+                continue
+            }
+            set c [lindex $path $j]
+            set d [lindex $path [expr {$j + 1}]]
+            set first [distance $place($a) $place($c)]
+            set second [distance $place($b) $place($d)]
+            set longer [expr {max($first, $second)}]
+            if {$longer >= $hop || $first + $second > $hop + [distance $place($c) $place($d)]} {
+                continue
+            }
+            set before [lmap old [changes $a $b] other [changes $c $d] {expr {$old + $other}}]
+            set after [lmap new [changes $a $c] other [changes $b $d] {expr {$new + $other}}]
+            if {[lindex $after 0] > [lindex $before 0] || [lindex $after 1] > [lindex $before 1]} {
+                continue
+            }
+            if {$best eq {} || $longer < [lindex $best 0]} {
+                set best [list $longer $j]
+            }
+        }
+        if {$best eq {}} {
+            continue
+        }
+        set j [lindex $best 1]
+        set low [expr {min($i, $j) + 1}]
+        set high [expr {max($i, $j)}]
+        set path [concat [lrange $path 0 [expr {$low - 1}]] [lreverse [lrange $path $low $high]] \
+            [lrange $path [expr {$high + 1}] end]]
+        puts [string map {\\ ""} [format "stitch: %.1f um hop from %s to %s taken out, %.1f um at most in its place" \
+            $hop $a $b [lindex $best 0]]]
+        incr moved
+    }
+    incr moves $moved
+    if {!$moved} {
+        break
+    }
+}
+
 # Chains
 # The first chains take one flop more where the count does not divide by 16.
 set chains {}
