@@ -10,6 +10,8 @@ import sys
 CHAIN_COUNT = 16
 HOP_LIMIT_UM = 30.0
 SCAN_CLOCKS = ("clk", "ring_clk")
+SPARE_PREFIX = "spare_"
+SPARE_TIED_PINS = ("CLK", "D", "SI", "SE")
 FIRST_STAGE = re.compile(r"_sync\.stage1(\[\d+\])?\$")
 
 
@@ -233,7 +235,7 @@ def main():
         chains.append(elements)
 
     scan_flops = {name for name, cell in design["components"].items()
-                  if cell["master"].startswith("SDF") and not name.startswith("u_tap.")}
+                  if cell["master"].startswith("SDF") and not name.startswith(("u_tap.", SPARE_PREFIX))}
     chained = [name for chain in chains for kind, name in chain if kind == "flop"]
     lengths = [sum(1 for kind, _ in chain if kind == "flop") for chain in chains]
     if len(set(chained)) != len(chained):
@@ -315,11 +317,28 @@ def main():
                                   f"{parity} differs from the DEF")
                     break
 
+    # Spare flops: off the chains, with every clock, data and scan pin on a tie cell's net
+    spare_flops = sorted(name for name, cell in design["components"].items()
+                         if name.startswith(SPARE_PREFIX) and cell["master"].startswith(("SDF", "DFF")))
+    for name in spare_flops:
+        pins = [pin for pin in SPARE_TIED_PINS if netlist.direction(name, pin) == "INPUT"]
+        if "CLK" not in pins or "D" not in pins:
+            faults.append(f"spare flop {name}: {netlist.master(name)} has no CLK or D pin in the LEFs")
+        for pin in pins:
+            net = netlist.net_of.get((name, pin))
+            driver = netlist.driver.get(net)
+            if net is None:
+                faults.append(f"spare flop {name}: {pin} open, not tied")
+            elif driver is None or driver[0] == "PIN" or not netlist.master(driver[0]).startswith(("TIELO", "TIEHI")):
+                source = "no driver" if driver is None else "a port" if driver[0] == "PIN" else "/".join(driver)
+                faults.append(f"spare flop {name}: {pin} on {net} from {source}, not tied")
+
     long_hops = sorted((hop for hop in hops if hop[0] > HOP_LIMIT_UM), reverse=True)
     print(f"chains {sum(1 for chain in chains if chain)}")
     print(f"chain_lengths {' '.join(str(length) for length in lengths)}")
     print(f"scan_flops {len(scan_flops)}")
     print(f"lockup_latches {lockups}")
+    print(f"spare_flops {len(spare_flops)}")
     print(f"longest_hop_um {max(hop[0] for hop in hops):.1f}" if hops else "longest_hop_um 0")
     print(f"flop_to_flop_um {sum(hop[0] for hop in hops):.0f}")
     print(f"hops_over_{HOP_LIMIT_UM:.0f}_um {len(long_hops)}")

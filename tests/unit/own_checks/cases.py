@@ -12,6 +12,7 @@ UNITS = 1000
 FLOP = "SDFHx1_ASAP7_75t_L"
 LATCH = "DLLx1_ASAP7_75t_L"
 INVERTER = "INVx1_ASAP7_75t_L"
+TIE_LOW = "TIELOx1_ASAP7_75t_L"
 CHAINS = 16
 
 # An L of 120 x 100 um with its notch above and right of (72, 60), like the block's own
@@ -79,6 +80,22 @@ def chain_case(variant, def_path, order_path):
             nets[f"chain{index}_si{position}"] = [source] + ([load] if load else [])
             source = (name, "QN")
         nets[f"chain{index}_out"] = [source, ("PIN", f"scan_out[{index}]")]
+
+    # A spare group's four flops off the chains, every CLK, D, SI and SE on the group's TIELO, but
+    # for one SI left open or one clock pin on clk
+    if variant.startswith("spare"):
+        cells["spare_g00_tielo"] = (TIE_LOW, 60000, 20000)
+        nets["spare_g00_low"] = [("spare_g00_tielo", "L")]
+        for index in range(4):
+            name = f"spare_g00_flop{index}"
+            cells[name] = (FLOP, 61000 + 1500 * index, 20000)
+            for pin in ("CLK", "D", "SI", "SE"):
+                if variant == "spare_open" and index == 2 and pin == "SI":
+                    continue
+                if variant == "spare_clocked" and index == 1 and pin == "CLK":
+                    nets["clk"].append((name, pin))
+                    continue
+                nets["spare_g00_low"].append((name, pin))
 
     pins = ["clk + NET clk + DIRECTION INPUT", "ring_clk + NET ring_clk + DIRECTION INPUT"]
     for index in range(CHAINS):

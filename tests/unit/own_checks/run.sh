@@ -48,7 +48,7 @@ case_files() {
 chains() {
   python3 flow/check_chains.py --def "$build/chains_$1.def" --platform "$platform" --chains "$build/chains_$1.txt"
 }
-for variant in good cut lockup unbalanced inverted corner order; do
+for variant in good cut lockup unbalanced inverted corner order spare spare_open spare_clocked; do
   case_files chains $variant
 done
 expect_pass chains_good chains good
@@ -58,6 +58,9 @@ expect_fail chains_unbalanced "chain lengths 3 to 5 differ by more than one" cha
 expect_fail chains_inverted "chain 1: an odd number of inverters before chain1_flop1" chains inverted
 expect_fail chains_corner "chain 4: passes the inner corner 2 times" chains corner
 expect_fail chains_order "chain 2 position 0: hand-off row chain2_flop1" chains order
+expect_pass chains_spare chains spare
+expect_fail chains_spare_open "spare flop spare_g00_flop2: SI open, not tied" chains spare_open
+expect_fail chains_spare_clocked "spare flop spare_g00_flop1: CLK on clk from a port, not tied" chains spare_clocked
 
 # SLVT share and utilization
 utilization() {
