@@ -21,6 +21,7 @@ SLVT_SHARE_MAX = 35.0
 START_TOLERANCE_POINTS = 1.0
 OUTLINE_FIGURES = ("width", "height", "notch_width", "notch_height", "margin")
 INSTANCE = re.compile(r"^\s*(\w+)\s+\S+\s+\($")
+SPARE_PREFIX = "spare_"
 
 # Pin sides by port name
 SIDES = [
@@ -217,6 +218,8 @@ def main():
             macros.append(cell)
             macro_area += cell_width * cell_height
         else:
+            # Spare cells count here, as they take row space (about 1% of the cell area). The starting
+            # utilization reads the synthesized netlist, which holds none.
             cell_area += cell_width * cell_height
     figures.update(core_area_um2=core_area, cell_area_um2=cell_area, macro_area_um2=macro_area,
                    utilization_pct=100 * (cell_area + macro_area) / core_area, macros=len(macros))
@@ -309,17 +312,22 @@ def main():
             if layer not in layers:
                 faults.append(f"{net}: no straps on {layer}")
 
-    # Scan flops
-    scan = sum(1 for cell in cells if cell["master"].startswith("SDF"))
-    plain = [cell["name"] for cell in cells if cell["master"].startswith("DFF") and not cell["name"].startswith("u_tap.")]
-    figures.update(scan_flops=scan, plain_flops_outside_tap=len(plain))
+    # Scan flops, spares aside
+    spares = [cell for cell in cells if cell["name"].startswith(SPARE_PREFIX)]
+    design_cells = [cell for cell in cells if not cell["name"].startswith(SPARE_PREFIX)]
+    scan = sum(1 for cell in design_cells if cell["master"].startswith("SDF"))
+    plain = [cell["name"] for cell in design_cells
+             if cell["master"].startswith("DFF") and not cell["name"].startswith("u_tap.")]
+    figures.update(scan_flops=scan, plain_flops_outside_tap=len(plain), spare_cells=len(spares),
+                   spare_flops=sum(1 for cell in spares if cell["master"].startswith(("SDF", "DFF"))))
     if scan == 0:
         faults.append("no scan flops")
     for name in plain[:5]:
         faults.append(f"{name}: plain flop outside the TAP")
 
     # SLVT share of the cells, taps and fill aside
-    logic = [cell for cell in cells if not cell["master"].startswith(("fakeram", "TAPCELL", "FILLER", "DECAP"))]
+    # Spares are left out too, because their LVT cells would dilute the share of the cells in use.
+    logic = [cell for cell in design_cells if not cell["master"].startswith(("fakeram", "TAPCELL", "FILLER", "DECAP"))]
     slvt = sum(1 for cell in logic if cell["master"].endswith("_SL"))
     figures["slvt_share_pct"] = 100 * slvt / max(len(logic), 1)
     if figures["slvt_share_pct"] > SLVT_SHARE_MAX:

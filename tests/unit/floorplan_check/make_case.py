@@ -42,6 +42,15 @@ CELLS = [
     ("u_dispatch.select", "BUFx2_ASAP7_75t_L", 100008, 80190),
 ]
 
+# A spare group's scan flop, a plain flop (should a mix take one) and its tie, and a plain flop of
+# the design, which the check must still flag
+SPARES = [
+    ("spare_g00_flop0", "SDFHx1_ASAP7_75t_L", 75006, 70200),
+    ("spare_g00_flop1", "DFFHQNx1_ASAP7_75t_L", 77004, 70200),
+    ("spare_g00_tielo", "TIELOx1_ASAP7_75t_L", 79002, 70200),
+]
+PLAIN = [("u_lane.plain_reg", "DFFHQNx1_ASAP7_75t_L", 75006, 70200)]
+
 PINS = [
     ("est_tdata[0]", "INPUT", "M4", 159990, 125100),
     ("cov_tdata[0]", "INPUT", "M5", 162348, 123000),
@@ -65,7 +74,8 @@ def lef_size(platform, master):
     raise SystemExit(f"no LEF size for {master}")
 
 
-def write_def(path, width):
+def write_def(path, width, extra_cells=()):
+    cells = CELLS + list(extra_cells)
     scale = width / WIDTH
     corner_x = round(CORNER_X * scale)
     with open(path, "w") as out:
@@ -81,10 +91,10 @@ def write_def(path, width):
             out.write(f"ROW ROW_{index} asap7sc7p5t {MARGIN} {y} {orient} DO {columns} BY 1 STEP {SITE} 0 ;\n")
             y += ROW_HEIGHT
             index += 1
-        out.write(f"COMPONENTS {len(MACROS) + len(CELLS)} ;\n")
+        out.write(f"COMPONENTS {len(MACROS) + len(cells)} ;\n")
         for name, master, x, y, orient in MACROS:
             out.write(f"    - {name} {master} + FIXED ( {x} {y} ) {orient} ;\n")
-        for name, master, x, y in CELLS:
+        for name, master, x, y in cells:
             out.write(f"    - {name} {master} + PLACED ( {x} {y} ) N ;\n")
         out.write("END COMPONENTS\n")
         out.write(f"PINS {len(PINS) + 2} ;\n")
@@ -127,6 +137,8 @@ def main():
     os.makedirs(options.out, exist_ok=True)
     write_def(os.path.join(options.out, "placed.def"), WIDTH)
     write_def(os.path.join(options.out, "moved.def"), WIDTH + 5022)
+    write_def(os.path.join(options.out, "spares.def"), WIDTH, SPARES)
+    write_def(os.path.join(options.out, "plain.def"), WIDTH, PLAIN)
     write_netlist(os.path.join(options.out, "start_63.v"), options.platform, 63.0)
     write_netlist(os.path.join(options.out, "start_65.v"), options.platform, 65.0)
     write_netlist(os.path.join(options.out, "start_61.v"), options.platform, 61.5)

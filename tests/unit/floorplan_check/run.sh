@@ -40,6 +40,19 @@ echo "$output" | grep "^FAIL"
 echo "$output" | grep -q "^FAIL width 251.370 um differs from the fixed 246.348 um" \
   || { echo "FAIL the moved outline was not flagged"; status=1; }
 
+# Spare cells, a plain flop among them, trip no flop rule, while a plain flop of the design does
+output=$(check spares.def start_63.v)
+result=$?
+echo "$output" | grep -E "^(spare_|scan_flops|plain_|FAIL)"
+[ $result -eq 0 ] || { echo "FAIL the spare cells did not pass"; status=1; }
+echo "$output" | grep -q "^spare_cells 3$" || { echo "FAIL spare cells not counted"; status=1; }
+output=$(check plain.def start_63.v)
+result=$?
+echo "$output" | grep "^FAIL"
+[ $result -ne 0 ] || { echo "FAIL the plain flop passed"; status=1; }
+echo "$output" | grep -q "^FAIL u_lane.plain_reg: plain flop outside the TAP" \
+  || { echo "FAIL the plain flop was not flagged"; status=1; }
+
 rm -rf "$work"
 [ $status -eq 0 ] && echo "TEST PASS" || echo "TEST FAIL"
 exit $status
