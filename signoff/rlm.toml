@@ -5,29 +5,30 @@ design = "design.json"
 [limits]
 size_ratio = 0.75
 
-# Release 1.3 is the 1.2 layout with a clock gate ahead of each SRAM macro, added by an ECO. build
-# names the build folder, so that a run can judge another build (-D build=DIR); start is the release
-# 1.2 build that the ECO began from, rebuilt from the release commit. The reference of the
-# equivalence check is the synthesized 1.1 netlist that the layout derives from, with the 18 gates
-# as synthesis of the 1.3 RTL maps them (flow/eco/reference_netlist.py). Against a fresh synthesis
-# of the 1.3 RTL, which restructures the mapping unit's multipliers and keeps another of two
-# unobservable mantissa bits, the check left registers undecided. The rtl check compares the layout
-# with the 1.3 RTL itself.
+# Release 1.4 is the 1.3 layout with spare-cell groups and the IDCODE version ties, added by an
+# ECO. build names the build folder, so that a run can judge another build (-D build=DIR); start is
+# the release 1.3 build that the ECO began from, rebuilt from the release commit. The reference of
+# the equivalence check is the synthesized 1.1 netlist that the layout derives from, with the 18
+# SRAM clock gates and the TAP as synthesis of the 1.4 RTL maps them
+# (flow/eco/reference_netlist.py). Against a fresh synthesis of the whole RTL, which restructures
+# the mapping unit's multipliers and keeps another of two unobservable mantissa bits, the check
+# left registers undecided in release 1.3. The rtl check compares the layout with the 1.4 RTL
+# itself.
 [vars]
 build = "build/rlm"
-start = "build/rel-1.2/src/build/rlm"
+start = "build/rel-1.3/src/build/rlm"
 
 [files]
 synth = "$build/eco/reference.v"
 def = "$build/eco/rlm_routed.def"
 gds = "$build/eco/rlm.gds"
 
-# The ECO keeps the 1.2 block as chip integration holds it: ports and their pins, their order on
-# each edge, the outline, and every placed cell where it stood. It adds and sizes cells only.
+# The ECO keeps the 1.3 block as chip integration holds it: ports and their pins, their order on
+# each edge, the outline, and every placed cell where it stood. It adds cells in free sites only.
 [frozen]
 start = "$start/eco/rlm_routed.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "release 1.3 is a power ECO on the routed release 1.2 block, which chip integration already holds"
+reason = "release 1.4 adds spare cells and the IDCODE version ties to the routed release 1.3 block, which chip integration already holds"
 
 # modes
 [[mode]]
