@@ -36,15 +36,16 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# Releases 1.0 to 1.2
+# Releases 1.0 to 1.3
 # A released layout is rebuilt from its commit's own files, in a tree of its own under build/,
 # with the release's thread count (placement and routing repeat exactly only at a fixed count),
 # and must equal the released layout, whose digest runs/release-1.X.digest holds. The sub-make
 # gets a clean environment, so that no setting of this Makefile reaches the release's. A tree is
 # laid out again only when its commit changes (tar -m dates its files now, not at the commit).
 # Release 1.0 is the flow's layout of its RTL, release 1.1 the functional ECO on the routed 1.0
-# database, release 1.2 the clock ECO on the routed 1.1 database. The routed 1.2 database is the
-# start of the macro clock gating ECO of release 1.3.
+# database, release 1.2 the clock ECO on the routed 1.1 database, release 1.3 the macro clock
+# gating ECO on the routed 1.2 database. The routed 1.3 database is the start of the spare-cell
+# ECO of release 1.4.
 RELEASE_1_0_COMMIT = 3bc8575c6f4bf101a4660e0b3d2460c21177ff7e
 RELEASE_1_1_COMMIT = 5b8823a7b755ff1945ff9abeb07552bef1bf0021
 RELEASE_1_2_COMMIT = 22346c80ec69fc8144a52fd417c9a2001d0c259a
@@ -91,7 +92,7 @@ release-1.2: release-1.1 build/rel-1.2/src/Makefile
 release-1.3: release-1.2 build/rel-1.3/src/Makefile
 	cd build/rel-1.3/src && $(RELEASE_ENV) $(MAKE) eco-gds NUM_THREADS=$(RELEASE_THREADS) \
 		START_BUILD=$(abspath $(RELEASE_1_2_BUILD))
-	python3 flow/layout_digest.py $(RELEASE_1_3_BUILD) --folder eco --check runs/release-1.3.digest
+	python3 flow/layout_digest.py $(RELEASE_1_3_BUILD) --folder eco --check runs/release-1.4.digest
 
 # The spare-cell ECO's start: the routed 1.3 database with its extraction and router markers, and
 # its chain order. START_BUILD=DIR on the command line takes a 1.3 build from elsewhere, as it
@@ -229,7 +230,7 @@ port-paths: $(BUILD)/route/rlm_routed.def
 	$(LAYOUT) flow/port_paths.tcl > $(BUILD)/route/port_paths.log 2>&1 || { tail -20 $(BUILD)/route/port_paths.log; exit 1; }
 	@grep -E '^(Startpoint|Endpoint|Corner)|slack' $(BUILD)/route/port_paths.txt | head -12
 
-# The released layout: release 1.3 is the macro clock gating ECO's result on the 1.2 database. The flow above
+# The released layout: release 1.4 is the spare-cell ECO's result on the 1.3 database. The flow above
 # (floorplan to route and gds) lays out the present RTL from scratch and is not the release.
 FINAL_ODB = $(ECO)/rlm_routed.odb
 FINAL_DEF = $(ECO)/rlm_routed.def
@@ -430,15 +431,15 @@ function:
 	signoff run signoff/rlm.toml --only lock,design,bench,mutants,coverage -j $(NUM_THREADS) --out $(BUILD)/signoff_function
 
 # Checks of the ECO's routed layout: connectivity, slack and router markers, the chains and their
-# shift, and sign-off's frozen check against the 1.2 layout
+# shift, and sign-off's frozen check against the 1.3 layout
 eco-route-check: $(FINAL_DEF)
 	ROUTE_CHECK_FOLDER=eco $(LAYOUT) flow/route_checks.tcl > $(ECO)/route_checks.log 2>&1 \
 		|| { tail -20 $(ECO)/route_checks.log; exit 1; }
 	python3 flow/check_route.py --route $(ECO) --pending signoff/pending
 
-# The released 1.3 layout is held to its digest as 1.0 to 1.2 are
+# The released 1.4 layout is held to its digest as 1.0 to 1.3 are
 eco-digest: $(FINAL_GDS)
-	python3 flow/layout_digest.py $(BUILD) --folder eco --check runs/release-1.3.digest
+	python3 flow/layout_digest.py $(BUILD) --folder eco --check runs/release-1.4.digest
 
 eco-frozen: $(FINAL_GDS)
 	signoff run signoff/rlm.toml --only frozen -j $(NUM_THREADS) --out $(BUILD)/signoff_frozen
@@ -449,15 +450,15 @@ check-bumps-start: release-1.0
 	python3 flow/bumps.py --def $(RELEASE_1_0_BUILD)/floorplan/6_pins.def --out $(ECO)/rlm_bumps.toml
 	cmp $(ECO)/rlm_bumps.toml signoff/rlm_bumps.toml
 
-# Continuous integration: the README's test command. It builds release 1.3 as a release is built:
-# releases 1.0 to 1.2 from their commits, then the macro clock gating ECO on the routed 1.2 database.
+# Continuous integration: the README's test command. It builds release 1.4 as a release is built:
+# releases 1.0 to 1.3 from their commits, then the spare-cell ECO on the routed 1.3 database.
 ci:
 	mkdir -p $(BUILD)
 	$(MAKE) unit-tests
 	$(MAKE) xprop
 	$(MAKE) function
 	$(MAKE) mutant-proofs
-	$(MAKE) release-1.2
+	$(MAKE) release-1.3
 	$(MAKE) check-bumps-start
 	$(MAKE) synth
 	$(MAKE) eco-gds
