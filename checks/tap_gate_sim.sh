@@ -1,5 +1,6 @@
 #!/bin/sh
-# TAP sequence on a netlist, once with clean macros and once with a stuck read bit in one
+# TAP sequence on a netlist, once with clean macros and once with a stuck read bit in one, and on a
+# copy with IDCODE version bit 1 moved to its other tie cell, which must read version 3
 # Usage: checks/tap_gate_sim.sh NETLIST BUILD   (from the repository root; VERILATE names the compiler)
 
 set -eu
@@ -26,18 +27,26 @@ done
 yosys -q -p "$read_commands write_verilog -noattr $build/cells.v" > "$build/models.log" 2>&1 \
   || { tail -20 "$build/models.log"; echo "FAIL no cell models"; exit 1; }
 
-$verilate --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
-  --x-initial unique --x-assign unique --top-module tap_gate_tb -Mdir "$build/obj" -o tap_gate_tb \
-  -I"$root/tests/unit/control" "$build/cells.v" "$root/tests/scan/cells.sv" "$root"/tb/models/fakeram*.sv \
-  "$netlist" "$root/tests/gate/tap_gate_tb.sv" > "$build/build.log" 2>&1 \
-  || { tail -20 "$build/build.log"; echo "FAIL the bench did not build"; exit 1; }
+python3 "$root/checks/version_tie_move.py" "$netlist" --bit 1 --out "$build/version_moved.v" \
+  || { echo "FAIL the version ties of $netlist"; exit 1; }
+for suffix in "" _version; do
+  source=$netlist
+  [ -n "$suffix" ] && source=$build/version_moved.v
+  $verilate --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+    --x-initial unique --x-assign unique --top-module tap_gate_tb -Mdir "$build/obj$suffix" -o tap_gate_tb \
+    -I"$root/tests/unit/control" "$build/cells.v" "$root/tests/scan/cells.sv" "$root"/tb/models/fakeram*.sv \
+    "$source" "$root/tests/gate/tap_gate_tb.sv" > "$build/build$suffix.log" 2>&1 \
+    || { tail -20 "$build/build$suffix.log"; echo "FAIL the bench did not build"; exit 1; }
+done
 
-# Clean run, then a read bit of estimate bank 1, column 1 (BIST index 4) stuck at 1
+# Clean run, a read bit of estimate bank 1, column 1 (BIST index 4) stuck at 1, and the moved version
 status=0
-for run in clean:"" stuck:"+stuck=u_bank1_col1:5 +expect_fail=4"; do
-  name=${run%%:*}
-  plusargs=${run#*:}
-  "$build/obj/tap_gate_tb" +verilator+rand+reset+2 +verilator+seed+1 $plusargs > "$build/$name.log" 2>&1 || true
+for run in "clean||" "stuck||+stuck=u_bank1_col1:5 +expect_fail=4" "version|_version|+idcode=3c5a1001"; do
+  name=${run%%|*}
+  rest=${run#*|}
+  suffix=${rest%%|*}
+  plusargs=${rest#*|}
+  "$build/obj$suffix/tap_gate_tb" +verilator+rand+reset+2 +verilator+seed+1 $plusargs > "$build/$name.log" 2>&1 || true
   grep -E "^(FAIL|IDCODE|BIST|SCAN_CONFIG)" "$build/$name.log" | sed "s/^/$name: /"
   if grep -q "^TEST PASS" "$build/$name.log" && ! grep -q "^FAIL" "$build/$name.log"; then
     echo "$name: pass"

@@ -5,7 +5,7 @@
 module tap_gate_tb;
 
   localparam int TCK_HALF_NS = 20;
-  // Release 1.1, version field 1
+  // Version field 1; +idcode=HEX reads a netlist whose version ties were moved
   localparam logic [31:0] IDCODE = 32'h1C5A_1001;
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_BIST_START = 4'b0100;
@@ -82,6 +82,7 @@ module tap_gate_tb;
   bit enable_seen;
   logic [STATUS_BITS-1:0] status;
   logic [17:0] expected_map;
+  logic [31:0] idcode;
   int polls;
 
   task automatic expect_equal(input string what, input logic [63:0] seen, input logic [63:0] wanted);
@@ -98,6 +99,8 @@ module tap_gate_tb;
     if (!$value$plusargs("expect_fail=%d", expected_fail))
       expected_fail = -1;
     expected_map = expected_fail >= 0 ? 18'(1) << expected_fail : '0;
+    if (!$value$plusargs("idcode=%h", idcode))
+      idcode = IDCODE;
 
     // Resets at their minimum lengths, with every clock running
     repeat (8)
@@ -111,7 +114,7 @@ module tap_gate_tb;
 
     // IDCODE, selected by the reset and then by its own code
     jtag_dr(32, 64'd0, captured, enable_seen);
-    expect_equal("IDCODE after reset", captured[31:0], IDCODE);
+    expect_equal("IDCODE after reset", captured[31:0], idcode);
     jtag_ir(IR_IDCODE, ir_captured, enable_seen);
     expect_equal("IR capture", ir_captured, 4'b0001);
     if (!enable_seen) begin
@@ -119,7 +122,7 @@ module tap_gate_tb;
       $display("FAIL tap_tdo_en low in Shift-IR");
     end
     jtag_dr(32, 64'd0, captured, enable_seen);
-    expect_equal("IDCODE", captured[31:0], IDCODE);
+    expect_equal("IDCODE", captured[31:0], idcode);
 
     // Status before any run
     jtag_ir(IR_BIST_STATUS, ir_captured, enable_seen);
