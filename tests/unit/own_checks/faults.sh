@@ -1,6 +1,7 @@
 #!/bin/sh
 # The own checks of the finished layout, each run on a broken copy of it; exits 1 unless every one fails
-# Usage: tests/unit/own_checks/faults.sh NETLIST CHAINS DATABASE BUILD   (VERILATE, XPROP_NETLIST and LAYOUT name the tools)
+# Usage: tests/unit/own_checks/faults.sh NETLIST CHAINS DATABASE BUILD [DEF]   (VERILATE, XPROP_NETLIST and LAYOUT name the tools;
+# DEF defaults to the one beside the database)
 
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -62,6 +63,26 @@ expect_fail clock_slew "pins over the clock-path limit" \
 expect_fail macro_clocks "macro clocks: FAIL" \
   env MACRO_CLOCKS_LAYOUT="$database" MACRO_CLOCKS_CORNER=SS MACRO_CLOCKS_LIMIT=40 \
   MACRO_CLOCKS_OUT="$build/macro_clocks.tsv" $LAYOUT flow/macro_clocks.tcl
+
+# Spare reach without the group that alone reaches the most cells. The layout as it stands must
+# pass first, or the removed group would prove nothing.
+def=${5:-${database%.odb}.def}
+if [ ! -f "$def" ]; then
+  echo "FAIL spare_reach: DEF $def not found"
+  status=1
+elif ! python3 checks/spare_reach.py --def "$def" --platform "$platform" > "$build/spare_reach_layout.log" 2>&1; then
+  echo "FAIL spare_reach: the layout fails the reach check as it stands (see $build/spare_reach_layout.log)"
+  status=1
+else
+  group=$(awk '/^most needed group/ { sub(":", "", $4); print $4 }' "$build/spare_reach_layout.log")
+  if [ -z "$group" ]; then
+    echo "FAIL spare_reach: every cell has two complete groups within reach, so no one group removed shows a failure"
+    status=1
+  else
+    expect_fail spare_reach "spare reach: FAIL" \
+      python3 checks/spare_reach.py --def "$def" --platform "$platform" --remove-group "$group"
+  fi
+fi
 
 [ $status -eq 0 ] && echo "TEST PASS" || echo "TEST FAIL"
 exit $status
