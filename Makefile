@@ -21,7 +21,7 @@ export NETLIST := $(BUILD)/synth/rlm.v
 export FLOW_HOOKS := $(LAYOUT_HOOKS)
 export FLOW_SLVT := $(SYNTH_SLVT)
 
-PHONY_OWN = own-slvt own-clock-slew own-macro-clocks clock-latency clock-nets own-tap own-xprop own-power own-power-workload own-scan own-chains own-check-faults integration-tables signoff
+PHONY_OWN = own-slvt own-spare-reach spare-list own-clock-slew own-macro-clocks clock-latency clock-nets own-tap own-xprop own-power own-power-workload own-scan own-chains own-check-faults integration-tables signoff
 PHONY_HANDOFF = handoff handoff-check handoff-test
 PHONY_RELEASE = release-1.0 release-1.1 release-1.2 release-1.3 eco-digest eco-route-check eco-frozen check-bumps-start
 .PHONY: $(PHONY_OWN) $(PHONY_HANDOFF) $(PHONY_RELEASE) mutant-proofs all synth floorplan place cts route route-check check-bumps picture-routed gds own-checks stitch check-chains scan-shift picture check-floorplan early unit-tests xprop function ci clean FORCE
@@ -152,7 +152,7 @@ floorplan: $(BUILD)/floorplan/6_pins.odb
 
 # Placement, timed in the functional and BIST modes
 $(BUILD)/place/inputs.sha: $(BUILD)/floorplan/6_pins.odb FORCE
-	$(call stamp,$(BUILD)/floorplan/6_pins.odb flow/common.tcl flow/place.tcl $(SDC_FILES) $(wildcard $(LAYOUT_HOOKS)/*.tcl),$(PLATFORM_DIR) SLVT=$(SYNTH_SLVT))
+	$(call stamp,$(BUILD)/floorplan/6_pins.odb flow/common.tcl flow/place.tcl flow/spares.tcl flow/spare_mix.tsv $(SDC_FILES) $(wildcard $(LAYOUT_HOOKS)/*.tcl),$(PLATFORM_DIR) SLVT=$(SYNTH_SLVT))
 
 $(BUILD)/place/rlm_placed.def: $(BUILD)/place/inputs.sha
 	$(LAYOUT) flow/place.tcl > $(BUILD)/place/place.log 2>&1 || { tail -20 $(BUILD)/place/place.log; exit 1; }
@@ -247,10 +247,14 @@ OWN_SYNTH ?= $(ECO)/reference.v
 OWN_REPORT ?= build/signoff/rlm/report.json
 OWN_BUILD = $(BUILD)/own_checks
 
-own-checks: own-slvt own-clock-slew own-macro-clocks own-tap own-xprop own-power own-power-workload own-scan own-chains
+own-checks: own-slvt own-spare-reach own-clock-slew own-macro-clocks own-tap own-xprop own-power own-power-workload own-scan own-chains
 
 own-slvt:
 	python3 checks/slvt_util.py --def $(OWN_DEF) --platform $(PLATFORM_DIR) --netlist $(OWN_SYNTH)
+
+# Every placed standard cell within 25 um of a complete spare group
+own-spare-reach:
+	python3 checks/spare_reach.py --def $(OWN_DEF) --platform $(PLATFORM_DIR)
 
 own-clock-slew:
 	LAYOUT="$(LAYOUT)" python3 checks/clock_slew.py --layout $(OWN_ODB) --platform $(PLATFORM_DIR) --work $(OWN_BUILD)/clock_slew
@@ -313,7 +317,7 @@ FAULTS_BUILD ?= $(BUILD)/check_faults
 
 own-check-faults:
 	VERILATE="$(SCAN_VERILATE)" XPROP_NETLIST="$(XPROP_NETLIST)" LAYOUT="$(LAYOUT)" sh tests/unit/own_checks/faults.sh \
-		$(OWN_NETLIST) $(OWN_CHAINS) $(OWN_ODB) $(FAULTS_BUILD)
+		$(OWN_NETLIST) $(OWN_CHAINS) $(OWN_ODB) $(FAULTS_BUILD) $(OWN_DEF)
 
 # Pin and clock tables of the integration notes, from the routed database of the run named by
 # INTEGRATION_RUN and the parasitics that sign-off extracted from it
@@ -322,6 +326,14 @@ INTEGRATION_SPEF ?= build/signoff/rlm/parasitics/{corner}.spef
 integration-tables:
 	python3 flow/integration_tables.py --layout $(OWN_ODB) --spef '$(INTEGRATION_SPEF)' --run '$(INTEGRATION_RUN)' \
 		--tool "$(LAYOUT)" --platform $(PLATFORM_DIR) --work $(BUILD)/integration --out doc/generated
+
+# Spare list of the released layout, with each group's region from the spare stage, for the
+# integration notes and the hand-off views
+SPARE_POINTS ?= $(ECO)/spare_points.tsv
+
+spare-list: $(FINAL_DEF)
+	python3 flow/spare_list.py --def $(FINAL_DEF) --points $(SPARE_POINTS) \
+		--tsv $(ECO)/rlm_spares.tsv --rst doc/generated/spares.rst
 
 # Whole sign-off from a clean build, then the own checks (SIGNOFF_ARGS=--record renews the record)
 SIGNOFF_ARGS ?=
@@ -357,6 +369,7 @@ HANDOFF_SRC_ODB ?= $(FINAL_ODB)
 HANDOFF_SRC_DEF ?= $(FINAL_DEF)
 HANDOFF_SRC_GDS ?= $(FINAL_GDS)
 HANDOFF_SRC_CHAINS ?= $(FINAL_CHAINS)
+HANDOFF_SRC_POINTS ?= $(SPARE_POINTS)
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= build/handoff_work/views
 HANDOFF_THREADS ?= 4
@@ -377,6 +390,8 @@ handoff:
 	cp $(HANDOFF_SRC_DEF) $(HANDOFF_DIR)/rlm.def
 	cp $(HANDOFF_SRC_GDS) $(HANDOFF_DIR)/rlm.gds
 	cp $(HANDOFF_SRC_CHAINS) $(HANDOFF_DIR)/rlm_scan_chains.txt
+	python3 flow/spare_list.py --def $(HANDOFF_DIR)/rlm.def --points $(HANDOFF_SRC_POINTS) \
+		--tsv $(HANDOFF_DIR)/rlm_spares.tsv --rst $(HANDOFF_WORK)/rlm_spares.rst
 	$(HANDOFF_ENV) $(LAYOUT) flow/handoff_layout.tcl > $(HANDOFF_WORK)/layout.log 2>&1 \
 		|| { tail -20 $(HANDOFF_WORK)/layout.log; exit 1; }
 	python3 flow/handoff_lef.py --abstract $(HANDOFF_WORK)/rlm_abstract.lef --def $(HANDOFF_DIR)/rlm.def \
@@ -468,6 +483,7 @@ ci:
 	$(MAKE) own-clock-slew
 	$(MAKE) own-macro-clocks
 	$(MAKE) own-chains
+	$(MAKE) own-spare-reach
 	$(MAKE) own-scan
 	$(MAKE) eco-frozen
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_NETLIST) EQUIV_STAGES=$(RELEASE_1_1_BUILD)/synth/stages

@@ -50,12 +50,15 @@ def main():
     unit = design["units"]
     faults = []
 
-    # SLVT share, fill, decap and taps aside
+    # SLVT share, fill, decap, taps and spare cells aside
+    # Spares are all LVT and unused, so counting them would lower the share of the working logic.
     logic = [cell for cell in design["components"]
-             if not cell["master"].startswith(layout_text.PHYSICAL_PREFIXES + ("fakeram",))]
+             if not cell["master"].startswith(layout_text.PHYSICAL_PREFIXES + ("fakeram",))
+             and not cell["name"].startswith("spare_")]
+    spares = sum(1 for cell in design["components"] if cell["name"].startswith("spare_"))
     slvt = sum(1 for cell in logic if cell["master"].endswith("_SL"))
     share = 100 * slvt / len(logic) if logic else 0.0
-    print(f"cells {len(logic)} SLVT {slvt} share_pct {share:.2f}")
+    print(f"cells {len(logic)} SLVT {slvt} share_pct {share:.2f} spare_cells_aside {spares}")
     if not logic:
         faults.append("no standard cells in the DEF")
     if share > SLVT_SHARE_MAX_PCT:
