@@ -929,14 +929,15 @@ Test
 ====
 
 Every flop of clk and ring_clk is scanned, in 16 chains whose lengths differ
-by one flop at most. The chains are stitched in placement order along a path
-through the L, so that no chain crosses the inner corner twice, and the
-project's chain check lists every hop longer than 30 um. A lockup latch
-(DLLx1) sits wherever a chain passes from one clock to the other, and no
-chain ends on a synchronizer's first stage. The TAP flops are not scanned,
-because they hold the scan configuration during shift and capture.
-``scan_en`` has its own buffer tree, every clock gate takes ``scan_en`` on
-its test input, and the reset synchronizers are bypassed in scan mode.
+by one flop at most, except the spare flops (Spare cells). The chains are
+stitched in placement order along a path through the L, so that no chain
+crosses the inner corner twice, and the project's chain check lists every hop
+longer than 30 um. A lockup latch (DLLx1) sits wherever a chain passes from
+one clock to the other, and no chain ends on a synchronizer's first stage. The
+TAP flops are not scanned, because they hold the scan configuration during
+shift and capture. ``scan_en`` has its own buffer tree, every clock gate takes
+``scan_en`` on its test input, and the reset synchronizers are bypassed in
+scan mode.
 
 BIST runs March C- on all 18 macros in parallel at full clock, one operation
 a cycle, with solid backgrounds:
@@ -950,6 +951,351 @@ without a result.
 
 The TAP starts BIST, reads its status and sets scan mode. Its instructions
 and data registers are given in the interface document.
+
+Spare cells
+===========
+
+From release 1.4 the block carries groups of spare cells over the
+standard-cell area of the L, so that a later release can take a small logic
+fix in metal alone. Such a change keeps every cell, the fill and the power
+grid where they are and redraws only signal wiring, so the chip keeps its
+base masks. The groups went in as an ECO on the routed 1.3 block, and the
+from-scratch flow places the same groups as fixed cells before global
+placement. The IDCODE version comes from tie cells from 1.4 on, so that a
+metal-only release can change it as well. Every spare input is tied, so the
+spares cost area and leakage and nothing else.
+
+Mix of a group
+--------------
+
+Each group holds one set of the cells that a small fix needs, with its own
+tie cells. The clock gate goes into every fourth group only.
+
+======  ======================  ========  ===============  =============
+Role    Cell                    In a      This cell in     Function in
+                                group     the 1.3 layout   the 1.1 change
+======  ======================  ========  ===============  =============
+flop    SDFHx1_ASAP7_75t_L      4         14,632           27
+and2    AND2x2_ASAP7_75t_L      4         2,974            3
+inv     INVx1_ASAP7_75t_L       3         15,036           29
+nand2   NAND2x1_ASAP7_75t_L     2         938              2
+nor2    NOR2x1_ASAP7_75t_L      2         1,370            4
+or2     OR2x2_ASAP7_75t_L       1         2,238            1
+ao21    AO21x1_ASAP7_75t_L      1         2,764            6
+aoi21   AOI21x1_ASAP7_75t_L     1         482              3
+oai21   OAI21x1_ASAP7_75t_L     1         425
+ao22    AO22x1_ASAP7_75t_L      1         670
+ao32    AO32x1_ASAP7_75t_L      1         8,327            17
+xor2    XOR2x1_ASAP7_75t_L      1         1,097
+xnor2   XNOR2x1_ASAP7_75t_L     1         749
+buf     BUFx2_ASAP7_75t_L       1         8,292
+clkbuf  BUFx6f_ASAP7_75t_L      1         624
+icg     ICGx1_ASAP7_75t_R       1 in 4    40
+tielo   TIELOx1_ASAP7_75t_L     1         1
+tiehi   TIEHIx1_ASAP7_75t_L     1         4
+======  ======================  ========  ===============  =============
+
+That is 27.25 cells a group on average. The mix is sized from the one
+functional change that the block has had and from the cells that the design
+itself uses. Release 1.1 added 128 cells of logic, 27 flops and 101 gates
+(126 LVT and 2 SLVT). The register file took 18 of the flops, all in
+ring_clk, with 49 gates, the dispatcher 6 flops and 26 gates, and the
+evaluation filter 3 and 11, and the mapping unit, ring node and TAP took 7,
+6 and 2 gates. A fix of that kind needs about four gates for each flop, and
+most of its flops sit in one unit.
+
+Drive and threshold voltage follow the design's own choice. In the 1.3 layout
+96% of the 15,233 scan flops are SDFHx1 and 86% of the 22,451 inverters are
+INVx1, and the logic gates are x1, or x2 where the kit has no x1 (AND2 and
+OR2, for example). 77.2% of the cells are LVT and 22.7% SLVT, and the 1.1
+change was LVT but for two cells. Every spare is therefore the design's own
+cell at that drive, and LVT, except the clock gate, which is the ICGx1_R that
+``rlm_clock_gate`` maps to. The functions are those that the 1.1 change and
+the design use most. AO32 is the design's most common complex gate (9,100
+cells) and 17 of the 1.1 cells, and XOR2 and XNOR2 (5,050 cells) serve
+compares and counters. The kit has no MUX2, so a 2:1 multiplexer is an AO22
+with an inverter on its select, which is how synthesis built the design's
+enabled registers. A NAND2 or NOR2 with its inputs joined serves as an
+inverter, and the three- and four-input shapes of the 1.1 change (36 of its
+cells, OA332, OA211, OR3, AND3, AO221, AND4 and a few others) are built from a
+few cells of a group each.
+
+A group has four flops, about the share of flops in the 1.1 change (design
+review R38). At two flops a group, the 18 register-file flops of that change
+would have needed nine groups, where only four to six groups lie within 25 um
+of the cells that it placed in the register file. Each flop comes with an
+AND2 for its reset, and with the group's 16 other gates that makes five gates
+for each flop.
+
+The design's registers have no reset pin. Synthesis gates the synchronized
+reset of the register's domain into D, and usually folds it into the first
+gate of the register's logic. In front of
+``u_regfile.framing_carrier_sticky[0]``, for example, an AO32 takes the clk
+reset on both of its AND terms. A spare flop has no such gate, so each of the
+four flops has an AND2 for its reset::
+
+    D = next AND rst_n
+
+where ``rst_n`` is the synchronized reset of the flop's domain, taken from
+the nearest buffer of that reset's tree. A flop without reset leaves its AND2
+free for logic. Note that SDFHx1 gives only QN, so a register whose Q is
+needed takes one of the group's inverters, or its readers take the inversion
+into their own logic.
+
+The clock buffer is a BUFx6f, the tree's leaf type. Of the 866 leaf drivers
+of 1.3, 578 are BUFx6f_L, 156 BUFx8, 107 BUFx12f, 16 BUFx16f and 9 BUFx4. It
+clocks the flops that a change takes (Clocking a taken flop, below). The
+BUFx2 is a spare buffer and a hold delay.
+
+Grid and reach
+--------------
+
+Groups lie on a staggered grid. Its points are at (20a, 20b) um from the
+die's south-west corner with a + b even, and a point is kept where it falls
+on the standard-cell rows of the L outside the macro halos. A point that
+misses the rows, at the L's edges or in a halo, moves onto the nearest usable
+rows by up to 10 um. The places within a given Manhattan distance of a point
+form a diamond, and diamonds tile the plane on a checkerboard. On this grid
+every point of the plane is therefore within 20 um of a grid point, with one
+point for every 800 um2. A square grid with the same 20 um reach would need a
+20 um pitch, twice the groups. A square grid of 25 um pitch puts the centre
+of each square exactly 25 um from its four groups, so any group that has to
+sit off its point breaks a 25 um reach (design review R37). The staggered
+grid keeps 5 um between its 20 um and the 25 um limit for a group's offset
+from its point.
+
+A plain grid misses two kinds of rows. The input port strip beside the notch
+(rows at x 154.6 to 159.0 um along the notch's 82 um west edge) lies about
+21 um from the nearest other rows, across the estimate macros. The pin
+channels between facing macros are 10 to 13 um wide and lie between the grid
+points, so a register in the strip midway between two groups of the nearest
+channel would be at least 33 um from both. Groups therefore also go at
+20 um pitch along the two strips of rows between a macro column and the end
+of the rows (the port strip and the strip on the west edge beside the
+estimate macros) and along the middle of each of the six pin channels.
+
+A group takes the free sites nearest its point, flops first, and the fill
+under it is removed. It keeps 1 um clear of every clock-tree cell, so that a
+later change can still size a tree buffer in place or put one beside it. No
+placed cell moves.
+
+The reach check (``checks/spare_reach.py``, in ``make signoff``) takes every
+placed standard cell of the design and measures the Manhattan distance from
+its centre to the centre of the bounding box of the nearest complete group.
+It fails beyond 25 um. A group is complete when it holds every cell of the
+mix (the clock gate aside).
+
+One point for every 800 um2 over the 24,790 um2 of rows of 1.3 would give 31
+groups. The L's edges and the 18 macro halos cut into many of the diamonds,
+and the points there move onto the rows, so about 45 grid points remain, and
+the strips and channels add about 30 groups. We expect about 75 groups. The
+run record of the ECO gives the count.
+
+Ties and test
+-------------
+
+Every spare is named ``spare_gNN_<role><index>``, where NN is the group's
+number and the role is that of the mix (for example ``spare_g07_flop0`` to
+``spare_g07_flop3``, ``spare_g07_and20`` and ``spare_g07_clkbuf``). The
+group's TIELO drives the net ``spare_gNN_low``, which takes every input of the
+group: each flop's CLK, D, SI and SE, every gate input, the clock buffer's
+input and the clock gate's clock and enables. No spare output switches, and
+every output is left open, the TIEHI's as well, which stays for a later change
+that needs a constant 1. The spares are FIXED. A spare flop's clock pin is
+tied rather than hung on a leaf, so the clock trees, their skew and their
+power are those of 1.3.
+
+Spare flops are not in the chains. Scan insertion, stitching, the chain check
+and the floorplan check skip the prefix ``spare_``, and the chain check fails
+on a spare flop whose CLK, D, SI or SE is not on a tie (design review R36).
+The chain order file, the test protocol and the test program of 1.3 stay as
+they are. The spares have no path to a port or a register, and their faults
+cannot be tested because their inputs are tied. Each spare and each version
+tie is named in the spare list (instance, cell, function, group, location),
+which ``flow/spare_list.py`` generates from the routed layout for the hand-off
+views and the integration notes.
+
+Clocking a taken flop
+---------------------
+
+A change that takes a spare flop drives its clock from the group's BUFx6f,
+whose input goes on the nearest leaf net of the flop's clock. That leaf then
+carries one more load, the buffer's input (1.16 fF at SS, against 0.46 fF for
+an SDFHx1 clock pin), and the new wire to it. A metal-only change cannot size
+the leaf's driver, so the new wire is limited. The worst clock-path pin of
+1.3 reads 49.7 ps at SS (the input of the upper tree buffer
+``clkbuf_3_3_0_clk``), 5.3 ps under the 55 ps limit, and the tree stage's
+trials gave about 0.4 ps for each um of extra leaf wire (Clock-tree limits).
+A leaf therefore takes at most 12 um of new wire. The register clock pins of
+1.3 read 43.5 ps at most at SS (the slew table above), and the worst pin of
+most leaves reads 18 to 33 ps in the clock slew check's pin table. On the
+worst register leaf, 12 um of wire and the buffer's input (up to 2 ps for
+each fF on a BUFx6f leaf driver) add about 7 ps and give about 51 ps.
+
+The buffer drives its flops and the few um of wire inside the group, 2 to
+4 fF, at 11 to 15 ps at SS. It adds its own delay, about 25 ps at SS and
+13 ps at FF, so a taken flop is clocked that much later than the flops of its
+leaf. Setup into the flop gains that time and setup from it loses it, and
+hold into it loses it at FF. Where sign-off's hold at FF is short, the
+group's BUFx2 goes in front of D.
+
+The clock gate of every fourth group serves the flops of its own group only.
+Its output reaches 55 ps at SS into about 3.5 fF, which four clock pins
+(1.85 fF) and some 10 um of wire take up, while the next group is 20 um away along a
+strip or channel and 40 um on the grid (design review R42). Its clock pin
+(2.06 fF at SS) costs the leaf more than the buffer's input, so on the worst
+register leaf its new wire is held to about 7 um. A taken flop in a group
+without a gate takes its enable into D through the AO22.
+
+Cost
+----
+
+A group covers 3.67 um2 of rows on average (3.60 um2, and 3.86 um2 with the
+clock gate), or 13.6 um of row length. The areas below are the cells' LEF
+sizes, and the utilization is that of the frozen L core (42,501.5 um2),
+which held 15,349.7 um2 of standard cells, taps included, and 14,747.0 um2 of
+macros in the 1.3 layout. The leakage is the kit's state-independent figure
+in the TT Liberty files (given in pW there). With every input tied low the
+states that the spares actually sit in give 35.6 nW a group.
+
+=====================================  ============  ===================
+Figure                                 A group       75 groups
+=====================================  ============  ===================
+Cells                                  27.25         2,044 (1.9% of the
+                                                     107,269 of 1.3)
+Area (um2)                             3.67          275 (2.9% of the
+                                                     9,441 of fill)
+Utilization of the L core                            70.81% to 71.46%
+Leakage at TT                          38.4 nW       2.9 uW
+=====================================  ============  ===================
+
+Release 1.2 leaked 2.66 mW in run signoff-8 (Power), 0.34 mW of it in the
+logic, so the spares add about 0.1%. They never switch. The version ties and
+their selects (eight ties, four AO22 and four select cells) take 1.3 um2
+more. Timing, clock slew, IR drop and the chains should read as in 1.3, and
+the run record of the ECO shows each before and after.
+
+Version bits
+------------
+
+The test protocol tells the releases apart by IDCODE[31:28]. Up to 1.3 the
+version was a constant in the TAP, which synthesis folded into the capture
+logic of the data register (release 1.1's change of version showed as a
+changed ``u_tap.dr_shift[28]``), so a metal-only release could not have
+changed it. From 1.4 the four bits come from ``rlm_version_ties``
+(``u_tap.u_version``). Each bit has a TIEHIx1_R and a TIELOx1_R side by side,
+and only one of the two drives the bit. Synthesis keeps both, and the
+capture logic of ``dr_shift[28 + k]`` reads the connected one.
+
+===  ===========  ====================================  =============
+Bit  IDCODE bit   Tie cells                             1.4 connects
+===  ===========  ====================================  =============
+0    28           ``u_bit0_high``, ``u_bit0_low``       TIEHI
+1    29           ``u_bit1_high``, ``u_bit1_low``       TIELO
+2    30           ``u_bit2_high``, ``u_bit2_low``       TIELO
+3    31           ``u_bit3_high``, ``u_bit3_low``       TIELO
+===  ===========  ====================================  =============
+
+The version is 1, so IDCODE stays 32'h1C5A1001 and the locked bench is
+unchanged. In the 1.4 ECO the eight ties stand beside ``dr_shift[31:28]``,
+and each of these four bits gets an AO22 in front of its D, which loads the
+connected tie in Capture-DR under IDCODE and passes the old logic otherwise,
+with a select of four cells shared by the four bits. A later release changes
+a bit by moving its net from one tie's output to the other's, a short wire
+and its vias. Version 2, for example, moves bit 0 to its TIELO and bit 1 to
+its TIEHI and reads 32'h2C5A1001.
+
+A metal-only change
+-------------------
+
+A later fix that the spares can hold goes through these steps.
+
+#. The fix is made in the RTL and the benches as for any release, with the
+   version raised, and synthesized, which shows the logic that it needs.
+#. That logic is mapped onto free spares. A spare is free while every input
+   is on its group's tie net. The spares come from the complete groups
+   nearest the logic that they join, a flop together with its reset gate
+   from one group where possible. A taken spare keeps its name, so that the
+   frozen check sees the same cells. The chain check and the reach check
+   tell a taken spare from a free one by its inputs (design review R41).
+#. Each taken spare's inputs are cut from ``spare_gNN_low``, and its inputs
+   and output are connected to the design's nets. Design pins that the fix
+   moves are cut from their old nets, and the version ties' connections are
+   moved.
+#. A taken flop's CLK is driven from the group's BUFx6f, whose input goes on
+   the nearest leaf of the flop's clock with at most 12 um of new wire. SE and
+   SI stay tied unless the change restitches a chain in metal, and the run
+   record says which.
+#. The changed nets are routed incrementally, signals on M2 to M7 and clock
+   nets on M4 to M7, with every cell and the fill locked. Only the wires on M2
+   to M7 and the vias V1 to V6 change. The cells with every shape of their
+   own, the fill and the power grid stay.
+
+The change is judged by these checks:
+
+* sign-off's frozen check against the release before it, keeping
+  ``base_layers`` (the same cells in the same places, fill too) with the
+  ports, pins, pin order and outline,
+* sign-off's equiv and rtl checks against that release's RTL,
+* the chain check, with a taken flop off the chains unless the change
+  restitches it in metal, as the run record says,
+* the clock slew check, 55 ps at every clock-path pin in every mode and
+  corner,
+* the reach check, on the spares that remain.
+
+Timing in every mode at SS and FF, the TAP sequence on the final netlist with
+the new IDCODE, and the shift of every chain are judged as for every release.
+The chain order file stays as it is unless the change restitches, and the
+stuck-at patterns are made again from the changed netlist, because the logic
+between the chains changes.
+
+Example
+~~~~~~~
+
+Suppose that a later release must keep the table busy bit (STATUS bit 4 and
+TBL_CMD bit 0) set for one ring_clk cycle after a table access ends. The fix
+is one new ring_clk flop with reset and two gates in the register file::
+
+    tbl_busy_held <= ring_rst_n & tbl_busy;      // ring_clk
+    busy_read = tbl_busy | tbl_busy_held;        // into the read multiplexer
+
+``tbl_busy`` still gates the acceptance of a command, as before. The fix
+takes five spares of the complete group nearest the register file's read
+multiplexer, called gNN here (the spare list gives the number), and moves two
+design pins.
+
+=====================  ================  ======================  ===============================================
+Cell                   Role in the fix   Cut                     Connected
+=====================  ================  ======================  ===============================================
+``spare_gNN_flop0``    tbl_busy_held     CLK and D from          CLK from the clkbuf, D from the and20, QN to
+                                         ``spare_gNN_low``       the inv0. SE and SI stay tied, so the flop
+                                                                 stays off the chains.
+``spare_gNN_and20``    reset gate        A and B                 A on ``tbl_busy``, B on the register file's
+                                                                 ring reset at the nearest buffer of its tree
+``spare_gNN_inv0``     Q of the flop     A                       A from the flop's QN, Y to the or2's B
+``spare_gNN_or2``      busy_read         A and B                 A on ``tbl_busy``, Y to the two multiplexer
+                                                                 inputs below
+``spare_gNN_clkbuf``   clock             A                       A on the nearest ring_clk leaf, at most 12 um
+                                                                 of new wire, Y to the flop's CLK
+read multiplexer       STATUS bit 4,     both inputs from        both onto the or2's Y
+                       TBL_CMD bit 0     ``tbl_busy``
+=====================  ================  ======================  ===============================================
+
+The nets of ``tbl_busy`` and of the ring reset are found by their function in
+the routed netlist, as the 1.1 ECO found its nets. The fix cuts eight spare
+inputs from the tie net and two multiplexer inputs from ``tbl_busy``, and
+makes five new nets (the flop's clock, D, QN, ``tbl_busy_held`` and
+``busy_read``). Version 2 moves two tie connections besides.
+
+The frozen check then finds no cell added, removed, moved or resized, and
+equiv and rtl compare the layout with the release's RTL, in which
+``tbl_busy_held`` pairs with ``spare_gNN_flop0``. The chain check finds the
+flop off the chains with SE and SI tied, as the record says. The clock slew
+check reads the ring_clk leaf with its new load, where the ring_clk tree reads
+38.1 ps at most at SS in 1.3. The flop is clocked about 13 ps late at FF,
+which sign-off's hold check at FF judges on the paths into it. The reach check
+runs on the spares that remain, among which gNN is no longer complete, and the
+TAP sequence reads IDCODE 32'h2C5A1001.
 
 Verification
 ============
