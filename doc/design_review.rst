@@ -570,3 +570,156 @@ found, with the unit test ``sram_gate`` and sign-off's function checks on the
        cycle by cycle against its enable and fails on that mutation.
      - unit test ``sram_gate`` (wrapper case ``enable_stuck``), the
        workload power check on the layout
+
+Release 1.4 change
+------------------
+
+Release 1.4 places groups of spare cells over the standard-cell area of the
+L and takes the IDCODE version from tie cells, so that a later release can
+make a small logic fix in metal alone (specification, Spare cells). It
+reaches the layout as an ECO on the routed 1.3 block. The change was
+reviewed by one reviewer who had no part in it and read the requirements,
+the plan with the change and the released 1.3 project. The review gave the
+five cases R36 to R40. A tied clock pin under sign-off's constrained check,
+registers without a partner under its equiv check, fill under its frozen
+placement check, the free row area and the kit's cell functions gave no
+failing case.
+
+We then worked a later change through the specification's steps, the
+register-file fix of its example, against the checks of release 1.4 and the
+kit's SS Liberty. Rows R41 and R42 are what that found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C3
+     - Change request of release 1.4. Release 1.3 has no spare cells, so
+       every logic fix after the base masks needs a new mask set, where a
+       handset block is expected to take a small late fix in metal alone.
+     - change
+     - Groups of 27.25 spare cells on a staggered 20 um grid and in the
+       strips and pin channels, every input on the group's TIELO, every
+       output open, fixed and off the chains. The IDCODE version comes from
+       tie cells and stays 1 (32'h1C5A1001). The layout takes both as an ECO
+       on the routed 1.3 block.
+     - sign-off's frozen, equiv and rtl checks on the 1.4 layout, the reach
+       check and the chain check
+   * - R36
+     - The design's registers are the scan flop SDFHx1 or SDFHx2, since
+       scan insertion swaps every plain flop outside the TAP. A spare SDFHx1
+       off the chains is reported by the chain check as a scan flop in no
+       chain, and on a fresh layout it stops the stitching stage, because no
+       clock reaches its clock pin. A plain DFF spare fails the floorplan
+       check as a plain flop outside the TAP. ``make ci`` and ``make
+       signoff`` would both fail.
+     - serious
+     - Spares keep SDFHx1 and the prefix ``spare_``, which scan insertion,
+       stitching, the chain check and the floorplan check skip. The chain
+       check fails a spare flop whose CLK, D, SI or SE is not on a tie.
+     - chain check (``make own-chains``) and floorplan check on the 1.4
+       layout and on one fresh layout of the 1.4 RTL; unit tests
+       ``own_checks`` (four tied spare flops pass, an open SI and a clock
+       pin on clk fail) and ``floorplan_check`` (a spare group with a scan
+       flop, a plain flop and a tie passes, a plain flop of the design
+       still fails)
+   * - R37
+     - On a square grid of 25 um pitch the centre of each square is exactly
+       25 um from its four groups, so any group that has to sit off its
+       point breaks a 25 um reach. The input port strip beside the notch
+       (rows at x 154.6 to 159.0 um over 82 um) is 20.7 um from the nearest
+       other rows, and a strip register midway between two channel groups
+       is at least 33 um from both.
+     - serious
+     - A staggered grid, points at (20a, 20b) um with a + b even, which
+       puts every point of the plane within 20 um of a group. Groups also
+       go along the two strips of rows beside macro columns and every pin
+       channel at 20 um pitch. A project check measures each placed cell's
+       distance to its nearest complete group.
+     - ``checks/spare_reach.py`` in ``make signoff`` (``make
+       own-spare-reach``) on the 1.4 layout, and its fault run in ``make
+       own-check-faults``, where the layout without the group that alone
+       reaches the most cells must fail; unit test ``spare_reach``
+   * - R38
+     - Release 1.1 added 27 flops and 101 gates, 18 of the flops in
+       ring_clk in the register file. At two flops and fourteen gates a
+       group, the flops need 14 groups and the gates 7, while the area
+       within 25 um of the register file holds 5 or 6 groups, 10 to 12
+       flops. The registers have no reset pin, so each flop put to use also
+       takes a gate for its reset.
+     - minor
+     - Four flops a group, about the share of flops in the 1.1 change, each
+       with an AND2 for its reset, and 16 other gates.
+     - the specification's derivation of the mix (Spare cells, Mix of a
+       group) and the spare list's counts by function and by group near the
+       register file
+   * - R39
+     - The test protocol tells the releases apart by IDCODE[31:28], but the
+       TAP held IDCODE as a constant loaded into the data register on
+       capture, and synthesis folded the version into that register's
+       capture logic (release 1.1's change of version showed as a changed
+       ``u_tap.dr_shift[28]``). A later metal-only release would still read
+       32'h1C5A1001.
+     - serious
+     - The four version bits come from ``rlm_version_ties``, a TIEHI and a
+       TIELO side by side for each bit with one of them connected, kept
+       through synthesis and layout, so that a later release changes the
+       version by one connection in metal. The value stays 1 in 1.4.
+     - the TAP sequence on the final netlist (``make own-tap``) reading
+       IDCODE 32'h1C5A1001, and on a copy with bit 1 moved to its TIEHI
+       (``checks/version_tie_move.py``) reading 32'h3C5A1001; sign-off's
+       equiv and rtl checks against the 1.4 RTL; the spare list names the
+       version ties
+   * - R40
+     - The worst clock-path pin of 1.3 reads 49.7 ps at SS, 5.3 ps under
+       the 55 ps limit. The tree stage's trials gave 75.6 ps for a leaf
+       that took 71 um of extra wire, about 0.4 ps a micron, so the worst
+       leaf takes only about 12 um more wire, and a metal-only change
+       cannot size the leaf's driver. A spare flop wired to a leaf farther
+       away than that breaks the limit.
+     - serious
+     - Each group holds a BUFx6f, the tree's leaf type, input tied. A later
+       change hangs it on the nearest leaf net with at most 12 um of new
+       wire and drives the flops that it takes from it (specification,
+       Clocking a taken flop).
+     - the spare list (a BUFx6f in every group); the clock slew check on
+       the later metal-only release
+   * - R41
+     - The specification's example takes ``spare_gNN_flop0``, whose CLK
+       moves to the group's clock buffer and whose D moves to its AND2. The
+       chain check of 1.4 requires every spare flop's CLK, D, SI and SE on a
+       tie, so it fails on the taken flop, as its unit case of a spare flop
+       clocked from clk fails. Renamed out of the prefix, the flop would be
+       a scan flop in no chain instead. The reach check reads only the
+       placed cells, so it still counts the taken flop, and the group that
+       lost it stays complete.
+     - minor
+     - None in 1.4, where every spare is free. A taken spare keeps its name
+       and counts as taken once one of its inputs has left its group's tie
+       net (specification, A metal-only change). The release that first
+       takes a spare gives both checks that rule, and the chain check then
+       holds a taken flop's SE and SI on the tie unless the chain order
+       lists it.
+     - none on a taken spare yet; the chain check's unit case of a spare
+       flop clocked from clk
+   * - R42
+     - The clock gate goes into every fourth group only, so a gated
+       register in another group would take the gate of a neighbour. The
+       ICGx1_R output reaches 55 ps at SS into about 3.5 fF. The next group
+       lies 20 um away along a strip or channel and 40 um on the grid, and
+       with two taken flops (0.92 fF) and 0.16 fF of wire a micron the
+       gate's output reads about 64 ps and 108 ps at SS in the kit's SS
+       Liberty.
+     - minor
+     - A gate clocks only the flops of its own group, four clock pins and
+       some 10 um of wire, and takes the clock buffer's place on the leaf
+       with at most about 7 um of new wire on the worst register leaf. A
+       taken flop in another group takes its enable into D through the
+       group's AO22, as synthesis builds the design's enabled registers.
+     - the specification's rule (Spare cells, Clocking a taken flop); the
+       clock slew check on the release that takes a gate
