@@ -294,6 +294,59 @@ of 5%. The figures below rest on them and are estimates.
   meet only their own registers and the output slice, so the port arcs
   themselves pass none.
 
+Spare cells and metal-only changes
+==================================
+
+From release 1.4 the block carries groups of spare cells over its
+standard-cell area, about 75 groups of 27 cells, and a pair of tie cells for
+each bit of the IDCODE version. A later release of the block can then take a
+small logic fix in metal alone. Every cell, the fill, the pins, the outline
+and the power grid stay where the chip has them, and only the signal wiring
+on M2 to M7 and the vias V1 to V6 inside the L change, so the chip keeps its
+base masks and takes new metal masks over the block. The Cervia-RLM
+specification (Spare cells) gives the steps of such a change and the checks
+that judge it.
+
+Every spare is named ``spare_gNN_<role><index>`` after its group NN. Its
+inputs are all on its group's TIELO net ``spare_gNN_low``, its outputs are
+open, and it is placed FIXED. The spares never switch and reach no port or
+register, and they draw about 3 uW of leakage at TT in all. Their flops are
+not on the scan chains, and their stuck-at faults cannot be tested because
+their inputs are tied, so a coverage figure of the chip should leave them
+out.
+
+The version bits are the TAP's cells ``u_tap.u_version.u_bitK_high``
+(TIEHIx1_ASAP7_75t_R) and ``u_tap.u_version.u_bitK_low``
+(TIELOx1_ASAP7_75t_R), which stand side by side beside the TAP's data
+register. One cell of each pair is connected.
+
+===  ===========  =========================  ======
+Bit  IDCODE bit   Connected in release 1.4   Value
+===  ===========  =========================  ======
+0    28           ``u_bit0_high``            1
+1    29           ``u_bit1_low``             0
+2    30           ``u_bit2_low``             0
+3    31           ``u_bit3_low``             0
+===  ===========  =========================  ======
+
+Release 1.4 therefore reads IDCODE 32'h1C5A1001, as 1.1 to 1.3 did. A
+metal-only release raises the version by moving the connection of one or more
+bits to the other cell of their pair, and the test program tells it apart by
+IDCODE[31:28] (Cervia-RLM test protocol, TAP).
+
+For the chip a metal-only release brings new views of the block, namely the
+netlist, parasitics, timing models and GDS, while the LEF abstract and the
+pins stay as they are. The chain order file stays the same
+unless the change puts a taken flop on a chain, which its run record says,
+and the scan patterns are made again from the new netlist. The run record
+also lists the spares that the change took.
+
+The spare list names every spare cell (instance, cell, function, group,
+region and location) and every version tie (bit, connected or open, and
+location). It is generated from the routed layout and goes with the hand-off
+views as ``rlm_spares.tsv``, and its tables are in the section Spare list of
+these notes.
+
 Hand-off views
 ==============
 
@@ -325,6 +378,8 @@ File                          Contents
                               installation
 ``rlm_scan_chains.txt``       chain order, in the format of the Cervia-RLM test protocol
                               (Scan, Chains)
+``rlm_spares.tsv``            spare list, one row for each spare cell and each IDCODE
+                              version tie, with its group, function and location
 ============================  ==============================================================
 
 The kit's technology LEF leaves its OVERLAP layer commented out, and a tool
