@@ -646,8 +646,8 @@ kit's SS Liberty. Rows R41 and R42 are what that found.
        own-check-faults``, where the layout without the group that alone
        reaches the most cells must fail; unit test ``spare_reach``
    * - R38
-     - Release 1.1 added 27 flops and 101 gates, 18 of the flops in
-       ring_clk in the register file. At two flops and fourteen gates a
+     - Release 1.1 added 27 flops and 101 gates, 18 of the flops in the
+       register file (12 in ring_clk and 6 in clk). At two flops and fourteen gates a
        group, the flops need 14 groups and the gates 7, while the area
        within 25 um of the register file holds 5 or 6 groups, 10 to 12
        flops. The registers have no reset pin, so each flop put to use also

@@ -959,7 +959,7 @@ From release 1.4 the block carries groups of spare cells over the
 standard-cell area of the L, so that a later release can take a small logic
 fix in metal alone. Such a change keeps every cell, the fill and the power
 grid where they are and redraws only signal wiring, so the chip keeps its
-base masks. The groups went in as an ECO on the routed 1.3 block, and the
+base masks. The groups go in as an ECO on the routed 1.3 block, and the
 from-scratch flow places the same groups as fixed cells before global
 placement. The IDCODE version comes from tie cells from 1.4 on, so that a
 metal-only release can change it as well. Every spare input is tied, so the
@@ -998,10 +998,10 @@ tiehi   TIEHIx1_ASAP7_75t_L     1         4
 That is 27.25 cells a group on average. The mix is sized from the one
 functional change that the block has had and from the cells that the design
 itself uses. Release 1.1 added 128 cells of logic, 27 flops and 101 gates
-(126 LVT and 2 SLVT). The register file took 18 of the flops, all in
-ring_clk, with 49 gates, the dispatcher 6 flops and 26 gates, and the
-evaluation filter 3 and 11, and the mapping unit, ring node and TAP took 7,
-6 and 2 gates. A fix of that kind needs about four gates for each flop, and
+(126 LVT and 2 SLVT). The register file took 18 of the flops (12 in
+ring_clk and 6 in clk) with 49 gates, the dispatcher 6 flops and 26 gates,
+and the evaluation filter 3 and 11, and the mapping unit, ring node and TAP
+took 7, 6 and 2 gates. A fix of that kind needs about four gates for each flop, and
 most of its flops sit in one unit.
 
 Drive and threshold voltage follow the design's own choice. In the 1.3 layout
