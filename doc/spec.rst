@@ -1122,15 +1122,15 @@ A change that takes a spare flop drives its clock from the group's BUFx6f,
 whose input goes on the nearest leaf net of the flop's clock. That leaf then
 carries one more load, the buffer's input (1.16 fF at SS, against 0.46 fF for
 an SDFHx1 clock pin), and the new wire to it. A metal-only change cannot size
-the leaf's driver, so the new wire is limited. The worst clock-path pin of
-1.3 reads 49.7 ps at SS (the input of the upper tree buffer
-``clkbuf_3_3_0_clk``), 5.3 ps under the 55 ps limit, and the tree stage's
-trials gave about 0.4 ps for each um of extra leaf wire (Clock-tree limits).
-A leaf therefore takes at most 12 um of new wire. The register clock pins of
-1.3 read 43.5 ps at most at SS (the slew table above), and the worst pin of
-most leaves reads 18 to 33 ps in the clock slew check's pin table. On the
-worst register leaf, 12 um of wire and the buffer's input (up to 2 ps for
-each fF on a BUFx6f leaf driver) add about 7 ps and give about 51 ps.
+the leaf's driver, so the new wire is limited. The worst clock-path pin of 1.3
+reads 49.7 ps at SS (the input of the upper tree buffer ``clkbuf_3_3_0_clk``),
+5.3 ps under the 55 ps limit, and the tree stage's trials gave about 0.4 ps
+for each um of extra leaf wire (Clock-tree limits). A leaf therefore takes at
+most 12 um of new wire (design review R40). The register clock pins of 1.3
+read 43.5 ps at most at SS (the slew table above), and the worst pin of most
+leaves reads 18 to 33 ps in the clock slew check's pin table. On the worst
+register leaf, 12 um of wire and the buffer's input (up to 2 ps for each fF on
+a BUFx6f leaf driver) add about 7 ps and give about 51 ps.
 
 The buffer drives its flops and the few um of wire inside the group, 2 to
 4 fF, at 11 to 15 ps at SS. It adds its own delay, about 25 ps at SS and
@@ -1182,10 +1182,11 @@ The test protocol tells the releases apart by IDCODE[31:28]. Up to 1.3 the
 version was a constant in the TAP, which synthesis folded into the capture
 logic of the data register (release 1.1's change of version showed as a
 changed ``u_tap.dr_shift[28]``), so a metal-only release could not have
-changed it. From 1.4 the four bits come from ``rlm_version_ties``
-(``u_tap.u_version``). Each bit has a TIEHIx1_R and a TIELOx1_R side by side,
-and only one of the two drives the bit. Synthesis keeps both, and the
-capture logic of ``dr_shift[28 + k]`` reads the connected one.
+changed it (design review R39). From 1.4 the four bits come from
+``rlm_version_ties`` (``u_tap.u_version``). Each bit has a TIEHIx1_R and a
+TIELOx1_R side by side, and only one of the two drives the bit. Synthesis
+keeps both, and the capture logic of ``dr_shift[28 + k]`` reads the connected
+one.
 
 ===  ===========  ====================================  =============
 Bit  IDCODE bit   Tie cells                             1.4 connects
