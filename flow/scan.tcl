@@ -8,11 +8,15 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 
 # Every flop of clk and ring_clk becomes the scan flop of its size and edge (DFFHQNx2 becomes
 # SDFHx2). SE goes to scan_en. Until the chains are stitched after a first placement, SI is tied to
-# the flop's own QN, so that no input floats and the flop holds its value in shift.
+# the flop's own QN, so that no input floats and the flop holds its value in shift. Spare cells keep
+# their tied pins and stay off the chains.
 set swapped 0
 set plain 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
+    if {[string match spare_* $name]} {
+        continue
+    }
     set master_name [[$inst getMaster] getName]
     if {![regexp {^DFF([HL])QNx([123])_ASAP7_75t_(L|R|SL)$} $master_name -> edge size vt]} {
         if {[string match DFF* $master_name] && ![string match u_tap.* $name]} {

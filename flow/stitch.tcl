@@ -56,13 +56,19 @@ proc driver_of {net} {
 }
 
 # Scan flops and their clocks
-# The TAP keeps plain flops and so never appears here.
+# The TAP keeps plain flops and so never appears here. Spare flops have their clock pin tied low
+# and stay off the chains.
 set flops {}
+set spares 0
 foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} {
         continue
     }
     set name [$inst getName]
+    if {[string match spare_* $name]} {
+        incr spares
+        continue
+    }
     set clock [clock_root [[$inst findITerm CLK] getNet]]
     if {$clock ni {clk ring_clk}} {
         error "$name: clock pin not reached from clk or ring_clk"
@@ -71,7 +77,7 @@ foreach inst [$block getInsts] {
     set domain($name) $clock
     lappend flops $name
 }
-puts "stitch: [llength $flops] scan flops"
+puts "stitch: [llength $flops] scan flops, $spares spare flops left off the chains"
 
 # Columns
 # Column edges follow the macro halos and the inner corner, so that a column never runs half
