@@ -92,7 +92,7 @@ release-1.2: release-1.1 build/rel-1.2/src/Makefile
 release-1.3: release-1.2 build/rel-1.3/src/Makefile
 	cd build/rel-1.3/src && $(RELEASE_ENV) $(MAKE) eco-gds NUM_THREADS=$(RELEASE_THREADS) \
 		START_BUILD=$(abspath $(RELEASE_1_2_BUILD))
-	python3 flow/layout_digest.py $(RELEASE_1_3_BUILD) --folder eco --check runs/release-1.4.digest
+	python3 flow/layout_digest.py $(RELEASE_1_3_BUILD) --folder eco --check runs/release-1.3.digest
 
 # The spare-cell ECO's start: the routed 1.3 database with its extraction and router markers, and
 # its chain order. START_BUILD=DIR on the command line takes a 1.3 build from elsewhere, as it
