@@ -587,7 +587,8 @@ failing case.
 
 We then worked a later change through the specification's steps, the
 register-file fix of its example, against the checks of release 1.4 and the
-kit's SS Liberty. Rows R41 and R42 are what that found.
+kit's SS Liberty. Rows R41 and R42 are what that found. Row R43 is what the
+reach check found on the ECO's layout.
 
 .. list-table::
    :header-rows: 1
@@ -723,3 +724,18 @@ kit's SS Liberty. Rows R41 and R42 are what that found.
        group's AO22, as synthesis builds the design's enabled registers.
      - the specification's rule (Spare cells, Clocking a taken flop); the
        clock slew check on the release that takes a gate
+   * - R43
+     - Found by the reach check on the ECO's layout. The top of the raw and
+       factored covariance pin channels, under the notch's south edge, holds
+       the cov input registers, their hold buffers and the two macros' clock
+       buffers. The 1.3 placement leaves no free gap of 25 sites for a spare
+       flop above y 71.3 um in the raw channel and above 95.0 um in the
+       factored one, so no complete group can stand within 25 um of the
+       channel tops, and 623 cells lie 25 to 34.7 um from the nearest one.
+     - minor
+     - None in the ECO, which keeps every placed cell where it stood. The
+       channel groups take the free sites lowest in the channels, and the
+       item stands open in the pending list with its figure. The
+       from-scratch flow places the groups before the logic.
+     - ``make own-spare-reach`` on the 1.4 layout (fails on these 623 cells
+       only); the reach check on one fresh layout of the 1.4 RTL

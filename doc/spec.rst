@@ -1091,6 +1091,18 @@ and the points there move onto the rows, so about 45 grid points remain, and
 the strips and channels add about 30 groups. We expect about 75 groups. The
 run record of the ECO gives the count.
 
+On the routed 1.3 block the ECO places 73 groups (43 on the grid, 8 in the
+strips and 22 in the channels), and every cell but one corner is within reach.
+The top of the raw and factored covariance pin channels holds the cov input
+registers, their hold buffers and the macros' clock buffers, packed under the
+notch's south edge. The 1.3 placement leaves no gap of the 25 sites that a
+spare flop needs above y 71.3 um in the raw channel and above 95.0 um in the
+factored one, and the ECO moves no placed cell, so no complete group can
+stand there. There, 623 cells lie 25 to 34.7 um from the nearest complete
+group, and the reach check lists them (design review R43). The from-scratch
+flow places the groups before the logic, so that a new layout keeps the
+whole reach.
+
 Ties and test
 -------------
 
