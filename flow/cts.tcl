@@ -166,18 +166,33 @@ foreach entry $srams {
 # SRAM gate feeders
 # The gates below one tree buffer share a BUFx16f beside it, on its input net. Hung on the tree
 # net itself, whose loads lie up to 70 um apart, five gates took a tree buffer's input on that net
-# to 57.9 ps at SS. The feeder goes in on the tree buffer's output and then moves to its input.
+# to 57.9 ps at SS. A feeder takes four gates at most, split along the longer side of their spread:
+# one feeder for eight gates over two columns of the estimate array read 57.7 ps at the far gates,
+# 84 um away. The feeder goes in on the tree buffer's output and then moves to its input.
+set gates_per_feeder 4
 dict for {parent gates} $feeders {
     lassign [$parent getLocation] x y
     set parent_input [[$parent findITerm A] getNet]
-    set pins [get_pins [lmap gate $gates {string cat [$gate getName] /CLK}]]
-    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins $pins \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name clkbuf_sram_feed -net_name clknet_sram_feed
-    set feeder [[[[[lindex $gates 0] findITerm CLK] getNet] getFirstOutput] getInst]
-    [$feeder findITerm A] disconnect
-    [$feeder findITerm A] connect $parent_input
-    puts "[$feeder getName]: beside [$parent getName], feeds [llength $gates] gates"
+
+    set xs [lmap gate $gates {lindex [$gate getLocation] 0}]
+    set ys [lmap gate $gates {lindex [$gate getLocation] 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set ordered [lsort -integer -index 1 [lmap gate $gates {list $gate [lindex [$gate getLocation] $axis]}]]
+    set groups [expr {([llength $gates] + $gates_per_feeder - 1) / $gates_per_feeder}]
+    set size [expr {([llength $gates] + $groups - 1) / $groups}]
+
+    for {set first 0} {$first < [llength $ordered]} {incr first $size} {
+        set group [lmap entry [lrange $ordered $first [expr {$first + $size - 1}]] {lindex $entry 0}]
+        set pins [get_pins [lmap gate $group {string cat [$gate getName] /CLK}]]
+        insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins $pins \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name clkbuf_sram_feed -net_name clknet_sram_feed
+        set feeder [[[[[lindex $group 0] findITerm CLK] getNet] getFirstOutput] getInst]
+        [$feeder findITerm A] disconnect
+        [$feeder findITerm A] connect $parent_input
+        puts "[$feeder getName]: beside [$parent getName], feeds [llength $group] gates"
+    }
 }
 
 # Small trees
