@@ -19,6 +19,25 @@ insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net scan_en -buffer_name scan_en_p
 
 run_hook place
 
+# Spare cells
+# The groups are placed and fixed ahead of the logic, which then places around them. The spare
+# list takes each group's region from the points file.
+source flow/spares.tcl
+set points [spare_points]
+place_spare_groups $points
+
+# Repair would give every spare input a tie cell of its own (3,206 of them in a trial), so the
+# spares and their tie nets are held as placed.
+set_dont_touch [get_cells spare_*]
+set_dont_touch [get_nets spare_*]
+file mkdir $build/place
+set points_file [open $build/place/spare_points.tsv w]
+puts $points_file "group\tregion\tx\ty"
+foreach point $points {
+    puts $points_file [join $point \t]
+}
+close $points_file
+
 # Placement
 global_placement -timing_driven -density 0.65
 estimate_parasitics -placement
