@@ -23,7 +23,7 @@ export FLOW_SLVT := $(SYNTH_SLVT)
 
 PHONY_OWN = own-slvt own-spare-reach spare-list own-clock-slew own-macro-clocks clock-latency clock-nets own-tap own-xprop own-power own-power-workload own-scan own-chains own-check-faults integration-tables signoff
 PHONY_HANDOFF = handoff handoff-check handoff-test
-PHONY_RELEASE = release-1.0 release-1.1 release-1.2 release-1.3 eco-digest eco-route-check eco-frozen check-bumps-start
+PHONY_RELEASE = release-1.0 release-1.1 release-1.2 release-1.3 eco-digest eco-route-check eco-frozen check-bumps-start ir-one-feed
 .PHONY: $(PHONY_OWN) $(PHONY_HANDOFF) $(PHONY_RELEASE) mutant-proofs all synth floorplan place cts route route-check check-bumps picture-routed gds own-checks stitch check-chains scan-shift picture check-floorplan early unit-tests xprop function ci clean FORCE
 all: place
 
@@ -458,6 +458,27 @@ eco-digest: $(FINAL_GDS)
 
 eco-frozen: $(FINAL_GDS)
 	signoff run signoff/rlm.toml --only frozen -j $(NUM_THREADS) --out $(BUILD)/signoff_frozen
+
+# IR drop with one feed point a bump
+# The IR analysis assumes a 16 um pad under each bump that lands on the M9 straps of its rail. This
+# runs sign-off's power and ir checks on the layout in IR_BUILD with each bump fed at one point
+# instead, where its centre meets the nearest strap of its rail. The configuration is
+# signoff/rlm.toml with that bump file in place of signoff/rlm_bumps.toml, and keeps the name rlm.
+# A drop over the limit fails ir (exit 1), so the drop is printed from the report either way.
+IR_BUILD ?= $(BUILD)
+IR_ONE_FEED = $(BUILD)/ir_one_feed
+
+ir-one-feed: release-1.0
+	mkdir -p $(IR_ONE_FEED)
+	python3 flow/bumps.py --def $(RELEASE_1_0_BUILD)/floorplan/6_pins.def --out $(IR_ONE_FEED)/rlm_bumps.toml --one-point
+	sed 's|"signoff/rlm_bumps.toml"|"$(IR_ONE_FEED)/rlm_bumps.toml"|' signoff/rlm.toml > $(IR_ONE_FEED)/rlm.toml
+	grep -q '"$(IR_ONE_FEED)/rlm_bumps.toml"' $(IR_ONE_FEED)/rlm.toml
+	signoff run $(IR_ONE_FEED)/rlm.toml --only power,ir -j $(NUM_THREADS) -D build=$(IR_BUILD) \
+		--out $(IR_ONE_FEED)/signoff || [ $$? -eq 1 ]
+	python3 -c 'import json, sys; checks = json.load(open(sys.argv[1]))["checks"]; \
+		items = {item["name"]: item["text"] for name in ("power", "ir") for item in checks[name]["items"]}; \
+		[print(f"ir-one-feed: {key}: {items[key]}") for key in ("total", "drop/VDD", "drop/VSS")]' \
+		$(IR_ONE_FEED)/signoff/report.json
 
 # The grid is the 1.0 floorplan's, so the committed bump feed points must follow its straps
 check-bumps-start: release-1.0
