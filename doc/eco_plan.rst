@@ -2,6 +2,63 @@
 ECO plan
 ========
 
+Release 1.4: spare cells on the 1.3 block
+=========================================
+
+Release 1.3 (commit ``ff03c5d``) is the block that chip integration holds.
+It has no spare cells, so every logic fix after the base masks would need a
+new mask set. Release 1.4 places groups of spare cells over the rows of the
+L and takes the IDCODE version from tie cells, as an ECO on the routed 1.3
+database (specification, Spare cells). The RTL change is the version tie
+wrapper in the TAP. The ports, the chain order and the IDCODE value
+(32'h1C5A1001) stay as they are. The run record is "Spare-cell ECO, release
+1.4" in ``runs/``.
+
+Stages
+------
+
+Each stage is one layout session on the routed 1.3 database and saves a
+database under ``build/rlm/eco/``.
+
+#. ``1_version`` (``flow/eco/version_ties.tcl``): the fill goes, and for each
+   bit of the version a TIEHI and a TIELO (``u_tap.u_version.u_bitK_high``
+   and ``_low``, named as synthesis names them) take the free sites nearest
+   the data register bit ``dr_shift[28 + K]``. The bit's D pin moves to an
+   AO22 that loads the connected tie in Capture-DR under IDCODE and the old
+   data otherwise, with the select decoded from the state and instruction
+   registers' outputs by four cells. No start cell changes.
+#. ``2_spares`` (``flow/eco/spares.tcl``, ``flow/spares.tcl``): the groups
+   of ``flow/spare_mix.tsv`` at their points, in the free sites nearest each
+   point, flops first, 1 um clear of every clock-tree cell, fixed, every
+   input on the group's TIELO. The stage writes the points for the spare
+   list. ``SPARE_TRIAL=1`` places six groups only, for the trial.
+#. ``3_route`` and ``rlm_routed``: incremental routing of the nets whose pins
+   changed, then fill, the routed views and the ECO's figures against the
+   start layout, as in 1.3.
+
+Spares and version ties join no chain, so the chains are those of 1.3.
+
+How the result is judged
+------------------------
+
+* A trial with six groups first, under sign-off's frozen, equiv, rtl,
+  constrained and structure checks, shows that tied spare flops and open
+  spare outputs pass.
+* Sign-off's frozen check holds ports, pins, pin order, outline and every
+  start cell's place against the routed 1.3 layout, with nothing excepted,
+  and at most 0.5% of the nets rerouted. Its equiv check compares the
+  routed netlist with the reference netlist, whose TAP is that of the 1.4
+  synthesis, and its rtl check with the 1.4 RTL.
+* The reach check holds every placed standard cell within 25 um of a
+  complete group. The chain check holds each spare flop's CLK, D, SI and SE
+  on a tie and the 16 chains to the 1.3 order.
+* The TAP sequence on the routed netlist reads 32'h1C5A1001, and
+  32'h3C5A1001 on a copy with bit 1 moved to its TIEHI.
+* Workload power within 0.2 mW of 1.3's 64.95 mW, IR within 2.4% at the
+  peak, setup at SS at least +18.7 ps in func and bist, hold at FF at least
+  +8 ps, every clock-path pin within 55 ps and the SRAM clock paths under
+  50 ps at SS.
+
 Release 1.3: macro clock gating on the 1.2 block
 ================================================
 
