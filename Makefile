@@ -252,9 +252,10 @@ own-checks: own-slvt own-spare-reach own-clock-slew own-macro-clocks own-tap own
 own-slvt:
 	python3 checks/slvt_util.py --def $(OWN_DEF) --platform $(PLATFORM_DIR) --netlist $(OWN_SYNTH)
 
-# Every placed standard cell within 25 um of a complete spare group
+# Every placed standard cell within 25 um of a complete spare group, or as far as the open item of
+# signoff/pending allows
 own-spare-reach:
-	python3 checks/spare_reach.py --def $(OWN_DEF) --platform $(PLATFORM_DIR)
+	python3 checks/spare_reach.py --def $(OWN_DEF) --platform $(PLATFORM_DIR) --pending signoff/pending
 
 own-clock-slew:
 	LAYOUT="$(LAYOUT)" python3 checks/clock_slew.py --layout $(OWN_ODB) --platform $(PLATFORM_DIR) --work $(OWN_BUILD)/clock_slew

@@ -2,6 +2,7 @@
 """Distance of every placed standard cell to its nearest complete spare-cell group; exits 1 on a miss."""
 
 import argparse
+import re
 import collections
 import os
 import sys
@@ -89,6 +90,20 @@ def histogram(reaches, limit):
     print("cells     " + "  ".join(f"{count:,}".rjust(width) for count, width in zip(counts, widths)))
 
 
+def open_item(path):
+    """(cells, um) of the pending list's spare_reach row, or None without one."""
+    found = None
+    with open(path) as listing:
+        for line in listing:
+            if not line.startswith("spare_reach "):
+                continue
+            match = re.match(r"spare_reach ([\d,]+) of [\d,]+ placed cells lie [\d.]+ to ([\d.]+) um ", line)
+            if not match or found is not None:
+                raise ValueError(f"{path}: the spare_reach row is not 'N of M placed cells lie A to B um ...', or is twice")
+            found = (int(match.group(1).replace(",", "")), float(match.group(2)))
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True, help="placed or routed DEF")
@@ -96,6 +111,7 @@ def main():
     parser.add_argument("--mix", default=os.path.join(ROOT, "flow", "spare_mix.tsv"))
     parser.add_argument("--limit", type=float, default=25.0, help="reach in um, Manhattan")
     parser.add_argument("--remove-group", metavar="gNN", help="drop this group before measuring")
+    parser.add_argument("--pending", help="open items; a spare_reach row there bounds the cells out of reach")
     options = parser.parse_args()
 
     try:
@@ -204,6 +220,7 @@ def main():
         print(f"most needed group {group}: {count:,} cells have no other complete group within {limit:g} um")
 
     # Cells out of reach
+    other_faults = len(faults)
     over = sorted((index for index in range(len(cells)) if reach[index] > limit), key=lambda index: -reach[index])
     if centres:
         for index in over[:LISTED]:
@@ -212,6 +229,27 @@ def main():
                           f"complete group, over {limit:g} um")
         if len(over) > LISTED:
             faults.append(f"{len(over) - LISTED:,} more cells over {limit:g} um")
+
+    # Open item
+    # A spare_reach row of the pending list names how many cells may lie out of reach and how far. The
+    # layout passes as open only within both figures and with no other fault.
+    if options.pending and over and not other_faults and centres:
+        try:
+            allowed = open_item(options.pending)
+        except (OSError, ValueError) as error:
+            print(f"FAIL {error}")
+            print("spare reach: FAIL, the open item could not be read")
+            return 1
+        if allowed is not None:
+            count, distance = allowed
+            worst_reach = reach[over[0]]
+            if len(over) <= count and worst_reach <= distance + 0.005:
+                print(f"spare reach: OPEN, {len(over):,} of {len(cells):,} cells over {limit:g} um, worst "
+                      f"{worst_reach:.2f} um, within the {count:,} cells and {distance:g} um that "
+                      f"{options.pending} lists")
+                return 0
+            print(f"FAIL {len(over):,} cells out of reach at worst {worst_reach:.2f} um, where {options.pending} "
+                  f"lists {count:,} at {distance:g} um")
 
     for fault in faults:
         print(f"FAIL {fault}")

@@ -74,5 +74,15 @@ expect_fail truncated "COMPONENTS is not closed" reach truncated
 expect_fail missing "spare reach: FAIL, the layout could not be read" reach absent
 expect_fail remove_absent "no group g07 to remove" reach good --remove-group g07
 
+# Open item: the far cell passes only within the count and distance that the pending row gives
+printf 'spare_reach 1 of 33 placed cells lie 26.0 to 26.00 um from the nearest complete spare group\n' > "$work/pending_open"
+printf 'spare_reach 1 of 33 placed cells lie 25.5 to 25.50 um from the nearest complete spare group\n' > "$work/pending_near"
+printf 'spare_reach some placed cells lie out of reach\n' > "$work/pending_unparsed"
+expect_pass open "spare reach: OPEN, 1 of 33 cells over 25 um, worst 26.00 um" reach far --pending "$work/pending_open"
+expect_fail open_too_far "lists 1 at 25.5 um" reach far --pending "$work/pending_near"
+expect_fail open_more_cells "spare reach: FAIL, 6 of 33 cells over 25 um" reach good --remove-group g01 --pending "$work/pending_open"
+expect_fail open_unparsed "the open item could not be read" reach far --pending "$work/pending_unparsed"
+expect_fail open_other_fault "not the mix's NAND2x1" reach wrong_master --pending "$work/pending_open"
+
 [ $status -eq 0 ] && echo "TEST PASS" || echo "TEST FAIL"
 exit $status
