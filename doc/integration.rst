@@ -298,8 +298,8 @@ Spare cells and metal-only changes
 ==================================
 
 From release 1.4 the block carries groups of spare cells over its
-standard-cell area, about 75 groups of 27 cells, and a pair of tie cells for
-each bit of the IDCODE version. A later release of the block can then take a
+standard-cell area, 73 groups of 27 or 28 cells (1,990 cells), and a pair of
+tie cells for each bit of the IDCODE version. A later release of the block can then take a
 small logic fix in metal alone. Every cell, the fill, the pins, the outline
 and the power grid stay where the chip has them, and only the signal wiring
 on M2 to M7 and the vias V1 to V6 inside the L change, so the chip keeps its
@@ -346,6 +346,15 @@ region and location) and every version tie (bit, connected or open, and
 location). It is generated from the routed layout and goes with the hand-off
 views as ``rlm_spares.tsv``, and its tables are in the section Spare list of
 these notes.
+
+Spare list
+----------
+
+The tables below are generated from the routed 1.4 layout by
+``flow/spare_list.py`` (``make spare-list``), which also writes the full list
+that goes with the views. They are never edited by hand.
+
+.. include:: generated/spares.rst
 
 Hand-off views
 ==============

@@ -65,12 +65,14 @@ expect_fail macro_clocks "macro clocks: FAIL" \
   MACRO_CLOCKS_OUT="$build/macro_clocks.tsv" $LAYOUT flow/macro_clocks.tcl
 
 # Spare reach without the group that alone reaches the most cells. The layout as it stands must
-# pass first, or the removed group would prove nothing.
+# pass first, or the removed group would prove nothing. Both runs take the open item of the pending
+# list, which the copy without the group must still exceed.
 def=${5:-${database%.odb}.def}
 if [ ! -f "$def" ]; then
   echo "FAIL spare_reach: DEF $def not found"
   status=1
-elif ! python3 checks/spare_reach.py --def "$def" --platform "$platform" > "$build/spare_reach_layout.log" 2>&1; then
+elif ! python3 checks/spare_reach.py --def "$def" --platform "$platform" --pending "$root/signoff/pending" \
+    > "$build/spare_reach_layout.log" 2>&1; then
   echo "FAIL spare_reach: the layout fails the reach check as it stands (see $build/spare_reach_layout.log)"
   status=1
 else
@@ -80,7 +82,8 @@ else
     status=1
   else
     expect_fail spare_reach "spare reach: FAIL" \
-      python3 checks/spare_reach.py --def "$def" --platform "$platform" --remove-group "$group"
+      python3 checks/spare_reach.py --def "$def" --platform "$platform" --remove-group "$group" \
+      --pending "$root/signoff/pending"
   fi
 fi
 
