@@ -12,17 +12,18 @@ chip needs to place, power, clock and test the block. The ports and
 registers themselves are specified in the Cervia-RLM interface, and the test
 sequences in the Cervia-RLM test protocol.
 
-This note is for release 1.3, the routed release 1.2 block with a clock gate
-ahead of each SRAM macro, added by an ECO (run record "Power ECO, release
-1.3"). The outline, the pins and their order, the grid, the bumps and the
-chain order are those of release 1.2, which chip integration already holds,
-and the IDCODE stays 32'h1C5A1001 (Cervia-RLM test protocol). What changes
-for the chip is the power: the workload draws 65.0 mW where 1.2 drew
-130.6 mW. The netlist gains 18 clock gates, two buffers that drive them and
-seven hold buffers, so the netlist, the views and the clock tables below are
-new. Every figure here comes from the whole sign-off run signoff-11 on the
-release 1.3 layout, unless a paragraph names another run. The outline, pin,
-supply and clock tables are generated from that routed database by
+This note is for release 1.4, the routed release 1.3 block with groups of
+spare cells and the IDCODE version ties added by an ECO (run record
+"Spare-cell ECO, release 1.4"). The outline, the pins and their order, the
+grid, the bumps and the chain order are those of release 1.3, which chip
+integration already holds, and the IDCODE stays 32'h1C5A1001 (Cervia-RLM
+test protocol). What changes for the chip is the netlist: it gains 1,990
+spare cells, which never switch, and 16 cells of the version bits, so the
+netlist, the views and the clock tables below are new, and a spare list
+comes with them (section Spare cells and metal-only changes). Every figure
+here comes from the whole sign-off run signoff-13 on the release 1.4
+layout, unless a paragraph names another run. The outline, pin, supply and
+clock tables are generated from that routed database by
 ``flow/integration_tables.py`` (``make integration-tables
 INTEGRATION_RUN=<run>``), and each names its run and database in its first
 line. When the layout is rebuilt, the tables are made again by that target
@@ -131,28 +132,35 @@ power, which is 2.4% at peak, and gives the whole of it to the block because
 the block is one level. The drop is measured from the bumps, so anything that
 the package and the chip's own grid drop in front of the bumps adds to it.
 
-==================================================  ========  ========
-Case                                                VDD       VSS
-==================================================  ========  ========
-peak power, 16 um pads (signoff-11)                 0.95%     0.77%
-the same, in mV                                     6.65      5.40
-workload power of 1.2, 16 um pads (signoff-8)       1.49%     1.26%
-1.2's workload, one feed point a bump (signoff-2)   2.90%     2.80%
-1.25 times peak, scaled from signoff-11             1.19%
-==================================================  ========  ========
+=====================================================  ========  ========
+Case                                                   VDD       VSS
+=====================================================  ========  ========
+peak power, 16 um pads (signoff-13)                    0.95%     0.75%
+the same, in mV                                        6.65      5.28
+peak power, one feed point a bump (1.4 layout)         1.95%     1.88%
+the same, in mV                                        13.7      13.2
+workload power of 1.2, 16 um pads (signoff-8)          1.49%     1.26%
+1.0 layout at 130.5 mW, one feed point a bump          2.90%     2.80%
+1.25 times peak, scaled from signoff-13                1.19%
+=====================================================  ========  ========
 
-The first two rows are release 1.3 at the peak of 96.8 mW. The next two are
-release 1.2 at its workload of 130.6 mW, which stood above the peak then,
-and the fourth is the sensitivity to the pad. It comes from a sign-off run of
-the layout checks alone on the same layout, in which each bump fed one point
-of one strap, on the signoff-2 layout, whose grid and bumps are those of
-every later release (run record "Whole sign-off of the routed L", Second
-run). That is over the 2.4% limit, so the pad that reaches all three straps
-of its rail is part of the block's budget. The last row is the project's
-power check, which scales the worse rail's drop by 1.25 times peak over
-sign-off's power. At 1.19% the block uses less than half of the 3%. If the
-chip holds the sum of its own drop and the block's to the same 3%, it has
-1.8 points left for the package and its grid at 1.25 times peak.
+The first four rows are release 1.4 at the peak of 96.8 mW. The third and
+fourth are the sensitivity to the pad, from sign-off's power and IR checks
+on the same layout with each bump feeding one point of one strap, where its
+centre meets the nearest strap of its rail (``make ir-one-feed``). Without
+the pads the drop still meets the 2.4% limit, but it is twice as large, and
+1.95% at the peak scales to 2.44% at 1.25 times peak, which leaves the chip
+0.56 points of the 3% for the package and its grid. The pad that reaches all
+three straps of its rail is therefore part of the block's budget. The next
+two rows are older layouts: release 1.2 at its workload of 130.6 mW, which
+stood above the peak then, and release 1.0 with one feed point a bump, from
+a sign-off run of the layout checks alone on the signoff-2 layout, whose grid
+and bumps are those of every later release (run record "Whole sign-off of the
+routed L", Second run). The last row is the project's power check, which
+scales the worse rail's drop by 1.25 times peak over sign-off's power. At
+1.19% the block uses less than half of the 3%. If the chip holds the sum of
+its own drop and the block's to the same 3%, it has 1.8 points left for the
+package and its grid at 1.25 times peak.
 
 Clocks
 ======
@@ -188,9 +196,11 @@ takes the mean less the driver column as the insertion delay of the block's
 clock pin. For ``clk`` at SS that is 302.8 - 20.2 = 282.6 ps. For the
 block's registers to see an edge at the same time t as the chip's registers
 that talk to them, the edge must reach the block's ``clk`` pin at about
-t - 283 ps, and the budgets below then apply as they stand. Release 1.3
-moved that figure by 0.7 ps, from 281.9 ps in release 1.2 (276.2 ps in 1.1),
-and left ``tck`` at 121.4 ps, where the 1.2 clock ECO had put it.
+t - 283 ps, and the budgets below then apply as they stand. Release 1.4
+left both figures as release 1.3 had them, since the spares are not on the
+trees. Release 1.3 had moved that figure by 0.7 ps, from 281.9 ps in release
+1.2 (276.2 ps in 1.1), and left ``tck`` at 121.4 ps, where the 1.2 clock ECO
+had put it.
 
 Port budgets
 ------------
@@ -198,8 +208,8 @@ Port budgets
 A budget is the external delay at the pin, counted from the mean clock
 arrival at the block's registers. Inputs have a minimum delay of zero. The
 port registers stay within 20.1 ps of the mean at every corner (sign-off's
-clocks check in signoff-11; 13.3 ps in release 1.2, 13.9 ps in 1.1, 13.5 ps
-in 1.0). The furthest is an estimate input register
+clocks check in signoff-13, as in 1.3; 13.3 ps in release 1.2, 13.9 ps in
+1.1, 13.5 ps in 1.0). The furthest is an estimate input register
 (``u_est_buffer.pin_data[188]``), 20.1 ps after the mean at SS, against the
 33.9 ps that sign-off's clocks check allows.
 
@@ -220,8 +230,9 @@ Sign-off counts each budget from the clock pin of a register whose arrival
 lies nearest the mean, in every mode and corner, which is where the
 hand-off's plain constraints take their figures from.
 
-The worst setup path through a port, +21.2 ps at SS in func and bist
-(signoff-11; +25.2 ps in release 1.2, +20.3 ps in release 1.1), starts at
+The worst setup path through a port, +20.1 ps at SS in func and bist
+(signoff-13; +21.2 ps in release 1.3, +25.2 ps in release 1.2, +20.3 ps in
+release 1.1), starts at
 ``ind_ready`` and is again the worst path of the block, so the 340 ps input
 budget of that pin still has the least room of all the ports. The pin now only enables the
 port registers and a skid entry behind them, and the port registers' own
@@ -404,15 +415,15 @@ read error, on a port that one view lacks, on a LEF size that differs from
 the die and on any unconstrained endpoint. ``make handoff-test`` shows it
 failing on broken copies of the views.
 
-We ran the read-back on the views made from the release 1.3 layout (the
-layout of signoff-11, built in the working tree with the same four hashes).
+We ran the read-back on the views made from the release 1.4 layout (the
+layout of signoff-13, built in the working tree with the same four hashes).
 It compared 389 signal ports in nine views and the two supply ports in
 seven, found the die of 246.348 x 205.2 um with its outline of six
 vertices, and read 16 chains of 952 to 953 flops. The twelve timing
 sessions found no unconstrained endpoint. In func they gave a worst setup
-slack of 20.4 ps at SS and a worst hold slack of 10.2 ps at FF, against
-sign-off's 21.2 and 10.2 ps. In bist at SS the router's timer reads 15.3 ps
-against sign-off's 21.2 ps; the gap lies in the router's timer (run record
+slack of 21.0 ps at SS and a worst hold slack of 10.2 ps at FF, against
+sign-off's 20.1 and 10.2 ps. In bist at SS the router's timer reads 15.3 ps
+against sign-off's 20.1 ps; the gap lies in the router's timer (run record
 "Timer gap in bist at SS"). ``make handoff-test`` failed the
 read-back on each of its three broken copies of these views. Each plain SDC counts its budgets from a fixed
 number, so output hold reads up to 35 ps more pessimistic than with the
