@@ -29,6 +29,9 @@ signoff-10          e549f37  sign-off, ECO  +21.2     0          +10.2  0       
 signoff-11          92467f6  sign-off, ECO  +21.2     0          +10.2  0         0          15,143      power-eco-1.3.rst
 signoff-12          ff03c5d  release, ECO   +21.2     0          +10.2  0         0          15,143      power-eco-1.3.rst
 fresh-tree-1.3      c866e38  routed         +10.3     0          +10.8  0         552        --          clock-tree-fresh-1.3.rst
+spare-trial         15f2556  trial, ECO     --        --         --     --        --         --          spare-eco-1.4.rst
+fresh-spares-1.4    1fd4110  routed         +14.8     0          +12.4  0         552        --          spare-fresh-1.4.rst
+signoff-13          b94d9a5  sign-off, ECO  +20.1     0          +10.2  0         0          15,412      spare-eco-1.4.rst
 ==================  =======  =============  ========  =========  =====  ========  =========  ==========  ============================
 
 The bist mode of place-l3 has +8.7 ps WNS and 0 TNS, and that of place-l3-noslvt
@@ -98,6 +101,17 @@ All three passed sign-off's frozen check against the 1.2 layout.
 fresh-tree-1.3 is a layout of the 1.3 RTL from an empty stage folder with
 the clock-tree stage that hangs each SRAM's clock gate on the register tree,
 and not a release. Its slacks are the flow's own, as for fresh-tree.
+
+spare-trial is the trial of release 1.4: six spare groups and the version
+ties on the routed 1.3 layout, judged by sign-off's frozen, equiv, rtl,
+constrained and structure checks alone, which all passed, in the tree of
+``15f2556``. fresh-spares-1.4 is a layout of the 1.4 RTL
+from an empty stage folder with the spare groups placed before global
+placement, not a release, and its slacks are the flow's own (bist at SS;
+func reads +19.5 ps). signoff-13 is the closing run of release 1.4, the
+spare-cell ECO on the routed 1.3 layout rebuilt from its commit, made by
+``make signoff`` from a clean checkout and an empty build folder. It passed
+29 checks with the lock compared.
 
 DRC draws on release 1.3
 ========================
