@@ -32,6 +32,7 @@ fresh-tree-1.3      c866e38  routed         +10.3     0          +10.8  0       
 spare-trial         15f2556  trial, ECO     --        --         --     --        --         --          spare-eco-1.4.rst
 fresh-spares-1.4    1fd4110  routed         +14.8     0          +12.4  0         552        --          spare-fresh-1.4.rst
 signoff-13          b94d9a5  sign-off, ECO  +20.1     0          +10.2  0         0          15,412      spare-eco-1.4.rst
+signoff-14          1f5e235  release, ECO   +20.1     0          +10.2  0         0          15,412      spare-eco-1.4.rst
 ==================  =======  =============  ========  =========  =====  ========  =========  ==========  ============================
 
 The bist mode of place-l3 has +8.7 ps WNS and 0 TNS, and that of place-l3-noslvt
@@ -111,7 +112,29 @@ placement, not a release, and its slacks are the flow's own (bist at SS;
 func reads +19.5 ps). signoff-13 is the closing run of release 1.4, the
 spare-cell ECO on the routed 1.3 layout rebuilt from its commit, made by
 ``make signoff`` from a clean checkout and an empty build folder. It passed
-29 checks with the lock compared.
+29 checks with the lock compared. signoff-14 is the release run on the same
+layout at the release commit, ``signoff run signoff/rlm.toml --release -j 8``
+in the working tree (35 minutes), which passed 30 checks with the lock
+compared and the record of signoff-13 met, with the same figures.
+
+DRC draws on release 1.4
+========================
+
+The 1.4 layout (``build/rlm/eco``, equal to ``runs/release-1.4.digest``)
+was run on the draw without a seed, which the closing run signoff-13 and the
+release run signoff-14 made, and on two further draws, ``signoff run
+signoff/rlm.toml --only drc -j 4`` with ``--seed`` 2 and 3 (932 and 940 s).
+Every draw passed. Each seed draws the same windows as on the 1.3 layout
+(``checks/drc_windows.py``), so the three cover 203 of the 461 windows with
+layout, and seeds 4 to 6 were not run on 1.4.
+
+=========  ==================  ======================================  =======  ===  =====
+Draw       Deck result         Note                                    Windows  New  Union
+=========  ==================  ======================================  =======  ===  =====
+no seed    pass, 3 of 3 items  194,133 markers in 17 rules not judged  105      105  105
+seed 2     pass, 3 of 3 items  192,723 markers in 16 rules not judged  105      66   171
+seed 3     pass, 3 of 3 items  197,598 markers in 17 rules not judged  105      32   203
+=========  ==================  ======================================  =======  ===  =====
 
 DRC draws on release 1.3
 ========================

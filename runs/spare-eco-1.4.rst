@@ -10,7 +10,10 @@ block). The RTL change is the version tie wrapper in the TAP (commit
 what they cost, slack, slew, IR and the chains before and after, the ECO's
 figures, what failed on the way and what was not checked.
 
-The figures of release 1.4 come from the closing run signoff-13, ``make
+The release run signoff-14 (``signoff run signoff/rlm.toml --release`` at
+``1f5e235``, 35 minutes at 8 threads) passed 30 checks with the lock compared
+and the record of signoff-13 met, and gave the same figures. The figures of
+release 1.4 come from the closing run signoff-13, ``make
 signoff SIGNOFF_ARGS=--record`` in a clean clone of ``b94d9a5`` with an
 empty build folder at 8 threads (55.5 minutes, 22.3 GB at most in one
 process), and from the project's own checks that it ran after sign-off. Its
@@ -223,8 +226,8 @@ What was not checked
 ====================
 
 * The DRC deck drew the closing run's 105 windows, which the release run
-  draws again. Other draws on 1.4 are listed in ``runs/runs.rst`` where they
-  were run.
+  drew again, and seeds 2 and 3, all clean: 203 of the 461 windows with
+  layout (``runs/runs.rst``). Seeds 4 to 6 were not run on 1.4.
 * The clock latency and skew tables (``make clock-latency``) and the paths
   through the macros were not measured again. The spares hang on no tree.
 * No change takes a spare yet, so nothing shows a taken spare's clock,
