@@ -149,7 +149,11 @@ Clocks, IR and chains
 
 The clock slew check reads 49.7 ps at SS, 46.3 ps at TT and 45.1 ps at FF in
 every mode, at ``clkbuf_3_3_0_clk/A``, and the SRAM clock paths 48.6 ps at
-SS and 33.0 ps at FF, all as in 1.3, since the spares hang on no tree.
+SS and 33.0 ps at FF, all as in 1.3, since the spares hang on no tree. The
+clock latency tables (``make clock-latency`` on the 1.4 layout) give the
+``clk`` registers 314.8 to 347.1 ps at SS, a skew of 32.2 ps, and 28.6 ps of
+skew at FF, as in 1.3. They list the clock pins of the 292 spare flops as
+reached by no clock, which is what their tie makes them.
 
 IR at the peak of 96.81 mW reads 0.95% (6.65 mV) on VDD and 0.75% (5.28 mV)
 on VSS, against 0.95% and 0.77% in 1.3. With one feed point a bump instead
@@ -228,8 +232,8 @@ What was not checked
 * The DRC deck drew the closing run's 105 windows, which the release run
   drew again, and seeds 2 and 3, all clean: 203 of the 461 windows with
   layout (``runs/runs.rst``). Seeds 4 to 6 were not run on 1.4.
-* The clock latency and skew tables (``make clock-latency``) and the paths
-  through the macros were not measured again. The spares hang on no tree.
+* The paths through the macros (``flow/macro_paths.tcl``) were not measured
+  again. The spares hang on no tree and the macro clocks read as in 1.3.
 * No change takes a spare yet, so nothing shows a taken spare's clock,
   its timing or the checks' taken rule (design review R41).
 * The reach check measures to a group's centre, not to its flops.
