@@ -1,4 +1,5 @@
-"""Spare-cell names, the mix of one group, and a DEF reader that streams only the sections asked for."""
+"""Spare-cell names, the mix of one group, the rule that tells a taken spare from a free one, and a DEF
+reader that streams only the sections asked for."""
 
 import collections
 import re
@@ -53,6 +54,37 @@ def parse_name(name, mix):
 
 def group_number(group):
     return int(group[1:])
+
+
+def tie_net(group):
+    return f"{PREFIX}{group}_low"
+
+
+# Taken and free spares
+# A spare is taken once any of its input pins is on a net other than its group's tie net. An open
+# input pin does not make a spare taken: it is a fault, which each caller reports.
+def is_taken(group, nets):
+    """Whether a spare of a group whose input pins are on these nets (None for an open pin) is taken."""
+    tie = tie_net(group)
+    return any(net is not None and net != tie for net in nets)
+
+
+def read_lef_pins(paths):
+    """Master -> {pin: direction} from LEF files."""
+    pins = {}
+    for path in paths:
+        macro = pin = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    macro = words[1]
+                    pins[macro] = {}
+                elif words[:1] == ["PIN"] and macro:
+                    pin = words[1]
+                elif words[:1] == ["DIRECTION"] and macro and pin:
+                    pins[macro][pin] = words[1]
+    return pins
 
 
 def def_records(path, sections, nets_connections_only=True):

@@ -12,9 +12,10 @@ import spare_cells
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
 LISTED = 5
+TIE_MASTERS = ("TIELO", "TIEHI")
 
 
-def read_layout(path, sizes, mix):
+def read_layout(path, sizes, pins, mix):
     """Spare groups and the measured cells of a DEF, with the faults that reading found."""
     unit = None
     die = []
@@ -24,13 +25,25 @@ def read_layout(path, sizes, mix):
     unplaced = []
     unsized = collections.Counter()
     skipped = collections.Counter()
-    for keyword, text in spare_cells.def_records(path, ["COMPONENTS"]):
+    spares = {}
+    pin_nets = {}
+    for keyword, text in spare_cells.def_records(path, ["COMPONENTS", "NETS"]):
         if keyword == "UNITS":
             unit = float(text.split()[3])
             continue
         if keyword == "DIEAREA":
             die = text
             continue
+
+        # Nets of the spares' pins
+        if keyword == "NETS":
+            if spare_cells.PREFIX in text:
+                net = text.split()[1].replace("\\", "")
+                for inst, pin in spare_cells.CONNECTION.findall(text):
+                    if inst in spares:
+                        pin_nets[(inst, pin)] = net
+            continue
+
         name, master, status, x, y, orient = spare_cells.component(text)
         is_spare = name.startswith(spare_cells.PREFIX)
         if not is_spare:
@@ -63,12 +76,38 @@ def read_layout(path, sizes, mix):
             faults.append(f"{name}: {master}, not the mix's {wanted} for {spare.role}")
         if status != "FIXED":
             faults.append(f"{name}: {status}, not FIXED")
-        group = groups.setdefault(spare.group, {"cells": [], "roles": collections.Counter()})
+        group = groups.setdefault(spare.group, {"cells": [], "roles": collections.Counter(),
+                                                "free": collections.Counter(), "taken": []})
         group["cells"].append((name, box))
         group["roles"][spare.role] += 1
+        spares[name] = (spare, master)
 
     if unit is None or not die:
         raise ValueError(f"{path}: no UNITS or DIEAREA before COMPONENTS")
+
+    # Free and taken spares
+    # A spare is taken once any of its input pins is on a net other than its group's tie net. Only
+    # free spares, every input on a tie net, make a group complete.
+    tied = {pin_nets[(name, pin)] for name, (spare, master) in spares.items()
+            for pin, direction in pins.get(master, {}).items()
+            if master.startswith(TIE_MASTERS) and direction == "OUTPUT" and (name, pin) in pin_nets}
+    untied = set()
+    for name, (spare, master) in sorted(spares.items()):
+        inputs = [pin for pin, direction in pins.get(master, {}).items() if direction == "INPUT"]
+        nets = [pin_nets.get((name, pin)) for pin in inputs]
+        for pin, net in zip(inputs, nets):
+            if net is None:
+                faults.append(f"{name}: input {pin} open")
+        group = groups[spare.group]
+        if spare_cells.is_taken(spare.group, nets):
+            group["taken"].append(name)
+            continue
+        if inputs and spare_cells.tie_net(spare.group) not in tied:
+            untied.add(spare.group)
+        group["free"][spare.role] += 1
+    for group in sorted(untied, key=spare_cells.group_number):
+        faults.append(f"{spare_cells.tie_net(group)}: no spare tie cell drives it, so the free spares of {group} "
+                      f"are not tied")
     for name in unplaced[:LISTED]:
         faults.append(f"{name}: not placed")
     if len(unplaced) > LISTED:
@@ -116,8 +155,10 @@ def main():
 
     try:
         mix = spare_cells.read_mix(options.mix)
-        sizes = layout_text.read_lef_sizes(layout_text.platform_lefs(options.platform or ""))
-        die, groups, cells, faults, skipped = read_layout(options.def_path, sizes, mix)
+        lefs = layout_text.platform_lefs(options.platform or "")
+        sizes = layout_text.read_lef_sizes(lefs)
+        pins = spare_cells.read_lef_pins(lefs)
+        die, groups, cells, faults, skipped = read_layout(options.def_path, sizes, pins, mix)
         corner = spare_cells.inner_corner(die)
     except (OSError, ValueError) as error:
         print(f"FAIL {error}")
@@ -148,10 +189,17 @@ def main():
     # Completeness and centres
     centres = []
     incomplete = []
+    short_by_taken = []
     for name in sorted(groups, key=spare_cells.group_number):
         group = groups[name]
-        missing = [f"{role} {group['roles'][role]} of {row.count}" for role, row in required.items()
-                   if group["roles"][role] < row.count]
+        missing = []
+        for role, row in required.items():
+            if group["free"][role] >= row.count:
+                continue
+            taken = group["roles"][role] - group["free"][role]
+            missing.append(f"{role} {group['free'][role]} of {row.count}" + (f" ({taken} taken)" if taken else ""))
+        if missing and all(group["roles"][role] >= row.count for role, row in required.items()):
+            short_by_taken.append(name)
         boxes = [box for _, box in group["cells"]]
         left = min(box[0] for box in boxes)
         bottom = min(box[1] for box in boxes)
@@ -166,8 +214,13 @@ def main():
         else:
             centres.append((name, group["centre"][0], group["centre"][1]))
     for role in occasional:
-        holding = sum(1 for group in groups.values() if group["roles"][role])
+        holding = sum(1 for group in groups.values() if group["free"][role])
         print(f"groups holding {role}: {holding} of {len(groups)}")
+    taken = sorted(name for group in groups.values() for name in group["taken"])
+    print(f"taken spares {len(taken)}" + (f": {', '.join(taken[:LISTED])}" if taken else "")
+          + (f" and {len(taken) - LISTED} more" if len(taken) > LISTED else ""))
+    print(f"groups incomplete through taken spares {len(short_by_taken)}"
+          + (f": {', '.join(short_by_taken)}" if short_by_taken else ""))
     if not groups:
         faults.append("no spare groups (no spare_gNN_ instances)")
     elif not centres:

@@ -96,7 +96,15 @@ class Case:
         return ((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
                 (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2)
 
-    def write(self, path, truncate=False):
+    def take(self, name, connections):
+        """Moves input pins of a spare from its group's tie net onto design nets, as a metal-only change
+        does when it takes the spare."""
+        tie_net = spare_cells.tie_net(spare_cells.GROUP_NAME.match(name).group(1))
+        for pin, (net, driver) in connections.items():
+            self.nets[tie_net].remove((name, pin))
+            self.nets.setdefault(net, [driver]).append((name, pin))
+
+    def write(self, path, truncate=False, nets=True):
         with open(path, "w") as out:
             out.write("VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"[]\" ;\nDESIGN rlm ;\n")
             out.write(f"UNITS DISTANCE MICRONS {UNITS} ;\n")
@@ -117,6 +125,9 @@ class Case:
             out.write("SPECIALNETS 1 ;\n    - VDD ( * VDD ) + USE POWER\n"
                       "      + ROUTED M1 18 + SHAPE FOLLOWPIN ( 0 1080 ) ( 60000 1080 )\n"
                       "      NEW M1 18 + SHAPE FOLLOWPIN ( 0 1350 ) ( 60000 1350 ) ;\nEND SPECIALNETS\n")
+            if not nets:
+                out.write("END DESIGN\n")
+                return
             out.write(f"NETS {len(self.nets)} ;\n")
             for net, connections in self.nets.items():
                 out.write(f"    - {net}")
@@ -166,10 +177,27 @@ def build(variant, sizes, pins, mix):
         by_name["spare_g02_ao32"]["name"] = "spare_g02_mux0"
     elif variant == "not_fixed":
         by_name["spare_g03_flop2"]["status"] = "PLACED"
+    elif variant == "spare_open":
+        case.nets["spare_g02_low"].remove(("spare_g02_nand21", "B"))
+    elif variant == "tie_undriven":
+        case.nets["spare_g01_low"].remove(("spare_g01_tielo", "L"))
+
+    # Spares taken by a later change: g01's only XOR2, one of g03's four flops, or g00's clock gate,
+    # which a group does not need to be complete
+    clock = ("PIN", "clk")
+    if variant == "taken_xor2":
+        case.take("spare_g01_xor2", {"A": ("u_g01_logic.fix_a", ("u_g01_logic.cell0", "Y")),
+                                     "B": ("u_g01_logic.fix_b", ("u_g01_logic.cell3", "Y"))})
+        case.nets["u_g01_logic.fix_y"] = [("spare_g01_xor2", "Y"), ("u_g01_logic.cell4", "A1")]
+    elif variant == "taken_flop":
+        case.take("spare_g03_flop0", {"CLK": ("clk", clock), "D": ("u_g03_logic.fix_d", ("u_g03_logic.cell0", "Y"))})
+    elif variant == "taken_icg":
+        case.take("spare_g00_icg", {"CLK": ("clk", clock), "ENA": ("u_g00_logic.fix_enable", ("u_g00_logic.cell3", "Y"))})
     return case
 
 
-VARIANTS = ("good", "far", "incomplete", "wrong_master", "unparsed", "not_fixed", "no_groups", "version_open")
+VARIANTS = ("good", "far", "incomplete", "wrong_master", "unparsed", "not_fixed", "no_groups", "version_open",
+            "spare_open", "tie_undriven", "taken_xor2", "taken_flop", "taken_icg")
 
 
 def main():
@@ -187,6 +215,7 @@ def main():
     for variant in VARIANTS:
         build(variant, sizes, pins, mix).write(os.path.join(options.out, f"{variant}.def"))
     build("good", sizes, pins, mix).write(os.path.join(options.out, "truncated.def"), truncate=True)
+    build("good", sizes, pins, mix).write(os.path.join(options.out, "no_nets.def"), nets=False)
 
     # Group points as the placement writes them, and a table that lacks one group
     for name, points in (("points.tsv", POINTS), ("points_short.tsv", POINTS[:-1])):

@@ -73,6 +73,21 @@ expect_fail no_groups "no spare groups" reach no_groups
 expect_fail truncated "COMPONENTS is not closed" reach truncated
 expect_fail missing "spare reach: FAIL, the layout could not be read" reach absent
 expect_fail remove_absent "no group g07 to remove" reach good --remove-group g07
+expect_fail no_nets "no NETS section" reach no_nets
+expect_fail spare_open "spare_g02_nand21: input B open" reach spare_open
+expect_fail tie_undriven "spare_g01_low: no spare tie cell drives it" reach tie_undriven
+
+# Taken spares: a group with its only XOR2 or one of its four flops taken is no longer complete,
+# while a taken clock gate leaves it complete
+expect_pass good_taken "taken spares 0" cat "$work/good.log"
+expect_fail taken_xor2 "incomplete g01 at (44.93, 14.98): xor2 0 of 1 (1 taken)" reach taken_xor2
+expect_pass taken_xor2_reach "spare reach: FAIL, 6 of 33 cells over 25 um of 3 complete groups" cat "$work/taken_xor2.log"
+expect_pass taken_xor2_count "groups incomplete through taken spares 1: g01" cat "$work/taken_xor2.log"
+expect_fail taken_flop "incomplete g03 at (24.89, 64.94): flop 3 of 4 (1 taken)" reach taken_flop
+expect_pass taken_flop_reach "spare reach: FAIL, 5 of 33 cells over 25 um of 3 complete groups" cat "$work/taken_flop.log"
+expect_pass taken_icg "spare reach: PASS, 33 cells within 25 um of 4 complete groups" reach taken_icg
+expect_pass taken_icg_count "taken spares 1: spare_g00_icg" cat "$work/taken_icg.log"
+expect_pass taken_icg_gates "groups holding icg: 0 of 4" cat "$work/taken_icg.log"
 
 # Open item: the far cell passes only within the count and distance that the pending row gives
 printf 'spare_reach 1 of 33 placed cells lie 26.0 to 26.00 um from the nearest complete spare group\n' > "$work/pending_open"
