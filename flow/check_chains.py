@@ -7,10 +7,13 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "checks"))
+import spare_cells  # noqa: E402
+
 CHAIN_COUNT = 16
 HOP_LIMIT_UM = 30.0
 SCAN_CLOCKS = ("clk", "ring_clk")
-SPARE_PREFIX = "spare_"
+SPARE_PREFIX = spare_cells.PREFIX
 SPARE_TIED_PINS = ("CLK", "D", "SI", "SE")
 FIRST_STAGE = re.compile(r"_sync\.stage1(\[\d+\])?\$")
 
@@ -234,8 +237,27 @@ def main():
             faults.append(f"chain {index}: ends at {port}")
         chains.append(elements)
 
+    # Taken spare flops, each with the chain that the order lists it in, or None
+    handoff = read_handoff(options.chains) if options.chains else None
+    if handoff is not None:
+        listed = {row[1]: index for index, rows in handoff.items() for row in rows}
+    else:
+        listed = {name: index for index, chain in enumerate(chains) for kind, name in chain if kind == "flop"}
+    spare_flops = sorted(name for name, cell in design["components"].items()
+                         if name.startswith(SPARE_PREFIX) and cell["master"].startswith(("SDF", "DFF")))
+    taken = {}
+    for name in spare_flops:
+        match = spare_cells.GROUP_NAME.match(name)
+        if not match:
+            faults.append(f"spare flop {name}: not spare_gNN_<role><index>")
+            continue
+        inputs = [pin for pin, direction in directions.get(netlist.master(name), {}).items() if direction == "INPUT"]
+        if spare_cells.is_taken(match.group(1), [netlist.net_of.get((name, pin)) for pin in inputs]):
+            taken[name] = listed.get(name)
+
     scan_flops = {name for name, cell in design["components"].items()
                   if cell["master"].startswith("SDF") and not name.startswith(("u_tap.", SPARE_PREFIX))}
+    scan_flops |= {name for name, chain in taken.items() if chain is not None}
     chained = [name for chain in chains for kind, name in chain if kind == "flop"]
     lengths = [sum(1 for kind, _ in chain if kind == "flop") for chain in chains]
     if len(set(chained)) != len(chained):
@@ -251,7 +273,6 @@ def main():
     # Clocks, lockups, ends, hops and the inner corner
     lockups = 0
     hops = []
-    handoff = read_handoff(options.chains) if options.chains else None
     for index, chain in enumerate(chains):
         flops = [name for kind, name in chain if kind == "flop"]
         for name in flops:
@@ -317,21 +338,42 @@ def main():
                                   f"{parity} differs from the DEF")
                     break
 
-    # Spare flops: off the chains, with every clock, data and scan pin on a tie cell's net
-    spare_flops = sorted(name for name, cell in design["components"].items()
-                         if name.startswith(SPARE_PREFIX) and cell["master"].startswith(("SDF", "DFF")))
+    # Spare flops
+    # A spare is taken once any of its input pins is on a net other than its group's tie net. A free
+    # spare flop keeps CLK, D, SI and SE on a tie. A taken one keeps SE and SI on a tie unless the
+    # chain order lists it, and its CLK must have left the tie.
+    def source_of(net):
+        driver = netlist.driver.get(net)
+        if driver is None:
+            return "no driver"
+        if driver[0] == "PIN":
+            return "a port"
+        return None if netlist.master(driver[0]).startswith(("TIELO", "TIEHI")) else "/".join(driver)
+
+    taken_lines = []
     for name in spare_flops:
         pins = [pin for pin in SPARE_TIED_PINS if netlist.direction(name, pin) == "INPUT"]
         if "CLK" not in pins or "D" not in pins:
             faults.append(f"spare flop {name}: {netlist.master(name)} has no CLK or D pin in the LEFs")
+        if name in taken:
+            chain = taken[name]
+            taken_lines.append(f"taken spare flop {name}, " + ("off the chains" if chain is None else f"in chain {chain}"))
+            for pin in pins:
+                net = netlist.net_of.get((name, pin))
+                if net is None:
+                    faults.append(f"taken spare flop {name}: {pin} open")
+                elif pin == "CLK" and source_of(net) is None:
+                    faults.append(f"taken spare flop {name}: CLK on the tie net {net}")
+                elif pin in ("SE", "SI") and chain is None and source_of(net) is not None:
+                    faults.append(f"taken spare flop {name}: {pin} on {net} from {source_of(net)}, not tied, "
+                                  f"and the flop is in no chain of the order")
+            continue
         for pin in pins:
             net = netlist.net_of.get((name, pin))
-            driver = netlist.driver.get(net)
             if net is None:
                 faults.append(f"spare flop {name}: {pin} open, not tied")
-            elif driver is None or driver[0] == "PIN" or not netlist.master(driver[0]).startswith(("TIELO", "TIEHI")):
-                source = "no driver" if driver is None else "a port" if driver[0] == "PIN" else "/".join(driver)
-                faults.append(f"spare flop {name}: {pin} on {net} from {source}, not tied")
+            elif source_of(net) is not None:
+                faults.append(f"spare flop {name}: {pin} on {net} from {source_of(net)}, not tied")
 
     long_hops = sorted((hop for hop in hops if hop[0] > HOP_LIMIT_UM), reverse=True)
     print(f"chains {sum(1 for chain in chains if chain)}")
@@ -339,6 +381,8 @@ def main():
     print(f"scan_flops {len(scan_flops)}")
     print(f"lockup_latches {lockups}")
     print(f"spare_flops {len(spare_flops)}")
+    for line in taken_lines:
+        print(line)
     print(f"longest_hop_um {max(hop[0] for hop in hops):.1f}" if hops else "longest_hop_um 0")
     print(f"flop_to_flop_um {sum(hop[0] for hop in hops):.0f}")
     print(f"hops_over_{HOP_LIMIT_UM:.0f}_um {len(long_hops)}")

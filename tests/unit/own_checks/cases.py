@@ -13,6 +13,7 @@ FLOP = "SDFHx1_ASAP7_75t_L"
 LATCH = "DLLx1_ASAP7_75t_L"
 INVERTER = "INVx1_ASAP7_75t_L"
 TIE_LOW = "TIELOx1_ASAP7_75t_L"
+CLOCK_BUFFER = "BUFx6f_ASAP7_75t_L"
 CHAINS = 16
 
 # An L of 120 x 100 um with its notch above and right of (72, 60), like the block's own
@@ -82,7 +83,8 @@ def chain_case(variant, def_path, order_path):
         nets[f"chain{index}_out"] = [source, ("PIN", f"scan_out[{index}]")]
 
     # A spare group's four flops off the chains, every CLK, D, SI and SE on the group's TIELO, but
-    # for one SI left open or one clock pin on clk
+    # for one SI left open
+    pins = ["clk + NET clk + DIRECTION INPUT", "ring_clk + NET ring_clk + DIRECTION INPUT"]
     if variant.startswith("spare"):
         cells["spare_g00_tielo"] = (TIE_LOW, 60000, 20000)
         nets["spare_g00_low"] = [("spare_g00_tielo", "L")]
@@ -92,12 +94,37 @@ def chain_case(variant, def_path, order_path):
             for pin in ("CLK", "D", "SI", "SE"):
                 if variant == "spare_open" and index == 2 and pin == "SI":
                     continue
-                if variant == "spare_clocked" and index == 1 and pin == "CLK":
-                    nets["clk"].append((name, pin))
-                    continue
                 nets["spare_g00_low"].append((name, pin))
 
-    pins = ["clk + NET clk + DIRECTION INPUT", "ring_clk + NET ring_clk + DIRECTION INPUT"]
+    # Flop 1 taken by a later change: D from a design gate and CLK from the group's clock buffer on
+    # clk, with SE and SI left on the tie, or SI on the gate as well, or CLK left on the tie, or the
+    # flop stitched at the end of chain 0 with SE on scan_en, listed in the chain order or not
+    if variant.startswith("spare_taken"):
+        taken = "spare_g00_flop1"
+        cells["spare_g00_clkbuf"] = (CLOCK_BUFFER, 61000, 21080)
+        cells["fix_gate"] = (INVERTER, 64000, 21080)
+        nets["clk"].append(("spare_g00_clkbuf", "A"))
+        nets["fix_d"] = [("fix_gate", "Y")]
+        moved = {"D": "fix_d"}
+        if variant != "spare_taken_tied_clock":
+            nets["spare_g00_taken_clock"] = [("spare_g00_clkbuf", "Y")]
+            moved["CLK"] = "spare_g00_taken_clock"
+        if variant == "spare_taken_si":
+            moved["SI"] = "fix_d"
+        if variant in ("spare_taken_chained", "spare_taken_unlisted"):
+            pins.append("scan_en + NET scan_en + DIRECTION INPUT")
+            nets["scan_en"] = [("PIN", "scan_en")]
+            moved["SE"] = "scan_en"
+            moved["SI"] = "chain0_out"
+            nets["chain0_out"] = [nets["chain0_out"][0]]
+            nets["chain0_spare_out"] = [(taken, "QN"), ("PIN", "scan_out[0]")]
+            clocks[taken] = "clk"
+            if variant == "spare_taken_chained":
+                chains[0].append(taken)
+        for pin, net in moved.items():
+            nets["spare_g00_low"].remove((taken, pin))
+            nets[net].append((taken, pin))
+
     for index in range(CHAINS):
         pins.append(f"scan_in[{index}] + NET scan_in[{index}] + DIRECTION INPUT")
         pins.append(f"scan_out[{index}] + NET scan_out[{index}] + DIRECTION OUTPUT")

@@ -40,6 +40,15 @@ expect_fail() {
   fi
 }
 
+expect_line() {
+  if grep -qF -- "$2" "$build/$1.log"; then
+    echo "$1: prints: $2"
+  else
+    echo "FAIL $1: no '$2' in $build/$1.log"
+    status=1
+  fi
+}
+
 case_files() {
   python3 "$here/cases.py" "$1" "$2" "$build" --platform "$platform" > /dev/null || status=1
 }
@@ -48,7 +57,8 @@ case_files() {
 chains() {
   python3 flow/check_chains.py --def "$build/chains_$1.def" --platform "$platform" --chains "$build/chains_$1.txt"
 }
-for variant in good cut lockup unbalanced inverted corner order spare spare_open spare_clocked; do
+for variant in good cut lockup unbalanced inverted corner order spare spare_open spare_taken spare_taken_si \
+    spare_taken_tied_clock spare_taken_chained spare_taken_unlisted; do
   case_files chains $variant
 done
 expect_pass chains_good chains good
@@ -60,7 +70,14 @@ expect_fail chains_corner "chain 4: passes the inner corner 2 times" chains corn
 expect_fail chains_order "chain 2 position 0: hand-off row chain2_flop1" chains order
 expect_pass chains_spare chains spare
 expect_fail chains_spare_open "spare flop spare_g00_flop2: SI open, not tied" chains spare_open
-expect_fail chains_spare_clocked "spare flop spare_g00_flop1: CLK on clk from a port, not tied" chains spare_clocked
+expect_pass chains_spare_taken chains spare_taken
+expect_line chains_spare_taken "taken spare flop spare_g00_flop1, off the chains"
+expect_fail chains_spare_taken_si "taken spare flop spare_g00_flop1: SI on fix_d from fix_gate/Y, not tied" chains spare_taken_si
+expect_fail chains_spare_taken_tied_clock "taken spare flop spare_g00_flop1: CLK on the tie net spare_g00_low" \
+  chains spare_taken_tied_clock
+expect_pass chains_spare_taken_chained chains spare_taken_chained
+expect_line chains_spare_taken_chained "taken spare flop spare_g00_flop1, in chain 0"
+expect_fail chains_spare_taken_unlisted "chain 0: hand-off lists 3 flops, the DEF 4" chains spare_taken_unlisted
 
 # SLVT share and utilization
 utilization() {
