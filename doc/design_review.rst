@@ -622,13 +622,13 @@ reach check found on the ECO's layout.
      - serious
      - Spares keep SDFHx1 and the prefix ``spare_``, which scan insertion,
        stitching, the chain check and the floorplan check skip. The chain
-       check fails a spare flop whose CLK, D, SI or SE is not on a tie.
+       check fails a free spare flop whose CLK, D, SI or SE is not on a tie
+       (R41 gives the rule for a taken one).
      - chain check (``make own-chains``) and floorplan check on the 1.4
        layout and on one fresh layout of the 1.4 RTL; unit tests
-       ``own_checks`` (four tied spare flops pass, an open SI and a clock
-       pin on clk fail) and ``floorplan_check`` (a spare group with a scan
-       flop, a plain flop and a tie passes, a plain flop of the design
-       still fails)
+       ``own_checks`` (four tied spare flops pass, an open SI fails) and
+       ``floorplan_check`` (a spare group with a scan flop, a plain flop and
+       a tie passes, a plain flop of the design still fails)
    * - R37
      - On a square grid of 25 um pitch the centre of each square is exactly
        25 um from its four groups, so any group that has to sit off its
@@ -700,14 +700,21 @@ reach check found on the ECO's layout.
        placed cells, so it still counts the taken flop, and the group that
        lost it stays complete.
      - minor
-     - None in 1.4, where every spare is free. A taken spare keeps its name
-       and counts as taken once one of its inputs has left its group's tie
-       net (specification, A metal-only change). The release that first
-       takes a spare gives both checks that rule, and the chain check then
-       holds a taken flop's SE and SI on the tie unless the chain order
-       lists it.
-     - none on a taken spare yet; the chain check's unit case of a spare
-       flop clocked from clk
+     - Both checks apply the rule from release 1.4 on. A taken spare keeps
+       its name, and it is taken once any of its input pins is on a net
+       other than its group's tie net (specification, A metal-only change).
+       An open input pin fails both checks. The reach check counts only free
+       spares towards a complete group. The chain check holds a taken flop's
+       SE and SI on a tie unless the chain order lists it, and fails a taken
+       flop whose CLK is still on a tie. On the 1.4 layout, where every
+       spare is free, both read as before.
+     - unit test ``spare_reach`` (``taken_xor2`` and ``taken_flop`` leave
+       their group incomplete and fail the reach, ``taken_icg`` passes,
+       ``spare_open`` and ``tie_undriven`` fail); unit test ``own_checks``
+       (``chains_spare_taken`` and ``chains_spare_taken_chained`` pass,
+       ``chains_spare_taken_si``, ``chains_spare_taken_tied_clock`` and
+       ``chains_spare_taken_unlisted`` fail); ``make own-chains`` and
+       ``make own-spare-reach`` on the 1.4 layout
    * - R42
      - The clock gate goes into every fourth group only, so a gated
        register in another group would take the gate of a neighbour. The

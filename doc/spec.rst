@@ -1083,7 +1083,8 @@ The reach check (``checks/spare_reach.py``, in ``make signoff``) takes every
 placed standard cell of the design and measures the Manhattan distance from
 its centre to the centre of the bounding box of the nearest complete group.
 It fails beyond 25 um. A group is complete when it holds every cell of the
-mix (the clock gate aside).
+mix (the clock gate aside) as a free spare, so a spare that a change has taken
+no longer counts (A metal-only change, below).
 
 One point for every 800 um2 over the 24,790 um2 of rows of 1.3 would give 31
 groups. The L's edges and the 18 macro halos cut into many of the diamonds,
@@ -1119,7 +1120,8 @@ power are those of 1.3.
 
 Spare flops are not in the chains. Scan insertion, stitching, the chain check
 and the floorplan check skip the prefix ``spare_``, and the chain check fails
-on a spare flop whose CLK, D, SI or SE is not on a tie (design review R36).
+on a free spare flop whose CLK, D, SI or SE is not on a tie (design review
+R36).
 The chain order file, the test protocol and the test program of 1.3 stay as
 they are. The spares have no path to a port or a register, and their faults
 cannot be tested because their inputs are tied. Each spare and each version
@@ -1221,16 +1223,21 @@ its TIEHI and reads 32'h2C5A1001.
 A metal-only change
 -------------------
 
+A spare is taken once any of its input pins is on a net other than its
+group's tie net. A free spare has every input on that net, which a TIELO or
+TIEHI drives. An open input pin does not make a spare taken. It is a fault,
+and the chain and reach checks both fail it. Both checks apply this rule to
+the layout that they read (design review R41), so a change needs no list of
+the spares that it took.
+
 A later fix that the spares can hold goes through these steps.
 
 #. The fix is made in the RTL and the benches as for any release, with the
    version raised, and synthesized, which shows the logic that it needs.
-#. That logic is mapped onto free spares. A spare is free while every input
-   is on its group's tie net. The spares come from the complete groups
-   nearest the logic that they join, a flop together with its reset gate
-   from one group where possible. A taken spare keeps its name, so that the
-   frozen check sees the same cells. The chain check and the reach check
-   tell a taken spare from a free one by its inputs (design review R41).
+#. That logic is mapped onto free spares. The spares come from the complete
+   groups nearest the logic that they join, a flop together with its reset
+   gate from one group where possible. A taken spare keeps its name, so that
+   the frozen check sees the same cells.
 #. Each taken spare's inputs are cut from ``spare_gNN_low``, and its inputs
    and output are connected to the design's nets. Design pins that the fix
    moves are cut from their old nets, and the version ties' connections are
@@ -1250,11 +1257,17 @@ The change is judged by these checks:
   ``base_layers`` (the same cells in the same places, fill too) with the
   ports, pins, pin order and outline,
 * sign-off's equiv and rtl checks against that release's RTL,
-* the chain check, with a taken flop off the chains unless the change
-  restitches it in metal, as the run record says,
+* the chain check, which holds a free spare flop's CLK, D, SI and SE on the
+  tie as in 1.4. A taken flop must have its CLK off the tie, and its SE and
+  SI on a tie unless the chain order file lists it. A listed flop is a scan
+  flop like any other, under the usual chain rules. The check prints one line
+  for each taken flop, off the chains or in its chain, and the run record
+  says which,
 * the clock slew check, 55 ps at every clock-path pin in every mode and
   corner,
-* the reach check, on the spares that remain.
+* the reach check, which counts only free spares towards a complete group
+  and prints the number of taken spares and of the groups that they leave
+  incomplete.
 
 Timing in every mode at SS and FF, the TAP sequence on the final netlist with
 the new IDCODE, and the shift of every chain are judged as for every release.
