@@ -234,6 +234,8 @@ What was not checked
   layout (``runs/runs.rst``). Seeds 4 to 6 were not run on 1.4.
 * The paths through the macros (``flow/macro_paths.tcl``) were not measured
   again. The spares hang on no tree and the macro clocks read as in 1.3.
-* No change takes a spare yet, so nothing shows a taken spare's clock,
-  its timing or the checks' taken rule (design review R41).
+* No change takes a spare yet, so nothing shows a taken spare's clock or
+  its timing. The chain and reach checks gained the taken rule after the
+  release run (design review R41). On the 1.4 layout they read as before,
+  with no spare taken, and only their unit cases show a taken spare.
 * The reach check measures to a group's centre, not to its flops.
