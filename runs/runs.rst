@@ -122,11 +122,14 @@ DRC draws on release 1.4
 
 The 1.4 layout (``build/rlm/eco``, equal to ``runs/release-1.4.digest``)
 was run on the draw without a seed, which the closing run signoff-13 and the
-release run signoff-14 made, and on two further draws, ``signoff run
-signoff/rlm.toml --only drc -j 4`` with ``--seed`` 2 and 3 (932 and 940 s).
-Every draw passed. Each seed draws the same windows as on the 1.3 layout
-(``checks/drc_windows.py``), so the three cover 203 of the 461 windows with
-layout, and seeds 4 to 6 were not run on 1.4.
+release run signoff-14 made, and on five further draws, ``signoff run
+signoff/rlm.toml --only drc -j 4`` with ``--seed`` 2 to 6 (844 to 963 s
+each; seeds 2 and 3 ran twice, with the same result, since their first
+clips had been deleted before the union was taken). Every draw passed, and
+``checks/drc_windows.py`` placed the clips on the same 272 of the 461
+windows with layout as on 1.3. As on 1.3, the last clip of seed 5 is a lone
+edge tap cell that matches no window, so the script reports it and ends in
+FAIL, and it is left out of the union.
 
 =========  ==================  ======================================  =======  ===  =====
 Draw       Deck result         Note                                    Windows  New  Union
@@ -134,6 +137,9 @@ Draw       Deck result         Note                                    Windows  
 no seed    pass, 3 of 3 items  194,133 markers in 17 rules not judged  105      105  105
 seed 2     pass, 3 of 3 items  192,723 markers in 16 rules not judged  105      66   171
 seed 3     pass, 3 of 3 items  197,598 markers in 17 rules not judged  105      32   203
+seed 4     pass, 3 of 3 items  191,048 markers in 16 rules not judged  105      37   240
+seed 5     pass, 3 of 3 items  187,722 markers in 17 rules not judged  104      21   261
+seed 6     pass, 3 of 3 items  196,753 markers in 17 rules not judged  105      11   272
 =========  ==================  ======================================  =======  ===  =====
 
 DRC draws on release 1.3

@@ -230,8 +230,9 @@ What was not checked
 ====================
 
 * The DRC deck drew the closing run's 105 windows, which the release run
-  drew again, and seeds 2 and 3, all clean: 203 of the 461 windows with
-  layout (``runs/runs.rst``). Seeds 4 to 6 were not run on 1.4.
+  drew again, and seeds 2 to 6, all clean: 272 of the 461 windows with
+  layout, the same as on 1.3 (``runs/runs.rst``). 189 windows with layout
+  were not drawn.
 * The paths through the macros (``flow/macro_paths.tcl``) were not measured
   again. The spares hang on no tree and the macro clocks read as in 1.3.
 * No change takes a spare yet, so nothing shows a taken spare's clock or
