@@ -4,6 +4,8 @@
 // request, and the clk side loads its shadow copy and pulses cfg_apply. A table
 // command is a second four-phase request, whose clk side runs one access on
 // the mapping unit's table port and holds the read data for the ring side.
+// STATUS bits 0 and 1 are formed in ring_clk from the synchronized carrier
+// bits, so every read sees each equal to the OR of its carrier bits.
 
 module rlm_regfile
   import rlm_pkg::*;
@@ -85,8 +87,9 @@ module rlm_regfile
   logic        tbl_held_write;
   logic        apply_ack_sync;
   logic        tbl_ack_sync;
-  logic        framing_sync;
-  logic        overflow_sync;
+  logic [1:0]  unused_sync;
+  logic        framing_summary;
+  logic        overflow_summary;
   logic [CARRIERS-1:0] framing_carrier_sync;
   logic [CARRIERS-1:0] overflow_carrier_sync;
   logic        blocked_sync;
@@ -102,21 +105,21 @@ module rlm_regfile
   logic        apply_ack;
   logic        tbl_ack;
   logic [31:0] tbl_rdata_held;
-  logic        framing_sticky;
-  logic        overflow_sticky;
   logic [CARRIERS-1:0] framing_carrier_sticky;
   logic [CARRIERS-1:0] overflow_carrier_sticky;
 
+  // Bits 2 and 1 are no longer used. Each bit keeps its index, so the
+  // synchronizer's flops keep their names.
   rlm_sync #(
-    .WIDTH(5)
+    .WIDTH(5),
+    .USED (5'b11001)
   ) u_ring_sync (
     .clk(ring_clk),
-    .d  ({apply_ack, tbl_ack, framing_sticky, overflow_sticky, tables_blocked}),
-    .q  ({apply_ack_sync, tbl_ack_sync, framing_sync, overflow_sync, blocked_sync})
+    .d  ({apply_ack, tbl_ack, 1'b0, 1'b0, tables_blocked}),
+    .q  ({apply_ack_sync, tbl_ack_sync, unused_sync, blocked_sync})
   );
 
-  // The carrier bits cross beside the bits above, through flops of their own,
-  // so each bit has the same lag as framing and overflow.
+  // The carrier bits cross through flops of their own.
   rlm_sync #(
     .WIDTH(2 * CARRIERS)
   ) u_ring_sync_carrier (
@@ -236,7 +239,12 @@ module rlm_regfile
   end
 
   // Read data
+  // The summary bits are the OR of the carrier bits that the same read
+  // returns.
   carrier_cfg_t selected;
+
+  assign framing_summary = |framing_carrier_sync;
+  assign overflow_summary = |overflow_carrier_sync;
 
   always_comb begin
     selected = cfg_live[0];
@@ -265,8 +273,8 @@ module rlm_regfile
       case (reg_address)
         ADDR_ID:           reg_rdata = ID_VALUE;
         ADDR_APPLY:        reg_rdata = {15'd0, apply_busy};
-        ADDR_STATUS:       reg_rdata = {5'd0, overflow_carrier_sync, framing_carrier_sync, tbl_busy, apply_busy,
-                                        blocked_sync, overflow_sync, framing_sync};
+        ADDR_STATUS:       reg_rdata = {5'd0, overflow_carrier_sync, framing_carrier_sync, tbl_busy,
+                                        apply_busy, blocked_sync, overflow_summary, framing_summary};
         ADDR_TBL_ADDR:     reg_rdata = {7'd0, tbl_select_reg, tbl_index_reg};
         ADDR_TBL_WDATA_LO: reg_rdata = tbl_wdata_reg[15:0];
         ADDR_TBL_WDATA_HI: reg_rdata = tbl_wdata_reg[31:16];
@@ -349,9 +357,7 @@ module rlm_regfile
 
   // Sticky events, cleared by an apply
   // Each carrier bit is set by its event and cleared by an apply, and an event
-  // in the apply's cycle wins. Framing and overflow are the OR of their
-  // carrier bits' next values, so they equal the OR of the carrier bits in
-  // every cycle.
+  // in the apply's cycle wins.
   logic [CARRIERS-1:0] framing_carrier_next;
   logic [CARRIERS-1:0] overflow_carrier_next;
 
@@ -360,29 +366,12 @@ module rlm_regfile
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      framing_sticky <= 1'b0;
-      overflow_sticky <= 1'b0;
       framing_carrier_sticky <= '0;
       overflow_carrier_sticky <= '0;
     end else begin
-      framing_sticky <= |framing_carrier_next;
-      overflow_sticky <= |overflow_carrier_next;
       framing_carrier_sticky <= framing_carrier_next;
       overflow_carrier_sticky <= overflow_carrier_next;
     end
   end
-
-  // Framing and overflow equal the OR of their carrier bits in every clk cycle once a reset has
-  // been sampled (from a random power-up state they are unrelated until then).
-  logic or_rule_armed = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      or_rule_armed <= 1'b1;
-    end
-  end
-
-  framing_is_or: assert property (@(posedge clk) or_rule_armed && rst_n |-> framing_sticky == |framing_carrier_sticky);
-  overflow_is_or: assert property (@(posedge clk) or_rule_armed && rst_n |-> overflow_sticky == |overflow_carrier_sticky);
 
 endmodule
