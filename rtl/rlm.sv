@@ -196,6 +196,7 @@ module rlm
   logic [19:0]            result_sinr1;
   re_tag_t                result_tag;
   logic [CARRIERS-1:0]    ev_framing_carrier;
+  logic                   ev_length_fault;
 
   rlm_dispatch #(
     .LANES(LANES)
@@ -242,7 +243,8 @@ module rlm
     .result_sinr0     (result_sinr0),
     .result_sinr1     (result_sinr1),
     .result_tag       (result_tag),
-    .ev_framing_carrier(ev_framing_carrier)
+    .ev_framing_carrier(ev_framing_carrier),
+    .ev_length_fault  (ev_length_fault)
   );
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -337,6 +339,9 @@ module rlm
     .reg_rdata     (reg_rdata)
   );
 
+  // The release's version, from the TAP's tie cells
+  logic [3:0] version;
+
   rlm_regfile u_regfile (
     .ring_clk      (ring_clk),
     .ring_rst_n    (ring_rst_sync_n),
@@ -357,7 +362,9 @@ module rlm
     .tbl_rdata     (tbl_rdata),
     .ev_framing_carrier (ev_framing_carrier),
     .ev_overflow_carrier(ev_overflow_carrier),
-    .tables_blocked(tables_blocked)
+    .ev_length_fault    (ev_length_fault),
+    .tables_blocked(tables_blocked),
+    .version       (version)
   );
 
   // Test access and memory BIST
@@ -382,7 +389,8 @@ module rlm
     .status_pass      (status_pass),
     .status_fail_map  (status_fail_map),
     .status_first_fail(status_first_fail),
-    .scan_mode        (scan_mode)
+    .scan_mode        (scan_mode),
+    .version          (version)
   );
 
   rlm_mbist u_mbist (

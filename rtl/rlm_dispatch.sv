@@ -57,7 +57,8 @@ module rlm_dispatch
   output logic [19:0]                 result_sinr1,
   output re_tag_t                     result_tag,
 
-  output logic [CARRIERS-1:0]         ev_framing_carrier
+  output logic [CARRIERS-1:0]         ev_framing_carrier,
+  output logic                        ev_length_fault
 );
 
   localparam int SPACING = LANE_INTERVAL / LANES;
@@ -418,6 +419,13 @@ module rlm_dispatch
       end
     end
   end
+
+  // Length-fault event
+  // The last RE of a pair that fails a length check leaves at the issue with
+  // its drop flag, and the first issue stage holds both. Its event is high in
+  // the cycle of the late drop's framing event, and only a worked pair, whose
+  // carrier was enabled at pairing, reaches the issue.
+  assign ev_length_fault = stage_valid[0] & stage_tag[0].drop;
 
   // Result merge
   // Lanes are issued in distinct cycles and have equal latency, so at most

@@ -5,7 +5,9 @@
 // command is a second four-phase request, whose clk side runs one access on
 // the mapping unit's table port and holds the read data for the ring side.
 // STATUS bits 0 and 1 are formed in ring_clk from the synchronized carrier
-// bits, so every read sees each equal to the OR of its carrier bits.
+// bits, so every read sees each equal to the OR of its carrier bits. Bit 11,
+// the sticky length fault, crosses through a synchronizer of its own and
+// reads ANDed with bit 0. STATUS [15:12] reads the release's version.
 
 module rlm_regfile
   import rlm_pkg::*;
@@ -29,7 +31,9 @@ module rlm_regfile
   input  logic [31:0]                        tbl_rdata,
   input  logic [CARRIERS-1:0]                ev_framing_carrier,
   input  logic [CARRIERS-1:0]                ev_overflow_carrier,
-  input  logic                               tables_blocked
+  input  logic                               ev_length_fault,
+  input  logic                               tables_blocked,
+  input  logic [3:0]                         version
 );
 
   // Register map
@@ -87,9 +91,11 @@ module rlm_regfile
   logic        tbl_held_write;
   logic        apply_ack_sync;
   logic        tbl_ack_sync;
-  logic [1:0]  unused_sync;
+  logic        length_sync;
+  logic        unused_sync;
   logic        framing_summary;
   logic        overflow_summary;
+  logic        length_read;
   logic [CARRIERS-1:0] framing_carrier_sync;
   logic [CARRIERS-1:0] overflow_carrier_sync;
   logic        blocked_sync;
@@ -105,21 +111,23 @@ module rlm_regfile
   logic        apply_ack;
   logic        tbl_ack;
   logic [31:0] tbl_rdata_held;
+  logic        length_sticky;
   logic [CARRIERS-1:0] framing_carrier_sticky;
   logic [CARRIERS-1:0] overflow_carrier_sticky;
 
-  // Bits 2 and 1 are no longer used. Each bit keeps its index, so the
-  // synchronizer's flops keep their names.
+  // Bit 2 carries the length fault, and bit 1 is no longer used. Each bit
+  // keeps its index, so the synchronizer's flops keep their names.
   rlm_sync #(
     .WIDTH(5),
-    .USED (5'b11001)
+    .USED (5'b11101)
   ) u_ring_sync (
     .clk(ring_clk),
-    .d  ({apply_ack, tbl_ack, 1'b0, 1'b0, tables_blocked}),
-    .q  ({apply_ack_sync, tbl_ack_sync, unused_sync, blocked_sync})
+    .d  ({apply_ack, tbl_ack, length_sticky, 1'b0, tables_blocked}),
+    .q  ({apply_ack_sync, tbl_ack_sync, length_sync, unused_sync, blocked_sync})
   );
 
-  // The carrier bits cross through flops of their own.
+  // The carrier bits cross through flops of their own, each with the lag of
+  // the length fault.
   rlm_sync #(
     .WIDTH(2 * CARRIERS)
   ) u_ring_sync_carrier (
@@ -240,11 +248,12 @@ module rlm_regfile
 
   // Read data
   // The summary bits are the OR of the carrier bits that the same read
-  // returns.
+  // returns, and the length fault reads only with a framing bit.
   carrier_cfg_t selected;
 
   assign framing_summary = |framing_carrier_sync;
   assign overflow_summary = |overflow_carrier_sync;
+  assign length_read = length_sync & framing_summary;
 
   always_comb begin
     selected = cfg_live[0];
@@ -273,7 +282,7 @@ module rlm_regfile
       case (reg_address)
         ADDR_ID:           reg_rdata = ID_VALUE;
         ADDR_APPLY:        reg_rdata = {15'd0, apply_busy};
-        ADDR_STATUS:       reg_rdata = {5'd0, overflow_carrier_sync, framing_carrier_sync, tbl_busy,
+        ADDR_STATUS:       reg_rdata = {version, length_read, overflow_carrier_sync, framing_carrier_sync, tbl_busy,
                                         apply_busy, blocked_sync, overflow_summary, framing_summary};
         ADDR_TBL_ADDR:     reg_rdata = {7'd0, tbl_select_reg, tbl_index_reg};
         ADDR_TBL_WDATA_LO: reg_rdata = tbl_wdata_reg[15:0];
@@ -357,7 +366,9 @@ module rlm_regfile
 
   // Sticky events, cleared by an apply
   // Each carrier bit is set by its event and cleared by an apply, and an event
-  // in the apply's cycle wins.
+  // in the apply's cycle wins. The length fault is set the same way by a
+  // length-fault drop, whose event comes in the same cycle as its carrier's
+  // framing event, so the two are set and cleared together.
   logic [CARRIERS-1:0] framing_carrier_next;
   logic [CARRIERS-1:0] overflow_carrier_next;
 
@@ -366,12 +377,26 @@ module rlm_regfile
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      length_sticky <= 1'b0;
       framing_carrier_sticky <= '0;
       overflow_carrier_sticky <= '0;
     end else begin
+      length_sticky <= ev_length_fault | (length_sticky & ~cfg_apply);
       framing_carrier_sticky <= framing_carrier_next;
       overflow_carrier_sticky <= overflow_carrier_next;
     end
   end
+
+  // The length fault is set only with a framing bit once a reset has been
+  // sampled (from a random power-up state they are unrelated until then).
+  logic length_rule_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      length_rule_armed <= 1'b1;
+    end
+  end
+
+  length_with_framing: assert property (@(posedge clk) length_rule_armed && rst_n |-> !length_sticky || |framing_carrier_sticky);
 
 endmodule

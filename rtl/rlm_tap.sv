@@ -19,7 +19,8 @@ module rlm_tap (
   input  logic        status_pass,
   input  logic [17:0] status_fail_map,
   input  logic [4:0]  status_first_fail,
-  output logic        scan_mode
+  output logic        scan_mode,
+  output logic [3:0]  version
 );
 
   localparam logic [3:0] IR_IDCODE = 4'b0001;
@@ -57,7 +58,6 @@ module rlm_tap (
   logic bist_active_sync;
   logic status_done_sync;
   logic busy;
-  logic [3:0] version;
 
   // Crossings from clk
   rlm_sync #(
@@ -68,7 +68,8 @@ module rlm_tap (
     .q  ({bist_ack_sync, bist_active_sync, status_done_sync})
   );
 
-  // IDCODE version bits, which a metal-only release can change
+  // IDCODE version bits, which a metal-only release can change; STATUS [15:12]
+  // reads them too
   rlm_version_ties u_version (
     .version(version)
   );
