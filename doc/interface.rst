@@ -135,25 +135,27 @@ so it never stalls a stream.
 A drop is a framing event of the carrier that it drops, and sets that
 carrier's framing bit in STATUS. Only carriers 0 to 2 have a bit, and a
 pairing drop counts only for a carrier that is enabled in the clk-side
-configuration when the two heads are compared.
+configuration when the two heads are compared. The drop of a pair for a
+length fault also sets the length-fault bit (STATUS bit 11).
 
-==========================================  ==================================================
-Drop                                        Framing bit set
-==========================================  ==================================================
-a pair of equal numbers and carriers,       the pair's carrier, which was enabled when the
+==========================================  ==================================================  ======
+Drop                                        Framing bit set                                     Bit 11
+==========================================  ==================================================  ======
+a pair of equal numbers and carriers,       the pair's carrier, which was enabled when the      set
 enabled, with a length fault                pair was formed. An apply that disables the
                                             carrier later does not stop the event.
-numbers equal, carriers differ (both        the carrier of each symbol, when it is 0 to 2 and
+numbers equal, carriers differ (both        the carrier of each symbol, when it is 0 to 2 and   no
 symbols are dropped)                        enabled
-numbers differ (the older symbol is         the older symbol's carrier, when it is 0 to 2 and
+numbers differ (the older symbol is         the older symbol's carrier, when it is 0 to 2 and   no
 dropped)                                    enabled
-numbers equal, carrier 3 or a disabled      none
+numbers equal, carrier 3 or a disabled      none                                                no
 carrier
-==========================================  ==================================================
+==========================================  ==================================================  ======
 
 In release 1.0 a pairing drop set the framing bit whatever its carriers. From
 release 1.1 bit 0 of STATUS is the OR of the carrier bits, so a pairing drop
-of carrier 3 or of disabled carriers sets nothing.
+of carrier 3 or of disabled carriers sets nothing. Bit 11 comes with release
+1.5.
 
 Indications
 ===========
@@ -223,11 +225,7 @@ Address    Name           Type  Reset   Meaning
 0x0001     APPLY          RW    0       write with bit 0 set to apply the carrier
                                         registers, reads 1 while an apply is in flight
                                         or waiting
-0x0002     STATUS         R     0       [0] framing, the OR of [7:5], [1] overflow,
-                                        the OR of [10:8], [2] tables blocked, [3] apply
-                                        busy, [4] table busy, [7:5] framing of carrier
-                                        0, 1 and 2, [10:8] overflow of carrier 0, 1
-                                        and 2
+0x0002     STATUS         R     0x2004  status of the clk side and the release, below
 0x0003     TBL_ADDR       RW    0       [8] table (0 beta, 1 curve), [7:0] word
 0x0004     TBL_WDATA_LO   RW    0       write data [15:0]
 0x0005     TBL_WDATA_HI   RW    0       write data [31:16]
@@ -258,30 +256,102 @@ Offset   Name          Reset   Meaning
 
 The carrier registers act on the clk side only after an apply. An apply
 copies all three carriers into a snapshot when its request is sent, and the
-clk side loads the snapshot into its shadow configuration at once. Tables
-blocked is set by ``rst_n`` and when BIST ends, and cleared by an apply.
+clk side loads the snapshot into its shadow configuration at once.
 
-The six carrier bits of STATUS are sticky in clk. Each is set by an event of
-its own carrier and kind, and cleared by an apply, by ``rst_n`` and by a
-BIST run, which holds the clk side in reset. An event in the clk cycle of an
-apply wins for its own bit only, so the bits of the other carriers still
-clear in that apply. In clk, framing (bit 0) is the OR of bits [7:5] and
-overflow (bit 1) the OR of bits [10:8] in every cycle. ``ring_rst_n`` does
-not clear any of them.
+STATUS
+------
+
+=======  ==============  ===============================================================
+Bits     Name            Meaning
+=======  ==============  ===============================================================
+0        framing         the OR of bits [7:5]
+1        overflow        the OR of bits [10:8]
+2        tables blocked  set by ``rst_n`` and when BIST ends, cleared by an apply
+3        apply busy      as APPLY bit 0
+4        table busy      as TBL_CMD bit 0
+7:5      framing         sticky framing bits of carriers 0, 1 and 2
+10:8     overflow        sticky overflow bits of carriers 0, 1 and 2
+11       length fault    sticky, a pair of an enabled carrier was dropped for a length
+                         fault, read ANDed with bit 0
+15:12    version         the release's version, 2 in release 1.5
+=======  ==============  ===============================================================
+
+After ``rst_n`` or BIST, and once its bits have crossed to ring_clk, STATUS
+reads 0x2004 in release 1.5 (tables blocked and version 2), unless an apply
+or a table access is in flight.
+
+The six carrier bits and the length-fault bit are sticky in clk. Each
+carrier bit is set by an event of its own carrier and kind. The length-fault
+bit is set when the pair of an enabled carrier is dropped for a length
+fault of any of the four kinds that the specification lists under drops and
+framing errors:
+
+* either stream reached the 273-PRB limit before its tlast,
+* a covariance tlast came on beat 0, 1 or 2 of an entry,
+* the number of covariance entries differs from ceil(REs/24),
+* the number of REs differs from 12 x N_PRB of the carrier.
+
+Such a drop sets bit 11 and the framing bit of the pair's carrier at the same
+clk edge. A pairing drop, carrier 3 and a disabled carrier never set bit 11.
+Bit 11 is one bit for the whole block, and the carrier bits show which
+carriers had drops of any kind. All seven sticky bits are cleared by an
+apply, by ``rst_n`` and by a BIST run, which holds the clk side in reset.
+``ring_rst_n`` does not clear any of them. An event in the clk cycle of an
+apply wins for the bits that it sets, so the bits of the other carriers
+still clear in that apply.
 
 A bit is set two or three clk cycles after its drop, as the specification
 gives under drops and framing errors. A pairing drop decided just before an
 apply is therefore judged with the enables from before it, and can set its
 bit after the apply has cleared the others.
 
-The STATUS bits from clk (bits 0, 1, 2 and 5 to 10) reach the register
-through two-flop synchronizers, one for each bit, so each bit lags by up to
-three ring_clk cycles. Counted in ring_clk edges after a change in clk, a
-read whose data word arrives at the third edge or later shows the change, one
-that arrives at the second may show it, and one that arrives at the first
-never does. Because each bit resolves on its own, a read within one ring_clk
-cycle of a change may see bit 0 differ from the OR of bits [7:5], or bit 1
-from the OR of bits [10:8]. Every other read sees them agree.
+Bits 2, 5 to 10 and 11 reach ring_clk through two-flop synchronizers, one
+for each bit, so each lags by up to three ring_clk cycles. Counted in
+ring_clk edges after a change in clk, a read whose data word arrives at the
+third edge or later shows the change, one that arrives at the second may
+show it, and one that arrives at the first never does. Bits 0 and 1 are
+formed in ring_clk from the synchronized carrier bits, and bit 11 is read
+ANDed with bit 0. Every read therefore shows bit 0 equal to the OR of bits
+[7:5] and bit 1 equal to the OR of bits [10:8], with the lag of the carrier
+bits, and never shows bit 11 without bit 0. Up to release 1.4 bits 0 and 1
+were formed in clk and crossed on their own, so a read within one ring_clk
+cycle of a change could see them disagree with the carrier bits.
+
+Bit 11 and its carrier's framing bit change at the same clk edge but cross
+through separate synchronizers, so bit 11 may reach ring_clk one cycle after
+the carrier bit or one cycle before it. A read in that cycle shows the
+carrier bit without bit 11, or, where the framing bit of another carrier
+already sets bit 0, bit 11 before the bit of its own carrier. The same holds
+when an apply clears them. If another carrier's framing bit stays set
+through the apply, a read within one ring_clk cycle of the clear can still
+show bit 11. APPLY reads 1 until the apply's handshake has returned to
+ring_clk, which takes longer than the crossing, so a read made after APPLY
+reads 0 shows none of the bits that the apply cleared.
+
+Software reads STATUS as follows. It reads [15:12] once. A part that reads
+0 is of release 1.4 or earlier, where bit 11 always reads 0 and tells
+nothing. Where bit 11 is set, software writes APPLY, which clears it, and
+reads STATUS again after later symbols. A bit that is set again after each
+apply points at the configuration, typically an N_PRB that differs from what
+the estimator sends. One that stays clear after an apply points at a fault
+that has passed, such as a lost or early tlast.
+
+The release's version is also the version field of IDCODE (TAP, below).
+
+=======  ==============  ====================  ==============
+Release  IDCODE          IDCODE [31:28]        STATUS [15:12]
+=======  ==============  ====================  ==============
+1.0      32'h0C5A1001    0                     0
+1.1      32'h1C5A1001    1                     0
+1.2      32'h1C5A1001    1                     0
+1.3      32'h1C5A1001    1                     0
+1.4      32'h1C5A1001    1, from tie cells     0
+1.5      32'h2C5A1001    2, from tie cells     2
+=======  ==============  ====================  ==============
+
+Releases 1.1 to 1.4 have the same registers, so software treats them
+alike. Release 1.1 added the six carrier bits, and release 1.5 adds bit 11
+and [15:12] and forms bits 0 and 1 in ring_clk.
 
 Table access
 ============
@@ -308,7 +378,7 @@ significant bit first.
 ===========  ======  ========  ===============================================
 Instruction  Code    DR bits   Data register
 ===========  ======  ========  ===============================================
-IDCODE       0001    32        32'h1C5A1001
+IDCODE       0001    32        32'h2C5A1001 in release 1.5
 BIST_START   0100    1         captures busy, and Update-DR with 1 starts
                                BIST unless busy
 BIST_STATUS  0101    26        status of the last BIST run, below
@@ -328,8 +398,8 @@ BIST_STATUS bits  Meaning
 
 Bits [25:1] read zero until a run is done. ``rst_n`` clears done.
 
-The version field of IDCODE, bits [31:28], gives the release: 0 in release
-1.0 (32'h0C5A1001) and 1 in release 1.1. Bits [27:0] are the same in both.
+The version field of IDCODE, bits [31:28], gives the release, as the table
+under STATUS lists. Bits [27:0] are the same in every release.
 
 Concurrent requests
 ===================
@@ -366,6 +436,19 @@ two framing events in one cycle (a pairing     Each carrier's bit is set in that
 drop and the drop of a faulty pair, on one     is deferred to a later cycle.
 carrier or two, or the two symbols of a drop
 whose carriers differ)
+length-fault drop in the clk cycle of an       Bit 11 stays set, and so do the framing bit of the
+apply                                          pair's carrier and bit 0, since the one drop sets
+                                               all three. The apply clears the bits of the other
+                                               carriers in the same cycle.
+length-fault drop at one of the first three    The drop sets bit 11 and its carrier bit, and the
+edges of ``rst_n``, or a faulty pair in the    fourth edge clears them with the rest of the clk
+lanes when ``rst_n`` is asserted               side. A pair in the lanes is lost and sets nothing
+                                               after the reset ends.
+BIST started with bit 11 set or a faulty pair  As for ``rst_n``. Bit 11 and the carrier bits are
+in the lanes                                   clear when BIST ends, and the pair is lost.
+``ring_rst_n`` asserted with bit 11 set, or    Bit 11 keeps its value in clk and crosses as
+while it crosses                               before. The first read after the reset shows it.
+``trst_n`` asserted                            STATUS is unchanged, [15:12] included.
 table access or apply during BIST              The handshake completes without effect, and a
                                                read leaves TBL_RDATA as it was. Software waits
                                                for BIST to finish first.
