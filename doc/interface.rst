@@ -336,6 +336,14 @@ apply points at the configuration, typically an N_PRB that differs from what
 the estimator sends. One that stays clear after an apply points at a fault
 that has passed, such as a lost or early tlast.
 
+An apply does not reach a pair that was formed before it. The dispatcher
+holds the pair in the lanes and at most one more, and both keep the length
+and tag that they took when they were formed. After an apply that changes
+N_PRB, up to two such pairs can still end in a length fault and set bit 11
+again. Software that has changed the configuration therefore writes APPLY
+a second time once those pairs have left, for example one indication period
+later, and judges bit 11 from that second apply on.
+
 The release's version is also the version field of IDCODE (TAP, below).
 
 =======  ==============  ====================  ==============
