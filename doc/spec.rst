@@ -167,6 +167,22 @@ send it one cycle later. From release 1.1 the framing bit is the OR of the
 carrier bits, so a pairing drop of carrier 3 or of a disabled carrier sets
 nothing, and the count is gone.
 
+The carrier bits do not tell a pair that was formed, worked and then dropped
+for a length fault from symbols that never paired. From release 1.5 a length
+fault therefore also sets one sticky bit for the whole block, the length
+fault (STATUS bit 11). It is set by any of the four kinds above, so a lost
+or early tlast sets it as well as an N_PRB on which the estimator and the
+block disagree (design review R44). Software tells the two apart by
+clearing it with an apply: a fault of the configuration comes back after
+every apply, and a passing one does not. Its event is the last RE of the
+faulty pair at the dispatcher's first issue stage (its valid and its drop
+flag), which is high in the same cycle as that pair's framing event, so the
+two bits are set at the same clk edge and an apply in that cycle treats
+both alike (R45). The bit is cleared, like the carrier bits, by an apply,
+by ``rst_n`` and by a BIST run, and not by ``ring_rst_n``. A pairing drop
+never sets it, and neither does carrier 3 or a disabled carrier, since only
+a pair of an enabled carrier reaches the issue.
+
 Processing
 ----------
 
@@ -473,9 +489,29 @@ clk, tck    BIST status                          held data, read only while the 
                                                  done is high
 clk, tck    BIST acknowledge and active          levels through ``rlm_sync``
 clk, ring   framing and overflow of each         levels through ``rlm_sync``, two flops
-            carrier, their ORs, tables blocked   for each bit
+            carrier, length fault, tables        for each bit
+            blocked
 tck, clk    scan mode                            static in every mode
+tck, ring   release version (STATUS [15:12])     tie cells, constant
 ==========  ===================================  ==========================================
+
+The status bits cross one by one, so after a change in clk each synchronizer
+takes its new value at its own ring_clk edge, and a read can catch some of
+them before the others. Up to release 1.4 the framing and overflow summaries
+were formed in clk and crossed beside the carrier bits, so a read within one
+ring_clk cycle of a change could show bit 0 set with bits [7:5] clear, or
+the reverse (design review R29), and software that read bit 0 and then
+looked in [7:5] for the carrier could find none. From release 1.5 the
+register file forms bits 0 and 1 in ring_clk as the OR of the synchronized
+carrier bits, so every read shows them in agreement, with the carrier bits'
+lag of up to three ring_clk cycles. The length fault crosses through a
+two-flop synchronizer of its own and is read ANDed with bit 0, so a read
+never shows it without a framing bit (R45). It may still reach ring_clk one
+cycle before or after its carrier's bit. The summary flops in clk and their
+synchronizers have no function left in the RTL. ``rlm_sync`` takes a mask of
+the bits that it carries (``USED``), so the ring synchronizer keeps the bit
+indices of release 1.4. The length fault rides on bit 2, the former framing
+summary, and bit 1, the former overflow summary, has no flops.
 
 Clock-tree limits
 -----------------
@@ -1202,23 +1238,31 @@ TIELOx1_R side by side, and only one of the two drives the bit. Synthesis
 keeps both, and the capture logic of ``dr_shift[28 + k]`` reads the connected
 one.
 
-===  ===========  ====================================  =============
-Bit  IDCODE bit   Tie cells                             1.4 connects
-===  ===========  ====================================  =============
-0    28           ``u_bit0_high``, ``u_bit0_low``       TIEHI
-1    29           ``u_bit1_high``, ``u_bit1_low``       TIELO
-2    30           ``u_bit2_high``, ``u_bit2_low``       TIELO
-3    31           ``u_bit3_high``, ``u_bit3_low``       TIELO
-===  ===========  ====================================  =============
+===  ===========  ====================================  =============  =============
+Bit  IDCODE bit   Tie cells                             1.4 connects   1.5 connects
+===  ===========  ====================================  =============  =============
+0    28           ``u_bit0_high``, ``u_bit0_low``       TIEHI          TIELO
+1    29           ``u_bit1_high``, ``u_bit1_low``       TIELO          TIEHI
+2    30           ``u_bit2_high``, ``u_bit2_low``       TIELO          TIELO
+3    31           ``u_bit3_high``, ``u_bit3_low``       TIELO          TIELO
+===  ===========  ====================================  =============  =============
 
-The version is 1, so IDCODE stays 32'h1C5A1001 and the locked bench is
-unchanged. In the 1.4 ECO the eight ties stand beside ``dr_shift[31:28]``,
+In 1.4 the version is 1, so IDCODE stays 32'h1C5A1001 and the locked bench
+is unchanged. In the 1.4 ECO the eight ties stand beside ``dr_shift[31:28]``,
 and each of these four bits gets an AO22 in front of its D, which loads the
 connected tie in Capture-DR under IDCODE and passes the old logic otherwise,
 with a select of four cells shared by the four bits. A later release changes
 a bit by moving its net from one tie's output to the other's, a short wire
-and its vias. Version 2, for example, moves bit 0 to its TIELO and bit 1 to
-its TIEHI and reads 32'h2C5A1001.
+and its vias. Version 2 moves bit 0 to its TIELO and bit 1 to its TIEHI and
+reads 32'h2C5A1001.
+
+The ring ID reads 0x524C in every release, so up to 1.4 only the TAP told
+the releases apart, and a driver could not tell over the ring which STATUS
+bits a part has (design review R47). From release 1.5 STATUS [15:12] reads
+the same four tie nets (``u_tap.version``, taken to the register file's read
+multiplexer), so a part of 1.5 or later reads its version there, and an
+older part reads 0, which those bits have always read. Release 1.5 is
+version 2.
 
 A metal-only change
 -------------------
@@ -1322,6 +1366,238 @@ check reads the ring_clk leaf with its new load, where the ring_clk tree reads
 which sign-off's hold check at FF judges on the paths into it. The reach check
 runs on the spares that remain, among which gNN is no longer complete, and the
 TAP sequence reads IDCODE 32'h2C5A1001.
+
+Release 1.5
+-----------
+
+Release 1.5 is the block's first metal-only release. It brings three changes
+to STATUS and version 2 on the routed 1.4 block: bits 0 and 1 formed in
+ring_clk (Clocking), the length-fault bit 11 (Drops and framing errors) and
+the version in [15:12] (Version bits). Every cell of the 1.4 database, fill
+included, stays where it stands, and only the wires on M2 to M7 and the vias
+V1 to V6 change. Sign-off's frozen check judges it against the 1.4 layout
+with ``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline``
+kept and nothing excepted, so no cell may be added, removed, resized or
+moved, and fewer than 0.1% of the nets may be routed again. Nothing changes
+at the ports, and the chain order of 1.4 stays.
+
+The RTL change is in the register file, at the dispatcher's first issue
+stage and in the top, which takes the version nets from the TAP to the
+register file. Its synthesis shows the logic that the layout must carry.
+
+==============================  ========================================================
+Function                        Logic in the RTL
+==============================  ========================================================
+framing summary (bit 0)         OR of the three synchronized framing carrier bits, in
+                                ring_clk
+overflow summary (bit 1)        OR of the three synchronized overflow carrier bits
+length-fault event              ``stage_valid[0]`` AND the drop flag of
+                                ``stage_tag[0]`` at the dispatcher
+length-fault bit, in clk        set by the event, held unless ``cfg_apply``, cleared by
+                                the clk reset (``length_sticky``)
+length-fault crossing           bit 2 of the ring synchronizer, the former framing
+                                summary's
+bit 11                          the synchronized length fault AND the framing summary
+STATUS [15:12]                  the four version nets of ``u_tap.u_version``
+version 2                       bit 0 on its TIELO, bit 1 on its TIEHI
+==============================  ========================================================
+
+Mapping
+~~~~~~~
+
+The sticky length-fault bit goes on the register file's framing summary
+flop (``u_regfile.framing_sticky`` in 1.4). The apply and the clk reset are
+local to it in the register file, it is clocked from an ungated clk leaf,
+its reset is already gated into its D logic, and it is on a chain, so the
+bit is scan-tested and no clock net changes. Its next state takes the form
+of the carrier bits' own AO32, reset AND (event OR (bit AND NOT apply)), on
+the same reset and inverted apply nets. Its two synchronizer flops
+(``u_regfile.u_ring_sync.stage1[2]`` and ``stage2[2]``) carry the bit to
+ring_clk, and since the RTL keeps the synchronizer's bit order they pair by
+name with the RTL's registers of the same index (design review R46). The
+RTL calls the flop itself ``length_sticky``, which sign-off's equiv and rtl
+checks take as a renamed register.
+
+The event comes from two registers at the dispatcher, the first issue
+stage's valid and its drop flag, through a spare gate near them. Its wire
+to the register file runs across the band and may take spare buffers. It is
+a path of one clk cycle, timed at SS and FF in every mode. A spare flop
+near the dispatcher would keep the long path, since the apply would have to
+reach it from the register file in one cycle, and the nearest clk leaf
+there may be a lane's gated leaf, whose enable is low while the streams
+pause, so that an apply written then would never clear the bit (design
+review R48). A spare flop is therefore taken only if the path to the
+reused flop cannot meet setup at SS, and its clock buffer then hangs on an
+ungated clk leaf within 12 um. Setup and hold are mended with wire and spare
+buffers alone, because no cell can be resized.
+
+The read side comes from the complete group nearest the gates that read
+bits 0 and 1 into the read data, two OA22 on the inverted STATUS select. The
+synchronizer flops give QN, and those gates take the inverted summary bit,
+so each summary is the AND of three carrier QNs, two AND2 in a row, and the
+gate's input moves from the old synchronizer to that AND. Bits 11 to 15
+read zero in STATUS up to 1.4, so no STATUS term exists for them. Each is
+added where the ring node's reply multiplexer takes the read data bit (an
+AO32 in front of ``ring_out_data[k]``), as the old read data OR (STATUS
+select AND the new bit), with the gates that the group has left for each
+bit.
+
+The overflow summary flop (``u_regfile.overflow_sticky``) and its
+synchronizer flops (``stage1[1]``, ``stage2[1]``) lose their load and stay
+in the layout as they are, with no partner in the RTL. So does the gate
+that formed the framing summary flop's old next state.
+
+Three groups give the spares. The run record names them and gives each
+one's distance from the cells that it joins.
+
+=============  ================================================  =======  ==============
+Group          Nearest complete group to                         Group    Distance (um)
+=============  ================================================  =======  ==============
+read           the OA22 that reads bit 0
+event          the middle of ``u_dispatch.stage_valid[0]`` and
+               ``u_dispatch.stage_tag[0][0]``
+sticky         ``u_regfile.framing_sticky``
+=============  ================================================  =======  ==============
+
+The table gives every cell that the change takes or reuses, the pins that
+it cuts and connects, and why each cell was chosen. A spare's inputs are all
+cut from its group's tie net, and a reused cell's pins not named keep their
+nets. Cells and nets are found by their function in the routed 1.4
+netlist, as the 1.1 ECO found its nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 20 40
+
+   * - Cell
+     - Role in the fix
+     - Cut
+     - Connected, and why this cell
+   * - ``u_tap.u_version.u_bit0_high``, ``u_bit0_low``
+     - version bit 0 = 0
+     - H of ``u_bit0_high`` from the bit's net
+     - L of ``u_bit0_low`` onto it. The bit's net keeps its name and its
+       loads, the IDCODE capture gate and now the STATUS read.
+   * - ``u_tap.u_version.u_bit1_low``, ``u_bit1_high``
+     - version bit 1 = 1
+     - L of ``u_bit1_low`` from the bit's net
+     - H of ``u_bit1_high`` onto it, as for bit 0
+   * - read group's ``and20``, ``and21``
+     - framing summary, inverted
+     - A, B of both
+     - ``and20`` on the QN of ``u_ring_sync_carrier.stage2[0]`` and ``[1]``,
+       ``and21`` on ``and20``'s Y and the QN of ``stage2[2]``, Y to the new
+       ``status_framing_n``
+   * - read group's ``and22``, ``and23``
+     - overflow summary, inverted
+     - A, B of both
+     - the same on ``stage2[3]`` to ``stage2[5]``, Y to ``status_overflow_n``
+   * - OA22 reading bit 0 (design cell)
+     - STATUS bit 0
+     - A2 from the QN of ``u_ring_sync.stage2[2]``
+     - A2 onto ``status_framing_n``. The gate keeps the STATUS select and
+       the other registers' term.
+   * - OA22 reading bit 1 (design cell)
+     - STATUS bit 1
+     - A2 from the QN of ``u_ring_sync.stage2[1]``
+     - A2 onto ``status_overflow_n``
+   * - event group's ``nor20``
+     - length-fault event
+     - A, B
+     - A on the QN of ``u_dispatch.stage_valid[0]``, B on the QN of
+       ``u_dispatch.stage_tag[0][0]`` (the drop flag), Y to the new
+       ``length_fault_event``. The NOR of the two QNs is the AND of the
+       registers, with no inverter.
+   * - sticky group's ``ao32``
+     - next state of the length fault
+     - A1, A2, A3, B1, B2
+     - A1 and B1 on the register file's clk reset, A2 on the QN of
+       ``u_regfile.cfg_apply``, A3 on the flop's Q (the inverter on its QN),
+       B2 on ``length_fault_event``, Y to the new ``length_fault_next``
+   * - ``u_regfile.framing_sticky`` (design flop)
+     - ``length_sticky``
+     - D from the framing summary's old next state
+     - D onto ``length_fault_next``. CLK, SE, SI and the chain place stay.
+       Chosen for the reasons above.
+   * - ``u_regfile.u_ring_sync.stage1[2]``, ``stage2[2]`` (design flops)
+     - length fault into ring_clk
+     - nothing
+     - nothing. ``stage2[2]``'s QN loses the bit 0 read gate and feeds the
+       read group's ``nor20``. The names match the RTL's (R46).
+   * - read group's ``nor20``
+     - bit 11 value
+     - A, B
+     - A on the QN of ``u_ring_sync.stage2[2]``, B on ``status_framing_n``,
+       Y to the new ``status_length``
+   * - read group's ``ao21``
+     - STATUS bit 11
+     - A1, A2, B
+     - A1 on the STATUS select, A2 on ``status_length``, B on bit 11's old
+       read data, Y to ``status_read_data11``
+   * - read group's ``ao22``
+     - STATUS bit 12
+     - A1, A2, B1, B2
+     - A1 on the STATUS select, A2 on version bit 0, B1 and B2 on bit 12's
+       old read data, Y to ``status_read_data12``
+   * - read group's ``nand20``, ``nand21``
+     - STATUS bit 13
+     - A, B of both
+     - ``nand20`` on the STATUS select and version bit 1, ``nand21`` on
+       ``nand20``'s Y and the complement of bit 13's old read data (the
+       input of the inverter that drives it), Y to ``status_read_data13``
+   * - read group's ``aoi21``, ``inv0``
+     - STATUS bit 14
+     - A1, A2, B and A
+     - ``aoi21`` on the STATUS select, version bit 2 and bit 14's old read
+       data, ``inv0`` on its Y, Y to ``status_read_data14``
+   * - read group's ``inv1``, ``oai21``
+     - STATUS bit 15
+     - A and A1, A2, B
+     - ``inv1`` on version bit 3, ``oai21`` on the inverted STATUS select,
+       ``inv1``'s Y and the complement of bit 15's old read data, Y to
+       ``status_read_data15``
+   * - reply AO32 of ``u_ring_node.ring_out_data[11]`` to ``[15]`` (design
+       cells)
+     - read data into the ring reply
+     - B2 from the bit's old read data
+     - B2 onto ``status_read_data11`` to ``15``
+   * - ``u_regfile.overflow_sticky``, ``u_ring_sync.stage1[1]``,
+       ``stage2[1]`` (design flops)
+     - none
+     - nothing
+     - ``stage2[1]``'s QN loses its only logic load. The flops stay on
+       their chains with no partner in the RTL, and the trial shows how
+       equiv and rtl take them.
+
+No spare flop and no clock buffer is taken, so no clock net changes.
+
+=====================================================  ===========================================
+Nets                                                   Change
+=====================================================  ===========================================
+version bits 0 and 1                                   driver moves to the other tie of the pair
+``status_framing_pair_n``, ``status_framing_n``,       new, framing summary in ring_clk
+``status_length``
+``status_overflow_pair_n``, ``status_overflow_n``      new, overflow summary in ring_clk
+``length_fault_event``                                 new, dispatcher to register file, clk
+``length_fault_next``                                  new, D of the reused flop
+``status_read_data11`` to ``15``,                      new, read data into the ring reply
+``status_read_data14_n``, ``status_version1_n``,
+``status_version3_n``
+QN of ``u_ring_sync.stage2[2]``                        read gate of bit 0 out, ``nor20`` in
+QN of ``u_ring_sync.stage2[1]``                        read gate of bit 1 out, no load left
+old read data of bits 11 to 15                         reply AO32 out, new gate in
+version nets, STATUS select, clk reset, inverted       one or more loads added
+apply, issue stage 0 QNs, carrier synchronizer QNs
+old next state of ``framing_sticky``                   no load left
+=====================================================  ===========================================
+
+The checks of A metal-only change judge the result, with equiv and rtl
+against the 1.5 RTL. The chain check prints its line for each taken flop
+(none is expected), and the reach check counts the groups that the taken
+spares leave incomplete, before and after. The version change and fix 1
+alone go through a trial of sign-off's frozen, equiv, rtl, constrained,
+structure and crossings checks first, to show how they take the summary
+flops that lose their function and the reused synchronizer.
 
 Verification
 ============
@@ -1429,11 +1705,13 @@ The bench sees only the ports, which limits what it can show.
 * The OR rule is checked on the ring side. The bench stays outside the
   design, because it also runs on flat netlists, so no assertion watches the
   clk flops. In simulation the synchronizer flops of all bits sample at the
-  same ring_clk edge, so each read samples the clk-side rule.
+  same ring_clk edge, so up to release 1.4 each read sampled the clk-side
+  rule. From release 1.5 the register file forms bits 0 and 1 in ring_clk,
+  and the rule holds on every read by construction.
 * No flop is metastable in simulation. A read whose data word arrives at the
   second ring_clk edge after the clear must therefore already show it, which
-  is tighter than the interface's bound, and a read in which bit 0 disagrees
-  with bits [7:5] cannot occur.
+  is tighter than the interface's bound. No simulation shows bit 11 crossing
+  a cycle before or after its carrier bit (design review R45 and R50).
 
 We ran the status program on broken copies of the RTL, outside the project.
 
