@@ -746,3 +746,149 @@ reach check found on the ECO's layout.
        from-scratch flow places the groups before the logic.
      - ``make own-spare-reach`` on the 1.4 layout (fails on these 623 cells
        only); the reach check on one fresh layout of the 1.4 RTL
+
+Release 1.5 change
+------------------
+
+Release 1.5 changes the STATUS register and raises the version to 2, as the
+block's first metal-only change on the routed 1.4 block (specification,
+Release 1.5). The change was reviewed by one reviewer who had no part in it
+and read the requirements and the plan with the change. The review gave
+the serious case R44 and the four minor cases R45 to R48, and the plan was
+fixed for each. The version tie moves, which give 32'h2C5A1001, fix 1 as an
+OR in ring_clk of the synchronizer outputs, and the reuse of the framing
+summary flop, which keeps its clear by the clk reset and so by BIST, its
+chain place and its clock, gave no failing case.
+
+We then worked the RTL change through the dispatcher's pairing and the
+register file's crossing cycle by cycle. Rows R49 and R50 are what that
+found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C4
+     - Change request of release 1.5. A read within one ring_clk cycle of a
+       change can show bit 0 apart from bits [7:5] (R29), so software that
+       reads bit 0 and then looks for the carrier can find none. The
+       carrier bits do not tell a pair that was formed and then dropped for
+       a length fault from symbols that never paired. Software cannot tell
+       the release over the ring.
+     - change
+     - Bits 0 and 1 are formed in ring_clk from the synchronized carrier
+       bits. STATUS bit 11 is a sticky length-fault bit, read ANDed with
+       bit 0, and STATUS [15:12] reads the version tie nets. IDCODE is
+       32'h2C5A1001. The layout takes the change in metal alone on the
+       routed 1.4 database, with every cell and the fill where they stood.
+     - sign-off's frozen check (``base_layers`` kept), equiv and rtl
+       against the 1.5 RTL, the bench's STATUS and TAP runs, the TAP
+       sequence and a ring read of STATUS on the routed netlist
+   * - R44
+     - Carrier 0 is enabled with N_PRB 106 and the estimator sends 106 PRB.
+       The tlast of estimate symbol 7 is lost, so that symbol runs to symbol
+       8's tlast (2,544 REs), pairs with covariance symbol 7 and fails the
+       entry and RE counts at its last RE. A bit meant to say that the
+       configuration disagrees reads set, while the configuration is right
+       and the fault has passed. A covariance tlast on beat 1 sets it too.
+     - serious
+     - The bit is defined as a length fault of any of the four kinds on an
+       enabled carrier's pair. The interface says so and tells software to
+       clear it with an apply: a bit set again after each apply points at
+       the configuration, one that stays clear points at a passing fault.
+     - bench tests of each of the four kinds setting bit 11, and of a
+       pairing drop, carrier 3 and a disabled carrier leaving it clear
+   * - R45
+     - The last RE of a faulty carrier 0 pair leaves the dispatcher in
+       cycle T. If bit 11 were set at T+1 and the carrier bit at T+2, an
+       apply in cycle T+1 would clear bit 11 and leave bit 5 set, which
+       reads as a pairing drop. With the two events aligned, the separate
+       synchronizers can still show bit 11 with bits [7:5] clear for one
+       ring_clk cycle.
+     - minor
+     - The event is taken from the dispatcher's first issue stage (its
+       valid and the drop flag), which is high in the cycle of the late
+       drop's framing event, so both bits are set at the same clk edge.
+       The register file reads bit 11 ANDed with bit 0.
+     - bench tests of an apply in the cycle of the event and in each cycle
+       around it; the bench's check on every STATUS read that bit 11
+       implies bit 0; the RTL assertion ``length_with_framing`` in clk
+   * - R46
+     - The 1.4 ring synchronizer carries apply_ack, tbl_ack, framing,
+       overflow and blocked, from bit 4 down. An RTL that drops the two
+       summary bits leaves three bits, and the layout's flops of the old
+       framing bit, which now carry bit 11, pair by name with the RTL's
+       apply_ack flops. Sign-off's equiv and rtl checks pair registers by
+       name first, so their proof fails or stays undecided.
+     - minor
+     - ``rlm_sync`` takes a mask of the bits that it carries, and the ring
+       synchronizer keeps its five indices: bit 2 carries the length fault
+       and bit 1 has no flops. The clk-side flop is ``length_sticky`` in
+       the RTL and ``framing_sticky`` in the layout, a renamed register,
+       which both checks handle.
+     - the trial's equiv and rtl checks (version and fix 1), then the
+       closing run's
+   * - R47
+     - A 1.5 driver on a 1.4 part with an N_PRB mismatch sees carrier bits
+       set and bit 11 clear, since unused bits read zero. It takes every
+       drop for a passing fault and never reconfigures. The ring ID reads
+       0x524C in every release, and only the TAP's IDCODE carries the
+       version.
+     - minor
+     - STATUS [15:12] reads the four version tie nets, 2 in 1.5 and 0 on
+       every earlier part.
+     - a bench read of STATUS [15:12]; the TAP sequence and a ring read of
+       STATUS [15:12] on the routed netlist, with version 2 and with one
+       version tie moved
+   * - R48
+     - A spare flop near the dispatcher for the sticky bit still needs
+       ``cfg_apply`` from the register file in the south-west within one
+       cycle, and the nearest clk leaf there may be a lane's gated leaf,
+       whose enable is low while the streams pause. An apply written then
+       never clears the bit.
+     - minor
+     - The sticky bit stays on the register file's framing summary flop,
+       where the apply and the reset are local, fed from registers at the
+       dispatcher over a wire that may take spare buffers. A spare flop is
+       taken only if that path misses setup, and its clock buffer then
+       hangs on an ungated clk leaf.
+     - the mapping table (specification, Release 1.5) and the run record's
+       setup and hold of the new path at SS and FF; a bench test of an apply
+       while the streams pause
+   * - R49
+     - An apply does not reach a pair that the dispatcher formed before it.
+       The pair in the lanes and the one waiting behind it keep the length
+       that they took at pairing. Carrier 0 runs at N_PRB 100 while the
+       estimator sends 106. Software sees bit 11, writes 106 to NPRB and
+       applies, and reads STATUS after the next symbol. Both pairs formed
+       before the apply fail the RE count and set bit 11 again, so the
+       reading rule of R44 takes the corrected configuration for a wrong
+       one.
+     - minor
+     - None in the design, where the tag and length of a pair are fixed at
+       pairing on purpose (R15). The interface says that up to two pairs
+       formed before an apply can set bit 11 after it, and that software
+       that has changed the configuration applies a second time once they
+       have left and judges the bit from there.
+     - open: no bench run yet applies a corrected N_PRB with faulty pairs
+       in flight
+   * - R50
+     - Carrier 0's length fault has set bits 5 and 11. An apply clears
+       them in the clk cycle in which a pairing drop sets carrier 1's bit 6.
+       The three changes reach their synchronizers at one clk edge, and if
+       that edge falls in the sampling window of a ring_clk edge, each
+       first stage resolves on its own. A read one ring_clk cycle later can
+       then show bits 0, 6 and 11 with bit 5 clear, a length fault that
+       seems to be set again after the apply. The AND with bit 0 does not
+       hide it, because bit 0 is the OR of all three carriers.
+     - note
+     - None in the design. The interface states the window and that a read
+       made after APPLY reads 0 never falls in it, because the apply's
+       handshake takes longer than the crossing.
+     - No run can show it. Simulation without delays resolves every
+       synchronizer at the same edge, as for R29.
