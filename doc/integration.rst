@@ -202,6 +202,14 @@ trees. Release 1.3 had moved that figure by 0.7 ps, from 281.9 ps in release
 1.2 (276.2 ps in 1.1), and left ``tck`` at 121.4 ps, where the 1.2 clock ECO
 had put it.
 
+The clk registers' arrivals spread over 32.2 ps at SS and 28.6 ps at FF on
+the 1.4 layout (``make clock-latency``), as in 1.3. The SRAM clock gates of
+1.3 raised the spread from 25.7 and 22.6 ps, because the nets that feed the
+gates carry their clock pins and the old feeder nets lost the macro
+buffers, and before the 1.2 clock ECO it was 15.3 ps at FF. Hold inside the
+block has +10.2 ps at FF (signoff-13), and flat timing of the chip may take
+4 to 6 ps of that.
+
 Port budgets
 ------------
 
