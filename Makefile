@@ -23,7 +23,7 @@ export FLOW_SLVT := $(SYNTH_SLVT)
 
 PHONY_OWN = own-slvt own-spare-reach spare-list own-clock-slew own-macro-clocks clock-latency clock-nets own-tap own-xprop own-power own-power-workload own-scan own-chains own-check-faults integration-tables signoff
 PHONY_HANDOFF = handoff handoff-check handoff-test
-PHONY_RELEASE = release-1.0 release-1.1 release-1.2 release-1.3 eco-digest eco-route-check eco-frozen check-bumps-start ir-one-feed
+PHONY_RELEASE = release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 eco-digest eco-route-check eco-frozen check-bumps-start ir-one-feed
 .PHONY: $(PHONY_OWN) $(PHONY_HANDOFF) $(PHONY_RELEASE) mutant-proofs all synth floorplan place cts route route-check check-bumps picture-routed gds own-checks stitch check-chains scan-shift picture check-floorplan early unit-tests xprop function ci clean FORCE
 all: place
 
@@ -36,7 +36,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# Releases 1.0 to 1.3
+# Releases 1.0 to 1.4
 # A released layout is rebuilt from its commit's own files, in a tree of its own under build/,
 # with the release's thread count (placement and routing repeat exactly only at a fixed count),
 # and must equal the released layout, whose digest runs/release-1.X.digest holds. The sub-make
@@ -44,12 +44,13 @@ endef
 # laid out again only when its commit changes (tar -m dates its files now, not at the commit).
 # Release 1.0 is the flow's layout of its RTL, release 1.1 the functional ECO on the routed 1.0
 # database, release 1.2 the clock ECO on the routed 1.1 database, release 1.3 the macro clock
-# gating ECO on the routed 1.2 database. The routed 1.3 database is the start of the spare-cell
-# ECO of release 1.4.
+# gating ECO on the routed 1.2 database, release 1.4 the spare-cell ECO on the routed 1.3 database.
+# The routed 1.4 database is the start of the metal-only ECO of release 1.5.
 RELEASE_1_0_COMMIT = 3bc8575c6f4bf101a4660e0b3d2460c21177ff7e
 RELEASE_1_1_COMMIT = 5b8823a7b755ff1945ff9abeb07552bef1bf0021
 RELEASE_1_2_COMMIT = 22346c80ec69fc8144a52fd417c9a2001d0c259a
 RELEASE_1_3_COMMIT = ff03c5d12be6500f6a19f99d0908fd4611891e43
+RELEASE_1_4_COMMIT = 1f5e235ce6f800358fa900c1e3e8c7ca8865f5bc
 RELEASE_THREADS = 8
 RELEASE_ENV = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u BUILD_DIR -u NETLIST -u FLOW_HOOKS -u FLOW_SLVT \
 	-u NUM_THREADS -u LANES -u ECO_START_ODB -u ECO_START_DEF -u ECO_NETLIST
@@ -57,6 +58,7 @@ RELEASE_1_0_BUILD = build/rel-1.0/src/build/rlm
 RELEASE_1_1_BUILD = build/rel-1.1/src/build/rlm
 RELEASE_1_2_BUILD = build/rel-1.2/src/build/rlm
 RELEASE_1_3_BUILD = build/rel-1.3/src/build/rlm
+RELEASE_1_4_BUILD = build/rel-1.4/src/build/rlm
 
 define release_tree
 build/rel-$(1)/commit.sha: FORCE
@@ -73,6 +75,7 @@ $(eval $(call release_tree,1.0,$(RELEASE_1_0_COMMIT)))
 $(eval $(call release_tree,1.1,$(RELEASE_1_1_COMMIT)))
 $(eval $(call release_tree,1.2,$(RELEASE_1_2_COMMIT)))
 $(eval $(call release_tree,1.3,$(RELEASE_1_3_COMMIT)))
+$(eval $(call release_tree,1.4,$(RELEASE_1_4_COMMIT)))
 
 release-1.0: build/rel-1.0/src/Makefile
 	cd build/rel-1.0/src && $(RELEASE_ENV) $(MAKE) gds NUM_THREADS=$(RELEASE_THREADS)
@@ -94,17 +97,22 @@ release-1.3: release-1.2 build/rel-1.3/src/Makefile
 		START_BUILD=$(abspath $(RELEASE_1_2_BUILD))
 	python3 flow/layout_digest.py $(RELEASE_1_3_BUILD) --folder eco --check runs/release-1.3.digest
 
-# The spare-cell ECO's start: the routed 1.3 database with its extraction and router markers, and
-# its chain order. START_BUILD=DIR on the command line takes a 1.3 build from elsewhere, as it
+release-1.4: release-1.3 build/rel-1.4/src/Makefile
+	cd build/rel-1.4/src && $(RELEASE_ENV) $(MAKE) eco-gds NUM_THREADS=$(RELEASE_THREADS) \
+		START_BUILD=$(abspath $(RELEASE_1_3_BUILD))
+	python3 flow/layout_digest.py $(RELEASE_1_4_BUILD) --folder eco --check runs/release-1.4.digest
+
+# The metal-only ECO's start: the routed 1.4 database with its extraction and router markers, and
+# its chain order. START_BUILD=DIR on the command line takes a 1.4 build from elsewhere, as it
 # stands.
-START_BUILD = $(RELEASE_1_3_BUILD)
+START_BUILD = $(RELEASE_1_4_BUILD)
 START_ODB = $(START_BUILD)/eco/rlm_routed.odb
 START_DEF = $(START_BUILD)/eco/rlm_routed.def
 START_CHAINS = $(START_BUILD)/eco/scan_chains.txt
 ifeq ($(origin START_BUILD),command line)
 $(START_ODB) $(START_DEF) $(START_CHAINS): ;
 else
-$(START_ODB) $(START_DEF) $(START_CHAINS): release-1.3 ;
+$(START_ODB) $(START_DEF) $(START_CHAINS): release-1.4 ;
 endif
 
 include flow/eco.mk

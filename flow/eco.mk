@@ -1,35 +1,35 @@
-# Release 1.4: the spare-cell ECO on the routed release 1.3 database, included by the Makefile
-# Stages under $(BUILD)/eco, one session and database each: 1_version, 2_spares, 3_route,
-# rlm_routed.
+# Release 1.5: the metal-only ECO on the routed release 1.4 database, included by the Makefile
+# Stages under $(BUILD)/eco, one session and database each: 1_version, 2_status, 3_route,
+# rlm_routed. Every cell of the start, fill included, stays where it stands.
 
 ECO = $(BUILD)/eco
 ECO_NETLIST = $(ECO)/reference.v
 ECO_SCRIPTS = flow/eco
-SPARE_TRIAL ?= 0
+STATUS_TRIAL ?= 0
 export ECO_START_ODB := $(START_ODB)
 export ECO_START_DEF := $(START_DEF)
-export ECO_NETLIST SPARE_TRIAL
+export ECO_NETLIST STATUS_TRIAL
 
 $(ECO)/1_version.sha: $(START_ODB) FORCE
-	$(call stamp,$(START_ODB) $(START_DEF) flow/common.tcl $(ECO_SCRIPTS)/version_ties.tcl,$(PLATFORM_DIR))
+	$(call stamp,$(START_ODB) $(START_DEF) flow/common.tcl $(ECO_SCRIPTS)/version_move.tcl,$(PLATFORM_DIR))
 
 $(ECO)/1_version.odb: $(ECO)/1_version.sha
-	ECO_OUTPUT=eco/1_version $(LAYOUT) $(ECO_SCRIPTS)/version_ties.tcl > $(ECO)/1_version.log 2>&1 \
+	ECO_OUTPUT=eco/1_version $(LAYOUT) $(ECO_SCRIPTS)/version_move.tcl > $(ECO)/1_version.log 2>&1 \
 		|| { tail -20 $(ECO)/1_version.log; exit 1; }
 	@grep '^eco:' $(ECO)/1_version.log || true
 
 # A stage's stamp holds its input database, its script and the files that the script reads
 define eco_stage
 $(ECO)/$(2).sha: $(ECO)/$(1).odb FORCE
-	$$(call stamp,$(ECO)/$(1).odb $(START_DEF) flow/common.tcl $(ECO_SCRIPTS)/$(3).tcl $(4) $(SDC_FILES),$(PLATFORM_DIR) SLVT=$(SYNTH_SLVT) TRIAL=$(SPARE_TRIAL))
+	$$(call stamp,$(ECO)/$(1).odb $(START_DEF) flow/common.tcl $(ECO_SCRIPTS)/$(3).tcl $(4) $(SDC_FILES),$(PLATFORM_DIR) TRIAL=$(STATUS_TRIAL))
 
 $(ECO)/$(2).odb: $(ECO)/$(2).sha
 	ECO_INPUT=eco/$(1) ECO_OUTPUT=eco/$(2) $$(LAYOUT) $(ECO_SCRIPTS)/$(3).tcl > $(ECO)/$(2).log 2>&1 \
 		|| { tail -20 $(ECO)/$(2).log; exit 1; }
 	@grep '^eco:' $(ECO)/$(2).log || true
 endef
-$(eval $(call eco_stage,1_version,2_spares,spares,flow/spares.tcl flow/spare_mix.tsv))
-$(eval $(call eco_stage,2_spares,3_route,route,$(ECO_SCRIPTS)/route_compare.py))
+$(eval $(call eco_stage,1_version,2_status,status,))
+$(eval $(call eco_stage,2_status,3_route,route,$(ECO_SCRIPTS)/route_compare.py))
 $(eval $(call eco_stage,3_route,rlm_routed,finish,$(ECO_SCRIPTS)/route_compare.py))
 
 $(ECO)/rlm_routed.def $(ECO)/rlm_routed.v: $(ECO)/rlm_routed.odb ;
@@ -47,7 +47,7 @@ $(ECO)/reference.v: $(ECO_BASE_NETLIST) $(BUILD)/synth/rlm.v flow/eco/reference_
 	mkdir -p $(ECO)
 	python3 flow/eco/reference_netlist.py --base $(ECO_BASE_NETLIST) --synth $(BUILD)/synth/rlm.v --out $@
 
-# The version ties and the spares join no chain, so the chains keep the 1.3 order (that of 1.1)
+# A metal-only change keeps every chain, so the chains keep the 1.4 order (that of 1.1)
 $(ECO)/scan_chains.txt: $(START_CHAINS)
 	mkdir -p $(ECO)
 	cp $< $@

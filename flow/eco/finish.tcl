@@ -1,4 +1,4 @@
-# ECO fill and routed views, timing on extracted wires and the ECO's figures
+# Routed views, timing on extracted wires and the ECO's figures
 source flow/common.tcl
 set output $::env(ECO_OUTPUT)
 set folder [file dirname $build/$output]
@@ -28,10 +28,9 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 
 # Fill
-# Every gap in the rows gets a filler of the threshold voltage beside it, as in the start layout.
+# The start layout's fill stays where it stands, and the rows must still be legal.
 set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-filler_placement $fillers
 global_connect
 check_placement
 
@@ -81,7 +80,9 @@ close $channel
 foreach key {cells_added cells_removed cells_resized cells_moved nets_rerouted nets_rerouted_pct} {
     puts "eco: $key [dict get $figures $key]"
 }
-if {[dict get $figures cells_moved] > 0} {
-    puts "eco: start cells moved, see $folder/figures.txt"
-    exit 1
+foreach key {cells_added cells_removed cells_resized cells_moved} {
+    if {[dict get $figures $key] > 0} {
+        puts "eco: a metal-only change has $key [dict get $figures $key], see $folder/figures.txt"
+        exit 1
+    }
 }

@@ -1,4 +1,5 @@
-# ECO routing: the nets whose pins changed or moved are routed again, every other wire stays
+# Metal-only routing: the nets whose connections changed are routed again with every cell, fill
+# included, locked where it stands; every other wire stays
 source flow/common.tcl
 set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
@@ -36,6 +37,12 @@ exec python3 flow/eco/route_compare.py --start $::env(ECO_START_DEF) --layout $b
 set channel [open $changed_file]
 set names [split [string trim [read $channel]] \n]
 close $channel
+
+set statuses [dict create]
+foreach inst [$block getInsts] {
+    dict set statuses $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+}
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
@@ -106,38 +113,14 @@ set start_markers [read_markers [file dirname $::env(ECO_START_ODB)]/drc.rpt]
 route_clean
 
 # Timing on extracted wires
-# Setup at SS and hold at FF are judged on the extracted routes, hold against the repair stage's
-# margin of 10 ps. Where either misses, buffers are added with every cell locked and kept from
-# resizing, and their nets routed, up to twice.
-set hold_margin 10
-set kept {-skip_cell_moves -skip_placing_again -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_remap}
-for {set round 1} {1} {incr round} {
-    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-    lassign [worst_slacks] setup hold
-    puts [format "eco: extracted after route %d: setup at SS %.1f ps, hold at FF %.1f ps" $round $setup $hold]
-    if {($setup >= 0 && $hold >= $hold_margin) || $round == 3} {
-        break
-    }
-    set statuses [dict create]
-    foreach inst [$block getInsts] {
-        dict set statuses $inst [$inst getPlacementStatus]
-        $inst setPlacementStatus LOCKED
-        $inst setDoNotTouch 1
-    }
-    set cells_before [llength [$block getInsts]]
-    global_route -start_incremental
-    repair_timing -setup -setup_margin 0 -skip_last_gasp {*}$kept
-    repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -hold_missed_only {*}$kept
-    detailed_placement
-    global_route -end_incremental
-    dict for {inst status} $statuses {
-        $inst setPlacementStatus $status
-        $inst setDoNotTouch 0
-    }
-    puts "eco: repair after route $round added [expr {[llength [$block getInsts]] - $cells_before}] cells"
-    route_clean
-}
+# No cell can be added or resized, so a miss here is mended by hand with wire and spare buffers.
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+lassign [worst_slacks] setup hold
+puts [format "eco: extracted after routing: setup at SS %.1f ps, hold at FF %.1f ps" $setup $hold]
 
+dict for {inst status} $statuses {
+    $inst setPlacementStatus $status
+}
 save_stage $output
 
 # Rerouted nets
