@@ -5,30 +5,32 @@ design = "design.json"
 [limits]
 size_ratio = 0.75
 
-# Release 1.4 is the 1.3 layout with spare-cell groups and the IDCODE version ties, added by an
-# ECO. build names the build folder, so that a run can judge another build (-D build=DIR); start is
-# the release 1.3 build that the ECO began from, rebuilt from the release commit. The reference of
-# the equivalence check is the synthesized 1.1 netlist that the layout derives from, with the 18
-# SRAM clock gates and the TAP as synthesis of the 1.4 RTL maps them
-# (flow/eco/reference_netlist.py). Against a fresh synthesis of the whole RTL, which restructures
-# the mapping unit's multipliers and keeps another of two unobservable mantissa bits, the check
-# left registers undecided in release 1.3. The rtl check compares the layout with the 1.4 RTL
-# itself.
+# Release 1.5 is the 1.4 layout with the STATUS fixes and version 2, made by a metal-only ECO.
+# build names the build folder, so that a run can judge another build (-D build=DIR); start is the
+# release 1.4 build that the ECO began from, rebuilt from the release commit. synth is the
+# reference of the equivalence check (flow/eco/reference_netlist.py): the synthesized 1.1 netlist
+# that the layout derives from, with the 18 SRAM clock gates, and the TAP, the register file and
+# the dispatcher as synthesis of the 1.5 RTL maps them. Against a fresh synthesis of the whole RTL,
+# which restructures the mapping unit's multipliers and keeps another of two unobservable mantissa
+# bits, the check left registers undecided in release 1.3. The rtl check compares the layout with
+# the 1.5 RTL itself.
 [vars]
 build = "build/rlm"
-start = "build/rel-1.3/src/build/rlm"
+start = "build/rel-1.4/src/build/rlm"
+synth = "build/rlm/eco/reference.v"
 
 [files]
-synth = "$build/eco/reference.v"
+synth = "$synth"
 def = "$build/eco/rlm_routed.def"
 gds = "$build/eco/rlm.gds"
 
-# The ECO keeps the 1.3 block as chip integration holds it: ports and their pins, their order on
-# each edge, the outline, and every placed cell where it stood. It adds cells in free sites only.
+# A metal-only change keeps the 1.4 block as chip integration holds it: every cell, fill included,
+# where it stood, the ports and their pins, their order on each edge and the outline. Only wires
+# and vias change.
 [frozen]
 start = "$start/eco/rlm_routed.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "release 1.4 adds spare cells and the IDCODE version ties to the routed release 1.3 block, which chip integration already holds"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+reason = "release 1.5 changes only wires and vias of the routed release 1.4 block, which chip integration already holds"
 
 # modes
 [[mode]]
