@@ -34,18 +34,20 @@ $(eval $(call eco_stage,3_route,rlm_routed,finish,$(ECO_SCRIPTS)/route_compare.p
 
 $(ECO)/rlm_routed.def $(ECO)/rlm_routed.v: $(ECO)/rlm_routed.odb ;
 
-# Reference of sign-off's equiv check: the netlist of release 1.3's reference (the synthesized 1.1
-# netlist with the 18 SRAM clock gates) with the TAP as synthesis of the present RTL maps it, which
-# reads the version ties. A fresh synthesis of the whole RTL restructures the mapping unit's
-# multipliers and keeps another of two unobservable mantissa bits, which left registers undecided
-# against the layout in release 1.3.
+# Reference of sign-off's equiv check: the synthesized netlist of release 1.1, that the layout derives
+# from, with the 18 SRAM clock gates, and with the units that the 1.4 and 1.5 RTL changed (the TAP,
+# the register file and the dispatcher) as synthesis of the present RTL maps them. A fresh synthesis
+# of the whole RTL restructures the mapping unit's multipliers and keeps another of two unobservable
+# mantissa bits, which left registers undecided against the layout in release 1.3.
+REFERENCE_UNITS = u_tap u_regfile u_dispatch
 ECO_BASE_NETLIST = $(RELEASE_1_1_BUILD)/synth/rlm.v
 
 $(ECO_BASE_NETLIST): release-1.1 ;
 
 $(ECO)/reference.v: $(ECO_BASE_NETLIST) $(BUILD)/synth/rlm.v flow/eco/reference_netlist.py
 	mkdir -p $(ECO)
-	python3 flow/eco/reference_netlist.py --base $(ECO_BASE_NETLIST) --synth $(BUILD)/synth/rlm.v --out $@
+	python3 flow/eco/reference_netlist.py --base $(ECO_BASE_NETLIST) --synth $(BUILD)/synth/rlm.v \
+		$(addprefix --unit ,$(REFERENCE_UNITS)) --out $@
 
 # A metal-only change keeps every chain, so the chains keep the 1.4 order (that of 1.1)
 $(ECO)/scan_chains.txt: $(START_CHAINS)

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Reference netlist of the spare-cell ECO: the synthesized netlist that the start layout derives
-from, with each SRAM macro's clock gate and the whole TAP as synthesis of the new RTL maps them."""
+"""Reference netlist of an ECO: the synthesized netlist that the start layout derives from, with each
+SRAM macro's clock gate and whole units (the TAP by default) as synthesis of the new RTL maps them."""
 
 import argparse
 import re
@@ -10,9 +10,9 @@ from collections import defaultdict
 INSTANCE = re.compile(r"^  (\w+) (\\?\S+) +\($")
 PIN = re.compile(r"^    \.(\w+)\((.*?)\)(,?)$")
 WIRE = re.compile(r"^  wire (\\?\S+) ?;$")
+CONSTANT = re.compile(r"^\d+'[bh][0-9a-fA-FxXzZ]+$")
 ANONYMOUS = re.compile(r"^(\\\S+\.)?_\d+_$")
 OUTPUTS = {"Y", "QN", "Q", "H", "L", "GCLK", "CON", "SN"}
-TAP = "\\u_tap."
 
 
 class Netlist:
@@ -55,67 +55,150 @@ def is_register(master):
     return master.startswith(("DFF", "SDF", "DHL", "DLL"))
 
 
-def tap_boundary(netlist):
-    """Nets that join a TAP cell to a cell or port outside the TAP."""
-    nets = set()
+class Units:
+    """Cells of the replaced units, by the unit's path in front of each cell name."""
+
+    def __init__(self, names):
+        self.prefixes = tuple(f"\\{name}." for name in names)
+
+    def holds(self, name):
+        return name.startswith(self.prefixes)
+
+
+def unit_nets(netlist, units):
+    """Nets on a unit cell that are not named inside a unit, with whether a cell outside the
+    units is on them too."""
+    nets = {}
     for name, (_, pins, _, _) in netlist.instances.items():
-        if name.startswith(TAP):
-            nets.update(net for net, _ in pins.values() if not net.startswith(TAP))
+        if units.holds(name):
+            for net, _ in pins.values():
+                if not units.holds(net):
+                    nets.setdefault(net, False)
+    for name, (_, pins, _, _) in netlist.instances.items():
+        if not units.holds(name):
+            for net, _ in pins.values():
+                if net in nets:
+                    nets[net] = True
     return nets
 
 
-def tap_signature(netlist, net):
-    """The TAP registers that a boundary net reaches through the TAP's logic, forward from a net
-    that the TAP reads and backward to a net that the TAP drives."""
+def boundary(netlist, units, ports):
+    """Nets that join a unit cell to a cell outside the units or to a port."""
+    return {net for net, outside in unit_nets(netlist, units).items()
+            if outside or net.split("[")[0] in ports}
+
+
+def signature(netlist, units, net):
+    """The unit registers that a boundary net reaches through the units' logic, forward from a net
+    that the units read and backward to a net that they drive."""
     found = set()
     seen = set()
     frontier = [net]
-    forward = not netlist.driver.get(net, ("", ""))[0].startswith(TAP)
+    forward = not units.holds(netlist.driver.get(net, ("", ""))[0])
     while frontier:
         current = frontier.pop()
         if current in seen:
             continue
         seen.add(current)
         if forward:
-            cells = [name for name, _ in netlist.loads[current] if name.startswith(TAP)]
+            cells = [name for name, _ in netlist.loads[current] if units.holds(name)]
         else:
             cells = [netlist.driver[current][0]] if current in netlist.driver else []
-            cells = [name for name in cells if name.startswith(TAP)]
+            cells = [name for name in cells if units.holds(name)]
         for name in cells:
             master, pins, _, _ = netlist.instances[name]
             if is_register(master):
                 found.add(name)
                 continue
             for pin, (other, _) in pins.items():
-                if (pin in OUTPUTS) == forward and other.startswith(TAP):
+                if (pin in OUTPUTS) == forward:
                     frontier.append(other)
     return ("reads" if forward else "drives", frozenset(found))
 
 
-def map_boundary(base, synth):
-    """Each boundary net of the new TAP, named as the start netlist names it: by a named cell
-    outside the TAP on the same pin, else by the TAP registers it reaches."""
-    base_nets = tap_boundary(base)
-    synth_nets = tap_boundary(synth)
+def outside_signature(netlist, units, net, forward):
+    """The registers outside the units, and ports, that a boundary net comes from (for a net that
+    the units read) or goes to (for one that they drive), through the outside logic."""
+    found = set()
+    seen = set()
+    frontier = [net]
+    while frontier:
+        current = frontier.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        if forward:
+            ends = [netlist.driver[current]] if current in netlist.driver else []
+            if not ends:
+                found.add(current)
+        else:
+            ends = list(netlist.loads[current])
+        for name, _ in ends:
+            if units.holds(name):
+                continue
+            master, pins, _, _ = netlist.instances[name]
+            if is_register(master) or master.startswith("fakeram"):
+                found.add(name)
+                continue
+            for pin, (other, _) in pins.items():
+                if (pin in OUTPUTS) != forward:
+                    frontier.append(other)
+    return frozenset(found)
+
+
+def full_signature(netlist, units, net):
+    inside = signature(netlist, units, net)
+    return inside, outside_signature(netlist, units, net, inside[0] == "reads")
+
+
+def similarity(first, second):
+    return len(first & second) / max(1, len(first | second))
+
+
+def closest(unit_side, outside, base_signatures):
+    """The start netlist's net of the same direction whose unit and outside registers overlap
+    most with the new net's, since the RTL change moves some unit registers and the fresh
+    synthesis restructures some outside logic."""
+    direction, registers = unit_side
+    scores = sorted(((similarity(registers, other_unit[1]) + similarity(outside, other_outside), net)
+                     for net, (other_unit, other_outside) in base_signatures.items() if other_unit[0] == direction),
+                    reverse=True)
+    if not scores or scores[0][0] < 1.0 or (len(scores) > 1 and scores[0][0] == scores[1][0]):
+        return {net for score, net in scores[:2] if scores and score == scores[0][0] and score >= 1.0}
+    return {scores[0][1]}
+
+
+def map_boundary(base, synth, units, ports):
+    """Each boundary net of the new units, named as the start netlist names it: by itself where
+    it has a name of its own, by a named cell outside the units on the same pin, else by the unit
+    registers it reaches."""
+    base_nets = boundary(base, units, ports)
+    synth_nets = boundary(synth, units, ports)
     mapping = {net: net for net in synth_nets if net in base_nets and not ANONYMOUS.match(net)}
-    signatures = defaultdict(set)
-    for net in base_nets - set(mapping):
-        signatures[tap_signature(base, net)].add(net)
+    base_signatures = {net: full_signature(base, units, net) for net in base_nets - set(mapping.values())}
     for net in sorted(synth_nets - set(mapping)):
         candidates = set()
         ends = list(synth.loads[net]) + ([synth.driver[net]] if net in synth.driver else [])
         for name, pin in ends:
-            if name.startswith(TAP) or ANONYMOUS.match(name) or name not in base.instances:
+            if units.holds(name) or ANONYMOUS.match(name) or name not in base.instances:
                 continue
             if pin in base.instances[name][1]:
                 candidates.add(base.net(name, pin))
         if not candidates:
-            candidates = signatures.get(tap_signature(synth, net), set())
+            candidates = closest(*full_signature(synth, units, net), base_signatures)
         if len(candidates) != 1:
-            raise ValueError(f"TAP boundary net {net} matches {len(candidates)} nets of the start netlist")
+            raise ValueError(f"boundary net {net} matches {len(candidates)} nets of the start netlist")
         mapping[net] = candidates.pop()
-    if len(set(mapping.values())) != len(mapping):
-        raise ValueError("two TAP boundary nets of the new netlist match one net of the start netlist")
+    # Synthesis may give two units their own copy of a net that the start netlist shares (the clk
+    # reset, for one). Such copies come from the same outside registers and ports.
+    shared = defaultdict(list)
+    for net, base_net in mapping.items():
+        shared[base_net].append(net)
+    for base_net, nets in shared.items():
+        if len(nets) > 1 and len({outside_signature(synth, units, net, True) for net in nets}) != 1:
+            raise ValueError(f"boundary nets {', '.join(nets)} of the new netlist match one net {base_net} of the start netlist")
+        if len(nets) > 1:
+            print(f"reference netlist: {', '.join(nets)} are copies of {base_net}")
     return mapping
 
 
@@ -161,41 +244,48 @@ def main():
     parser.add_argument("--synth", required=True, help="synthesized netlist of the new RTL")
     parser.add_argument("--out", required=True)
     parser.add_argument("--macros", type=int, default=18, help="number of SRAM macros")
+    parser.add_argument("--unit", action="append", help="a unit taken whole from the new netlist (default u_tap)")
     options = parser.parse_args()
+    units = Units(options.unit or ["u_tap"])
 
     try:
         base = Netlist(options.base)
         synth = Netlist(options.synth)
         lines = list(base.lines)
         wires, added = add_gates(base, synth, lines, options.macros)
-        mapping = map_boundary(base, synth)
+        ports = set(re.findall(r"^  (?:input|output)(?: \[\d+:\d+\])? (\S+);$", "\n".join(base.lines[:400]), re.M))
+        mapping = map_boundary(base, synth, units, ports)
     except (OSError, ValueError, KeyError) as error:
         print(f"reference netlist: FAIL {error}")
         return 1
 
-    # TAP
-    # The start netlist's TAP cells and wires go, and the new TAP's come in on the start
-    # netlist's boundary nets.
+    # Units
+    # The start netlist's unit cells and wires go, and the new units' come in on the start
+    # netlist's boundary nets. A net that joins only new unit cells and has no unit name gets a
+    # name of its own, so that it meets no net of the start netlist.
     dropped = set()
     for name, (_, _, first, last) in base.instances.items():
-        if name.startswith(TAP):
+        if units.holds(name):
             dropped.update(range(first, last + 1))
     for index, line in enumerate(lines):
         wire = WIRE.match(line)
-        if wire and wire.group(1).startswith(TAP):
+        if wire and units.holds(wire.group(1)):
             dropped.add(index)
-    tap_cells = 0
+    inner = {net: f"\\eco_reference.{net.lstrip(chr(92))}" for net, outside in unit_nets(synth, units).items()
+             if not outside and net not in mapping and net.split("[")[0] not in ports and not CONSTANT.match(net)}
+    unit_cells = 0
     for name, (master, pins, first, last) in synth.instances.items():
-        if not name.startswith(TAP):
+        if not units.holds(name):
             continue
-        tap_cells += 1
+        unit_cells += 1
         added.append(synth.lines[first])
         for pin_line in synth.lines[first + 1:last]:
             pin = PIN.match(pin_line)
             net = pin.group(2).strip()
-            added.append(f"    .{pin.group(1)}({mapping.get(net, net)} ){pin.group(3)}")
+            added.append(f"    .{pin.group(1)}({mapping.get(net, inner.get(net, net))} ){pin.group(3)}")
         added.append("  );")
-    wires += [line for line in synth.lines if (WIRE.match(line) or ["", ""])[1].startswith(TAP)]
+    wires += [line for line in synth.lines if units.holds((WIRE.match(line) or ["", ""])[1])]
+    wires += [f"  wire {net} ;" for net in sorted(inner.values())]
 
     end = max(index for index, line in enumerate(lines) if line.strip() == "endmodule")
     kept = [line for index, line in enumerate(lines[:end]) if index not in dropped]
@@ -203,11 +293,11 @@ def main():
     kept[first_wire:first_wire] = wires
     output = kept + added + lines[end:]
     header = (f"// generated by flow/eco/reference_netlist.py from {options.base}, with the "
-              f"{options.macros} SRAM clock gates and the TAP of {options.synth}")
+              f"{options.macros} SRAM clock gates and the units {', '.join(options.unit or ['u_tap'])} of {options.synth}")
     with open(options.out, "w") as handle:
         handle.write(header + "\n" + "\n".join(output))
     renamed = sum(1 for net, base_net in mapping.items() if net != base_net)
-    print(f"reference netlist: {options.macros} gates and {tap_cells} TAP cells from {options.synth} "
+    print(f"reference netlist: {options.macros} gates and {unit_cells} unit cells from {options.synth} "
           f"({len(mapping)} boundary nets, {renamed} renamed), written to {options.out}")
     return 0
 
