@@ -161,7 +161,8 @@ def closest(unit_side, outside, base_signatures):
     synthesis restructures some outside logic."""
     direction, registers = unit_side
     scores = sorted(((similarity(registers, other_unit[1]) + similarity(outside, other_outside), net)
-                     for net, (other_unit, other_outside) in base_signatures.items() if other_unit[0] == direction),
+                     for net, (other_unit, other_outside) in base_signatures.items()
+                     if other_unit[0] == direction and registers & other_unit[1] and outside & other_outside),
                     reverse=True)
     if not scores or scores[0][0] < 1.0 or (len(scores) > 1 and scores[0][0] == scores[1][0]):
         return {net for score, net in scores[:2] if scores and score == scores[0][0] and score >= 1.0}

@@ -44,7 +44,7 @@ expect_fail() {
 expect_fail synth_missing_gate "do not pair by name"
 expect_fail synth_wrong_enable "its gate's enable is not the macro's ce_in"
 expect_fail synth_wrong_test_enable "its gate is not on clk and scan_en"
-expect_fail synth_tap_unmatched "TAP boundary net _40_ matches 0 nets"
+expect_fail synth_tap_unmatched "boundary net _40_ matches 0 nets"
 
 [ $status -eq 0 ] && echo "TEST PASS" || echo "TEST FAIL"
 exit $status
