@@ -66,7 +66,9 @@
     "files": [
       "tb/rlm_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],

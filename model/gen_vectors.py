@@ -99,7 +99,9 @@ STATUS_OVERFLOW = 1 << 1
 STATUS_BLOCKED = 1 << 2
 STATUS_APPLY_BUSY = 1 << 3
 STATUS_TABLE_BUSY = 1 << 4
+STATUS_LENGTH = rlm_model.STATUS_LENGTH
 STATUS_STICKY = rlm_model.STATUS_STICKY
+STATUS_VERSION = 0xF << rlm_model.STATUS_VERSION_SHIFT
 BETA_TABLE = 0
 CURVE_TABLE = 1
 
@@ -109,8 +111,8 @@ IR_BIST_START = 0b0100
 IR_BIST_STATUS = 0b0101
 IR_SCAN_CONFIG = 0b0110
 IR_BYPASS = 0b1111
-IDCODE = 0x1C5A1001
-IDCODE_VERSION = 1
+IDCODE = 0x2C5A1001
+IDCODE_VERSION = rlm_model.VERSION
 STATUS_BITS = 26
 BIST_BUSY = 1 << 0
 BIST_DONE = 1 << 1
@@ -296,9 +298,11 @@ class Program:
                 stream.fed += 1
             else:
                 entry = (stream.fed - start) // 4
-                entries = (end - start) // 4
-                self.block.cov_entry(carrier, number, last and entry == entries - 1, base + entry % NOISE_PER_LEVEL)
-                stream.fed += 4
+                entries = -(-(end - start) // 4)
+                final = last and entry == entries - 1
+                self.block.cov_entry(carrier, number, final, base + entry % NOISE_PER_LEVEL,
+                                     partial=final and (end - start) % 4 != 0)
+                stream.fed = min(stream.fed + 4, end)
         self.collect(self.block.step())
 
     def sync(self):
@@ -341,14 +345,16 @@ class Program:
         self.emit(OP_EST, carrier | (number << 2) | (int(last) << 7) | (slot << 8) | (res << 12)
                   | ((offset % CHANNEL_WORDS) << 24))
 
-    def send_cov(self, carrier, number, entries, last=True, level=0):
-        assert 1 <= entries <= 511
+    def send_cov(self, carrier, number, entries, last=True, level=0, short=0):
+        """short beats are left off the last entry, so that its tlast comes on beat 3 - short."""
+        assert 1 <= entries <= 511 and 0 <= short <= 3 and (last or short == 0)
         base = level * NOISE_PER_LEVEL
-        self.cov.symbols.append((self.cov.queued, self.cov.queued + 4 * entries, carrier, number, last, base))
-        self.cov.queued += 4 * entries
+        beats = 4 * entries - short
+        self.cov.symbols.append((self.cov.queued, self.cov.queued + beats, carrier, number, last, base))
+        self.cov.queued += beats
         self.cov.settled = False
         self.pending_entries += entries
-        self.emit(OP_COV, carrier | (number << 2) | (int(last) << 7) | (entries << 12) | (base << 24))
+        self.emit(OP_COV, carrier | (number << 2) | (int(last) << 7) | (entries << 12) | (base << 24) | (short << 36))
 
     def symbol(self, carrier, prbs, level, offset=None, slot=0, number=None):
         """One well-formed symbol on both streams."""
@@ -365,8 +371,9 @@ class Program:
         self.send_est(3, number, 12)
 
     def limit(self, stream, value):
-        """Hold a stream at an absolute beat count (None lets it run); takes effect at once."""
-        assert value is None or stream is self.est or value % 4 == 0
+        """Hold a stream at an absolute beat count (None lets it run); takes effect at once. A covariance
+        limit falls on an entry boundary or at the end of what is queued."""
+        assert value is None or stream is self.est or value % 4 == 0 or value == stream.queued
         assert value is None or value >= stream.fed, f"{self.name}: limit below what the model has taken"
         stream.limit = value
         stream.settled = False
@@ -548,12 +555,17 @@ class Program:
             for point in range(64):
                 self.table_write(CURVE_TABLE, 64 * curve + point, self.data.curve[64 * curve + point])
 
-    def status(self, framing=None, overflow=None, blocked=None):
+    def status(self, framing=None, overflow=None, blocked=None, length=None):
         """Read STATUS at a quiet point. framing and overflow give bit 0 or 1 as True or False, or the carriers
-        whose bits are set. The model gives the carrier bits and must agree; a None group is not checked."""
+        whose bits are set. The model gives the carrier bits and must agree; a None group is not checked. The
+        length fault is checked with the framing bits, and length states what the model must hold for it. The
+        version field is checked on every read."""
         clk = self.block.clk
-        value = clk.status()
-        mask = 0
+        value = clk.status() | (rlm_model.VERSION << rlm_model.STATUS_VERSION_SHIFT)
+        mask = STATUS_VERSION
+        if length is not None:
+            assert bool(value & STATUS_LENGTH) == length, f"{self.name}: the model's length fault is not {length}"
+            mask |= STATUS_LENGTH
         for want, carriers, bit, shift in ((framing, clk.framing_carriers, STATUS_FRAMING, rlm_model.STATUS_FRAMING_SHIFT),
                                            (overflow, clk.overflow_carriers, STATUS_OVERFLOW,
                                             rlm_model.STATUS_OVERFLOW_SHIFT)):
@@ -564,6 +576,8 @@ class Program:
             else:
                 assert carriers == set(want), f"{self.name}: the model has carriers {sorted(carriers)}, not {want}"
             mask |= bit | (0x7 << shift)
+            if bit == STATUS_FRAMING:
+                mask |= STATUS_LENGTH
         if blocked is not None:
             mask |= STATUS_BLOCKED
             value = (value & ~STATUS_BLOCKED) | (STATUS_BLOCKED if blocked else 0)
@@ -1801,7 +1815,7 @@ def status(data):
     p = Program("status", data)
     power_up(p)
 
-    p.phase("IDCODE of release 1.1 through the TAP, version field 1")
+    p.phase("IDCODE through the TAP, version field 2")
     assert IDCODE >> 28 == IDCODE_VERSION
     p.tap_dr(32, 0, IDCODE, 0xFFFFFFFF)
     p.tap_ir(IR_IDCODE)

@@ -5,7 +5,8 @@ heads are paired by symbol number, and each pair is processed or dropped by
 the rules of the specification. A processed pair runs through the bit-exact
 unit models (covariance unit, lane, mapping) and its BLER feeds the
 evaluation filter, which gives the indication words. Every drop and every
-lost indication names the carriers whose sticky bits it sets in STATUS.
+lost indication names the carriers whose sticky bits it sets in STATUS, and a
+length fault of a worked pair also sets the length-fault bit.
 """
 
 import copy
@@ -20,10 +21,17 @@ RES_PER_ENTRY = 24
 CURVE_POINTS = 64
 FIFO_DEPTH = eval_filter.FIFO_DEPTH
 
-# STATUS: framing and overflow in bits 0 and 1, each the OR of its carrier bits at 5 to 7 and 8 to 10
+# STATUS: framing and overflow in bits 0 and 1, each the OR of its carrier bits at 5 to 7 and 8 to 10, the
+# length fault in bit 11 and the release's version in 15:12
 STATUS_FRAMING_SHIFT = 5
 STATUS_OVERFLOW_SHIFT = 8
-STATUS_STICKY = 0x0003 | (0x7 << STATUS_FRAMING_SHIFT) | (0x7 << STATUS_OVERFLOW_SHIFT)
+STATUS_LENGTH = 1 << 11
+STATUS_STICKY = 0x0003 | (0x7 << STATUS_FRAMING_SHIFT) | (0x7 << STATUS_OVERFLOW_SHIFT) | STATUS_LENGTH
+STATUS_VERSION_SHIFT = 12
+VERSION = 2
+
+# The outcomes of a worked pair that fail a length check
+LENGTH_FAULTS = ("over 273 PRB", "early covariance tlast", "lengths disagree", "not N_PRB")
 
 
 def reset_config():
@@ -38,11 +46,14 @@ class Symbol:
     number: int
     items: list = field(default_factory=list)
     overlong: bool = False
+    partial: bool = False
     epoch: int = 0
 
 
 class Framer:
-    """Closes the symbols of one stream. Items are REs or covariance entries."""
+    """Closes the symbols of one stream. Items are REs or covariance entries. A symbol closed at the
+    limit has the rest of its items up to its tlast discarded. partial marks an entry whose tlast came
+    before its beat 3."""
 
     def __init__(self, limit, discarding):
         self.limit = limit
@@ -50,7 +61,7 @@ class Framer:
         self.open = None
         self.closed = []
 
-    def push(self, carrier, number, last, item, epoch):
+    def push(self, carrier, number, last, item, epoch, partial=False):
         if self.discarding:
             self.discarding = not last
             return
@@ -59,6 +70,8 @@ class Framer:
         self.open.items.append(item)
         if last or len(self.open.items) == self.limit:
             self.open.overlong = not last
+            self.open.partial = last and partial
+            self.discarding = not last
             self.closed.append(self.open)
             self.open = None
 
@@ -118,6 +131,7 @@ class ClkSide:
         self.blocked = blocked
         self.framing_carriers = set()
         self.overflow_carriers = set()
+        self.length_fault = False
         self.outcomes = []
 
     @property
@@ -137,6 +151,7 @@ class ClkSide:
         self.history[epoch] = copy.deepcopy(self.shadow)
         self.framing_carriers = set()
         self.overflow_carriers = set()
+        self.length_fault = False
         self.blocked = False
 
     def pair_config(self, est, cov):
@@ -169,6 +184,7 @@ class ClkSide:
             fresh.append(self.process(est, cov, configs))
         for outcome in fresh:
             self.framing_carriers.update(outcome.framing)
+            self.length_fault |= outcome.kind in LENGTH_FAULTS
         self.outcomes += fresh
         return fresh
 
@@ -184,6 +200,8 @@ class ClkSide:
         fault = (est.carrier,)
         if est.overlong or cov.overlong:
             return Outcome("over 273 PRB", est.carrier, est.number, fault)
+        if cov.partial:
+            return Outcome("early covariance tlast", est.carrier, est.number, fault)
         if -(-len(est.items) // RES_PER_ENTRY) != len(cov.items):
             return Outcome("lengths disagree", est.carrier, est.number, fault)
         if len(est.items) != 12 * config.nprb:
@@ -198,12 +216,15 @@ class ClkSide:
         self.overflow_carriers.add(carrier)
 
     def status(self):
-        """The sticky bits of STATUS: framing, overflow and the six carrier bits."""
+        """The sticky bits of STATUS: framing, overflow, the six carrier bits and the length fault, which
+        reads only with a framing bit."""
         value = 0
         for carrier in self.framing_carriers:
             value |= 1 << (STATUS_FRAMING_SHIFT + carrier)
         for carrier in self.overflow_carriers:
             value |= 1 << (STATUS_OVERFLOW_SHIFT + carrier)
+        if self.length_fault and self.framing:
+            value |= STATUS_LENGTH
         return value | int(self.framing) | (int(self.overflow) << 1)
 
 
@@ -238,8 +259,8 @@ class Block:
     def est_re(self, carrier, number, last, h_index):
         self.clk.est.push(carrier, number, last, h_index, self.epoch)
 
-    def cov_entry(self, carrier, number, last, noise_index):
-        self.clk.cov.push(carrier, number, last, noise_index, self.epoch)
+    def cov_entry(self, carrier, number, last, noise_index, partial=False):
+        self.clk.cov.push(carrier, number, last, noise_index, self.epoch, partial)
 
     def step(self):
         return self.clk.step()

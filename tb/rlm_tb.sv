@@ -69,10 +69,12 @@ module rlm_tb;
   localparam logic [15:0] READ_FILL = 16'h5A3C;
   localparam real RING_PERIOD_NS = 10.0;
 
-  // STATUS: framing and overflow in bits 1:0, tables blocked, apply and table busy, then the framing
-  // bits of carriers 0 to 2 in 7:5 and their overflow bits in 10:8
+  // STATUS: framing and overflow in bits 1:0, tables blocked, apply and table busy, the framing bits
+  // of carriers 0 to 2 in 7:5 and their overflow bits in 10:8, the length fault in 11 and the
+  // release's version in 15:12, which IDCODE [31:28] also reads
   localparam logic [15:0] REG_STATUS = 16'h0002;
-  localparam logic [15:0] STATUS_STICKY = 16'h07E3;
+  localparam logic [15:0] STATUS_STICKY = 16'h0FE3;
+  localparam logic [3:0] VERSION = 4'd2;
 
   // TAP controller states
   typedef enum logic [3:0] {
@@ -302,7 +304,12 @@ module rlm_tb;
     end
   end
 
-  // Covariance driver; entry j of a symbol is noise word base + j mod 64
+  // Covariance driver; entry j of a symbol is noise word base + j mod 64, and the last entry can be cut
+  // short by a tlast before its beat 3
+
+  function automatic int cov_beats(input logic [63:0] symbol);
+    return 4 * int'(symbol[20:12]) - int'(symbol[37:36]);
+  endfunction
 
   function automatic logic [63:0] cov_word(input logic [63:0] symbol, input int beat);
     logic [255:0] entry;
@@ -314,7 +321,7 @@ module rlm_tb;
     if (cov_tvalid && cov_tready) begin
       cov_count++;
       cov_beat++;
-      if (cov_beat == 4 * int'(cov_symbol[20:12]))
+      if (cov_beat == cov_beats(cov_symbol))
         cov_open = 1'b0;
       cov_gap = cov_half;
     end
@@ -328,7 +335,7 @@ module rlm_tb;
       if (cov_open && !cov_gap && (cov_limit == 0 || cov_count < cov_limit) && !stalled(cov_stall)) begin
         cov_tvalid <= 1'b1;
         cov_tdata <= cov_word(cov_symbol, cov_beat);
-        cov_tlast <= cov_symbol[7] && cov_beat == 4 * int'(cov_symbol[20:12]) - 1;
+        cov_tlast <= cov_symbol[7] && cov_beat == cov_beats(cov_symbol) - 1;
         cov_tuser <= cov_symbol[6:0];
       end else begin
         cov_tvalid <= 1'b0;
@@ -788,12 +795,12 @@ module rlm_tb;
       check_status_word(data);
   endtask
 
-  // In simulation the synchronizer flops of all STATUS bits sample at the same ring_clk edge, so every
-  // read must show framing and overflow as the OR of their carrier bits, as the clk side holds them
+  // Every read must show framing and overflow as the OR of their carrier bits, the length fault only
+  // with framing, and the release's version
   task automatic check_status_word(input logic [15:0] value);
-    if (value[0] !== |value[7:5] || value[1] !== |value[10:8] || value[15:11] !== 5'd0)
-      fail($sformatf("STATUS reads %04h: bits 1:0 are not the OR of the carrier bits 7:5 and 10:8, or 15:11 are set",
-                     value));
+    if (value[0] !== |value[7:5] || value[1] !== |value[10:8] || (value[11] && !value[0]) || value[15:12] !== VERSION)
+      fail($sformatf("STATUS reads %04h: bits 1:0 are not the OR of the carrier bits 7:5 and 10:8, bit 11 is set without bit 0, or 15:12 is not version %0d",
+                     value, VERSION));
   endtask
 
   // The clk side clears its sticky bits at the fourth edge that samples rst_n low
@@ -1056,6 +1063,8 @@ module rlm_tb;
       end
     join
   endtask
+
+  `include "rlm_tb_status.svh"
 
   // Program execution
   int pc = 0;

@@ -33,7 +33,7 @@ done
 # shellcheck disable=SC2086
 $verilate --binary --timing -j "${NUM_THREADS:-2}" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   --x-assign unique --x-initial unique --top-module rlm_tb -Mdir "$build/obj" -o bench \
-  -I"$root/rtl" "$root/tests/unit/assertions/cell_models.sv" "$root"/tb/models/*.sv $sources \
+  -I"$root/rtl" -I"$root/tb" "$root/tests/unit/assertions/cell_models.sv" "$root"/tb/models/*.sv $sources \
   "$root/tb/rlm_tb.sv" "$here/enable_count.sv" > "$build/build.log" 2>&1 \
   || fail "the bench did not build (see $build/build.log)"
 

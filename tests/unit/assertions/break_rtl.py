@@ -17,6 +17,10 @@ BREAKS = {
     "half": ("rlm_cov_unit.sv",
              "(21'd1 << (shift_s1 - 5'd1))",
              "(21'd1 << (shift_s1 + 5'd1))"),
+    # The length fault is taken from every issued RE, not only from a dropped pair's last one
+    "length": ("rlm_dispatch.sv",
+               "assign ev_length_fault = stage_valid[0] & stage_tag[0].drop;",
+               "assign ev_length_fault = stage_valid[0];"),
 }
 
 

@@ -27,7 +27,7 @@ check() {
   # shellcheck disable=SC2086
   if ! $verilate --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
       --x-assign unique --x-initial unique --top-module rlm_tb -Mdir "$copy/obj" -o bench \
-      -I"$copy/rtl" "$here/cell_models.sv" "$root"/tb/models/*.sv $sources "$root/tb/rlm_tb.sv" \
+      -I"$copy/rtl" -I"$root/tb" "$here/cell_models.sv" "$root"/tb/models/*.sv $sources "$root/tb/rlm_tb.sv" \
       > "$copy/build.log" 2>&1; then
     echo "FAIL $fault: the bench did not build (see $copy/build.log)"
     status=1
@@ -55,6 +55,7 @@ check() {
 check none ""
 check spacing interval_kept
 check half c_half_apart
+check length length_with_framing
 
 [ $status -eq 0 ] && echo "TEST PASS" || echo "TEST FAIL"
 exit $status

@@ -18,7 +18,7 @@ cd "$root"
 # shellcheck disable=SC2086
 $verilate --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   --x-assign unique --x-initial unique --top-module rlm_tb -Mdir "$build/obj" -o bench \
-  -Irtl "$here/cell_models.sv" tb/models/*.sv $files tb/rlm_tb.sv > "$build/build.log" 2>&1 \
+  -Irtl -Itb "$here/cell_models.sv" tb/models/*.sv $files tb/rlm_tb.sv > "$build/build.log" 2>&1 \
   || { tail -20 "$build/build.log"; echo "FAIL the bench did not build"; exit 1; }
 
 # The plusargs of sign-off's resets run, with the random start drawn from each seed

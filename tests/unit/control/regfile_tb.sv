@@ -15,6 +15,9 @@ module regfile_tb;
   localparam logic [15:0] TBL_RDATA_HI = 16'h0008;
   localparam int CLK_RESET_CYCLES = 8;
   localparam int RING_RESET_CYCLES = 8;
+  // A version unlike any release's, so that a swapped bit of STATUS [15:12] shows
+  localparam logic [3:0] VERSION = 4'b1010;
+  localparam logic [15:0] V = {VERSION, 12'h000};
 
   logic ring_clk = 1'b0;
   logic ring_rst_n = 1'b0;
@@ -35,7 +38,9 @@ module regfile_tb;
   logic [31:0] tbl_rdata = '0;
   logic [2:0] ev_framing_carrier = 3'b000;
   logic [2:0] ev_overflow_carrier = 3'b000;
+  logic ev_length_fault = 1'b0;
   logic tables_blocked = 1'b0;
+  logic [3:0] version = VERSION;
   int errors = 0;
 
   rlm_regfile dut (.*);
@@ -131,6 +136,16 @@ module regfile_tb;
     ring_write(TBL_CMD, write ? 16'd2 : 16'd1);
   endtask
 
+  // A length-fault event with the framing events of its cycle
+  task automatic length_event(input logic [2:0] framing);
+    @(posedge clk);
+    #0.05 ev_length_fault = 1'b1;
+    ev_framing_carrier = framing;
+    @(posedge clk);
+    #0.05 ev_length_fault = 1'b0;
+    ev_framing_carrier = 3'b000;
+  endtask
+
   task automatic clk_reset(input int delay_cycles);
     repeat (delay_cycles) @(posedge clk);
     #0.05 rst_n = 1'b0;
@@ -207,22 +222,22 @@ module regfile_tb;
     check(apply_count == apply_before + 2, "APPLY with 0 does nothing");
 
     // Status bits, cleared by an apply
-    expect_read(STATUS, 16'h0000, "status clear");
+    expect_read(STATUS, V | 16'h0000, "status clear");
     @(posedge clk);
     #0.05 ev_framing_carrier = 3'b001;
     @(posedge clk);
     #0.05 ev_framing_carrier = 3'b000;
     ring_idle(3);
-    expect_read(STATUS, 16'h0021, "framing sticky, carrier 0");
+    expect_read(STATUS, V | 16'h0021, "framing sticky, carrier 0");
     ev_overflow_carrier = 3'b100;
     @(posedge clk);
     #0.05 ev_overflow_carrier = 3'b000;
     tables_blocked = 1'b1;
     ring_idle(3);
-    expect_read(STATUS, 16'h0427, "overflow of carrier 2 and tables_blocked");
+    expect_read(STATUS, V | 16'h0427, "overflow of carrier 2 and tables_blocked");
     ring_write(APPLY, 16'h0001);
     wait_idle();
-    expect_read(STATUS, 16'h0004, "apply clears framing and overflow");
+    expect_read(STATUS, V | 16'h0004, "apply clears framing and overflow");
     tables_blocked = 1'b0;
 
     // An event in the apply's cycle wins, bit by bit: all three framing bits and overflow of
@@ -235,7 +250,7 @@ module regfile_tb;
     #0.05 ev_framing_carrier = 3'b000;
     ev_overflow_carrier = 3'b000;
     ring_idle(3);
-    expect_read(STATUS, 16'h02E3, "three framing bits and overflow of carrier 1");
+    expect_read(STATUS, V | 16'h02E3, "three framing bits and overflow of carrier 1");
     ring_write(APPLY, 16'h0001);
     do begin
       @(posedge clk);
@@ -249,10 +264,61 @@ module regfile_tb;
     check(dut.framing_carrier_sticky == 3'b010 && dut.overflow_carrier_sticky == 3'b100,
           "events in the apply's cycle kept, the other bits cleared");
     wait_idle();
-    expect_read(STATUS, 16'h0443, "framing of carrier 1 and overflow of carrier 2 kept through the apply");
+    expect_read(STATUS, V | 16'h0443, "framing of carrier 1 and overflow of carrier 2 kept through the apply");
     ring_write(APPLY, 16'h0001);
     wait_idle();
-    expect_read(STATUS, 16'h0000, "the next apply clears them");
+    expect_read(STATUS, V | 16'h0000, "the next apply clears them");
+
+    // Length fault: set with its carrier's framing bit, cleared with it by an apply, kept with it by
+    // an event in the apply's cycle, cleared by rst_n and not by ring_rst_n
+    length_event(3'b100);
+    ring_idle(3);
+    expect_read(STATUS, V | 16'h0881, "length fault with framing of carrier 2");
+    ring_write(APPLY, 16'h0001);
+    wait_idle();
+    expect_read(STATUS, V | 16'h0000, "apply clears the length fault");
+    length_event(3'b001);
+    ring_idle(3);
+    ring_write(APPLY, 16'h0001);
+    do begin
+      @(posedge clk);
+      #0.05;
+    end while (!cfg_apply);
+    ev_length_fault = 1'b1;
+    ev_framing_carrier = 3'b010;
+    @(posedge clk);
+    #0.05 ev_length_fault = 1'b0;
+    ev_framing_carrier = 3'b000;
+    check(dut.length_sticky && dut.framing_carrier_sticky == 3'b010, "length fault in the apply's cycle kept");
+    wait_idle();
+    expect_read(STATUS, V | 16'h0841, "length fault and framing of carrier 1 kept through the apply");
+    ring_reset(0);
+    ring_idle(4);
+    expect_read(STATUS, V | 16'h0841, "ring_rst_n keeps the length fault");
+    clk_reset(0);
+    ring_idle(3);
+    expect_read(STATUS, V | 16'h0000, "rst_n clears the length fault");
+    ring_write(APPLY, 16'h0001);
+    wait_idle();
+
+    // The length fault reads only with a framing bit. The clk side never holds it alone, so the
+    // assertion that says so is off while this is forced.
+    $assertoff(0, dut);
+    ev_length_fault = 1'b1;
+    @(posedge clk);
+    #0.05 ev_length_fault = 1'b0;
+    ring_idle(3);
+    expect_read(STATUS, V | 16'h0000, "length fault alone reads zero");
+    length_event(3'b000);
+    ev_framing_carrier = 3'b001;
+    @(posedge clk);
+    #0.05 ev_framing_carrier = 3'b000;
+    ring_idle(3);
+    expect_read(STATUS, V | 16'h0821, "length fault reads with a framing bit");
+    ring_write(APPLY, 16'h0001);
+    wait_idle();
+    $asserton(0, dut);
+    expect_read(STATUS, V | 16'h0000, "apply clears both");
 
     // Table write and read back on both tables
     start_before = start_count;

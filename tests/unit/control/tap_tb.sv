@@ -3,6 +3,8 @@
 module tap_tb;
 
   localparam real TCK_HALF_NS = 20.0;
+  // Version field 2 (release 1.5), from the tie cells
+  localparam logic [31:0] IDCODE = 32'h2C5A_1001;
 
   logic tck = 1'b0;
   logic trst_n = 1'b1;
@@ -18,6 +20,7 @@ module tap_tb;
   logic [17:0] status_fail_map = '0;
   logic [4:0] status_first_fail = '0;
   logic scan_mode;
+  logic [3:0] version;
   int errors = 0;
   int requests = 0;
 
@@ -25,7 +28,7 @@ module tap_tb;
     .tck(tck), .trst_n(trst_n), .tms(tms), .tdi(tdi), .tdo(tdo), .tdo_en(tdo_en),
     .bist_req(bist_req), .bist_ack(bist_ack), .bist_active(bist_active), .status_done(status_done),
     .status_pass(status_pass), .status_fail_map(status_fail_map), .status_first_fail(status_first_fail),
-    .scan_mode(scan_mode)
+    .scan_mode(scan_mode), .version(version)
   );
 
   `include "jtag_tasks.svh"
@@ -78,7 +81,8 @@ module tap_tb;
     // IDCODE after reset
     jtag_move(1'b0);
     jtag_dr(32, 64'h0, data, enable_seen);
-    check(data[31:0] == 32'h1C5A_1001, $sformatf("IDCODE after trst_n, got %h", data[31:0]));
+    check(data[31:0] == IDCODE, $sformatf("IDCODE after trst_n, got %h", data[31:0]));
+    check(version == IDCODE[31:28], $sformatf("version for STATUS [15:12] %0d, expected %0d", version, IDCODE[31:28]));
     check(enable_seen, "tdo_en high in Shift-DR");
     check(tdo_en == 1'b0, "tdo_en low outside shift");
 
@@ -112,7 +116,7 @@ module tap_tb;
     jtag_reset();
     check(scan_mode == 1'b0, "Test-Logic-Reset clears scan_mode");
     jtag_dr(32, 64'h0, data, enable_seen);
-    check(data[31:0] == 32'h1C5A_1001, "IDCODE after Test-Logic-Reset");
+    check(data[31:0] == IDCODE, "IDCODE after Test-Logic-Reset");
 
     // trst_n with tck stopped, from Shift-DR under SCAN_CONFIG
     jtag_ir(4'b0110, captured, enable_seen);
@@ -129,7 +133,7 @@ module tap_tb;
     #50 trst_n = 1'b1;
     jtag_move(1'b0);
     jtag_dr(32, 64'h0, data, enable_seen);
-    check(data[31:0] == 32'h1C5A_1001, "IDCODE after trst_n with tck stopped");
+    check(data[31:0] == IDCODE, "IDCODE after trst_n with tck stopped");
 
     // Status before any run: not done, not busy
     jtag_ir(4'b0101, captured, enable_seen);

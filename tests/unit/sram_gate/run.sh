@@ -88,7 +88,7 @@ block() {
   # shellcheck disable=SC2086
   if ! $verilate --binary --timing -j "$jobs" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
       --x-assign unique --x-initial unique --top-module rlm_tb -Mdir "$copy/obj" -o bench \
-      -I"$copy/rtl" "$here/cell_models.sv" "$here/poison_models.sv" "$here/gate_monitor.sv" $sources \
+      -I"$copy/rtl" -I"$root/tb" "$here/cell_models.sv" "$here/poison_models.sv" "$here/gate_monitor.sv" $sources \
       "$here/bind_monitors.sv" "$root/tb/rlm_tb.sv" > "$copy/build.log" 2>&1; then
     echo "FAIL block $fault: the bench did not build (see $copy/build.log)"
     status=1
