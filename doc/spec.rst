@@ -1411,7 +1411,10 @@ local to it in the register file, it is clocked from an ungated clk leaf,
 its reset is already gated into its D logic, and it is on a chain, so the
 bit is scan-tested and no clock net changes. Its next state takes the form
 of the carrier bits' own AO32, reset AND (event OR (bit AND NOT apply)), on
-the same reset and inverted apply nets. Its two synchronizer flops
+the carrier bits' inverted apply net and the nearest branch of the clk
+reset tree. The carrier bits' own reset branch cost 11 ps of setup on the
+reset paths in a first build, so the gate takes the branch that has a load
+nearest to it. Its two synchronizer flops
 (``u_regfile.u_ring_sync.stage1[2]`` and ``stage2[2]``) carry the bit to
 ring_clk, and since the RTL keeps the synchronizer's bit order they pair by
 name with the RTL's registers of the same index (design review R46). The
@@ -1420,18 +1423,18 @@ checks take as a renamed register.
 
 The event comes from two registers at the dispatcher, the first issue
 stage's valid and its drop flag, through a spare gate near them. Its wire
-to the register file runs across the band and may take spare buffers. It is
-a path of one clk cycle, timed at SS and FF in every mode. A spare flop
-near the dispatcher would keep the long path, since the apply would have to
-reach it from the register file in one cycle, and the nearest clk leaf
-there may be a lane's gated leaf, whose enable is low while the streams
-pause, so that an apply written then would never clear the bit (design
-review R48). A spare flop is therefore taken only if the path to the
-reused flop cannot meet setup at SS, and its clock buffer then hangs on an
-ungated clk leaf within 12 um. Setup and hold are mended with wire and spare
-buffers alone, because no cell can be resized.
+to the register file runs across the band, about 80 um, and may take spare
+buffers. It is a path of one clk cycle, timed at SS and FF in every mode. A
+spare flop near the dispatcher would keep the long path, since the apply
+would have to reach it from the register file in one cycle, and the
+nearest clk leaf there may be a lane's gated leaf, whose enable is low while
+the streams pause, so that an apply written then would never clear the bit
+(design review R48). A spare flop is therefore taken only if the path to
+the reused flop cannot meet setup at SS, and its clock buffer then hangs on
+an ungated clk leaf within 12 um. Setup and hold are mended with wire and
+spare buffers alone, because no cell can be resized.
 
-The read side comes from the complete group nearest the gates that read
+The read side comes from the group nearest the gates that read
 bits 0 and 1 into the read data, two OA22 on the inverted STATUS select. The
 synchronizer flops give QN, and those gates take the inverted summary bit,
 so each summary is the AND of three carrier QNs, two AND2 in a row, and the
@@ -1444,20 +1447,29 @@ bit.
 
 The overflow summary flop (``u_regfile.overflow_sticky``) and its
 synchronizer flops (``stage1[1]``, ``stage2[1]``) lose their load and stay
-in the layout as they are, with no partner in the RTL. So does the gate
-that formed the framing summary flop's old next state.
+in the layout as they are, with no partner in the RTL. So do the OR3 that
+formed the framing summary flop's old next state (``u_regfile.eco_4973_``)
+and the inverters that drove the old read data of bits 13 and 15 into the
+reply, whose new gates take the complement before them.
 
-Three groups give the spares. The run record names them and gives each
-one's distance from the cells that it joins.
+Two groups give the spares. For each function the stage takes the group
+whose TIELO lies nearest the cells that the function joins, and its log
+gives the distances.
 
-=============  ================================================  =======  ==============
-Group          Nearest complete group to                         Group    Distance (um)
-=============  ================================================  =======  ==============
-read           the OA22 that reads bit 0
-event          the middle of ``u_dispatch.stage_valid[0]`` and
-               ``u_dispatch.stage_tag[0][0]``
-sticky         ``u_regfile.framing_sticky``
-=============  ================================================  =======  ==============
+=============  ====================================================  =======  ==============
+Function       Nearest group to                                      Group    Distance (um)
+=============  ====================================================  =======  ==============
+read side      the OA22 that reads bit 0 (``u_regfile._4651_``, at   g15      10.4
+               40.1, 31.2 um)
+next state     ``u_regfile.framing_sticky`` (46.7, 34.2 um)          g15      14.1
+event          the middle of ``u_dispatch.stage_valid[0]`` (121.2,   g22      18.2
+               89.4 um) and ``u_dispatch.stage_tag[0][0]`` (96.6,
+               49.7 um)
+=============  ====================================================  =======  ==============
+
+g15 is a grid group beside the register file and gives 14 spares, g22 a
+grid group in the band and gives one. No spare flop and no clock buffer is
+taken, so no clock net changes, and both groups are left incomplete.
 
 The table gives every cell that the change takes or reuses, the pins that
 it cuts and connects, and why each cell was chosen. A spare's inputs are all
@@ -1475,89 +1487,91 @@ netlist, as the 1.1 ECO found its nets.
      - Connected, and why this cell
    * - ``u_tap.u_version.u_bit0_high``, ``u_bit0_low``
      - version bit 0 = 0
-     - H of ``u_bit0_high`` from the bit's net
-     - L of ``u_bit0_low`` onto it. The bit's net keeps its name and its
-       loads, the IDCODE capture gate and now the STATUS read.
+     - H of ``u_bit0_high`` from ``u_tap.version_bit0``
+     - L of ``u_bit0_low`` onto it. The net keeps its name and its loads,
+       the IDCODE capture gate and now the STATUS read.
    * - ``u_tap.u_version.u_bit1_low``, ``u_bit1_high``
      - version bit 1 = 1
-     - L of ``u_bit1_low`` from the bit's net
+     - L of ``u_bit1_low`` from ``u_tap.version_bit1``
      - H of ``u_bit1_high`` onto it, as for bit 0
-   * - read group's ``and20``, ``and21``
+   * - ``spare_g15_and20``, ``spare_g15_and21``
      - framing summary, inverted
      - A, B of both
      - ``and20`` on the QN of ``u_ring_sync_carrier.stage2[0]`` and ``[1]``,
        ``and21`` on ``and20``'s Y and the QN of ``stage2[2]``, Y to the new
-       ``status_framing_n``
-   * - read group's ``and22``, ``and23``
+       ``u_regfile.status_framing_n``
+   * - ``spare_g15_and22``, ``spare_g15_and23``
      - overflow summary, inverted
      - A, B of both
-     - the same on ``stage2[3]`` to ``stage2[5]``, Y to ``status_overflow_n``
-   * - OA22 reading bit 0 (design cell)
+     - the same on ``stage2[3]`` to ``stage2[5]``, Y to
+       ``u_regfile.status_overflow_n``
+   * - ``u_regfile._4651_``, OA22 (design cell)
      - STATUS bit 0
      - A2 from the QN of ``u_ring_sync.stage2[2]``
      - A2 onto ``status_framing_n``. The gate keeps the STATUS select and
        the other registers' term.
-   * - OA22 reading bit 1 (design cell)
+   * - ``u_regfile._4655_``, OA22 (design cell)
      - STATUS bit 1
      - A2 from the QN of ``u_ring_sync.stage2[1]``
      - A2 onto ``status_overflow_n``
-   * - event group's ``nor20``
+   * - ``spare_g22_nor20``
      - length-fault event
      - A, B
      - A on the QN of ``u_dispatch.stage_valid[0]``, B on the QN of
        ``u_dispatch.stage_tag[0][0]`` (the drop flag), Y to the new
-       ``length_fault_event``. The NOR of the two QNs is the AND of the
-       registers, with no inverter.
-   * - sticky group's ``ao32``
+       ``u_dispatch.length_fault_event``. The NOR of the two QNs is the AND
+       of the registers, with no inverter.
+   * - ``spare_g15_ao32``
      - next state of the length fault
      - A1, A2, A3, B1, B2
-     - A1 and B1 on the register file's clk reset, A2 on the QN of
+     - A1 and B1 on the clk reset branch ``net4858``, A2 on the QN of
        ``u_regfile.cfg_apply``, A3 on the flop's Q (the inverter on its QN),
-       B2 on ``length_fault_event``, Y to the new ``length_fault_next``
+       B2 on ``length_fault_event``, Y to the new
+       ``u_regfile.length_fault_next``
    * - ``u_regfile.framing_sticky`` (design flop)
      - ``length_sticky``
-     - D from the framing summary's old next state
+     - D from ``u_regfile.eco_2800_``, the old next state
      - D onto ``length_fault_next``. CLK, SE, SI and the chain place stay.
        Chosen for the reasons above.
    * - ``u_regfile.u_ring_sync.stage1[2]``, ``stage2[2]`` (design flops)
      - length fault into ring_clk
      - nothing
-     - nothing. ``stage2[2]``'s QN loses the bit 0 read gate and feeds the
-       read group's ``nor20``. The names match the RTL's (R46).
-   * - read group's ``nor20``
+     - nothing. ``stage2[2]``'s QN loses the bit 0 read gate and feeds
+       ``spare_g15_nor20``. The names match the RTL's (R46).
+   * - ``spare_g15_nor20``
      - bit 11 value
      - A, B
      - A on the QN of ``u_ring_sync.stage2[2]``, B on ``status_framing_n``,
-       Y to the new ``status_length``
-   * - read group's ``ao21``
+       Y to the new ``u_regfile.status_length``
+   * - ``spare_g15_ao21``
      - STATUS bit 11
      - A1, A2, B
      - A1 on the STATUS select, A2 on ``status_length``, B on bit 11's old
-       read data, Y to ``status_read_data11``
-   * - read group's ``ao22``
+       read data, Y to ``u_regfile.status_read_data11``
+   * - ``spare_g15_ao22``
      - STATUS bit 12
      - A1, A2, B1, B2
      - A1 on the STATUS select, A2 on version bit 0, B1 and B2 on bit 12's
        old read data, Y to ``status_read_data12``
-   * - read group's ``nand20``, ``nand21``
+   * - ``spare_g15_nand20``, ``spare_g15_nand21``
      - STATUS bit 13
      - A, B of both
      - ``nand20`` on the STATUS select and version bit 1, ``nand21`` on
        ``nand20``'s Y and the complement of bit 13's old read data (the
-       input of the inverter that drives it), Y to ``status_read_data13``
-   * - read group's ``aoi21``, ``inv0``
+       input of the inverter that drove it), Y to ``status_read_data13``
+   * - ``spare_g15_aoi21``, ``spare_g15_inv0``
      - STATUS bit 14
      - A1, A2, B and A
      - ``aoi21`` on the STATUS select, version bit 2 and bit 14's old read
        data, ``inv0`` on its Y, Y to ``status_read_data14``
-   * - read group's ``inv1``, ``oai21``
+   * - ``spare_g15_inv1``, ``spare_g15_oai21``
      - STATUS bit 15
      - A and A1, A2, B
      - ``inv1`` on version bit 3, ``oai21`` on the inverted STATUS select,
        ``inv1``'s Y and the complement of bit 15's old read data, Y to
        ``status_read_data15``
-   * - reply AO32 of ``u_ring_node.ring_out_data[11]`` to ``[15]`` (design
-       cells)
+   * - ``u_ring_node._256_`` to ``_260_``, the reply AO32 of
+       ``ring_out_data[11]`` to ``[15]`` (design cells)
      - read data into the ring reply
      - B2 from the bit's old read data
      - B2 onto ``status_read_data11`` to ``15``
@@ -1569,26 +1583,26 @@ netlist, as the 1.1 ECO found its nets.
        their chains with no partner in the RTL, and the trial shows how
        equiv and rtl take them.
 
-No spare flop and no clock buffer is taken, so no clock net changes.
-
 =====================================================  ===========================================
 Nets                                                   Change
 =====================================================  ===========================================
-version bits 0 and 1                                   driver moves to the other tie of the pair
+``u_tap.version_bit0``, ``u_tap.version_bit1``         driver moves to the other tie of the pair
 ``status_framing_pair_n``, ``status_framing_n``,       new, framing summary in ring_clk
 ``status_length``
 ``status_overflow_pair_n``, ``status_overflow_n``      new, overflow summary in ring_clk
-``length_fault_event``                                 new, dispatcher to register file, clk
-``length_fault_next``                                  new, D of the reused flop
+``u_dispatch.length_fault_event``                      new, dispatcher to register file, clk
+``u_regfile.length_fault_next``                        new, D of the reused flop
 ``status_read_data11`` to ``15``,                      new, read data into the ring reply
 ``status_read_data14_n``, ``status_version1_n``,
 ``status_version3_n``
 QN of ``u_ring_sync.stage2[2]``                        read gate of bit 0 out, ``nor20`` in
 QN of ``u_ring_sync.stage2[1]``                        read gate of bit 1 out, no load left
-old read data of bits 11 to 15                         reply AO32 out, new gate in
-version nets, STATUS select, clk reset, inverted       one or more loads added
-apply, issue stage 0 QNs, carrier synchronizer QNs
-old next state of ``framing_sticky``                   no load left
+old read data of bits 11 to 15                         reply AO32 out, new gate in (for 13 and 15
+                                                       on the inverter's input instead)
+version nets, STATUS select, clk reset branch          one or more loads added
+``net4858``, inverted apply, issue stage 0 QNs,
+carrier synchronizer QNs
+``u_regfile.eco_2800_``                                no load left
 =====================================================  ===========================================
 
 The checks of A metal-only change judge the result, with equiv and rtl
@@ -1597,7 +1611,8 @@ against the 1.5 RTL. The chain check prints its line for each taken flop
 spares leave incomplete, before and after. The version change and fix 1
 alone go through a trial of sign-off's frozen, equiv, rtl, constrained,
 structure and crossings checks first, to show how they take the summary
-flops that lose their function and the reused synchronizer.
+flops that lose their function and the reused synchronizer. The run record
+of the change gives the figures.
 
 Verification
 ============
