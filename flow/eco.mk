@@ -61,7 +61,19 @@ $(ECO)/rlm.gds: $(ECO)/gds.sha $(ECO)/scan_chains.txt
 	python3 flow/gds.py --def $(ECO)/rlm_routed.def --platform $(PLATFORM_DIR) --out $@ \
 		> $(ECO)/gds.log 2>&1 || { tail -20 $(ECO)/gds.log; exit 1; }
 
-.PHONY: eco eco-gds eco-reference
+.PHONY: eco eco-gds eco-reference eco-paths
 eco: $(ECO)/rlm_routed.odb
 eco-gds: $(ECO)/rlm.gds
 eco-reference: $(ECO)/reference.v
+
+# Slack of the new and touched paths in the start layout and in the ECO's, side by side
+PATHS_RESET_NET = $(shell sed -n 's/^eco: reset branch \([^ ]*\) .*/\1/p' $(ECO)/2_status.log)
+
+eco-paths: $(ECO)/rlm_routed.odb
+	PATHS_ODB=$(START_ODB) PATHS_SPEF=$(START_BUILD)/eco/rlm_routed.spef PATHS_OUT=$(ECO)/paths_start.tsv \
+		PATHS_RESET_NET=$(PATHS_RESET_NET) $(LAYOUT) flow/eco/new_paths.tcl > $(ECO)/paths_start.log 2>&1 \
+		|| { tail -20 $(ECO)/paths_start.log; exit 1; }
+	PATHS_ODB=$(FINAL_ODB) PATHS_SPEF=$(ECO)/rlm_routed.spef PATHS_OUT=$(ECO)/paths_eco.tsv \
+		PATHS_RESET_NET=$(PATHS_RESET_NET) $(LAYOUT) flow/eco/new_paths.tcl > $(ECO)/paths_eco.log 2>&1 \
+		|| { tail -20 $(ECO)/paths_eco.log; exit 1; }
+	python3 flow/eco/paths_table.py $(ECO)/paths_start.tsv $(ECO)/paths_eco.tsv

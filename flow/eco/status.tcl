@@ -173,14 +173,15 @@ if {$sticky_q eq {}} {
     error "no inverter on [$sticky getName]/QN"
 }
 
-# The event: issue stage 0 valid with its drop flag (bit 0 of the tag), both as QN
+# The event: issue stage 0 valid with its drop flag (bit 0 of the tag), both as QN. Its gate
+# stands in the register file's group with the rest, since a taken spare leaves its group
+# incomplete, and the group nearest the two flops (g22) would have left some 2,000 more cells out
+# of the spares' reach. The two register outputs run to it instead.
 set valid [register u_dispatch.stage_valid\[0\]]
 set drop [register u_dispatch.stage_tag\[0\]\[0\]]
-lassign [centre $valid] valid_x valid_y
-lassign [centre $drop] drop_x drop_y
-set event_group [nearest_group [expr {($valid_x + $drop_x) / 2}] [expr {($valid_y + $drop_y) / 2}]]
+set sticky_group [nearest_group {*}[centre $sticky]]
 set event [new_net u_dispatch.length_fault_event]
-take $event_group nor20 [dict create A [pin_net $valid QN] B [pin_net $drop QN] Y $event]
+take $sticky_group nor21 [dict create A [pin_net $valid QN] B [pin_net $drop QN] Y $event]
 
 # The carrier bits' reset net already has a long wire and a weak driver, and one more load there
 # cost the reset paths 11 ps of setup. The new gate takes the branch of the same reset tree, and
@@ -221,7 +222,6 @@ proc parity {net branches} {
     error "net [$net getName] is not in its reset tree"
 }
 
-set sticky_group [nearest_group {*}[centre $sticky]]
 lassign [centre [$block findInst spare_${sticky_group}_ao32]] gate_x gate_y
 set branches [reset_branches [buffer_tree_root $reset]]
 set wanted [parity $reset $branches]
