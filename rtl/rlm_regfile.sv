@@ -115,11 +115,10 @@ module rlm_regfile
   logic [CARRIERS-1:0] framing_carrier_sticky;
   logic [CARRIERS-1:0] overflow_carrier_sticky;
 
-  // Bit 2 carries the length fault, and bit 1 is no longer used. Each bit
-  // keeps its index, so the synchronizer's flops keep their names.
+  // Bit 2 carries the length fault, and bit 1 is no longer used and tied low,
+  // so each bit keeps its index and its flops keep their names.
   rlm_sync #(
-    .WIDTH(5),
-    .USED (5'b11101)
+    .WIDTH(5)
   ) u_ring_sync (
     .clk(ring_clk),
     .d  ({apply_ack, tbl_ack, length_sticky, 1'b0, tables_blocked}),
