@@ -147,6 +147,13 @@ foreach summary {framing overflow} first {0 3} gate [list $framing_gate $overflo
     rewire $gate $summary_n
 }
 
+# The RTL ties the synchronizer's unused inputs low and keeps their flops, and the rtl check pairs
+# the flops by name, so each unused first stage takes the group's tie net.
+set unused_bits [expr {$trial ? {1 2} : {1}}]
+foreach bit $unused_bits {
+    rewire [[register u_regfile.u_ring_sync.stage1\[$bit\]] findITerm D] [$block findNet spare_${read_group}_low]
+}
+
 if {$trial} {
     save_stage $::env(ECO_OUTPUT)
     exit
