@@ -507,11 +507,11 @@ carrier bits, so every read shows them in agreement, with the carrier bits'
 lag of up to three ring_clk cycles. The length fault crosses through a
 two-flop synchronizer of its own and is read ANDed with bit 0, so a read
 never shows it without a framing bit (R45). It may still reach ring_clk one
-cycle before or after its carrier's bit. The summary flops in clk and their
-synchronizers have no function left in the RTL. ``rlm_sync`` takes a mask of
-the bits that it carries (``USED``), so the ring synchronizer keeps the bit
-indices of release 1.4. The length fault rides on bit 2, the former framing
-summary, and bit 1, the former overflow summary, has no flops.
+cycle before or after its carrier's bit. The summary flops in clk have no
+function left in the RTL. The ring synchronizer keeps its five bits in the
+order of release 1.4, so that its flops keep their names: the length fault
+rides on bit 2, the former framing summary, and bit 1, the former overflow
+summary, is tied low (design review R46).
 
 Clock-tree limits
 -----------------
@@ -1396,7 +1396,7 @@ length-fault event              ``stage_valid[0]`` AND the drop flag of
 length-fault bit, in clk        set by the event, held unless ``cfg_apply``, cleared by
                                 the clk reset (``length_sticky``)
 length-fault crossing           bit 2 of the ring synchronizer, the former framing
-                                summary's
+                                summary's, with bit 1 tied low
 bit 11                          the synchronized length fault AND the framing summary
 STATUS [15:12]                  the four version nets of ``u_tap.u_version``
 version 2                       bit 0 on its TIELO, bit 1 on its TIEHI
@@ -1422,8 +1422,8 @@ RTL calls the flop itself ``length_sticky``, which sign-off's equiv and rtl
 checks take as a renamed register.
 
 The event comes from two registers at the dispatcher, the first issue
-stage's valid and its drop flag, through a spare gate near them. Its wire
-to the register file runs across the band, about 80 um, and may take spare
+stage's valid and its drop flag, whose outputs run across the band to a
+spare NOR2 beside the reused flop, up to about 130 um, and may take spare
 buffers. It is a path of one clk cycle, timed at SS and FF in every mode. A
 spare flop near the dispatcher would keep the long path, since the apply
 would have to reach it from the register file in one cycle, and the
@@ -1445,31 +1445,41 @@ AO32 in front of ``ring_out_data[k]``), as the old read data OR (STATUS
 select AND the new bit), with the gates that the group has left for each
 bit.
 
-The overflow summary flop (``u_regfile.overflow_sticky``) and its
-synchronizer flops (``stage1[1]``, ``stage2[1]``) lose their load and stay
-in the layout as they are, with no partner in the RTL. So do the OR3 that
-formed the framing summary flop's old next state (``u_regfile.eco_4973_``)
-and the inverters that drove the old read data of bits 13 and 15 into the
-reply, whose new gates take the complement before them.
+The RTL ties bit 1 of the ring synchronizer low, so the first stage of that
+bit (``stage1[1]``) takes a tie net in place of the overflow summary flop's
+output, and both flops of bit 1 pair with the RTL's by name. The overflow
+summary flop (``u_regfile.overflow_sticky``) then drives only its chain
+neighbour and stays in the layout with no partner in the RTL. So do the OR3
+that formed the framing summary flop's old next state
+(``u_regfile.eco_4973_``) and the inverters that drove the old read data of
+bits 13 and 15 into the reply, whose new gates take the complement before
+them.
 
-Two groups give the spares. For each function the stage takes the group
-whose TIELO lies nearest the cells that the function joins, and its log
-gives the distances.
+One group gives every spare, g15, a grid group beside the register file,
+whose TIELO lies nearest the cells that the read side and the next state
+join (the stage's log gives the distances below). The group nearest the
+dispatcher's two flops is g22, 18.2 um from their middle. A taken spare
+leaves its group incomplete, and the reach check counts only complete
+groups, so in the ECO's builds taking g22 as well left 3,378 cells of the
+band beyond the 25 um reach (39.82 um at worst), against 1,364 (34.13 um)
+with g15 alone. The event's NOR2 therefore stands in g15 with the rest, and
+the two register outputs run to it. The path keeps a wide setup margin at
+SS, so no spare buffer is needed on it.
 
 =============  ====================================================  =======  ==============
-Function       Nearest group to                                      Group    Distance (um)
+Function       Cells that it joins                                   Group    Distance (um)
 =============  ====================================================  =======  ==============
 read side      the OA22 that reads bit 0 (``u_regfile._4651_``, at   g15      10.4
                40.1, 31.2 um)
 next state     ``u_regfile.framing_sticky`` (46.7, 34.2 um)          g15      14.1
-event          the middle of ``u_dispatch.stage_valid[0]`` (121.2,   g22      18.2
-               89.4 um) and ``u_dispatch.stage_tag[0][0]`` (96.6,
-               49.7 um)
+event          ``u_dispatch.stage_valid[0]`` (121.2, 89.4 um) and    g15      about 100
+               ``u_dispatch.stage_tag[0][0]`` (96.6, 49.7 um)
 =============  ====================================================  =======  ==============
 
-g15 is a grid group beside the register file and gives 14 spares, g22 a
-grid group in the band and gives one. No spare flop and no clock buffer is
-taken, so no clock net changes, and both groups are left incomplete.
+g15 gives 15 spares and is left incomplete, so the 1,364 cells around it
+that no other complete group reaches join the 623 of release 1.4 beyond the
+reach, and the open item in ``signoff/pending`` is renewed with them. No
+spare flop and no clock buffer is taken, so no clock net changes.
 
 The table gives every cell that the change takes or reuses, the pins that
 it cuts and connects, and why each cell was chosen. A spare's inputs are all
@@ -1514,7 +1524,7 @@ netlist, as the 1.1 ECO found its nets.
      - STATUS bit 1
      - A2 from the QN of ``u_ring_sync.stage2[1]``
      - A2 onto ``status_overflow_n``
-   * - ``spare_g22_nor20``
+   * - ``spare_g15_nor21``
      - length-fault event
      - A, B
      - A on the QN of ``u_dispatch.stage_valid[0]``, B on the QN of
@@ -1575,13 +1585,16 @@ netlist, as the 1.1 ECO found its nets.
      - read data into the ring reply
      - B2 from the bit's old read data
      - B2 onto ``status_read_data11`` to ``15``
-   * - ``u_regfile.overflow_sticky``, ``u_ring_sync.stage1[1]``,
-       ``stage2[1]`` (design flops)
+   * - ``u_regfile.u_ring_sync.stage1[1]``, ``stage2[1]`` (design flops)
+     - bit 1 of the ring synchronizer, tied low as in the RTL
+     - D of ``stage1[1]`` from the overflow summary flop's output
+     - D of ``stage1[1]`` onto ``spare_g15_low``. ``stage2[1]``'s QN loses
+       its only logic load.
+   * - ``u_regfile.overflow_sticky`` (design flop)
      - none
      - nothing
-     - ``stage2[1]``'s QN loses its only logic load. The flops stay on
-       their chains with no partner in the RTL, and the trial shows how
-       equiv and rtl take them.
+     - Its output keeps only its chain neighbour's SI. It stays on its
+       chain with no partner in the RTL.
 
 =====================================================  ===========================================
 Nets                                                   Change
@@ -1590,17 +1603,19 @@ Nets                                                   Change
 ``status_framing_pair_n``, ``status_framing_n``,       new, framing summary in ring_clk
 ``status_length``
 ``status_overflow_pair_n``, ``status_overflow_n``      new, overflow summary in ring_clk
-``u_dispatch.length_fault_event``                      new, dispatcher to register file, clk
+``u_dispatch.length_fault_event``                      new, inside g15, clk
 ``u_regfile.length_fault_next``                        new, D of the reused flop
 ``status_read_data11`` to ``15``,                      new, read data into the ring reply
 ``status_read_data14_n``, ``status_version1_n``,
 ``status_version3_n``
 QN of ``u_ring_sync.stage2[2]``                        read gate of bit 0 out, ``nor20`` in
 QN of ``u_ring_sync.stage2[1]``                        read gate of bit 1 out, no load left
+overflow summary flop's output                         ``stage1[1]`` out, only the chain left
+``spare_g15_low``                                      ``stage1[1]`` in
 old read data of bits 11 to 15                         reply AO32 out, new gate in (for 13 and 15
                                                        on the inverter's input instead)
-version nets, STATUS select, clk reset branch          one or more loads added
-``net4858``, inverted apply, issue stage 0 QNs,
+version nets, STATUS select, clk reset branch          one or more loads added, the issue stage 0
+``net4858``, inverted apply, issue stage 0 QNs,        QNs across the band to g15
 carrier synchronizer QNs
 ``u_regfile.eco_2800_``                                no load left
 =====================================================  ===========================================
