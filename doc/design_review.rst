@@ -826,11 +826,14 @@ found.
        apply_ack flops. Sign-off's equiv and rtl checks pair registers by
        name first, so their proof fails or stays undecided.
      - minor
-     - ``rlm_sync`` takes a mask of the bits that it carries, and the ring
-       synchronizer keeps its five indices: bit 2 carries the length fault
-       and bit 1 has no flops. The clk-side flop is ``length_sticky`` in
-       the RTL and ``framing_sticky`` in the layout, a renamed register,
-       which both checks handle.
+     - The ring synchronizer stays the five-bit vector of 1.4: bit 2
+       carries the length fault and bit 1 is tied low, in the RTL and, on
+       its first stage, in the layout. A first RTL gave the synchronizer a
+       mask that left the unused bits without flops, and the trial's rtl
+       check could then pair none of its flops with the per-bit flops of
+       the RTL, whose next states differed. The clk-side flop is
+       ``length_sticky`` in the RTL and ``framing_sticky`` in the layout, a
+       renamed register, which both checks handle.
      - the trial's equiv and rtl checks (version and fix 1), then the
        closing run's
    * - R47
