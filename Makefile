@@ -336,13 +336,16 @@ integration-tables:
 	python3 flow/integration_tables.py --layout $(OWN_ODB) --spef '$(INTEGRATION_SPEF)' --run '$(INTEGRATION_RUN)' \
 		--tool "$(LAYOUT)" --platform $(PLATFORM_DIR) --work $(BUILD)/integration --out doc/generated
 
-# Spare list of the released layout, with each group's region from the spare stage, for the
+# Spare list of the released layout, with each group's region, for the
 # integration notes and the hand-off views
-SPARE_POINTS ?= $(ECO)/spare_points.tsv
+# The groups were placed by release 1.4's spare stage, and release 1.5's STATUS fix lists the spares
+# that it takes, each with its use.
+SPARE_POINTS ?= $(START_BUILD)/eco/spare_points.tsv
+SPARE_USES ?= $(ECO)/spare_uses.tsv
 
 spare-list: $(FINAL_DEF)
-	python3 flow/spare_list.py --def $(FINAL_DEF) --points $(SPARE_POINTS) \
-		--tsv $(ECO)/rlm_spares.tsv --rst doc/generated/spares.rst
+	python3 flow/spare_list.py --def $(FINAL_DEF) --points $(SPARE_POINTS) --uses $(SPARE_USES) \
+		--platform $(PLATFORM_DIR) --tsv $(ECO)/rlm_spares.tsv --rst doc/generated/spares.rst
 
 # Whole sign-off from a clean build, then the own checks (SIGNOFF_ARGS=--record renews the record)
 SIGNOFF_ARGS ?=
@@ -379,6 +382,7 @@ HANDOFF_SRC_DEF ?= $(FINAL_DEF)
 HANDOFF_SRC_GDS ?= $(FINAL_GDS)
 HANDOFF_SRC_CHAINS ?= $(FINAL_CHAINS)
 HANDOFF_SRC_POINTS ?= $(SPARE_POINTS)
+HANDOFF_SRC_USES ?= $(SPARE_USES)
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= build/handoff_work/views
 HANDOFF_THREADS ?= 4
@@ -400,6 +404,7 @@ handoff:
 	cp $(HANDOFF_SRC_GDS) $(HANDOFF_DIR)/rlm.gds
 	cp $(HANDOFF_SRC_CHAINS) $(HANDOFF_DIR)/rlm_scan_chains.txt
 	python3 flow/spare_list.py --def $(HANDOFF_DIR)/rlm.def --points $(HANDOFF_SRC_POINTS) \
+		--uses $(HANDOFF_SRC_USES) --platform $(PLATFORM_DIR) \
 		--tsv $(HANDOFF_DIR)/rlm_spares.tsv --rst $(HANDOFF_WORK)/rlm_spares.rst
 	$(HANDOFF_ENV) $(LAYOUT) flow/handoff_layout.tcl > $(HANDOFF_WORK)/layout.log 2>&1 \
 		|| { tail -20 $(HANDOFF_WORK)/layout.log; exit 1; }

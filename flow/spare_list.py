@@ -8,12 +8,13 @@ import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "checks"))
+import layout_text  # noqa: E402
 import spare_cells  # noqa: E402
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
 VERSION_TIE = re.compile(r"^u_tap\.u_version\.u_bit(\d)_(high|low)$")
 VERSION_BITS = 4
-COLUMNS = ("kind", "instance", "cell", "function", "group", "region", "area", "bit", "connection", "x_um", "y_um")
+COLUMNS = ("kind", "instance", "cell", "function", "group", "region", "area", "bit", "connection", "use", "x_um", "y_um")
 
 
 def read_points(path):
@@ -35,13 +36,28 @@ def read_points(path):
     return points
 
 
-def read_layout(path, mix):
+def read_uses(path):
+    """Instance -> use from the ECO's table of the spares that it takes."""
+    uses = {}
+    with open(path) as table:
+        for number, line in enumerate(table, 1):
+            if line.startswith("#") or line.startswith("instance\t") or not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 2 or not fields[1]:
+                raise ValueError(f"{path} line {number}: not a row of instance and use")
+            uses[fields[0]] = fields[1]
+    return uses
+
+
+def read_layout(path, mix, pins):
     unit = None
     die = None
     spares = []
     ties = {}
     faults = []
     tie_pins = collections.defaultdict(int)
+    pin_nets = {}
     for keyword, text in spare_cells.def_records(path, ["COMPONENTS", "NETS"]):
         if keyword == "UNITS":
             unit = float(text.split()[3])
@@ -65,8 +81,15 @@ def read_layout(path, mix):
                     continue
                 spares.append((spare, master, location))
 
+        # Nets of the spares' pins, for the taken-spare rule
+        elif keyword == "NETS" and spare_cells.PREFIX in text and pins is not None:
+            net = text.split()[1].replace("\\", "")
+            for inst, pin in spare_cells.CONNECTION.findall(text):
+                if inst.startswith(spare_cells.PREFIX):
+                    pin_nets[(inst, pin)] = net
+
         # A tie is connected when its output shares a net with another pin
-        elif keyword == "NETS" and "u_version" in text:
+        if keyword == "NETS" and "u_version" in text:
             connections = [(inst.replace("\\", ""), pin) for inst, pin in spare_cells.CONNECTION.findall(text)]
             for inst, pin in connections:
                 if VERSION_TIE.match(inst) and len(connections) > 1:
@@ -76,7 +99,16 @@ def read_layout(path, mix):
     for name in tie_pins:
         if name in ties:
             ties[name]["connected"] = True
-    return spare_cells.die_points(die, unit), spares, ties, faults
+
+    # Taken spares: any input pin on a net other than the group's tie net
+    taken = set()
+    if pins is not None:
+        for spare, master, _ in spares:
+            nets = [pin_nets.get((spare.name, pin)) for pin, direction in pins.get(master, {}).items()
+                    if direction == "INPUT"]
+            if spare_cells.is_taken(spare.group, nets):
+                taken.add(spare.name)
+    return spare_cells.die_points(die, unit), spares, ties, faults, taken
 
 
 def table_lines(header, rows):
@@ -108,12 +140,16 @@ def main():
     parser.add_argument("--points", help="TSV of group, region, x and y (um) from the spare placement")
     parser.add_argument("--tsv", required=True, help="list to write, one row a cell")
     parser.add_argument("--rst", required=True, help="tables to write for the integration notes")
+    parser.add_argument("--uses", help="TSV of instance and use of each spare that a change takes")
+    parser.add_argument("--platform", help="the kit, whose LEF pin directions tell a taken spare from a free one")
     options = parser.parse_args()
 
     try:
         mix = spare_cells.read_mix(options.mix)
         points = read_points(options.points) if options.points else None
-        die, spares, ties, faults = read_layout(options.def_path, mix)
+        pins = spare_cells.read_lef_pins(layout_text.platform_lefs(options.platform)) if options.platform else None
+        uses = read_uses(options.uses) if options.uses else {}
+        die, spares, ties, faults, taken = read_layout(options.def_path, mix, pins)
         corner = spare_cells.inner_corner(die)
     except (OSError, ValueError) as error:
         return fail([str(error)], options)
@@ -164,6 +200,19 @@ def main():
         elif connected == ["high"]:
             version |= 1 << bit
 
+    # Taken spares and their uses must agree
+    names = {spare.name for spare, _, _ in spares}
+    for name in sorted(set(uses) - names):
+        faults.append(f"{name}: has a use but is no spare of the layout")
+    if pins is None:
+        if uses:
+            faults.append("--uses needs --platform, to find the taken spares")
+    else:
+        for name in sorted(taken - set(uses)):
+            faults.append(f"{name}: taken in the layout, with no use")
+        for name in sorted((set(uses) & names) - taken):
+            faults.append(f"{name}: has a use, but all its inputs are on its group's tie net")
+
     if faults:
         return fail(faults, options)
 
@@ -172,11 +221,11 @@ def main():
     for group in sorted(groups, key=spare_cells.group_number):
         for spare, master, (x, y) in sorted(groups[group], key=lambda member: member[0].name):
             rows.append(("spare", spare.name, master, spare.role, group, summary[group]["region"],
-                         summary[group]["area"], "-", "-", f"{x:.3f}", f"{y:.3f}"))
+                         summary[group]["area"], "-", "-", uses.get(spare.name, "free"), f"{x:.3f}", f"{y:.3f}"))
     for name, tie in sorted(ties.items(), key=lambda item: (item[1]["bit"], item[1]["side"])):
         rows.append(("version", name, tie["cell"], f"version tie {tie['side']}", "-", "-",
                      spare_cells.area_of(tie["location"], corner), str(tie["bit"]),
-                     "connected" if tie["connected"] else "open",
+                     "connected" if tie["connected"] else "open", "-",
                      f"{tie['location'][0]:.3f}", f"{tie['location'][1]:.3f}"))
     source = f"Generated by flow/spare_list.py from {options.def_path}"
     with open(options.tsv, "w") as out:
@@ -215,6 +264,12 @@ def main():
                          "connected" if tie["connected"] else "open",
                          f"{tie['location'][0]:.3f}", f"{tie['location'][1]:.3f}"]
                         for name, tie in sorted(ties.items(), key=lambda item: (item[1]["bit"], item[1]["side"]))])
+    if uses:
+        lines += captioned("Spares taken",
+                           ["Instance", "Cell", "Group", "Use", "x (um)", "y (um)"],
+                           [[f"``{spare.name}``", f"``{master}``", spare.group, uses[spare.name], f"{x:.3f}", f"{y:.3f}"]
+                            for spare, master, (x, y) in sorted(spares, key=lambda member: member[0].name)
+                            if spare.name in uses])
     with open(options.rst, "w") as out:
         out.write("\n".join(lines).rstrip() + "\n")
 
@@ -226,6 +281,8 @@ def main():
     print("groups by region " + " ".join(f"{region} {count}" for region, count in sorted(regions.items())))
     print("groups by part of the L " + ", ".join(f"{area} {count}" for area, count in sorted(areas.items())))
     print(f"version ties {len(ties)}, version {version}")
+    if pins is not None:
+        print(f"spares taken {len(taken)}, with a use {len(uses)}")
     print(f"spare list: {len(rows):,} rows written to {options.tsv}, tables to {options.rst}")
     return 0
 

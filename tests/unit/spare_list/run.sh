@@ -75,6 +75,18 @@ expect_pass unknown "no --points given, so every group's region is unknown" list
 expect_pass unknown_rows "spare${tab}spare_g02_ao32${tab}AO32x1_ASAP7_75t_L${tab}ao32${tab}g02${tab}unknown${tab}under the notch" \
   cat "$work/good.tsv"
 
+# A change's taken spares: each one taken in the layout has a use, and only those
+printf '# uses\ninstance\tuse\nspare_g01_xor2\tfix of unit g01\n' > "$work/uses.tsv"
+printf 'instance\tuse\nspare_g01_xor2\tfix of unit g01\nspare_g02_ao32\tnothing\n' > "$work/uses_free.tsv"
+expect_pass taken_use "spares taken 1, with a use 1" list taken_xor2 --platform "$platform" --uses "$work/uses.tsv"
+expect_pass taken_use_row "spare${tab}spare_g01_xor2${tab}XOR2x1_ASAP7_75t_L${tab}xor2${tab}g01${tab}unknown${tab}band${tab}-${tab}-${tab}fix of unit g01" \
+  cat "$work/taken_xor2.tsv"
+expect_pass taken_use_table ".. table:: Spares taken" cat "$work/taken_xor2.rst"
+expect_fail taken_no_use "spare_g01_xor2: taken in the layout, with no use" list taken_xor2 --platform "$platform"
+expect_fail use_free "spare_g02_ao32: has a use, but all its inputs are on its group's tie net" \
+  list taken_xor2 --platform "$platform" --uses "$work/uses_free.tsv"
+expect_fail use_no_platform "--uses needs --platform" list taken_xor2 --uses "$work/uses.tsv"
+
 # Broken inputs, each leaving no list behind
 expect_fail short_points "g03: no point in $work/points_short.tsv" list good --points "$work/points_short.tsv"
 [ -e "$work/good.tsv" ] && { echo "FAIL an older list was left after a failure"; status=1; }
