@@ -460,15 +460,15 @@ function:
 	signoff run signoff/rlm.toml --only lock,design,bench,mutants,coverage -j $(NUM_THREADS) --out $(BUILD)/signoff_function
 
 # Checks of the ECO's routed layout: connectivity, slack and router markers, the chains and their
-# shift, and sign-off's frozen check against the 1.3 layout
+# shift, and sign-off's frozen check against the 1.4 layout
 eco-route-check: $(FINAL_DEF)
 	ROUTE_CHECK_FOLDER=eco $(LAYOUT) flow/route_checks.tcl > $(ECO)/route_checks.log 2>&1 \
 		|| { tail -20 $(ECO)/route_checks.log; exit 1; }
 	python3 flow/check_route.py --route $(ECO) --pending signoff/pending
 
-# The released 1.4 layout is held to its digest as 1.0 to 1.3 are
+# The released 1.5 layout is held to its digest as 1.0 to 1.4 are
 eco-digest: $(FINAL_GDS)
-	python3 flow/layout_digest.py $(BUILD) --folder eco --check runs/release-1.4.digest
+	python3 flow/layout_digest.py $(BUILD) --folder eco --check runs/release-1.5.digest
 
 eco-frozen: $(FINAL_GDS)
 	signoff run signoff/rlm.toml --only frozen -j $(NUM_THREADS) --out $(BUILD)/signoff_frozen
@@ -500,21 +500,22 @@ check-bumps-start: release-1.0
 	python3 flow/bumps.py --def $(RELEASE_1_0_BUILD)/floorplan/6_pins.def --out $(ECO)/rlm_bumps.toml
 	cmp $(ECO)/rlm_bumps.toml signoff/rlm_bumps.toml
 
-# Continuous integration: the README's test command. It builds release 1.4 as a release is built:
-# releases 1.0 to 1.3 from their commits, then the spare-cell ECO on the routed 1.3 database.
+# Continuous integration: the README's test command. It builds release 1.5 as a release is built:
+# releases 1.0 to 1.4 from their commits, then the metal-only ECO on the routed 1.4 database.
 ci:
 	mkdir -p $(BUILD)
 	$(MAKE) unit-tests
 	$(MAKE) xprop
 	$(MAKE) function
 	$(MAKE) mutant-proofs
-	$(MAKE) release-1.3
+	$(MAKE) release-1.4
 	$(MAKE) check-bumps-start
 	$(MAKE) synth
 	$(MAKE) eco-gds
 	$(MAKE) eco-digest
 	$(MAKE) eco-reference
 	$(MAKE) eco-route-check
+	$(MAKE) eco-paths
 	$(MAKE) own-clock-slew
 	$(MAKE) own-macro-clocks
 	$(MAKE) own-chains
