@@ -84,7 +84,8 @@
       "+test=stuck +stuck=u_raw_high:77",
       "+test=extremes",
       "+test=indications",
-      "+test=status"
+      "+test=status",
+      "+test=length +seed=5 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/spec.rst",

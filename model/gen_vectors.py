@@ -372,8 +372,9 @@ class Program:
 
     def limit(self, stream, value):
         """Hold a stream at an absolute beat count (None lets it run); takes effect at once. A covariance
-        limit falls on an entry boundary or at the end of what is queued."""
-        assert value is None or stream is self.est or value % 4 == 0 or value == stream.queued
+        limit falls on an entry boundary of its symbol, or at the end of what is queued."""
+        assert value is None or stream is self.est or value == stream.queued or any(
+            start <= value < end and (value - start) % 4 == 0 for start, end, *_ in stream.symbols)
         assert value is None or value >= stream.fed, f"{self.name}: limit below what the model has taken"
         stream.limit = value
         stream.settled = False

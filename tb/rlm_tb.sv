@@ -1088,6 +1088,7 @@ module rlm_tb;
     logic [15:0] second;
     logic [3:0] ir_captured;
     logic answered;
+    logic handled;
     longint waited;
     longint limit;
     int tries;
@@ -1378,8 +1379,11 @@ module rlm_tb;
             check_descriptors(int'(word[0]), int'(word[23:16]));
 
         default: begin
-          fail($sformatf("unknown program word %016h at %0d", word, pc - 1));
-          finish_run();
+          status_operation(word, handled);
+          if (!handled) begin
+            fail($sformatf("unknown program word %016h at %0d", word, pc - 1));
+            finish_run();
+          end
         end
       endcase
     end
