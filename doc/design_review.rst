@@ -801,8 +801,9 @@ found.
        enabled carrier's pair. The interface says so and tells software to
        clear it with an apply: a bit set again after each apply points at
        the configuration, one that stays clear points at a passing fault.
-     - bench tests of each of the four kinds setting bit 11, and of a
-       pairing drop, carrier 3 and a disabled carrier leaving it clear
+     - bench run ``test=length`` (each of the four kinds, alone, sets bit
+       11 with its carrier's framing bit; pairing drops of all three kinds,
+       carrier 3 and a disabled carrier leave it clear)
    * - R45
      - The last RE of a faulty carrier 0 pair leaves the dispatcher in
        cycle T. If bit 11 were set at T+1 and the carrier bit at T+2, an
@@ -815,9 +816,13 @@ found.
        valid and the drop flag), which is high in the cycle of the late
        drop's framing event, so both bits are set at the same clk edge.
        The register file reads bit 11 ANDed with bit 0.
-     - bench tests of an apply in the cycle of the event and in each cycle
-       around it; the bench's check on every STATUS read that bit 11
-       implies bit 0; the RTL assertion ``length_with_framing`` in clk
+     - bench run ``test=length`` (an apply in every clk cycle from 13
+       before the event to 6 after it, and trains of back-to-back reads
+       across each change); the bench's check
+       on every STATUS read of every run that bit 11 implies bit 0; the
+       register file unit test, which fails without the AND; the RTL
+       assertion ``length_with_framing``, which the assertions unit test
+       sees fail on a broken copy
    * - R46
      - The 1.4 ring synchronizer carries apply_ack, tbl_ack, framing,
        overflow and blocked, from bit 4 down. An RTL that drops the two
@@ -845,9 +850,10 @@ found.
      - minor
      - STATUS [15:12] reads the four version tie nets, 2 in 1.5 and 0 on
        every earlier part.
-     - a bench read of STATUS [15:12]; the TAP sequence and a ring read of
-       STATUS [15:12] on the routed netlist, with version 2 and with one
-       version tie moved
+     - every STATUS read of every bench run checks [15:12], and bench run
+       ``test=length`` reads IDCODE 32'h2C5A1001; the TAP unit test, which
+       fails with version bit 1 on its other tie; ``make own-tap`` on the
+       routed netlist, with version 2 and with one version tie moved
    * - R48
      - A spare flop near the dispatcher for the sticky bit still needs
        ``cfg_apply`` from the register file in the south-west within one
@@ -860,9 +866,10 @@ found.
        dispatcher over a wire that may take spare buffers. A spare flop is
        taken only if that path misses setup, and its clock buffer then
        hangs on an ungated clk leaf.
-     - the mapping table (specification, Release 1.5) and the run record's
-       setup and hold of the new path at SS and FF; a bench test of an apply
-       while the streams pause
+     - the mapping table (specification, Release 1.5), ``make eco-paths``
+       (setup and hold of every new or touched path at SS and FF in every
+       mode, before and after); bench run ``test=length`` (an apply after
+       4,000 idle cycles with the lanes' clocks gated clears bit 11)
    * - R49
      - An apply does not reach a pair that the dispatcher formed before it.
        The pair in the lanes and the one waiting behind it keep the length
