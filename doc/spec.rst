@@ -1632,7 +1632,7 @@ of the change gives the figures.
 Verification
 ============
 
-The top-level testbench runs eleven programs against the bit-exact model,
+The top-level testbench runs twelve programs against the bit-exact model,
 with self-checks at the ports. Sign-off draws 30 mutants over all modules and
 20 in control logic (seed 1). The draw on the release 1.1 RTL catches 29 of 30
 and 17 of 20 (sign-off's function checks on that RTL), and the same four
@@ -1724,6 +1724,20 @@ clears all six bits at the end. The STATUS reads of
 the other programs check the carrier bits against the model as well, and
 every read of every program must show bit 0 as the OR of bits [7:5] and bit
 1 as the OR of bits [10:8].
+
+From release 1.5 every STATUS read that leaves the node, whichever frame
+sent it, must also show bit 11 only with bit 0 and [15:12] at 2. The length
+program (``+test=length``, from a random start state) reads IDCODE and the
+version, sets bit 11 by each of the four length faults alone and leaves it
+clear for pairing drops of all three kinds, carrier 3 and a disabled
+carrier. It moves an apply across the length-fault event, writes one after
+4,000 idle cycles with the lanes' clocks gated, and reads STATUS back to
+back while bit 11 sets and clears. It also asserts ``rst_n``, ``ring_rst_n``
+and BIST each alone at its minimum length in mid-traffic. A probe of the clk
+side, used while the program was written and not part of the bench, showed
+the event falling from 6 clk cycles before the apply's cycle to 13 after
+it, in every cycle at least once, and the back-to-back reads sampling STATUS at
+the ring_clk edge of a change and at each of the three edges after it.
 
 The bench sees only the ports, which limits what it can show.
 
