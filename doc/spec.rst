@@ -1423,8 +1423,7 @@ checks take as a renamed register.
 
 The event comes from two registers at the dispatcher, the first issue
 stage's valid and its drop flag, whose outputs run across the band to a
-spare NOR2 beside the reused flop, up to about 130 um, and may take spare
-buffers. It is a path of one clk cycle, timed at SS and FF in every mode. A
+spare NOR2 beside the reused flop, up to about 130 um. It is a path of one clk cycle, timed at SS and FF in every mode. A
 spare flop near the dispatcher would keep the long path, since the apply
 would have to reach it from the register file in one cycle, and the
 nearest clk leaf there may be a lane's gated leaf, whose enable is low while
@@ -1434,8 +1433,8 @@ the reused flop cannot meet setup at SS, and its clock buffer then hangs on
 an ungated clk leaf within 12 um. Setup and hold are mended with wire and
 spare buffers alone, because no cell can be resized.
 
-The read side comes from the group nearest the gates that read
-bits 0 and 1 into the read data, two OA22 on the inverted STATUS select. The
+The read side comes from the group nearest the gates that read bits 0 and 1
+into the read data, two OA22 on the inverted STATUS select. The
 synchronizer flops give QN, and those gates take the inverted summary bit,
 so each summary is the AND of three carrier QNs, two AND2 in a row, and the
 gate's input moves from the old synchronizer to that AND. Bits 11 to 15
