@@ -298,6 +298,13 @@ module regfile_tb;
     clk_reset(0);
     ring_idle(3);
     expect_read(STATUS, V | 16'h0000, "rst_n clears the length fault");
+    // Bit 0 hides the length fault, so a framing event alone shows whether rst_n cleared it
+    @(posedge clk);
+    #0.05 ev_framing_carrier = 3'b100;
+    @(posedge clk);
+    #0.05 ev_framing_carrier = 3'b000;
+    ring_idle(3);
+    expect_read(STATUS, V | 16'h0081, "no length fault left behind rst_n");
     ring_write(APPLY, 16'h0001);
     wait_idle();
 
