@@ -296,8 +296,12 @@ clock-nets:
 		> $(OWN_BUILD)/clock_nets/nets.log 2>&1 || { tail -20 $(OWN_BUILD)/clock_nets/nets.log; exit 1; }
 	@echo "$(OWN_BUILD)/clock_nets/nets.tsv and nets_pins.tsv written"
 
+# The TAP sequence and a ring read of STATUS on the routed netlist, which must read the release's version
+# TAP_VERSION in IDCODE [31:28] and STATUS [15:12]
+TAP_VERSION ?= 2
+
 own-tap:
-	VERILATE="$(SCAN_VERILATE)" sh checks/tap_gate_sim.sh $(OWN_NETLIST) $(OWN_BUILD)/tap_gate
+	VERILATE="$(SCAN_VERILATE)" sh checks/tap_gate_sim.sh $(OWN_NETLIST) $(OWN_BUILD)/tap_gate $(TAP_VERSION)
 
 own-xprop:
 	mkdir -p $(OWN_BUILD)

@@ -1,12 +1,15 @@
 #!/bin/sh
-# TAP sequence on a netlist, once with clean macros and once with a stuck read bit in one, and on a
-# copy with IDCODE version bit 1 moved to its other tie cell, which must read version 3
-# Usage: checks/tap_gate_sim.sh NETLIST BUILD   (from the repository root; VERILATE names the compiler)
+# TAP sequence and a ring read of STATUS on a netlist, once with clean macros and once with a stuck read
+# bit in one, and on a copy with version bit 1 moved to its other tie cell. IDCODE [31:28] and STATUS
+# [15:12] must read VERSION (2 by default), and the moved copy VERSION with bit 1 inverted. A part before
+# version 2 reads STATUS [15:12] as 0.
+# Usage: checks/tap_gate_sim.sh NETLIST BUILD [VERSION]   (from the repository root; VERILATE names the compiler)
 
 set -eu
 root=$(cd "$(dirname "$0")/.." && pwd)
 netlist=$1
 build=$2
+version=${3:-2}
 verilate=${VERILATE:-verilator}
 platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
 test -f "$netlist" || { echo "FAIL $netlist not found"; exit 1; }
@@ -39,15 +42,24 @@ for suffix in "" _version; do
     || { tail -20 "$build/build$suffix.log"; echo "FAIL the bench did not build"; exit 1; }
 done
 
+# Expected reads, as built from the release's version
+case $version in
+  [0-9]|1[0-5]) ;;
+  *) echo "FAIL version $version is not 0 to 15"; exit 1 ;;
+esac
+moved=$((version ^ 2))
+expect=$(printf '+idcode=%xc5a1001 +status_version=%d' "$version" "$([ "$version" -ge 2 ] && echo "$version" || echo 0)")
+expect_moved=$(printf '+idcode=%xc5a1001 +status_version=%d' "$moved" "$([ "$version" -ge 2 ] && echo "$moved" || echo 0)")
+
 # Clean run, a read bit of estimate bank 1, column 1 (BIST index 4) stuck at 1, and the moved version
 status=0
-for run in "clean||" "stuck||+stuck=u_bank1_col1:5 +expect_fail=4" "version|_version|+idcode=3c5a1001"; do
+for run in "clean||$expect" "stuck||+stuck=u_bank1_col1:5 +expect_fail=4 $expect" "version|_version|$expect_moved"; do
   name=${run%%|*}
   rest=${run#*|}
   suffix=${rest%%|*}
   plusargs=${rest#*|}
   "$build/obj$suffix/tap_gate_tb" +verilator+rand+reset+2 +verilator+seed+1 $plusargs > "$build/$name.log" 2>&1 || true
-  grep -E "^(FAIL|IDCODE|BIST|SCAN_CONFIG)" "$build/$name.log" | sed "s/^/$name: /"
+  grep -E "^(FAIL|IDCODE|STATUS|BIST|SCAN_CONFIG)" "$build/$name.log" | sed "s/^/$name: /"
   if grep -q "^TEST PASS" "$build/$name.log" && ! grep -q "^FAIL" "$build/$name.log"; then
     echo "$name: pass"
   else

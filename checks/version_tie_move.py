@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Copy of a netlist with one IDCODE version bit moved to the other tie cell of its pair, as a
-metal-only release would move it."""
+"""Copy of a netlist with one version bit (IDCODE [31:28] and STATUS [15:12]) moved to the other tie
+cell of its pair, as a metal-only release would move it."""
 
 import argparse
 import re

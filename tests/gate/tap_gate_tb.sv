@@ -1,12 +1,19 @@
-// TAP sequence of the production test on the netlist: IDCODE, BIST, status and scan configuration
+// TAP sequence of the production test on the netlist: IDCODE, BIST, status and scan configuration, and a
+// ring read of STATUS for the release's version
 
 `timescale 1ns/1ps
 
 module tap_gate_tb;
 
   localparam int TCK_HALF_NS = 20;
-  // Version field 1; +idcode=HEX reads a netlist whose version ties were moved
-  localparam logic [31:0] IDCODE = 32'h1C5A_1001;
+  // Version 2 (release 1.5) in IDCODE [31:28] and STATUS [15:12]. +idcode=HEX and +status_version=N
+  // expect the reads of a netlist with moved version ties or of an earlier part.
+  localparam logic [31:0] IDCODE = 32'h2C5A_1001;
+  localparam logic [15:0] NODE_READ = 16'h2010;
+  localparam logic [15:0] REG_STATUS = 16'h0002;
+  localparam logic [15:0] READ_FILL = 16'h5A3C;
+  // Tables blocked after rst_n, nothing else set
+  localparam logic [11:0] STATUS_AFTER_RESET = 12'h004;
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_BIST_START = 4'b0100;
   localparam logic [3:0] IR_BIST_STATUS = 4'b0101;
@@ -30,6 +37,9 @@ module tap_gate_tb;
   logic cov_tready;
   logic [31:0] ind_data;
   logic ind_valid;
+  logic [15:0] ring_in_data = '0;
+  logic ring_in_valid = 1'b0;
+  logic ring_in_sof = 1'b0;
   logic [15:0] ring_out_data;
   logic ring_out_valid;
   logic ring_out_sof;
@@ -55,9 +65,9 @@ module tap_gate_tb;
     .ind_data      (ind_data),
     .ind_valid     (ind_valid),
     .ind_ready     (1'b1),
-    .ring_in_data  ('0),
-    .ring_in_valid (1'b0),
-    .ring_in_sof   (1'b0),
+    .ring_in_data  (ring_in_data),
+    .ring_in_valid (ring_in_valid),
+    .ring_in_sof   (ring_in_sof),
     .ring_out_data (ring_out_data),
     .ring_out_valid(ring_out_valid),
     .ring_out_sof  (ring_out_sof),
@@ -83,6 +93,8 @@ module tap_gate_tb;
   logic [STATUS_BITS-1:0] status;
   logic [17:0] expected_map;
   logic [31:0] idcode;
+  int status_version;
+  logic [15:0] status_word;
   int polls;
 
   task automatic expect_equal(input string what, input logic [63:0] seen, input logic [63:0] wanted);
@@ -94,6 +106,35 @@ module tap_gate_tb;
     end
   endtask
 
+  // Ring master: one read frame, driven between rising edges, and the words that leave the node
+  logic [16:0] ring_out_words [$];
+
+  always @(posedge ring_clk)
+    if (ring_out_valid === 1'b1)
+      ring_out_words.push_back({ring_out_sof, ring_out_data});
+
+  task automatic ring_read(input logic [15:0] address, output logic [15:0] data);
+    logic [15:0] frame [3];
+    frame = '{NODE_READ, address, READ_FILL};
+    ring_out_words.delete();
+    for (int word = 0; word < 3; word++) begin
+      @(negedge ring_clk);
+      ring_in_sof = word == 0;
+      ring_in_valid = 1'b1;
+      ring_in_data = frame[word];
+    end
+    @(negedge ring_clk);
+    ring_in_sof = 1'b0;
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    repeat (4)
+      @(posedge ring_clk);
+    data = 'x;
+    for (int word = 0; word + 2 < ring_out_words.size(); word++)
+      if (ring_out_words[word] === {1'b1, NODE_READ} && ring_out_words[word + 1] === {1'b0, address})
+        data = ring_out_words[word + 2][15:0];
+  endtask
+
   initial begin
     // +expect_fail=K names the one macro that a stuck bit of the SRAM model breaks
     if (!$value$plusargs("expect_fail=%d", expected_fail))
@@ -101,6 +142,8 @@ module tap_gate_tb;
     expected_map = expected_fail >= 0 ? 18'(1) << expected_fail : '0;
     if (!$value$plusargs("idcode=%h", idcode))
       idcode = IDCODE;
+    if (!$value$plusargs("status_version=%d", status_version))
+      status_version = int'(IDCODE[31:28]);
 
     // Resets at their minimum lengths, with every clock running
     repeat (8)
@@ -123,6 +166,10 @@ module tap_gate_tb;
     end
     jtag_dr(32, 64'd0, captured, enable_seen);
     expect_equal("IDCODE", captured[31:0], idcode);
+
+    // The release's version over the ring
+    ring_read(REG_STATUS, status_word);
+    expect_equal("STATUS", status_word, {4'(status_version), STATUS_AFTER_RESET});
 
     // Status before any run
     jtag_ir(IR_BIST_STATUS, ir_captured, enable_seen);
