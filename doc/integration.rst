@@ -12,22 +12,30 @@ chip needs to place, power, clock and test the block. The ports and
 registers themselves are specified in the Cervia-RLM interface, and the test
 sequences in the Cervia-RLM test protocol.
 
-This note is for release 1.4, the routed release 1.3 block with groups of
-spare cells and the IDCODE version ties added by an ECO (run record
-"Spare-cell ECO, release 1.4"). The outline, the pins and their order, the
-grid, the bumps and the chain order are those of release 1.3, which chip
-integration already holds, and the IDCODE stays 32'h1C5A1001 (Cervia-RLM
-test protocol). What changes for the chip is the netlist: it gains 1,990
-spare cells, which never switch, and 16 cells of the version bits, so the
-netlist, the views and the clock tables below are new, and a spare list
-comes with them (section Spare cells and metal-only changes). Every figure
-here comes from the whole sign-off run signoff-13 on the release 1.4
-layout, unless a paragraph names another run. The outline, pin, supply and
-clock tables are generated from that routed database by
-``flow/integration_tables.py`` (``make integration-tables
+This note is for release 1.5, the block's first metal-only release. It
+changes the STATUS register (bits 0 and 1 formed in ring_clk, the
+length-fault bit 11 and the version in bits [15:12]) and raises the IDCODE
+version to 2, in the wiring of the routed release 1.4 block alone
+(Cervia-RLM specification, Release 1.5). Every cell, the outline, the pins
+and their order, the grid, the bumps and the chain order are those of
+release 1.4, and but for the spare cells and version ties that 1.4 added,
+they are those of release 1.3, which chip integration already holds. What
+changes for the chip is the wiring inside the L, the IDCODE, which reads
+32'h2C5A1001, and the views made from the layout (section Release 1.5, a
+metal-only release). Release 1.4 had added 1,990 spare cells and 16 cells of
+the version bits to the netlist, as an ECO on the routed 1.3 block (run
+record "Spare-cell ECO, release 1.4"), and release 1.5 takes 15 of those
+spares.
+
+The figures of the sign-off runs of release 1.5 are not yet in this note.
+Every figure here comes from the whole sign-off run signoff-13 on the
+release 1.4 layout, unless a paragraph names another run or the 1.5 layout.
+The outline, pin, supply and clock tables are generated from that routed
+database by ``flow/integration_tables.py`` (``make integration-tables
 INTEGRATION_RUN=<run>``), and each names its run and database in its first
-line. When the layout is rebuilt, the tables are made again by that target
-and are never edited by hand.
+line. Release 1.5 keeps the outline, the pins and the power grid, so the
+first three tables hold for it as they stand. When the layout is rebuilt,
+the tables are made again by that target and are never edited by hand.
 
 Outline
 =======
@@ -198,7 +206,8 @@ block's registers to see an edge at the same time t as the chip's registers
 that talk to them, the edge must reach the block's ``clk`` pin at about
 t - 283 ps, and the budgets below then apply as they stand. Release 1.4
 left both figures as release 1.3 had them, since the spares are not on the
-trees. Release 1.3 had moved that figure by 0.7 ps, from 281.9 ps in release
+trees. Release 1.5 takes no spare flop or clock buffer and changes no clock
+net. Release 1.3 had moved that figure by 0.7 ps, from 281.9 ps in release
 1.2 (276.2 ps in 1.1), and left ``tck`` at 121.4 ps, where the 1.2 clock ECO
 had put it.
 
@@ -318,60 +327,145 @@ Spare cells and metal-only changes
 
 From release 1.4 the block carries groups of spare cells over its
 standard-cell area, 73 groups of 27 or 28 cells (1,990 cells), and a pair of
-tie cells for each bit of the IDCODE version. A later release of the block can then take a
-small logic fix in metal alone. Every cell, the fill, the pins, the outline
-and the power grid stay where the chip has them, and only the signal wiring
-on M2 to M7 and the vias V1 to V6 inside the L change, so the chip keeps its
-base masks and takes new metal masks over the block. The Cervia-RLM
-specification (Spare cells) gives the steps of such a change and the checks
-that judge it.
+tie cells for each bit of the IDCODE version. A later release of the block
+can then take a small logic fix in its wiring alone and leave the chip's
+base masks as they are. The Cervia-RLM specification (Spare cells) gives the
+steps of such a change and the checks that judge it. Release 1.5 is the
+first such release, and the section below gives what it changes for the
+chip.
 
-Every spare is named ``spare_gNN_<role><index>`` after its group NN. Its
-inputs are all on its group's TIELO net ``spare_gNN_low``, its outputs are
-open, and it is placed FIXED. The spares never switch and reach no port or
-register, and they draw about 3 uW of leakage at TT in all. Their flops are
-not on the scan chains, and their stuck-at faults cannot be tested because
-their inputs are tied, so a coverage figure of the chip should leave them
-out.
+Every spare is named ``spare_gNN_<role><index>`` after its group NN and is
+placed FIXED. A free spare has all its inputs on its group's TIELO net
+``spare_gNN_low`` and its outputs open, so it never switches and reaches no
+port or register. The spares draw about 3 uW of leakage at TT in all
+(release 1.4). A spare is taken once any of its inputs is on another net,
+and from then on it is logic like any other cell. The spare flops are not on
+the scan chains. The stuck-at faults of a free spare cannot be tested because
+its inputs are tied, so a coverage figure of the chip should leave the free
+spares out.
 
 The version bits are the TAP's cells ``u_tap.u_version.u_bitK_high``
 (TIEHIx1_ASAP7_75t_R) and ``u_tap.u_version.u_bitK_low``
 (TIELOx1_ASAP7_75t_R), which stand side by side beside the TAP's data
-register. One cell of each pair is connected.
+register. One cell of each pair drives the bit's net ``u_tap.version_bitK``.
 
-===  ===========  =========================  ======
-Bit  IDCODE bit   Connected in release 1.4   Value
-===  ===========  =========================  ======
-0    28           ``u_bit0_high``            1
-1    29           ``u_bit1_low``             0
-2    30           ``u_bit2_low``             0
-3    31           ``u_bit3_low``             0
-===  ===========  =========================  ======
+===  ==========  ==========  ========================  ========================
+Bit  IDCODE bit  STATUS bit  Release 1.4               Release 1.5
+===  ==========  ==========  ========================  ========================
+0    28          12          ``u_bit0_high``, 1        ``u_bit0_low``, 0
+1    29          13          ``u_bit1_low``, 0         ``u_bit1_high``, 1
+2    30          14          ``u_bit2_low``, 0         ``u_bit2_low``, 0
+3    31          15          ``u_bit3_low``, 0         ``u_bit3_low``, 0
+===  ==========  ==========  ========================  ========================
 
-Release 1.4 therefore reads IDCODE 32'h1C5A1001, as 1.1 to 1.3 did. A
-metal-only release raises the version by moving the connection of one or more
-bits to the other cell of their pair, and the test program tells it apart by
-IDCODE[31:28] (Cervia-RLM test protocol, TAP).
+Release 1.4 reads IDCODE 32'h1C5A1001, as 1.1 to 1.3 did. Release 1.5 moves
+bit 0 to its TIELO and bit 1 to its TIEHI, so it reads version 2 and IDCODE
+32'h2C5A1001. From release 1.5 the same four nets also reach the register
+file, and STATUS [15:12] (ring address 0x0002) reads the version, 2 in
+release 1.5 and 0 on every earlier part. The test program tells the releases
+apart by IDCODE[31:28] (Cervia-RLM test protocol, TAP), and software by
+STATUS [15:12] (Cervia-RLM interface, STATUS).
 
-For the chip a metal-only release brings new views of the block, namely the
-netlist, parasitics, timing models and GDS, while the LEF abstract and the
-pins stay as they are. The chain order file stays the same
-unless the change puts a taken flop on a chain, which its run record says,
-and the scan patterns are made again from the new netlist. The run record
-also lists the spares that the change took.
+Release 1.5, a metal-only release
+---------------------------------
 
-The spare list names every spare cell (instance, cell, function, group,
-region and location) and every version tie (bit, connected or open, and
-location). It is generated from the routed layout and goes with the hand-off
-views as ``rlm_spares.tsv``, and its tables are in the section Spare list of
-these notes.
+Release 1.5 changes the block in its wiring alone. Every cell of the routed
+1.4 layout stays where it stood and as it was, the fill, the taps, the
+spares and the version ties included, and the ports, the pins, their order,
+the outline and the power grid are those of release 1.4. Only the signal
+wires on M2 to M7 and the vias V1 to V6 inside the L change. The chip
+therefore keeps its base masks and every other mask, and takes new masks of
+M2 to M7 and V1 to V6, which differ over the block alone. Sign-off's frozen
+check holds the layout to release 1.4 with the base layers, ports, pins, pin
+order and outline kept, so no cell may be added, removed, resized or moved,
+and fewer than 0.1% of the nets may be routed again.
+
+The change takes 15 spares of group g15, beside the register file, and
+moves pins of a few design cells onto the new nets (Cervia-RLM
+specification, Release 1.5, Mapping). It takes no spare flop and no clock
+buffer, so no clock net changes, and it restitches nothing, so the chain
+order file is that of release 1.4, which is that of 1.1. The register file's
+framing summary flop, which now holds the length-fault bit, keeps its place
+on its chain. The logic between the chains does change, so the scan
+patterns are made again from the 1.5 netlist.
+
+``make handoff`` writes every view again from the routed 1.5 database. Two
+of them come out as in release 1.4, and the others change with the wiring.
+
+===================================================  ==============================================
+View                                                 Release 1.5 against release 1.4
+===================================================  ==============================================
+``rlm.lef``                                          the same, because it is drawn from the pins
+                                                     and the outline alone
+``rlm_scan_chains.txt``                              the same, a copy of the 1.4 chain order
+``rlm.odb``, ``rlm.def``, ``rlm.gds``                new signal wires and vias, with the cells,
+                                                     pins, outline and power grid of 1.4
+``rlm.v``, ``rlm.pg.v``                              the connections of the taken spares, the moved
+                                                     design pins and the version ties
+``rlm.spef``                                         extracted again from the new wiring
+``rlm_<corner>.lib``, ``rlm_<mode>_<corner>.sdc``    written again from the new netlist and
+                                                     parasitics
+``rlm_spares.tsv``                                   each spare's use, with the 15 spares taken
+===================================================  ==============================================
+
+We compared the abstract and the DEF of the ECO's 1.5 layout with the
+hand-off views of the 1.4 layout. The abstract is equal byte for byte, and
+the DEF has the same components, pins, die area and supply nets, and only
+its signal nets differ. The other views of release 1.5 have not yet been
+made and read back, and the read-back figures under Hand-off views are those
+of the 1.4 views.
+
+Spare reach
+-----------
+
+The groups were placed so that every placed cell lies within 25 um of a
+complete group, one in which every cell of the mix but the clock gate is
+free, and a later fix then finds its spares near the logic that it joins. A
+taken spare leaves its group incomplete, and a metal-only change can place
+no new group, so each such release shrinks the reach around the spares that
+it takes. The reach check counts only complete groups (Cervia-RLM
+specification, Grid and reach), and ``signoff/pending`` holds its open item
+with the 1.5 figures. The table gives the check (``make own-spare-reach``)
+on the 1.4 layout and on the ECO's 1.5 layout.
+
+=========================================  =======================  =======================
+Figure                                     Release 1.4              Release 1.5
+=========================================  =======================  =======================
+Spares taken                               0                        15, all of g15
+Complete groups                            73                       72, g15 incomplete
+Cells beyond 25 um in the band             0 (worst 21.60 um)       1,364 (worst 34.13 um)
+Cells beyond 25 um under the notch         623 (worst 34.67 um)     623 (worst 34.67 um)
+Cells beyond 25 um in all                  623 of 107,285           1,987 of 107,285
+=========================================  =======================  =======================
+
+The 623 cells under the notch are at the top of the raw and factored
+covariance pin channels, where the 1.3 placement left no room for a group
+(design review R43). The 1,364 in the band lie around g15, and no other
+complete group reaches them within 25 um.
+
+A later metal-only fix whose logic lies among these cells therefore finds no
+complete group within 25 um. It takes its cells from the nearest complete
+group, up to 34.67 um away, and times the longer wires on its paths like any
+other, or it uses what g15 has left free: its four flops, the clock buffer,
+one INV, the OR2, XOR2, XNOR2 and BUF. No AND2 of g15 is left free, so a
+flop taken there gets the AND2 for its reset from another group. Only a new
+layout from scratch, which places the groups before the logic, restores the
+whole reach.
 
 Spare list
 ----------
 
-The tables below are generated from the routed 1.4 layout by
-``flow/spare_list.py`` (``make spare-list``), which also writes the full list
-that goes with the views. They are never edited by hand.
+The spare list names every spare cell (instance, cell, function, group,
+region, part of the L, use and location) and every version tie (bit,
+connected or open, and location). It is generated from the routed layout by
+``flow/spare_list.py`` (``make spare-list``), which also writes the full
+list that goes with the hand-off views as ``rlm_spares.tsv``. The use is
+``free`` for a spare that no release has taken, and for a taken one it names
+the spare's function in the fix, as the ECO recorded it when it took the
+spare. The generator fails on a taken spare without a use and on a use given
+for a free spare. The tables below come from the routed 1.5 layout and are
+never edited by hand. The tables of cells and groups count every spare,
+taken or free, and the last one lists the spares taken.
 
 .. include:: generated/spares.rst
 
@@ -379,10 +473,13 @@ Hand-off views
 ==============
 
 ``make handoff`` writes the views below into ``build/handoff`` from the
-routed database of the build folder that ``HANDOFF_FROM`` names
-(``build/rlm`` by default), and from nothing else. None of them is
-committed, so they are made again after every rebuild of the layout, and
-``SHA256SUMS`` in the same folder names the files of one hand-off.
+routed database of the present release, with its DEF, GDS, chain order and
+record of the spares taken (the ECO's stage folder ``build/rlm/eco``), or
+from the files that ``HANDOFF_SRC_ODB``, ``HANDOFF_SRC_DEF``,
+``HANDOFF_SRC_GDS`` and ``HANDOFF_SRC_CHAINS`` name, and from nothing else.
+None of them is committed, so they are made again after every rebuild of
+the layout, and ``SHA256SUMS`` in the same folder names the files of one
+hand-off.
 
 ============================  ==============================================================
 File                          Contents
@@ -407,8 +504,14 @@ File                          Contents
 ``rlm_scan_chains.txt``       chain order, in the format of the Cervia-RLM test protocol
                               (Scan, Chains)
 ``rlm_spares.tsv``            spare list, one row for each spare cell and each IDCODE
-                              version tie, with its group, function and location
+                              version tie, with its group, function, use and location
 ============================  ==============================================================
+
+The SPEF comes from the extractor that sign-off runs, and equals sign-off's
+file but for its date. The router's own extraction, in a fresh session on
+the routed layout of signoff-2, gave 36% more wire capacitance (115.5
+against 84.9 pF) and a worst setup slack of -16.5 ps in func at SS where
+sign-off had +10.9 ps, so the hand-off does not use it.
 
 The kit's technology LEF leaves its OVERLAP layer commented out, and a tool
 that reads it drops the abstract's L outline with only a warning, so that a
