@@ -54,7 +54,7 @@ mode is switched off.
 ===========  ====  ==================  =======  =========================================
 Instruction  Code  TDI in Shift-IR     DR bits  Data register
 ===========  ====  ==================  =======  =========================================
-IDCODE       0001  1, 0, 0, 0          32       32'h1C5A1001
+IDCODE       0001  1, 0, 0, 0          32       the release's IDCODE, below
 BIST_START   0100  0, 0, 1, 0          1        captures busy. Update-DR with 1 starts
                                                 BIST unless busy.
 BIST_STATUS  0101  1, 0, 1, 0          26       result of the last run, below
@@ -96,29 +96,45 @@ data scan of n bits      n + 5       1 0 0, then n - 1 zeros,    data on cycles 
 The data register captures at the rising edge of cycle 3 and updates at the
 falling edge that ends cycle n + 4. A read of IDCODE, for example, is a data
 scan of 32 bits (37 cycles), and its TDO bits from cycle 4 to cycle 35 form
-0x1C5A1001 with the least significant bit first.
+0x2C5A1001 on a part of release 1.5, with the least significant bit first.
 
 The top four bits of IDCODE are the version, which tells the logic releases
 of the block apart. The test program reads IDCODE first, checks bits [27:0]
 against 0xC5A1001, and takes the release from bits [31:28]. Release 1.2
 changes only the clock trees of the 1.1 layout, so it keeps IDCODE
-32'h1C5A1001 and the 1.1 chains, and the test program is unchanged.
-Release 1.3 adds a clock gate ahead of each SRAM macro as an ECO on the 1.2
-layout. It keeps IDCODE 32'h1C5A1001, the chains and the TAP and BIST
-sequences as well, so the test program is again unchanged.
+32'h1C5A1001 and the 1.1 chains, and the test program is unchanged. Release
+1.3 adds a clock gate ahead of each SRAM macro as an ECO on the 1.2 layout.
+It keeps IDCODE 32'h1C5A1001, the chains and the TAP and BIST sequences as
+well, so the test program is again unchanged. Release 1.4 adds spare cells,
+which join no chain, and takes the four version bits from tie cells. It
+still reads version 1 and keeps the chains and sequences of 1.3, and the
+test program stays as it was. Release 1.5 changes the STATUS register in the
+wiring of the 1.4 layout alone and moves two of the version ties, so it
+reads version 2. It keeps the chain order and the sequences of 1.4, and the
+test program takes version 2 as release 1.5.
 
-=====================  =======  ==================================================
-IDCODE                 Version  Release
-=====================  =======  ==================================================
-32'h0C5A1001           0        1.0
-32'h1C5A1001           1        1.1 to 1.3, with the per-carrier framing and
-                                overflow bits in STATUS
-=====================  =======  ==================================================
+=============  =======  ==============  =========================================
+IDCODE         Version  STATUS [15:12]  Release
+=============  =======  ==============  =========================================
+32'h0C5A1001   0        0               1.0
+32'h1C5A1001   1        0               1.1 to 1.4, with the per-carrier framing
+                                        and overflow bits in STATUS
+32'h2C5A1001   2        2               1.5, with the length-fault bit and the
+                                        version in STATUS
+=============  =======  ==============  =========================================
+
+A tester that also drives the register ring in func can read the version
+there. From release 1.5 STATUS [15:12] (address 0x0002 of node 8'h10,
+Cervia-RLM interface, Registers) reads the same four tie nets as
+IDCODE[31:28], and every earlier release reads 0 there. A ring read
+therefore tells release 1.5 and later from the earlier ones, and only IDCODE
+tells 1.0 from 1.1 to 1.4.
 
 The TAP and BIST sequences of this protocol are the same for every release.
 The scan chains are not, because release 1.1 adds flops, so 1.0 and 1.1 each
-have their own chain order file, chain lengths and patterns. Releases 1.2
-and 1.3 use the chain order file of 1.1 unchanged.
+have their own chain order file, chain lengths and patterns. Releases 1.2 to
+1.5 use the chain order file of 1.1 unchanged. Release 1.5 changes the logic
+between the chains, so its patterns are made again from its own netlist.
 
 Memory BIST
 ===========
@@ -249,6 +265,8 @@ Release  Flops   Chain lengths                       ring_clk  Lockup     Load
 1.1      15,233  chain 6: 953, every other: 952      657       2          953
 1.2      15,233  as 1.1                              657       2          953
 1.3      15,233  as 1.1                              657       2          953
+1.4      15,233  as 1.1                              657       2          953
+1.5      15,233  as 1.1                              657       2          953
 =======  ======  ==================================  ========  =========  =======
 
 Release 1.1 adds 27 flops to the chains and takes 7 out (Release 1.1: the ECO
@@ -257,7 +275,13 @@ own clock and moves the boundaries between chains so that they stay within
 one flop of each other; flops elsewhere keep their order. The chain order
 file of each release gives the exact split, and only that file describes the
 release's chains. The 1.3 ECO adds only clock gates and buffers, which join
-no chain, so its chain order file is a copy of that of 1.2.
+no chain, so its chain order file is a copy of that of 1.2, and so are those
+of 1.4 and 1.5. The 1.4 spare flops are on no chain. Release 1.5 takes no
+spare flop and keeps every flop's name, but two rows of chain 5 hold other
+bits than their names say. ``u_regfile.framing_sticky$_SDFF_PP0_`` holds the
+sticky length fault behind STATUS bit 11, and
+``u_regfile.overflow_sticky$_SDFF_PP0_`` has no function beyond its place on
+the chain (Cervia-RLM specification, Release 1.5).
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]`` through a port buffer at
 each end. The chains are stitched in placement order, so each one mixes
 units.
