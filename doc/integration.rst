@@ -508,10 +508,10 @@ File                          Contents
 ============================  ==============================================================
 
 The SPEF comes from the extractor that sign-off runs, and equals sign-off's
-file but for its date. The router's own extraction, in a fresh session on
-the routed layout of signoff-2, gave 36% more wire capacitance (115.5
-against 84.9 pF) and a worst setup slack of -16.5 ps in func at SS where
-sign-off had +10.9 ps, so the hand-off does not use it.
+file but for its date. The router's own extraction of the routed layout of
+signoff-2, read back from its database, gave 36% more wire capacitance
+(115.5 against 84.9 pF) and a worst setup slack of -16.5 ps in func at SS
+where sign-off had +10.9 ps, so the hand-off does not use it.
 
 The kit's technology LEF leaves its OVERLAP layer commented out, and a tool
 that reads it drops the abstract's L outline with only a warning, so that a
