@@ -71,7 +71,7 @@ puts [format "eco: extracted setup at SS %.1f ps, hold at FF %.1f ps, %d slew, %
 report_design_area
 
 # Figures against the start layout
-# Fill is left out of the cell counts, since it is placed anew.
+# Fill is left out of the figures, as in the earlier ECOs; the metal-only comparison below takes it in.
 exec python3 flow/eco/route_compare.py --start $::env(ECO_START_DEF) --layout $build/$output.def \
     --figures $folder/figures.txt > /dev/null
 set channel [open $folder/figures.txt]
@@ -80,9 +80,9 @@ close $channel
 foreach key {cells_added cells_removed cells_resized cells_moved nets_rerouted nets_rerouted_pct} {
     puts "eco: $key [dict get $figures $key]"
 }
-foreach key {cells_added cells_removed cells_resized cells_moved} {
-    if {[dict get $figures $key] > 0} {
-        puts "eco: a metal-only change has $key [dict get $figures $key], see $folder/figures.txt"
-        exit 1
-    }
+if {[catch {exec python3 flow/eco/route_compare.py --start $::env(ECO_START_DEF) --layout $build/$output.def \
+        --metal-only} result]} {
+    puts "eco: [lindex [split $result \n] end]"
+    exit 1
 }
+puts "eco: [lindex [split $result \n] end]"

@@ -56,13 +56,13 @@ def read_net(statement):
     return name, frozenset(pins), tuple(sorted(segments))
 
 
-def read_layout(path):
+def read_layout(path, with_fill=False):
     cells = {}
     nets = {}
     with open(path) as def_file:
         for statement in statements(def_file, "COMPONENTS"):
             name, master, place = read_cells(statement.split())
-            if not master.startswith(FILL):
+            if with_fill or not master.startswith(FILL):
                 cells[name] = (master, place)
         for statement in statements(def_file, "NETS"):
             name, pins, segments = read_net(statement)
@@ -109,11 +109,13 @@ def main():
     parser.add_argument("--figures", help="file that gets the ECO's figures")
     parser.add_argument("--spef", help="parasitics of the start layout")
     parser.add_argument("--kept-spef", help="file that gets those parasitics without the changed nets")
+    parser.add_argument("--metal-only", action="store_true",
+                        help="fail unless every cell, fill included, is the start's, of its size and in its place")
     args = parser.parse_args()
 
     try:
-        start_cells, start_nets = read_layout(args.start)
-        cells, nets = read_layout(args.layout)
+        start_cells, start_nets = read_layout(args.start, args.metal_only)
+        cells, nets = read_layout(args.layout, args.metal_only)
     except (OSError, ValueError) as error:
         print(f"eco compare: cannot compare: {error}")
         return 1
@@ -168,6 +170,15 @@ def main():
             print(f"eco compare: cannot copy the parasitics: {error}")
             return 1
         print(f"spef_nets_left_out {left_out}")
+    if args.metal_only:
+        changes = [f"{key} {figures[key]}" for key in ("cells_added", "cells_removed", "cells_resized", "cells_moved")
+                   if figures[key]]
+        if changes:
+            print(f"eco compare: FAIL a metal-only change has {', '.join(changes)}, fill included"
+                  + "".join(f"; {kind} {names[0]}" for kind, names in
+                            (("added", added), ("removed", removed), ("resized", resized), ("moved", moved)) if names))
+            return 1
+        print(f"eco compare: metal only, {len(cells):,} cells with the fill where they stood")
     return 0
 
 
