@@ -2,14 +2,14 @@
 # The bench on copies of the RTL with the hand-made mutants of tests/length/mutants.py: the run named
 # for each mutant must fail, and the unchanged copy must pass both runs. Exits 1 otherwise.
 # Usage: tests/length/mutants.sh [MUTANT ...]   (VERILATE names the compiler, Verilator by default;
-# JOBS copies at a time, 4 by default)
+# JOBS copies at a time, 2 by default, each building with two threads)
 
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/length
 build=${BUILD_DIR:-$root/build}/length_mutants
 verilate=${VERILATE:-verilator}
-jobs=${JOBS:-4}
+jobs=${JOBS:-2}
 files=$(cd "$root" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 period=$(cd "$root" && python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 mkdir -p "$build"
