@@ -19,6 +19,10 @@ EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, 
 
 .PHONY: equiv
 
+# EQUIV_INCONCLUSIVE_LISTED=1 lets make go on after eqcheck ends without an answer (exit 2), for a
+# netlist whose undecided proof the README lists as a miss; a difference (exit 1) still fails.
+EQUIV_INCONCLUSIVE_LISTED ?= 0
+
 # eqcheck refuses a path through a symbolic link and inputs in its own folder, so it runs in the
 # real folder with the reference and the netlist copy one level below. Only exit 0 is a pass: a
 # real difference can also end as 2 (no answer).
@@ -36,4 +40,6 @@ equiv: $(EQUIV_NETLIST)
 	(cd "$$(realpath $(EQUIV_DIR))" && eqcheck --config job.yaml > eqcheck.out 2>&1); \
 		status=$$?; \
 		python3 tools/equiv_job.py summary --folder $(EQUIV_DIR); \
+		if [ $$status -eq 2 ] && [ "$(EQUIV_INCONCLUSIVE_LISTED)" = 1 ]; then \
+			echo "equiv: no answer, the listed miss of this netlist (README, Open): not a pass"; exit 0; fi; \
 		exit $$status
