@@ -24,7 +24,7 @@ export FLOW_SLVT := $(SYNTH_SLVT)
 PHONY_OWN = own-slvt own-spare-reach spare-list own-clock-slew own-macro-clocks clock-latency clock-nets own-tap own-xprop own-power own-power-workload own-scan own-chains own-check-faults integration-tables signoff
 PHONY_HANDOFF = handoff handoff-check handoff-test
 PHONY_RELEASE = release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 eco-digest eco-route-check eco-frozen check-bumps-start ir-one-feed
-.PHONY: $(PHONY_OWN) $(PHONY_HANDOFF) $(PHONY_RELEASE) mutant-proofs all synth floorplan place cts route route-check check-bumps picture-routed gds own-checks stitch check-chains scan-shift picture check-floorplan early unit-tests xprop function ci clean FORCE
+.PHONY: $(PHONY_OWN) $(PHONY_HANDOFF) $(PHONY_RELEASE) mutant-proofs length-mutants all synth floorplan place cts route route-check check-bumps picture-routed gds own-checks stitch check-chains scan-shift picture check-floorplan early unit-tests xprop function ci clean FORCE
 all: place
 
 # Content stamps
@@ -442,9 +442,9 @@ unit-tests:
 	@for test in $(UNIT_TESTS); do echo "== $$test"; XPROP="$(XPROP)" bash $$test > $(BUILD)/unit_$$(basename $$(dirname $$test)).log 2>&1 \
 		|| { tail -20 $(BUILD)/unit_$$(basename $$(dirname $$test)).log; exit 1; }; tail -1 $(BUILD)/unit_$$(basename $$(dirname $$test)).log; done
 
-# Sequential equivalence proofs of the surviving mutants 8, 91 and 97 at their units' ports, each
+# Sequential equivalence proofs of the surviving mutants 8, 91, 97 and 32 at their units' ports, each
 # also run on a mutant that the bench kills, where it must fail
-PROVED_MUTANTS = 8 91 97
+PROVED_MUTANTS = 8 91 97 32
 
 mutant-proofs:
 	@for mutant in $(PROVED_MUTANTS); do \
@@ -455,6 +455,10 @@ mutant-proofs:
 			tail -1 $(BUILD)/proofs_mutant$$mutant$$mode.log; \
 		done; \
 	done
+
+# The hand-made mutants of release 1.5's STATUS logic, each of which the bench must kill
+length-mutants:
+	VERILATE="$(SCAN_VERILATE)" sh tests/length/mutants.sh
 
 xprop:
 	$(XPROP) > $(BUILD)/xprop.log 2>&1 || { tail -20 $(BUILD)/xprop.log; exit 1; }
@@ -514,6 +518,7 @@ ci:
 	$(MAKE) xprop
 	$(MAKE) function
 	$(MAKE) mutant-proofs
+	$(MAKE) length-mutants
 	$(MAKE) release-1.4
 	$(MAKE) check-bumps-start
 	$(MAKE) synth
