@@ -7,13 +7,13 @@ rlm,bench_symbol_cycles_217,10416
 rlm,cell_area_um2,15412.2
 rlm,core_area_um2,49579.9
 rlm,die_area_um2,50550.6
-rlm,excepted_endpoints,11190
+rlm,excepted_endpoints,11188
 rlm,exceptions,32
 rlm,hold_slack_ns,0.01022
 rlm,max_delays_ns,50.678
 rlm,period_ns,0.678
-rlm,power_mw,96.813
-rlm,setup_slack_ns,0.020053
-rlm,synth_cells,89004
-rlm,timed_endpoints,127641
-rlm,wire_length_um,552270
+rlm,power_mw,96.818
+rlm,setup_slack_ns,0.021687
+rlm,synth_cells,88990
+rlm,timed_endpoints,127639
+rlm,wire_length_um,552947
