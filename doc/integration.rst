@@ -27,9 +27,11 @@ the version bits to the netlist, as an ECO on the routed 1.3 block (run
 record "Spare-cell ECO, release 1.4"), and release 1.5 takes 15 of those
 spares.
 
-The figures of the sign-off runs of release 1.5 are not yet in this note.
-Every figure here comes from the whole sign-off run signoff-13 on the
-release 1.4 layout, unless a paragraph names another run or the 1.5 layout.
+Figures marked signoff-15 come from the closing run of release 1.5 on its
+layout. The others come from the whole sign-off run signoff-13 on the
+release 1.4 layout, unless a paragraph names another run, and hold for 1.5
+where the paragraph says so; the run record "Metal-only STATUS fix, release
+1.5" gives the 1.5 figures side by side with 1.4's.
 The outline, pin, supply and clock tables are generated from that routed
 database by ``flow/integration_tables.py`` (``make integration-tables
 INTEGRATION_RUN=<run>``), and each names its run and database in its first
@@ -143,6 +145,7 @@ the package and the chip's own grid drop in front of the bumps adds to it.
 =====================================================  ========  ========
 Case                                                   VDD       VSS
 =====================================================  ========  ========
+peak power, 16 um pads (signoff-15, 1.5 layout)        0.95%     0.75%
 peak power, 16 um pads (signoff-13)                    0.95%     0.75%
 the same, in mV                                        6.65      5.28
 peak power, one feed point a bump (1.4 layout)         1.95%     1.88%
@@ -247,10 +250,11 @@ Sign-off counts each budget from the clock pin of a register whose arrival
 lies nearest the mean, in every mode and corner, which is where the
 hand-off's plain constraints take their figures from.
 
-The worst setup path through a port, +20.1 ps at SS in func and bist
-(signoff-13; +21.2 ps in release 1.3, +25.2 ps in release 1.2, +20.3 ps in
-release 1.1), starts at
-``ind_ready`` and is again the worst path of the block, so the 340 ps input
+The worst setup path through a port, +22.8 ps at SS in func and bist in
+release 1.5 (signoff-15, where a lane path of +21.7 ps is the worst of the
+block; +20.1 ps in 1.4, +21.2 ps in release 1.3, +25.2 ps in release 1.2,
++20.3 ps in release 1.1), starts at
+``ind_ready``, which was the worst path of the block up to 1.4, so the 340 ps input
 budget of that pin still has the least room of all the ports. The pin now only enables the
 port registers and a skid entry behind them, and the port registers' own
 clock arrives about 49 ps before the mean that the budget counts from (run
@@ -411,9 +415,12 @@ View                                                 Release 1.5 against release
 We compared the abstract and the DEF of the ECO's 1.5 layout with the
 hand-off views of the 1.4 layout. The abstract is equal byte for byte, and
 the DEF has the same components, pins, die area and supply nets, and only
-its signal nets differ. The other views of release 1.5 have not yet been
-made and read back, and the read-back figures under Hand-off views are those
-of the 1.4 views.
+its signal nets differ. ``make handoff`` and ``make handoff-check`` on the
+1.5 layout read back 389 signal ports in nine views, three test tops and
+twelve timing sessions with no unconstrained endpoint, with a worst func
+setup slack of 21.5 ps at SS and hold slack of 10.2 ps at FF, and ``make
+handoff-test`` failed each broken copy, as on 1.4; the figures under
+Hand-off views are those of the 1.4 views.
 
 Spare reach
 -----------

@@ -33,6 +33,11 @@ spare-trial         15f2556  trial, ECO     --        --         --     --      
 fresh-spares-1.4    1fd4110  routed         +14.8     0          +12.4  0         552        --          spare-fresh-1.4.rst
 signoff-13          b94d9a5  sign-off, ECO  +20.1     0          +10.2  0         0          15,412      spare-eco-1.4.rst
 signoff-14          1f5e235  release, ECO   +20.1     0          +10.2  0         0          15,412      spare-eco-1.4.rst
+status-trial        68acadc  trial, ECO     --        --         --     --        --         --          metal-eco-1.5.rst
+status-precheck     687f663  checks, ECO    --        --         --     --        --         --          metal-eco-1.5.rst
+fresh-spares-1.5    061ccf2  routed         +6.3      0          +10.3  0         552        --          spare-fresh-1.5.rst
+signoff-15          a6063b2  sign-off, ECO  +21.7     0          +10.2  0         0          15,412      metal-eco-1.5.rst
+signoff-16          53c1f30  release, ECO   +21.7     0          +10.2  0         0          15,412      metal-eco-1.5.rst
 ==================  =======  =============  ========  =========  =====  ========  =========  ==========  ============================
 
 The bist mode of place-l3 has +8.7 ps WNS and 0 TNS, and that of place-l3-noslvt
@@ -116,6 +121,19 @@ spare-cell ECO on the routed 1.3 layout rebuilt from its commit, made by
 layout at the release commit, ``signoff run signoff/rlm.toml --release -j 8``
 in the working tree (35 minutes), which passed 30 checks with the lock
 compared and the record of signoff-13 met, with the same figures.
+
+status-trial is the trial of release 1.5: the version ties moved and fix 1
+alone on the routed 1.4 layout, in a worktree with the RTL of ``68acadc``,
+judged by sign-off's frozen, equiv, rtl, constrained, structure and crossings
+checks; rtl failed on the synchronizer's mask, and the others passed.
+status-precheck ran the same six checks on the whole change (crossings failed
+on the overflow summary flop, the rest passed). fresh-spares-1.5 is a layout
+of the 1.5 RTL from an empty stage folder, not a release, with the flow's own
+slacks (bist at SS; func reads +7.9 ps). signoff-15 is the closing run of
+release 1.5, the metal-only ECO on the routed 1.4 layout rebuilt from its
+commit, made by ``make signoff`` from a clean clone and an empty build folder
+(50.5 minutes). It passed 28 checks; the clone had no lock beside it, so the
+lock was not compared. signoff-16 is the release run on the same layout at ``53c1f30``, ``signoff run signoff/rlm.toml --release -j 8`` in the working tree (37 minutes), which passed 30 checks with the lock compared and the record of signoff-15 met, with the same figures.
 
 DRC draws on release 1.4
 ========================
