@@ -154,7 +154,9 @@ Read summaries and bit 11 (new)    -- > 9,612.0         -- > 138.6        -- > 9
 Ring reply bits 0, 1, 11 to 15     9,303.3 > 9,246.2    118.1 > 118.2     9,620.2 > 9,588.8    53.9 > 54.0
 =================================  ===================  ================  ===================  ================
 
-The bist, shift and capture rows are in ``build/rlm/eco/paths_*.tsv``; the
+CI's build of the same layout (8 threads, the working tree's at 4) read the
+worst after as 137.4 ps. The bist, shift and capture rows are in
+``build/rlm/eco/paths_*.tsv``; the
 framing summary flop's D is not timed in bist, and the ring paths read the
 same in every mode. The worst of all after the change is 137.1 ps of setup
 at SS and 33.5 ps of hold.
@@ -260,6 +262,18 @@ the routed netlist against the RTL (602 s, "no relation between the
 registers was found"), with the 1.1 or the 1.5 synthesis stages as hints and
 with the length-fault register renamed; on the 1.4 netlist and RTL it still
 proves equal in 21 s. CI runs both, the second as a listed miss.
+
+Continuous integration
+======================
+
+``.ci/run`` passed on a clean clone of ``0eb3130`` with an empty HOME in 54
+minutes. It rebuilt releases 1.0 to 1.4 from their commits against their
+digests and the 1.5 ECO equal to ``runs/release-1.5.digest``, ran the unit
+tests, the four-state check, the function checks, the mutant proofs (32
+among them) and the 24 length mutants, the route, path, slew, chain, reach
+and shift checks and the frozen check, proved the reference equal to the RTL
+(157 s), and ended the routed netlist's equivalence as the listed miss
+(INCONCLUSIVE, 559 s). It left 17 GB in the build folder.
 
 What failed on the way
 ======================
