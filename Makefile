@@ -335,9 +335,11 @@ own-check-faults:
 # Pin and clock tables of the integration notes, from the routed database of the run named by
 # INTEGRATION_RUN and the parasitics that sign-off extracted from it
 INTEGRATION_SPEF ?= build/signoff/rlm/parasitics/{corner}.spef
+INTEGRATION_LAYOUT ?= release 1.5
 
 integration-tables:
 	python3 flow/integration_tables.py --layout $(OWN_ODB) --spef '$(INTEGRATION_SPEF)' --run '$(INTEGRATION_RUN)' \
+		--layout-name '$(INTEGRATION_LAYOUT)' \
 		--tool "$(LAYOUT)" --platform $(PLATFORM_DIR) --work $(BUILD)/integration --out doc/generated
 
 # Spare list of the released layout, with each group's region, for the
