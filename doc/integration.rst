@@ -34,9 +34,11 @@ where the paragraph says so; the run record "Metal-only STATUS fix, release
 1.5" gives the 1.5 figures side by side with 1.4's.
 The outline, pin, supply and clock tables are generated from that routed
 database by ``flow/integration_tables.py`` (``make integration-tables
-INTEGRATION_RUN=<run>``), and each names its run and database in its first
-line. Release 1.5 keeps the outline, the pins and the power grid, so the
-first three tables hold for it as they stand. When the layout is rebuilt,
+INTEGRATION_RUN=<run>``), and each names its layout and run in its first
+line. The tables of release 1.5 were made with the parasitics of the release
+run signoff-16, whose figures equal those of signoff-15. Release 1.5 keeps
+the outline, the pins and the power grid, so the first three tables hold for
+it as they stand. When the layout is rebuilt,
 the tables are made again by that target and are never edited by hand.
 
 Outline
