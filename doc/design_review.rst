@@ -902,3 +902,100 @@ found.
        handshake takes longer than the crossing.
      - No run can show it. Simulation without delays resolves every
        synchronizer at the same edge, as for R29.
+
+Release 2.0 plan
+----------------
+
+Release 2.0 is a new layout of the block at 1.59744 GHz (626 ps) with the
+function, ports, pins and outline of 1.5 (specification, Release 2.0). The
+plan was reviewed by one reviewer who had no part in it and read the
+requirements and the plan with the limits at 626 ps. The review gave the
+serious cases R51 to R54 and the minor cases under R55, and the plan was
+fixed for each. The limits at 626 ps were found sound: only the period
+changes, and the clock names, modes, port order, budgets, IR limit and goals
+agree with the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R51
+     - The test protocol takes the release from IDCODE [31:28] and from it
+       the chain file, the chain lengths and the BIST clock. A 2.0 layout
+       has its own chains, stitched in its own placement order. Had it
+       kept 32'h2C5A1001, a tester would load the 1.5 chain file on a 2.0
+       die and fail every good die, or run BIST at 678 ps and pass a die
+       that fails at 626 ps. The bench compares the whole IDCODE in four
+       of its programs, so the version could not move under a locked
+       bench.
+     - serious
+     - 2.0 reads version 3 (IDCODE 32'h3C5A1001, STATUS [15:12] = 3), with
+       rows in the interface's version table and the test protocol. Before
+       the bench is locked, it takes the expected version from one setting
+       outside its own files and compares every other bit as before.
+     - the bench with the setting at 2 on the 1.5 RTL, and seen to fail
+       with the setting at 3 and on a mutant that moves one version tie
+       (``make version-mutants``); on the 2.0 RTL at 3; the TAP sequence on
+       the routed 2.0 netlist
+   * - R52
+     - The L core is 42,501.5 um2 and the floorplan check holds the start
+       within one point of 63%. 1.x starts at 63.6%, so about 170 um2
+       (some 460 scan flops) is left below 64%. One more stage on each
+       lane's products alone takes about 1,080 flops. The first plan
+       allowed a start of 66%.
+     - serious
+     - The start stays at 63% within one point. Registers are moved before
+       any is added, stages are added only on paths that fail at 626 ps,
+       and area is recovered in units with slack. Only paths under +62 ps
+       at 678 ps are classes to fix.
+     - the floorplan and utilization checks on the 2.0 synthesis; the
+       626 ps trial's start utilization (run record "Timing trial at
+       626 ps")
+   * - R53
+     - ind_ready to the indication port slice read +22.8 ps at SS in 1.5.
+       Its 340 ps input delay stays while the capture edge moves 52 ps, so
+       it reads about -29 ps at 626 ps. The first budget of 266 ps left out
+       the register's setup (about 24 ps) and the OCV on the slice's
+       clock. A pipeline register is barred, since the slice decides at
+       the same edge whether the word leaves.
+     - serious
+     - ind_ready is the first closure item, budgeted with setup and OCV:
+       its cone, the slice's place at the south pins, its Vt, the slice's
+       clock arrival against the port mean within what the clocks check
+       allows, and no hold buffer on its branch.
+     - the trial's port paths at 626 ps, then sign-off's slack at SS and FF
+       with ind_data and ind_valid beside it
+   * - R54
+     - The integration notes say that the chip's flat timing may take 4 to
+       6 ps of the block's hold. A 2.0 layout at +3 ps at FF would meet a
+       floor of 0 ps and read -1 to -3 ps in the chip.
+     - serious
+     - Hold at FF of at least +6 ps in every mode is a 2.0 target, aiming
+       at +8 ps.
+     - sign-off's hold at FF in every mode
+   * - R55
+     - Minor cases. The bank-read budget took the access and the mux as one
+       cycle, where the macro output is registered beside the bank. "Each
+       path must gain 52 ps" was wrong, since a path of slack s needs
+       52 - s. No hop over 30 um cannot hold, as the best 1.x stitch has a
+       30.5 um hop at the ring_clk lockup. The chip balances its tree
+       against the block's insertion delay (282.6 ps at SS in 1.x). The
+       peak script held the 1.x macro figures. The flow's repeatability
+       had no figure, and CI's disk check (16 GB) was below what 1.5's CI
+       left (17 GB).
+     - minor
+     - The bank read is two cycles and the macro input paths are a
+       closure class. A path needs 52 - s (62 - s for the aim). Every hop
+       over 30 um is listed with its hold slack in shift. The insertion
+       delay is measured again and given in the integration notes. The
+       macro figures scale by 52/48 in the configuration and the peak
+       script. Two fresh layouts of RTLs that differ in a few units give
+       every other unit's worst path within 3 ps. CI's disk check is
+       raised.
+     - the trial's macro paths; the chain check; the IR check at the
+       scaled peak; the run record "Fresh layout margin"; ``.ci/run``

@@ -1628,6 +1628,50 @@ structure and crossings checks first, to show how they take the summary
 flops that lose their function and the reused synchronizer. The run record
 of the change gives the figures.
 
+Release 2.0
+===========
+
+Release 2.0 is a 1.6 GHz grade of the block. The next modem clocks its
+baseband at 52 times the 30.72 MHz sample rate, 1.59744 GHz (626 ps), and
+takes the monitor with the function, register map, ports, pins, pin order and
+outline of 1.5, so that the chip's floorplan, grid and bumps do not change.
+It is a new layout from synthesis on, closed in func and bist at SS with the
+uncertainty, OCV and port budgets in ps of 1.x. Every cycle count stays, so
+three lanes take a 273-PRB symbol in 13,104 cycles (8.2 us), and a 2.0 part
+also runs on the 1.x clock.
+
+A new layout has new chains, new chain lengths and BIST at 626 ps, and a
+tester picks the chain file and the BIST clock by IDCODE [31:28]. 2.0 is
+therefore version 3, IDCODE 32'h3C5A1001 and STATUS [15:12] = 3, from its
+version ties (design review R51).
+
+The grade comes in two steps. In the first, with release 1.5 standing, the
+bench takes the expected version from one setting outside its own files, a
+trial lays out the unchanged 1.5 RTL at 626 ps through the clock tree (run
+record "Timing trial at 626 ps"), and the cause of the fresh 1.5 layout's
+lost margin is found and removed from the flow. The clk period of func and
+bist is one make setting, ``CLK_PERIOD`` in ps, which the constraints, the
+synthesis and the layout read, 678 unless it is given. In the second step
+the bench is locked, the limits move to 626 ps and the grade is built.
+
+=================================  ================================================================
+Target                             Release 2.0
+=================================  ================================================================
+Setup at SS, func and bist         0 ps or more at 626 ps with TNS 0, aiming at +10 ps
+Hold at FF                         +6 ps or more in every mode, aiming at +8 ps (design review R54)
+Shift and capture                  closed at SS and FF at 100 MHz
+Clock-path slew                    55 ps at every pin, SRAM clock paths under 50 ps at SS
+SLVT share                         35% of cells at most, by unit in the run record
+Starting utilization               63% within one point (design review R52)
+IR drop                            2.4% per rail at the peak with the macro figures scaled by 52/48
+Frozen against 1.5                 ports, pins, pin order and outline
+Spare reach                        every cell within 25 um of a complete group
+Scan                               16 chains within one flop, every hop over 30 um listed
+Test access                        IDCODE 32'h3C5A1001, BIST at 626 ps, stuck macro found
+Bench                              the locked 1.5 bench with its twelve runs, version setting 3
+Equivalence                        the routed netlist proved equal to the 2.0 RTL
+=================================  ================================================================
+
 Verification
 ============
 
