@@ -73,6 +73,9 @@
       "tests/cases"
     ],
     "seconds": 30,
+    "defines": {
+      "RELEASE_VERSION": 2
+    },
     "plusargs": [
       "+test=workload",
       "+test=resets +seed=1 +verilator+rand+reset+2",

@@ -111,8 +111,9 @@ IR_BIST_START = 0b0100
 IR_BIST_STATUS = 0b0101
 IR_SCAN_CONFIG = 0b0110
 IR_BYPASS = 0b1111
-IDCODE = 0x2C5A1001
-IDCODE_VERSION = rlm_model.VERSION
+# IDCODE without its version field [31:28], which the bench fills in with the release's version
+IDCODE = 0x0C5A1001
+IDCODE_VERSION_AT = 28
 STATUS_BITS = 26
 BIST_BUSY = 1 << 0
 BIST_DONE = 1 << 1
@@ -474,6 +475,7 @@ class Program:
         self.emit(OP_RING_WRITE, node | (address << 8) | ((value & 0xFFFF) << 24) | (operation << 40))
 
     def ring_read(self, address, value, mask=0xFFFF, node=NODE):
+        assert address != REG_STATUS or not mask & STATUS_VERSION, f"{self.name}: STATUS read with its version field"
         self.blocking()
         self.emit(OP_RING_READ, node | (address << 8) | ((value & mask) << 24) | (mask << 40))
 
@@ -560,10 +562,10 @@ class Program:
         """Read STATUS at a quiet point. framing and overflow give bit 0 or 1 as True or False, or the carriers
         whose bits are set. The model gives the carrier bits and must agree; a None group is not checked. The
         length fault is checked with the framing bits, and length states what the model must hold for it. The
-        version field is checked on every read."""
+        bench checks the version field of every read against the release's version."""
         clk = self.block.clk
-        value = clk.status() | (rlm_model.VERSION << rlm_model.STATUS_VERSION_SHIFT)
-        mask = STATUS_VERSION
+        value = clk.status()
+        mask = 0
         if length is not None:
             assert bool(value & STATUS_LENGTH) == length, f"{self.name}: the model's length fault is not {length}"
             mask |= STATUS_LENGTH
@@ -658,24 +660,33 @@ class Program:
         self.blocking()
         self.emit(OP_TAP_IR, code | (0b0001 << 4) | (0b0011 << 8))
 
-    def tap_dr(self, length, tdi=0, expect=0, mask=0, stay=False):
+    def tap_dr(self, length, tdi=0, expect=0, mask=0, stay=False, version_at=0):
+        """version_at is the bit of expect at which the bench puts the release's version, 0 for none."""
+        assert not version_at or (version_at + 4 <= length and not expect >> version_at & 0xF), \
+            f"{self.name}: the version field must lie in the register and be left 0"
         self.blocking()
-        self.emit(OP_TAP_DR, length | (int(stay) << 8), tdi, expect, mask)
+        self.emit(OP_TAP_DR, length | (int(stay) << 8) | (version_at << 16), tdi, expect, mask)
+
+    def idcode(self, tdi=0):
+        self.tap_dr(32, tdi, IDCODE, 0xFFFFFFFF, version_at=IDCODE_VERSION_AT)
 
     def tap_poll(self, length, expect, mask, tdi=0):
         self.blocking()
         self.emit(OP_TAP_POLL, length, tdi, expect, mask)
 
-    def tap_sequence(self, steps, expect=None):
-        """Steps of (tms, tdi) from Run-Test/Idle; expect holds the tdo of each step, None where not checked."""
+    def tap_sequence(self, steps, expect=None, version_at=0):
+        """Steps of (tms, tdi) from Run-Test/Idle; expect holds the tdo of each step, None where not checked.
+        version_at is the step from which the bench expects the release's version on four steps, 0 for none."""
         assert len(steps) <= 64
         tms = sum(bit << i for i, (bit, _) in enumerate(steps))
         tdi = sum(bit << i for i, (_, bit) in enumerate(steps))
         expect = expect or [None] * len(steps)
+        assert not version_at or (version_at + 4 <= len(steps) and expect[version_at:version_at + 4] == [0] * 4), \
+            f"{self.name}: the version field must lie in the sequence and be left 0"
         value = sum((bit or 0) << i for i, bit in enumerate(expect))
         mask = sum((bit is not None) << i for i, bit in enumerate(expect))
         self.blocking()
-        self.emit(OP_TAP_SEQUENCE, len(steps), tms, tdi, value, mask)
+        self.emit(OP_TAP_SEQUENCE, len(steps) | (version_at << 16), tms, tdi, value, mask)
 
     def tck(self, running):
         self.blocking()
@@ -1223,11 +1234,11 @@ def bist(data):
 
     # IDCODE from Test-Logic-Reset, then by instruction
     p.phase("IDCODE from Test-Logic-Reset, then by instruction")
-    p.tap_dr(32, 0, IDCODE, 0xFFFFFFFF)
+    p.idcode()
     p.tap_reset()
-    p.tap_dr(32, 0, IDCODE, 0xFFFFFFFF)
+    p.idcode()
     p.tap_ir(IR_IDCODE)
-    p.tap_dr(32, 0xFFFFFFFF, IDCODE, 0xFFFFFFFF)
+    p.idcode(tdi=0xFFFFFFFF)
 
     # BYPASS, and every unused code selects it
     p.phase("BYPASS, and every unused code selects it")
@@ -1247,9 +1258,9 @@ def bist(data):
     p.tap_ir(IR_IDCODE)
     steps = ([(1, 0), (0, 0), (0, 0)] + [(0, 0)] * 9 + [(1, 0)] + [(0, 0), (0, 0), (1, 0), (0, 0)]
              + [(0, 0)] * 21 + [(1, 0), (1, 0), (0, 0)])
-    tdo = ([None] * 3 + [IDCODE >> i & 1 for i in range(10)] + [None] * 4
-           + [IDCODE >> i & 1 for i in range(10, 32)] + [None] * 2)
-    p.tap_sequence(steps, tdo)
+    shifted = [None] * 3 + list(range(10)) + [None] * 4 + list(range(10, 32)) + [None] * 2
+    tdo = [None if bit is None else IDCODE >> bit & 1 for bit in shifted]
+    p.tap_sequence(steps, tdo, version_at=shifted.index(IDCODE_VERSION_AT))
     code = IR_BYPASS
     steps = [(1, 0), (1, 0), (0, 0), (0, 0), (0, code & 1), (1, code >> 1 & 1), (0, 0), (0, 0), (1, 0), (0, 0),
              (0, code >> 2 & 1), (1, code >> 3 & 1), (1, 0), (0, 0)]
@@ -1258,7 +1269,7 @@ def bist(data):
     p.tap_dr(9, 0b101100111, 0b011001110, 0x1FF)
     # Capture-IR straight to Update-IR loads the captured 0001, which is IDCODE
     p.tap_sequence([(1, 0), (1, 0), (0, 0), (1, 0), (0, 0), (1, 0), (1, 0), (0, 0)])
-    p.tap_dr(32, 0, IDCODE, 0xFFFFFFFF)
+    p.idcode()
     # Capture-DR straight to Update-DR writes the captured scan mode back
     p.tap_ir(IR_SCAN_CONFIG)
     p.tap_dr(1, 1, 0, 1)
@@ -1470,7 +1481,7 @@ def resets(data):
     p.phase("From a random start state: the three resets together at their minimum length, tck stopped")
     power_up(p, tck_running=False)
     p.tck(True)
-    p.tap_dr(32, 0, IDCODE, 0xFFFFFFFF)
+    p.idcode()
     p.tap_ir(IR_SCAN_CONFIG)
     p.tap_dr(1, 0, 0, 1)
     p.bist_status(0, BIST_BUSY)
@@ -1546,7 +1557,7 @@ def resets(data):
         p.symbol(index % 3, sizes[index % 3], 20 + index)
     p.wait_beats(p.est, p.est.start(first + 2) + 10)
     p.reset(tap=True)
-    p.tap_dr(32, 0, IDCODE, 0xFFFFFFFF)
+    p.idcode()
     p.drain()
 
     # all three together in mid-traffic
@@ -1573,7 +1584,7 @@ def resets(data):
     p.limit(p.cov, None)
     p.drain()
     p.status(framing=True)
-    p.tap_dr(32, 0, IDCODE, 0xFFFFFFFF)
+    p.idcode()
 
     # R4: trst_n with tck stopped clears scan mode and selects IDCODE
     p.phase("R4: trst_n with tck stopped clears scan mode and selects IDCODE")
@@ -1584,7 +1595,7 @@ def resets(data):
     p.reset(tap=True)
     p.wait_clk(100)
     p.tck(True)
-    p.tap_dr(32, 0, IDCODE, 0xFFFFFFFF)
+    p.idcode()
     p.tap_ir(IR_SCAN_CONFIG)
     p.tap_dr(1, 0, 0, 1)
 
@@ -1817,10 +1828,9 @@ def status(data):
     power_up(p)
 
     p.phase("IDCODE through the TAP, version field 2")
-    assert IDCODE >> 28 == IDCODE_VERSION
-    p.tap_dr(32, 0, IDCODE, 0xFFFFFFFF)
+    p.idcode()
     p.tap_ir(IR_IDCODE)
-    p.tap_dr(32, 0, IDCODE, 0xFFFFFFFF)
+    p.idcode()
 
     reload_probe(p)
     status_carriers(p)

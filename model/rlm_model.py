@@ -28,7 +28,6 @@ STATUS_OVERFLOW_SHIFT = 8
 STATUS_LENGTH = 1 << 11
 STATUS_STICKY = 0x0003 | (0x7 << STATUS_FRAMING_SHIFT) | (0x7 << STATUS_OVERFLOW_SHIFT) | STATUS_LENGTH
 STATUS_VERSION_SHIFT = 12
-VERSION = 2
 
 # The outcomes of a worked pair that fail a length check
 LENGTH_FAULTS = ("over 273 PRB", "early covariance tlast", "lengths disagree", "not N_PRB")

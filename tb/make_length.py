@@ -10,8 +10,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
 from model import gen_vectors, rlm_model  # noqa: E402
-from model.gen_vectors import (IDCODE, IR_BIST_START, IR_IDCODE, MARCH_CYCLES, REG_APPLY, REG_STATUS,  # noqa: E402
-                               RING_RST_CYCLES, STATUS_FRAMING, STATUS_LENGTH, STATUS_STICKY, STATUS_VERSION,
+from model.gen_vectors import (IR_BIST_START, IR_IDCODE, MARCH_CYCLES, REG_APPLY, REG_STATUS,  # noqa: E402
+                               RING_RST_CYCLES, STATUS_FRAMING, STATUS_LENGTH, STATUS_STICKY,
                                Program, crossed, good, length_fault, lost_covariance, lost_estimate, power_up,
                                reload_probe, settle, status_carriers)
 
@@ -134,16 +134,15 @@ def pairing_drop_shows(p, carrier):
 
 def length(data):
     """STATUS bit 11 against the four length faults, pairing drops, carrier 3, disabled carriers, applies in
-    every cycle around its event and each reset alone, and the version of release 1.5 in IDCODE and STATUS."""
+    every cycle around its event and each reset alone, and the release's version in IDCODE and STATUS."""
     p = LengthProgram("length", data)
     power_up(p)
 
     p.phase("version 2 in IDCODE and in STATUS [15:12]")
-    assert IDCODE >> 28 == rlm_model.VERSION == 2
-    p.tap_dr(32, 0, IDCODE, 0xFFFFFFFF)
+    p.idcode()
     p.tap_ir(IR_IDCODE)
-    p.tap_dr(32, 0, IDCODE, 0xFFFFFFFF)
-    p.ring_read(REG_STATUS, rlm_model.VERSION << rlm_model.STATUS_VERSION_SHIFT, STATUS_VERSION | STATUS_STICKY)
+    p.idcode()
+    p.ring_read(REG_STATUS, 0, STATUS_STICKY)
     reload_probe(p)
     status_carriers(p)
     apply_quiet(p)
@@ -340,7 +339,7 @@ def length(data):
     p.status(framing={1, 2}, overflow=(), length=True)
     p.apply()
     p.tap_ir(IR_IDCODE)
-    p.tap_dr(32, 0, IDCODE, 0xFFFFFFFF)
+    p.idcode()
     p.status(framing=(), overflow=(), blocked=False, length=False)
     p.end()
     return p

@@ -74,7 +74,19 @@ module rlm_tb;
   // release's version in 15:12, which IDCODE [31:28] also reads
   localparam logic [15:0] REG_STATUS = 16'h0002;
   localparam logic [15:0] STATUS_STICKY = 16'h0FE3;
-  localparam logic [3:0] VERSION = 4'd2;
+
+  // Release version
+  // The expected version is the bench's RELEASE_VERSION define in design.json, so that this file and
+  // the programs stay the same from one release to the next. The programs leave the version out of
+  // every expected word, and the bench puts it in.
+`ifdef RELEASE_VERSION
+  localparam bit VERSION_GIVEN = 1'b1;
+  localparam int VERSION_SETTING = `RELEASE_VERSION;
+`else
+  localparam bit VERSION_GIVEN = 1'b0;
+  localparam int VERSION_SETTING = 0;
+`endif
+  localparam logic [3:0] VERSION = 4'(VERSION_SETTING);
 
   // TAP controller states
   typedef enum logic [3:0] {
@@ -996,6 +1008,25 @@ module rlm_tb;
       tap_step(tms[i], tdi[i], data_out[i]);
   endtask
 
+  // The op word of a TAP scan gives in bits 21:16 the bit of the expected word at which the four
+  // version bits start, 0 for none. The program leaves them 0, and the release's version is compared there.
+  task automatic insert_version(input logic [63:0] op_word, inout logic [63:0] expect_word,
+                                inout logic [63:0] mask_word);
+    int position;
+    position = int'(op_word[21:16]);
+    if (position == 0)
+      return;
+    if (position > 60) begin
+      fail($sformatf("TAP op word %016h places the version beyond the expected word", op_word));
+      return;
+    end
+    if (expect_word[position +: 4] != 4'h0)
+      fail($sformatf("TAP op word %016h: the expected word %0h already holds a version at bit %0d", op_word,
+                     expect_word, position));
+    expect_word[position +: 4] = VERSION;
+    mask_word[position +: 4] = 4'hF;
+  endtask
+
   // Stream ports at a reset
   // est_tready and cov_tready close at the third edge that samples rst_n low
   // and open at the third edge that samples it high. In scan mode the reset
@@ -1302,6 +1333,7 @@ module rlm_tb;
           tdi_word = next_word();
           expect_word = next_word();
           mask_word = next_word();
+          insert_version(word, expect_word, mask_word);
           tap_dr(int'(word[7:0]), tdi_word, word[8], captured);
           if ((captured & mask_word) != (expect_word & mask_word))
             fail($sformatf("TAP data register gave %0h, expected %0h (mask %0h)", captured, expect_word, mask_word));
@@ -1313,6 +1345,7 @@ module rlm_tb;
           tdi_word = next_word();
           expect_word = next_word();
           mask_word = next_word();
+          insert_version(word, expect_word, mask_word);
           tap_sequence(int'(word[6:0]), tms_word, tdi_word, captured);
           if ((captured & mask_word) != (expect_word & mask_word))
             fail($sformatf("TAP sequence gave tdo %0h, expected %0h (mask %0h)", captured, expect_word, mask_word));
@@ -1418,6 +1451,16 @@ module rlm_tb;
     trace = $test$plusargs("trace");
     void'($urandom(seed));
     $display("test %s, seed %0d", test_name, seed);
+    if (!VERSION_GIVEN || VERSION_SETTING < 0 || VERSION_SETTING > 15) begin
+      if (!VERSION_GIVEN)
+        fail("the release version is not set (bench define RELEASE_VERSION in design.json)");
+      else
+        fail($sformatf("the release version %0d (bench define RELEASE_VERSION in design.json) is not 0 to 15",
+                       VERSION_SETTING));
+      finish_run();
+    end else begin
+      $display("release version %0d", VERSION);
+    end
 
     $readmemh("tests/cases/channel.hex", channel);
     $readmemh("tests/cases/noise.hex", noise);

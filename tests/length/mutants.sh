@@ -11,6 +11,7 @@ build=${BUILD_DIR:-$root/build}/length_mutants
 verilate=${VERILATE:-verilator}
 jobs=${JOBS:-2}
 files=$(cd "$root" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+defines=$(cd "$root" && python3 -c 'import json; print(" ".join(f"-D{name}={value}" for name, value in json.load(open("design.json"))["bench"].get("defines", {}).items()))')
 period=$(cd "$root" && python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 mkdir -p "$build"
 
@@ -29,7 +30,7 @@ try() {
   done
   # shellcheck disable=SC2086
   if ! $verilate --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-      --x-assign unique --x-initial unique --top-module rlm_tb -Mdir "$copy/obj" -o bench \
+      --x-assign unique --x-initial unique --top-module rlm_tb -Mdir "$copy/obj" -o bench $defines \
       -I"$copy/rtl" -I"$root/tb" "$root/tests/unit/assertions/cell_models.sv" "$root"/tb/models/*.sv $sources \
       "$root/tb/rlm_tb.sv" > "$copy/build.log" 2>&1; then
     echo "FAIL $name: the bench did not build (see $copy/build.log)" > "$result"

@@ -9,6 +9,7 @@ build=${BUILD_DIR:-$root/build}/length_seeds
 verilate=${VERILATE:-verilator}
 seeds=${SEEDS:-32}
 files=$(cd "$root" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+defines=$(cd "$root" && python3 -c 'import json; print(" ".join(f"-D{name}={value}" for name, value in json.load(open("design.json"))["bench"].get("defines", {}).items()))')
 period=$(cd "$root" && python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 rm -rf "$build"
 mkdir -p "$build/runs"
@@ -17,7 +18,7 @@ mkdir -p "$build/runs"
 cd "$root"
 # shellcheck disable=SC2086
 $verilate --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  --x-assign unique --x-initial unique --top-module rlm_tb -Mdir "$build/obj" -o bench \
+  --x-assign unique --x-initial unique --top-module rlm_tb -Mdir "$build/obj" -o bench $defines \
   -Irtl -Itb tests/unit/assertions/cell_models.sv tb/models/*.sv $files tb/rlm_tb.sv > "$build/build.log" 2>&1 \
   || { tail -20 "$build/build.log"; echo "FAIL the bench did not build"; exit 1; }
 

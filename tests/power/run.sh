@@ -15,6 +15,7 @@ case "${1:-}" in
   --table) table=$2 ;;
 esac
 files=$(cd "$root" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+defines=$(cd "$root" && python3 -c 'import json; print(" ".join(f"-D{name}={value}" for name, value in json.load(open("design.json"))["bench"].get("defines", {}).items()))')
 period=$(cd "$root" && python3 -c 'import json; print([c for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk"][0]["period_ns"])')
 rm -rf "$build"
 mkdir -p "$build"
@@ -32,7 +33,7 @@ for file in $files; do
 done
 # shellcheck disable=SC2086
 $verilate --binary --timing -j "${NUM_THREADS:-2}" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  --x-assign unique --x-initial unique --top-module rlm_tb -Mdir "$build/obj" -o bench \
+  --x-assign unique --x-initial unique --top-module rlm_tb -Mdir "$build/obj" -o bench $defines \
   -I"$root/rtl" -I"$root/tb" "$root/tests/unit/assertions/cell_models.sv" "$root"/tb/models/*.sv $sources \
   "$root/tb/rlm_tb.sv" "$here/enable_count.sv" > "$build/build.log" 2>&1 \
   || fail "the bench did not build (see $build/build.log)"

@@ -9,6 +9,7 @@ here=$root/tests/unit/assertions
 build=${BUILD_DIR:-$root/build}/assertions
 verilate=${VERILATE:-verilator}
 files=$(cd "$root" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+defines=$(cd "$root" && python3 -c 'import json; print(" ".join(f"-D{name}={value}" for name, value in json.load(open("design.json"))["bench"].get("defines", {}).items()))')
 mkdir -p "$build"
 status=0
 
@@ -26,7 +27,7 @@ check() {
 
   # shellcheck disable=SC2086
   if ! $verilate --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-      --x-assign unique --x-initial unique --top-module rlm_tb -Mdir "$copy/obj" -o bench \
+      --x-assign unique --x-initial unique --top-module rlm_tb -Mdir "$copy/obj" -o bench $defines \
       -I"$copy/rtl" -I"$root/tb" "$here/cell_models.sv" "$root"/tb/models/*.sv $sources "$root/tb/rlm_tb.sv" \
       > "$copy/build.log" 2>&1; then
     echo "FAIL $fault: the bench did not build (see $copy/build.log)"

@@ -10,6 +10,7 @@ build=${BUILD_DIR:-$root/build}/sram_gate
 verilate=${VERILATE:-verilator}
 jobs=${JOBS:-4}
 files=$(cd "$root" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+defines=$(cd "$root" && python3 -c 'import json; print(" ".join(f"-D{name}={value}" for name, value in json.load(open("design.json"))["bench"].get("defines", {}).items()))')
 status=0
 mkdir -p "$build"
 
@@ -87,7 +88,7 @@ block() {
 
   # shellcheck disable=SC2086
   if ! $verilate --binary --timing -j "$jobs" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-      --x-assign unique --x-initial unique --top-module rlm_tb -Mdir "$copy/obj" -o bench \
+      --x-assign unique --x-initial unique --top-module rlm_tb -Mdir "$copy/obj" -o bench $defines \
       -I"$copy/rtl" -I"$root/tb" "$here/cell_models.sv" "$here/poison_models.sv" "$here/gate_monitor.sv" $sources \
       "$here/bind_monitors.sv" "$root/tb/rlm_tb.sv" > "$copy/build.log" 2>&1; then
     echo "FAIL block $fault: the bench did not build (see $copy/build.log)"
