@@ -456,7 +456,8 @@ mutant-proofs:
 		done; \
 	done
 
-# The hand-made mutants of release 1.5's STATUS logic, each of which the bench must kill
+# The hand-made mutants of release 1.5's STATUS logic, each of which the bench must kill, and the
+# bench built with its release version changed or left out
 length-mutants:
 	VERILATE="$(SCAN_VERILATE)" sh tests/length/mutants.sh
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Copies the RTL with one hand-made mutant of the release 1.5 STATUS logic, or lists the mutants with the
-bench run that must fail on each."""
+bench run that must fail on each, and the cases of the bench's release version with their runs."""
 
 import argparse
 import pathlib
@@ -9,6 +9,8 @@ import sys
 
 LENGTH_RUN = "+test=length +seed=5 +verilator+rand+reset+2"
 STATUS_RUN = "+test=status"
+# IDCODE through the TAP, also across the pause states, and STATUS over the ring
+VERSION_RUNS = "+test=bist|+test=status"
 
 # The dispatcher's length-fault event from a length check with one kind left out
 DROP_TERMS = {
@@ -147,6 +149,19 @@ MUTANTS = {
         ("rlm_version_ties.sv", "u_bit1_high (\n    .H(version[1])\n", "u_bit1_high (\n    .H()\n"),
         ("rlm_version_ties.sv", "u_bit1_low (\n    .L()\n", "u_bit1_low (\n    .L(version[1])\n"),
     ]),
+    "version_three": ("version bit 0 moved to its TIEHI, which reads version 3", VERSION_RUNS, [
+        ("rlm_version_ties.sv", "u_bit0_high (\n    .H()\n", "u_bit0_high (\n    .H(version[0])\n"),
+        ("rlm_version_ties.sv", "u_bit0_low (\n    .L(version[0])\n", "u_bit0_low (\n    .L()\n"),
+    ]),
+}
+
+# The bench's release version, which design.json gives as the bench define RELEASE_VERSION: name: (what it
+# shows, RTL copy as none or a mutant, the define's value or None to leave it out, whether the runs pass, runs)
+SETTINGS = {
+    "setting_three": ("the release 1.5 RTL against version 3", "none", 3, False, VERSION_RUNS),
+    "setting_missing": ("no release version", "none", None, False, "+test=workload"),
+    "setting_sixteen": ("a release version out of range", "none", 16, False, "+test=workload"),
+    "version_three_at_three": ("version_three against version 3", "version_three", 3, True, VERSION_RUNS),
 }
 
 
@@ -157,7 +172,8 @@ KEEP_ASSERTION = ("rst_n_keeps", "bist_keeps")
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--list", action="store_true", help="print each mutant's name and run, tab-separated")
+    parser.add_argument("--list", action="store_true",
+                        help="print each case's name, RTL copy, version, expected verdict and runs, tab-separated")
     parser.add_argument("rtl", nargs="?", help="folder of the RTL")
     parser.add_argument("copy", nargs="?", help="folder for the mutated copy, emptied first")
     parser.add_argument("mutant", nargs="?", help="a mutant's name, or none for an unchanged copy")
@@ -165,7 +181,9 @@ def main():
 
     if options.list:
         for name, (_, run, _) in MUTANTS.items():
-            print(f"{name}\t{run}")
+            print(f"{name}\t{name}\tdesign\tfail\t{run}")
+        for name, (_, copy, version, passes, runs) in SETTINGS.items():
+            print(f"{name}\t{copy}\t{'missing' if version is None else version}\t{'pass' if passes else 'fail'}\t{runs}")
         return 0
     if options.mutant != "none" and options.mutant not in MUTANTS:
         print(f"FAIL unknown mutant {options.mutant}")

@@ -1,7 +1,9 @@
 #!/bin/sh
 # The bench on copies of the RTL with the hand-made mutants of tests/length/mutants.py: the run named
-# for each mutant must fail, and the unchanged copy must pass both runs. Exits 1 otherwise.
-# Usage: tests/length/mutants.sh [MUTANT ...]   (VERILATE names the compiler, Verilator by default;
+# for each mutant must fail, and the unchanged copy must pass both runs. The cases of the release
+# version build the bench with its RELEASE_VERSION define changed or left out, and their runs must pass
+# or fail as listed. Exits 1 otherwise.
+# Usage: tests/length/mutants.sh [NAME ...]   (VERILATE names the compiler, Verilator by default;
 # JOBS copies at a time, 2 by default, each building with two threads)
 
 set -u
@@ -11,23 +13,39 @@ build=${BUILD_DIR:-$root/build}/length_mutants
 verilate=${VERILATE:-verilator}
 jobs=${JOBS:-2}
 files=$(cd "$root" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-defines=$(cd "$root" && python3 -c 'import json; print(" ".join(f"-D{name}={value}" for name, value in json.load(open("design.json"))["bench"].get("defines", {}).items()))')
 period=$(cd "$root" && python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 mkdir -p "$build"
+
+# The bench's defines from design.json, with RELEASE_VERSION as there (design), left out (missing) or
+# set to the number given
+bench_defines() {
+  python3 -c 'import json, sys
+defines = json.load(open(sys.argv[1]))["bench"].get("defines", {})
+if sys.argv[2] != "design":
+    defines.pop("RELEASE_VERSION", None)
+if sys.argv[2] not in ("design", "missing"):
+    defines["RELEASE_VERSION"] = sys.argv[2]
+print(" ".join(f"-D{name}={value}" for name, value in defines.items()))' "$root/design.json" "$1"
+}
 
 # One copy: build the bench on it and run each of its runs (separated by |) from the project's root.
 # Writes NAME.result.
 try() {
   name=$1
-  runs=$2
+  mutant=$2
+  version=$3
+  expect=$4
+  runs=$5
   copy=$build/$name
   result=$build/$name.result
-  python3 "$here/mutants.py" "$root/rtl" "$copy/rtl" "$name" > "$build/$name.mutant.log" 2>&1 \
+  python3 "$here/mutants.py" "$root/rtl" "$copy/rtl" "$mutant" > "$build/$name.mutant.log" 2>&1 \
     || { echo "FAIL $name: the mutant does not apply (see $build/$name.mutant.log)" > "$result"; return; }
   sources=""
   for file in $files; do
     sources="$sources $copy/$file"
   done
+  defines=$(bench_defines "$version") \
+    || { echo "FAIL $name: the bench's defines could not be read from design.json" > "$result"; return; }
   # shellcheck disable=SC2086
   if ! $verilate --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
       --x-assign unique --x-initial unique --top-module rlm_tb -Mdir "$copy/obj" -o bench $defines \
@@ -47,13 +65,13 @@ try() {
     phases=$(awk '/^phase [0-9]+ at/ { phase = $2 } /^ERROR|Assertion failed/ { print phase + 0 }' "$log" \
       | sort -n | uniq | tr '\n' ' ' | sed 's/ $//')
     if grep -q "^BENCH PASS" "$log" && [ -z "$first" ]; then
-      if [ "$name" = none ]; then
-        echo "none: $run passes" >> "$result"
+      if [ "$expect" = pass ]; then
+        echo "$name: $run passes" >> "$result"
       else
-        echo "FAIL $name: $run passes on the mutant (see $log)" >> "$result"
+        echo "FAIL $name: $run passes, where it must fail (see $log)" >> "$result"
       fi
-    elif [ "$name" = none ]; then
-      echo "FAIL none: $run fails on the unchanged RTL: $first (see $log)" >> "$result"
+    elif [ "$expect" = pass ]; then
+      echo "FAIL $name: $run fails, where it must pass: $first (see $log)" >> "$result"
     else
       echo "$name: $run fails in phases ${phases:-none}: ${first:-no verdict, see $log}" >> "$result"
     fi
@@ -62,7 +80,7 @@ try() {
 
 list=$build/list.tsv
 {
-  printf 'none\t+test=length +seed=5 +verilator+rand+reset+2|+test=status\n'
+  printf 'none\tnone\tdesign\tpass\t+test=length +seed=5 +verilator+rand+reset+2|+test=status\n'
   if [ $# -gt 0 ]; then
     python3 "$here/mutants.py" --list | grep -E "^($(echo "$*" | tr ' ' '|'))	"
   else
@@ -71,15 +89,15 @@ list=$build/list.tsv
 } > "$list"
 
 count=0
-while IFS="	" read -r name runs; do
+while IFS="	" read -r name mutant version expect runs; do
   rm -f "$build/$name.result"
-  try "$name" "$runs" &
+  try "$name" "$mutant" "$version" "$expect" "$runs" &
   count=$((count + 1))
   [ $((count % jobs)) -eq 0 ] && wait
 done < "$list"
 wait
 
-while IFS="	" read -r name runs; do
+while IFS="	" read -r name mutant version expect runs; do
   if [ -s "$build/$name.result" ]; then
     cat "$build/$name.result"
   else
