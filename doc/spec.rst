@@ -1725,18 +1725,19 @@ every read of every program must show bit 0 as the OR of bits [7:5] and bit
 1 as the OR of bits [10:8].
 
 From release 1.5 every STATUS read that leaves the node, whichever frame
-sent it, must also show bit 11 only with bit 0 and [15:12] at 2. The length
-program (``+test=length``, from a random start state) reads IDCODE and the
-version, sets bit 11 by each of the four length faults alone and leaves it
-clear for pairing drops of all three kinds, carrier 3 and a disabled
-carrier. It moves an apply across the length-fault event, writes one after
-4,000 idle cycles with the lanes' clocks gated, and reads STATUS back to
-back while bit 11 sets and clears. It also asserts ``rst_n``, ``ring_rst_n``
-and BIST each alone at its minimum length in mid-traffic. A probe of the clk
-side, used while the program was written and not part of the bench, showed
-the event falling from 6 clk cycles before the apply's cycle to 13 after
-it, in every cycle at least once, and the back-to-back reads sampling STATUS at
-the ring_clk edge of a change and at each of the three edges after it.
+sent it, must also show bit 11 only with bit 0 and [15:12] at the release's
+version (Release version, below). The length program (``+test=length``, from
+a random start state) reads IDCODE and the version, sets bit 11 by each of
+the four length faults alone and leaves it clear for pairing drops of all
+three kinds, carrier 3 and a disabled carrier. It moves an apply across the
+length-fault event, writes one after 4,000 idle cycles with the lanes'
+clocks gated, and reads STATUS back to back while bit 11 sets and clears. It
+also asserts ``rst_n``, ``ring_rst_n`` and BIST each alone at its minimum
+length in mid-traffic. A probe of the clk side, used while the program was
+written and not part of the bench, showed the event falling from 6 clk
+cycles before the apply's cycle to 13 after it, in every cycle at least
+once, and the back-to-back reads sampling STATUS at the ring_clk edge of a
+change and at each of the three edges after it.
 
 The bench sees only the ports, which limits what it can show.
 
@@ -1777,6 +1778,29 @@ carrier bits kept through a BIST run            fails, 1 error
 the apply wins over an event in its cycle       passes, as above
 the pairing event one cycle earlier             passes, since the ports cannot tell
 ==============================================  ========================================================
+
+Release version
+---------------
+
+The testbench and its programs stay the same from one release to the next.
+The version that IDCODE [31:28] and STATUS [15:12] must read is one setting
+outside them, the define ``RELEASE_VERSION`` among the bench's defines in
+``design.json``, which every run of the bench takes. It must equal the version
+that the table of releases in the interface document (Registers) gives for
+the release being built, which is 2 for release 1.5.
+
+The programs expect IDCODE 32'h0C5A1001 and leave STATUS [15:12] out of their
+reads. The op word of a TAP scan gives the bit of the expected word at which
+the version field starts, and the bench puts the version there and always
+compares it. This covers every IDCODE scan, also the one through the pause
+states, whose TDO carries the version bits among the others. The bench compares
+STATUS [15:12] with the version on every read. Every other IDCODE and STATUS
+bit is compared as before. A run fails at its start when the setting is
+missing or lies outside 0 to 15.
+
+``make length-mutants`` shows a version tie moved in the RTL, a version of 3
+on the 1.5 RTL, and a version left out or at 16 each failing, and the moved
+tie passing with the version at 3 (``tests/length/README.rst``).
 
 RTL assertions
 --------------

@@ -100,28 +100,31 @@ scan of 32 bits (37 cycles), and its TDO bits from cycle 4 to cycle 35 form
 
 The top four bits of IDCODE are the version, which tells the logic releases
 of the block apart. The test program reads IDCODE first, checks bits [27:0]
-against 0xC5A1001, and takes the release from bits [31:28]. Release 1.2
-changes only the clock trees of the 1.1 layout, so it keeps IDCODE
-32'h1C5A1001 and the 1.1 chains, and the test program is unchanged. Release
-1.3 adds a clock gate ahead of each SRAM macro as an ECO on the 1.2 layout.
-It keeps IDCODE 32'h1C5A1001, the chains and the TAP and BIST sequences as
-well, so the test program is again unchanged. Release 1.4 adds spare cells,
-which join no chain, and takes the four version bits from tie cells. It
-still reads version 1 and keeps the chains and sequences of 1.3, and the
-test program stays as it was. Release 1.5 changes the STATUS register in the
-wiring of the 1.4 layout alone and moves two of the version ties, so it
-reads version 2. It keeps the chain order and the sequences of 1.4, and the
-test program takes version 2 as release 1.5.
+against 0xC5A1001, and takes the release from bits [31:28]. From that
+version the tester picks the chain order file and the BIST clock, as the
+table below gives them, so a release with other chains or another BIST clock
+must read a version of its own. Release 1.2 changes only the clock trees of
+the 1.1 layout, so it keeps IDCODE 32'h1C5A1001 and the 1.1 chains, and the
+test program is unchanged. Release 1.3 adds a clock gate ahead of each SRAM
+macro as an ECO on the 1.2 layout. It keeps IDCODE 32'h1C5A1001, the chains
+and the TAP and BIST sequences as well, so the test program is again
+unchanged. Release 1.4 adds spare cells, which join no chain, and takes the
+four version bits from tie cells. It still reads version 1 and keeps the
+chains and sequences of 1.3, and the test program stays as it was. Release
+1.5 changes the STATUS register in the wiring of the 1.4 layout alone and
+moves two of the version ties, so it reads version 2. It keeps the chain
+order and the sequences of 1.4, and the test program takes version 2 as
+release 1.5.
 
-=============  =======  ==============  =========================================
-IDCODE         Version  STATUS [15:12]  Release
-=============  =======  ==============  =========================================
-32'h0C5A1001   0        0               1.0
-32'h1C5A1001   1        0               1.1 to 1.4, with the per-carrier framing
-                                        and overflow bits in STATUS
-32'h2C5A1001   2        2               1.5, with the length-fault bit and the
-                                        version in STATUS
-=============  =======  ==============  =========================================
+=============  =======  ==============  ================  ===========  =========================================
+IDCODE         Version  STATUS [15:12]  Chain order file  BIST clock   Release
+=============  =======  ==============  ================  ===========  =========================================
+32'h0C5A1001   0        0               1.0's             678 ps       1.0
+32'h1C5A1001   1        0               1.1's             678 ps       1.1 to 1.4, with the per-carrier framing
+                                                                       and overflow bits in STATUS
+32'h2C5A1001   2        2               1.1's             678 ps       1.5, with the length-fault bit and the
+                                                                       version in STATUS
+=============  =======  ==============  ================  ===========  =========================================
 
 A tester that also drives the register ring in func can read the version
 there. From release 1.5 STATUS [15:12] (address 0x0002 of node 8'h10,
