@@ -297,8 +297,8 @@ clock-nets:
 	@echo "$(OWN_BUILD)/clock_nets/nets.tsv and nets_pins.tsv written"
 
 # The TAP sequence and a ring read of STATUS on the routed netlist, which must read the release's version
-# TAP_VERSION in IDCODE [31:28] and STATUS [15:12]
-TAP_VERSION ?= 2
+# TAP_VERSION in IDCODE [31:28] and STATUS [15:12], by default the bench's setting in design.json
+TAP_VERSION ?= $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["defines"]["RELEASE_VERSION"])')
 
 own-tap:
 	VERILATE="$(SCAN_VERILATE)" sh checks/tap_gate_sim.sh $(OWN_NETLIST) $(OWN_BUILD)/tap_gate $(TAP_VERSION)

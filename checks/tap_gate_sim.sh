@@ -1,15 +1,19 @@
 #!/bin/sh
 # TAP sequence and a ring read of STATUS on a netlist, once with clean macros and once with a stuck read
 # bit in one, and on a copy with version bit 1 moved to its other tie cell. IDCODE [31:28] and STATUS
-# [15:12] must read VERSION (2 by default), and the moved copy VERSION with bit 1 inverted. A part before
-# version 2 reads STATUS [15:12] as 0.
-# Usage: checks/tap_gate_sim.sh NETLIST BUILD [VERSION]   (from the repository root; VERILATE names the compiler)
+# [15:12] must read VERSION, and the moved copy VERSION with bit 1 inverted. A part before version 2 reads
+# STATUS [15:12] as 0.
+# Usage: checks/tap_gate_sim.sh NETLIST BUILD VERSION   (from the repository root; VERILATE names the compiler)
 
 set -eu
 root=$(cd "$(dirname "$0")/.." && pwd)
 netlist=$1
 build=$2
-version=${3:-2}
+version=${3:-}
+case "$version" in
+  [0-9]|1[0-5]) ;;
+  *) echo "FAIL the release version '$version' is not 0 to 15"; exit 1 ;;
+esac
 verilate=${VERILATE:-verilator}
 platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
 test -f "$netlist" || { echo "FAIL $netlist not found"; exit 1; }

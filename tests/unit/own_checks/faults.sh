@@ -46,8 +46,10 @@ expect_fail scan_shift "FAIL chain 3 cycle" \
 
 # TAP sequence with tap_tdo undriven
 python3 "$here/break_netlist.py" "$netlist" "$build/tdo_undriven.v" --undrive tap_tdo || exit 1
+version=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["defines"]["RELEASE_VERSION"])') \
+  || { echo "FAIL no release version in design.json"; exit 1; }
 expect_fail tap_sequence "clean: FAIL IDCODE after reset" \
-  sh checks/tap_gate_sim.sh "$build/tdo_undriven.v" "$build/tap_gate"
+  sh checks/tap_gate_sim.sh "$build/tdo_undriven.v" "$build/tap_gate" "$version"
 
 # Four-state reset check with tap_tdo_en undriven
 python3 "$here/break_netlist.py" "$netlist" "$build/tdo_en_undriven.v" --undrive tap_tdo_en || exit 1
