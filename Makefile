@@ -16,6 +16,16 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SDC_FILES := $(wildcard constraints/*.sdc constraints/*.tcl)
 
 export PLATFORM_DIR NUM_THREADS LANES FLOW_HOME
+
+# Clock period of clk in func and bist (ps), which the constraints read from the environment for
+# synthesis and every stage. A stamp takes the period only where it differs from 678 ps, so that
+# the stamps of a 678 ps build stay as they were.
+CLK_PERIOD ?= 678
+ifeq ($(shell echo '$(CLK_PERIOD)' | grep -Ex '[1-9][0-9]*(\.[0-9]+)?'),)
+$(error CLK_PERIOD must be a period in ps, such as 678, not '$(CLK_PERIOD)')
+endif
+export CLK_PERIOD
+PERIOD_STAMP = $(if $(filter-out 678,$(CLK_PERIOD)), CLK_PERIOD=$(CLK_PERIOD))
 export BUILD_DIR := $(BUILD)
 export NETLIST := $(BUILD)/synth/rlm.v
 export FLOW_HOOKS := $(LAYOUT_HOOKS)
@@ -53,7 +63,7 @@ RELEASE_1_3_COMMIT = ff03c5d12be6500f6a19f99d0908fd4611891e43
 RELEASE_1_4_COMMIT = 1f5e235ce6f800358fa900c1e3e8c7ca8865f5bc
 RELEASE_THREADS = 8
 RELEASE_ENV = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u BUILD_DIR -u NETLIST -u FLOW_HOOKS -u FLOW_SLVT \
-	-u NUM_THREADS -u LANES -u ECO_START_ODB -u ECO_START_DEF -u ECO_NETLIST
+	-u NUM_THREADS -u LANES -u CLK_PERIOD -u ECO_START_ODB -u ECO_START_DEF -u ECO_NETLIST
 RELEASE_1_0_BUILD = build/rel-1.0/src/build/rlm
 RELEASE_1_1_BUILD = build/rel-1.1/src/build/rlm
 RELEASE_1_2_BUILD = build/rel-1.2/src/build/rlm
@@ -120,7 +130,7 @@ include tools/eco_equiv.mk
 
 # Synthesis
 $(BUILD)/synth/inputs.sha: FORCE
-	$(call stamp,$(RTL_FILES) tools/synth.tcl $(SDC_FILES),LANES=$(LANES) SLVT=$(SYNTH_SLVT))
+	$(call stamp,$(RTL_FILES) tools/synth.tcl $(SDC_FILES),LANES=$(LANES) SLVT=$(SYNTH_SLVT)$(PERIOD_STAMP))
 
 $(BUILD)/synth/files.f: $(BUILD)/synth/inputs.sha
 	printf '%s\n' $(RTL_FILES) > $@
@@ -136,7 +146,7 @@ synth: $(BUILD)/synth/rlm.v
 floorplan_script = flow/$(word 2,$(subst _, ,$(1))).tcl
 
 $(BUILD)/floorplan/1_floorplan.sha: $(NETLIST) FORCE
-	$(call stamp,$(NETLIST) flow/common.tcl flow/floorplan.tcl,$(PLATFORM_DIR))
+	$(call stamp,$(NETLIST) flow/common.tcl flow/floorplan.tcl,$(PLATFORM_DIR)$(PERIOD_STAMP))
 
 $(BUILD)/floorplan/1_floorplan.odb: $(BUILD)/floorplan/1_floorplan.sha
 	$(LAYOUT) flow/floorplan.tcl > $(BUILD)/floorplan/1_floorplan.log 2>&1 \
@@ -144,7 +154,7 @@ $(BUILD)/floorplan/1_floorplan.odb: $(BUILD)/floorplan/1_floorplan.sha
 
 define floorplan_stage
 $(BUILD)/floorplan/$(2).sha: $(BUILD)/floorplan/$(1).odb FORCE
-	$$(call stamp,$(BUILD)/floorplan/$(1).odb flow/common.tcl $(call floorplan_script,$(2)) $(wildcard $(LAYOUT_HOOKS)/*.tcl),$(PLATFORM_DIR))
+	$$(call stamp,$(BUILD)/floorplan/$(1).odb flow/common.tcl $(call floorplan_script,$(2)) $(wildcard $(LAYOUT_HOOKS)/*.tcl),$(PLATFORM_DIR)$(PERIOD_STAMP))
 
 $(BUILD)/floorplan/$(2).odb: $(BUILD)/floorplan/$(2).sha
 	$$(LAYOUT) $(call floorplan_script,$(2)) > $(BUILD)/floorplan/$(2).log 2>&1 \
@@ -160,7 +170,7 @@ floorplan: $(BUILD)/floorplan/6_pins.odb
 
 # Placement, timed in the functional and BIST modes
 $(BUILD)/place/inputs.sha: $(BUILD)/floorplan/6_pins.odb FORCE
-	$(call stamp,$(BUILD)/floorplan/6_pins.odb flow/common.tcl flow/place.tcl flow/spares.tcl flow/spare_mix.tsv $(SDC_FILES) $(wildcard $(LAYOUT_HOOKS)/*.tcl),$(PLATFORM_DIR) SLVT=$(SYNTH_SLVT))
+	$(call stamp,$(BUILD)/floorplan/6_pins.odb flow/common.tcl flow/place.tcl flow/spares.tcl flow/spare_mix.tsv $(SDC_FILES) $(wildcard $(LAYOUT_HOOKS)/*.tcl),$(PLATFORM_DIR) SLVT=$(SYNTH_SLVT)$(PERIOD_STAMP))
 
 $(BUILD)/place/rlm_placed.def: $(BUILD)/place/inputs.sha
 	$(LAYOUT) flow/place.tcl > $(BUILD)/place/place.log 2>&1 || { tail -20 $(BUILD)/place/place.log; exit 1; }
@@ -172,7 +182,7 @@ $(BUILD)/place/rlm_placed.v: $(BUILD)/place/rlm_placed.def ;
 
 # Scan chains, stitched in placement order
 $(BUILD)/place/stitch.sha: $(BUILD)/place/rlm_placed.def FORCE
-	$(call stamp,$(BUILD)/place/rlm_placed.odb flow/common.tcl flow/stitch.tcl $(wildcard $(LAYOUT_HOOKS)/*.tcl),$(PLATFORM_DIR))
+	$(call stamp,$(BUILD)/place/rlm_placed.odb flow/common.tcl flow/stitch.tcl $(wildcard $(LAYOUT_HOOKS)/*.tcl),$(PLATFORM_DIR)$(PERIOD_STAMP))
 
 $(BUILD)/place/rlm_stitched.def: $(BUILD)/place/stitch.sha
 	$(LAYOUT) flow/stitch.tcl > $(BUILD)/place/stitch.log 2>&1 || { tail -20 $(BUILD)/place/stitch.log; exit 1; }
@@ -190,7 +200,7 @@ scan-shift: $(BUILD)/place/rlm_stitched.def
 
 # Clock tree, routing, hold ECO and GDS
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/rlm_stitched.def FORCE
-	$(call stamp,$(BUILD)/place/rlm_stitched.odb flow/common.tcl flow/cts.tcl $(SDC_FILES) $(wildcard $(LAYOUT_HOOKS)/*.tcl),$(PLATFORM_DIR) SLVT=$(SYNTH_SLVT))
+	$(call stamp,$(BUILD)/place/rlm_stitched.odb flow/common.tcl flow/cts.tcl $(SDC_FILES) $(wildcard $(LAYOUT_HOOKS)/*.tcl),$(PLATFORM_DIR) SLVT=$(SYNTH_SLVT)$(PERIOD_STAMP))
 
 $(BUILD)/cts/rlm_cts.odb: $(BUILD)/cts/inputs.sha
 	$(LAYOUT) flow/cts.tcl > $(BUILD)/cts/cts.log 2>&1 || { tail -20 $(BUILD)/cts/cts.log; exit 1; }
@@ -199,7 +209,7 @@ $(BUILD)/cts/rlm_cts.odb: $(BUILD)/cts/inputs.sha
 cts: $(BUILD)/cts/rlm_cts.odb
 
 $(BUILD)/route/inputs.sha: $(BUILD)/cts/rlm_cts.odb FORCE
-	$(call stamp,$(BUILD)/cts/rlm_cts.odb flow/common.tcl flow/route.tcl $(SDC_FILES) $(wildcard $(LAYOUT_HOOKS)/*.tcl),$(PLATFORM_DIR) SLVT=$(SYNTH_SLVT))
+	$(call stamp,$(BUILD)/cts/rlm_cts.odb flow/common.tcl flow/route.tcl $(SDC_FILES) $(wildcard $(LAYOUT_HOOKS)/*.tcl),$(PLATFORM_DIR) SLVT=$(SYNTH_SLVT)$(PERIOD_STAMP))
 
 $(BUILD)/route/rlm_detailed.def: $(BUILD)/route/inputs.sha
 	$(LAYOUT) flow/route.tcl > $(BUILD)/route/route.log 2>&1 || { tail -20 $(BUILD)/route/route.log; exit 1; }
@@ -207,7 +217,7 @@ $(BUILD)/route/rlm_detailed.def: $(BUILD)/route/inputs.sha
 
 # Hold ECO on the routed database, which gives the routed views
 $(BUILD)/route/eco.sha: $(BUILD)/route/rlm_detailed.def FORCE
-	$(call stamp,$(BUILD)/route/rlm_detailed.def flow/common.tcl flow/eco.tcl $(SDC_FILES),$(PLATFORM_DIR) SLVT=$(SYNTH_SLVT))
+	$(call stamp,$(BUILD)/route/rlm_detailed.def flow/common.tcl flow/eco.tcl $(SDC_FILES),$(PLATFORM_DIR) SLVT=$(SYNTH_SLVT)$(PERIOD_STAMP))
 
 $(BUILD)/route/rlm_routed.def: $(BUILD)/route/eco.sha
 	$(LAYOUT) flow/eco.tcl > $(BUILD)/route/eco.log 2>&1 || { tail -20 $(BUILD)/route/eco.log; exit 1; }
@@ -219,7 +229,7 @@ $(BUILD)/route/rlm_routed.v $(BUILD)/route/rlm_routed.odb: $(BUILD)/route/rlm_ro
 route: $(BUILD)/route/rlm_routed.def
 
 $(BUILD)/final/inputs.sha: $(BUILD)/route/rlm_routed.def FORCE
-	$(call stamp,$(BUILD)/route/rlm_routed.def flow/gds.py,$(PLATFORM_DIR))
+	$(call stamp,$(BUILD)/route/rlm_routed.def flow/gds.py,$(PLATFORM_DIR)$(PERIOD_STAMP))
 
 $(BUILD)/final/rlm.gds: $(BUILD)/final/inputs.sha
 	python3 flow/gds.py --def $(BUILD)/route/rlm_routed.def --platform $(PLATFORM_DIR) --out $@ \

@@ -1,7 +1,12 @@
 # Clocks, ports and crossings of rlm, shared by the four modes (times in ps, loads in fF)
 
+# A trial at another clk period sets CLK_PERIOD (ps) in the environment. Sign-off reads these
+# files without it, so the period of func and bist is 678 ps unless it is set.
 if {$rlm_mode in {func bist}} {
     set clk_period 678
+    if {[info exists ::env(CLK_PERIOD)]} {
+        set clk_period $::env(CLK_PERIOD)
+    }
 } else {
     set clk_period 10000
 }

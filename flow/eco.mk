@@ -11,7 +11,7 @@ export ECO_START_DEF := $(START_DEF)
 export ECO_NETLIST STATUS_TRIAL
 
 $(ECO)/1_version.sha: $(START_ODB) FORCE
-	$(call stamp,$(START_ODB) $(START_DEF) flow/common.tcl $(ECO_SCRIPTS)/version_move.tcl,$(PLATFORM_DIR))
+	$(call stamp,$(START_ODB) $(START_DEF) flow/common.tcl $(ECO_SCRIPTS)/version_move.tcl,$(PLATFORM_DIR)$(PERIOD_STAMP))
 
 $(ECO)/1_version.odb: $(ECO)/1_version.sha
 	ECO_OUTPUT=eco/1_version $(LAYOUT) $(ECO_SCRIPTS)/version_move.tcl > $(ECO)/1_version.log 2>&1 \
@@ -21,7 +21,7 @@ $(ECO)/1_version.odb: $(ECO)/1_version.sha
 # A stage's stamp holds its input database, its script and the files that the script reads
 define eco_stage
 $(ECO)/$(2).sha: $(ECO)/$(1).odb FORCE
-	$$(call stamp,$(ECO)/$(1).odb $(START_DEF) flow/common.tcl $(ECO_SCRIPTS)/$(3).tcl $(4) $(SDC_FILES),$(PLATFORM_DIR) TRIAL=$(STATUS_TRIAL))
+	$$(call stamp,$(ECO)/$(1).odb $(START_DEF) flow/common.tcl $(ECO_SCRIPTS)/$(3).tcl $(4) $(SDC_FILES),$(PLATFORM_DIR) TRIAL=$(STATUS_TRIAL)$(PERIOD_STAMP))
 
 $(ECO)/$(2).odb: $(ECO)/$(2).sha
 	ECO_INPUT=eco/$(1) ECO_OUTPUT=eco/$(2) $$(LAYOUT) $(ECO_SCRIPTS)/$(3).tcl > $(ECO)/$(2).log 2>&1 \
@@ -55,7 +55,7 @@ $(ECO)/scan_chains.txt: $(START_CHAINS)
 	cp $< $@
 
 $(ECO)/gds.sha: $(ECO)/rlm_routed.odb FORCE
-	$(call stamp,$(ECO)/rlm_routed.def flow/gds.py,$(PLATFORM_DIR))
+	$(call stamp,$(ECO)/rlm_routed.def flow/gds.py,$(PLATFORM_DIR)$(PERIOD_STAMP))
 
 $(ECO)/rlm.gds: $(ECO)/gds.sha $(ECO)/scan_chains.txt
 	python3 flow/gds.py --def $(ECO)/rlm_routed.def --platform $(PLATFORM_DIR) --out $@ \
