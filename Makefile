@@ -34,7 +34,7 @@ export FLOW_SLVT := $(SYNTH_SLVT)
 PHONY_OWN = own-slvt own-spare-reach spare-list own-clock-slew own-macro-clocks clock-latency clock-nets own-tap own-xprop own-power own-power-workload own-scan own-chains own-check-faults integration-tables signoff
 PHONY_HANDOFF = handoff handoff-check handoff-test
 PHONY_RELEASE = release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 eco-digest eco-route-check eco-frozen check-bumps-start ir-one-feed
-.PHONY: $(PHONY_OWN) $(PHONY_HANDOFF) $(PHONY_RELEASE) mutant-proofs length-mutants all synth floorplan place cts route route-check check-bumps picture-routed gds own-checks stitch check-chains scan-shift picture check-floorplan early unit-tests xprop function ci clean FORCE
+.PHONY: $(PHONY_OWN) $(PHONY_HANDOFF) $(PHONY_RELEASE) mutant-proofs length-mutants path-classes all synth floorplan place cts route route-check check-bumps picture-routed gds own-checks stitch check-chains scan-shift picture check-floorplan early unit-tests xprop function ci clean FORCE
 all: place
 
 # Content stamps
@@ -247,6 +247,19 @@ route-check: $(BUILD)/route/rlm_routed.def
 port-paths: $(BUILD)/route/rlm_routed.def
 	$(LAYOUT) flow/port_paths.tcl > $(BUILD)/route/port_paths.log 2>&1 || { tail -20 $(BUILD)/route/port_paths.log; exit 1; }
 	@grep -E '^(Startpoint|Endpoint|Corner)|slack' $(BUILD)/route/port_paths.txt | head -12
+
+# Worst setup slack at SS and failing endpoints of each path class of the 2.0 plan, on a placed
+# database, or with CLASSES_TREE=1 on one with its clock trees (and CLASSES_SPEF if routed)
+CLASSES_LAYOUT ?= $(BUILD)/place/rlm_placed.odb
+CLASSES_SPEF ?=
+CLASSES_TREE ?= 0
+CLASSES_OUT ?= $(BUILD)/classes/placed.tsv
+
+path-classes:
+	mkdir -p $(dir $(CLASSES_OUT))
+	CLASSES_LAYOUT=$(CLASSES_LAYOUT) CLASSES_SPEF=$(CLASSES_SPEF) CLASSES_TREE=$(CLASSES_TREE) CLASSES_OUT=$(CLASSES_OUT) \
+		$(LAYOUT) flow/path_classes.tcl > $(basename $(CLASSES_OUT)).log 2>&1 || { tail -20 $(basename $(CLASSES_OUT)).log; exit 1; }
+	python3 flow/path_classes.py --column '$(CLK_PERIOD) ps=$(CLASSES_OUT)'
 
 # The released layout: release 1.4 is the spare-cell ECO's result on the 1.3 database. The flow above
 # (floorplan to route and gds) lays out the present RTL from scratch and is not the release.
