@@ -38,6 +38,8 @@ status-precheck     687f663  checks, ECO    --        --         --     --      
 fresh-spares-1.5    061ccf2  routed         +6.3      0          +10.3  0         552        --          spare-fresh-1.5.rst
 signoff-15          a6063b2  sign-off, ECO  +21.7     0          +10.2  0         0          15,412      metal-eco-1.5.rst
 signoff-16          53c1f30  release, ECO   +21.7     0          +10.2  0         0          15,412      metal-eco-1.5.rst
+trial-626           c080080  clock tree     +6.5      0          -29.9  --        --         15,255      timing-trial-626.rst
+trial-678           c080080  clock tree     +6.6      0          +10.0  --        --         14,825      timing-trial-626.rst
 ==================  =======  =============  ========  =========  =====  ========  =========  ==========  ============================
 
 The bist mode of place-l3 has +8.7 ps WNS and 0 TNS, and that of place-l3-noslvt
@@ -134,6 +136,13 @@ release 1.5, the metal-only ECO on the routed 1.4 layout rebuilt from its
 commit, made by ``make signoff`` from a clean clone and an empty build folder
 (50.5 minutes). It passed 28 checks; the clone had no lock beside it, so the
 lock was not compared. signoff-16 is the release run on the same layout at ``53c1f30``, ``signoff run signoff/rlm.toml --release -j 8`` in the working tree (37 minutes), which passed 30 checks with the lock compared and the record of signoff-15 met, with the same figures.
+
+trial-626 is the 1.5 RTL laid out from an empty build folder at 626 ps, the
+clk period of release 2.0, through the clock trees, and trial-678 the same
+at 678 ps, both at ``c080080`` with 4 threads and neither a release. Their
+slacks are the clock-tree stage's own (worst of func and bist at SS, hold at
+FF) with estimated wires, and their area is that of the standard cells after
+the tree, spares included.
 
 DRC draws on release 1.4
 ========================
