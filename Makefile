@@ -248,7 +248,7 @@ port-paths: $(BUILD)/route/rlm_routed.def
 	$(LAYOUT) flow/port_paths.tcl > $(BUILD)/route/port_paths.log 2>&1 || { tail -20 $(BUILD)/route/port_paths.log; exit 1; }
 	@grep -E '^(Startpoint|Endpoint|Corner)|slack' $(BUILD)/route/port_paths.txt | head -12
 
-# Worst setup slack at SS and failing endpoints of each path class of the 2.0 plan, on a placed
+# Worst setup slack at SS and failing endpoints of each path class for release 2.0, on a placed
 # database, or with CLASSES_TREE=1 on one with its clock trees (and CLASSES_SPEF if routed)
 CLASSES_LAYOUT ?= $(BUILD)/place/rlm_placed.odb
 CLASSES_SPEF ?=

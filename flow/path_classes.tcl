@@ -1,4 +1,4 @@
-# Worst setup slack and failing endpoints of each path class of the 2.0 plan, on a placed, clocked
+# Worst setup slack and failing endpoints of each path class for release 2.0, on a placed, clocked
 # or routed database (CLASSES_LAYOUT), in func and bist at SS, written to CLASSES_OUT
 source flow/common.tcl
 read_db $::env(CLASSES_LAYOUT)
