@@ -24,7 +24,7 @@ export FLOW_SLVT := $(SYNTH_SLVT)
 PHONY_OWN = own-slvt own-spare-reach spare-list own-clock-slew own-macro-clocks clock-latency clock-nets own-tap own-xprop own-power own-power-workload own-scan own-chains own-check-faults integration-tables signoff
 PHONY_HANDOFF = handoff handoff-check handoff-test
 PHONY_RELEASE = release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 eco-digest eco-route-check eco-frozen check-bumps-start ir-one-feed
-.PHONY: $(PHONY_OWN) $(PHONY_HANDOFF) $(PHONY_RELEASE) mutant-proofs length-mutants all synth floorplan place cts route route-check check-bumps picture-routed gds own-checks stitch check-chains scan-shift picture check-floorplan early unit-tests xprop function ci clean FORCE
+.PHONY: $(PHONY_OWN) $(PHONY_HANDOFF) $(PHONY_RELEASE) mutant-proofs length-mutants unit-slack all synth floorplan place cts route route-check check-bumps picture-routed gds own-checks stitch check-chains scan-shift picture check-floorplan early unit-tests xprop function ci clean FORCE
 all: place
 
 # Content stamps
@@ -237,6 +237,16 @@ route-check: $(BUILD)/route/rlm_routed.def
 port-paths: $(BUILD)/route/rlm_routed.def
 	$(LAYOUT) flow/port_paths.tcl > $(BUILD)/route/port_paths.log 2>&1 || { tail -20 $(BUILD)/route/port_paths.log; exit 1; }
 	@grep -E '^(Startpoint|Endpoint|Corner)|slack' $(BUILD)/route/port_paths.txt | head -12
+
+# Worst setup slack of each unit at SS, after the clock trees (UNIT_SLACK_STAGE=cts) or after the
+# hold ECO (route). It reads the stage as it stands in BUILD and builds nothing, so that layouts
+# made from other commits can be compared.
+UNIT_SLACK_STAGE ?= route
+
+unit-slack:
+	UNIT_SLACK_STAGE=$(UNIT_SLACK_STAGE) $(LAYOUT) flow/unit_slack.tcl > $(BUILD)/$(UNIT_SLACK_STAGE)/unit_slack.log 2>&1 \
+		|| { tail -20 $(BUILD)/$(UNIT_SLACK_STAGE)/unit_slack.log; exit 1; }
+	@cat $(BUILD)/$(UNIT_SLACK_STAGE)/unit_slack.txt
 
 # The released layout: release 1.4 is the spare-cell ECO's result on the 1.3 database. The flow above
 # (floorplan to route and gds) lays out the present RTL from scratch and is not the release.
