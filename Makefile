@@ -207,7 +207,7 @@ $(BUILD)/route/rlm_detailed.def: $(BUILD)/route/inputs.sha
 
 # Hold ECO on the routed database, which gives the routed views
 $(BUILD)/route/eco.sha: $(BUILD)/route/rlm_detailed.def FORCE
-	$(call stamp,$(BUILD)/route/rlm_detailed.def flow/common.tcl flow/eco.tcl $(SDC_FILES),$(PLATFORM_DIR) SLVT=$(SYNTH_SLVT))
+	$(call stamp,$(BUILD)/route/rlm_detailed.def flow/common.tcl flow/eco.tcl $(SDC_FILES) $(wildcard $(LAYOUT_HOOKS)/*.tcl),$(PLATFORM_DIR) SLVT=$(SYNTH_SLVT))
 
 $(BUILD)/route/rlm_routed.def: $(BUILD)/route/eco.sha
 	$(LAYOUT) flow/eco.tcl > $(BUILD)/route/eco.log 2>&1 || { tail -20 $(BUILD)/route/eco.log; exit 1; }

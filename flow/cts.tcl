@@ -72,10 +72,12 @@ file mkdir $build/cts
 # Clock trees
 # The trees are built of buffers alone, so that every net of a tree has the clock's own polarity
 # and an SRAM buffer can be fed from any of them. The hook adds the tree builder's own limits on
-# slew and skew, and the root cells that it may choose from. No wire between two cells of a tree
-# may be longer than 70 um, which a BUFx12f drives within the clock-path limit at SS.
+# slew and skew, the root cells that it may choose from and any further option of the hold repair.
+# No wire between two cells of a tree may be longer than 70 um, which a BUFx12f drives within the
+# clock-path limit at SS.
 set ::tree_options {}
 set ::root_buffers BUFx16f_ASAP7_75t_L
+set ::hold_repair_options {}
 run_hook cts
 clock_tree_synthesis \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
@@ -289,7 +291,7 @@ foreach inst [$block getInsts] {
     }
 }
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 {*}$::hold_repair_options
 foreach inst $sinks {
     $inst setPlacementStatus PLACED
 }

@@ -44,13 +44,17 @@ proc report_scenes {file} {
 # Hold repair
 # Input ports lose up to 7 ps of hold from global-route estimates to extracted wires, which left
 # 2.8 ps at FF. Every path is brought to 8 ps, the margin that flat timing of the chip may take
-# from a block's hold, and setup may not give up any slack for it.
+# from a block's hold. The hook keeps the repair to the ends under that margin: the repair can also
+# pad ends that already meet it, taking setup slack down to zero for that, which put 2,301 buffers
+# into the fresh 1.5 layout for four ends under 8 ps and cost the covariance unit 17.5 ps of setup.
 set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 remove_fillers
 set cells_before [llength [$block getInsts]]
+set ::hold_repair_options {}
+run_hook eco
 global_route -start_incremental
-repair_timing -hold -hold_margin 8 -setup_margin 0
+repair_timing -hold -hold_margin 8 -setup_margin 0 {*}$::hold_repair_options
 detailed_placement
 global_route -end_incremental
 puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added"

@@ -48,6 +48,7 @@ proc report_scenes {file} {
 # stay over capacity, so a report stops the stage, with the units whose nets crowd there.
 set_routing_layers -signal M2-M7 -clock M4-M7
 file mkdir $build/route
+set ::hold_repair_options {}
 run_hook route
 set congestion $build/route/congestion.rpt
 file delete $congestion
@@ -76,7 +77,7 @@ report_scenes $build/route/timing_global.txt
 
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 {*}$::hold_repair_options
 detailed_placement
 global_route -end_incremental
 
