@@ -1,6 +1,6 @@
 # Synthesis of rlm at the slow corner (gatesyn script)
 #   gatesyn tools/synth.tcl FILE_LIST SDC OUT_DIR
-# with LANES, NUM_THREADS, PLATFORM_DIR and SYNTH_SLVT taken from the environment.
+# with LANES, NUM_THREADS, PLATFORM_DIR, SYNTH_SLVT, SYNTH_APART and SYNTH_BORDERS taken from the environment.
 
 lassign $argv file_list sdc out_dir
 set lanes $::env(LANES)
@@ -53,8 +53,17 @@ close $list_channel
 read_rtl -top rlm -parameter LANES=$lanes {*}$files
 
 # The units keep their borders, so that every cell is named after its unit. Their ports are
-# registered, so little is lost across them.
-set_keep_hierarchy {rlm_est_buffer* rlm_cov_buffer* rlm_dispatch* rlm_sinr_lane* rlm_mapping* rlm_eval_filter* rlm_ring_node* rlm_regfile* rlm_tap* rlm_mbist}
+# registered, so little is lost across them. With SYNTH_APART=1 each unit is also built apart, to the
+# ports of its RTL: a build of the whole block draws every unit's cells anew on any change of the
+# RTL, so a unit whose RTL had not changed came out with other paths, cells and Vt mix (the fresh
+# 1.4 and 1.5 layouts). SYNTH_APART=0 builds the block whole, as for the release 1.5 reference.
+set apart [expr {[info exists ::env(SYNTH_APART)] && $::env(SYNTH_APART)}]
+set units {rlm_est_buffer* rlm_cov_buffer* rlm_dispatch* rlm_sinr_lane* rlm_mapping* rlm_eval_filter* rlm_ring_node* rlm_regfile* rlm_tap* rlm_mbist}
+if {$apart} {
+    set_keep_hierarchy -ports $units
+} else {
+    set_keep_hierarchy $units
+}
 link_design
 
 read_sdc -read_dir /opt/signoff $sdc
@@ -63,6 +72,22 @@ read_sdc -read_dir /opt/signoff $sdc
 # time the reset pins through the scan-mode bypass of the reset synchronizers into every flop.
 # Outside scan mode they reach only the synchronizers, and layout checks their bound.
 set_false_path -from [get_ports {rst_n ring_rst_n trst_n}]
+
+# A unit built apart does not see the constants that the constraints put on the scan-mode and
+# BIST-active buffers inside the TAP and the BIST controller, so it would time those nets through
+# its ports as real paths. They missed by up to 160 ps, and a miss out of reach relaxes the whole
+# clock (FLOW-042, 152 ps on the 1.4 RTL). The output port that carries each of them out of its
+# unit takes the functional mode's constant again, which reaches every unit that reads it.
+if {$apart} {
+    foreach driver [get_pins -hierarchical {*u_scan_mode_buf/Y *u_bist_active_buf/Y}] {
+        foreach pin [get_pins -of_objects [get_nets -of_objects $driver]] {
+            if {[get_property $pin direction] eq "output" && $pin ne $driver \
+                    && ![string match *_logic* [get_full_name $pin]]} {
+                set_case_analysis 0 $pin
+            }
+        }
+    }
+}
 
 # The clock gates of the wrappers stay even where an enable is constant, and the reset bypass
 # gates stay as cells, since case analysis of scan mode must stop the raw reset at them.
@@ -73,13 +98,24 @@ set_dont_touch [get_cells -hierarchical *u_bypass_gate]
 # connected one rather than a folded constant, so that a metal change of the tie changes the version.
 set_dont_touch [get_cells -hierarchical {*u_version.u_bit*}]
 
-synthesize -stages $out_dir/stages
+# Port times
+# SYNTH_BORDERS names the port times of the units from an earlier synthesis (its borders.txt), which
+# every unit whose ports are unchanged keeps, so that a change of one unit moves no other. Without
+# it the times come from this RTL, and borders.txt gives them to a later run.
+if {$apart && [info exists ::env(SYNTH_BORDERS)] && $::env(SYNTH_BORDERS) ne ""} {
+    synthesize -stages $out_dir/stages -borders $::env(SYNTH_BORDERS)
+} else {
+    synthesize -stages $out_dir/stages
+}
 
 # Reports
 report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cell_usage.txt
 report_checks -path_count 20 > $out_dir/paths.txt
 report_estimate > $out_dir/estimate.txt
+if {$apart} {
+    report_borders > $out_dir/borders.txt
+}
 
 # Cells by unit
 # A unit is the first instance below the top, with a generate scope joined to the instance inside

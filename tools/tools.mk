@@ -1,7 +1,8 @@
 # Tool commands of the flow, included by the Makefile
 
-# Synthesis: gatesyn runs tools/synth.tcl with the file list, the SDC and the output folder.
-SYNTHESIZE = gatesyn --run-record $(BUILD)/synth/run.json tools/synth.tcl
+# Synthesis: gatesyn runs tools/synth.tcl with the file list, the SDC and the output folder, and keeps
+# its run record beside the netlist.
+SYNTHESIZE = gatesyn --run-record $(@D)/run.json tools/synth.tcl
 
 # Layout: laypnr runs the OpenROAD scripts of flow/, one stage a session, with pinned threads.
 LAYOUT = laypnr -no_init -no_splash -threads $(NUM_THREADS) -exit
