@@ -3,6 +3,8 @@
 NUM_THREADS ?= 8
 LANES ?= 3
 SYNTH_SLVT ?= 1
+SYNTH_APART ?= 1
+SYNTH_BORDERS ?=
 BUILD ?= build/rlm
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -119,14 +121,18 @@ include flow/eco.mk
 include tools/eco_equiv.mk
 
 # Synthesis
+# The units are built apart (SYNTH_APART=1), so that a unit whose RTL is unchanged keeps its netlist.
+# SYNTH_BORDERS=FILE takes the units' port times from an earlier synthesis's borders.txt, so that
+# two RTLs that differ in one unit give the others the same netlist.
 $(BUILD)/synth/inputs.sha: FORCE
-	$(call stamp,$(RTL_FILES) tools/synth.tcl $(SDC_FILES),LANES=$(LANES) SLVT=$(SYNTH_SLVT))
+	$(call stamp,$(RTL_FILES) tools/synth.tcl $(SDC_FILES) $(SYNTH_BORDERS),LANES=$(LANES) SLVT=$(SYNTH_SLVT) APART=$(SYNTH_APART) BORDERS=$(SYNTH_BORDERS))
 
 $(BUILD)/synth/files.f: $(BUILD)/synth/inputs.sha
 	printf '%s\n' $(RTL_FILES) > $@
 
 $(BUILD)/synth/rlm.v: $(BUILD)/synth/inputs.sha $(BUILD)/synth/files.f
-	SYNTH_SLVT=$(SYNTH_SLVT) $(SYNTHESIZE) $(BUILD)/synth/files.f constraints/rlm_func.sdc $(BUILD)/synth \
+	SYNTH_SLVT=$(SYNTH_SLVT) SYNTH_APART=$(SYNTH_APART) SYNTH_BORDERS=$(SYNTH_BORDERS) \
+		$(SYNTHESIZE) $(BUILD)/synth/files.f constraints/rlm_func.sdc $(BUILD)/synth \
 		> $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
 	@cat $(BUILD)/synth/units.txt
 

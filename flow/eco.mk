@@ -44,9 +44,21 @@ ECO_BASE_NETLIST = $(RELEASE_1_1_BUILD)/synth/rlm.v
 
 $(ECO_BASE_NETLIST): release-1.1 ;
 
-$(ECO)/reference.v: $(ECO_BASE_NETLIST) $(BUILD)/synth/rlm.v flow/eco/reference_netlist.py
+# The three units come from a synthesis of the whole block, as for the release, and not from the
+# fresh flow's, which builds every unit apart.
+ECO_SYNTH = $(ECO)/synth
+
+$(ECO_SYNTH)/inputs.sha: FORCE
+	$(call stamp,$(RTL_FILES) tools/synth.tcl $(SDC_FILES),LANES=$(LANES) SLVT=$(SYNTH_SLVT) APART=0)
+
+$(ECO_SYNTH)/rlm.v: $(ECO_SYNTH)/inputs.sha
+	printf '%s\n' $(RTL_FILES) > $(ECO_SYNTH)/files.f
+	SYNTH_SLVT=$(SYNTH_SLVT) SYNTH_APART=0 $(SYNTHESIZE) $(ECO_SYNTH)/files.f constraints/rlm_func.sdc $(ECO_SYNTH) \
+		> $(ECO_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
+
+$(ECO)/reference.v: $(ECO_BASE_NETLIST) $(ECO_SYNTH)/rlm.v flow/eco/reference_netlist.py
 	mkdir -p $(ECO)
-	python3 flow/eco/reference_netlist.py --base $(ECO_BASE_NETLIST) --synth $(BUILD)/synth/rlm.v \
+	python3 flow/eco/reference_netlist.py --base $(ECO_BASE_NETLIST) --synth $(ECO_SYNTH)/rlm.v \
 		$(addprefix --unit ,$(REFERENCE_UNITS)) --out $@
 
 # A metal-only change keeps every chain, so the chains keep the 1.4 order (that of 1.1)
