@@ -38,6 +38,11 @@ status-precheck     687f663  checks, ECO    --        --         --     --      
 fresh-spares-1.5    061ccf2  routed         +6.3      0          +10.3  0         552        --          spare-fresh-1.5.rst
 signoff-15          a6063b2  sign-off, ECO  +21.7     0          +10.2  0         0          15,412      metal-eco-1.5.rst
 signoff-16          53c1f30  release, ECO   +21.7     0          +10.2  0         0          15,412      metal-eco-1.5.rst
+fresh-margin-1.4    1fd4110  routed         +14.8     0          +12.4  0         --         --          fresh-margin.rst
+fresh-margin-1.5    061ccf2  routed         +6.3      0          +10.3  0         --         --          fresh-margin.rst
+fresh-draw-1.4      1fd4110  routed         +10.6     0          +11.2  0         --         --          fresh-margin.rst
+fresh-apart-1.4     319b69c  routed         +16.9     0          +8.1   0         552        --          fresh-margin.rst
+fresh-apart-1.5     319b69c  routed         +19.0     0          +8.8   0         552        --          fresh-margin.rst
 ==================  =======  =============  ========  =========  =====  ========  =========  ==========  ============================
 
 The bist mode of place-l3 has +8.7 ps WNS and 0 TNS, and that of place-l3-noslvt
@@ -134,6 +139,17 @@ release 1.5, the metal-only ECO on the routed 1.4 layout rebuilt from its
 commit, made by ``make signoff`` from a clean clone and an empty build folder
 (50.5 minutes). It passed 28 checks; the clone had no lock beside it, so the
 lock was not compared. signoff-16 is the release run on the same layout at ``53c1f30``, ``signoff run signoff/rlm.toml --release -j 8`` in the working tree (37 minutes), which passed 30 checks with the lock compared and the record of signoff-15 met, with the same figures.
+
+The fresh-margin, fresh-draw and fresh-apart rows are layouts from empty
+build folders, not releases, with the flow's own slacks as for fresh-tree
+(run record "Lost margin of the fresh 1.5 layout in the flow").
+fresh-margin-1.4 and fresh-margin-1.5 repeat fresh-spares-1.4 and
+fresh-spares-1.5 with the same figures. fresh-draw-1.4 is the 1.4 RTL with
+synthesis drawn once more (seed 1) and the flow of ``1fd4110`` otherwise.
+fresh-apart-1.4 and fresh-apart-1.5 are the 1.4 and 1.5 RTL with the units
+synthesized apart and the hold ECO held to its misses, the 1.5 one with the
+port times of the 1.4 synthesis; their func setup reads +18.5 and +19.0 ps,
+and their DRC count is the router's, as for fresh-tree.
 
 DRC draws on release 1.4
 ========================
