@@ -3,6 +3,8 @@
 NUM_THREADS ?= 8
 LANES ?= 3
 SYNTH_SLVT ?= 1
+SYNTH_APART ?= 1
+SYNTH_BORDERS ?=
 BUILD ?= build/rlm
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -34,7 +36,7 @@ export FLOW_SLVT := $(SYNTH_SLVT)
 PHONY_OWN = own-slvt own-spare-reach spare-list own-clock-slew own-macro-clocks clock-latency clock-nets own-tap own-xprop own-power own-power-workload own-scan own-chains own-check-faults integration-tables signoff
 PHONY_HANDOFF = handoff handoff-check handoff-test
 PHONY_RELEASE = release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 eco-digest eco-route-check eco-frozen check-bumps-start ir-one-feed
-.PHONY: $(PHONY_OWN) $(PHONY_HANDOFF) $(PHONY_RELEASE) mutant-proofs length-mutants path-classes all synth floorplan place cts route route-check check-bumps picture-routed gds own-checks stitch check-chains scan-shift picture check-floorplan early unit-tests xprop function ci clean FORCE
+.PHONY: $(PHONY_OWN) $(PHONY_HANDOFF) $(PHONY_RELEASE) mutant-proofs length-mutants unit-slack path-classes all synth floorplan place cts route route-check check-bumps picture-routed gds own-checks stitch check-chains scan-shift picture check-floorplan early unit-tests xprop function ci clean FORCE
 all: place
 
 # Content stamps
@@ -129,14 +131,18 @@ include flow/eco.mk
 include tools/eco_equiv.mk
 
 # Synthesis
+# The units are built apart (SYNTH_APART=1), so that a unit whose RTL is unchanged keeps its netlist.
+# SYNTH_BORDERS=FILE takes the units' port times from an earlier synthesis's borders.txt, so that
+# two RTLs that differ in one unit give the others the same netlist.
 $(BUILD)/synth/inputs.sha: FORCE
-	$(call stamp,$(RTL_FILES) tools/synth.tcl $(SDC_FILES),LANES=$(LANES) SLVT=$(SYNTH_SLVT)$(PERIOD_STAMP))
+	$(call stamp,$(RTL_FILES) tools/synth.tcl $(SDC_FILES) $(SYNTH_BORDERS),LANES=$(LANES) SLVT=$(SYNTH_SLVT) APART=$(SYNTH_APART) BORDERS=$(SYNTH_BORDERS)$(PERIOD_STAMP))
 
 $(BUILD)/synth/files.f: $(BUILD)/synth/inputs.sha
 	printf '%s\n' $(RTL_FILES) > $@
 
 $(BUILD)/synth/rlm.v: $(BUILD)/synth/inputs.sha $(BUILD)/synth/files.f
-	SYNTH_SLVT=$(SYNTH_SLVT) $(SYNTHESIZE) $(BUILD)/synth/files.f constraints/rlm_func.sdc $(BUILD)/synth \
+	SYNTH_SLVT=$(SYNTH_SLVT) SYNTH_APART=$(SYNTH_APART) SYNTH_BORDERS=$(SYNTH_BORDERS) \
+		$(SYNTHESIZE) $(BUILD)/synth/files.f constraints/rlm_func.sdc $(BUILD)/synth \
 		> $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
 	@cat $(BUILD)/synth/units.txt
 
@@ -217,7 +223,7 @@ $(BUILD)/route/rlm_detailed.def: $(BUILD)/route/inputs.sha
 
 # Hold ECO on the routed database, which gives the routed views
 $(BUILD)/route/eco.sha: $(BUILD)/route/rlm_detailed.def FORCE
-	$(call stamp,$(BUILD)/route/rlm_detailed.def flow/common.tcl flow/eco.tcl $(SDC_FILES),$(PLATFORM_DIR) SLVT=$(SYNTH_SLVT)$(PERIOD_STAMP))
+	$(call stamp,$(BUILD)/route/rlm_detailed.def flow/common.tcl flow/eco.tcl $(SDC_FILES) $(wildcard $(LAYOUT_HOOKS)/*.tcl),$(PLATFORM_DIR) SLVT=$(SYNTH_SLVT)$(PERIOD_STAMP))
 
 $(BUILD)/route/rlm_routed.def: $(BUILD)/route/eco.sha
 	$(LAYOUT) flow/eco.tcl > $(BUILD)/route/eco.log 2>&1 || { tail -20 $(BUILD)/route/eco.log; exit 1; }
@@ -247,6 +253,16 @@ route-check: $(BUILD)/route/rlm_routed.def
 port-paths: $(BUILD)/route/rlm_routed.def
 	$(LAYOUT) flow/port_paths.tcl > $(BUILD)/route/port_paths.log 2>&1 || { tail -20 $(BUILD)/route/port_paths.log; exit 1; }
 	@grep -E '^(Startpoint|Endpoint|Corner)|slack' $(BUILD)/route/port_paths.txt | head -12
+
+# Worst setup slack of each unit at SS, after the clock trees (UNIT_SLACK_STAGE=cts) or after the
+# hold ECO (route). It reads the stage as it stands in BUILD and builds nothing, so that layouts
+# made from other commits can be compared.
+UNIT_SLACK_STAGE ?= route
+
+unit-slack:
+	UNIT_SLACK_STAGE=$(UNIT_SLACK_STAGE) $(LAYOUT) flow/unit_slack.tcl > $(BUILD)/$(UNIT_SLACK_STAGE)/unit_slack.log 2>&1 \
+		|| { tail -20 $(BUILD)/$(UNIT_SLACK_STAGE)/unit_slack.log; exit 1; }
+	@cat $(BUILD)/$(UNIT_SLACK_STAGE)/unit_slack.txt
 
 # Worst setup slack at SS and failing endpoints of each path class for release 2.0, on a placed
 # database, or with CLASSES_TREE=1 on one with its clock trees (and CLASSES_SPEF if routed)
