@@ -36,6 +36,8 @@ def main():
     parser.add_argument("--run", required=True, help="sign-off's output folder")
     parser.add_argument("--name", required=True, help="the run's name in runs/runs.rst")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--checks-only", action="store_true",
+                        help="a run of some checks without timing (--only): checks and figures, no paths")
     args = parser.parse_args()
 
     with open(os.path.join(args.run, "report.json")) as handle:
@@ -60,7 +62,11 @@ def main():
             lines.append(f"{name} {value:.6g}" if isinstance(value, float) else f"{name} {value}")
     lines.append("")
 
-    lines.append("# worst setup and hold slack by mode and corner")
+    if args.checks_only:
+        ran = ", ".join(report["checks"])
+        lines.append(f"# a run of these checks alone: {ran}")
+    else:
+        lines.append("# worst setup and hold slack by mode and corner")
     for item in report["checks"].get("slack", {}).get("items", []):
         if not item["name"].startswith(("setup/", "hold/")):
             continue
@@ -68,7 +74,7 @@ def main():
     lines.append("")
 
     paths = []
-    for kind in ("setup", "hold"):
+    for kind in ("setup", "hold") if not args.checks_only else ():
         worst = None
         for mode in sorted(os.listdir(os.path.join(args.run, "timing"))):
             for corner in ("SS", "FF"):

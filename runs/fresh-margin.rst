@@ -122,7 +122,7 @@ an unchanged unit:
   to the 1.5 RTL (57 s).
 
 The fresh 1.4 layout was synthesized without ``SYNTH_BORDERS``, and the fresh
-1.5 layout with the 1.4 run's ``borders.txt``, both at ``319b69c``:
+1.5 layout with the 1.4 run's ``borders.txt``, both at ``0f5532e``:
 
 ==============================  ====================  ====================  ====================  ====================
 Figure                          1.4, before           1.5, before           1.4, after            1.5, after

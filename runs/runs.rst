@@ -43,8 +43,10 @@ trial-678           c080080  clock tree     +6.6      0          +10.0  --      
 fresh-margin-1.4    1fd4110  routed         +14.8     0          +12.4  0         --         --          fresh-margin.rst
 fresh-margin-1.5    061ccf2  routed         +6.3      0          +10.3  0         --         --          fresh-margin.rst
 fresh-draw-1.4      1fd4110  routed         +10.6     0          +11.2  0         --         --          fresh-margin.rst
-fresh-apart-1.4     319b69c  routed         +16.9     0          +8.1   0         552        --          fresh-margin.rst
-fresh-apart-1.5     319b69c  routed         +19.0     0          +8.8   0         552        --          fresh-margin.rst
+fresh-apart-1.4     0f5532e  routed         +16.9     0          +8.1   0         552        --          fresh-margin.rst
+fresh-apart-1.5     0f5532e  routed         +19.0     0          +8.8   0         552        --          fresh-margin.rst
+frozen-retry        f71229e  frozen check   --        --         --     --        --         --          --
+function-27         58002ed  function       --        --         --     --        --         --          --
 ==================  =======  =============  ========  =========  =====  ========  =========  ==========  ============================
 
 The bist mode of place-l3 has +8.7 ps WNS and 0 TNS, and that of place-l3-noslvt
@@ -158,6 +160,18 @@ fresh-apart-1.4 and fresh-apart-1.5 are the 1.4 and 1.5 RTL with the units
 synthesized apart and the hold ECO held to its misses, the 1.5 one with the
 port times of the 1.4 synthesis; their func setup reads +18.5 and +19.0 ps,
 and their DRC count is the router's, as for fresh-tree.
+
+frozen-retry is ``signoff run signoff/rlm.toml --only frozen`` of sign-off
+1.6d on the release 1.5 layout against the 1.4 layout, made to try the
+``tool:`` row ``frozen_cells`` again. It passed its five items and still
+counts the two version tie moves as 2 cells added and 2 removed (151 s), so
+the row stays. function-27 is ``signoff run signoff/rlm.toml --only
+lock,design,bench,mutants,coverage -j 8`` with its own output folder, on the
+bench that takes the release version from ``design.json`` (setting 2). It
+passed the lock (compared), the design, the bench (17 items, the 12 runs),
+coverage (99.91% of lines, 99.83% of branches) and the mutants (28 of 30,
+17 of 20 in control, survivors 105 and the proved 8, 32, 91 and 97) in
+5.5 minutes.
 
 DRC draws on release 1.4
 ========================
