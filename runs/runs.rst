@@ -40,6 +40,7 @@ signoff-15          a6063b2  sign-off, ECO  +21.7     0          +10.2  0       
 signoff-16          53c1f30  release, ECO   +21.7     0          +10.2  0         0          15,412      metal-eco-1.5.rst
 trial-626           c080080  clock tree     +6.5      0          -29.9  --        --         15,255      timing-trial-626.rst
 trial-678           c080080  clock tree     +6.6      0          +10.0  --        --         14,825      timing-trial-626.rst
+trial-626-apart     e4bbb0b  clock tree     +7.9      0          +10.0  --        --         15,187      timing-trial-626.rst
 fresh-margin-1.4    1fd4110  routed         +14.8     0          +12.4  0         --         --          fresh-margin.rst
 fresh-margin-1.5    061ccf2  routed         +6.3      0          +10.3  0         --         --          fresh-margin.rst
 fresh-draw-1.4      1fd4110  routed         +10.6     0          +11.2  0         --         --          fresh-margin.rst
@@ -150,6 +151,8 @@ at 678 ps, both at ``c080080`` with 4 threads and neither a release. Their
 slacks are the clock-tree stage's own (worst of func and bist at SS, hold at
 FF) with estimated wires, and their area is that of the standard cells after
 the tree, spares included.
+trial-626-apart is trial-626 again with the units synthesized apart, the
+flow's synthesis since fresh-apart-1.4.
 The fresh-margin, fresh-draw and fresh-apart rows are layouts from empty
 build folders, not releases, with the flow's own slacks as for fresh-tree
 (run record "Lost margin of the fresh 1.5 layout in the flow").

@@ -230,6 +230,60 @@ SLVT share after the tree is 29.0%, so the Vt fixes above fit within the
 35% limit with about five points to spare, and the 2.0 flow must report each
 unit's share.
 
+The trial with the units built apart
+====================================
+
+The flow's synthesis builds each unit apart since the trial (run record
+"Lost margin of the fresh 1.5 layout in the flow"). We ran the same stages
+again at 626 ps on the files of ``e4bbb0b`` (``make synth floorplan place
+stitch cts CLK_PERIOD=626 NUM_THREADS=4`` in an empty build folder, the
+placement stages in 1 min 9 s and the clock trees in 4 min 40 s) and
+``make path-classes`` on the placed and tree databases. The first trial's
+column is beside it.
+
+=====================================  ==================  ==================
+Figure at 626 ps                       built whole         units apart
+=====================================  ==================  ==================
+Synthesized standard cells             91,369              87,062
+Synthesis's own miss of the clock      75 ps               17 ps
+SLVT share after synthesis             32.8%               33.7%
+Starting utilization (check)           64.39%, FAIL        63.22%, PASS
+Setup after placement, func / bist     +7.4 / -3.4 ps      +14.1 / +5.0 ps
+Cells after the tree, SLVT share       104,078, 29.00%     101,793, 34.49%
+Setup at SS after the tree             +6.6 / +6.5 ps      +7.9 / +7.9 ps
+Hold at FF after the tree              -29.9 ps            +10.0 ps, TNS 0
+Utilization after the tree             --                  70.43%
+=====================================  ==================  ==================
+
+================================  ================  ================  ==============
+Class, after the tree             built whole       units apart       hold at FF
+================================  ================  ================  ==============
+lane multipliers                  +13.3             +7.9              +10.0
+lane reciprocals                  +10.2             +8.1              +10.0
+covariance unit                   +23.3 / +6.5      +33.8 / +10.0     +10.2
+mapping                           +17.8 / +16.2     +14.4             +10.4
+evaluation filter                 +15.3 / +14.9     +22.8 / +21.3     +10.1
+dispatcher                        +27.1 / +30.0     +29.0             +10.1
+bank read                         +95.2             +102.9            +10.0
+macro inputs                      +59.2 / +11.8     +41.6 / +49.2     +13.9 / +14.1
+ind_ready                         +4.9              +17.7 / +17.6     +17.8
+ind_data and ind_valid            +74.0             +47.0             +16.1
+est_tready and cov_tready         +49.7             +75.1             +66.2
+stream inputs                     +64.8             +62.5             +9.8
+================================  ================  ================  ==============
+
+No class has an endpoint under 0 in setup at SS or in hold at FF after the
+tree. The smaller synthesis starts within the specification's point of 63%,
+and the tree stage then closes hold at FF in every mode (+10.0 ps), so the
+first trial's hold failure came from rows packed by the larger netlist, as
+the stage's messages said. The cost is SLVT: the repair at 626 ps takes the
+share to 34.49% after the tree, against the limit of 35%, so the Vt fixes of
+the table above have no room left, and 2.0 must win the lanes' setup with
+stages, moved registers or clock arrival instead, or recover SLVT in units
+with slack. The lanes are now the tightest classes (+7.9 and +8.1 ps), and
+ind_ready gains 12.8 ps. These figures, like the first trial's, use the
+flow's estimated wires and rest on one placement at 4 threads.
+
 What was not checked
 ====================
 
