@@ -265,3 +265,18 @@ so each seed adds fewer windows and the sixth adds 11. Each seed drew the
 same windows on the 1.2 layout as here, so the five draws in the run record
 "Clock ECO, release 1.2" and the 1.2 release run also cover these 272
 windows.
+
+CI
+==
+
+``.ci/run`` on a clean clone of the named commit with an empty HOME, its
+build folder under ``/var/cache`` and 8 threads. The time is the wall clock
+of the whole script, the disk what ``build/`` held at its end.
+
+=========  ==========  =======  =======  =====================================================
+Commit     Result      Time     Disk     Notes
+=========  ==========  =======  =======  =====================================================
+0eb3130    pass        54 min   17 GB    release 1.5
+72528c3    pass        58 min   17 GB    version setting, units built apart; 1.0 to 1.5 equal
+                                         to their digests, routed equivalence the listed miss
+=========  ==========  =======  =======  =====================================================
