@@ -4,8 +4,8 @@ Lost margin of the fresh 1.5 layout in the flow
 
 The fresh 1.5 layout read +7.9 ps of func setup at SS after the hold ECO,
 against +19.5 ps for the fresh 1.4 layout, and its worst paths were in the
-covariance unit, whose RTL did not change. The plan's section "Release 2.0"
-asks that the flow find and remove that cause, and the design review, R30,
+covariance unit, whose RTL did not change. The specification, Release 2.0,
+asks that the flow find and remove that cause, and the design review, R55,
 sets the figure: two fresh layouts of RTLs that differ in some units must give
 every other unit's worst path within 3 ps. We laid out both RTLs again, took
 the differences apart stage by stage, changed the flow and laid both out once
@@ -84,8 +84,8 @@ for cell, and still the placements moved every unit's cells (median moves of
 3 to 84 um, the identical lanes swapping places) and the covariance unit's
 worst path differed by 17.0 ps after the hold ECO.
 
-The settings that the plan suspects do not explain it. Synthesis of the whole
-block misses its own estimate by 41 ps (1.4) and 52 ps (1.5), under the
+Settings that spread effort over the whole block do not explain it.
+Synthesis of the whole block misses its own estimate by 41 ps (1.4) and 52 ps (1.5), under the
 threshold at which it relaxes the whole clock, and both builds aim register
 paths at the same time (657.0 and 656.1 ps). No Vt budget spans the design
 (only a small leakage price), and both ran at the same effort. The clock
