@@ -65,7 +65,7 @@ RELEASE_1_3_COMMIT = ff03c5d12be6500f6a19f99d0908fd4611891e43
 RELEASE_1_4_COMMIT = 1f5e235ce6f800358fa900c1e3e8c7ca8865f5bc
 RELEASE_THREADS = 8
 RELEASE_ENV = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u BUILD_DIR -u NETLIST -u FLOW_HOOKS -u FLOW_SLVT \
-	-u NUM_THREADS -u LANES -u CLK_PERIOD -u ECO_START_ODB -u ECO_START_DEF -u ECO_NETLIST
+	-u NUM_THREADS -u LANES -u CLK_PERIOD -u PLACE_REGIONS -u ECO_START_ODB -u ECO_START_DEF -u ECO_NETLIST
 RELEASE_1_0_BUILD = build/rel-1.0/src/build/rlm
 RELEASE_1_1_BUILD = build/rel-1.1/src/build/rlm
 RELEASE_1_2_BUILD = build/rel-1.2/src/build/rlm
@@ -175,8 +175,15 @@ $(eval $(call floorplan_stage,5_pdn,6_pins))
 floorplan: $(BUILD)/floorplan/6_pins.odb
 
 # Placement, timed in the functional and BIST modes
+# PLACE_REGIONS=FILE places each unit that the file names within its boxes (flow/unit_regions.tsv
+# holds squares of the fresh 1.4 layout). It is off by default, and the stamp takes it only where
+# it is set.
+PLACE_REGIONS ?=
+export PLACE_REGIONS
+REGIONS_STAMP = $(if $(PLACE_REGIONS), REGIONS=$(PLACE_REGIONS))
+
 $(BUILD)/place/inputs.sha: $(BUILD)/floorplan/6_pins.odb FORCE
-	$(call stamp,$(BUILD)/floorplan/6_pins.odb flow/common.tcl flow/place.tcl flow/spares.tcl flow/spare_mix.tsv $(SDC_FILES) $(wildcard $(LAYOUT_HOOKS)/*.tcl),$(PLATFORM_DIR) SLVT=$(SYNTH_SLVT)$(PERIOD_STAMP))
+	$(call stamp,$(BUILD)/floorplan/6_pins.odb flow/common.tcl flow/place.tcl flow/spares.tcl flow/spare_mix.tsv $(SDC_FILES) $(PLACE_REGIONS) $(wildcard $(LAYOUT_HOOKS)/*.tcl),$(PLATFORM_DIR) SLVT=$(SYNTH_SLVT)$(PERIOD_STAMP)$(REGIONS_STAMP))
 
 $(BUILD)/place/rlm_placed.def: $(BUILD)/place/inputs.sha
 	$(LAYOUT) flow/place.tcl > $(BUILD)/place/place.log 2>&1 || { tail -20 $(BUILD)/place/place.log; exit 1; }

@@ -38,6 +38,85 @@ foreach point $points {
 }
 close $points_file
 
+# Unit regions
+# With PLACE_REGIONS, each unit that the file names is placed within its boxes, so that the units
+# keep their places when the netlist changes elsewhere. The registers at the ports stay free to sit
+# at their pins: these are the cells on the nets of the port buffers, leaving out the clock, reset
+# and scan-enable trees.
+if {[info exists ::env(PLACE_REGIONS)] && $::env(PLACE_REGIONS) ne ""} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set regions [dict create]
+    set table [open $::env(PLACE_REGIONS)]
+    while {[gets $table line] >= 0} {
+        if {[string match #* $line] || [string match unit\t* $line]} {
+            continue
+        }
+        if {[llength [split $line \t]] != 5} {
+            error "place regions: unparsed line in $::env(PLACE_REGIONS): $line"
+        }
+        lassign [split $line \t] prefix x_low y_low x_high y_high
+        if {![dict exists $regions $prefix]} {
+            dict set regions $prefix [list [odb::dbRegion_create $block region_[dict size $regions]] 0]
+        }
+        set x_low [expr {max([ord::microns_to_dbu $x_low], [$core xMin])}]
+        set y_low [expr {max([ord::microns_to_dbu $y_low], [$core yMin])}]
+        set x_high [expr {min([ord::microns_to_dbu $x_high], [$core xMax])}]
+        set y_high [expr {min([ord::microns_to_dbu $y_high], [$core yMax])}]
+        if {$x_low < $x_high && $y_low < $y_high} {
+            odb::dbBox_create [lindex [dict get $regions $prefix] 0] $x_low $y_low $x_high $y_high
+        }
+    }
+    close $table
+    if {[dict size $regions] == 0} {
+        error "place regions: $::env(PLACE_REGIONS) gives no region"
+    }
+
+    set port_cells [dict create]
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            foreach buffer_pin [[$iterm getInst] getITerms] {
+                set buffer_net [$buffer_pin getNet]
+                if {$buffer_net eq "NULL" || [$buffer_net getSigType] ne "SIGNAL"
+                    || [llength [$buffer_net getITerms]] > 16} {
+                    continue
+                }
+                foreach load [$buffer_net getITerms] {
+                    dict set port_cells [[$load getInst] getName] 1
+                }
+            }
+        }
+    }
+
+    set prefixes [dict keys $regions]
+    foreach inst [$block getInsts] {
+        if {[$inst isFixed] || [dict exists $port_cells [$inst getName]]} {
+            continue
+        }
+        set name [string map {\\ {}} [$inst getName]]
+        foreach prefix $prefixes {
+            if {[string first $prefix $name] == 0} {
+                lassign [dict get $regions $prefix] region count
+                $region addInst $inst
+                dict set regions $prefix [list $region [incr count]]
+                break
+            }
+        }
+    }
+    dict for {prefix entry} $regions {
+        lassign $entry region count
+        if {$count == 0} {
+            error "place regions: no cell of $prefix"
+        }
+        puts "place regions: $prefix $count cells in [llength [$region getBoundaries]] boxes"
+    }
+    puts "place regions: [dict size $port_cells] cells at the ports left free"
+}
+
 # Placement
 global_placement -timing_driven -density 0.65
 estimate_parasitics -placement
