@@ -176,8 +176,9 @@ floorplan: $(BUILD)/floorplan/6_pins.odb
 
 # Placement, timed in the functional and BIST modes
 # PLACE_REGIONS=FILE places each unit that the file names within its boxes (flow/unit_regions.tsv
-# holds squares of the fresh 1.4 layout). It is off by default, and the stamp takes it only where
-# it is set.
+# holds squares of the fresh 1.4 layout). It is off by default, because with it the units of the 1.4
+# and 1.5 RTLs differed by more than without it (1 of 12 within 3 ps after the hold ECO, against 4)
+# and the block lost 14.2 and 9.5 ps of func setup. The stamp takes it only where it is set.
 PLACE_REGIONS ?=
 export PLACE_REGIONS
 REGIONS_STAMP = $(if $(PLACE_REGIONS), REGIONS=$(PLACE_REGIONS))
