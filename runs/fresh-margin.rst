@@ -198,6 +198,155 @@ build among the unchanged units. Against the 1.4 layout of the last row, its
 covariance unit, whose netlist is the same cell for cell, reads +10.5 ps
 where the 1.4 layout reads +39.4 ps.
 
+Unit regions
+============
+
+We then tried to hold each unit's layout in place, so that the units of the
+two RTLs lay out alike. Before choosing how, we took the six units' worst
+paths apart in fresh-apart-1.4 and fresh-apart-1.5. In the covariance and
+estimate buffers the same endpoint is the worst in both layouts. In the other
+units each layout's worst path is another path in the other layout, where it
+reads 3 to 57 ps better. Both the data path and the clock move. The clock cost
+below is the late launch arrival less the early capture arrival less the
+pessimism removed (func, SS, after the hold ECO):
+
+====================================  ================  ================  ================
+Endpoint (unit)                       Data (ps)         Clock cost (ps)   Slack (ps)
+                                      1.4 / 1.5         1.4 / 1.5         1.4 / 1.5
+====================================  ================  ================  ================
+``normal_q[24]`` (cov_unit)           587.7 / 564.7     12.8 / 11.4       +39.4 / +63.6
+``acc_re_q[33]`` (cov_unit)           553.9 / 586.1     6.1 / 5.8         +80.9 / +49.0
+``head_done`` (cov_buffer)            559.0 / 570.4     21.4 / 7.8        +59.5 / +64.1
+``est_tready`` (est_buffer)           554.3 / 553.9     34.3 / 42.7       +45.8 / +38.4
+``power[12]`` (mapping)               601.2 / 591.2     12.1 / 4.4        +21.8 / +39.6
+``fast_rounded[21]`` (eval_filter)    593.3 / 555.5     13.5 / 24.1       +33.5 / +55.5
+``tables_blocked`` (mbist)            421.2 / 474.5     39.7 / 43.2       +174.2 / +117.3
+====================================  ================  ================  ================
+
+The spread is not confined to the worst paths. Taken register by register, the
+slack of a unit's endpoints differs between the two placed databases (ideal
+clocks) by -22 to +16 ps in lane 0 (10th to 90th percentile), and as much in
+lane 1 and in the covariance unit, which stayed in place (centroids 6 um and
+0.4 um apart) while lanes 0 and 2 swapped places. A unit's spot does not
+decide its paths, so we placed the 1.5 netlist twice more on the 1.5
+floorplan, once with every cell of the eleven unchanged units held at its
+place in fresh-apart-1.4 during global placement (held-places-1.5), and once
+with their sizes also taken from there and kept through the placement's repair
+(held-sizes-1.5). Both used a trial copy of the placement script that is not
+kept, and the placed figures below were read with a trial script too. Worst
+setup slack of each unit's registers in the placed database (func, SS, ideal
+clocks) against the 1.4 layout beside it, in ps:
+
+============  ==================  ==================  ==================  ==================
+Unit          free                regions             held places         held places, sizes
+============  ==================  ==================  ==================  ==================
+lane0         -1.7                -3.3                +3.4                +0.6
+lane1         +0.1                -0.3                +3.0                +0.1
+lane2         +2.9                -2.1                +10.1               -2.6
+cov_unit      -13.0               -22.6               -14.7               -14.5
+cov_buffer    -37.8               +9.3                -21.6               -33.5
+est_buffer    -14.1               -3.5                -32.4               -39.6
+mapping       -7.1                -11.3               +3.4                -1.1
+eval_filter   -3.6                -2.8                -3.9                -21.2
+mbist         +16.5               -10.8               +14.6               -2.8
+============  ==================  ==================  ==================  ==================
+
+The first column compares fresh-apart-1.5 with fresh-apart-1.4, the second the
+two layouts with regions below, and the last two the trials with
+fresh-apart-1.4. Holding the cells at their 1.4 places (90% of each unit's
+cells within 0.1 um of them after the repair) left the units as far apart as
+before. The layout tool's setup repair sizes cells over the whole block at
+each stage, most of them on paths that already meet: in fresh-apart-1.4 it
+resized 43,275 cells at placement, 51,392 after the clock trees and 21,232 at
+routing, and it rebuilt 1,316 cones of logic at placement. In held-places-1.5
+about 1,600 of each lane's 14,000 cells got another size or threshold voltage
+than in the 1.4 layout. With the sizes held as well, the lanes came within 3
+ps, but the cells that the 1.4 repair had removed or rebuilt were back (about
+120 in each lane and 400 in the covariance buffer), and the covariance and
+estimate buffers moved further. A setting of the layout tool that keeps setup
+repair to the cells of failing paths left the two placements at -36.0 and
+-14.9 ps of func setup, so it was not pursued.
+
+The flow option
+---------------
+
+Placement regions are the one change of the fresh flow that holds whole units
+in place, so we still made them a flow option and laid out both RTLs with it.
+``PLACE_REGIONS=FILE`` gives each unit that the file names a region of boxes
+in ``flow/place.tcl``, and global and detailed placement keep its cells
+inside. ``flow/unit_regions.py`` made ``flow/unit_regions.tsv`` from the
+placement of fresh-apart-1.4. It gives each 5.4 um square to the unit that
+holds at least half of its cell area. The file covers the three lanes, the
+mapping unit, the evaluation filter and the register file. A first file that
+also held the covariance and estimate buffers left their stream input
+registers far from the notch pins, at -48.4 and -83.1 ps of func setup after
+placement, so the two buffers stay free. The registers on the port buffers'
+nets are free in any case. The option is off by default, and the placement
+stamp takes it only where it is set.
+
+Both RTLs were laid out with it at ``0e6c48e`` as fresh-apart-1.4 and
+fresh-apart-1.5 were made, the 1.4 RTL without ``SYNTH_BORDERS`` (regions-1.4)
+and the 1.5 RTL with the 1.4 run's ``borders.txt`` (regions-1.5), 4 threads,
+the clock-tree and route stages under the heavy-job lock. Both netlists equal
+those of the fresh-apart runs byte for byte. Worst func setup at SS of each
+unit from ``make unit-slack``, with the fresh-apart difference beside it:
+
+============  =======  =======  =======  =======  =======  =======  ==========
+Unit          clock trees                hold ECO                   no regions
+------------  -------------------------  -------------------------  ----------
+(ps)          1.4      1.5      diff     1.4      1.5      diff     ECO diff
+============  =======  =======  =======  =======  =======  =======  ==========
+lane0         +25.4    -60.4    -85.8    +24.3    +11.6    -12.7    +0.5
+lane1         +0.4     -52.6    -53.0    +4.3     +9.5     +5.2     +2.9
+lane2         +5.9     -51.0    -56.9    +11.3    +12.2    +0.9     +2.8
+cov_unit      +46.9    +3.5     -43.4    +28.2    +36.1    +7.9     +9.6
+cov_buffer    +56.0    -1.0     -57.0    +58.3    +48.1    -10.2    +4.6
+est_buffer    +54.8    +24.1    -30.7    +58.1    +47.5    -10.6    -7.4
+mapping       +17.0    -42.8    -59.8    +16.2    +11.5    -4.7     +7.4
+eval_filter   +37.2    -14.9    -52.1    +38.6    +16.8    -21.8    +9.3
+ring_node     +4835.4  +5124.6  +289.2   +4909.8  +5067.7  +157.9   +0.7
+mbist         +78.4    +54.4    -24.0    +117.3   +109.4   -7.9     -14.4
+top           +132.2   +101.4   -30.8    +146.0   +126.7   -19.3    +28.0
+ports         +34.0    +88.8    +54.8    +38.1    +98.9    +60.8    -4.7
+regfile       +19.3    +62.1    --       +17.6    +56.9    --       --
+dispatch      +62.1    +20.2    --       +64.3    +44.9    --       --
+tap           +512.2   +446.5   --       +512.1   +466.0   --       --
+============  =======  =======  =======  =======  =======  =======  ==========
+
+==============================  ====================  ====================  ====================  ====================
+Figure                          fresh-apart-1.4       fresh-apart-1.5       regions-1.4           regions-1.5
+==============================  ====================  ====================  ====================  ====================
+func / bist SS setup, placed    +7.2 / +7.2           +7.4 / +7.4           +11.8 / +9.1          +9.8 / +9.8
+func SS setup, clock trees      +5.7                  +19.8                 +0.4                  -60.4
+func / bist SS setup (ps)       +18.5 / +16.9         +19.0 / +19.0         +4.3 / +4.3           +9.5 / +9.5
+Hold at FF (ps)                 +8.1                  +8.8                  +8.1                  +8.0
+Hold ECO cells                  0                     2                     12                    139
+Utilization, start / routed     62.7% / 60%           62.7% / 60%           62.7% / 61%           62.7% / 60%
+Longest scan hop                27.4 um               20.1 um               41.2 um               41.8 um
+``make route-check``            pass                  pass                  pass                  pass
+==============================  ====================  ====================  ====================  ====================
+
+The regions fail. After the hold ECO one unit of twelve is within 3 ps (lane
+2), against four without them, and the block loses 14.2 and 9.5 ps of func
+setup. The units in regions kept their places (centroids within 1 um, median
+moves of 3 to 17 um against up to 84 um without them), and still the
+registers' slacks in the lanes differ by -36 to +71 ps (10th to 90th
+percentile) after the hold ECO. The clock trees of the 1.5 layout came out
+later at the registers of every unit on clk (medians of +18 to +53 ps) and
+left -60.4 ps after the trees, which routing and its repair brought back to
++9.5 ps. Lanes 1 and 2, packed about 7% tighter in their squares than the free
+layout packs them, read +0.4 and +5.9 ps after the trees in regions-1.4. The
+option stays off. Only the held sizes brought units within 3 ps at placement,
+so holding a unit to 3 ps would take its repaired netlist, its places and its
+tree from the earlier layout, as the releases' ECOs keep them, or a layout of
+each unit apart. Neither is a step of the fresh flow, and neither was tried.
+
+Not checked: sign-off, clock slew, spare reach, the scan shift, the TAP
+sequence and equivalence on the region layouts. Each stitch has one hop over
+30 um (41.2 and 41.8 um, from the register file to the ring node), which the
+chain check lists and passes. The trials above are single placements, each at
+4 threads, and the one-unit-changed case of the plan was not laid out.
+
 Release 1.5
 ===========
 

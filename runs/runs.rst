@@ -47,6 +47,10 @@ fresh-apart-1.4     0f5532e  routed         +16.9     0          +8.1   0       
 fresh-apart-1.5     0f5532e  routed         +19.0     0          +8.8   0         552        --          fresh-margin.rst
 frozen-retry        f71229e  frozen check   --        --         --     --        --         --          --
 function-27         58002ed  function       --        --         --     --        --         --          --
+held-places-1.5     (trial)  placement      +15.2     0          --     --        --         --          fresh-margin.rst
+held-sizes-1.5      (trial)  placement      +4.6      0          --     --        --         --          fresh-margin.rst
+regions-1.4         0e6c48e  routed         +4.3      0          +8.1   0         552        --          fresh-margin.rst
+regions-1.5         0e6c48e  routed         +9.5      0          +8.0   0         552        --          fresh-margin.rst
 ==================  =======  =============  ========  =========  =====  ========  =========  ==========  ============================
 
 The bist mode of place-l3 has +8.7 ps WNS and 0 TNS, and that of place-l3-noslvt
