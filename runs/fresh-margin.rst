@@ -345,7 +345,7 @@ Not checked: sign-off, clock slew, spare reach, the scan shift, the TAP
 sequence and equivalence on the region layouts. Each stitch has one hop over
 30 um (41.2 and 41.8 um, from the register file to the ring node), which the
 chain check lists and passes. The trials above are single placements, each at
-4 threads, and the one-unit-changed case of the plan was not laid out.
+4 threads, and the case of an RTL changed in one unit alone (specification, Release 2.0) was not laid out.
 
 Release 1.5
 ===========
