@@ -283,4 +283,6 @@ Commit     Result      Time     Disk     Notes
 0eb3130    pass        54 min   17 GB    release 1.5
 72528c3    pass        58 min   17 GB    version setting, units built apart; 1.0 to 1.5 equal
                                          to their digests, routed equivalence the listed miss
+3856b39    pass        56 min   17 GB    the same with the unit regions option (off); the
+                                         later commits are docs
 =========  ==========  =======  =======  =====================================================
