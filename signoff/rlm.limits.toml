@@ -14,11 +14,11 @@ ir_drop_pct = 2.4
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# main clock, 48 times 30.72 MHz, in the functional and BIST modes
+# main clock of the 2.0 grade, 52 times 30.72 MHz (1.59744 GHz), in the functional and BIST modes; the 1.x grade ran at 48 times (0.678 ns)
 [[timing.clock]]
 name = "clk"
 modes = ["func", "bist"]
-period_ns = 0.678
+period_ns = 0.626
 uncertainty_ns = [0.008, 0.020]
 
 # scan shift and stuck-at capture at 100 MHz
