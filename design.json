@@ -74,7 +74,7 @@
     ],
     "seconds": 30,
     "defines": {
-      "RELEASE_VERSION": 2
+      "RELEASE_VERSION": 3
     },
     "plusargs": [
       "+test=workload",

@@ -273,12 +273,12 @@ Bits     Name            Meaning
 10:8     overflow        sticky overflow bits of carriers 0, 1 and 2
 11       length fault    sticky, a pair of an enabled carrier was dropped for a length
                          fault, read ANDed with bit 0
-15:12    version         the release's version, 2 in release 1.5
+15:12    version         the release's version, 2 in release 1.5, 3 in release 2.0
 =======  ==============  ===============================================================
 
 After ``rst_n`` or BIST, and once its bits have crossed to ring_clk, STATUS
-reads 0x2004 in release 1.5 (tables blocked and version 2), unless an apply
-or a table access is in flight.
+reads 0x2004 in release 1.5 (tables blocked and version 2) and 0x3004 in
+release 2.0 (version 3), unless an apply or a table access is in flight.
 
 The six carrier bits and the length-fault bit are sticky in clk. Each
 carrier bit is set by an event of its own carrier and kind. The length-fault

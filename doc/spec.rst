@@ -1238,14 +1238,14 @@ TIELOx1_R side by side, and only one of the two drives the bit. Synthesis
 keeps both, and the capture logic of ``dr_shift[28 + k]`` reads the connected
 one.
 
-===  ===========  ====================================  =============  =============
-Bit  IDCODE bit   Tie cells                             1.4 connects   1.5 connects
-===  ===========  ====================================  =============  =============
-0    28           ``u_bit0_high``, ``u_bit0_low``       TIEHI          TIELO
-1    29           ``u_bit1_high``, ``u_bit1_low``       TIELO          TIEHI
-2    30           ``u_bit2_high``, ``u_bit2_low``       TIELO          TIELO
-3    31           ``u_bit3_high``, ``u_bit3_low``       TIELO          TIELO
-===  ===========  ====================================  =============  =============
+===  ===========  ====================================  =============  =============  =============
+Bit  IDCODE bit   Tie cells                             1.4 connects   1.5 connects   2.0 connects
+===  ===========  ====================================  =============  =============  =============
+0    28           ``u_bit0_high``, ``u_bit0_low``       TIEHI          TIELO          TIEHI
+1    29           ``u_bit1_high``, ``u_bit1_low``       TIELO          TIEHI          TIEHI
+2    30           ``u_bit2_high``, ``u_bit2_low``       TIELO          TIELO          TIELO
+3    31           ``u_bit3_high``, ``u_bit3_low``       TIELO          TIELO          TIELO
+===  ===========  ====================================  =============  =============  =============
 
 In 1.4 the version is 1, so IDCODE stays 32'h1C5A1001 and the locked bench
 is unchanged. In the 1.4 ECO the eight ties stand beside ``dr_shift[31:28]``,
@@ -1262,7 +1262,8 @@ bits a part has (design review R47). From release 1.5 STATUS [15:12] reads
 the same four tie nets (``u_tap.version``, taken to the register file's read
 multiplexer), so a part of 1.5 or later reads its version there, and an
 older part reads 0, which those bits have always read. Release 1.5 is
-version 2.
+version 2, and release 2.0, a new layout, version 3 (IDCODE 32'h3C5A1001),
+set in the RTL's ties and in the bench's release version together.
 
 A metal-only change
 -------------------

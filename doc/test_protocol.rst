@@ -20,7 +20,7 @@ Test ports
 ==================  ===  ==================================================
 Port                Dir  Use in test
 ==================  ===  ==================================================
-clk                 in   scan clock at 10 ns, BIST clock at 678 ps
+clk                 in   scan clock at 10 ns, BIST clock at 626 ps (678 ps before 2.0)
 ring_clk            in   scan clock at 10 ns, not used by BIST
 tck                 in   TAP clock, 40 ns
 trst_n              in   TAP reset, active low, asynchronous
@@ -96,7 +96,8 @@ data scan of n bits      n + 5       1 0 0, then n - 1 zeros,    data on cycles 
 The data register captures at the rising edge of cycle 3 and updates at the
 falling edge that ends cycle n + 4. A read of IDCODE, for example, is a data
 scan of 32 bits (37 cycles), and its TDO bits from cycle 4 to cycle 35 form
-0x2C5A1001 on a part of release 1.5, with the least significant bit first.
+0x2C5A1001 on a part of release 1.5 and 0x3C5A1001 on one of release 2.0,
+with the least significant bit first.
 
 The top four bits of IDCODE are the version, which tells the logic releases
 of the block apart. The test program reads IDCODE first, checks bits [27:0]
@@ -114,7 +115,9 @@ chains and sequences of 1.3, and the test program stays as it was. Release
 1.5 changes the STATUS register in the wiring of the 1.4 layout alone and
 moves two of the version ties, so it reads version 2. It keeps the chain
 order and the sequences of 1.4, and the test program takes version 2 as
-release 1.5.
+release 1.5. Release 2.0 is a new layout of the 1.5 function at 626 ps, with
+new chains and BIST at 1.59744 GHz, so it reads version 3 and has its own
+chain order file.
 
 =============  =======  ==============  ================  ===========  =========================================
 IDCODE         Version  STATUS [15:12]  Chain order file  BIST clock   Release
@@ -124,6 +127,8 @@ IDCODE         Version  STATUS [15:12]  Chain order file  BIST clock   Release
                                                                        and overflow bits in STATUS
 32'h2C5A1001   2        2               1.1's             678 ps       1.5, with the length-fault bit and the
                                                                        version in STATUS
+32'h3C5A1001   3        3               2.0's             626 ps       2.0, the 1.6 GHz grade: the function of
+                                                                       1.5 in a new layout
 =============  =======  ==============  ================  ===========  =========================================
 
 A tester that also drives the register ring in func can read the version
@@ -138,6 +143,7 @@ The scan chains are not, because release 1.1 adds flops, so 1.0 and 1.1 each
 have their own chain order file, chain lengths and patterns. Releases 1.2 to
 1.5 use the chain order file of 1.1 unchanged. Release 1.5 changes the logic
 between the chains, so its patterns are made again from its own netlist.
+Release 2.0 has its own chain order file, chain lengths and patterns.
 
 Memory BIST
 ===========

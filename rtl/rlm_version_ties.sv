@@ -6,12 +6,13 @@ module rlm_version_ties (
   output logic [3:0] version
 );
 
-  // Version 2 (release 1.5). Version 1 (release 1.4) had bit 0 on its TIEHI and bit 1 on its TIELO.
+  // Version 3 (release 2.0). Version 2 (release 1.5) had bit 0 on its TIELO, and version 1
+  // (release 1.4) bit 0 on its TIEHI and bit 1 on its TIELO.
   TIEHIx1_ASAP7_75t_R u_bit0_high (
-    .H()
+    .H(version[0])
   );
   TIELOx1_ASAP7_75t_R u_bit0_low (
-    .L(version[0])
+    .L()
   );
   TIEHIx1_ASAP7_75t_R u_bit1_high (
     .H(version[1])

@@ -144,24 +144,22 @@ MUTANTS = {
          "reg_rdata = {version[0], version[1], version[2], version[3], length_read,"),
     ]),
     "version_one": ("version bit 0 on its TIEHI and bit 1 on its TIELO, as in release 1.4", LENGTH_RUN, [
-        ("rlm_version_ties.sv", "u_bit0_high (\n    .H()\n", "u_bit0_high (\n    .H(version[0])\n"),
-        ("rlm_version_ties.sv", "u_bit0_low (\n    .L(version[0])\n", "u_bit0_low (\n    .L()\n"),
         ("rlm_version_ties.sv", "u_bit1_high (\n    .H(version[1])\n", "u_bit1_high (\n    .H()\n"),
         ("rlm_version_ties.sv", "u_bit1_low (\n    .L()\n", "u_bit1_low (\n    .L(version[1])\n"),
     ]),
-    "version_three": ("version bit 0 moved to its TIEHI, which reads version 3", VERSION_RUNS, [
-        ("rlm_version_ties.sv", "u_bit0_high (\n    .H()\n", "u_bit0_high (\n    .H(version[0])\n"),
-        ("rlm_version_ties.sv", "u_bit0_low (\n    .L(version[0])\n", "u_bit0_low (\n    .L()\n"),
+    "version_two": ("version bit 0 moved back to its TIELO, which reads version 2 as in release 1.5", VERSION_RUNS, [
+        ("rlm_version_ties.sv", "u_bit0_high (\n    .H(version[0])\n", "u_bit0_high (\n    .H()\n"),
+        ("rlm_version_ties.sv", "u_bit0_low (\n    .L()\n", "u_bit0_low (\n    .L(version[0])\n"),
     ]),
 }
 
 # The bench's release version, which design.json gives as the bench define RELEASE_VERSION: name: (what it
 # shows, RTL copy as none or a mutant, the define's value or None to leave it out, whether the runs pass, runs)
 SETTINGS = {
-    "setting_three": ("the release 1.5 RTL against version 3", "none", 3, False, VERSION_RUNS),
+    "setting_two": ("the release 2.0 RTL against version 2", "none", 2, False, VERSION_RUNS),
     "setting_missing": ("no release version", "none", None, False, "+test=workload"),
     "setting_sixteen": ("a release version out of range", "none", 16, False, "+test=workload"),
-    "version_three_at_three": ("version_three against version 3", "version_three", 3, True, VERSION_RUNS),
+    "version_two_at_two": ("version_two against version 2", "version_two", 2, True, VERSION_RUNS),
 }
 
 

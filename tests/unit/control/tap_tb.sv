@@ -3,8 +3,8 @@
 module tap_tb;
 
   localparam real TCK_HALF_NS = 20.0;
-  // Version field 2 (release 1.5), from the tie cells
-  localparam logic [31:0] IDCODE = 32'h2C5A_1001;
+  // Version field from the tie cells, as the release's version setting gives it
+  localparam logic [31:0] IDCODE = {4'(`RELEASE_VERSION), 28'hC5A_1001};
 
   logic tck = 1'b0;
   logic trst_n = 1'b1;
