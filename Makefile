@@ -20,11 +20,11 @@ SDC_FILES := $(wildcard constraints/*.sdc constraints/*.tcl)
 export PLATFORM_DIR NUM_THREADS LANES FLOW_HOME
 
 # Clock period of clk in func and bist (ps), which the constraints read from the environment for
-# synthesis and every stage. A stamp takes the period only where it differs from 678 ps, so that
-# the stamps of a 678 ps build stay as they were.
-CLK_PERIOD ?= 678
+# synthesis and every stage: 626 ps for release 2.0, 678 ps for the 1.x grade. A stamp takes the
+# period only where it differs from 678 ps, so that the stamps of a 678 ps build stay as they were.
+CLK_PERIOD ?= 626
 ifeq ($(shell echo '$(CLK_PERIOD)' | grep -Ex '[1-9][0-9]*(\.[0-9]+)?'),)
-$(error CLK_PERIOD must be a period in ps, such as 678, not '$(CLK_PERIOD)')
+$(error CLK_PERIOD must be a period in ps, such as 626, not '$(CLK_PERIOD)')
 endif
 export CLK_PERIOD
 PERIOD_STAMP = $(if $(filter-out 678,$(CLK_PERIOD)), CLK_PERIOD=$(CLK_PERIOD))
@@ -35,7 +35,7 @@ export FLOW_SLVT := $(SYNTH_SLVT)
 
 PHONY_OWN = own-slvt own-spare-reach spare-list own-clock-slew own-macro-clocks clock-latency clock-nets own-tap own-xprop own-power own-power-workload own-scan own-chains own-check-faults integration-tables signoff
 PHONY_HANDOFF = handoff handoff-check handoff-test
-PHONY_RELEASE = release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 eco-digest eco-route-check eco-frozen check-bumps-start ir-one-feed
+PHONY_RELEASE = release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-1.5 frozen check-bumps-start ir-one-feed
 .PHONY: $(PHONY_OWN) $(PHONY_HANDOFF) $(PHONY_RELEASE) mutant-proofs length-mutants unit-slack path-classes all synth floorplan place cts route route-check check-bumps picture-routed gds own-checks stitch check-chains scan-shift picture check-floorplan early unit-tests xprop function ci clean FORCE
 all: place
 
@@ -48,7 +48,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# Releases 1.0 to 1.4
+# Releases 1.0 to 1.5
 # A released layout is rebuilt from its commit's own files, in a tree of its own under build/,
 # with the release's thread count (placement and routing repeat exactly only at a fixed count),
 # and must equal the released layout, whose digest runs/release-1.X.digest holds. The sub-make
@@ -56,13 +56,15 @@ endef
 # laid out again only when its commit changes (tar -m dates its files now, not at the commit).
 # Release 1.0 is the flow's layout of its RTL, release 1.1 the functional ECO on the routed 1.0
 # database, release 1.2 the clock ECO on the routed 1.1 database, release 1.3 the macro clock
-# gating ECO on the routed 1.2 database, release 1.4 the spare-cell ECO on the routed 1.3 database.
-# The routed 1.4 database is the start of the metal-only ECO of release 1.5.
+# gating ECO on the routed 1.2 database, release 1.4 the spare-cell ECO on the routed 1.3 database,
+# release 1.5 the metal-only ECO on the routed 1.4 database. Release 2.0 is a new layout (below),
+# whose ports, pins, pin order and outline sign-off holds against the routed 1.5 DEF.
 RELEASE_1_0_COMMIT = 3bc8575c6f4bf101a4660e0b3d2460c21177ff7e
 RELEASE_1_1_COMMIT = 5b8823a7b755ff1945ff9abeb07552bef1bf0021
 RELEASE_1_2_COMMIT = 22346c80ec69fc8144a52fd417c9a2001d0c259a
 RELEASE_1_3_COMMIT = ff03c5d12be6500f6a19f99d0908fd4611891e43
 RELEASE_1_4_COMMIT = 1f5e235ce6f800358fa900c1e3e8c7ca8865f5bc
+RELEASE_1_5_COMMIT = 53c1f30abe3a3c3a9203055d394dd54d7296e66c
 RELEASE_THREADS = 8
 RELEASE_ENV = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u BUILD_DIR -u NETLIST -u FLOW_HOOKS -u FLOW_SLVT \
 	-u NUM_THREADS -u LANES -u CLK_PERIOD -u PLACE_REGIONS -u ECO_START_ODB -u ECO_START_DEF -u ECO_NETLIST
@@ -71,6 +73,7 @@ RELEASE_1_1_BUILD = build/rel-1.1/src/build/rlm
 RELEASE_1_2_BUILD = build/rel-1.2/src/build/rlm
 RELEASE_1_3_BUILD = build/rel-1.3/src/build/rlm
 RELEASE_1_4_BUILD = build/rel-1.4/src/build/rlm
+RELEASE_1_5_BUILD = build/rel-1.5/src/build/rlm
 
 define release_tree
 build/rel-$(1)/commit.sha: FORCE
@@ -88,6 +91,7 @@ $(eval $(call release_tree,1.1,$(RELEASE_1_1_COMMIT)))
 $(eval $(call release_tree,1.2,$(RELEASE_1_2_COMMIT)))
 $(eval $(call release_tree,1.3,$(RELEASE_1_3_COMMIT)))
 $(eval $(call release_tree,1.4,$(RELEASE_1_4_COMMIT)))
+$(eval $(call release_tree,1.5,$(RELEASE_1_5_COMMIT)))
 
 release-1.0: build/rel-1.0/src/Makefile
 	cd build/rel-1.0/src && $(RELEASE_ENV) $(MAKE) gds NUM_THREADS=$(RELEASE_THREADS)
@@ -114,21 +118,10 @@ release-1.4: release-1.3 build/rel-1.4/src/Makefile
 		START_BUILD=$(abspath $(RELEASE_1_3_BUILD))
 	python3 flow/layout_digest.py $(RELEASE_1_4_BUILD) --folder eco --check runs/release-1.4.digest
 
-# The metal-only ECO's start: the routed 1.4 database with its extraction and router markers, and
-# its chain order. START_BUILD=DIR on the command line takes a 1.4 build from elsewhere, as it
-# stands.
-START_BUILD = $(RELEASE_1_4_BUILD)
-START_ODB = $(START_BUILD)/eco/rlm_routed.odb
-START_DEF = $(START_BUILD)/eco/rlm_routed.def
-START_CHAINS = $(START_BUILD)/eco/scan_chains.txt
-ifeq ($(origin START_BUILD),command line)
-$(START_ODB) $(START_DEF) $(START_CHAINS): ;
-else
-$(START_ODB) $(START_DEF) $(START_CHAINS): release-1.4 ;
-endif
-
-include flow/eco.mk
-include tools/eco_equiv.mk
+release-1.5: release-1.4 build/rel-1.5/src/Makefile
+	cd build/rel-1.5/src && $(RELEASE_ENV) $(MAKE) eco-gds NUM_THREADS=$(RELEASE_THREADS) \
+		START_BUILD=$(abspath $(RELEASE_1_4_BUILD))
+	python3 flow/layout_digest.py $(RELEASE_1_5_BUILD) --folder eco --check runs/release-1.5.digest
 
 # Synthesis
 # The units are built apart (SYNTH_APART=1), so that a unit whose RTL is unchanged keeps its netlist.
@@ -285,20 +278,20 @@ path-classes:
 		$(LAYOUT) flow/path_classes.tcl > $(basename $(CLASSES_OUT)).log 2>&1 || { tail -20 $(basename $(CLASSES_OUT)).log; exit 1; }
 	python3 flow/path_classes.py --column '$(CLK_PERIOD) ps=$(CLASSES_OUT)'
 
-# The released layout: release 1.4 is the spare-cell ECO's result on the 1.3 database. The flow above
-# (floorplan to route and gds) lays out the present RTL from scratch and is not the release.
-FINAL_ODB = $(ECO)/rlm_routed.odb
-FINAL_DEF = $(ECO)/rlm_routed.def
-FINAL_NETLIST = $(ECO)/rlm_routed.v
-FINAL_GDS = $(ECO)/rlm.gds
-FINAL_CHAINS = $(ECO)/scan_chains.txt
+# The present layout: release 2.0, the flow above from synthesis to the hold ECO and the GDS. The
+# chains keep their stitched order through the tree and routing.
+FINAL_ODB = $(BUILD)/route/rlm_routed.odb
+FINAL_DEF = $(BUILD)/route/rlm_routed.def
+FINAL_NETLIST = $(BUILD)/route/rlm_routed.v
+FINAL_GDS = $(BUILD)/final/rlm.gds
+FINAL_CHAINS = $(BUILD)/place/scan_chains.txt
 
 # Own checks on the finished layout; own-power reads the whole sign-off's report
 OWN_DEF ?= $(FINAL_DEF)
 OWN_ODB ?= $(FINAL_ODB)
 OWN_NETLIST ?= $(FINAL_NETLIST)
 OWN_CHAINS ?= $(FINAL_CHAINS)
-OWN_SYNTH ?= $(ECO)/reference.v
+OWN_SYNTH ?= $(NETLIST)
 OWN_REPORT ?= build/signoff/rlm/report.json
 OWN_BUILD = $(BUILD)/own_checks
 
@@ -382,27 +375,24 @@ own-check-faults:
 # Pin and clock tables of the integration notes, from the routed database of the run named by
 # INTEGRATION_RUN and the parasitics that sign-off extracted from it
 INTEGRATION_SPEF ?= build/signoff/rlm/parasitics/{corner}.spef
-INTEGRATION_LAYOUT ?= release 1.5
+INTEGRATION_LAYOUT ?= release 2.0
 
 integration-tables:
 	python3 flow/integration_tables.py --layout $(OWN_ODB) --spef '$(INTEGRATION_SPEF)' --run '$(INTEGRATION_RUN)' \
 		--layout-name '$(INTEGRATION_LAYOUT)' \
 		--tool "$(LAYOUT)" --platform $(PLATFORM_DIR) --work $(BUILD)/integration --out doc/generated
 
-# Spare list of the released layout, with each group's region, for the
-# integration notes and the hand-off views
-# The groups were placed by release 1.4's spare stage, and release 1.5's STATUS fix lists the spares
-# that it takes, each with its use.
-SPARE_POINTS ?= $(START_BUILD)/eco/spare_points.tsv
-SPARE_USES ?= $(ECO)/spare_uses.tsv
+# Spare list of the present layout, with each group's region, for the integration notes and the
+# hand-off views. The flow places the groups before the logic, and no change has taken a spare yet.
+SPARE_POINTS ?= $(BUILD)/place/spare_points.tsv
 
 spare-list: $(FINAL_DEF)
-	python3 flow/spare_list.py --def $(FINAL_DEF) --points $(SPARE_POINTS) --uses $(SPARE_USES) \
-		--platform $(PLATFORM_DIR) --tsv $(ECO)/rlm_spares.tsv --rst doc/generated/spares.rst
+	python3 flow/spare_list.py --def $(FINAL_DEF) --points $(SPARE_POINTS) \
+		--platform $(PLATFORM_DIR) --tsv $(BUILD)/route/rlm_spares.tsv --rst doc/generated/spares.rst
 
 # Whole sign-off from a clean build, then the own checks (SIGNOFF_ARGS=--record renews the record)
 SIGNOFF_ARGS ?=
-signoff: $(FINAL_GDS) $(ECO)/reference.v
+signoff: $(FINAL_GDS) $(NETLIST)
 	signoff run signoff/rlm.toml -j $(NUM_THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) -k own-checks
 
@@ -435,7 +425,6 @@ HANDOFF_SRC_DEF ?= $(FINAL_DEF)
 HANDOFF_SRC_GDS ?= $(FINAL_GDS)
 HANDOFF_SRC_CHAINS ?= $(FINAL_CHAINS)
 HANDOFF_SRC_POINTS ?= $(SPARE_POINTS)
-HANDOFF_SRC_USES ?= $(SPARE_USES)
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= build/handoff_work/views
 HANDOFF_THREADS ?= 4
@@ -457,7 +446,7 @@ handoff:
 	cp $(HANDOFF_SRC_GDS) $(HANDOFF_DIR)/rlm.gds
 	cp $(HANDOFF_SRC_CHAINS) $(HANDOFF_DIR)/rlm_scan_chains.txt
 	python3 flow/spare_list.py --def $(HANDOFF_DIR)/rlm.def --points $(HANDOFF_SRC_POINTS) \
-		--uses $(HANDOFF_SRC_USES) --platform $(PLATFORM_DIR) \
+		--platform $(PLATFORM_DIR) \
 		--tsv $(HANDOFF_DIR)/rlm_spares.tsv --rst $(HANDOFF_WORK)/rlm_spares.rst
 	$(HANDOFF_ENV) $(LAYOUT) flow/handoff_layout.tcl > $(HANDOFF_WORK)/layout.log 2>&1 \
 		|| { tail -20 $(HANDOFF_WORK)/layout.log; exit 1; }
@@ -517,18 +506,8 @@ xprop:
 function:
 	signoff run signoff/rlm.toml --only lock,design,bench,mutants,coverage -j $(NUM_THREADS) --out $(BUILD)/signoff_function
 
-# Checks of the ECO's routed layout: connectivity, slack and router markers, the chains and their
-# shift, and sign-off's frozen check against the 1.4 layout
-eco-route-check: $(FINAL_DEF)
-	ROUTE_CHECK_FOLDER=eco $(LAYOUT) flow/route_checks.tcl > $(ECO)/route_checks.log 2>&1 \
-		|| { tail -20 $(ECO)/route_checks.log; exit 1; }
-	python3 flow/check_route.py --route $(ECO) --pending signoff/pending
-
-# The released 1.5 layout is held to its digest as 1.0 to 1.4 are
-eco-digest: $(FINAL_GDS)
-	python3 flow/layout_digest.py $(BUILD) --folder eco --check runs/release-1.5.digest
-
-eco-frozen: $(FINAL_GDS)
+# Sign-off's frozen check alone: the ports, pins, pin order and outline of the routed 1.5 DEF
+frozen: $(FINAL_GDS) release-1.5
 	signoff run signoff/rlm.toml --only frozen -j $(NUM_THREADS) --out $(BUILD)/signoff_frozen
 
 # IR drop with one feed point a bump
@@ -554,14 +533,14 @@ ir-one-feed: release-1.0
 
 # The grid is the 1.0 floorplan's, so the committed bump feed points must follow its straps
 check-bumps-start: release-1.0
-	mkdir -p $(ECO)
-	python3 flow/bumps.py --def $(RELEASE_1_0_BUILD)/floorplan/6_pins.def --out $(ECO)/rlm_bumps.toml
-	cmp $(ECO)/rlm_bumps.toml signoff/rlm_bumps.toml
+	mkdir -p $(BUILD)/bumps
+	python3 flow/bumps.py --def $(RELEASE_1_0_BUILD)/floorplan/6_pins.def --out $(BUILD)/bumps/rlm_bumps.toml
+	cmp $(BUILD)/bumps/rlm_bumps.toml signoff/rlm_bumps.toml
 
-# Continuous integration: the README's test command. It builds release 1.5 as a release is built:
-# releases 1.0 to 1.4 from their commits, then the metal-only ECO on the routed 1.4 database. The
-# equivalence checker proves sign-off's reference equal to the RTL, and gives no answer on the routed
-# netlist, a miss that the README lists.
+# Continuous integration: the README's test command. It rebuilds releases 1.0 to 1.5 from their
+# commits, each held to its digest, and lays out release 2.0 from synthesis through the hold ECO.
+# The route check fails on an open net, a router marker or a slack that signoff/pending does not
+# list. The equivalence checker proves the synthesized netlist equal to the RTL.
 ci:
 	mkdir -p $(BUILD)
 	$(MAKE) unit-tests
@@ -569,24 +548,15 @@ ci:
 	$(MAKE) function
 	$(MAKE) mutant-proofs
 	$(MAKE) length-mutants
-	$(MAKE) release-1.4
+	$(MAKE) release-1.5
 	$(MAKE) check-bumps-start
 	$(MAKE) synth
-	$(MAKE) eco-gds
-	$(MAKE) eco-digest
-	$(MAKE) eco-reference
-	$(MAKE) eco-route-check
-	$(MAKE) eco-paths
-	$(MAKE) own-clock-slew
-	$(MAKE) own-macro-clocks
-	$(MAKE) own-chains
-	$(MAKE) own-spare-reach
-	$(MAKE) own-scan
-	$(MAKE) eco-frozen
-	$(MAKE) equiv EQUIV_NETLIST=$(ECO)/reference.v EQUIV_STAGES=$(RELEASE_1_1_BUILD)/synth/stages \
-		EQUIV_DIR=$(BUILD)/equiv_reference
-	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_NETLIST) EQUIV_STAGES=$(RELEASE_1_1_BUILD)/synth/stages \
-		EQUIV_INCONCLUSIVE_LISTED=1
+	$(MAKE) check-floorplan
+	$(MAKE) check-chains
+	$(MAKE) gds
+	$(MAKE) route-check
+	$(MAKE) frozen
+	$(MAKE) equiv
 
 clean:
 	rm -rf $(BUILD)

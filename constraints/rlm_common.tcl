@@ -1,9 +1,9 @@
 # Clocks, ports and crossings of rlm, shared by the four modes (times in ps, loads in fF)
 
-# A trial at another clk period sets CLK_PERIOD (ps) in the environment. Sign-off reads these
-# files without it, so the period of func and bist is 678 ps unless it is set.
+# The period of func and bist is 626 ps, the 2.0 grade's. A build for another grade sets
+# CLK_PERIOD (ps) in the environment, as the 1.x grade's 678 ps; sign-off reads these files without it.
 if {$rlm_mode in {func bist}} {
-    set clk_period 678
+    set clk_period 626
     if {[info exists ::env(CLK_PERIOD)]} {
         set clk_period $::env(CLK_PERIOD)
     }

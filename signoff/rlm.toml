@@ -5,32 +5,25 @@ design = "design.json"
 [limits]
 size_ratio = 0.75
 
-# Release 1.5 is the 1.4 layout with the STATUS fixes and version 2, made by a metal-only ECO.
-# build names the build folder, so that a run can judge another build (-D build=DIR); start is the
-# release 1.4 build that the ECO began from, rebuilt from the release commit. synth is the
-# reference of the equivalence check (flow/eco/reference_netlist.py): the synthesized 1.1 netlist
-# that the layout derives from, with the 18 SRAM clock gates, and the TAP, the register file and
-# the dispatcher as synthesis of the 1.5 RTL maps them. Against a fresh synthesis of the whole RTL,
-# which restructures the mapping unit's multipliers and keeps another of two unobservable mantissa
-# bits, the check left registers undecided in release 1.3. The rtl check compares the layout with
-# the 1.5 RTL itself.
+# Release 2.0 is a new layout of the 1.5 function at 626 ps, from synthesis on. build names the
+# build folder, so that a run can judge another build (-D build=DIR); start is the release 1.5 build,
+# rebuilt from the release commit. The reference of the equivalence check is the synthesized netlist
+# that the layout comes from.
 [vars]
 build = "build/rlm"
-start = "build/rel-1.4/src/build/rlm"
-synth = "build/rlm/eco/reference.v"
+start = "build/rel-1.5/src/build/rlm"
 
 [files]
-synth = "$synth"
-def = "$build/eco/rlm_routed.def"
-gds = "$build/eco/rlm.gds"
+synth = "$build/synth/rlm.v"
+def = "$build/route/rlm_routed.def"
+gds = "$build/final/rlm.gds"
 
-# A metal-only change keeps the 1.4 block as chip integration holds it: every cell, fill included,
-# where it stood, the ports and their pins, their order on each edge and the outline. Only wires
-# and vias change.
+# The 1.6 GHz grade goes into the chip's floorplan in the place of the 1.x block, so its ports, their
+# pins, their order on each edge and the outline are those of the routed 1.5 block.
 [frozen]
 start = "$start/eco/rlm_routed.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-reason = "release 1.5 changes only wires and vias of the routed release 1.4 block, which chip integration already holds"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 2.0 replaces the 1.x block in the chip's floorplan, whose grid and bumps stay, so it keeps the ports, pins, pin order and outline of the routed release 1.5 block"
 
 # modes
 [[mode]]
