@@ -6,7 +6,9 @@ import json
 import math
 import sys
 
-# Macro power at peak, by the requirement's estimates
+# Macro power at peak, by the requirement's estimates at 48 times 30.72 MHz. A grade with another
+# clock scales them with it: release 2.0 runs at 52 times (1.59744 GHz), 2.17, 3.79 and 1.30 mW.
+REQUIREMENT_MULTIPLE = 48
 MACROS = {
     "fakeram_256x64": (12, 2.0),
     "fakeram_256x128": (4, 3.5),
@@ -26,7 +28,15 @@ def figure(report, name):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("report", help="report.json of a sign-off run with its power check")
+    parser.add_argument("--multiple", type=int, default=52,
+                        help="clk as a multiple of 30.72 MHz: 52 for release 2.0, 48 for the 1.x grade")
     options = parser.parse_args()
+    if options.multiple <= 0:
+        print(f"FAIL the clock multiple {options.multiple} is not positive")
+        print("peak power check: FAIL")
+        return 1
+    scale = options.multiple / REQUIREMENT_MULTIPLE
+    macros = {master: (count, milliwatts * scale) for master, (count, milliwatts) in MACROS.items()}
 
     try:
         with open(options.report) as report_file:
@@ -53,7 +63,9 @@ def main():
         return 1
 
     # Peak: the workload's own logic power with every macro at the requirement's figure
-    peak_macros = sum(count * milliwatts for count, milliwatts in MACROS.values())
+    print(f"macros at {options.multiple} x 30.72 MHz: " + ", ".join(
+        f"{master} {milliwatts:.2f} mW" for master, (_, milliwatts) in macros.items()))
+    peak_macros = sum(count * milliwatts for count, milliwatts in macros.values())
     logic = power - macro_power
     peak = logic + peak_macros
     print(f"sign-off power {power:.2f} mW, of which macros {macro_power:.2f} mW and logic {logic:.2f} mW")
@@ -87,7 +99,7 @@ def main():
           "at least this much a macro, on top of any macro_mw that it sets already:")
     print("[power]")
     added = 0.0
-    for master, (count, milliwatts) in MACROS.items():
+    for master, (count, milliwatts) in macros.items():
         each = math.ceil(100 * shortfall * milliwatts / peak_macros) / 100
         added += count * each
         print(f"macro_mw.{master} = {each:.2f}")

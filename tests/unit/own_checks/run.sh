@@ -102,15 +102,30 @@ json.dump(report, open(sys.argv[1], "w"))
 del report["figures"]["ir_drop_pct"]
 json.dump(report, open(sys.argv[2], "w"))
 PY
-expect_pass power_covered python3 checks/power_peak.py tests/cases/power_report_covered.json
+expect_pass power_covered python3 checks/power_peak.py --multiple 48 tests/cases/power_report_covered.json
+expect_pass power_covered_2_0 python3 checks/power_peak.py tests/cases/power_report_covered.json
 expect_fail power_drop "the drop at 1.25 x peak is over 3.0%" \
-  python3 checks/power_peak.py "$build/power_drop.json"
+  python3 checks/power_peak.py --multiple 48 "$build/power_drop.json"
 expect_fail power_no_drop "the report has no ir_drop_pct" \
-  python3 checks/power_peak.py "$build/power_no_drop.json"
+  python3 checks/power_peak.py --multiple 48 "$build/power_no_drop.json"
 expect_fail power_short "sign-off power is 8.70 mW under the peak" \
+  python3 checks/power_peak.py --multiple 48 tests/cases/power_report_short.json
+expect_fail power_short_2_0 "sign-off power is 12.07 mW under the peak" \
   python3 checks/power_peak.py tests/cases/power_report_short.json
 expect_fail power_unchecked "the report has no power check that ran" \
-  python3 checks/power_peak.py "$build/power_unchecked.json"
+  python3 checks/power_peak.py --multiple 48 "$build/power_unchecked.json"
+
+# Macros of 42.0 mW in sign-off's power cover the peak at 48 x 30.72 MHz (40.4 mW) but not at 52 (43.77 mW)
+python3 - "$build/power_grade.json" <<'PY'
+import json, sys
+report = json.load(open("tests/cases/power_report_covered.json"))
+report["figures"]["macro_power_mw"] = 42.0
+report["checks"]["power"]["figures"]["macro_power_mw"] = 42.0
+json.dump(report, open(sys.argv[1], "w"))
+PY
+expect_pass power_grade_1_x python3 checks/power_peak.py --multiple 48 "$build/power_grade.json"
+expect_fail power_grade_2_0 "sign-off power is 1.77 mW under the peak" \
+  python3 checks/power_peak.py "$build/power_grade.json"
 
 # Bump feed points
 # A pad on one strap of its rail fails at once. Straps moved by half a pitch give other feed
