@@ -170,14 +170,36 @@ proc serpentine {names} {
 
 # Path through the L
 # The ring_clk flops sit together in the south-west. They are ordered on their own and spliced
-# into the clk path where the detour is shortest, so that the path changes clock only twice.
+# into the clk path where the detour is shortest, so that the path changes clock only twice. The
+# run must lie inside one chain: a chain that ended on a ring_clk flop would drive its scan_out,
+# which capture times against clk, from ring_clk.
 set clk_path [serpentine [lmap name $flops {expr {$domain($name) eq "clk" ? $name : [continue]}}]]
 set ring_path [serpentine [lmap name $flops {expr {$domain($name) eq "ring_clk" ? $name : [continue]}}]]
+set total [llength $flops]
+
+proc chain_of {position} {
+    global total chain_count
+    set long [expr {$total % $chain_count}]
+    set length [expr {$total / $chain_count}]
+    if {$position < $long * ($length + 1)} {
+        return [expr {$position / ($length + 1)}]
+    }
+    expr {$long + ($position - $long * ($length + 1)) / $length}
+}
+
+proc inside_one_chain {first last} {
+    expr {[chain_of $first] == [chain_of $last]}
+}
+
 set best {}
+set ring_length [llength $ring_path]
 foreach run [list $ring_path [lreverse $ring_path]] {
     set first $place([lindex $run 0])
     set last $place([lindex $run end])
     for {set i 0} {$i + 1 < [llength $clk_path]} {incr i} {
+        if {![inside_one_chain [expr {$i + 1}] [expr {$i + $ring_length}]]} {
+            continue
+        }
         set here $place([lindex $clk_path $i])
         set next $place([lindex $clk_path [expr {$i + 1}]])
         set detour [expr {[distance $here $first] + [distance $last $next] - [distance $here $next]}]
@@ -186,8 +208,13 @@ foreach run [list $ring_path [lreverse $ring_path]] {
         }
     }
 }
+if {$best eq {}} {
+    error "no place in the clk path keeps the $ring_length ring_clk flops inside one chain"
+}
 lassign $best detour splice run
 set path [concat [lrange $clk_path 0 $splice] $run [lrange $clk_path [expr {$splice + 1}] end]]
+set ring_first [expr {$splice + 1}]
+set ring_last [expr {$splice + $ring_length}]
 
 # Long hops
 # A column that holds only a few flops of one clock leaves a gap inside the serpentine, as where
@@ -235,6 +262,12 @@ for {set pass 0} {$pass < 4} {incr pass} {
             if {[lindex $after 0] > [lindex $before 0] || [lindex $after 1] > [lindex $before 1]} {
                 continue
             }
+            set low [expr {min($i, $j) + 1}]
+            set high [expr {max($i, $j)}]
+            if {$ring_first >= $low && $ring_last <= $high
+                    && ![inside_one_chain [expr {$low + $high - $ring_last}] [expr {$low + $high - $ring_first}]]} {
+                continue
+            }
             if {$best eq {} || $longer < [lindex $best 0]} {
                 set best [list $longer $j]
             }
@@ -247,6 +280,9 @@ for {set pass 0} {$pass < 4} {incr pass} {
         set high [expr {max($i, $j)}]
         set path [concat [lrange $path 0 [expr {$low - 1}]] [lreverse [lrange $path $low $high]] \
             [lrange $path [expr {$high + 1}] end]]
+        if {$ring_first >= $low && $ring_last <= $high} {
+            lassign [list [expr {$low + $high - $ring_last}] [expr {$low + $high - $ring_first}]] ring_first ring_last
+        }
         puts [string map {\\ ""} [format "stitch: %.1f um hop from %s to %s taken out, %.1f um at most in its place" \
             $hop $a $b [lindex $best 0]]]
         incr moved
@@ -261,7 +297,9 @@ for {set pass 0} {$pass < 4} {incr pass} {
 # The first chains take one flop more where the count does not divide by 16.
 set chains {}
 set start 0
-set total [llength $path]
+if {[llength $path] != $total} {
+    error "the path holds [llength $path] flops, not $total"
+}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set length [expr {$total / $chain_count + ($chain < $total % $chain_count ? 1 : 0)}]
     lappend chains [lrange $path $start [expr {$start + $length - 1}]]

@@ -93,8 +93,8 @@ reason = "IEEE 1149.1 asynchronous clear of the TAP flops, which must work with 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mbist.active", "u_mbist.start_ack", "u_mbist.status_done", "u_mbist.tables_blocked", "u_regfile.apply_req", "u_regfile.apply_ack", "u_regfile.tbl_req", "u_regfile.tbl_ack", "u_regfile.framing_sticky", "u_regfile.framing_carrier_sticky", "u_regfile.overflow_carrier_sticky", "u_tap.bist_req"]
-reason = "four-phase level handshakes and status levels, each through a two-flop synchronizer (rlm_sync); u_regfile.framing_sticky carries the length fault from release 1.5 on, and the overflow summary no longer crosses"
+from = ["u_mbist.active", "u_mbist.start_ack", "u_mbist.status_done", "u_mbist.tables_blocked", "u_regfile.apply_req", "u_regfile.apply_ack", "u_regfile.tbl_req", "u_regfile.tbl_ack", "u_regfile.length_sticky", "u_regfile.framing_carrier_sticky", "u_regfile.overflow_carrier_sticky", "u_tap.bist_req"]
+reason = "four-phase level handshakes and status levels, each through a two-flop synchronizer (rlm_sync); u_regfile.length_sticky is the length fault of STATUS bit 11 (in the 1.5 layout the metal-only change put it on the old framing summary flop), and the overflow summary no longer crosses"
 
 [[crossing]]
 scheme = "qualified"
