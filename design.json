@@ -31,7 +31,7 @@
     {
       "port": "clk",
       "period_ns": 0.678,
-      "target_ns": 0.678
+      "target_ns": 0.626
     },
     {
       "port": "ring_clk",

@@ -1652,8 +1652,21 @@ trial lays out the unchanged 1.5 RTL at 626 ps through the clock tree (run
 record "Timing trial at 626 ps"), and the cause of the fresh 1.5 layout's
 lost margin is found and removed from the flow. The clk period of func and
 bist is one make setting, ``CLK_PERIOD`` in ps, which the constraints, the
-synthesis and the layout read, 678 unless it is given. In the second step
-the bench is locked, the limits move to 626 ps and the grade is built.
+synthesis and the layout read, 626 unless it is given (678 for the 1.x
+grade). In the second step the bench is locked, the limits move to 626 ps
+and the grade is built.
+
+The locked bench runs clk at 678 ps, the 1.x clock, on which a 2.0 part also
+runs. Its status program meets an apply, whose clk cycle is fixed by a
+ring_clk edge, with an event that it moves one clk cycle a step over a window
+counted in clk cycles. That window was chosen at 678 ps. At 626 ps the apply
+lands more clk cycles after the ring frame, and the sweep of phase 9 (carrier
+0's overflow against an apply) saw the cleared value in all 24 reads and
+failed, where at 678 ps it saw 15 and 9. The other eleven runs and the rest
+of the status run pass at 626 ps on the 2.0 RTL. So design.json gives the
+bench 678 ps and the clk target of 626 ps, and sign-off's power runs the
+workload at 626 ps (``+period_ns=0.626`` in its power settings), so that the
+activity is that of the grade's clock.
 
 =================================  ================================================================
 Target                             Release 2.0

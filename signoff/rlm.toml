@@ -124,12 +124,14 @@ reason = "the stream and indication ports are timed in func and bist; in capture
 
 # Power from the workload's steady state, fed at the bumps (signoff/rlm_bumps.toml). With each macro's
 # clock gated the workload falls short of the peak, so each macro gets the share of the shortfall
-# that the peak check asks (checks/power_peak.py), and power and IR are judged at the peak. The
-# workload's own power is the measurement less these (checks/power_workload.py).
+# that the peak check asks (checks/power_peak.py, the requirement's macro figures scaled by 52/48),
+# and power and IR are judged at the peak. The workload's own power is the measurement less these
+# (checks/power_workload.py). The bench runs clk at 678 ps, at which its status sweeps were written,
+# so the workload gets the grade's 626 ps here.
 [power]
-workload = "test=workload"
+workload = "test=workload +period_ns=0.626"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
-macro_mw.fakeram_256x64 = 1.58
-macro_mw.fakeram_256x128 = 2.75
-macro_mw.fakeram7_256x32 = 0.95
+macro_mw.fakeram_256x64 = 1.72
+macro_mw.fakeram_256x128 = 2.99
+macro_mw.fakeram7_256x32 = 1.04
