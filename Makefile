@@ -36,7 +36,7 @@ export FLOW_SLVT := $(SYNTH_SLVT)
 PHONY_OWN = own-slvt own-spare-reach spare-list own-clock-slew own-macro-clocks clock-latency clock-nets own-tap own-xprop own-power own-power-workload own-scan own-chains own-check-faults integration-tables signoff
 PHONY_HANDOFF = handoff handoff-check handoff-test
 PHONY_RELEASE = release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 eco-digest eco-route-check eco-frozen check-bumps-start ir-one-feed
-.PHONY: $(PHONY_OWN) $(PHONY_HANDOFF) $(PHONY_RELEASE) mutant-proofs length-mutants unit-slack path-classes all synth floorplan place cts route route-check check-bumps picture-routed gds own-checks stitch check-chains scan-shift picture check-floorplan early unit-tests xprop function ci clean FORCE
+.PHONY: $(PHONY_OWN) $(PHONY_HANDOFF) $(PHONY_RELEASE) mutant-proofs length-mutants unit-slack path-classes macro-legs all synth floorplan place cts route route-check check-bumps picture-routed gds own-checks stitch check-chains scan-shift picture check-floorplan early unit-tests xprop function ci clean FORCE
 all: place
 
 # Content stamps
@@ -284,6 +284,20 @@ path-classes:
 	CLASSES_LAYOUT=$(CLASSES_LAYOUT) CLASSES_SPEF=$(CLASSES_SPEF) CLASSES_TREE=$(CLASSES_TREE) CLASSES_OUT=$(CLASSES_OUT) \
 		$(LAYOUT) flow/path_classes.tcl > $(basename $(CLASSES_OUT)).log 2>&1 || { tail -20 $(basename $(CLASSES_OUT)).log; exit 1; }
 	python3 flow/path_classes.py --column '$(CLK_PERIOD) ps=$(CLASSES_OUT)'
+	$(if $(filter 1,$(CLASSES_TREE)),python3 flow/path_classes.py --ports $(basename $(CLASSES_OUT))_ports.tsv)
+
+# Setup at SS and hold at FF of every macro input pin on both legs of its BIST mux, on a database
+# with its clock trees (and LEGS_SPEF if routed). Fails where a leg holds less than LEGS_HOLD_FLOOR.
+LEGS_LAYOUT ?= $(BUILD)/cts/rlm_cts.odb
+LEGS_SPEF ?=
+LEGS_OUT ?= $(BUILD)/classes/macro_legs.tsv
+LEGS_HOLD_FLOOR ?= 6
+
+macro-legs:
+	mkdir -p $(dir $(LEGS_OUT))
+	LEGS_LAYOUT=$(LEGS_LAYOUT) LEGS_SPEF=$(LEGS_SPEF) LEGS_OUT=$(LEGS_OUT) \
+		$(LAYOUT) flow/macro_legs.tcl > $(basename $(LEGS_OUT)).log 2>&1 || { tail -20 $(basename $(LEGS_OUT)).log; exit 1; }
+	python3 flow/macro_legs.py $(LEGS_OUT) --hold-floor $(LEGS_HOLD_FLOOR)
 
 # The released layout: release 1.4 is the spare-cell ECO's result on the 1.3 database. The flow above
 # (floorplan to route and gds) lays out the present RTL from scratch and is not the release.

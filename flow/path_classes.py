@@ -59,12 +59,46 @@ def rst_table(header, rows):
     return "\n".join(lines)
 
 
+PORT_FIELDS = ("class", "mode", "register", "period_less_delay", "setup", "mean_derate", "register_derate",
+               "offset", "pessimism_credit", "left", "path", "slack")
+PORT_HEADER = ("Port class", "Mode", "Period less delay", "Setup", "Mean derate", "Register derate", "Offset",
+               "CRPR", "Left", "Path", "Slack")
+
+
+def port_budgets(path):
+    """The port budget table of flow/path_classes.tcl, its terms checked to add up to each slack."""
+    rows = []
+    with open(path) as table:
+        lines = [line.rstrip("\n") for line in table if line.strip() and not line.startswith("#")]
+    if not lines or tuple(lines[0].split("\t")) != PORT_FIELDS:
+        raise ValueError(f"{path}: no port budget header")
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(PORT_FIELDS):
+            raise ValueError(f"{path}: row {number} has {len(fields)} fields")
+        row = dict(zip(PORT_FIELDS, fields))
+        values = [float(row[key]) for key in PORT_FIELDS[3:]]
+        start, setup, mean, register, offset, credit, left, delay, slack = values
+        if abs(start - setup - mean - register - offset + credit - left) > 0.15 or abs(left - delay - slack) > 0.15:
+            raise ValueError(f"{path}: row {number} ({row['class']}, {row['mode']}) does not add up")
+        rows.append([row["class"], row["mode"]] + [f"{value:.1f}" for value in values])
+    if not rows:
+        raise ValueError(f"{path}: no rows")
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--column", action="append", required=True, metavar="LABEL=TABLE",
+    parser.add_argument("--column", action="append", metavar="LABEL=TABLE",
                         help="a run's table of flow/path_classes.tcl under its label")
     parser.add_argument("--hold", action="store_true", help="hold at FF in place of setup at SS")
+    parser.add_argument("--ports", metavar="TABLE", help="the port budget table of a run behind the tree")
     options = parser.parse_args()
+    if options.ports:
+        print(rst_table(list(PORT_HEADER), port_budgets(options.ports)))
+        return 0
+    if not options.column:
+        parser.error("give --column or --ports")
     slack_field, failing_field = ("hold_ff_ps", "failing_ff") if options.hold else ("setup_ss_ps", "failing_ss")
 
     runs = []
