@@ -184,7 +184,7 @@ export PLACE_REGIONS
 REGIONS_STAMP = $(if $(PLACE_REGIONS), REGIONS=$(PLACE_REGIONS))
 
 $(BUILD)/place/inputs.sha: $(BUILD)/floorplan/6_pins.odb FORCE
-	$(call stamp,$(BUILD)/floorplan/6_pins.odb flow/common.tcl flow/place.tcl flow/spares.tcl flow/spare_mix.tsv $(SDC_FILES) $(PLACE_REGIONS) $(wildcard $(LAYOUT_HOOKS)/*.tcl),$(PLATFORM_DIR) SLVT=$(SYNTH_SLVT)$(PERIOD_STAMP)$(REGIONS_STAMP))
+	$(call stamp,$(BUILD)/floorplan/6_pins.odb flow/common.tcl flow/place.tcl flow/port_place.tcl flow/spares.tcl flow/spare_mix.tsv $(SDC_FILES) $(PLACE_REGIONS) $(wildcard $(LAYOUT_HOOKS)/*.tcl),$(PLATFORM_DIR) SLVT=$(SYNTH_SLVT)$(PERIOD_STAMP)$(REGIONS_STAMP))
 
 $(BUILD)/place/rlm_placed.def: $(BUILD)/place/inputs.sha
 	$(LAYOUT) flow/place.tcl > $(BUILD)/place/place.log 2>&1 || { tail -20 $(BUILD)/place/place.log; exit 1; }

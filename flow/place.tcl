@@ -117,6 +117,8 @@ if {[info exists ::env(PLACE_REGIONS)] && $::env(PLACE_REGIONS) ne ""} {
     puts "place regions: [dict size $port_cells] cells at the ports left free"
 }
 
+source flow/port_place.tcl
+
 # Placement
 global_placement -timing_driven -density 0.65
 estimate_parasitics -placement
