@@ -214,7 +214,7 @@ scan-shift: $(BUILD)/place/rlm_stitched.def
 
 # Clock tree, routing, hold ECO and GDS
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/rlm_stitched.def FORCE
-	$(call stamp,$(BUILD)/place/rlm_stitched.odb flow/common.tcl flow/cts.tcl $(SDC_FILES) $(wildcard $(LAYOUT_HOOKS)/*.tcl),$(PLATFORM_DIR) SLVT=$(SYNTH_SLVT)$(PERIOD_STAMP))
+	$(call stamp,$(BUILD)/place/rlm_stitched.odb flow/common.tcl flow/cts.tcl flow/port_hold.tcl $(SDC_FILES) $(wildcard $(LAYOUT_HOOKS)/*.tcl),$(PLATFORM_DIR) SLVT=$(SYNTH_SLVT)$(PERIOD_STAMP))
 
 $(BUILD)/cts/rlm_cts.odb: $(BUILD)/cts/inputs.sha
 	$(LAYOUT) flow/cts.tcl > $(BUILD)/cts/cts.log 2>&1 || { tail -20 $(BUILD)/cts/cts.log; exit 1; }

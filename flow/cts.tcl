@@ -291,6 +291,7 @@ foreach inst [$block getInsts] {
     }
 }
 repair_timing -setup
+source flow/port_hold.tcl
 repair_timing -hold -hold_margin 10 {*}$::hold_repair_options
 foreach inst $sinks {
     $inst setPlacementStatus PLACED
