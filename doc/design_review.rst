@@ -999,3 +999,63 @@ agree with the requirements.
        raised.
      - the trial's macro paths; the chain check; the IR check at the
        scaled peak; the run record "Fresh layout margin"; ``.ci/run``
+
+Release 2.0 plan after the trial at 626 ps
+------------------------------------------
+
+The plan was reviewed again with the run record "Timing trial at 626 ps",
+and the budgets were worked out afresh from the trial's figures. The rows
+below are the cases of the ports and the macro inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R56
+     - In the trial the hold buffer on ind_ready's shared branch costs
+       28.6 ps of setup at SS and gives 12.5 ps of the path's +17.9 ps of
+       hold at FF. Taken off, as R53 asks, the path holds +5.4 ps, under
+       the +6 ps target. SLVT on the hold-critical bit's AO22
+       (``port_word[27]``) takes about 2 ps more, and moving the slice's
+       clock toward the mean takes as much hold as it gives setup.
+     - serious
+     - ind_ready is budgeted as a window, setup at SS and hold at FF at
+       their aims (+10 and +8 ps) at once. The buffer comes off the shared
+       branch, hold delay goes on the short bits alone, and the slice's
+       clock is not moved toward the mean.
+     - each bit's setup at SS and hold at FF after the tree and after
+       routing (``make path-classes``), then sign-off's slack at SS and FF
+   * - R58
+     - With every hold buffer of a macro input moved ahead of the BIST mux
+       onto the functional leg, the collar's address, chip-enable and
+       write-enable legs are a register and the mux (about 33 ps of
+       clock-to-output and 12 ps of mux at FF) against the macro's 50 ps
+       hold time, the 8 ps uncertainty and some OCV and clock offset, about
+       -21 ps of hold in bist at FF on up to 180 pins. Only the collar's
+       data leg (309 ps at SS) is long enough without padding.
+     - serious
+     - Padding goes ahead of the mux on each leg that needs it and none
+       after the mux, so a long leg never pays for a short one. Hold in
+       bist at FF is read on every macro input pin.
+     - ``make macro-legs`` (both legs of every pin), then sign-off's hold
+       in bist at FF
+   * - R59
+     - The budget for ind_ready was 266 ps less the register's setup
+       (16 ps) and the OCV on its clock (17.9 ps), 232 ps. The trial's own
+       table gives 198.3 ps, because the late derate on the mean's arrival
+       (18.7 ps) and the slice's clock 15.1 ps before the mean are lost as
+       well. At the offset that the clocks check allows (31.3 ps) about
+       182 ps is left, and the outputs are overstated the same way.
+     - serious
+     - Every port budget is the period less the external delay and the
+       setup uncertainty, less the register's setup, the late derate on
+       the mean's arrival, the early derate on the register's clock and
+       the register's offset from the mean (specification, Port budgets).
+       The offset is designed.
+     - the port budget table of ``make path-classes``, read against
+       sign-off's port slack after routing

@@ -1672,6 +1672,62 @@ Bench                              the locked 1.5 bench with its twelve runs, ve
 Equivalence                        the routed netlist proved equal to the 2.0 RTL
 =================================  ================================================================
 
+Port budgets
+------------
+
+A port's budget is the external delay at its pin, counted from the mean
+clock arrival at the port registers (interface, Ports). The constraints take
+the register whose clock arrives nearest that mean as the reference of every
+port delay, so a port path is launched or captured at the reference's clock
+and the OCV on that clock counts against it. What is left inside the block
+for an input, from the pin to the register's D pin, is::
+
+    left = T - d - u - s - (L_ref - M) - (C_reg - E_reg) - (M - C_reg)
+
+with T the clk period, d the input delay, u the setup uncertainty, s the
+register's setup time, M the mean arrival, L_ref the reference's late
+arrival, C_reg the register's own arrival (midway between early and late)
+and E_reg its early arrival. The three clock terms are the late derate on
+the mean's arrival, the early derate on the register's clock and the
+register's offset from the mean, which costs setup when the register is
+clocked before the mean and gives it back when it is clocked after. An
+output is timed from the register's clock pin, with its clock-to-output
+delay inside the path, so no setup is taken, the early derate falls on the
+mean's arrival (M - E_ref), the late derate on the register's clock
+(L_reg - C_reg), and the offset (C_reg - M) costs when the register is
+clocked after the mean. Where the register shares clock buffers with the
+reference, the pessimism on the shared part comes back (CRPR).
+
+At 626 ps the two clk budgets leave 626 - 270 - 20 = 336 ps (estimator
+streams, ``est_tready``, ``cov_tready``) and 626 - 340 - 20 = 266 ps
+(``ind_ready``, ``ind_data``, ``ind_valid``) before the register and clock
+terms. The derates are the constraints' 5% OCV on a clk tree of about 340 ps
+at SS, some 24 to 25 ps on each side, and sign-off's clocks check allows a
+port register up to 5% of the period (31.3 ps) from the mean. The table gives
+the terms of the worst path of each port class in func at SS after the clock
+tree of run ports-626, in ps.
+
+=========================  =================  =====  ===========  ===============  ======  ====  =====  =====  =====
+Port class                 Period less delay  Setup  Mean derate  Register derate  Offset  CRPR  Left   Path   Slack
+=========================  =================  =====  ===========  ===============  ======  ====  =====  =====  =====
+ind_ready                  266.0              22.2   25.3         24.1             0.2     0.0   194.2  167.1  27.1
+ind_data and ind_valid     266.0              0.0    25.4         24.1             -0.2    17.9  234.7  155.2  79.5
+est_tready and cov_tready  336.0              0.0    25.4         24.2             -0.6    8.9   296.0  232.1  63.9
+stream inputs              336.0              38.0   25.3         23.3             1.2     0.0   248.1  171.4  76.7
+=========================  =================  =====  ===========  ===============  ======  ====  =====  =====  =====
+
+At the full offset that the clocks check allows, ``ind_ready`` would keep
+266.0 - 22.2 - 25.3 - 24.1 - 31.3 = 163.1 ps for a path that takes 167.1 ps
+in that run. The offset is therefore designed, not left to the tree. The port
+registers sit at their pins and take no early branch, and the indication
+slice's clock is not moved toward the mean either, since that would give
+``ind_ready`` setup and take as much hold (design review R56).
+
+``make path-classes`` with ``CLASSES_TREE=1`` writes these terms for every
+port class in func and bist and checks that they add up to each path's
+slack, so that a routed layout's figures (with ``CLASSES_SPEF``) can be read
+against sign-off's port slack.
+
 Verification
 ============
 
