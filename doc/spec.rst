@@ -1705,7 +1705,7 @@ terms. The derates are the constraints' 5% OCV on a clk tree of about 340 ps
 at SS, some 24 to 25 ps on each side, and sign-off's clocks check allows a
 port register up to 5% of the period (31.3 ps) from the mean. The table gives
 the terms of the worst path of each port class in func at SS after the clock
-tree of run ports-626, in ps.
+tree of run ports-626b, in ps.
 
 =========================  =================  =====  ===========  ===============  ======  ====  =====  =====  =====
 Port class                 Period less delay  Setup  Mean derate  Register derate  Offset  CRPR  Left   Path   Slack

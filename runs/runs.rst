@@ -54,6 +54,7 @@ regions-1.4         0e6c48e  routed         +4.3      0          +8.1   0       
 regions-1.5         0e6c48e  routed         +9.5      0          +8.0   0         552        --          fresh-margin.rst
 ports-base          fcd115d  clock tree     +7.9      0          +10.0  --        --         15,187      ports-626.rst
 ports-626           (trial)  clock tree     +8.9      0          +9.9   --        --         15,270      ports-626.rst
+ports-626b          b10eb4f  clock tree     +8.9      0          +9.9   --        --         15,270      ports-626.rst
 ==================  =======  =============  ========  =========  =====  ========  =========  ==========  ============================
 
 The bist mode of place-l3 has +8.7 ps WNS and 0 TNS, and that of place-l3-noslvt
