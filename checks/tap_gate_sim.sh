@@ -3,7 +3,8 @@
 # bit in one, and on a copy with version bit 1 moved to its other tie cell. IDCODE [31:28] and STATUS
 # [15:12] must read VERSION, and the moved copy VERSION with bit 1 inverted. A part before version 2 reads
 # STATUS [15:12] as 0.
-# Usage: checks/tap_gate_sim.sh NETLIST BUILD VERSION   (from the repository root; VERILATE names the compiler)
+# Usage: checks/tap_gate_sim.sh NETLIST BUILD VERSION   (from the repository root; VERILATE names the compiler,
+# CLK_PERIOD the clk period in ps at which BIST runs)
 
 set -eu
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -13,6 +14,10 @@ version=${3:-}
 case "$version" in
   [0-9]|1[0-5]) ;;
   *) echo "FAIL the release version '$version' is not 0 to 15"; exit 1 ;;
+esac
+period=${CLK_PERIOD:-}
+case "$period" in
+  ''|*[!0-9.]*) echo "FAIL the clk period '$period' (CLK_PERIOD, ps) is not a number"; exit 1 ;;
 esac
 verilate=${VERILATE:-verilator}
 platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
@@ -62,7 +67,8 @@ for run in "clean||$expect" "stuck||+stuck=u_bank1_col1:5 +expect_fail=4 $expect
   rest=${run#*|}
   suffix=${rest%%|*}
   plusargs=${rest#*|}
-  "$build/obj$suffix/tap_gate_tb" +verilator+rand+reset+2 +verilator+seed+1 $plusargs > "$build/$name.log" 2>&1 || true
+  "$build/obj$suffix/tap_gate_tb" +verilator+rand+reset+2 +verilator+seed+1 +clk_period_ps="$period" $plusargs \
+    > "$build/$name.log" 2>&1 || true
   grep -E "^(FAIL|IDCODE|STATUS|BIST|SCAN_CONFIG)" "$build/$name.log" | sed "s/^/$name: /"
   if grep -q "^TEST PASS" "$build/$name.log" && ! grep -q "^FAIL" "$build/$name.log"; then
     echo "$name: pass"

@@ -55,6 +55,10 @@ regions-1.5         0e6c48e  routed         +9.5      0          +8.0   0       
 ports-base          fcd115d  clock tree     +7.9      0          +10.0  --        --         15,187      ports-626.rst
 ports-626           (trial)  clock tree     +8.9      0          +9.9   --        --         15,270      ports-626.rst
 ports-626b          b10eb4f  clock tree     +8.9      0          +9.9   --        --         15,270      ports-626.rst
+base-2.0            e8617da  routed         +11.3     0          +8.4   0         552        15,470      layout-2.0-base.rst
+signoff-17          5a19f89  sign-off       +17.2     0          +7.9   0         0          15,263      layout-2.0-base.rst
+power-626           b235289  power, IR      --        --         --     --        --         --          layout-2.0-base.rst
+bench-626           5a19f89  bench          --        --         --     --        --         --          layout-2.0-base.rst
 ==================  =======  =============  ========  =========  =====  ========  =========  ==========  ============================
 
 The bist mode of place-l3 has +8.7 ps WNS and 0 TNS, and that of place-l3-noslvt
@@ -182,6 +186,16 @@ passed the lock (compared), the design, the bench (17 items, the 12 runs),
 coverage (99.91% of lines, 99.83% of branches) and the mutants (28 of 30,
 17 of 20 in control, survivors 105 and the proved 8, 32, 91 and 97) in
 5.5 minutes.
+
+base-2.0 is the release 2.0 RTL laid out by the flow of ``e8617da`` at
+626 ps with 4 threads, with the flow's slacks as for fresh-tree and the
+router's DRC count; its area is the standard cells after the hold ECO.
+signoff-17 is the whole sign-off of ``5a19f89`` on that layout with its own
+output folder (36.8 minutes), which failed crossings, power, ir and record.
+power-626 is ``--only power,ir`` on it with the workload at 626 ps and the
+1.x macro figures, and bench-626 ``--only design,bench`` with design.json's
+clk at 626 ps, which failed the status run (run record "First 2.0 layout
+at 626 ps").
 
 DRC draws on release 1.4
 ========================

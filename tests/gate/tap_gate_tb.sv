@@ -82,7 +82,17 @@ module tap_gate_tb;
 
   `include "jtag_tasks.svh"
 
-  always #0.339 clk = ~clk;
+  // clk at the grade's period, +clk_period_ps=626 for release 2.0 or 678 for the 1.x grade
+  real clk_half_ns = 0.0;
+  initial begin
+    real period_ps;
+    if (!$value$plusargs("clk_period_ps=%f", period_ps) || period_ps <= 0.0) begin
+      $display("FAIL no clk period given (+clk_period_ps)");
+      $finish;
+    end
+    clk_half_ns = period_ps / 2000.0;
+    forever #(clk_half_ns) clk = ~clk;
+  end
   always #5.0 ring_clk = ~ring_clk;
 
   int failures = 0;
