@@ -117,12 +117,20 @@ if {$apart} {
     report_borders > $out_dir/borders.txt
 }
 
+# Units with slack to spare
+# gatesyn bars cells for the whole design only, and with SLVT read it also takes SLVT in units that
+# have time to spare, where a faster cell saves area. These units must stay off SLVT, so their SLVT
+# cells are written as the LVT twins, which have the same pins and footprint. The timing reports
+# above are of the netlist before that.
+set held_units {u_est_buffer u_dispatch u_regfile u_ring_node u_tap u_mbist}
+
 # Cells by unit
 # A unit is the first instance below the top, with a generate scope joined to the instance inside
 # it (g_lane[0].u_lane). Macros are counted apart from the standard cells.
 set counts [dict create]
 set areas [dict create]
 set macros [dict create]
+set slvt_cells [dict create]
 set slvt 0
 set total 0
 set total_area 0.0
@@ -142,25 +150,40 @@ foreach cell [get_cells *] {
         continue
     }
     dict incr counts $unit
+    dict incr slvt_cells $unit 0
     if {![dict exists $areas $unit]} {
         dict set areas $unit 0.0
     }
     dict set areas $unit [expr {[dict get $areas $unit] + [get_property $cell area]}]
     set total_area [expr {$total_area + [get_property $cell area]}]
-    if {[string match *_SL [get_property $cell ref_name]]} {
+    if {[string match *_SL [get_property $cell ref_name]] && $unit ni $held_units} {
+        dict incr slvt_cells $unit
         incr slvt
     }
     incr total
 }
 set report [open $out_dir/units.txt w]
-puts $report [format "%-24s %8s %10s %7s" unit cells area_um2 macros]
+puts $report [format "%-24s %8s %10s %7s %8s %9s" unit cells area_um2 macros slvt slvt_pct]
 foreach unit [lsort [dict keys $counts]] {
     set macro_count [expr {[dict exists $macros $unit] ? [dict get $macros $unit] : 0}]
-    puts $report [format "%-24s %8d %10.1f %7d" $unit [dict get $counts $unit] [dict get $areas $unit] $macro_count]
+    set count [dict get $counts $unit]
+    puts $report [format "%-24s %8d %10.1f %7d %8d %9.1f" $unit $count [dict get $areas $unit] $macro_count \
+        [dict get $slvt_cells $unit] [expr {100.0 * [dict get $slvt_cells $unit] / $count}]]
 }
-puts $report [format "%-24s %8d %10.1f %7d" total $total $total_area $total_macros]
+puts $report [format "%-24s %8d %10.1f %7d %8d %9.1f" total $total $total_area $total_macros $slvt \
+    [expr {100.0 * $slvt / $total}]]
 puts $report [format "slvt_share_pct %.1f" [expr {100.0 * $slvt / $total}]]
 puts $report "lanes $lanes"
 close $report
 
 write_netlist -flat -paths $out_dir/rlm.v
+
+set channel [open $out_dir/rlm.v]
+set netlist [read $channel]
+close $channel
+set pattern "^(\\s+\\S+_ASAP7_75t_)SL(\\s+\\\\?(?:[join $held_units |])\\.)"
+set swaps [regsub -all -line $pattern $netlist {\1L\2} netlist]
+set channel [open $out_dir/rlm.v w]
+puts -nonewline $channel $netlist
+close $channel
+puts "synthesis: $swaps SLVT cells of [join $held_units {, }] written as LVT"
