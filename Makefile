@@ -184,10 +184,11 @@ export PLACE_REGIONS
 REGIONS_STAMP = $(if $(PLACE_REGIONS), REGIONS=$(PLACE_REGIONS))
 
 $(BUILD)/place/inputs.sha: $(BUILD)/floorplan/6_pins.odb FORCE
-	$(call stamp,$(BUILD)/floorplan/6_pins.odb flow/common.tcl flow/place.tcl flow/spares.tcl flow/spare_mix.tsv $(SDC_FILES) $(PLACE_REGIONS) $(wildcard $(LAYOUT_HOOKS)/*.tcl),$(PLATFORM_DIR) SLVT=$(SYNTH_SLVT)$(PERIOD_STAMP)$(REGIONS_STAMP))
+	$(call stamp,$(BUILD)/floorplan/6_pins.odb flow/common.tcl flow/vt_recovery.tcl flow/place.tcl flow/spares.tcl flow/spare_mix.tsv $(SDC_FILES) $(PLACE_REGIONS) $(wildcard $(LAYOUT_HOOKS)/*.tcl),$(PLATFORM_DIR) SLVT=$(SYNTH_SLVT)$(PERIOD_STAMP)$(REGIONS_STAMP))
 
 $(BUILD)/place/rlm_placed.def: $(BUILD)/place/inputs.sha
 	$(LAYOUT) flow/place.tcl > $(BUILD)/place/place.log 2>&1 || { tail -20 $(BUILD)/place/place.log; exit 1; }
+	@grep '^vt:' $(BUILD)/place/place.log
 	@cat $(BUILD)/place/timing.txt
 
 place: $(BUILD)/place/rlm_placed.def
@@ -214,10 +215,11 @@ scan-shift: $(BUILD)/place/rlm_stitched.def
 
 # Clock tree, routing, hold ECO and GDS
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/rlm_stitched.def FORCE
-	$(call stamp,$(BUILD)/place/rlm_stitched.odb flow/common.tcl flow/cts.tcl $(SDC_FILES) $(wildcard $(LAYOUT_HOOKS)/*.tcl),$(PLATFORM_DIR) SLVT=$(SYNTH_SLVT)$(PERIOD_STAMP))
+	$(call stamp,$(BUILD)/place/rlm_stitched.odb flow/common.tcl flow/vt_recovery.tcl flow/cts.tcl $(SDC_FILES) $(wildcard $(LAYOUT_HOOKS)/*.tcl),$(PLATFORM_DIR) SLVT=$(SYNTH_SLVT)$(PERIOD_STAMP))
 
 $(BUILD)/cts/rlm_cts.odb: $(BUILD)/cts/inputs.sha
 	$(LAYOUT) flow/cts.tcl > $(BUILD)/cts/cts.log 2>&1 || { tail -20 $(BUILD)/cts/cts.log; exit 1; }
+	@grep '^vt:' $(BUILD)/cts/cts.log
 	@cat $(BUILD)/cts/timing.txt
 
 cts: $(BUILD)/cts/rlm_cts.odb
@@ -231,11 +233,11 @@ $(BUILD)/route/rlm_detailed.def: $(BUILD)/route/inputs.sha
 
 # Hold ECO on the routed database, which gives the routed views
 $(BUILD)/route/eco.sha: $(BUILD)/route/rlm_detailed.def FORCE
-	$(call stamp,$(BUILD)/route/rlm_detailed.def flow/common.tcl flow/eco.tcl $(SDC_FILES) $(wildcard $(LAYOUT_HOOKS)/*.tcl),$(PLATFORM_DIR) SLVT=$(SYNTH_SLVT)$(PERIOD_STAMP))
+	$(call stamp,$(BUILD)/route/rlm_detailed.def flow/common.tcl flow/vt_recovery.tcl flow/eco.tcl $(SDC_FILES) $(wildcard $(LAYOUT_HOOKS)/*.tcl),$(PLATFORM_DIR) SLVT=$(SYNTH_SLVT)$(PERIOD_STAMP))
 
 $(BUILD)/route/rlm_routed.def: $(BUILD)/route/eco.sha
 	$(LAYOUT) flow/eco.tcl > $(BUILD)/route/eco.log 2>&1 || { tail -20 $(BUILD)/route/eco.log; exit 1; }
-	@grep '^eco:' $(BUILD)/route/eco.log
+	@grep -E '^(eco|vt):' $(BUILD)/route/eco.log
 	@cat $(BUILD)/route/timing.txt
 
 $(BUILD)/route/rlm_routed.v $(BUILD)/route/rlm_routed.odb: $(BUILD)/route/rlm_routed.def ;

@@ -68,3 +68,6 @@ proc inner_corner {polygon} {
     }
     error "the outline has no inner corner"
 }
+
+# SLVT recovery after the repair stages
+source flow/vt_recovery.tcl

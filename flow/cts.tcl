@@ -297,6 +297,7 @@ foreach inst $sinks {
 }
 detailed_placement
 check_placement
+recover_vt cts
 
 estimate_parasitics -placement
 report_scenes $build/cts/timing.txt

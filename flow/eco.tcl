@@ -71,6 +71,7 @@ write_verilog -remove_cells $fillers $build/route/rlm_routed.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/route/rlm_routed.spef
 read_spef $build/route/rlm_routed.spef
+recover_vt eco
 report_scenes $build/route/timing.txt
 foreach scene [sta::scenes] {
     set name [$scene name]

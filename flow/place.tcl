@@ -124,6 +124,7 @@ repair_design
 repair_timing -setup
 detailed_placement
 check_placement
+recover_vt place
 
 # Timing at SS with derates and uncertainty, clocks ideal before the tree
 estimate_parasitics -placement
