@@ -254,10 +254,10 @@ proc vt_write_units {file units_var before_var} {
 # Recovery
 # Every SLVT cell of the units with slack to spare goes back to LVT, and so does every other SLVT
 # cell whose paths keep more than the setup aim. A swap keeps footprint and pins, so placement and
-# wires stay. Swaps are made in random tenths and timed after each, so that the cells of one path
-# are not all taken at once and a path gives up only the slack that it has. A swap that leaves a
-# path under the setup aim at SS, or under the hold floor at FF where it lowered it, is undone and
-# the cell keeps SLVT.
+# wires stay. Swaps are made in random batches, each judged on the slacks before it and timed after
+# it, so that the cells of one path are seldom taken at once and a path gives up only the slack that
+# it has. A swap that leaves a path under the setup aim at SS, or under the hold floor at FF where it
+# lowered it, is undone and the cell keeps SLVT.
 proc recover_vt {stage} {
     global build vt_slack_units
     set setup_aim 10.0
@@ -301,42 +301,55 @@ proc recover_vt {stage} {
     }
     lappend batches [list forced $forced]
 
-    # The rest in random tenths, drawn the same in every run
+    # The rest in twenty random batches, drawn the same in every run
     expr {srand(626)}
     set shuffled [lmap inst [lsort -index 1 -real [lmap inst $others {list $inst [expr {rand()}]}]] {lindex $inst 0}]
-    set size [expr {max(1, ([llength $shuffled] + 9) / 10)}]
+    set size [expr {max(1, ([llength $shuffled] + 19) / 20)}]
     for {set first 0} {$first < [llength $shuffled]} {incr first $size} {
-        lappend batches [list tenth [lrange $shuffled $first [expr {$first + $size - 1}]]]
+        lappend batches [list random [lrange $shuffled $first [expr {$first + $size - 1}]]]
     }
 
     set kept {}
     set undone 0
+    lappend batches {final {}}
     foreach entry $batches {
         lassign $entry kind batch
-        foreach inst $batch {
-            lassign [vt_slacks $inst] setup hold
+        set readings [lmap inst $batch {list $inst {*}[vt_slacks $inst]}]
+        foreach reading $readings {
+            lassign $reading inst setup hold
             if {$kind ne "forced" && $setup < $setup_aim + $swap_cost} {
                 continue
             }
             set original [[$inst getMaster] getName]
             replace_cell [$inst getName] [[vt_twin $inst] getName]
             lappend kept [list $inst $original $setup $hold]
+            set near($inst) 1
         }
 
         # Undoing a swap can slow a path beside it, through the input capacitance that it gives
-        # back and the layout tool's model of gate inputs that switch together, so every swap kept
-        # so far is timed again until none fails.
+        # back and the layout tool's model of gate inputs that switch together, so the swaps kept
+        # so far are timed again until none fails. Between batches only those that were within
+        # 20 ps of a limit are read again, and all of them at the end.
         while 1 {
             vt_update_timing
             set failing {}
             set passing {}
             foreach entry $kept {
                 lassign $entry inst original setup hold
+                if {$kind ne "final" && ![info exists near($inst)]} {
+                    lappend passing $entry
+                    continue
+                }
                 lassign [vt_slacks $inst] new_setup new_hold
                 if {($new_setup < $setup_aim && $new_setup < $setup) || ($new_hold < $hold_floor && $new_hold < $hold)} {
                     lappend failing $entry
+                    continue
+                }
+                lappend passing $entry
+                if {$new_setup < $setup_aim + 20 || $new_hold < $hold_floor + 20} {
+                    set near($inst) 1
                 } else {
-                    lappend passing $entry
+                    unset -nocomplain near($inst)
                 }
             }
             if {[llength $failing] == 0} {
