@@ -52,6 +52,9 @@ held-places-1.5     (trial)  placement      +15.2     0          --     --      
 held-sizes-1.5      (trial)  placement      +4.6      0          --     --        --         --          fresh-margin.rst
 regions-1.4         0e6c48e  routed         +4.3      0          +8.1   0         552        --          fresh-margin.rst
 regions-1.5         0e6c48e  routed         +9.5      0          +8.0   0         552        --          fresh-margin.rst
+vt-base-626         fcd115d  clock tree     +7.9      0          +10.0  --        --         15,187      vt-plan-626.rst
+vt-plan-626         9e4d386  clock tree     +10.1     0          +10.0  --        --         15,199      vt-plan-626.rst
+vt-plan2-626        359ce3b  routed         +10.0     0          +8.1   0         552        15,571      vt-plan-626.rst
 ==================  =======  =============  ========  =========  =====  ========  =========  ==========  ============================
 
 The bist mode of place-l3 has +8.7 ps WNS and 0 TNS, and that of place-l3-noslvt
