@@ -232,7 +232,8 @@ seen on one layout only, and no baseline after routing was made here to
 compare. Sign-off's timer, ``make route-check``, the router's markers after
 the swaps (the LVT and SLVT views differ only in their implant layers, and the
 router's report, written before the recovery, has 552 markers as in the
-earlier fresh layouts), the equivalence of the netlists with swapped cells
-(the twins have the same function), clock-path slew, the chains beyond the
-stitch stage's own report, power and IR were not measured. Each figure rests
-on one placement at 4 threads.
+earlier fresh layouts), the equivalence of the routed netlist, clock-path
+slew, the chains beyond the stitch stage's own report, power and IR were not
+measured. Each figure rests on one placement at 4 threads. ``make equiv``
+proves the synthesized netlist of vt-plan2-626, with its 558 swapped cells,
+equal to the RTL (``EQUIVALENT (exit 0), 67 s``).
