@@ -59,6 +59,9 @@ base-2.0            e8617da  routed         +11.3     0          +8.4   0       
 signoff-17          5a19f89  sign-off       +17.2     0          +7.9   0         0          15,263      layout-2.0-base.rst
 power-626           b235289  power, IR      --        --         --     --        --         --          layout-2.0-base.rst
 bench-626           5a19f89  bench          --        --         --     --        --         --          layout-2.0-base.rst
+vt-base-626         fcd115d  clock tree     +7.9      0          +10.0  --        --         15,187      vt-plan-626.rst
+vt-plan-626         9e4d386  clock tree     +10.1     0          +10.0  --        --         15,199      vt-plan-626.rst
+vt-plan2-626        359ce3b  routed         +10.0     0          +8.1   0         552        15,571      vt-plan-626.rst
 ==================  =======  =============  ========  =========  =====  ========  =========  ==========  ============================
 
 The bist mode of place-l3 has +8.7 ps WNS and 0 TNS, and that of place-l3-noslvt
