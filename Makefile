@@ -218,7 +218,7 @@ $(BUILD)/cts/rlm_cts.odb: $(BUILD)/cts/inputs.sha
 cts: $(BUILD)/cts/rlm_cts.odb
 
 $(BUILD)/route/inputs.sha: $(BUILD)/cts/rlm_cts.odb FORCE
-	$(call stamp,$(BUILD)/cts/rlm_cts.odb flow/common.tcl flow/route.tcl $(SDC_FILES) $(wildcard $(LAYOUT_HOOKS)/*.tcl),$(PLATFORM_DIR) SLVT=$(SYNTH_SLVT)$(PERIOD_STAMP))
+	$(call stamp,$(BUILD)/cts/rlm_cts.odb flow/common.tcl flow/vt_recovery.tcl flow/route.tcl $(SDC_FILES) $(wildcard $(LAYOUT_HOOKS)/*.tcl),$(PLATFORM_DIR) SLVT=$(SYNTH_SLVT)$(PERIOD_STAMP))
 
 $(BUILD)/route/rlm_detailed.def: $(BUILD)/route/inputs.sha
 	$(LAYOUT) flow/route.tcl > $(BUILD)/route/route.log 2>&1 || { tail -20 $(BUILD)/route/route.log; exit 1; }
