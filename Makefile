@@ -556,7 +556,7 @@ check-bumps-start: release-1.0
 # Continuous integration: the README's test command. It rebuilds releases 1.0 to 1.5 from their
 # commits, each held to its digest, and lays out release 2.0 from synthesis through the hold ECO.
 # The route check fails on an open net, a router marker or a slack that signoff/pending does not
-# list. The equivalence checker proves the synthesized netlist equal to the RTL.
+# list. The equivalence checker proves the synthesized and the routed netlist equal to the RTL.
 ci:
 	mkdir -p $(BUILD)
 	$(MAKE) unit-tests
@@ -573,6 +573,7 @@ ci:
 	$(MAKE) route-check
 	$(MAKE) frozen
 	$(MAKE) equiv
+	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_NETLIST) EQUIV_DIR=$(BUILD)/equiv_routed
 
 clean:
 	rm -rf $(BUILD)
