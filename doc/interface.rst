@@ -181,6 +181,13 @@ Bits        Meaning
 A gap in the count of one carrier shows how many indications were lost. The
 counts start from zero after ``rst_n`` and after BIST.
 
+An indication is on the port 186 clk cycles after the last estimate beat of
+the symbol that ends its period, for a lone one-PRB symbol with ``ind_ready``
+high (197 cycles after its first beat). Release 2.0 keeps the cycle count of
+1.5, so that is 116.4 ns at 626 ps against 126.1 ns at 678 ps. The count
+was read on the 2.0 RTL in the testbench's indications run, with a probe of
+the last beat added to a copy of the testbench.
+
 Register ring
 =============
 
