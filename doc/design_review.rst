@@ -1059,3 +1059,32 @@ below are the cases of the ports and the macro inputs.
        The offset is designed.
      - the port budget table of ``make path-classes``, read against
        sign-off's port slack after routing
+   * - R57
+     - The units-apart trial started at 63.22% and reached 70.43% after the
+       trees with hold closed at +10.0 ps. The same RTL synthesized whole
+       started at 64.39%, reached about 71.3% and left hold at -29.9 ps with
+       1,501 fixes unplaced in packed rows. A 2.0 netlist at the allowed
+       64.0% lands near that failing fill, and a new stage would go into
+       the lanes, where the rows packed.
+     - serious
+     - The 2.0 netlist starts no higher than 63.22% unless a run after the
+       trees shows hold at FF closed with no packed-row message, and each
+       added register is paid for by area recovered elsewhere. The
+       utilization after the trees is reported beside the start.
+     - the floorplan check on the 2.0 synthesis, and the tree stage's hold
+       and packed-row messages in the run records
+   * - R60
+     - The configuration's per-macro power figures (1.58, 2.75 and 0.95 mW)
+       are what each gated macro adds so that sign-off's power covers the
+       peak, not the requirement's figures. Writing the scaled requirement
+       figures there would count about 9.4 mW twice. The plan's insertion
+       delay of about 300 ps is low: the trial's tree builder read 322 to
+       335 ps, and the port mean in the flow's timer moved from 312.8 to
+       373.3 ps.
+     - minor
+     - The peak script scales the requirement's figures by 52/48, and the
+       configuration's additions are derived again from it at 626 ps. The
+       insertion delay is quoted as measured, and the integration notes
+       give the change as measured on the routed 2.0 layout.
+     - the peak power check at 626 ps; the integration notes' clock tables
+       from the release run
