@@ -7,3 +7,10 @@ lappend ::tree_options -no_inverters -max_slew 45 -max_skew 25
 # laypnr picks each root from a list, by its load. The ICGx1 of a clock gate takes a BUFx16f's
 # input to 52 ps at SS, and a BUFx8 at the root of the gate's branch leaves it near 40 ps.
 set ::root_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+# laypnr's tree builder times the data paths while it builds unless -no_timing is given. At 626 ps
+# that kept the register edges sharper than the 45 ps aim (40.0 ps at worst, 16.4 registers a leaf
+# against 19.2 at 678 ps on the same placement), which took 885 leaves and one more level and put
+# the tree 36 ps later (CTS-0901: 329.3 to 338.1 ps against 293.0 to 302.6 ps). Built without it,
+# the same placement at 626 ps gives 295.4 to 311.1 ps with 689 leaves.
+lappend ::tree_options -no_timing
