@@ -215,23 +215,122 @@ foreach clock {clk ring_clk tck} {
     }
 }
 
-# Buffers at the clock ports
+# Lane gates on one tree buffer
+# A lane's multiplier products are launched behind its whitened-clock gate and captured behind its
+# lane gate. The tree builder hangs the small whitened gate a few levels below the lane gate's
+# buffer on a branch of its own (in lane 1 the two branches parted 131 ps from the port), so the
+# paths between them pay OCV on both branches. The whitened gate's clock pin is therefore fed from
+# the lane gate's net, through a BUFx8 beside the lane gate and delay buffers beside the whitened
+# gate, which give its registers back their arrival. The gate keeps its place and the arrival at
+# its clock pin, so its enable path is timed as before.
+proc registers_behind {gate} {
+    set pins {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } elseif {[$iterm isClocked]} {
+                lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+            }
+        }
+    }
+    get_pins $pins
+}
+
+proc mean_arrival_at {pins clock scene} {
+    set step [expr {max(1, [llength $pins] / 500)}]
+    set total 0.0
+    set count 0
+    for {set index 0} {$index < [llength $pins]} {incr index $step} {
+        with_output_to_variable text {report_arrival -scene $scene [lindex $pins $index]}
+        if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+            set total [expr {$total + ($early + $late) / 2}]
+            incr count
+        }
+    }
+    expr {$total / $count}
+}
+
+foreach lane_gate [$block getInsts] {
+    if {![string match *.u_lane_gate.u_icg [$lane_gate getName]]} {
+        continue
+    }
+    set whitened [$block findInst [string map {u_lane_gate u_whitened_gate} [$lane_gate getName]]]
+    set pins [registers_behind $whitened]
+    estimate_parasitics -placement
+    set before [mean_arrival_at $pins clk func_ss]
+
+    lassign [$lane_gate getLocation] x y
+    lassign [$whitened getLocation] gate_x gate_y
+    [$whitened findITerm CLK] disconnect
+    [$whitened findITerm CLK] connect [[$lane_gate findITerm CLK] getNet]
+    set clock_pin [get_pins [$whitened getName]/CLK]
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $clock_pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name lane_feed -net_name lane_feed
+    for {set added 0} {$added < 10} {incr added} {
+        estimate_parasitics -placement
+        set gap [expr {$before - [mean_arrival_at $pins clk func_ss]}]
+        puts [format "%s: fed from the lane gate's net, %d delay buffers, registers %.1f ps ahead of their arrival before" \
+            [$whitened getName] $added $gap]
+        if {$gap < 12} {
+            break
+        }
+        insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $clock_pin \
+            -location [list [ord::dbu_to_microns $gate_x] [ord::dbu_to_microns $gate_y]] \
+            -buffer_name lane_delay -net_name lane_delay
+    }
+}
+
+# Clock ports
 # The constraints drive every input from a BUFx2 into 5 fF, which leaves about 40 ps at a BUFx8
-# input beside the port and adds about 1 ps for each micron of wire after it. Each clock port
-# therefore drives a BUFx8 at its pin, which takes the wire to the root. The steps after this one
-# leave it as it is.
+# input beside the port and adds about 1 ps for each micron of wire after it. Where the tree's
+# root stands beside the pin, the root itself becomes that BUFx8, as long as it then drives its
+# loads within 50 ps at SS. A BUFx8 put ahead of a root 2.4 um from the clk pin added a stage of
+# 33 ps to the insertion delay. Elsewhere the port drives a BUFx8 at its pin, which takes the wire
+# to the root. The steps after this one leave either as it is.
+set port_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 foreach clock {clk ring_clk tck} {
     set port [$block findBTerm $clock]
     lassign [$port getFirstPinLocation] found x y
     set root [[lindex [[$port getNet] getITerms] 0] getInst]
-    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [[$port getNet] getName] \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name ${clock}_port -net_name ${clock}_port
-    set buffer [[lindex [[$port getNet] getITerms] 0] getInst]
-    set_dont_touch [get_cells [$buffer getName]]
     lassign [$root getLocation] root_x root_y
-    puts [format "%s: port buffer %s, %.1f um from %s" $clock [$buffer getName] \
-        [ord::dbu_to_microns [expr {abs($root_x - $x) + abs($root_y - $y)}]] [$root getName]]
+    set distance [ord::dbu_to_microns [expr {abs($root_x - $x) + abs($root_y - $y)}]]
+    set root_master [$root getMaster]
+
+    set buffer NULL
+    if {$distance <= 5 && [string match BUF* [$root_master getName]]} {
+        $root swapMaster $port_buffer
+        estimate_parasitics -placement
+        set worst 0
+        foreach iterm [[[$root findITerm Y] getNet] getITerms] {
+            if {[$iterm getIoType] eq "INPUT"} {
+                set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+        }
+        if {$worst <= 50} {
+            set buffer $root
+            puts [format "%s: root %s, %.1f um from the pin, is the port buffer (%s before), %.1f ps at its loads" \
+                $clock [$root getName] $distance [$root_master getName] $worst]
+        } else {
+            $root swapMaster $root_master
+        }
+    }
+    if {$buffer eq "NULL"} {
+        insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [[$port getNet] getName] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name ${clock}_port -net_name ${clock}_port
+        set buffer [[lindex [[$port getNet] getITerms] 0] getInst]
+        puts [format "%s: port buffer %s, %.1f um from %s" $clock [$buffer getName] $distance [$root getName]]
+    }
+    set_dont_touch [get_cells [$buffer getName]]
 }
 detailed_placement
 
@@ -249,18 +348,7 @@ report_scenes $build/cts/timing_tree.txt
 # port and its buffer bring its mean arrival to within half a buffer (12 ps) of that of clk, which spares the hold
 # buffers on those paths. The means come from a sample of about 500 registers of each clock.
 proc mean_arrival {clock scene} {
-    set pins [all_registers -rise_clock $clock -edge_triggered -clock_pins]
-    set step [expr {max(1, [llength $pins] / 500)}]
-    set total 0.0
-    set count 0
-    for {set index 0} {$index < [llength $pins]} {incr index $step} {
-        with_output_to_variable text {report_arrival -scene $scene [lindex $pins $index]}
-        if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-            set total [expr {$total + ($early + $late) / 2}]
-            incr count
-        }
-    }
-    expr {$total / $count}
+    mean_arrival_at [all_registers -rise_clock $clock -edge_triggered -clock_pins] $clock $scene
 }
 
 for {set added 0} {$added < 20} {incr added} {
