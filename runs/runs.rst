@@ -52,6 +52,10 @@ held-places-1.5     (trial)  placement      +15.2     0          --     --      
 held-sizes-1.5      (trial)  placement      +4.6      0          --     --        --         --          fresh-margin.rst
 regions-1.4         0e6c48e  routed         +4.3      0          +8.1   0         552        --          fresh-margin.rst
 regions-1.5         0e6c48e  routed         +9.5      0          +8.0   0         552        --          fresh-margin.rst
+tree-626            fcd115d  clock tree     +7.9      0          +10.0  --        --         15,187      clock-tree-626.rst
+tree-678            fcd115d  clock tree     +6.7      0          +10.0  --        --         14,771      clock-tree-626.rst
+tree-trials         fcd115d  trees only     --        --         --     --        --         --          clock-tree-626.rst
+tree-626-fix        46789c7  clock tree     +3.7      0          +10.0  --        --         15,223      clock-tree-626.rst
 ==================  =======  =============  ========  =========  =====  ========  =========  ==========  ============================
 
 The bist mode of place-l3 has +8.7 ps WNS and 0 TNS, and that of place-l3-noslvt
@@ -157,6 +161,13 @@ FF) with estimated wires, and their area is that of the standard cells after
 the tree, spares included.
 trial-626-apart is trial-626 again with the units synthesized apart, the
 flow's synthesis since fresh-apart-1.4.
+tree-626 and tree-678 are the same layouts at ``fcd115d`` with the units
+synthesized apart, and tree-626-fix is tree-626 with the clock-tree stage of
+``46789c7``, on the same placement. Their figures are given as for
+trial-626. tree-626-fix reads +11.2 ps in func, and its bist figure is the
+covariance unit's under the layout timer's model of gates whose inputs switch
+together. tree-trials built the trees alone, four times, on the placement of
+tree-626 (run record "Clock tree at 626 ps").
 The fresh-margin, fresh-draw and fresh-apart rows are layouts from empty
 build folders, not releases, with the flow's own slacks as for fresh-tree
 (run record "Lost margin of the fresh 1.5 layout in the flow").
