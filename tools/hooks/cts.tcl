@@ -12,5 +12,5 @@ set ::root_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 # that kept the register edges sharper than the 45 ps aim (40.0 ps at worst, 16.4 registers a leaf
 # against 19.2 at 678 ps on the same placement), which took 885 leaves and one more level and put
 # the tree 36 ps later (CTS-0901: 329.3 to 338.1 ps against 293.0 to 302.6 ps). Built without it,
-# the same placement at 626 ps gives 295.4 to 311.1 ps with 689 leaves.
-lappend ::tree_options -no_timing
+# the tree was 34 ps earlier, but routed at 8 threads the SRAM clock paths read 52.0 ps at SS against
+# their 50 ps limit, where the timed tree on the same flow read 49.1 ps, so the builder keeps timing.
