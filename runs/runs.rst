@@ -66,6 +66,10 @@ tree-626            fcd115d  clock tree     +7.9      0          +10.0  --      
 tree-678            fcd115d  clock tree     +6.7      0          +10.0  --        --         14,771      clock-tree-626.rst
 tree-trials         fcd115d  trees only     --        --         --     --        --         --          clock-tree-626.rst
 tree-626-fix        46789c7  clock tree     +3.7      0          +10.0  --        --         15,223      clock-tree-626.rst
+cand-A              8060e4a  routed         +10.0     0          +8.1   0         552        15,364      layout-2.0-candidate.rst
+cand-B              (trial)  routed         +10.0     0          +8.7   0         552        --          layout-2.0-candidate.rst
+cand-8              3d01f4a  routed         +10.0     0          +8.7   0         552        --          layout-2.0-candidate.rst
+signoff-18          3d01f4a  sign-off       +12.7     0          +8.0   0         0          15,264      layout-2.0-candidate.rst
 ==================  =======  =============  ========  =========  =====  ========  =========  ==========  ============================
 
 The bist mode of place-l3 has +8.7 ps WNS and 0 TNS, and that of place-l3-noslvt
@@ -210,6 +214,14 @@ power-626 is ``--only power,ir`` on it with the workload at 626 ps and the
 1.x macro figures, and bench-626 ``--only design,bench`` with design.json's
 clk at 626 ps, which failed the status run (run record "First 2.0 layout
 at 626 ps").
+
+cand-A, cand-B and cand-8 are the 2.0 flow with the port, Vt and tree
+changes from empty build folders, with the flow's slacks as for base-2.0;
+cand-B is the files of ``8060e4a`` with the tree builder timing the data
+paths again, and cand-8 that flow committed, whose routed DEF equals
+cand-B's. signoff-18 is the whole sign-off of ``3d01f4a`` on cand-B (47.5
+minutes), which failed only the record (run record "2.0 layout with the
+grade's changes").
 
 DRC draws on release 1.4
 ========================
