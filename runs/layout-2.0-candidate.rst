@@ -122,6 +122,11 @@ Open
 * Hold at FF is +8.0 ps in sign-off, at the aim with nothing to spare, and
   the recovery leaves most classes within 3 ps of the setup aim.
 * The SRAM clock paths meet 50 ps by 0.9 ps.
-* The insertion delay for the integration notes (282.6 ps at SS in 1.x) was
-  not measured the notes' way; sign-off's clk latency reads 336.1 ps.
+* The integration notes still give 1.5's tables. Measured their way on
+  cand-B with signoff-18's parasitics (``flow/integration_tables.py`` into a
+  scratch folder), clk's register pins have a mean arrival of 335.2 ps at SS
+  behind a 16.7 ps port driver, so the insertion delay that the chip
+  balances against is 318.5 ps, 35.9 ps more than 1.x's 282.6 ps, with the
+  port registers' mean at 336.4 ps. At FF the mean is 198.1 ps (181.3 ps in
+  1.x).
 * The hand-off views and the release run were not made.
