@@ -1088,3 +1088,17 @@ below are the cases of the ports and the macro inputs.
        give the change as measured on the routed 2.0 layout.
      - the peak power check at 626 ps; the integration notes' clock tables
        from the release run
+   * - R61
+     - The locked bench at 626 ps fails its status run in phase 9. The
+       program meets an apply, whose clk cycle is fixed by a ring_clk edge,
+       with an overflow event that it moves over 8 to 14 clk cycles, a
+       window chosen at 678 ps. At 626 ps the apply lands more clk cycles
+       after the ring frame, and all 24 reads saw the cleared value. The
+       design cannot move that, and the bench may not change.
+     - serious
+     - design.json gives the bench 678 ps, the 1.x clock on which a 2.0
+       part also runs, and clk's target as 626 ps. Sign-off's power runs
+       the workload at 626 ps (``+period_ns=0.626``), so that power and IR
+       are those of the grade. The status sweeps at 626 ps stay open.
+     - run bench-626 (``--only design,bench`` at 626 ps), and sign-off's
+       power period check in signoff-18
