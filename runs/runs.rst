@@ -328,4 +328,8 @@ Commit     Result      Time     Disk     Notes
                                          to their digests, routed equivalence the listed miss
 3856b39    pass        56 min   17 GB    the same with the unit regions option (off); the
                                          later commits are docs
+3d01f4a    pass        46 min   19 GB    2.0 flow: 1.0 to 1.5 equal to their digests (1.5 from
+                                         its commit), the 2.0 layout through the hold ECO with
+                                         its routed DEF equal to cand-8's, route and frozen
+                                         checks, synthesized and routed netlists proved equal
 =========  ==========  =======  =======  =====================================================
