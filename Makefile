@@ -406,9 +406,10 @@ spare-list: $(FINAL_DEF)
 	python3 flow/spare_list.py --def $(FINAL_DEF) --points $(SPARE_POINTS) \
 		--platform $(PLATFORM_DIR) --tsv $(BUILD)/route/rlm_spares.tsv --rst doc/generated/spares.rst
 
-# Whole sign-off from a clean build, then the own checks (SIGNOFF_ARGS=--record renews the record)
+# Whole sign-off from a clean build, then the own checks (SIGNOFF_ARGS=--record renews the record).
+# The frozen check reads the routed 1.5 DEF, so release 1.5 is rebuilt first.
 SIGNOFF_ARGS ?=
-signoff: $(FINAL_GDS) $(NETLIST)
+signoff: $(FINAL_GDS) $(NETLIST) release-1.5
 	signoff run signoff/rlm.toml -j $(NUM_THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) -k own-checks
 
