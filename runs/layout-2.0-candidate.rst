@@ -115,10 +115,26 @@ in release 1.5; the floorplan check (starting utilization 63.22%, 70.85%
 after routing) and the chain check. The equivalence checker proved the
 routed netlist equal to the RTL in 66 s.
 
+Closing run
+===========
+
+``make signoff SIGNOFF_ARGS=--record NUM_THREADS=8`` in a clean clone of
+``0f8f750`` with an empty build folder (run signoff-19, 66 minutes, 22.3 GB
+at most). It rebuilt releases 1.0 to 1.5 from their commits, each equal to
+its digest, laid out 2.0 with a routed DEF byte for byte that of cand-8,
+and gave ``SIGNOFF PASS`` with 28 checks passing. The lock was not compared,
+since the clone has no lock beside it, and the record was written, not
+compared: ``runs/signoff.csv`` now holds 2.0's figures (period 0.626 ns,
+setup +12.7 ps, hold +8.0 ps, 103.98 mW, 87,044 synthesized cells). The own
+checks that followed all passed: SLVT and utilization, spare reach, clock
+and SRAM clock slew, the TAP sequence with BIST and the stuck macro, the
+four-state check on the routed netlist, peak and workload power, the scan
+shift and the chains. Its excerpt is ``runs/signoff/signoff-19.txt``.
+
 Open
 ====
 
-* The record, which the release run renews.
+* The release run (``--release``, the lock compared) and the hand-off views.
 * Hold at FF is +8.0 ps in sign-off, at the aim with nothing to spare, and
   the recovery leaves most classes within 3 ps of the setup aim.
 * The SRAM clock paths meet 50 ps by 0.9 ps.
@@ -129,4 +145,3 @@ Open
   balances against is 318.5 ps, 35.9 ps more than 1.x's 282.6 ps, with the
   port registers' mean at 336.4 ps. At FF the mean is 198.1 ps (181.3 ps in
   1.x).
-* The hand-off views and the release run were not made.

@@ -70,6 +70,7 @@ cand-A              8060e4a  routed         +10.0     0          +8.1   0       
 cand-B              (trial)  routed         +10.0     0          +8.7   0         552        --          layout-2.0-candidate.rst
 cand-8              3d01f4a  routed         +10.0     0          +8.7   0         552        --          layout-2.0-candidate.rst
 signoff-18          3d01f4a  sign-off       +12.7     0          +8.0   0         0          15,264      layout-2.0-candidate.rst
+signoff-19          0f8f750  sign-off       +12.7     0          +8.0   0         0          15,264      layout-2.0-candidate.rst
 ==================  =======  =============  ========  =========  =====  ========  =========  ==========  ============================
 
 The bist mode of place-l3 has +8.7 ps WNS and 0 TNS, and that of place-l3-noslvt
@@ -221,7 +222,9 @@ cand-B is the files of ``8060e4a`` with the tree builder timing the data
 paths again, and cand-8 that flow committed, whose routed DEF equals
 cand-B's. signoff-18 is the whole sign-off of ``3d01f4a`` on cand-B (47.5
 minutes), which failed only the record (run record "2.0 layout with the
-grade's changes").
+grade's changes"). signoff-19 is ``make signoff SIGNOFF_ARGS=--record`` in
+a clean clone of ``0f8f750`` with an empty build folder (66 minutes), which
+gave SIGNOFF PASS with the lock not compared and the record written.
 
 DRC draws on release 1.4
 ========================
