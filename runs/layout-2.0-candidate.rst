@@ -131,10 +131,16 @@ and SRAM clock slew, the TAP sequence with BIST and the stuck macro, the
 four-state check on the routed netlist, peak and workload power, the scan
 shift and the chains. Its excerpt is ``runs/signoff/signoff-19.txt``.
 
+The release run, ``signoff run signoff/rlm.toml --release -j 8`` in the
+working tree at ``614eb22`` on the closing run's build (run signoff-20, 37
+minutes), passed 30 checks with the lock compared and the record of
+signoff-19 met (excerpt ``runs/signoff/signoff-20.txt``).
+
 Open
 ====
 
-* The release run (``--release``, the lock compared) and the hand-off views.
+* The hand-off views with their read-back, and the integration notes' 2.0
+  tables.
 * Hold at FF is +8.0 ps in sign-off, at the aim with nothing to spare, and
   the recovery leaves most classes within 3 ps of the setup aim.
 * The SRAM clock paths meet 50 ps by 0.9 ps.

@@ -71,6 +71,7 @@ cand-B              (trial)  routed         +10.0     0          +8.7   0       
 cand-8              3d01f4a  routed         +10.0     0          +8.7   0         552        --          layout-2.0-candidate.rst
 signoff-18          3d01f4a  sign-off       +12.7     0          +8.0   0         0          15,264      layout-2.0-candidate.rst
 signoff-19          0f8f750  sign-off       +12.7     0          +8.0   0         0          15,264      layout-2.0-candidate.rst
+signoff-20          614eb22  release        +12.7     0          +8.0   0         0          15,264      layout-2.0-candidate.rst
 ==================  =======  =============  ========  =========  =====  ========  =========  ==========  ============================
 
 The bist mode of place-l3 has +8.7 ps WNS and 0 TNS, and that of place-l3-noslvt
@@ -224,7 +225,9 @@ cand-B's. signoff-18 is the whole sign-off of ``3d01f4a`` on cand-B (47.5
 minutes), which failed only the record (run record "2.0 layout with the
 grade's changes"). signoff-19 is ``make signoff SIGNOFF_ARGS=--record`` in
 a clean clone of ``0f8f750`` with an empty build folder (66 minutes), which
-gave SIGNOFF PASS with the lock not compared and the record written.
+gave SIGNOFF PASS with the lock not compared and the record written. signoff-20 is ``signoff run signoff/rlm.toml --release -j 8`` in the
+working tree at ``614eb22`` on that build (37 minutes), which passed 30
+checks with the lock compared and the record of signoff-19 met.
 
 DRC draws on release 1.4
 ========================
