@@ -431,7 +431,7 @@ picture-routed: $(FINAL_DEF)
 		openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/route/picture.log 2>&1
 
 early: $(BUILD)/place/rlm_stitched.def
-	signoff run signoff/rlm.toml --early $<
+	signoff run signoff/rlm.toml --early $< -j $(NUM_THREADS)
 
 # Hand-off views
 # Every view comes from the released routed database, with its DEF, GDS and chain order (or from
@@ -570,6 +570,7 @@ ci:
 	$(MAKE) synth
 	$(MAKE) check-floorplan
 	$(MAKE) check-chains
+	$(MAKE) early
 	$(MAKE) gds
 	$(MAKE) route-check
 	$(MAKE) frozen
