@@ -1,7 +1,9 @@
 // Evaluation filter: per-carrier BLER averages and the indication queue.
 // Each BLER updates the carrier's slow and fast averages (U0.16 with 12 guard bits) over
 // three cycles and counts a symbol. When the count reaches the period, the slow average above
-// Q_OUT gives out-of-sync, else the fast average below Q_IN gives in-sync. Indications wait
+// Q_OUT gives out-of-sync, else the fast average below Q_IN gives in-sync. A BLER takes its
+// carrier's configuration once, at the input register, and carries PERIOD, Q_OUT and Q_IN down
+// the pipeline, so an apply never splits one BLER between two configurations. Indications wait
 // in a queue behind a two-entry port slice, 8 in all, and the slice's registers drive ind_data
 // and ind_valid.
 
@@ -93,10 +95,18 @@ module rlm_eval_filter
   logic [WIDTH-1:0]      target;
   logic                  round_valid;
   logic [1:0]            round_carrier;
-  logic signed [WIDTH:0] slow_rounded;
-  logic signed [WIDTH:0] fast_rounded;
+  logic [15:0]           round_period;
+  logic [15:0]           round_q_out;
+  logic [15:0]           round_q_in;
   logic [3:0]            slow_shift;
   logic [3:0]            fast_shift;
+
+  // The rounding half can carry the difference past 2^28 for shifts of 13 and up, so the
+  // difference gets one bit more than the step, which fits in WIDTH + 1 bits after the shift.
+  logic signed [WIDTH+1:0] slow_rounded;
+  logic signed [WIDTH+1:0] fast_rounded;
+  logic signed [WIDTH+1:0] slow_shifted;
+  logic signed [WIDTH+1:0] fast_shifted;
 
   assign target = {input_bler, {GUARD{1'b0}}};
   assign accept = input_valid && input_carrier != 2'd3 && input_cfg.enable && !tables_blocked;
@@ -116,16 +126,25 @@ module rlm_eval_filter
   always_ff @(posedge clk) begin
     if (accept) begin
       round_carrier <= input_carrier;
-      slow_rounded <= $signed({1'b0, target}) - $signed({1'b0, input_slow}) + $signed({1'b0, slow_half});
-      fast_rounded <= $signed({1'b0, target}) - $signed({1'b0, input_fast}) + $signed({1'b0, fast_half});
+      round_period <= input_cfg.period;
+      round_q_out <= input_cfg.q_out;
+      round_q_in <= input_cfg.q_in;
+      slow_rounded <= $signed({2'b0, target}) - $signed({2'b0, input_slow}) + $signed({2'b0, slow_half});
+      fast_rounded <= $signed({2'b0, target}) - $signed({2'b0, input_fast}) + $signed({2'b0, fast_half});
       slow_shift <= slow_shift_in;
       fast_shift <= fast_shift_in;
     end
   end
 
   // Shifted steps
+  assign slow_shifted = slow_rounded >>> slow_shift;
+  assign fast_shifted = fast_rounded >>> fast_shift;
+
   logic                  step_valid;
   logic [1:0]            step_carrier;
+  logic [15:0]           step_period;
+  logic [15:0]           step_q_out;
+  logic [15:0]           step_q_in;
   logic signed [WIDTH:0] slow_step;
   logic signed [WIDTH:0] fast_step;
 
@@ -140,13 +159,15 @@ module rlm_eval_filter
   always_ff @(posedge clk) begin
     if (round_valid) begin
       step_carrier <= round_carrier;
-      slow_step <= slow_rounded >>> slow_shift;
-      fast_step <= fast_rounded >>> fast_shift;
+      step_period <= round_period;
+      step_q_out <= round_q_out;
+      step_q_in <= round_q_in;
+      slow_step <= slow_shifted[WIDTH:0];
+      fast_step <= fast_shifted[WIDTH:0];
     end
   end
 
   // New averages and symbol count
-  carrier_cfg_t     step_cfg;
   logic [WIDTH-1:0] step_slow;
   logic [WIDTH-1:0] step_fast;
   logic [15:0]      step_count;
@@ -158,19 +179,16 @@ module rlm_eval_filter
   always_comb begin
     case (step_carrier)
       2'd0: begin
-        step_cfg = cfg[0];
         step_slow = slow[0];
         step_fast = fast[0];
         step_count = symbol_count[0];
       end
       2'd1: begin
-        step_cfg = cfg[1];
         step_slow = slow[1];
         step_fast = fast[1];
         step_count = symbol_count[1];
       end
       default: begin
-        step_cfg = cfg[2];
         step_slow = slow[2];
         step_fast = fast[2];
         step_count = symbol_count[2];
@@ -181,9 +199,11 @@ module rlm_eval_filter
   assign slow_next = step_slow + slow_step[WIDTH-1:0];
   assign fast_next = step_fast + fast_step[WIDTH-1:0];
   assign count_next = {1'b0, step_count} + 17'd1;
-  assign period_end = count_next >= {1'b0, step_cfg.period};
+  assign period_end = count_next >= {1'b0, step_period};
 
-  // State update; a disabled carrier starts again from its next BLER
+  // State update
+  // A BLER in the pipeline was taken while its carrier was enabled, so it completes even when an
+  // apply disables the carrier meanwhile. A disabled carrier then starts again from its next BLER.
   always_ff @(posedge clk) begin
     for (int carrier = 0; carrier < 3; carrier++) begin
       if (!rst_n) begin
@@ -191,14 +211,14 @@ module rlm_eval_filter
         fast[carrier] <= '0;
         primed[carrier] <= 1'b0;
         symbol_count[carrier] <= '0;
-      end else if (!cfg[carrier].enable) begin
-        primed[carrier] <= 1'b0;
-        symbol_count[carrier] <= '0;
       end else if (step_valid && step_carrier == 2'(carrier)) begin
         slow[carrier] <= slow_next;
         fast[carrier] <= fast_next;
         primed[carrier] <= 1'b1;
         symbol_count[carrier] <= period_end ? 16'd0 : count_next[15:0];
+      end else if (!cfg[carrier].enable) begin
+        primed[carrier] <= 1'b0;
+        symbol_count[carrier] <= '0;
       end
     end
   end
@@ -208,6 +228,8 @@ module rlm_eval_filter
   logic [1:0]  decide_carrier;
   logic [15:0] decide_slow;
   logic [15:0] decide_fast;
+  logic [15:0] decide_q_out;
+  logic [15:0] decide_q_in;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -220,13 +242,14 @@ module rlm_eval_filter
   always_ff @(posedge clk) begin
     if (step_valid) begin
       decide_carrier <= step_carrier;
+      decide_q_out <= step_q_out;
+      decide_q_in <= step_q_in;
       decide_slow <= slow_next[WIDTH-1:GUARD];
       decide_fast <= fast_next[WIDTH-1:GUARD];
     end
   end
 
   // Indication word, without the four zero bits [7:4]
-  carrier_cfg_t decide_cfg;
   logic [7:0]   decide_count;
   logic         out_of_sync;
   logic         in_sync;
@@ -235,23 +258,14 @@ module rlm_eval_filter
 
   always_comb begin
     case (decide_carrier)
-      2'd0: begin
-        decide_cfg = cfg[0];
-        decide_count = indication_count[0];
-      end
-      2'd1: begin
-        decide_cfg = cfg[1];
-        decide_count = indication_count[1];
-      end
-      default: begin
-        decide_cfg = cfg[2];
-        decide_count = indication_count[2];
-      end
+      2'd0: decide_count = indication_count[0];
+      2'd1: decide_count = indication_count[1];
+      default: decide_count = indication_count[2];
     endcase
   end
 
-  assign out_of_sync = decide_slow > decide_cfg.q_out;
-  assign in_sync = decide_fast < decide_cfg.q_in;
+  assign out_of_sync = decide_slow > decide_q_out;
+  assign in_sync = decide_fast < decide_q_in;
   assign push = decide_valid && (out_of_sync || in_sync);
   assign push_word = {out_of_sync ? decide_slow : decide_fast, decide_count, out_of_sync, !out_of_sync, decide_carrier};
 
