@@ -76,6 +76,18 @@ module rlm
     .rst_n_early()
   );
 
+  // The ring reset also reaches clk, where it holds off the register file's requests until the
+  // ring domain has cleared them. At power-up they come from that domain's random state.
+  logic ring_rst_clk_n;
+
+  rlm_reset_sync u_ring_reset_clk_sync (
+    .clk        (clk),
+    .rst_n_in   (ring_rst_n),
+    .scan_mode  (scan_mode),
+    .rst_n_out  (ring_rst_clk_n),
+    .rst_n_early()
+  );
+
   assign func_rst_n = rst_sync_n & ~bist_active;
   assign port_rst_n = rst_early_n & ~bist_active & ~bist_starting;
 
@@ -351,6 +363,7 @@ module rlm
     .reg_rdata     (reg_rdata),
     .clk           (clk),
     .rst_n         (func_rst_n),
+    .ring_rst_clk_n(ring_rst_clk_n),
     .cfg           (cfg),
     .cfg_apply     (cfg_apply),
     .tbl_start     (tbl_start),

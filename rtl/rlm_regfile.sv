@@ -7,7 +7,9 @@
 // STATUS bits 0 and 1 are formed in ring_clk from the synchronized carrier
 // bits, so every read sees each equal to the OR of its carrier bits. Bit 11,
 // the sticky length fault, crosses through a synchronizer of its own and
-// reads ANDed with bit 0. STATUS [15:12] reads the release's version.
+// reads ANDed with bit 0. STATUS [15:12] reads the release's version. While
+// ring_rst_n is asserted the clk side takes no request, since a ring domain that
+// has not yet seen its reset can raise one from its power-up state.
 
 module rlm_regfile
   import rlm_pkg::*;
@@ -20,6 +22,7 @@ module rlm_regfile
   output logic [15:0]                        reg_rdata,
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               ring_rst_clk_n,
   output carrier_cfg_t [CARRIERS-1:0]        cfg,
   output logic                               cfg_apply,
   output logic                               tbl_start,
@@ -309,14 +312,15 @@ module rlm_regfile
   );
 
   // Shadow configuration
-  // In reset the acknowledges follow their requests, so a request that is
-  // still high when reset ends is taken as already served.
+  // In reset, and while the ring reset is asserted, the acknowledges follow
+  // their requests, so a request that is still high when either ends is taken
+  // as already served.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       apply_ack <= apply_req_sync;
       cfg <= {CARRIERS{CFG_RESET}};
       cfg_apply <= 1'b0;
-    end else if (apply_req_sync && !apply_ack) begin
+    end else if (apply_req_sync && !apply_ack && ring_rst_clk_n) begin
       apply_ack <= 1'b1;
       cfg <= cfg_held;
       cfg_apply <= 1'b1;
@@ -334,7 +338,7 @@ module rlm_regfile
       tbl_ack <= tbl_req_sync;
       tbl_waiting <= 1'b0;
       tbl_start <= 1'b0;
-    end else if (tbl_req_sync && !tbl_ack) begin
+    end else if (tbl_req_sync && !tbl_ack && ring_rst_clk_n) begin
       tbl_ack <= 1'b1;
       tbl_waiting <= 1'b1;
       tbl_start <= 1'b1;
@@ -349,7 +353,7 @@ module rlm_regfile
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && tbl_req_sync && !tbl_ack) begin
+    if (rst_n && ring_rst_clk_n && tbl_req_sync && !tbl_ack) begin
       tbl_write <= tbl_held_write;
       tbl_select <= tbl_held_select;
       tbl_addr <= tbl_held_index;

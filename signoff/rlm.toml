@@ -78,7 +78,7 @@ reason = "bits 7 to 4 of the indication word are zero (interface, Indications)"
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func", "bist"]
-reason = "each reset enters through a two-flop synchronizer in its own clock, so assertion and release are both synchronous"
+reason = "each reset enters through a two-flop synchronizer in its own clock, so assertion and release are both synchronous; ring_rst_n also enters one in clk, which holds off the register file's clk side while the ring domain is in reset"
 
 [[crossing]]
 scheme = "other"

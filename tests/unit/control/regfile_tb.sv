@@ -23,6 +23,7 @@ module regfile_tb;
   logic ring_rst_n = 1'b0;
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic ring_rst_clk_n;
   logic reg_write = 1'b0;
   logic [15:0] reg_address = '0;
   logic [15:0] reg_wdata = '0;
@@ -42,6 +43,9 @@ module regfile_tb;
   logic tables_blocked = 1'b0;
   logic [3:0] version = VERSION;
   int errors = 0;
+
+  // The block passes the ring reset through a synchronizer in clk, left out here
+  assign ring_rst_clk_n = ring_rst_n;
 
   rlm_regfile dut (.*);
 
