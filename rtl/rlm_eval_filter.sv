@@ -95,6 +95,7 @@ module rlm_eval_filter
   logic [WIDTH-1:0]      target;
   logic                  round_valid;
   logic [1:0]            round_carrier;
+  logic                  round_primed;
   logic [15:0]           round_period;
   logic [15:0]           round_q_out;
   logic [15:0]           round_q_in;
@@ -126,6 +127,7 @@ module rlm_eval_filter
   always_ff @(posedge clk) begin
     if (accept) begin
       round_carrier <= input_carrier;
+      round_primed <= input_primed;
       round_period <= input_cfg.period;
       round_q_out <= input_cfg.q_out;
       round_q_in <= input_cfg.q_in;
@@ -142,6 +144,7 @@ module rlm_eval_filter
 
   logic                  step_valid;
   logic [1:0]            step_carrier;
+  logic                  step_primed;
   logic [15:0]           step_period;
   logic [15:0]           step_q_out;
   logic [15:0]           step_q_in;
@@ -159,6 +162,7 @@ module rlm_eval_filter
   always_ff @(posedge clk) begin
     if (round_valid) begin
       step_carrier <= round_carrier;
+      step_primed <= round_primed;
       step_period <= round_period;
       step_q_out <= round_q_out;
       step_q_in <= round_q_in;
@@ -198,12 +202,13 @@ module rlm_eval_filter
 
   assign slow_next = step_slow + slow_step[WIDTH-1:0];
   assign fast_next = step_fast + fast_step[WIDTH-1:0];
-  assign count_next = {1'b0, step_count} + 17'd1;
+  assign count_next = step_primed ? {1'b0, step_count} + 17'd1 : 17'd1;
   assign period_end = count_next >= {1'b0, step_period};
 
   // State update
   // A BLER in the pipeline was taken while its carrier was enabled, so it completes even when an
-  // apply disables the carrier meanwhile. A disabled carrier then starts again from its next BLER.
+  // apply disables the carrier meanwhile. A disable clears only primed, and the next BLER, which
+  // finds it low, loads the averages and counts from 1.
   always_ff @(posedge clk) begin
     for (int carrier = 0; carrier < 3; carrier++) begin
       if (!rst_n) begin
@@ -218,7 +223,6 @@ module rlm_eval_filter
         symbol_count[carrier] <= period_end ? 16'd0 : count_next[15:0];
       end else if (!cfg[carrier].enable) begin
         primed[carrier] <= 1'b0;
-        symbol_count[carrier] <= '0;
       end
     end
   end
