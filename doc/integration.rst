@@ -279,7 +279,11 @@ Reset           Minimum length                  While it is asserted
 ``rst_n``       8 ``clk`` cycles, ``clk``       ``est_tready``, ``cov_tready`` and
                 running                         ``ind_valid`` are low
 ``ring_rst_n``  8 ``ring_clk`` cycles,          ``ring_out_valid`` and ``ring_out_sof`` are
-                ``ring_clk`` running            low, and ring words are dropped
+                ``ring_clk`` running            low, and ring words are dropped, from the
+                                                fourth ``ring_clk`` edge that samples it
+                                                low. A word taken at the first three edges
+                                                may still be forwarded, and a write in it
+                                                may take effect.
 ``trst_n``      40 ns (one ``tck`` period)      the TAP is in Test-Logic-Reset with IDCODE
                                                 selected and scan mode off
 ==============  ==============================  ============================================

@@ -89,7 +89,8 @@ and its further beats up to tlast are accepted and discarded.
 the beats that are still on their way to it, and for a cycle after a beat
 had to wait behind a bank read. It is also low in a cycle if, at the edge
 that began it, 8 symbols had started and not been freed, or 7 had and
-``est_tready`` was high. The rest of a seventh waiting symbol therefore
+``est_tready`` was high. A symbol counts from the edge after the one that
+takes its first beat. The rest of a seventh waiting symbol therefore
 enters at half rate, and the first beat of the eighth is the last beat taken
 until a descriptor is freed.
 
@@ -118,9 +119,11 @@ discarded. A tlast on beat 0, 1 or 2 ends the entry and the symbol, which
 is then a length fault.
 
 ``cov_tready`` is low while the buffer holds more than 252 of its 256
-entries. The descriptor rule of the estimate stream holds here too: it is
-low in a cycle if, at the edge that began it, 8 symbols had started and not
-been freed, or 7 had and ``cov_tready`` was high.
+entries, so with nothing freed the stream takes 253 entries and two beats
+of the next (1,014 beats) before ``cov_tready`` stays low. The descriptor
+rule of the estimate stream holds here too, with symbols counted the same
+way: it is low in a cycle if, at the edge that began it, 8 symbols had
+started and not been freed, or 7 had and ``cov_tready`` was high.
 
 Symbol delimiting
 =================
@@ -181,12 +184,13 @@ Bits        Meaning
 A gap in the count of one carrier shows how many indications were lost. The
 counts start from zero after ``rst_n`` and after BIST.
 
-An indication is on the port 186 clk cycles after the last estimate beat of
-the symbol that ends its period, for a lone one-PRB symbol with ``ind_ready``
-high (197 cycles after its first beat). Release 2.0 keeps the cycle count of
-1.5, so that is 116.4 ns at 626 ps against 126.1 ns at 678 ps. The count
-was read on the 2.0 RTL in the testbench's indications run, with a probe of
-the last beat added to a copy of the testbench.
+An indication is on the port at most 186 clk cycles after the last estimate
+beat of the symbol that ends its period, for a lone one-PRB symbol with
+``ind_ready`` high, and at most 197 cycles after its first beat. That is
+116.4 ns at 626 ps. The latency varies with the phase of the dispatcher's
+12-cycle frame and with when the symbol's covariance entry arrives. At three
+lanes, for example, it is 175 to 185 cycles when both streams start
+together and 109 to 121 cycles when the entry arrives ahead.
 
 Register ring
 =============
@@ -206,7 +210,8 @@ Header      Meaning
 
 Every valid word leaves on ``ring_out_*`` two ring_clk cycles after it
 arrived on ``ring_in_*``, and ``ring_out_sof`` follows ``ring_in_sof``. A
-write to this node takes effect as its data word is forwarded, so a frame
+write takes effect at the ring_clk edge that puts its data word on
+``ring_out_data``, and an APPLY sends its request at that edge, so a frame
 that follows it reads the new value. A read of this node is answered in the
 pass-through: its data word leaves with the register value in place of the
 word that came in. Frames for other nodes, and unknown operations, pass
@@ -214,10 +219,12 @@ unchanged and have no effect.
 
 A ``sof`` always starts a new frame, and a frame cut short by a ``sof`` is
 forwarded but not acted on. Words after the third and before the next
-``sof`` are forwarded and not decoded. While ``ring_rst_n`` is asserted,
-``ring_out_valid`` and ``ring_out_sof`` are low and incoming words are
-dropped. After it ends, the node neither decodes nor forwards anything until
-the next ``sof``.
+``sof`` are forwarded and not decoded. From the fourth ring_clk edge that
+samples ``ring_rst_n`` low, ``ring_out_valid`` and ``ring_out_sof`` are low
+and incoming words are dropped. A word taken at the first three edges may
+still be forwarded, and a write in it may take effect. After the reset
+ends, the node neither decodes nor forwards anything until the next
+``sof``.
 
 Registers
 =========
@@ -232,7 +239,7 @@ Address    Name           Type  Reset   Meaning
 0x0001     APPLY          RW    0       write with bit 0 set to apply the carrier
                                         registers, reads 1 while an apply is in flight
                                         or waiting
-0x0002     STATUS         R     0x2004  status of the clk side and the release, below
+0x0002     STATUS         R     0x3004  status of the clk side and the release, below
 0x0003     TBL_ADDR       RW    0       [8] table (0 beta, 1 curve), [7:0] word
 0x0004     TBL_WDATA_LO   RW    0       write data [15:0]
 0x0005     TBL_WDATA_HI   RW    0       write data [31:16]
@@ -263,7 +270,10 @@ Offset   Name          Reset   Meaning
 
 The carrier registers act on the clk side only after an apply. An apply
 copies all three carriers into a snapshot when its request is sent, and the
-clk side loads the snapshot into its shadow configuration at once.
+clk side loads the snapshot into its shadow configuration at once. An apply
+written while none is in flight completes, and APPLY reads 0, within 12
+ring_clk cycles of its data word. A PERIOD at or below the BLERs already
+counted ends the period at the next BLER.
 
 STATUS
 ------
@@ -362,6 +372,7 @@ Release  IDCODE          IDCODE [31:28]        STATUS [15:12]
 1.3      32'h1C5A1001    1                     0
 1.4      32'h1C5A1001    1, from tie cells     0
 1.5      32'h2C5A1001    2, from tie cells     2
+2.0      32'h3C5A1001    3, from tie cells     3
 =======  ==============  ====================  ==============
 
 Releases 1.1 to 1.4 have the same registers, so software treats them
@@ -393,7 +404,7 @@ significant bit first.
 ===========  ======  ========  ===============================================
 Instruction  Code    DR bits   Data register
 ===========  ======  ========  ===============================================
-IDCODE       0001    32        32'h2C5A1001 in release 1.5
+IDCODE       0001    32        32'h3C5A1001 in release 2.0
 BIST_START   0100    1         captures busy, and Update-DR with 1 starts
                                BIST unless busy
 BIST_STATUS  0101    26        status of the last BIST run, below
@@ -494,8 +505,9 @@ rst_n         8 clk cycles         A handshake can still complete at the first t
                                    until an apply. Each stream is discarded through
                                    its first tlast. The ring registers and the
                                    tables keep their contents.
-ring_rst_n    8 ring_clk cycles    Ring words are dropped and the registers return
-                                   to their reset values. The clk side goes on with
+ring_rst_n    8 ring_clk cycles    From the fourth ring_clk edge ring words are
+                                   dropped and the registers return to their reset
+                                   values. The clk side goes on with
                                    the last applied configuration, and STATUS still
                                    shows its sticky bits. Nothing is decoded or
                                    forwarded until the next ``sof``.

@@ -110,7 +110,10 @@ configuration of their carrier once and forms the pair's tag
 (``re_tag_t``: carrier, beta index, curve, last, drop) and its expected
 length of 12 x N_PRB REs. The tag travels with every RE of the pair through
 a lane to the mapping unit. An apply therefore takes effect from a pair
-boundary on every unit at once, however far the covariance stream runs ahead.
+boundary on the units that read the tag (the dispatcher and the mapping
+unit) at once, however far the covariance stream runs ahead. The evaluation
+filter takes a carrier's enable, shifts, Q_OUT, Q_IN and PERIOD once for
+each BLER, as the BLER reaches it.
 An apply that reaches the clk side before the first beat of the later of the
 two symbols always reaches the pair. One that arrives after that may or may
 not, depending on whether the pair has been formed yet.
@@ -194,7 +197,8 @@ Processing
    of its lower Cholesky factor (R = L L^H), and writes it to the factored
    buffer at the same index. A raw entry is freed only after the lanes have
    taken the factor of the following PRB pair, so the covariance stream can
-   run about 252 entries (1.8 symbols of 273 PRB) ahead of the lanes.
+   run 253 entries and two beats of the next (1,014 beats, 1.8 symbols of
+   273 PRB) ahead of the lanes.
 3. The dispatcher gives RE k of a pair to lane k mod ``LANES`` in that lane's
    read slot, with the factor of PRB pair floor(k/24).
 4. Each lane whitens both port vectors (y_p = W h_p) and returns, for both
@@ -318,7 +322,9 @@ Throughput
 ==========
 
 With ``LANES`` lanes each taking one RE every 12 cycles, a symbol of N_PRB
-PRBs takes 12 x 12 x N_PRB / ``LANES`` cycles. At ``LANES`` = 3, a 273-PRB
+PRBs takes 12 x 12 x N_PRB / ``LANES`` cycles from 2 PRB up. A 1-PRB symbol
+takes at least the covariance unit's 59 cycles at three or four lanes.
+At ``LANES`` = 3, a 273-PRB
 symbol of 3,276 REs takes 3,276 x 12 / 3 = 13,104 cycles (8.89 us). Three
 carriers take 39,312 cycles. A 30 kHz symbol lasts 1,096 samples at 30.72
 MHz, which is 52,608 clk cycles, so three lanes leave 13,296 cycles (25%)
@@ -336,7 +342,7 @@ LANES   Cycles, one 273-PRB symbol  Three carriers        Fits 52,608
 In practice ``LANES`` is therefore 3 or 4. The covariance unit must keep up
 with the lanes. A 273-PRB symbol has 137 entries in 13,104 cycles, one entry
 every 95 cycles at ``LANES`` = 3 and one every 71 at ``LANES`` = 4. The unit
-was specified for one entry every 64 cycles and takes 55.
+was specified for one entry every 64 cycles and takes 59.
 
 The dispatcher moves from one pair to the next without draining the lanes, so
 the steady state is exactly 13,104 cycles per 273-PRB symbol at ``LANES`` =
