@@ -484,10 +484,13 @@ Resets
 ======
 
 Each reset can be asserted alone at any time, and the clock of its domain
-must run while it is asserted. A clk edge that samples ``rst_n`` low is
-counted as the first below. In scan mode the reset synchronizers are
-bypassed, and the ports close and open at the first edge instead of the
-third.
+must run while it is asserted. ``rst_n`` and ``ring_rst_n`` may also be
+asserted together at their minimum lengths. At power-up ``ring_rst_n`` must
+be asserted no later than ``rst_n`` is released, because a ring domain that
+has never been reset can raise a request that the clk side cannot tell from
+a real one. A clk edge that samples ``rst_n`` low is counted as the first
+below. In scan mode the reset synchronizers are bypassed, and the ports
+close and open at the first edge instead of the third.
 
 ============  ===================  ==================================================
 Reset         Minimum length       Effect seen at the ports
@@ -507,10 +510,12 @@ rst_n         8 clk cycles         A handshake can still complete at the first t
                                    tables keep their contents.
 ring_rst_n    8 ring_clk cycles    From the fourth ring_clk edge ring words are
                                    dropped and the registers return to their reset
-                                   values. The clk side goes on with
-                                   the last applied configuration, and STATUS still
-                                   shows its sticky bits. Nothing is decoded or
-                                   forwarded until the next ``sof``.
+                                   values. The clk side goes on with the last
+                                   applied configuration and only holds off new
+                                   apply and table requests while the reset is
+                                   asserted. STATUS still shows its sticky bits.
+                                   Nothing is decoded or forwarded until the next
+                                   ``sof``.
 trst_n        one tck period       The TAP goes to Test-Logic-Reset with IDCODE
                                    selected and scan mode off, also with ``tck``
                                    stopped. A BIST run in progress completes.

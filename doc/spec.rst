@@ -613,7 +613,9 @@ crossings stays out of the sender's reset.
 
 While a receiver is in reset its acknowledge follows the synchronized
 request, so a request that is still high when the reset ends counts as
-served. A reset on either side of a crossing therefore never creates or
+served. ``ring_rst_n`` also passes a two-flop synchronizer in clk, and the
+clk side of the register file takes no apply or table request while it is
+asserted. A reset on either side of a crossing therefore never creates or
 repeats an action, and no reset needs another domain's clock to run. A reset
 on the receiving side in the middle of an action may leave that action done
 or not done (a table write, for example), but never half done.
@@ -653,6 +655,11 @@ Reset           Minimum length      Reason
 ``ring_rst_n``  8 ring_clk cycles   the same scheme in ring_clk
 ``trst_n``      one tck period      asynchronous clear, also with tck stopped
 ==============  ==================  ================================================
+
+``rst_n`` and ``ring_rst_n`` may be asserted together, each at its minimum
+length. At power-up ``ring_rst_n`` must be asserted no later than ``rst_n``
+is released, because a ring domain that has never been reset can raise a
+request that the clk side cannot tell from a real one.
 
 The clock of a domain must run during its synchronous reset.
 
