@@ -242,15 +242,23 @@ Ports                                           Clock         Budget         Mod
 ``ind_data``, ``ind_valid``, ``ind_ready``      ``clk``       340 ps         func, bist
 ``ring_in_*``, ``ring_out_*``                   ``ring_clk``  4.5 ns         every mode
 ``tap_tms``, ``tap_tdi``                        ``tck``       20 ns          every mode
-``tap_tdo``, ``tap_tdo_en``                     ``tck``       20 ns from     every mode
-                                                              the falling
-                                                              edge
+``tap_tdo``, ``tap_tdo_en``                     ``tck``       20 -           every mode
+                                                              TDO_FIGURE_NS
+                                                              ns, to the
+                                                              rising edge
 ``scan_in``, ``scan_en``, ``scan_out``          ``clk``       4.5 ns         shift, capture
 ==============================================  ============  =============  ==================
 
 Sign-off counts each budget from the clock pin of a register whose arrival
 lies nearest the mean, in every mode and corner, which is where the
-hand-off's plain constraints take their figures from.
+hand-off's plain constraints take their figures from. ``scan_en`` is timed
+in capture from the port, setup and hold.
+
+``tap_tdo`` and ``tap_tdo_en`` change at the falling edge of ``tck`` and are
+strobed at the next rising edge, against which their budget is timed. The
+requirement's 20 ns output budget cannot be met as written, because a
+strobe 20 ns after the launch leaves nothing for the block. The block needs
+TDO_FIGURE_NS ns of the half period, leaving 20 - TDO_FIGURE_NS ns outside.
 
 The worst setup path through a port, +22.8 ps at SS in func and bist in
 release 1.5 (signoff-15, where a lane path of +21.7 ps is the worst of the

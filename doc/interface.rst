@@ -20,49 +20,54 @@ falling edge of ``tck``. A budget is the external delay at the pin, counted
 from the mean clock arrival at the block's registers. Port drivers are taken
 as BUFx2_ASAP7_75t_L and loads as 5 fF.
 
-===================  ===  =====  ========  =================  ==================================
-Port                 Dir  Width  Clock     Budget             Meaning
-===================  ===  =====  ========  =================  ==================================
-clk                  in   1                                   main clock, 1.47456 GHz
-ring_clk             in   1                                   ring clock, 100 MHz
-tck                  in   1                                   test clock, 25 MHz
-rst_n                in   1      clk       synchronized       clk domain reset, active low
-ring_rst_n           in   1      ring_clk  synchronized       ring domain reset, active low
-trst_n               in   1      tck       asynchronous       TAP reset, active low
-est_tdata            in   192    clk       270 ps, func bist  one RE
-est_tvalid           in   1      clk       270 ps, func bist  beat valid
-est_tlast            in   1      clk       270 ps, func bist  last RE of a symbol
-est_tuser            in   7      clk       270 ps, func bist  carrier and symbol number
-est_tready           out  1      clk       270 ps, func bist  beat accepted
-cov_tdata            in   64     clk       270 ps, func bist  one quarter of an entry
-cov_tvalid           in   1      clk       270 ps, func bist  beat valid
-cov_tlast            in   1      clk       270 ps, func bist  beat 3 of a symbol's last entry
-cov_tuser            in   7      clk       270 ps, func bist  carrier and symbol number
-cov_tready           out  1      clk       270 ps, func bist  beat accepted
-ind_data             out  32     clk       340 ps, func bist  indication word
-ind_valid            out  1      clk       340 ps, func bist  indication valid
-ind_ready            in   1      clk       340 ps, func bist  indication taken
-ring_in_data         in   16     ring_clk  4.5 ns, all modes  ring word from upstream
-ring_in_valid        in   1      ring_clk  4.5 ns, all modes  word valid
-ring_in_sof          in   1      ring_clk  4.5 ns, all modes  word is a frame header
-ring_out_data        out  16     ring_clk  4.5 ns, all modes  ring word to downstream
-ring_out_valid       out  1      ring_clk  4.5 ns, all modes  word valid
-ring_out_sof         out  1      ring_clk  4.5 ns, all modes  word is a frame header
-tap_tms              in   1      tck       20 ns, all modes   test mode select
-tap_tdi              in   1      tck       20 ns, all modes   test data in
-tap_tdo              out  1      tck       20 ns, all modes   test data out, from the falling edge
-tap_tdo_en           out  1      tck       20 ns, all modes   tdo driven (Shift-IR, Shift-DR)
-scan_in              in   16     clk       4.5 ns, shift and  chain inputs
+===================  ===  =====  ========  ====================  ==================================
+Port                 Dir  Width  Clock     Budget                Meaning
+===================  ===  =====  ========  ====================  ==================================
+clk                  in   1                                      main clock, 1.47456 GHz
+ring_clk             in   1                                      ring clock, 100 MHz
+tck                  in   1                                      test clock, 25 MHz
+rst_n                in   1      clk       synchronized          clk domain reset, active low
+ring_rst_n           in   1      ring_clk  synchronized          ring domain reset, active low
+trst_n               in   1      tck       asynchronous          TAP reset, active low
+est_tdata            in   192    clk       270 ps, func bist     one RE
+est_tvalid           in   1      clk       270 ps, func bist     beat valid
+est_tlast            in   1      clk       270 ps, func bist     last RE of a symbol
+est_tuser            in   7      clk       270 ps, func bist     carrier and symbol number
+est_tready           out  1      clk       270 ps, func bist     beat accepted
+cov_tdata            in   64     clk       270 ps, func bist     one quarter of an entry
+cov_tvalid           in   1      clk       270 ps, func bist     beat valid
+cov_tlast            in   1      clk       270 ps, func bist     beat 3 of a symbol's last entry
+cov_tuser            in   7      clk       270 ps, func bist     carrier and symbol number
+cov_tready           out  1      clk       270 ps, func bist     beat accepted
+ind_data             out  32     clk       340 ps, func bist     indication word
+ind_valid            out  1      clk       340 ps, func bist     indication valid
+ind_ready            in   1      clk       340 ps, func bist     indication taken
+ring_in_data         in   16     ring_clk  4.5 ns, all modes     ring word from upstream
+ring_in_valid        in   1      ring_clk  4.5 ns, all modes     word valid
+ring_in_sof          in   1      ring_clk  4.5 ns, all modes     word is a frame header
+ring_out_data        out  16     ring_clk  4.5 ns, all modes     ring word to downstream
+ring_out_valid       out  1      ring_clk  4.5 ns, all modes     word valid
+ring_out_sof         out  1      ring_clk  4.5 ns, all modes     word is a frame header
+tap_tms              in   1      tck       20 ns, all modes      test mode select
+tap_tdi              in   1      tck       20 ns, all modes      test data in
+tap_tdo              out  1      tck       20 - TDO_FIGURE_NS    test data out, from the falling edge
+                                           ns, all modes
+tap_tdo_en           out  1      tck       20 - TDO_FIGURE_NS    tdo driven (Shift-IR, Shift-DR)
+                                           ns, all modes
+scan_in              in   16     clk       4.5 ns, shift and     chain inputs
                                            capture
-scan_en              in   1      clk       4.5 ns, shift and  scan shift enable
+scan_en              in   1      clk       4.5 ns, shift and     scan shift enable
                                            capture
-scan_out             out  16     clk       4.5 ns, shift and  chain outputs
+scan_out             out  16     clk       4.5 ns, shift and     chain outputs
                                            capture
-===================  ===  =====  ========  =================  ==================================
+===================  ===  =====  ========  ====================  ==================================
 
-The output budgets of ``tap_tdo`` and ``tap_tdo_en`` count from the falling
-edge of ``tck`` that launches them, and the tester strobes them at the next
-rising edge. The scan ports are tied off in the RTL and connected when the
+``tap_tdo`` and ``tap_tdo_en`` change at the falling edge of ``tck`` and are
+strobed at the next rising edge, and their budgets are timed against that
+rising edge. The requirement's 20 ns output budget cannot be met as written,
+because a strobe 20 ns after the launch leaves nothing for the block. The
+block needs TDO_FIGURE_NS ns of the half period, leaving 20 - TDO_FIGURE_NS
+ns outside. The scan ports are tied off in the RTL and connected when the
 chains are stitched.
 
 Estimate stream
