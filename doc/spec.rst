@@ -268,8 +268,10 @@ stand in where the position is undefined:
   reads point 63.
 
 Each BLER of an enabled carrier updates its averages:
-slow = slow + ((bler - slow) >>> slow_shift), rounded, and likewise fast
-with fast_shift. The first BLER after a reset, or after the carrier is
+slow = slow + ((bler - slow) >>> slow_shift), rounded half up, and likewise
+fast with fast_shift. The step is not bounded, even for a BLER that differs
+from the average by its whole range. The first BLER after a reset, or after
+the carrier is
 enabled, loads both averages directly, as does a shift of zero. While the
 tables are blocked, BLERs are ignored and the averages and counts stand
 still.
