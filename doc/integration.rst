@@ -242,15 +242,23 @@ Ports                                           Clock         Budget         Mod
 ``ind_data``, ``ind_valid``, ``ind_ready``      ``clk``       340 ps         func, bist
 ``ring_in_*``, ``ring_out_*``                   ``ring_clk``  4.5 ns         every mode
 ``tap_tms``, ``tap_tdi``                        ``tck``       20 ns          every mode
-``tap_tdo``, ``tap_tdo_en``                     ``tck``       20 ns from     every mode
-                                                              the falling
-                                                              edge
+``tap_tdo``, ``tap_tdo_en``                     ``tck``       20 -           every mode
+                                                              TDO_FIGURE_NS
+                                                              ns, to the
+                                                              rising edge
 ``scan_in``, ``scan_en``, ``scan_out``          ``clk``       4.5 ns         shift, capture
 ==============================================  ============  =============  ==================
 
 Sign-off counts each budget from the clock pin of a register whose arrival
 lies nearest the mean, in every mode and corner, which is where the
-hand-off's plain constraints take their figures from.
+hand-off's plain constraints take their figures from. ``scan_en`` is timed
+in capture from the port, setup and hold.
+
+``tap_tdo`` and ``tap_tdo_en`` change at the falling edge of ``tck`` and are
+strobed at the next rising edge, against which their budget is timed. The
+requirement's 20 ns output budget cannot be met as written, because a
+strobe 20 ns after the launch leaves nothing for the block. The block needs
+TDO_FIGURE_NS ns of the half period, leaving 20 - TDO_FIGURE_NS ns outside.
 
 The worst setup path through a port, +22.8 ps at SS in func and bist in
 release 1.5 (signoff-15, where a lane path of +21.7 ps is the worst of the
@@ -270,8 +278,13 @@ Each clock domain has its own active-low reset, and a reset alone clears
 only its own domain (Cervia-RLM specification, Resets). ``rst_n`` and
 ``ring_rst_n`` may be asserted at any time, from any clock or none, because
 each passes a synchronizer in its own clock. Their clock must run for the
-whole minimum length. ``trst_n`` clears the TAP directly and works with
-``tck`` stopped.
+whole minimum length. They may be asserted together at their minimum
+lengths. At power-up ``ring_rst_n`` must be asserted no later than
+``rst_n`` is released, because a ring domain that has never been reset can
+raise a request that the clk side cannot tell from a real one. While
+``ring_rst_n`` alone is asserted, the clk side goes on with the last applied
+configuration and only holds off new apply and table requests. ``trst_n``
+clears the TAP directly and works with ``tck`` stopped.
 
 ==============  ==============================  ============================================
 Reset           Minimum length                  While it is asserted
@@ -279,7 +292,11 @@ Reset           Minimum length                  While it is asserted
 ``rst_n``       8 ``clk`` cycles, ``clk``       ``est_tready``, ``cov_tready`` and
                 running                         ``ind_valid`` are low
 ``ring_rst_n``  8 ``ring_clk`` cycles,          ``ring_out_valid`` and ``ring_out_sof`` are
-                ``ring_clk`` running            low, and ring words are dropped
+                ``ring_clk`` running            low, and ring words are dropped, from the
+                                                fourth ``ring_clk`` edge that samples it
+                                                low. A word taken at the first three edges
+                                                may still be forwarded, and a write in it
+                                                may take effect.
 ``trst_n``      40 ns (one ``tck`` period)      the TAP is in Test-Logic-Reset with IDCODE
                                                 selected and scan mode off
 ==============  ==============================  ============================================

@@ -110,7 +110,10 @@ configuration of their carrier once and forms the pair's tag
 (``re_tag_t``: carrier, beta index, curve, last, drop) and its expected
 length of 12 x N_PRB REs. The tag travels with every RE of the pair through
 a lane to the mapping unit. An apply therefore takes effect from a pair
-boundary on every unit at once, however far the covariance stream runs ahead.
+boundary on the units that read the tag (the dispatcher and the mapping
+unit) at once, however far the covariance stream runs ahead. The evaluation
+filter takes a carrier's enable, shifts, Q_OUT, Q_IN and PERIOD once for
+each BLER, as the BLER reaches it.
 An apply that reaches the clk side before the first beat of the later of the
 two symbols always reaches the pair. One that arrives after that may or may
 not, depending on whether the pair has been formed yet.
@@ -194,7 +197,8 @@ Processing
    of its lower Cholesky factor (R = L L^H), and writes it to the factored
    buffer at the same index. A raw entry is freed only after the lanes have
    taken the factor of the following PRB pair, so the covariance stream can
-   run about 252 entries (1.8 symbols of 273 PRB) ahead of the lanes.
+   run 253 entries and two beats of the next (1,014 beats, 1.8 symbols of
+   273 PRB) ahead of the lanes.
 3. The dispatcher gives RE k of a pair to lane k mod ``LANES`` in that lane's
    read slot, with the factor of PRB pair floor(k/24).
 4. Each lane whitens both port vectors (y_p = W h_p) and returns, for both
@@ -264,8 +268,10 @@ stand in where the position is undefined:
   reads point 63.
 
 Each BLER of an enabled carrier updates its averages:
-slow = slow + ((bler - slow) >>> slow_shift), rounded, and likewise fast
-with fast_shift. The first BLER after a reset, or after the carrier is
+slow = slow + ((bler - slow) >>> slow_shift), rounded half up, and likewise
+fast with fast_shift. The step is not bounded, even for a BLER that differs
+from the average by its whole range. The first BLER after a reset, or after
+the carrier is
 enabled, loads both averages directly, as does a shift of zero. While the
 tables are blocked, BLERs are ignored and the averages and counts stand
 still.
@@ -318,7 +324,9 @@ Throughput
 ==========
 
 With ``LANES`` lanes each taking one RE every 12 cycles, a symbol of N_PRB
-PRBs takes 12 x 12 x N_PRB / ``LANES`` cycles. At ``LANES`` = 3, a 273-PRB
+PRBs takes 12 x 12 x N_PRB / ``LANES`` cycles from 2 PRB up. A 1-PRB symbol
+takes at least the covariance unit's 59 cycles at three or four lanes.
+At ``LANES`` = 3, a 273-PRB
 symbol of 3,276 REs takes 3,276 x 12 / 3 = 13,104 cycles (8.89 us). Three
 carriers take 39,312 cycles. A 30 kHz symbol lasts 1,096 samples at 30.72
 MHz, which is 52,608 clk cycles, so three lanes leave 13,296 cycles (25%)
@@ -336,7 +344,7 @@ LANES   Cycles, one 273-PRB symbol  Three carriers        Fits 52,608
 In practice ``LANES`` is therefore 3 or 4. The covariance unit must keep up
 with the lanes. A 273-PRB symbol has 137 entries in 13,104 cycles, one entry
 every 95 cycles at ``LANES`` = 3 and one every 71 at ``LANES`` = 4. The unit
-was specified for one entry every 64 cycles and takes 55.
+was specified for one entry every 64 cycles and takes 59.
 
 The dispatcher moves from one pair to the next without draining the lanes, so
 the steady state is exactly 13,104 cycles per 273-PRB symbol at ``LANES`` =
@@ -607,7 +615,9 @@ crossings stays out of the sender's reset.
 
 While a receiver is in reset its acknowledge follows the synchronized
 request, so a request that is still high when the reset ends counts as
-served. A reset on either side of a crossing therefore never creates or
+served. ``ring_rst_n`` also passes a two-flop synchronizer in clk, and the
+clk side of the register file takes no apply or table request while it is
+asserted. A reset on either side of a crossing therefore never creates or
 repeats an action, and no reset needs another domain's clock to run. A reset
 on the receiving side in the middle of an action may leave that action done
 or not done (a table write, for example), but never half done.
@@ -647,6 +657,11 @@ Reset           Minimum length      Reason
 ``ring_rst_n``  8 ring_clk cycles   the same scheme in ring_clk
 ``trst_n``      one tck period      asynchronous clear, also with tck stopped
 ==============  ==================  ================================================
+
+``rst_n`` and ``ring_rst_n`` may be asserted together, each at its minimum
+length. At power-up ``ring_rst_n`` must be asserted no later than ``rst_n``
+is released, because a ring domain that has never been reset can raise a
+request that the clk side cannot tell from a real one.
 
 The clock of a domain must run during its synchronous reset.
 
