@@ -17,7 +17,7 @@ include tools/handoff.mk
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := $(wildcard constraints/*.sdc constraints/*.tcl)
 
-export PLATFORM_DIR NUM_THREADS LANES FLOW_HOME
+export PLATFORM_DIR NUM_THREADS LANES FLOW_HOME SIMULATE
 
 # Clock period of clk in func and bist (ps), which the constraints read from the environment for
 # synthesis and every stage: 626 ps for release 2.0, 678 ps for the 1.x grade. A stamp takes the
@@ -36,7 +36,7 @@ export FLOW_SLVT := $(SYNTH_SLVT)
 PHONY_OWN = own-slvt own-spare-reach spare-list own-clock-slew own-macro-clocks clock-latency clock-nets own-tap own-xprop own-power own-power-workload own-scan own-chains own-check-faults integration-tables signoff
 PHONY_HANDOFF = handoff handoff-check handoff-test
 PHONY_RELEASE = release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-1.5 frozen check-bumps-start ir-one-feed
-.PHONY: $(PHONY_OWN) $(PHONY_HANDOFF) $(PHONY_RELEASE) mutant-proofs length-mutants unit-slack path-classes macro-legs all synth floorplan place cts route route-check check-bumps picture-routed gds own-checks stitch check-chains scan-shift picture check-floorplan early unit-tests xprop function ci clean FORCE
+.PHONY: $(PHONY_OWN) $(PHONY_HANDOFF) $(PHONY_RELEASE) mutant-proofs length-mutants filter-config unit-slack path-classes macro-legs all synth floorplan place cts route route-check check-bumps picture-routed gds own-checks stitch check-chains scan-shift picture check-floorplan early unit-tests xprop function ci clean FORCE
 all: place
 
 # Content stamps
@@ -496,6 +496,11 @@ UNIT_TESTS = $(wildcard tests/unit/*/run.sh)
 unit-tests:
 	@for test in $(UNIT_TESTS); do echo "== $$test"; XPROP="$(XPROP)" bash $$test > $(BUILD)/unit_$$(basename $$(dirname $$test)).log 2>&1 \
 		|| { tail -20 $(BUILD)/unit_$$(basename $$(dirname $$test)).log; exit 1; }; tail -1 $(BUILD)/unit_$$(basename $$(dirname $$test)).log; done
+
+# The evaluation filter's unit test of configuration loads and average extremes, also one of the
+# unit tests; FILTER_RTL names another RTL folder to run it on
+filter-config:
+	bash tests/unit/eval_filter_config/run.sh
 
 # Sequential equivalence proofs of the surviving mutants 8, 91, 97 and 32 at their units' ports, each
 # also run on a mutant that the bench kills, where it must fail
