@@ -179,7 +179,7 @@ Clocks
 ======
 
 The block has three clocks, each with its own tree from its pin: ``clk``
-(678 ps in func and bist, 10 ns in shift and capture), ``ring_clk`` (10 ns)
+(626 ps in func and bist, 10 ns in shift and capture), ``ring_clk`` (10 ns)
 and ``tck`` (40 ns). They are asynchronous to each other except in shift,
 where the tester drives ``clk`` and ``ring_clk`` from one waveform
 (Cervia-RLM specification, Clocking). The SRAM clock pins hang on the
@@ -312,7 +312,7 @@ has no mode pin of its own.
 =========  =============================================  ==============================================
 Mode       How it is entered                              What the chip provides
 =========  =============================================  ==============================================
-func       the state after ``trst_n``: scan mode off,     ``clk`` at 1.47456 GHz, ``ring_clk`` at
+func       the state after ``trst_n``: scan mode off,     ``clk`` at 1.59744 GHz, ``ring_clk`` at
            no BIST running, ``scan_en`` low               100 MHz, ``scan_en`` held low
 bist       BIST_START through the TAP. It ends by itself  ``clk`` at full rate for the whole run, tck
            after 2,567 ``clk`` cycles.                    for the start and the status reads

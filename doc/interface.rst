@@ -23,7 +23,7 @@ as BUFx2_ASAP7_75t_L and loads as 5 fF.
 ===================  ===  =====  ========  ====================  ==================================
 Port                 Dir  Width  Clock     Budget                Meaning
 ===================  ===  =====  ========  ====================  ==================================
-clk                  in   1                                      main clock, 1.47456 GHz
+clk                  in   1                                      main clock, 1.59744 GHz
 ring_clk             in   1                                      ring clock, 100 MHz
 tck                  in   1                                      test clock, 25 MHz
 rst_n                in   1      clk       synchronized          clk domain reset, active low

@@ -10,7 +10,7 @@ effective SINR, read a hypothetical PDCCH BLER from a calibrated curve, and
 filter that BLER into in-sync and out-of-sync indications for the L1
 controller. One monitor serves up to three carriers.
 
-The block is flat ASAP7 at 1.47456 GHz (48 times the 30.72 MHz sample rate),
+The block is flat ASAP7 at 1.59744 GHz (52 times the 30.72 MHz sample rate),
 about 80,000 cells with 18 SRAM macros, full scan, memory BIST and an IEEE
 1149.1 TAP. Software configures it over the modem's 16-bit register ring.
 Everything seen at the ports and registers is specified in the Cervia-RLM
@@ -395,7 +395,7 @@ Clocking
 =========  =====================================  ==========================================
 Clock      Period                                 Domain
 =========  =====================================  ==========================================
-clk        678 ps in func and bist, 10 ns in      datapath, memories, BIST, clk side of the
+clk        626 ps in func and bist, 10 ns in      datapath, memories, BIST, clk side of the
            shift and capture                      register file
 ring_clk   10 ns in every mode                    ring node, register file
 tck        40 ns in every mode                    TAP
@@ -671,8 +671,8 @@ Modes
 =========  =========  =========  ===========  ==========  ============================
 Mode       clk        scan_en    scan mode    BIST        What is timed
 =========  =========  =========  ===========  ==========  ============================
-func       678 ps     0          0            off         functional paths
-bist       678 ps     0          0            on          collars and macros at speed
+func       626 ps     0          0            off         functional paths
+bist       626 ps     0          0            on          collars and macros at speed
 shift      10 ns      1          1            off         chains and lockup latches
 capture    10 ns      0          1            off         stuck-at capture
 =========  =========  =========  ===========  ==========  ============================

@@ -161,7 +161,7 @@ the whole run. The block expects the following.
 =====================  ===================================================
 Signal                 During a run
 =====================  ===================================================
-clk                    1.47456 GHz (678 ps) from the start request to done
+clk                    1.59744 GHz (626 ps) from the start request to done
 rst_n                  high, after a reset of at least 8 clk cycles
 scan_en                low
 scan mode              off (SCAN_CONFIG 0, as after ``trst_n``)
@@ -232,7 +232,7 @@ request to BIST active                 3 clk edges (two-flop synchronizer, then 
 BIST active                            2,564 clk cycles: the start pulse, 2,560
                                        operations, then the read register, the compare
                                        and done
-request to done                        2,567 clk cycles, 1.74 us at 678 ps
+request to done                        2,567 clk cycles, 1.61 us at 626 ps
 done to the TAP                        2 rising edges of tck at most (synchronizer)
 request to done at the TAP             45 rising edges of tck
 =====================================  ===================================================
@@ -488,7 +488,7 @@ What was verified
        reset
      - RTL
    * - static timing (sign-off)
-     - shift and capture at 10 ns, bist at 678 ps and the TAP at 40 ns, at
+     - shift and capture at 10 ns, bist at 626 ps and the TAP at 40 ns, at
        SS and FF
      - routed layout
 
