@@ -279,8 +279,7 @@ only its own domain (Cervia-RLM specification, Resets). ``rst_n`` and
 ``ring_rst_n`` may be asserted at any time, from any clock or none, because
 each passes a synchronizer in its own clock. Their clock must run for the
 whole minimum length. They may be asserted together at their minimum
-lengths. At power-up ``ring_rst_n`` must be asserted no later than
-``rst_n`` is released, because a ring domain that has never been reset can
+lengths. At power-up ``ring_rst_n`` must be asserted at least two clk cycles before ``rst_n`` is released, because a ring domain that has never been reset can
 raise a request that the clk side cannot tell from a real one. While
 ``ring_rst_n`` alone is asserted, the clk side goes on with the last applied
 configuration and only holds off new apply and table requests. ``trst_n``

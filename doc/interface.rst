@@ -490,8 +490,7 @@ Resets
 
 Each reset can be asserted alone at any time, and the clock of its domain
 must run while it is asserted. ``rst_n`` and ``ring_rst_n`` may also be
-asserted together at their minimum lengths. At power-up ``ring_rst_n`` must
-be asserted no later than ``rst_n`` is released, because a ring domain that
+asserted together at their minimum lengths. At power-up ``ring_rst_n`` must be asserted at least two clk cycles before ``rst_n`` is released, because a ring domain that
 has never been reset can raise a request that the clk side cannot tell from
 a real one. A clk edge that samples ``rst_n`` low is counted as the first
 below. In scan mode the reset synchronizers are bypassed, and the ports

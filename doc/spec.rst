@@ -659,8 +659,7 @@ Reset           Minimum length      Reason
 ==============  ==================  ================================================
 
 ``rst_n`` and ``ring_rst_n`` may be asserted together, each at its minimum
-length. At power-up ``ring_rst_n`` must be asserted no later than ``rst_n``
-is released, because a ring domain that has never been reset can raise a
+length. At power-up ``ring_rst_n`` must be asserted at least two clk cycles before ``rst_n`` is released, because a ring domain that has never been reset can raise a
 request that the clk side cannot tell from a real one.
 
 The clock of a domain must run during its synchronous reset.
