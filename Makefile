@@ -36,7 +36,7 @@ export FLOW_SLVT := $(SYNTH_SLVT)
 PHONY_OWN = own-slvt own-spare-reach spare-list own-clock-slew own-macro-clocks clock-latency clock-nets own-tap own-xprop own-power own-power-workload own-scan own-chains own-check-faults integration-tables signoff
 PHONY_HANDOFF = handoff handoff-check handoff-test
 PHONY_RELEASE = release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-1.5 frozen check-bumps-start ir-one-feed
-.PHONY: $(PHONY_OWN) $(PHONY_HANDOFF) $(PHONY_RELEASE) mutant-proofs length-mutants unit-slack path-classes macro-legs all synth floorplan place cts route route-check check-bumps picture-routed gds own-checks stitch check-chains scan-shift picture check-floorplan early unit-tests xprop function ci clean FORCE
+.PHONY: $(PHONY_OWN) $(PHONY_HANDOFF) $(PHONY_RELEASE) mutant-proofs length-mutants unit-slack path-classes macro-legs all synth floorplan place cts route route-check check-bumps picture-routed gds own-checks stitch check-chains scan-shift picture check-floorplan early unit-tests xprop power-up function ci clean FORCE
 all: place
 
 # Content stamps
@@ -519,6 +519,17 @@ length-mutants:
 xprop:
 	$(XPROP) > $(BUILD)/xprop.log 2>&1 || { tail -20 $(BUILD)/xprop.log; exit 1; }
 	@tail -2 $(BUILD)/xprop.log
+
+# Power-up and single-domain resets from random start states, many seeds a case (tests/power_up)
+# A run keeps a little more than one core busy, so three run side by side. POWER_UP_RTL runs the test
+# on another folder of the RTL's files.
+POWER_UP_SEEDS ?= 120
+POWER_UP_JOBS ?= 3
+POWER_UP_RTL ?= rtl
+
+power-up:
+	SIMULATE="$(SIMULATE)" START="$(call RANDOM_START,@SEED@,rlm)" SEEDS=$(POWER_UP_SEEDS) JOBS=$(POWER_UP_JOBS) \
+		RTL=$(POWER_UP_RTL) OUT=$(BUILD)/power_up sh tests/power_up/run.sh
 
 function:
 	signoff run signoff/rlm.toml --only lock,design,bench,mutants,coverage -j $(NUM_THREADS) --out $(BUILD)/signoff_function
