@@ -573,6 +573,7 @@ ci:
 	mkdir -p $(BUILD)
 	$(MAKE) unit-tests
 	$(MAKE) xprop
+	$(MAKE) power-up
 	$(MAKE) function
 	$(MAKE) mutant-proofs
 	$(MAKE) length-mutants
