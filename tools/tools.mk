@@ -14,7 +14,7 @@ XPROP = sh tools/xprop.sh
 # Four-state reset check on a netlist
 XPROP_NETLIST = sh tools/xprop_netlist.sh
 
-# Simulation of a testbench: SIMULATE FILES.f TOP SEED [ARGS]; RANDOM_START MODULE gives the
-# arguments that start MODULE's flops and memories in a random two-state value from the seed
+# Simulation of a testbench: SIMULATE FILES.f TOP SEED [ARGS]. $(call RANDOM_START,SEED,MODULE)
+# gives the arguments that start MODULE's flops and memories in a random two-state value from SEED.
 SIMULATE = sh tools/sim.sh
 RANDOM_START = --two-state=random:$(1) --two-state-module $(2)
