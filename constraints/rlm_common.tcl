@@ -91,6 +91,13 @@ if {$rlm_mode in {shift capture}} {
     set_input_delay {*}$at_clk -min 0 [get_ports {scan_in[*] scan_en}]
     set_output_delay {*}$at_clk -max 4500 [get_ports {scan_out[*]}]
     set_output_delay {*}$at_clk -min 0 [get_ports {scan_out[*]}]
+
+    # scan_en is free in capture alone, where clk and ring_clk are asynchronous, so it is timed
+    # against ring_clk as well, for the SE pins of the ring registers.
+    if {$rlm_mode eq "capture"} {
+        set_input_delay {*}$at_ring -max 4500 -add_delay [get_ports scan_en]
+        set_input_delay {*}$at_ring -min 0 -add_delay [get_ports scan_en]
+    }
 } else {
     # In func and bist the chains are idle: scan_en is held low, so scan_in reaches only unselected
     # scan inputs, and scan_out follows the last flop of its chain with nothing sampling it. Both
