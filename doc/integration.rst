@@ -242,10 +242,9 @@ Ports                                           Clock         Budget         Mod
 ``ind_data``, ``ind_valid``, ``ind_ready``      ``clk``       340 ps         func, bist
 ``ring_in_*``, ``ring_out_*``                   ``ring_clk``  4.5 ns         every mode
 ``tap_tms``, ``tap_tdi``                        ``tck``       20 ns          every mode
-``tap_tdo``, ``tap_tdo_en``                     ``tck``       20 -           every mode
-                                                              TDO_FIGURE_NS
-                                                              ns, to the
-                                                              rising edge
+``tap_tdo``, ``tap_tdo_en``                     ``tck``       19.5 ns, to    every mode
+                                                              the rising
+                                                              edge
 ``scan_in``, ``scan_en``, ``scan_out``          ``clk``       4.5 ns         shift, capture
 ==============================================  ============  =============  ==================
 
@@ -257,8 +256,9 @@ in capture from the port, setup and hold.
 ``tap_tdo`` and ``tap_tdo_en`` change at the falling edge of ``tck`` and are
 strobed at the next rising edge, against which their budget is timed. The
 requirement's 20 ns output budget cannot be met as written, because a
-strobe 20 ns after the launch leaves nothing for the block. The block needs
-TDO_FIGURE_NS ns of the half period, leaving 20 - TDO_FIGURE_NS ns outside.
+strobe 20 ns after the launch leaves nothing for the block. The constraints
+give the block 0.5 ns of the half period, its clock-to-output of about
+0.1 ns with margin, and leave 19.5 ns outside.
 
 The worst setup path through a port, +22.8 ps at SS in func and bist in
 release 1.5 (signoff-15, where a lane path of +21.7 ps is the worst of the

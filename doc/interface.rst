@@ -50,10 +50,8 @@ ring_out_valid       out  1      ring_clk  4.5 ns, all modes     word valid
 ring_out_sof         out  1      ring_clk  4.5 ns, all modes     word is a frame header
 tap_tms              in   1      tck       20 ns, all modes      test mode select
 tap_tdi              in   1      tck       20 ns, all modes      test data in
-tap_tdo              out  1      tck       20 - TDO_FIGURE_NS    test data out, from the falling edge
-                                           ns, all modes
-tap_tdo_en           out  1      tck       20 - TDO_FIGURE_NS    tdo driven (Shift-IR, Shift-DR)
-                                           ns, all modes
+tap_tdo              out  1      tck       19.5 ns, all modes    test data out, from the falling edge
+tap_tdo_en           out  1      tck       19.5 ns, all modes    tdo driven (Shift-IR, Shift-DR)
 scan_in              in   16     clk       4.5 ns, shift and     chain inputs
                                            capture
 scan_en              in   1      clk       4.5 ns, shift and     scan shift enable
@@ -66,9 +64,11 @@ scan_out             out  16     clk       4.5 ns, shift and     chain outputs
 strobed at the next rising edge, and their budgets are timed against that
 rising edge. The requirement's 20 ns output budget cannot be met as written,
 because a strobe 20 ns after the launch leaves nothing for the block. The
-block needs TDO_FIGURE_NS ns of the half period, leaving 20 - TDO_FIGURE_NS
-ns outside. The scan ports are tied off in the RTL and connected when the
-chains are stitched.
+constraints give the block 0.5 ns of the half period, its clock-to-output of
+about 0.1 ns with margin, and leave 19.5 ns outside.
+
+The scan ports are tied off in the RTL and connected when the chains are
+stitched.
 
 Estimate stream
 ===============

@@ -679,8 +679,11 @@ capture    10 ns      0          1            off         stuck-at capture
 Scan mode comes from the TAP's SCAN_CONFIG register and drives the buffer
 ``u_scan_mode_buf`` in ``rlm_tap``. BIST active comes from the BIST
 controller and drives ``u_bist_active_buf`` in ``rlm_mbist``. The
-constraints set case analysis on the output pins of these two buffers and on
-``scan_en``.
+constraints set case analysis on the output pins of these two buffers, and
+on ``scan_en`` in func, bist and shift. In capture ``scan_en`` is timed from
+its port, setup and hold, against clk and ring_clk, so its fall before a
+capture pulse and its rise before the next shift reach every scan flop and
+clock gate within its 4.5 ns budget.
 
 In shift, clk and ring_clk come from the tester in phase at 10 ns and are
 timed together, and lockup latches carry the chains across the two domains.
