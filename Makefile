@@ -36,7 +36,7 @@ export FLOW_SLVT := $(SYNTH_SLVT)
 PHONY_OWN = own-slvt own-spare-reach spare-list own-clock-slew own-macro-clocks clock-latency clock-nets own-tap own-xprop own-power own-power-workload own-scan own-chains own-check-faults integration-tables signoff
 PHONY_HANDOFF = handoff handoff-check handoff-test
 PHONY_RELEASE = release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-1.5 frozen check-bumps-start ir-one-feed
-.PHONY: $(PHONY_OWN) $(PHONY_HANDOFF) $(PHONY_RELEASE) mutant-proofs length-mutants filter-config unit-slack path-classes macro-legs all synth floorplan place cts route route-check check-bumps picture-routed gds own-checks stitch check-chains scan-shift picture check-floorplan early unit-tests xprop power-up function ci clean FORCE
+.PHONY: $(PHONY_OWN) $(PHONY_HANDOFF) $(PHONY_RELEASE) mutant-proofs length-mutants filter-config scan-paths unit-slack path-classes macro-legs all synth floorplan place cts route route-check check-bumps picture-routed gds own-checks stitch check-chains scan-shift picture check-floorplan early unit-tests xprop power-up function ci clean FORCE
 all: place
 
 # Content stamps
@@ -261,6 +261,11 @@ port-paths: $(BUILD)/route/rlm_routed.def
 # hold ECO (route). It reads the stage as it stands in BUILD and builds nothing, so that layouts
 # made from other commits can be compared.
 UNIT_SLACK_STAGE ?= route
+
+# scan_en in capture and the TAP outputs, setup and hold at SS and FF on the routed layout
+scan-paths:
+	$(LAYOUT) flow/scan_paths.tcl > $(BUILD)/route/scan_paths.txt 2>&1 || { tail -20 $(BUILD)/route/scan_paths.txt; exit 1; }
+	@grep -E '^(Corner|Startpoint|Endpoint)|slack' $(BUILD)/route/scan_paths.txt
 
 unit-slack:
 	UNIT_SLACK_STAGE=$(UNIT_SLACK_STAGE) $(LAYOUT) flow/unit_slack.tcl > $(BUILD)/$(UNIT_SLACK_STAGE)/unit_slack.log 2>&1 \
