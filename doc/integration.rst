@@ -12,34 +12,24 @@ chip needs to place, power, clock and test the block. The ports and
 registers themselves are specified in the Cervia-RLM interface, and the test
 sequences in the Cervia-RLM test protocol.
 
-This note is for release 1.5, the block's first metal-only release. It
-changes the STATUS register (bits 0 and 1 formed in ring_clk, the
-length-fault bit 11 and the version in bits [15:12]) and raises the IDCODE
-version to 2, in the wiring of the routed release 1.4 block alone
-(Cervia-RLM specification, Release 1.5). Every cell, the outline, the pins
-and their order, the grid, the bumps and the chain order are those of
-release 1.4, and but for the spare cells and version ties that 1.4 added,
-they are those of release 1.3, which chip integration already holds. What
-changes for the chip is the wiring inside the L, the IDCODE, which reads
-32'h2C5A1001, and the views made from the layout (section Release 1.5, a
-metal-only release). Release 1.4 had added 1,990 spare cells and 16 cells of
-the version bits to the netlist, as an ECO on the routed 1.3 block (run
-record "Spare-cell ECO, release 1.4"), and release 1.5 takes 15 of those
-spares.
+This note is for release 2.0, the block's 1.6 GHz grade. It is a new layout
+from synthesis on, with ``clk`` at 626 ps (1.59744 GHz) in func and bist.
+It keeps the register map, ports, pins, pin order and outline of release
+1.5 and the power grid and bumps of every 1.x release, so the chip's
+floorplan, grid and bumps stay as they are (Cervia-RLM specification,
+Release 2.0). Inside the L every cell and wire is new. The section Release
+2.0, a new layout gives what changes for the chip, three fixes of the
+function among them.
 
-Figures marked signoff-15 come from the closing run of release 1.5 on its
-layout. The others come from the whole sign-off run signoff-13 on the
-release 1.4 layout, unless a paragraph names another run, and hold for 1.5
-where the paragraph says so; the run record "Metal-only STATUS fix, release
-1.5" gives the 1.5 figures side by side with 1.4's.
-The outline, pin, supply and clock tables are generated from that routed
-database by ``flow/integration_tables.py`` (``make integration-tables
-INTEGRATION_RUN=<run>``), and each names its layout and run in its first
-line. The tables of release 1.5 were made with the parasitics of the release
-run signoff-16, whose figures equal those of signoff-15. Release 1.5 keeps
-the outline, the pins and the power grid, so the first three tables hold for
-it as they stand. When the layout is rebuilt,
-the tables are made again by that target and are never edited by hand.
+The figures come from the whole sign-off run signoff-21, made by ``make
+signoff`` in a clean clone, and from the project's own checks after it,
+unless a paragraph names another run. The outline, pin, supply and clock
+tables are generated from the routed database by
+``flow/integration_tables.py`` (``make integration-tables
+INTEGRATION_RUN=<run>``) with the parasitics that sign-off extracted from
+it, and each names its layout and run in its first line. When the layout is
+rebuilt, the tables are made again by that target and are never edited by
+hand.
 
 Outline
 =======
@@ -114,26 +104,28 @@ Power
 -----
 
 Sign-off takes the power of the bench's sustained workload (three lanes
-streaming back-to-back 273-PRB symbols) in func at TT. Each SRAM macro is
-clocked only in the cycles in which it is enabled, so the macros draw
-8.7 mW of it, where release 1.2 drew 74.0 mW (Cervia-RLM specification,
-Power). The specification defines peak power as the higher of that workload
-and BIST on all 18 macros, with each macro counted at 2.0, 3.5 or 1.2 mW
-(Cervia-RLM specification, IR budget). BIST now sets the peak. Sign-off's
-configuration adds 1.58, 2.75 or 0.95 mW to each macro, so that its one
+streaming back-to-back 273-PRB symbols) in func at TT, with ``clk`` at
+626 ps. Each SRAM macro is clocked only in the cycles in which it is
+enabled, so the macros draw little of it (Cervia-RLM specification, Power).
+The specification defines peak power as the higher of that workload and
+BIST on all 18 macros, with each macro counted at 2.0, 3.5 or 1.2 mW at
+1.47456 GHz (Cervia-RLM specification, IR budget). At 626 ps these figures
+scale by 52/48 to 2.17, 3.79 and 1.30 mW, and BIST sets the peak. Sign-off's
+configuration adds 1.72, 2.99 or 1.04 mW to each macro, so that its one
 power measurement, on which the IR analysis also runs, stands at the peak
-(``make own-power``), and the workload's own figure is that measurement less
-what was added (``make own-power-workload``).
+(``make own-power``), and the workload's own figure is that measurement
+less what was added (``make own-power-workload``). The 1.5 column is that
+of signoff-15 at 678 ps.
 
 =================================  ==========  ==========
-Figure (mW)                        1.3         1.2
+Figure (mW)                        2.0         1.5
 =================================  ==========  ==========
-Workload, total                    64.9        130.6
-of which macros (estimate)         8.7         74.0
-of which clock network             10.1        10.4
-of which leakage                   2.7         2.7
-Peak, logic and macros             96.7        97.0
-Sign-off's measurement, at peak    96.8        130.6
+Workload, total                    70.87       64.96
+of which macros (estimate)         9.20        8.69
+of which clock network             12.08       10.08
+of which leakage                   2.60        2.67
+Peak, logic and macros             105.44      96.67
+Sign-off's measurement, at peak    105.55      96.82
 =================================  ==========  ==========
 
 IR drop
@@ -144,36 +136,30 @@ power, which is 2.4% at peak, and gives the whole of it to the block because
 the block is one level. The drop is measured from the bumps, so anything that
 the package and the chip's own grid drop in front of the bumps adds to it.
 
-=====================================================  ========  ========
-Case                                                   VDD       VSS
-=====================================================  ========  ========
-peak power, 16 um pads (signoff-15, 1.5 layout)        0.95%     0.75%
-peak power, 16 um pads (signoff-13)                    0.95%     0.75%
-the same, in mV                                        6.65      5.28
-peak power, one feed point a bump (1.4 layout)         1.95%     1.88%
-the same, in mV                                        13.7      13.2
-workload power of 1.2, 16 um pads (signoff-8)          1.49%     1.26%
-1.0 layout at 130.5 mW, one feed point a bump          2.90%     2.80%
-1.25 times peak, scaled from signoff-13                1.19%
-=====================================================  ========  ========
+=================================================  ========  =========
+Case                                               Drop      Drop (mV)
+=================================================  ========  =========
+2.0 at peak, 16 um pads, worse rail (signoff-21)   1.15%     8.05
+1.5 at peak, 16 um pads, VDD (signoff-15)          0.95%     6.65
+the same, VSS                                      0.75%     5.28
+1.4 at peak, one feed point a bump, VDD            1.95%     13.7
+the same, VSS                                      1.88%     13.2
+1.25 times the 2.0 peak, scaled from signoff-21    1.44%
+=================================================  ========  =========
 
-The first four rows are release 1.4 at the peak of 96.8 mW. The third and
-fourth are the sensitivity to the pad, from sign-off's power and IR checks
-on the same layout with each bump feeding one point of one strap, where its
-centre meets the nearest strap of its rail (``make ir-one-feed``). Without
-the pads the drop still meets the 2.4% limit, but it is twice as large, and
-1.95% at the peak scales to 2.44% at 1.25 times peak, which leaves the chip
-0.56 points of the 3% for the package and its grid. The pad that reaches all
-three straps of its rail is therefore part of the block's budget. The next
-two rows are older layouts: release 1.2 at its workload of 130.6 mW, which
-stood above the peak then, and release 1.0 with one feed point a bump, from
-a sign-off run of the layout checks alone on the signoff-2 layout, whose grid
-and bumps are those of every later release (run record "Whole sign-off of the
-routed L", Second run). The last row is the project's power check, which
-scales the worse rail's drop by 1.25 times peak over sign-off's power. At
-1.19% the block uses less than half of the 3%. If the chip holds the sum of
-its own drop and the block's to the same 3%, it has 1.8 points left for the
-package and its grid at 1.25 times peak.
+The one-feed rows give the sensitivity to the pad. They come from sign-off's
+power and IR checks on the 1.4 layout at its peak of 96.8 mW, with each bump
+feeding one point of one strap, where its centre meets the nearest strap of
+its rail (``make ir-one-feed``). Without the pads the drop still met the
+2.4% limit, but it was twice as large, and 1.95% at the peak scales to 2.44%
+at 1.25 times peak, which leaves the chip 0.56 points of the 3% for the
+package and its grid. Release 2.0 has the same grid and bumps at a higher
+peak, so the pad that reaches all three straps of its rail is part of the
+block's budget. The last row is the project's power check, which scales the
+worse rail's drop by 1.25 times peak over sign-off's power. At 1.44% the
+block uses less than half of the 3%. If the chip holds the sum of its own
+drop and the block's to the same 3%, it has 1.56 points left for the package
+and its grid at 1.25 times peak.
 
 Clocks
 ======
@@ -206,34 +192,35 @@ where every figure agrees.
 
 The port budgets count from the mean, so the chip balances against it and
 takes the mean less the driver column as the insertion delay of the block's
-clock pin. For ``clk`` at SS that is 302.8 - 20.2 = 282.6 ps. For the
+clock pin. For ``clk`` at SS that is 326.8 - 16.7 = 310.1 ps. For the
 block's registers to see an edge at the same time t as the chip's registers
 that talk to them, the edge must reach the block's ``clk`` pin at about
-t - 283 ps, and the budgets below then apply as they stand. Release 1.4
-left both figures as release 1.3 had them, since the spares are not on the
-trees. Release 1.5 takes no spare flop or clock buffer and changes no clock
-net. Release 1.3 had moved that figure by 0.7 ps, from 281.9 ps in release
-1.2 (276.2 ps in 1.1), and left ``tck`` at 121.4 ps, where the 1.2 clock ECO
-had put it.
+t - 310 ps, and the budgets below then apply as they stand. The new layout
+moves these figures, so the chip must balance its trees again for 2.0. The
+table below gives the insertion delay of each clock in both releases, that
+of 1.5 from the tables generated from its layout with the parasitics of
+signoff-16.
 
-The clk registers' arrivals spread over 32.2 ps at SS and 28.6 ps at FF on
-the 1.4 layout (``make clock-latency``), as in 1.3. The SRAM clock gates of
-1.3 raised the spread from 25.7 and 22.6 ps, because the nets that feed the
-gates carry their clock pins and the old feeder nets lost the macro
-buffers, and before the 1.2 clock ECO it was 15.3 ps at FF. Hold inside the
-block has +10.2 ps at FF (signoff-13), and flat timing of the chip may take
-4 to 6 ps of that.
+============  =========  =========  =========  =========
+Clock         1.5 at SS  2.0 at SS  1.5 at FF  2.0 at FF
+              (ps)       (ps)       (ps)       (ps)
+============  =========  =========  =========  =========
+``clk``       282.7      310.1      171.0      186.2
+``ring_clk``  296.2      319.3      172.8      186.7
+``tck``       121.4      128.6      72.6       74.8
+============  =========  =========  =========  =========
+
+Hold inside the block has +8.0 ps at FF in func and bist and +7.5 ps in
+shift and capture (signoff-21), and flat timing of the chip may take 4 to
+6 ps of that.
 
 Port budgets
 ------------
 
 A budget is the external delay at the pin, counted from the mean clock
 arrival at the block's registers. Inputs have a minimum delay of zero. The
-port registers stay within 20.1 ps of the mean at every corner (sign-off's
-clocks check in signoff-13, as in 1.3; 13.3 ps in release 1.2, 13.9 ps in
-1.1, 13.5 ps in 1.0). The furthest is an estimate input register
-(``u_est_buffer.pin_data[188]``), 20.1 ps after the mean at SS, against the
-33.9 ps that sign-off's clocks check allows.
+port registers stay within 31.3 ps (5% of the period) of the mean at every
+corner, which sign-off's clocks check holds them to (signoff-21).
 
 ==============================================  ============  =============  ==================
 Ports                                           Clock         Budget         Modes
@@ -260,16 +247,12 @@ strobe 20 ns after the launch leaves nothing for the block. The constraints
 give the block 0.5 ns of the half period, its clock-to-output of about
 0.1 ns with margin, and leave 19.5 ns outside.
 
-The worst setup path through a port, +22.8 ps at SS in func and bist in
-release 1.5 (signoff-15, where a lane path of +21.7 ps is the worst of the
-block; +20.1 ps in 1.4, +21.2 ps in release 1.3, +25.2 ps in release 1.2,
-+20.3 ps in release 1.1), starts at
-``ind_ready``, which was the worst path of the block up to 1.4, so the 340 ps input
-budget of that pin still has the least room of all the ports. The pin now only enables the
-port registers and a skid entry behind them, and the port registers' own
-clock arrives about 49 ps before the mean that the budget counts from (run
-record "Closure of the routed L"). Before the output slice the same pin had
-10.9 ps (signoff-2).
+At SS the worst setup path of the block lies in a lane, at +10.8 ps in func
+and bist, and at TT and FF it starts at ``ind_ready``, at +88.2 and
++127.7 ps (signoff-21). At 626 ps the 340 ps budget of ``ind_ready`` leaves 266 ps
+inside the block before the register and clock terms, the least of any port,
+so its path and the clock offset of its registers are designed together
+(Cervia-RLM specification, Port budgets).
 
 Resets and modes
 ================
@@ -336,8 +319,8 @@ every corner from those views, with their own delays derated by 10% instead
 of 5%. The figures below rest on them and are estimates.
 
 * Setup and hold of every path into and out of the 18 macros, at SS and FF.
-* The 74.0 mW of macro power, and with it the workload power, the peak and
-  every IR drop figure above.
+* The macro power, and with it the workload power, the peak and every IR
+  drop figure above.
 * The load of the 18 SRAM clock pins on the ``clk`` tree, and so the
   insertion delay at those pins.
 * Any arc of the hand-off's Liberty models that passes a macro. The ports
@@ -347,24 +330,23 @@ of 5%. The figures below rest on them and are estimates.
 Spare cells and metal-only changes
 ==================================
 
-From release 1.4 the block carries groups of spare cells over its
-standard-cell area, 73 groups of 27 or 28 cells (1,990 cells), and a pair of
-tie cells for each bit of the IDCODE version. A later release of the block
-can then take a small logic fix in its wiring alone and leave the chip's
-base masks as they are. The Cervia-RLM specification (Spare cells) gives the
-steps of such a change and the checks that judge it. Release 1.5 is the
-first such release, and the section below gives what it changes for the
-chip.
+The block carries groups of spare cells over its standard-cell area, 73
+groups of 27 or 28 cells (1,990 cells), and a pair of tie cells for each bit
+of the IDCODE version. A later release of the block can then take a small
+logic fix in its wiring alone and leave the chip's base masks as they are,
+as release 1.5 did on the 1.4 layout. The Cervia-RLM specification (Spare
+cells) gives the steps of such a change and the checks that judge it. In
+release 2.0 the flow places the groups anew before the logic, no spare is
+taken and every group is complete.
 
 Every spare is named ``spare_gNN_<role><index>`` after its group NN and is
 placed FIXED. A free spare has all its inputs on its group's TIELO net
 ``spare_gNN_low`` and its outputs open, so it never switches and reaches no
-port or register. The spares draw about 3 uW of leakage at TT in all
-(release 1.4). A spare is taken once any of its inputs is on another net,
-and from then on it is logic like any other cell. The spare flops are not on
-the scan chains. The stuck-at faults of a free spare cannot be tested because
-its inputs are tied, so a coverage figure of the chip should leave the free
-spares out.
+port or register. The spares draw about 3 uW of leakage at TT in all. A
+spare is taken once any of its inputs is on another net, and from then on
+it is logic like any other cell. The spare flops are not on the scan chains.
+The stuck-at faults of a free spare cannot be tested because its inputs are
+tied, so a coverage figure of the chip should leave the free spares out.
 
 The version bits are the TAP's cells ``u_tap.u_version.u_bitK_high``
 (TIEHIx1_ASAP7_75t_R) and ``u_tap.u_version.u_bitK_low``
@@ -372,110 +354,99 @@ The version bits are the TAP's cells ``u_tap.u_version.u_bitK_high``
 register. One cell of each pair drives the bit's net ``u_tap.version_bitK``.
 
 ===  ==========  ==========  ========================  ========================
-Bit  IDCODE bit  STATUS bit  Release 1.4               Release 1.5
+Bit  IDCODE bit  STATUS bit  Release 1.5               Release 2.0
 ===  ==========  ==========  ========================  ========================
-0    28          12          ``u_bit0_high``, 1        ``u_bit0_low``, 0
-1    29          13          ``u_bit1_low``, 0         ``u_bit1_high``, 1
+0    28          12          ``u_bit0_low``, 0         ``u_bit0_high``, 1
+1    29          13          ``u_bit1_high``, 1        ``u_bit1_high``, 1
 2    30          14          ``u_bit2_low``, 0         ``u_bit2_low``, 0
 3    31          15          ``u_bit3_low``, 0         ``u_bit3_low``, 0
 ===  ==========  ==========  ========================  ========================
 
-Release 1.4 reads IDCODE 32'h1C5A1001, as 1.1 to 1.3 did. Release 1.5 moves
-bit 0 to its TIELO and bit 1 to its TIEHI, so it reads version 2 and IDCODE
-32'h2C5A1001. From release 1.5 the same four nets also reach the register
-file, and STATUS [15:12] (ring address 0x0002) reads the version, 2 in
-release 1.5 and 0 on every earlier part. The test program tells the releases
-apart by IDCODE[31:28] (Cervia-RLM test protocol, TAP), and software by
-STATUS [15:12] (Cervia-RLM interface, STATUS).
+Release 2.0 has bits 0 and 1 on their TIEHI cells, so it reads version 3 and
+IDCODE 32'h3C5A1001, where release 1.5 reads version 2 and 32'h2C5A1001.
+The same four nets reach the register file, and STATUS [15:12] (ring address
+0x0002) reads the version, 3 in release 2.0, 2 in release 1.5 and 0 on every
+earlier part. The test program tells the releases apart by IDCODE[31:28]
+and picks the chain order file and the BIST clock by it (Cervia-RLM test
+protocol, TAP), and software tells them apart by STATUS [15:12] (Cervia-RLM
+interface, STATUS).
 
-Release 1.5, a metal-only release
----------------------------------
+Release 2.0, a new layout
+-------------------------
 
-Release 1.5 changes the block in its wiring alone. Every cell of the routed
-1.4 layout stays where it stood and as it was, the fill, the taps, the
-spares and the version ties included, and the ports, the pins, their order,
-the outline and the power grid are those of release 1.4. Only the signal
-wires on M2 to M7 and the vias V1 to V6 inside the L change. The chip
-therefore keeps its base masks and every other mask, and takes new masks of
-M2 to M7 and V1 to V6, which differ over the block alone. Sign-off's frozen
-check holds the layout to release 1.4 with the base layers, ports, pins, pin
-order and outline kept, so no cell may be added, removed, resized or moved,
-and fewer than 0.1% of the nets may be routed again.
+Release 2.0 is laid out by the flow from synthesis on, at 626 ps in func and
+bist. Sign-off's frozen check holds its ports, pins, pin order and outline
+to the routed 1.5 DEF, and all four passed in signoff-21. The power grid and
+the bumps are those of every 1.x release, with sign-off's bump feed points
+unchanged. Inside the L every cell, the fill, every wire, the scan chains
+and the spares are new. Where 1.5 took new masks of M2 to M7 and V1 to V6
+alone, the chip therefore takes every mask of the block anew for 2.0, the
+base layers included, while its own shapes around the L stay as they are.
 
-The change takes 15 spares of group g15, beside the register file, and
-moves pins of a few design cells onto the new nets (Cervia-RLM
-specification, Release 1.5, Mapping). It takes no spare flop and no clock
-buffer, so no clock net changes, and it restitches nothing, so the chain
-order file is that of release 1.4, which is that of 1.1. The register file's
-framing summary flop, which now holds the length-fault bit, keeps its place
-on its chain. The logic between the chains does change, so the scan
-patterns are made again from the 1.5 netlist.
+The RTL is that of 1.5 with version 3 and three fixes, whose rules the
+Cervia-RLM specification and interface give:
 
-``make handoff`` writes every view again from the routed 1.5 database. Two
-of them come out as in release 1.4, and the others change with the wiring.
+* The evaluation filter's rounded difference is one bit wider. In 1.5 an
+  average near 0 under a shift of 13 to 15 wraps when a BLER near full
+  scale arrives, and sends a false out-of-sync.
+* The evaluation filter takes a carrier's configuration once for each BLER
+  and carries it down its pipeline, so an apply under traffic filters each
+  BLER with the old configuration or the new one, never with parts of both.
+* ``ring_rst_n`` also passes a reset synchronizer in clk, and the register
+  file's clk side holds off apply and table requests while it is asserted.
+  A ring domain that is not yet reset at power-up can then no longer apply
+  a configuration or write a table that software never gave.
+
+Nothing changes at the ports or in the register map, and a 2.0 part also
+runs with ``clk`` at 678 ps, the 1.x clock.
+
+The scan chains are stitched anew in the 2.0 placement order, 16 chains of
+960 or 961 flops with two lockup latches where a chain changes clock. The
+chain order file is therefore new, the scan patterns are made from the 2.0
+netlist, and BIST runs with ``clk`` at 626 ps.
+
+``make handoff`` writes every view from the routed 2.0 database.
 
 ===================================================  ==============================================
-View                                                 Release 1.5 against release 1.4
+View                                                 Release 2.0 against release 1.5
 ===================================================  ==============================================
-``rlm.lef``                                          the same, because it is drawn from the pins
-                                                     and the outline alone
-``rlm_scan_chains.txt``                              the same, a copy of the 1.4 chain order
-``rlm.odb``, ``rlm.def``, ``rlm.gds``                new signal wires and vias, with the cells,
-                                                     pins, outline and power grid of 1.4
-``rlm.v``, ``rlm.pg.v``                              the connections of the taken spares, the moved
-                                                     design pins and the version ties
-``rlm.spef``                                         extracted again from the new wiring
-``rlm_<corner>.lib``, ``rlm_<mode>_<corner>.sdc``    written again from the new netlist and
-                                                     parasitics
-``rlm_spares.tsv``                                   each spare's use, with the 15 spares taken
+``rlm.lef``                                          drawn from the pins and the outline alone,
+                                                     so expected to be the same (below)
+``rlm_scan_chains.txt``                              new, the 2.0 chain order
+``rlm.odb``, ``rlm.def``, ``rlm.gds``                new cells, fill, wires and vias, with the
+                                                     pins, outline and power grid of 1.5
+``rlm.v``, ``rlm.pg.v``                              the new netlist
+``rlm.spef``                                         extracted from the new layout
+``rlm_<corner>.lib``                                 written from the new netlist and parasitics,
+                                                     with ``clk`` at 626 ps
+``rlm_<mode>_<corner>.sdc``                          ``clk`` at 626 ps in func and bist,
+                                                     ``tap_tdo`` and ``tap_tdo_en`` against the
+                                                     rising edge of ``tck``, and ``scan_en``
+                                                     timed in capture
+``rlm_spares.tsv``                                   the new groups and places, every spare free
 ===================================================  ==============================================
 
-We compared the abstract and the DEF of the ECO's 1.5 layout with the
-hand-off views of the 1.4 layout. The abstract is equal byte for byte, and
-the DEF has the same components, pins, die area and supply nets, and only
-its signal nets differ. ``make handoff`` and ``make handoff-check`` on the
-1.5 layout read back 389 signal ports in nine views, three test tops and
-twelve timing sessions with no unconstrained endpoint, with a worst func
-setup slack of 21.5 ps at SS and hold slack of 10.2 ps at FF, and ``make
-handoff-test`` failed each broken copy, as on 1.4; the figures under
-Hand-off views are those of the 1.4 views.
+The 2.0 abstract has not been compared with that of 1.5, because no 1.5
+hand-off was made beside it. Its pins and outline are those of 1.5, since
+the pin and outline tables generated from the 2.0 layout equal those of 1.5
+and sign-off's frozen check passed the ports, pins, pin order and outline
+against the 1.5 DEF (signoff-21).
 
 Spare reach
 -----------
 
-The groups were placed so that every placed cell lies within 25 um of a
-complete group, one in which every cell of the mix but the clock gate is
-free, and a later fix then finds its spares near the logic that it joins. A
-taken spare leaves its group incomplete, and a metal-only change can place
-no new group, so each such release shrinks the reach around the spares that
-it takes. The reach check counts only complete groups (Cervia-RLM
-specification, Grid and reach), and ``signoff/pending`` holds its open item
-with the 1.5 figures. The table gives the check (``make own-spare-reach``)
-on the 1.4 layout and on the ECO's 1.5 layout.
-
-=========================================  =======================  =======================
-Figure                                     Release 1.4              Release 1.5
-=========================================  =======================  =======================
-Spares taken                               0                        15, all of g15
-Complete groups                            73                       72, g15 incomplete
-Cells beyond 25 um in the band             0 (worst 21.60 um)       1,364 (worst 34.13 um)
-Cells beyond 25 um under the notch         623 (worst 34.67 um)     623 (worst 34.67 um)
-Cells beyond 25 um in all                  623 of 107,285           1,987 of 107,285
-=========================================  =======================  =======================
-
-The 623 cells under the notch are at the top of the raw and factored
-covariance pin channels, where the 1.3 placement left no room for a group
-(design review R43). The 1,364 in the band lie around g15, and no other
-complete group reaches them within 25 um.
-
-A later metal-only fix whose logic lies among these cells therefore finds no
-complete group within 25 um. It takes its cells from the nearest complete
-group, up to 34.67 um away, and times the longer wires on its paths like any
-other, or it uses what g15 has left free: its four flops, the clock buffer,
-one INV, the OR2, XOR2, XNOR2 and BUF. No AND2 of g15 is left free, so a
-flop taken there gets the AND2 for its reset from another group. Only a new
-layout from scratch, which places the groups before the logic, restores the
-whole reach.
+The flow places the groups before the logic, so that every placed cell lies
+within 25 um of a complete group, one in which every cell of the mix but the
+clock gate is free, and a later fix then finds its spares near the logic that
+it joins. The reach check counts only complete groups (Cervia-RLM
+specification, Grid and reach). On the 2.0 layout no spare is taken, all
+73 groups are complete, and every placed cell lies within
+22.44 um of one (``make own-spare-reach``). In 1.5, whose groups
+had been added to the placed 1.3 layout and one of which its fix had taken,
+1,987 cells lay 25 to 34.7 um from the nearest complete group. A taken spare
+leaves its group incomplete, and a metal-only change can place no new group,
+so a later metal-only release of 2.0 shrinks the reach around the spares
+that it takes.
 
 Spare list
 ----------
@@ -486,11 +457,10 @@ connected or open, and location). It is generated from the routed layout by
 ``flow/spare_list.py`` (``make spare-list``), which also writes the full
 list that goes with the hand-off views as ``rlm_spares.tsv``. The use is
 ``free`` for a spare that no release has taken, and for a taken one it names
-the spare's function in the fix, as the ECO recorded it when it took the
+the spare's function in the fix, as the change recorded it when it took the
 spare. The generator fails on a taken spare without a use and on a use given
-for a free spare. The tables below come from the routed 1.5 layout and are
-never edited by hand. The tables of cells and groups count every spare,
-taken or free, and the last one lists the spares taken.
+for a free spare. The tables below come from the routed 2.0 layout, in which
+every spare is free, and are never edited by hand.
 
 .. include:: generated/spares.rst
 
@@ -498,10 +468,11 @@ Hand-off views
 ==============
 
 ``make handoff`` writes the views below into ``build/handoff`` from the
-routed database of the present release, with its DEF, GDS, chain order and
-record of the spares taken (the ECO's stage folder ``build/rlm/eco``), or
-from the files that ``HANDOFF_SRC_ODB``, ``HANDOFF_SRC_DEF``,
-``HANDOFF_SRC_GDS`` and ``HANDOFF_SRC_CHAINS`` name, and from nothing else.
+routed database of the present release with its DEF, its GDS, its chain
+order and the placement points of its spare groups (``build/rlm/route``,
+``final`` and ``place``), or from the files that ``HANDOFF_SRC_ODB``,
+``HANDOFF_SRC_DEF``, ``HANDOFF_SRC_GDS``, ``HANDOFF_SRC_CHAINS`` and
+``HANDOFF_SRC_POINTS`` name, and from nothing else.
 None of them is committed, so they are made again after every rebuild of
 the layout, and ``SHA256SUMS`` in the same folder names the files of one
 hand-off.
@@ -551,19 +522,15 @@ read error, on a port that one view lacks, on a LEF size that differs from
 the die and on any unconstrained endpoint. ``make handoff-test`` shows it
 failing on broken copies of the views.
 
-We ran the read-back on the views made from the release 1.4 layout (the
-layout of signoff-13, built in the working tree with the same four hashes).
-It compared 389 signal ports in nine views and the two supply ports in
-seven, found the die of 246.348 x 205.2 um with its outline of six
-vertices, and read 16 chains of 952 to 953 flops. The twelve timing
-sessions found no unconstrained endpoint. In func they gave a worst setup
-slack of 21.0 ps at SS and a worst hold slack of 10.2 ps at FF, against
-sign-off's 20.1 and 10.2 ps. In bist at SS the router's timer reads 15.3 ps
-against sign-off's 20.1 ps; the gap lies in the router's timer (run record
-"Timer gap in bist at SS"). ``make handoff-test`` failed the
-read-back on each of its three broken copies of these views. Each plain SDC counts its budgets from a fixed
-number, so output hold reads up to 35 ps more pessimistic than with the
-project's constraints, which count from a register's clock pin.
-The models give ``ind_data[7:4]`` and ``scan_en`` no timing arc,
-because the first are constant zero and the second is held by case analysis
-in func.
+We ran ``make handoff`` and ``make handoff-check`` on the layout of
+signoff-21. The read-back compared 389 signal ports in nine views and the
+two supply ports in seven, found the die of 246.348 x 205.2 um with its
+outline of six vertices, and read 16 chains of 960 or 961 flops. The twelve
+timing sessions found no unconstrained endpoint. In func they gave a worst
+setup slack of 8.8 ps at SS and a worst hold slack of 8.0 ps at FF, against
+sign-off's +10.8 and +8.0 ps, and in bist 10.4 ps of setup at SS. Each plain
+SDC counts its budgets from a fixed number, so output hold reads more
+pessimistic than with the project's constraints, which count from a
+register's clock pin. The models give ``ind_data[7:4]`` and ``scan_en`` no
+timing arc, because the first are constant zero and the second is held by
+case analysis in func.
