@@ -528,7 +528,8 @@ two supply ports in seven, found the die of 246.348 x 205.2 um with its
 outline of six vertices, and read 16 chains of 960 or 961 flops. The twelve
 timing sessions found no unconstrained endpoint. In func they gave a worst
 setup slack of 8.8 ps at SS and a worst hold slack of 8.0 ps at FF, against
-sign-off's +10.8 and +8.0 ps, and in bist 10.4 ps of setup at SS. Each plain
+sign-off's +10.8 and +8.0 ps, and in bist 10.4 ps of setup at SS. ``make
+handoff-test`` on the same views failed each broken copy. Each plain
 SDC counts its budgets from a fixed number, so output hold reads more
 pessimistic than with the project's constraints, which count from a
 register's clock pin. The models give ``ind_data[7:4]`` and ``scan_en`` no
