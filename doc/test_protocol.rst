@@ -417,9 +417,10 @@ hold check between them, so a pulse on one clock must be at least 10 ns
 from a pulse on the other. A pattern may use several capture cycles, one
 clock at a time.
 
-The constraints hold ``scan_en`` constant in both shift and capture, so its
-transition is not timed. The tester changes it only with both clocks
-low, and leaves at least one 10 ns period before the next pulse. After the
+The constraints time ``scan_en`` in capture from its port, with its 4.5 ns
+budget after a clock edge, to every scan flop and clock gate at SS and FF.
+The tester changes it only with both clocks low, and leaves at least one
+10 ns period before the next pulse. After the
 last capture pulse it raises ``scan_en`` the same way, then strobes the first
 unload bit before the first shift cycle.
 
