@@ -72,6 +72,10 @@ cand-8              3d01f4a  routed         +10.0     0          +8.7   0       
 signoff-18          3d01f4a  sign-off       +12.7     0          +8.0   0         0          15,264      layout-2.0-candidate.rst
 signoff-19          0f8f750  sign-off       +12.7     0          +8.0   0         0          15,264      layout-2.0-candidate.rst
 signoff-20          614eb22  release        +12.7     0          +8.0   0         0          15,264      layout-2.0-candidate.rst
+fixes-rtl           535d8fc  routed         +10.0     0          +8.2   0         552        --          fixes-2.0.rst
+fixes-2.0           (trial)  routed         +6.0      0          +8.9   0         552        --          fixes-2.0.rst
+signoff-21          1b6cea2  sign-off       +10.8     0          +7.5   0         0          15,468      fixes-2.0.rst
+signoff-22          1b6cea2  release        +10.8     0          +7.5   0         0          15,468      fixes-2.0.rst
 ==================  =======  =============  ========  =========  =====  ========  =========  ==========  ============================
 
 The bist mode of place-l3 has +8.7 ps WNS and 0 TNS, and that of place-l3-noslvt
