@@ -23,7 +23,9 @@ The filter read the shadow configuration live in each stage: the enable
 and shifts at its input, PERIOD at the step and Q_OUT and Q_IN at the
 decision. An apply between a BLER's input and its decision mixed two
 configurations. Each BLER now carries PERIOD, Q_OUT and Q_IN from the
-input register down the pipeline (98 flops). A first trial of the mend
+input register down the pipeline (130 flops, 2 more for the wider differences
+and 3 for the new reset synchronizer make the 135 registers that signoff-21
+counts above signoff-19). A first trial of the mend
 still let an apply that disables the carrier clear the symbol count of a
 BLER in flight, so that it missed its period end; the disable now clears
 only ``primed``, and a BLER that found ``primed`` low counts from 1.
