@@ -62,7 +62,9 @@ sdc check holds the delay to the 20 ns and fails on it, and
 ``signoff/pending`` lists it as a miss of the requirement.
 
 CI also runs sign-off's early checks on the stitched placement now (``make
-early``, 8 minutes at 4 threads on a loaded machine, 5 checks pass).
+early``). On the 2.0 placement they pass the placement, exceptions and
+constrained checks, and sdc is open on the TAP outputs through its own
+``early/`` row in ``signoff/pending`` (10 minutes in CI at 8 threads).
 
 Tests
 =====

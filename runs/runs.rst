@@ -342,4 +342,9 @@ Commit     Result      Time     Disk     Notes
                                          its commit), the 2.0 layout through the hold ECO with
                                          its routed DEF equal to cand-8's, route and frozen
                                          checks, synthesized and routed netlists proved equal
+74c7dee    fail        21 min   --       mutant 8's proof named the filter's old lines
+2c7024d    pass        78 min   19 GB    mended 2.0: filter configuration test, power-up test,
+                                         early checks on the stitched placement (sdc open on
+                                         the TAP row), routed DEF equal to signoff-21's,
+                                         synthesized and routed netlists proved equal
 =========  ==========  =======  =======  =====================================================
