@@ -189,13 +189,19 @@ Bits        Meaning
 A gap in the count of one carrier shows how many indications were lost. The
 counts start from zero after ``rst_n`` and after BIST.
 
-An indication is on the port at most 186 clk cycles after the last estimate
-beat of the symbol that ends its period, for a lone one-PRB symbol with
-``ind_ready`` high, and at most 197 cycles after its first beat. That is
-116.4 ns at 626 ps. The latency varies with the phase of the dispatcher's
-12-cycle frame and with when the symbol's covariance entry arrives. At three
-lanes, for example, it is 175 to 185 cycles when both streams start
-together and 109 to 121 cycles when the entry arrives ahead.
+For a lone one-PRB symbol with ``ind_ready`` high, whose covariance entry
+starts no later than its first estimate beat, an indication is on the port
+at most 186 clk cycles after the last estimate beat of the symbol that ends
+its period at three or four lanes, 208 at two lanes and 274 at one lane.
+With the 12 estimate beats on consecutive cycles, that is at most 197, 219
+and 285 cycles after the first beat. 186 cycles are 116.4 ns at 626 ps. The
+dispatcher issues the symbol's 12 REs in consecutive read slots, 12 /
+``LANES`` cycles apart, so the last leaves 132 cycles after the first at one
+lane, 66 at two, 44 at three and 33 at four, and the bounds differ by as
+much. The latency varies with the phase of the dispatcher's 12-cycle frame
+and with when the covariance entry arrives. At three lanes, for example, it
+is 175 to 186 cycles when both streams start together and 109 to 121 cycles
+when the entry arrives ahead.
 
 Register ring
 =============
@@ -275,10 +281,13 @@ Offset   Name          Reset   Meaning
 
 The carrier registers act on the clk side only after an apply. An apply
 copies all three carriers into a snapshot when its request is sent, and the
-clk side loads the snapshot into its shadow configuration at once. An apply
-written while none is in flight completes, and APPLY reads 0, within 12
-ring_clk cycles of its data word. A PERIOD at or below the BLERs already
-counted ends the period at the next BLER.
+clk side loads the snapshot into its shadow configuration at once. The
+evaluation filter takes ENABLE, SHIFTS, Q_OUT, Q_IN and PERIOD once for each
+BLER, as the BLER reaches it, so an apply changes them from the next BLER,
+also for a pair formed before it. An apply written while none is in flight
+completes, and APPLY reads 0, within 12 ring_clk cycles of its data word. A
+PERIOD at or below the BLERs already counted ends the period at the next
+BLER.
 
 STATUS
 ------
@@ -358,13 +367,14 @@ apply points at the configuration, typically an N_PRB that differs from what
 the estimator sends. One that stays clear after an apply points at a fault
 that has passed, such as a lost or early tlast.
 
-An apply does not reach a pair that was formed before it. The dispatcher
-holds the pair in the lanes and at most one more, and both keep the length
-and tag that they took when they were formed. After an apply that changes
-N_PRB, up to two such pairs can still end in a length fault and set bit 11
-again. Software that has changed the configuration therefore writes APPLY
-a second time once those pairs have left, for example one indication period
-later, and judges bit 11 from that second apply on.
+An apply does not change the N_PRB, BETA_INDEX or CURVE of a pair that was
+formed before it. The dispatcher holds the pair in the lanes and at most one
+more, and both keep the length and tag that they took when they were formed.
+After an apply that changes N_PRB, up to two such pairs can still end in a
+length fault and set bit 11 again. Software that has changed the
+configuration therefore writes APPLY a second time once those pairs have
+left, for example one indication period later, and judges bit 11 from that
+second apply on.
 
 The release's version is also the version field of IDCODE (TAP, below).
 
