@@ -347,4 +347,7 @@ Commit     Result      Time     Disk     Notes
                                          early checks on the stitched placement (sdc open on
                                          the TAP row), routed DEF equal to signoff-21's,
                                          synthesized and routed netlists proved equal
+7be3923    pass        80 min   19 GB    interface text on the indication latency and the
+                                         apply rule; routed DEF equal to signoff-21's, early
+                                         checks open on the TAP row alone
 =========  ==========  =======  =======  =====================================================
