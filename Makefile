@@ -36,7 +36,7 @@ export FLOW_SLVT := $(SYNTH_SLVT)
 PHONY_OWN = own-slvt own-spare-reach spare-list own-clock-slew own-macro-clocks clock-latency clock-nets own-tap own-xprop own-power own-power-workload own-scan own-chains own-check-faults integration-tables signoff
 PHONY_HANDOFF = handoff handoff-check handoff-test
 PHONY_RELEASE = release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-1.5 frozen check-bumps-start ir-one-feed
-.PHONY: $(PHONY_OWN) $(PHONY_HANDOFF) $(PHONY_RELEASE) mutant-proofs length-mutants filter-config scan-paths unit-slack path-classes macro-legs all synth floorplan place cts route route-check check-bumps picture-routed gds own-checks stitch check-chains scan-shift picture check-floorplan early unit-tests xprop power-up function ci clean FORCE
+.PHONY: $(PHONY_OWN) $(PHONY_HANDOFF) $(PHONY_RELEASE) mutant-proofs length-mutants filter-config table-registers scan-paths unit-slack path-classes macro-legs all synth floorplan place cts route route-check check-bumps picture-routed gds own-checks stitch check-chains scan-shift picture check-floorplan early unit-tests xprop power-up function ci clean FORCE
 all: place
 
 # Content stamps
@@ -506,6 +506,11 @@ unit-tests:
 # unit tests; FILTER_RTL names another RTL folder to run it on
 filter-config:
 	bash tests/unit/eval_filter_config/run.sh
+
+# The table registers at the ports of rlm, also one of the unit tests: both data halves in either
+# order, read back and through both tables, and a broken copy of the register file that must fail
+table-registers:
+	bash tests/unit/table_registers/run.sh
 
 # Sequential equivalence proofs of the surviving mutants 8, 91, 97 and 32 at their units' ports, each
 # also run on a mutant that the bench kills, where it must fail
