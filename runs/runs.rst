@@ -350,4 +350,7 @@ Commit     Result      Time     Disk     Notes
 7be3923    pass        80 min   19 GB    interface text on the indication latency and the
                                          apply rule; routed DEF equal to signoff-21's, early
                                          checks open on the TAP row alone
+cc25194    pass        109 min  19 GB    table register test at the ports of rlm (passes, its
+                                         broken copy fails); routed DEF equal to signoff-21's,
+                                         early checks open on the TAP row alone
 =========  ==========  =======  =======  =====================================================
